@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+reading concrete cases through it, and again later by a second reading of
+the plan. Each row gives the failing case, its severity, the fix now in
+:doc:`specification` and :doc:`interface`, and the testbench run (``+test=``)
+or flow run that covers it. Testbench runs are those of
+``tb/kottayam_str_tb.sv``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - A carrier whose burst has started still counts 32 samples and is
+       picked again, reads stale slots and wraps its count.
+     - Serious
+     - An unclaimed count per carrier drops by 32 at the claim and decides
+       eligibility.
+     - ``quarter``, ``single``
+   * - 2
+     - A carrier picked while it is active restarts from the context word
+       written before its current burst, or before its last loop updates.
+     - Serious
+     - A repeated pick continues in place. The write-back lands within 14
+       cycles and a restore waits for it.
+     - ``single`` (full rate and A, B, A)
+   * - 3
+     - A settings write to a staged carrier is lost, and the staged copy's
+       write-back overwrites the cleared state.
+     - Serious
+     - A settings write to a staged, active, retiring or continuing carrier
+       discards that burst's final state and starts a new loop.
+     - ``config``
+   * - 4
+     - At a step of exactly 1.0 with the loop pulling it below, two output
+       instants fall in one sample, an output is lost and labels swap.
+     - Serious
+     - The correction saturates at 16383 (2^-20 samples) and the step must be
+       at least ``0x103FFF``. Smaller steps are rejected with an error flag.
+     - ``minstep``, ``config``
+   * - 5
+     - 32 samples in 36 cycles leaves no margin, so stalls and unequal rates
+       drop samples.
+     - Serious
+     - At most 2 switch cycles (34 per burst), most-unclaimed-first picking,
+       a stated traffic contract and longest stall.
+     - ``workload`` (``burst_cycles``), ``stall``, ``mixed``
+   * - 6
+     - The retiring set holds only phase, step and integrator, so the tap
+       window, interpolants and parity are lost between bursts.
+     - Serious
+     - The whole dynamic state is retired and written back.
+     - ``random``, ``minstep`` (odd result counts per burst)
+   * - 7
+     - BIST holds the functional logic in reset, which clears the registers
+       that enable the BIST clock branch, so BIST never finishes.
+     - Serious
+     - The BIST branch is enabled by the synchronized run bit or the
+       engine's busy flag. Macro clocks are ungated. Each ``BIST_EN`` change
+       has an idle cycle on each side.
+     - ``bist`` on RTL and on the final netlist
+   * - 8
+     - ``scan_en`` is held constant in every timed mode, so its fall before
+       capture is never timed.
+     - Serious
+     - ``shift`` holds only ``test_mode`` and times ``scan_en`` with 20 ns.
+     - Sign-off timing in all three modes
+   * - 9
+     - Gating the macro clock and the memory enable counts the access rate
+       twice in the Liberty power model.
+     - Serious
+     - Macro clocks stay ungated. Only the enables pulse.
+     - Power runs at the three loads, macro power per instance
+   * - 10
+     - A facing pair of 64x64 macros sends about 290 nets west through a
+       50 um channel that has about 160 usable tracks.
+     - Serious
+     - 80 um channels, stack about 820 um tall.
+     - Global route with no overflow
+   * - 11
+     - A two-entry skid buffer has no room for the result already in flight
+       when the registered stall takes effect.
+     - Minor
+     - Depth at least the stall latency plus one.
+     - ``stall``
+   * - 12
+     - A configuration beat names neither target nor word.
+     - Minor
+     - Target and word number in the payload.
+     - ``config``
+   * - 13
+     - ``burst_cycles`` can't be measured at the ports.
+     - Minor
+     - Fill the FIFOs with ``out_ready`` low, release, and time the starts of
+       runs of results with one carrier number.
+     - ``workload``
+   * - 14
+     - Samples for carriers not yet configured set every drop flag at
+       start-up.
+     - Minor
+     - A settings write clears its carrier's flag.
+     - ``overflow``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 15
+     - Carriers 0 to 31 at one sample per 108 cycles and 32 to 63 at one per
+       54 reach 32 samples together. Serving in round-robin order from
+       carrier 0 lets the fast carriers overflow before their turn.
+     - Serious
+     - The eligible carrier with the most unclaimed samples is picked first.
+     - ``mixed``, and the scheduler model's contract cases
+   * - 16
+     - A carrier's 32nd sample arrives 2 cycles after its own burst ends with
+       nothing else eligible. Its context is read back before its write-back.
+     - Serious
+     - A carrier stays live after its burst until another carrier's burst
+       starts, so it continues in place.
+     - ``single``
+   * - 17
+     - A correction from the end of a burst lands in the retiring set before
+       the next burst, or several samples into it when the carrier
+       continues, so results depend on scheduling.
+     - Serious
+     - Corrections are due 12 samples later inside a burst, and those from
+       the last 12 samples are held for position 11 of the next burst.
+       Results no longer depend on the time between bursts.
+     - ``random``, ``single`` (same carrier alone and interleaved)
+   * - 18
+     - ``trst_n`` during BIST clears the run bit, whose synchronized copy
+       also gates the BIST clock, so the engine freezes with ``BIST_EN``
+       high.
+     - Serious
+     - The BIST branch is enabled by the run bit or the busy flag, and busy
+       clears after the full exit sequence.
+     - ``bist`` (abort by ``trst_n``)
+   * - 19
+     - A settings write applies the new step to samples received before it.
+     - Serious
+     - The write discards the carrier's unclaimed samples, a claimed burst
+       finishes on the old settings, and the new loop starts with the first
+       sample after the write.
+     - ``config``

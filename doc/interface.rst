@@ -1,0 +1,501 @@
+Kottayam-STR interface
+======================
+
+Kottayam-STR takes the channelizer's tagged samples, stores them per carrier
+and turns each carrier's samples into two interpolated samples per symbol for
+the demodulator. This document gives everything that is seen at the ports and
+in the test access registers, with the exact arithmetic of the timing loop, so
+that you can build a bit-exact model or a testbench from it alone.
+
+Ports
+-----
+
+Every signal port is synchronous to ``clk`` unless the table says otherwise.
+Buses are listed MSB first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 10 66
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 
+     - Core clock, 8.70 ns in functional and memory BIST modes, 40 ns in
+       scan shift.
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low. Asserted asynchronously, released through a
+       two-stage synchronizer.
+   * - ``in_valid``
+     - in
+     - ``clk``
+     - A beat is present in this cycle. There is no ready signal.
+   * - ``in_config``
+     - in
+     - ``clk``
+     - The beat is a configuration beat (1) or a sample (0).
+   * - ``in_carrier[5:0]``
+     - in
+     - ``clk``
+     - Carrier of a sample, or index of a configuration beat.
+   * - ``in_i[11:0]``, ``in_q[11:0]``
+     - in
+     - ``clk``
+     - Two's complement I and Q of a sample, or the configuration payload.
+   * - ``out_valid``
+     - out
+     - ``clk``
+     - A result is offered. It stays asserted, with the result unchanged,
+       until a cycle with ``out_ready`` high.
+   * - ``out_ready``
+     - in
+     - ``clk``
+     - The demodulator takes the result in a cycle with both ``out_valid``
+       and ``out_ready`` high.
+   * - ``out_midpoint``
+     - out
+     - ``clk``
+     - The result is a midpoint (1) or an on-time (0) interpolant.
+   * - ``out_carrier[5:0]``
+     - out
+     - ``clk``
+     - Carrier of the result.
+   * - ``out_i[11:0]``, ``out_q[11:0]``
+     - out
+     - ``clk``
+     - Two's complement I and Q of the result.
+   * - ``tck``
+     - in
+     - 
+     - Test clock, 50 ns, asynchronous to ``clk``.
+   * - ``trst_n``
+     - in
+     - async
+     - Test reset, active low. Resets the TAP alone.
+   * - ``tms``, ``tdi``
+     - in
+     - ``tck``
+     - TAP mode select and data in, sampled on the rising edge of ``tck``.
+   * - ``tdo``
+     - out
+     - ``tck``
+     - TAP data out, changed on the falling edge of ``tck``. It is 0 outside
+       the Shift-IR and Shift-DR states.
+   * - ``test_mode``
+     - in
+     - static
+     - Held high for scan test. It bypasses the reset synchronizers.
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - Scan shift enable.
+   * - ``scan_in[7:0]``
+     - in
+     - ``clk``
+     - Scan chain inputs.
+   * - ``scan_out[7:0]``
+     - out
+     - ``clk``
+     - Scan chain outputs.
+
+The west edge carries, from north to south: ``in_valid``, ``in_config``,
+``in_carrier``, ``in_i``, ``in_q``, then ``clk``, then ``out_valid``,
+``out_ready``, ``out_midpoint``, ``out_carrier``, ``out_i``, ``out_q``. The
+test ports and ``rst_n`` sit at the west end of the south edge. The order of
+every pin is in ``flow/pin_order.tcl``.
+
+Samples
+-------
+
+A sample beat (``in_valid`` high, ``in_config`` low) is written to the FIFO
+of carrier ``in_carrier``. Each carrier has a FIFO of 64 samples. The sample
+is dropped, and the carrier's drop flag is set, when
+
+* the carrier has had no accepted settings write since the last reset, or
+* the FIFO already holds 64 samples.
+
+A dropped sample has no other effect. Drop flags are sticky. A carrier's flag
+is cleared by a settings write to that carrier and by ``rst_n``.
+
+Each carrier's samples are taken in groups of 32 in the order in which they
+arrived. A group is called a burst. A carrier whose FIFO holds a complete
+burst that nobody has claimed is eligible, and the scheduler claims one burst
+at a time from the eligible carriers. The samples of a burst leave the FIFO
+when all 32 have been read.
+
+Scheduling
+^^^^^^^^^^
+
+The scheduler picks the eligible carrier with the most unclaimed samples.
+Among carriers with equal counts it takes the first at or after the carrier
+that follows the last one picked, in increasing carrier number, wrapping from
+63 to 0. A pick is made while the current burst runs, so a burst takes 32
+cycles and the switch to another carrier at most 2 more. When the carrier
+picked is the one whose burst just ended, the burst simply continues and
+takes 32 cycles.
+
+The order in which carriers are served is visible only in the interleaving
+of results. Each carrier's results are exactly determined by its own samples
+and settings (see `Timing loop`_), so a checker needs to follow the scheduling
+order only for the throughput and drop rules.
+
+Traffic contract
+^^^^^^^^^^^^^^^^
+
+No sample is dropped when the input keeps to all of these:
+
+* at most one beat per cycle, and at most 2,048 sample beats in any window of
+  2,304 cycles (8 in 9),
+* each active carrier sends at a constant rate, with each interval within one
+  cycle of its mean, from any start phase,
+* ``out_ready`` is low for at most 64 cycles in any window of 2,304 cycles.
+
+A single carrier may use the whole input rate. The contract was checked with
+the reference model's scheduler on the cases listed in
+:doc:`design_review`.
+
+Results
+-------
+
+Each result carries one interpolant, its carrier and its label. Within one
+carrier the results leave in the order of the samples that produced them.
+Results of one burst leave as an unbroken run of that carrier's results,
+although ``out_valid`` may drop between them. Results of different bursts
+never interleave.
+
+When ``out_ready`` is held low the results wait in a skid buffer, then the
+processing pipeline stops. Samples keep arriving and are stored as usual.
+Nothing is lost by a stall.
+
+Configuration beats
+-------------------
+
+A configuration beat (``in_valid`` and ``in_config`` high) carries an index
+in ``in_carrier`` and a 24-bit payload ``P = {in_i, in_q}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Payload bits
+     - Meaning
+   * - ``P[23]``
+     - Target: 0 for a coefficient row, 1 for carrier settings.
+   * - ``P[22:20]``
+     - Word number.
+   * - ``P[19:0]``
+     - Data of that word.
+
+Coefficient rows
+^^^^^^^^^^^^^^^^
+
+The index is the row (phase) number, 0 to 63. Word ``t`` (0 to TAPS-1) holds
+tap ``t`` of the row in ``P[15:0]``, a two's complement value in which 16384
+stands for 1.0. ``P[19:16]`` is ignored. The words are staged, and the word
+numbered TAPS-1 writes the whole row, with the taps staged for that row, in
+one operation. Every interpolant uses either the old or the new row, never a
+mix. Write the words of a row in increasing order. A tap that was not staged
+since the last row write is written as 0.
+
+Carrier settings
+^^^^^^^^^^^^^^^^
+
+The index is the carrier. Word 0 stages ``step[19:0]`` from ``P[19:0]``. Word 1
+carries the rest and commits the write:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Word 1 bits
+     - Field
+   * - ``P[3:0]``
+     - ``step[23:20]``
+   * - ``P[8:4]``
+     - ``kp_shift``, the proportional gain as a right shift
+   * - ``P[13:9]``
+     - ``ki_shift``, the integral gain as a right shift
+   * - ``P[19:14]``
+     - ignored
+
+``step`` is the nominal output interval in input samples, unsigned with 20
+fraction bits (Q4.20). At two samples per symbol it is half the number of
+input samples per symbol. It must lie between ``0x103FFF`` and ``0xFFBFFF``,
+that is at least 1 plus the correction limit, and at most 16 less the limit.
+
+A write is rejected, and the configuration error flag is set, when the step
+is out of range, when word 1 follows no word 0 of the same carrier, or when a
+word number is out of range (2 or more for settings, TAPS or more for
+coefficients). A rejected beat changes nothing else.
+
+An accepted settings write to carrier ``c``:
+
+* enables the carrier and clears its drop flag,
+* discards the samples of ``c`` that no burst has claimed,
+* lets a burst of ``c`` that was claimed before the write run to its end on
+  the old settings and old loop state, and then discards that state,
+* starts a new loop for ``c`` with the new settings and the cleared state
+  given below, from the first sample of ``c`` after the write.
+
+Write the coefficients before the first settings write. A coefficient row
+written while carriers run is used from the next interpolant that reads it,
+old or new as the timing falls.
+
+Timing loop
+-----------
+
+This section defines every result bit. It describes one carrier; every carrier
+runs the same loop on its own state. Samples are numbered ``n = 0, 1, 2, ...``
+from the first sample after the carrier's last accepted settings write. The
+burst position of sample ``n`` is ``n mod 32``.
+
+State
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Name
+     - Format
+     - Meaning and cleared value
+   * - ``phase``
+     - u24, Q4.20
+     - Distance from the last sample to the next output instant; 0
+   * - ``corr``
+     - s15
+     - Step correction in units of 2^-20 samples; 0
+   * - ``held``, ``held_valid``
+     - s15, 1 bit
+     - A correction held for the next burst; 0, 0
+   * - ``integ``
+     - s24
+     - Integrator of the loop filter, in units of 2^-28 samples; 0
+   * - ``parity``
+     - 1 bit
+     - The next result is a midpoint (1) or on-time (0); 0
+   * - ``prev``
+     - 2 x s12
+     - Last on-time interpolant (I, Q); 0
+   * - ``mid``
+     - 2 x s12
+     - Last midpoint interpolant (I, Q); 0
+   * - ``x[n-1] ... x[n-TAPS+1]``
+     - 2 x s12 each
+     - The previous samples, the tap window; 0
+
+The correction limit is ``C = 16383``. The integrator limit is
+``C * 256 + 255 = 4194303``. ``sat(v, L)`` clips ``v`` to ``[-L, L]``.
+``>>>`` is an arithmetic right shift (rounding toward minus infinity).
+
+Per sample
+^^^^^^^^^^
+
+For each sample ``n``, in order:
+
+1. At burst position 11, if ``held_valid``: ``corr = held``,
+   ``held_valid = 0``.
+2. If a correction is due at ``n`` (step 7), ``corr`` takes it.
+3. ``strobe = (phase < 2^20)``. If ``strobe``, the row is
+   ``r = phase[19:14]``.
+4. ``step_used = step - corr`` (24 bits, ``corr`` sign-extended).
+   ``phase = strobe ? phase + step_used - 2^20 : phase - 2^20``.
+5. If ``strobe``, the interpolant is
+
+   ``acc = sum over t = 0 .. TAPS-1 of coef[r][t] * x[n-t]``, separately for
+   I and Q, and ``y = sat((acc + 8192) >>> 14, 2047)``, limited below at
+   -2048. ``x[n]`` is the current sample. The result has label
+   ``parity`` (1 for midpoint), and ``parity`` toggles.
+
+6. For a midpoint result, ``mid = y``. For an on-time result:
+
+   ``e = (y.i - prev.i) * mid.i + (y.q - prev.q) * mid.q`` (signed, 26 bits)
+
+   ``integ = sat(integ + (e >>> ki_shift), 4194303)``
+
+   ``u = sat((e >>> kp_shift) + (integ >>> 8), C)``
+
+   ``prev = y``.
+
+7. The new correction ``u`` is due at sample ``n + 12`` when the burst
+   position of ``n`` is 19 or less. Otherwise ``held = u`` and
+   ``held_valid = 1``, replacing any earlier held value.
+8. The tap window shifts in ``x[n]``.
+
+Note that an on-time result in the last 12 samples of a burst takes effect at
+position 11 of the carrier's next burst, whatever happens in between. This
+makes every result independent of scheduling, stalls and the time between
+bursts, so that a carrier served in back-to-back bursts gives exactly the
+same results as one whose state went to the context store and back.
+
+A correction due at ``n + 12`` and a held correction never meet: positions
+0 to 11 of a burst use held corrections only, and positions 12 to 31 the
+corrections of positions 0 to 19 of the same burst.
+
+The step of an output is at least ``0x103FFF - C = 2^20``, so one sample
+gives at most one result.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 for its state machine, with a 4-bit instruction
+register. Test-Logic-Reset selects BYPASS. The TAP has no boundary scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 54
+
+   * - Instruction
+     - Code
+     - Length
+     - Data register
+   * - ``MBIST_CTRL``
+     - ``0010``
+     - 1
+     - Bit 0 is the BIST run bit. Capture-DR loads its value, Update-DR
+       writes it.
+   * - ``STATUS``
+     - ``0011``
+     - 82
+     - Status snapshot, read only (shifted-in bits are ignored).
+   * - ``BYPASS``
+     - ``1111`` and every other code
+     - 1
+     - Captures 0.
+
+Capture-IR loads ``0001``. The register bits leave on ``tdo`` LSB first.
+
+Status snapshot
+^^^^^^^^^^^^^^^
+
+An Update-IR that loads ``STATUS`` asks the core for a snapshot of its flags.
+The core copies them into a holding register within a few ``clk`` cycles and
+answers. Capture-DR then loads the register below. A Capture-DR that comes
+before the answer captures all zeros, so read ``valid`` first. With ``tck``
+at 50 ns the answer always arrives before the Capture-DR that follows the
+Update-IR directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - 0
+     - ``valid``: the snapshot below was taken
+   * - 1
+     - ``bist_done``: the last BIST run has finished
+   * - 16:2
+     - ``bist_fail[14:0]``: one bit per macro that failed, in the order of
+       the table below
+   * - 17
+     - ``config_error``: sticky, cleared by ``rst_n``
+   * - 81:18
+     - ``drop[63:0]``: sticky drop flag of each carrier
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``bist_fail`` bit
+     - Macro
+   * - 0 to 7
+     - FIFO banks 0 to 7 (carrier ``c`` lives in bank ``c mod 8``)
+   * - 8 to 12
+     - Context macros 0 to 4
+   * - 13, 14
+     - Coefficient macros 0 and 1
+
+Memory BIST
+^^^^^^^^^^^
+
+Writing 1 to the run bit starts BIST on every macro at once. The functional
+logic is held in reset during the run, so samples, configuration beats and
+``out_ready`` are ignored and ``out_valid`` is low. Each macro runs March C-
+(Crouch, *Design-for-Test for Digital IC's and Embedded Core Systems*,
+section 4.13):
+``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` with all-0
+and all-1 words. The two-port FIFO banks run it twice, writing through port A
+and reading through port B, then the other way round. The longest run, on a
+FIFO bank, takes about 10,300 cycles of ``clk``. ``bist_done`` then rises and
+stays high until the run bit is cleared.
+
+Writing 0 to the run bit ends BIST. The macros leave BIST mode with one idle
+cycle on each side of the change, and the functional logic then restarts as
+after ``rst_n``: no carrier is enabled, and the coefficient rows and carrier
+settings must be written again, because BIST overwrote every macro.
+``bist_done`` and ``bist_fail`` keep the last run's result until the next run
+starts or ``rst_n``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Clears
+     - Leaves alone
+   * - ``rst_n``
+     - Every FIFO, the carrier enables, drop flags, configuration error,
+       staging registers, the scheduler, the processing pipeline and the skid
+       buffer. ``out_valid`` falls at once.
+     - The TAP, a running BIST, the coefficient rows and the context words.
+   * - ``trst_n``
+     - The TAP state machine (to Test-Logic-Reset), the instruction, the run
+       bit. A running BIST is ended as if the run bit were written 0.
+     - All functional state and traffic.
+
+While ``rst_n`` is low, and for the first two rising edges of ``clk`` after it
+rises, beats are ignored and ``out_valid`` is low. A beat at the third rising
+edge after ``rst_n`` rises is accepted. ``trst_n`` is released through a
+two-stage synchronizer on ``tck`` in the same way: the state machine first
+follows ``tms`` at the third rising edge of ``tck`` after ``trst_n`` rises.
+In ``test_mode`` both synchronizers are bypassed.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - Sample write and burst completion, one carrier, one cycle
+     - Both take effect. The write sees the slots that the burst frees in the
+       same cycle, so a full FIFO accepts the sample.
+   * - Settings write and a burst of the same carrier that is claimed,
+       running or ending
+     - The burst finishes on the old settings, its results leave, and its
+       final state is discarded. The next burst starts a new loop from the
+       first sample after the write.
+   * - Settings write and unclaimed samples
+     - The samples are discarded, as the rules above say.
+   * - Coefficient row write and an interpolant that reads the row
+     - The interpolant sees the whole old row or the whole new row. A row
+       waits at most one cycle. When a second row completes while the first
+       still waits, the processing pipeline holds one cycle, and no beat is
+       lost.
+   * - Context restore and write-back of the same carrier
+     - Invisible at the ports. A carrier picked again straight after its own
+       burst continues in place, and its results are as defined above.
+   * - ``out_ready`` stall and bursts
+     - The pipeline stops after the skid buffer fills and resumes with no
+       result lost or repeated.
+   * - BIST start and traffic
+     - Traffic stops at once, as under ``rst_n``. Results not yet taken are
+       lost.
+   * - BIST end and traffic
+     - Beats are ignored until the functional logic restarts, about four
+       cycles after the macros leave BIST mode.
+   * - ``rst_n`` during BIST
+     - BIST goes on. The functional logic stays in reset until BIST ends.
+   * - ``trst_n`` during traffic
+     - No effect on traffic.

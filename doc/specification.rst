@@ -1,0 +1,335 @@
+Kottayam-STR specification
+==========================
+
+Kottayam-STR is the symbol timing recovery front end of an MF-TDMA satellite
+hub burst receiver. It serves up to 64 return-link carriers of different
+symbol rates. The channelizer sends it 12-bit complex samples tagged with a
+6-bit carrier number, at most one per cycle and 8 in 9 on average. The block
+stores each carrier's samples, processes one carrier at a time in bursts of
+32 samples, and sends the demodulator two interpolated samples per symbol,
+each with its carrier number and an on-time or midpoint label.
+
+The block is one flat level, ``kottayam_str``, in IHP SG13G2 at 115 MHz
+(8.70 ns), with about 31,000 standard cells and 15 SRAM macros. What is seen
+at the ports and in the test registers, including the exact arithmetic of
+every result, is in :doc:`interface`. This document is the plan: how the
+block is built, clocked, laid out, powered and tested.
+
+Data flow
+---------
+
+A sample beat is written to its carrier's FIFO. When a FIFO holds a complete
+burst of 32 samples, the scheduler restores that carrier's context, streams
+the samples through the shared interpolator and the timing loop, and writes
+the context back. Configuration beats share the input stream and write the
+coefficient rows and the carrier settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Function
+   * - Input stage
+     - ``input_stage``
+     - Port registers, sample and configuration split
+   * - Configuration
+     - ``config_decoder``
+     - Assembles configuration beats, checks settings, writes coefficient
+       rows and carrier settings
+   * - FIFO control
+     - ``fifo_control``
+     - Per-carrier counts, enables and drop flags, bank writes
+   * - FIFO banks
+     - ``fifo_bank`` (8)
+     - One two-port 512x32 macro each, with its write and capture registers
+   * - Processing branch
+     - ``burst_processor``
+     - Holds the scheduler, stores, read mux and timing loop below
+   * - Scheduler
+     - ``scheduler``
+     - Burst selection, context sequencing, macro and branch enables
+   * - Read mux
+     - ``read_mux``
+     - Pipelined 8:1 selection of the banks' capture registers
+   * - Context store
+     - ``context_store``
+     - Five 64x64 macros, a 320-bit word per carrier
+   * - Coefficient store
+     - ``coefficient_store``
+     - Two 64x64 macros, one 128-bit row per phase
+   * - Interpolator
+     - ``interpolator``
+     - Tap window, complex-by-real multiply-accumulate, rounding
+   * - Timing loop
+     - ``nco``, ``gardner_detector``, ``loop_filter``
+     - Phase accumulator, timing error, proportional-integral filter
+   * - Output stage
+     - ``output_stage``
+     - Skid buffer and the valid/ready port
+   * - Test access
+     - ``tap_controller``, ``mbist_controller``
+     - IEEE 1149.1 TAP, March C- engine on every macro
+   * - Wrappers
+     - ``clock_gate``, ``reset_sync``, ``bit_sync``, ``sram_2p_512x32``,
+       ``sram_1p_64x64``
+     - The only places where kit cells and macros are instantiated
+
+The sizing parameter is ``TAPS``, the taps per phase, from 4 to 8. It sets the
+tap window, the number of multipliers and the context width, never the
+throughput. At 8 taps the context word needs a sixth macro.
+
+Burst pipeline
+--------------
+
+A burst reads 32 samples from one bank, one per cycle. The scheduler picks
+the next carrier while the current burst runs and has its context read and
+staged before the last sample, so a switch to another carrier costs at most
+2 cycles and a burst at most 34. Full load is 32 samples every 36 cycles
+(8 in 9), which leaves 2 cycles in 36 for output stalls and coefficient
+writes. A carrier picked again straight after its own burst continues in
+place and takes 32 cycles.
+
+The scheduler keeps two counts per carrier. The stored count (0 to 64)
+decides when a FIFO is full. The unclaimed count drops by 32 when a burst is
+claimed and decides eligibility, so samples being read are never claimed
+twice. The eligible carrier with the most unclaimed samples is served first,
+so that a fast carrier is not held behind a row of slow ones that filled at
+the same time.
+
+For each sample the NCO adds its step to the output-time accumulator in one
+cycle (a 24-bit add and select). When an output instant falls before the
+sample, the top 6 bits of its fraction address one of 64 coefficient rows.
+The loop from an on-time interpolant to the step that it corrects is fixed
+at 12 samples. A correction that would land in the carrier's next burst is
+held and applied at position 11 of that burst, so every result is the same
+whether the carrier's bursts run back to back or with its state stored in
+between. The exact rule is in :doc:`interface`.
+
+When another carrier's burst starts, the previous carrier's state moves to a
+retiring register set. Updates still in the loop pipeline land there, and the
+set is written back, with the macros' bit masks so the settings fields are
+untouched, at most 14 cycles after the carrier's last sample. A carrier is
+restored only after its own write-back.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 42
+
+   * - Store
+     - Macro
+     - Count
+     - Use
+   * - Sample FIFOs
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 8
+     - Port A writes, port B reads. Carrier ``c`` is in bank ``c mod 8`` at
+       rows ``{c div 8, slot}``, I and Q in 24 bits.
+   * - Context
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 5
+     - 320 bits per carrier at address ``c``. One read and one write per
+       burst, settings writes in free cycles.
+   * - Coefficients
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 2
+     - One 128-bit row per phase, eight 16-bit taps. One read per output,
+       one atomic row write.
+
+Every macro sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` high and
+brings out the BIST port. The macro clock is never gated: ``CLK`` and
+``BIST_CLK`` share the ungated trunk, and the memory enable is raised only for
+an access. The macros' Liberty views charge access energy to the clock pin
+under conditions on the enables. Gating the clock as well would apply the
+access rate twice and understate power.
+
+A two-port read takes 6.56 ns from clock to output at the slow corner, so each
+bank's data is captured by a register row placed against its pin edge, and
+the 8:1 read mux works from those registers in the following cycles.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 32 44
+
+   * - Clock
+     - Port
+     - Period
+     - Notes
+   * - ``clk``
+     - ``clk``
+     - 8.70 ns in ``func`` and ``mbist``, 40 ns in ``shift``
+     - Core clock, system-synchronous with both west neighbours
+   * - ``tck``
+     - ``tck``
+     - 50 ns in every mode
+     - TAP clock, asynchronous to ``clk``
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns on both clocks.
+Every mode is closed at the slow corner (1.08 V, 125 C) with maximum RC, and
+hold also at the fast corner with minimum RC, with 5% derates on cells and
+nets. The modes differ only in their case analysis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mode
+     - Held
+   * - ``func``
+     - ``scan_en`` and ``test_mode`` low
+   * - ``shift``
+     - ``test_mode`` high. ``scan_en`` is timed with its 20 ns budget, so its
+       fall before capture is checked.
+   * - ``mbist``
+     - ``scan_en`` and ``test_mode`` low, the BIST engine driving the macros'
+       BIST ports
+
+The clock root is at the west edge between the two streams. Root-level clock
+gates serve the FIFO write branch, the processing branch, the configuration
+branch and the BIST engine. Every gate enable is a register output one cycle
+ahead. The BIST branch is enabled by the synchronized TAP run bit or by the
+engine's busy flag, so an exit forced by ``trst_n`` still gets the clock
+edges that it needs. Clock gates take ``scan_en`` on their test enable.
+
+``rst_n`` is asserted asynchronously and released through ``reset_sync``. The
+functional reset is also held while BIST runs. ``trst_n`` resets the TAP
+alone. In ``test_mode`` the synchronizers are bypassed so scan controls the
+resets.
+
+The only crossings between ``clk`` and ``tck`` are the BIST run bit, which
+enters the core through ``bit_sync``, and the status snapshot, a request and
+acknowledge pair through ``bit_sync`` in each direction that qualifies the
+holding register.
+
+Floorplan
+---------
+
+Signals route on Metal1 to Metal5, and the grid uses Metal5 and TopMetal1.
+The macros block Metal1 to Metal4 and have all their pins on one long edge.
+Metal5 runs horizontally, so a signal can cross a macro only from west to
+east. The floorplan therefore gives every macro row a horizontal pin channel
+that opens west toward the logic, and no bus crosses a macro strip from north
+to south. Macros are never turned by 90 degrees.
+
+.. code-block:: text
+
+    north edge: 5 TopMetal1 taps per rail
+    +------+-----------------+-----------------+
+    |      | bank 6          | bank 7          |
+    |      +- channel N -----------------------+   pins of four banks
+    |      | bank 4 (MX)     | bank 5 (MX)     |
+    |      +-----------+-----------------------+
+    | in   | scheduler | coefficient pair      |
+    | clk  | interp.   | context pair          |
+    | out  | loop      | context pair          |
+    |      | output    | context single        |
+    |      +-----------+-----------------------+
+    |      | bank 2          | bank 3          |
+    |      +- channel S -----------------------+
+    |      | bank 0 (MX)     | bank 1 (MX)     |
+    +------+-----------------+-----------------+
+    test pins, reset      south edge: 5 TopMetal1 taps per rail
+
+The eight banks form two blocks of four, against the north and south edges
+and flush with the east edge. In each block one row is mirrored so that all
+four pin edges face one 80 um channel, which holds the banks' write and
+capture registers. Their buses run west along the channel to the logic. The
+seven small macros stack against the east edge of the middle band in facing
+pairs with 80 um channels that open west. A pair sends about 290 nets west,
+which a 50 um channel can't carry. The coefficient pair is nearest the
+interpolator. The test pins and reset sit at the west end of the south edge,
+below the logic corridor, because no signal can reach a pin through a bank.
+
+Sizes
+^^^^^
+
+Two banks side by side take 1,371 um of width, and a small macro 784 um.
+The macro area is 8 x 150,650 plus 7 x 50,489, or 1.559 mm2. The first
+estimate of the standard-cell area, with scan and the clock tree, is
+0.72 mm2. At 52% utilization, counting macros and cells over the core area,
+the core is about 4.38 mm2, which with the outline at 1.4 tall to 1 wide is
+about 1,770 by 2,480 um. The sizes are taken again from the first placed
+design and fixed at RTL freeze. The flow scripts compute the outline from the
+synthesized area in the same way, and ``flow/floorplan.tcl`` gives the macro
+positions.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Load
+     - Activity
+     - Target
+   * - Full
+     - All 64 carriers bursting, input at 8 in 9
+     - Reference
+   * - Quarter
+     - 16 carriers, a quarter of the full sample rate
+     - At most 40% of full
+   * - Idle
+     - No samples, configuration beats only
+     - At most 15% of full
+
+Idle power must come almost entirely from leakage and the ungated trunk of
+the clock tree, so every branch is gated when its enable is low and every
+macro has its enable low when it is not accessed. Power is measured on the
+final netlist with extracted parasitics at the typical corner, from a
+simulation of each load.
+
+The chip's TopMetal2 feeds each rail through five taps along the north edge
+and five along the south edge, onto the block's TopMetal1 stripes. Metal5
+stripes cross the macros to reach their Metal4 supply pins. The drop limit is
+2% per rail at 1.25 times full-load power, which is 1.6% at the full-load
+workload because static drop is linear in current.
+
+Test
+----
+
+Full scan covers every ``clk`` flop in eight chains whose lengths differ by
+at most 2%. The flops are swapped for scan flops after the floorplan, and the
+chains are stitched by location after the first global placement. TAP
+registers, which run on ``tck``, are not on the chains. No chain ends on a
+synchronizer's first stage.
+
+The BIST engine runs March C- on every macro through the macro's BIST port,
+both ports of the two-port macros included, with a fail bit per macro and a
+done bit read through the TAP. The algorithm and the engine follow Crouch,
+*Design-for-Test for Digital IC's and Embedded Core Systems*, sections 4.13
+(algorithmic test generation) and 4.19 to 4.20 (memory BIST). Every change of a macro's
+``BIST_EN`` has an idle cycle with the memory enables low on either side, as
+the macro datasheet requires.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Path
+     - Budget at slow, 8.70 ns
+   * - FIFO bank read
+     - 6.56 ns macro, 0.33 ns derate, 0.26 ns uncertainty and setup leave
+       about 1.4 ns for wire and clock skew to the capture row
+   * - Context and coefficient read
+     - 5.15 ns macro, about 2.9 ns left for wire and one mux level
+   * - Sample input
+     - 4.54 ns from pin to the first register (3.9 ns input delay)
+   * - Results output
+     - 4.94 ns from clock to pin (3.5 ns output delay)
+   * - Ready input
+     - 4.44 ns from pin to the first register (4.0 ns input delay)
+   * - NCO
+     - 24-bit add and select in one cycle
+   * - TAP ports
+     - 20 ns against ``tck``; scan ports 20 ns against ``clk`` in ``shift``

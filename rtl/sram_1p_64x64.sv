@@ -1,0 +1,42 @@
+// Single-port 64x64 SRAM wrapper
+
+module sram_1p_64x64 (
+  input  logic        clk,
+
+  input  logic        mem_enable,
+  input  logic        write_enable,
+  input  logic        read_enable,
+  input  logic [5:0]  address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] bit_mask,
+  output logic [63:0] read_data,
+
+  input  logic        bist_enable,
+  input  logic        bist_mem_enable,
+  input  logic        bist_write_enable,
+  input  logic        bist_read_enable,
+  input  logic [5:0]  bist_address,
+  input  logic        bist_pattern
+);
+
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK      (clk),
+    .A_MEN      (mem_enable),
+    .A_WEN      (write_enable),
+    .A_REN      (read_enable),
+    .A_ADDR     (address),
+    .A_DIN      (write_data),
+    .A_DLY      (1'b1),
+    .A_DOUT     (read_data),
+    .A_BM       (bit_mask),
+    .A_BIST_CLK (clk),
+    .A_BIST_EN  (bist_enable),
+    .A_BIST_MEN (bist_mem_enable),
+    .A_BIST_WEN (bist_write_enable),
+    .A_BIST_REN (bist_read_enable),
+    .A_BIST_ADDR(bist_address),
+    .A_BIST_DIN ({64{bist_pattern}}),
+    .A_BIST_BM  ({64{1'b1}})
+  );
+
+endmodule
