@@ -200,7 +200,7 @@ stands for 1.0. ``P[19:16]`` is ignored. The words are staged, and the word
 numbered TAPS-1 writes the whole row, with the taps staged for that row, in
 one operation. Every interpolant uses either the old or the new row, never a
 mix. Write the words of a row in increasing order. A tap that was not staged
-since the last row write is written as 0.
+for that row since the last row write is written as 0.
 
 Carrier settings
 ^^^^^^^^^^^^^^^^
@@ -422,15 +422,20 @@ section 4.13):
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` with all-0
 and all-1 words. The two-port FIFO banks run it twice, writing through port A
 and reading through port B, then the other way round. The longest run, on a
-FIFO bank, takes about 10,300 cycles of ``clk``. ``bist_done`` then rises and
-stays high until the run bit is cleared.
+FIFO bank, takes 10,246 cycles of ``clk`` from the synchronized run bit.
+``bist_done`` then rises.
 
 Writing 0 to the run bit ends BIST. The macros leave BIST mode with one idle
 cycle on each side of the change, and the functional logic then restarts as
 after ``rst_n``: no carrier is enabled, and the coefficient rows and carrier
 settings must be written again, because BIST overwrote every macro.
 ``bist_done`` and ``bist_fail`` keep the last run's result until the next run
-starts or ``rst_n``.
+starts, or until ``rst_n`` is asserted while no run is active.
+
+At power-up, assert ``rst_n`` and ``trst_n`` together. The BIST engine is
+reset only when both are low, so that either reset alone leaves a run to end
+in order. Asserting both together during a run stops it at once, without the
+idle cycles around the ``BIST_EN`` change.
 
 Resets
 ------
@@ -478,11 +483,15 @@ Meeting requests
        first sample after the write.
    * - Settings write and unclaimed samples
      - The samples are discarded, as the rules above say.
+   * - Settings write and a claim of the same carrier in one cycle
+     - The claim counts as made before the write, so that burst runs on the
+       old settings.
    * - Coefficient row write and an interpolant that reads the row
-     - The interpolant sees the whole old row or the whole new row. A row
-       waits at most one cycle. When a second row completes while the first
-       still waits, the processing pipeline holds one cycle, and no beat is
-       lost.
+     - The interpolant sees the whole old row or the whole new row. The row
+       is written in the first cycle in which the interpolator reads no row.
+       If the interpolator reads in every cycle for TAPS-3 cycles after the
+       row completes, the processing pipeline holds for one cycle to let the
+       row in. No beat is lost.
    * - Context restore and write-back of the same carrier
      - Invisible at the ports. A carrier picked again straight after its own
        burst continues in place, and its results are as defined above.

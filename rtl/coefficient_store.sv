@@ -1,0 +1,117 @@
+// Coefficient rows in two macros
+
+module coefficient_store #(
+  parameter int TAPS = 6
+) (
+  input  logic                 clk,
+  input  logic                 pipe_clk,
+  input  logic                 rst_n,
+
+  // interpolator read, decided in the cycle of the access
+  input  logic                 read_enable,
+  input  logic [5:0]           read_row,
+  input  logic                 capture,
+  output logic [16*TAPS-1:0]   coefficients,
+
+  // row write from the configuration decoder
+  input  logic                 write_valid,
+  input  logic [5:0]           write_row,
+  input  logic [127:0]         write_data,
+  output logic                 hold,
+
+  input  logic                 bist_enable,
+  input  logic                 bist_mem_enable,
+  input  logic                 bist_write_enable,
+  input  logic                 bist_read_enable,
+  input  logic [5:0]           bist_address,
+  input  logic                 bist_pattern,
+  output logic [127:0]         bist_read_data
+);
+
+  // The decoder keeps the row data for at least TAPS-2 cycles after its
+  // pulse, so a row may wait until age TAPS-3 and then holds the pipeline.
+  localparam int LAST_AGE = TAPS - 3;
+
+  logic       pending_q;
+  logic [5:0] row_q;
+  logic [2:0] age_q;
+  logic       write_now;
+  logic       mem_enable;
+  logic [5:0] address;
+  logic [127:0] read_data;
+
+  assign write_now = pending_q & !read_enable;
+  assign mem_enable = read_enable | write_now;
+  assign address = read_enable ? read_row : row_q;
+
+  // wait for a cycle without a read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_q <= 1'b0;
+      row_q <= '0;
+      age_q <= '0;
+    end else if (write_valid) begin
+      pending_q <= 1'b1;
+      row_q <= write_row;
+      age_q <= '0;
+    end else if (write_now) begin
+      pending_q <= 1'b0;
+    end else if (pending_q) begin
+      age_q <= age_q + 3'd1;
+    end
+  end
+
+  // hold the pipeline in the last cycle the data is valid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= pending_q & !write_now & !write_valid & (32'(age_q) + 1 == LAST_AGE);
+    end
+  end
+
+  // both macros in one access
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    sram_1p_64x64 u_sram (
+      .clk              (clk),
+      .mem_enable       (mem_enable),
+      .write_enable     (write_now),
+      .read_enable      (read_enable),
+      .address          (address),
+      .write_data       (write_data[64*m +: 64]),
+      .bit_mask         ({64{1'b1}}),
+      .read_data        (read_data[64*m +: 64]),
+      .bist_enable      (bist_enable),
+      .bist_mem_enable  (bist_mem_enable),
+      .bist_write_enable(bist_write_enable),
+      .bist_read_enable (bist_read_enable),
+      .bist_address     (bist_address),
+      .bist_pattern     (bist_pattern)
+    );
+  end
+
+  assign bist_read_data = read_data;
+
+  // The macro keeps its output until the next read, and reads happen only
+  // when the pipeline advances, so the capture may follow a hold.
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficients <= '0;
+    end else if (capture) begin
+      coefficients <= read_data[16*TAPS-1:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (write_valid) begin
+      single_row_pending : assert (!pending_q);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pending_q) begin
+      written_in_time : assert (32'(age_q) <= LAST_AGE);
+    end
+  end
+
+endmodule

@@ -1,0 +1,125 @@
+// Per-carrier FIFO counters and bank writes
+
+module fifo_control (
+  input  logic           clk,
+  input  logic           rst_n,
+
+  input  logic           sample_valid,
+  input  logic [5:0]     sample_carrier,
+  input  logic [23:0]    sample_data,
+
+  input  logic           claim_valid,
+  input  logic [5:0]     claim_carrier,
+  input  logic           complete_valid,
+  input  logic [5:0]     complete_carrier,
+  input  logic           settings_valid,
+  input  logic [5:0]     settings_carrier,
+
+  output logic [64*7-1:0] unclaimed_counts,
+  output logic [63:0]    claim_half,
+  output logic [63:0]    drop,
+
+  output logic [7:0]     write_select,
+  output logic [8:0]     write_address,
+  output logic [23:0]    write_data
+);
+
+  // Each carrier keeps its FIFO as two halves of 32 slots. claimed_q counts
+  // the whole groups taken by bursts (0 to 2), so the stored count is
+  // 32 * claimed_q + unclaimed_q and need not be kept.
+  logic        head_q [64];
+  logic [1:0]  claimed_q [64];
+  logic [6:0]  unclaimed_q [64];
+  logic        enabled_q [64];
+  logic        drop_q [64];
+
+  logic        claim_hit;
+  logic        complete_hit;
+  logic        settings_hit;
+  logic        head;
+  logic [1:0]  claimed;
+  logic [6:0]  unclaimed;
+  logic        enabled;
+  logic        head_seen;
+  logic [1:0]  claimed_seen;
+  logic [6:0]  unclaimed_seen;
+  logic [6:0]  stored;
+  logic        accept;
+  logic [5:0]  slot;
+
+  // look up the sample's carrier
+  assign head      = head_q[sample_carrier];
+  assign claimed   = claimed_q[sample_carrier];
+  assign unclaimed = unclaimed_q[sample_carrier];
+  assign enabled   = enabled_q[sample_carrier];
+
+  assign claim_hit    = claim_valid & (claim_carrier == sample_carrier);
+  assign complete_hit = complete_valid & (complete_carrier == sample_carrier);
+  assign settings_hit = settings_valid & (settings_carrier == sample_carrier);
+
+  // Apply the other events of this cycle first, so that a write sees the
+  // slots freed by a completion and the samples discarded by a settings write.
+  always_comb begin
+    head_seen      = head ^ complete_hit;
+    claimed_seen   = claimed + {1'b0, claim_hit} - {1'b0, complete_hit};
+    unclaimed_seen = unclaimed - (claim_hit ? 7'd32 : 7'd0);
+    if (settings_hit) begin
+      unclaimed_seen = '0;
+    end
+  end
+
+  assign stored = {claimed_seen, 5'b00000} + unclaimed_seen;
+  assign accept = sample_valid & (enabled | settings_hit) & (stored != 7'd64);
+  assign slot   = {head_seen ^ claimed_seen[0] ^ unclaimed_seen[5], unclaimed_seen[4:0]};
+
+  // update every carrier's counters
+  for (genvar c = 0; c < 64; c++) begin : g_carrier
+    logic       claim_c;
+    logic       complete_c;
+    logic       settings_c;
+    logic       sample_c;
+    logic [6:0] unclaimed_c;
+
+    assign claim_c    = claim_valid & (claim_carrier == 6'(c));
+    assign complete_c = complete_valid & (complete_carrier == 6'(c));
+    assign settings_c = settings_valid & (settings_carrier == 6'(c));
+    assign sample_c   = sample_valid & (sample_carrier == 6'(c));
+
+    always_comb begin
+      unclaimed_c = unclaimed_q[c] - (claim_c ? 7'd32 : 7'd0);
+      if (settings_c) begin
+        unclaimed_c = '0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_q[c]      <= 1'b0;
+        claimed_q[c]   <= '0;
+        unclaimed_q[c] <= '0;
+        enabled_q[c]   <= 1'b0;
+        drop_q[c]      <= 1'b0;
+      end else begin
+        head_q[c]      <= head_q[c] ^ complete_c;
+        claimed_q[c]   <= claimed_q[c] + {1'b0, claim_c} - {1'b0, complete_c};
+        unclaimed_q[c] <= unclaimed_c + {6'b000000, sample_c & accept};
+        enabled_q[c]   <= enabled_q[c] | settings_c;
+        drop_q[c]      <= (drop_q[c] & ~settings_c) | (sample_c & ~accept);
+      end
+    end
+
+    assign unclaimed_counts[7*c +: 7] = unclaimed_q[c];
+    assign claim_half[c]              = head_q[c] ^ claimed_q[c][0];
+    assign drop[c]                    = drop_q[c];
+  end
+
+  // write the accepted sample to bank c mod 8
+  always_comb begin
+    write_select = '0;
+    write_select[sample_carrier[2:0]] = accept;
+  end
+
+  assign write_address = {sample_carrier[5:3], slot};
+  assign write_data    = sample_data;
+
+endmodule

@@ -1,0 +1,312 @@
+// March C- memory BIST engine
+
+module mbist_controller (
+  input  logic         clk,
+  input  logic         test_reset_n,
+  input  logic         result_reset_n,
+
+  input  logic         run,
+  output logic         busy,
+
+  output logic         bist_enable,
+
+  output logic         bank_a_mem_enable,
+  output logic         bank_a_write_enable,
+  output logic         bank_a_read_enable,
+  output logic         bank_b_mem_enable,
+  output logic         bank_b_write_enable,
+  output logic         bank_b_read_enable,
+  output logic [8:0]   bank_address,
+  output logic         bank_pattern,
+  input  logic [7:0]   bank_a_all_ones,
+  input  logic [7:0]   bank_a_any_one,
+  input  logic [7:0]   bank_b_all_ones,
+  input  logic [7:0]   bank_b_any_one,
+
+  output logic         small_mem_enable,
+  output logic         small_write_enable,
+  output logic         small_read_enable,
+  output logic [5:0]   small_address,
+  output logic         small_pattern,
+  input  logic [7*64-1:0] small_read_data,
+
+  output logic         done,
+  output logic [14:0]  fail
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ENTER,
+    SETTLE,
+    RUN,
+    DRAIN,
+    FINISHED,
+    EXIT_IDLE,
+    EXIT_DISABLE
+  } state_t;
+
+  localparam logic [2:0] LAST_ELEMENT = 3'd5;
+
+  state_t      state_q;
+  logic        busy_q;
+  logic        bist_enable_q;
+  logic        pass_q;
+  logic [2:0]  element_q;
+  logic        second_q;
+  logic [8:0]  address_q;
+  logic [1:0]  drain_q;
+
+  logic        two_ops;
+  logic        down;
+  logic        is_read;
+  logic        is_write;
+  logic        write_value;
+  logic        read_value;
+  logic        last_address;
+  logic        small_active;
+  logic        issue;
+
+  logic        a_write_q;
+  logic        a_read_q;
+  logic        b_write_q;
+  logic        b_read_q;
+  logic        small_write_q;
+  logic        small_read_q;
+  logic [8:0]  op_address_q;
+  logic        pattern_q;
+
+  logic        bank_check1_q;
+  logic        bank_check2_q;
+  logic        small_check1_q;
+  logic        small_check2_q;
+  logic        expect1_q;
+  logic        expect2_q;
+  logic        port_a1_q;
+  logic        port_a2_q;
+  logic [6:0]  small_all_ones_q;
+  logic [6:0]  small_any_one_q;
+  logic [7:0]  bank_all_ones;
+  logic [7:0]  bank_any_one;
+  logic [7:0]  bank_mismatch;
+  logic [6:0]  small_mismatch;
+
+  logic        done_q;
+  logic [14:0] fail_q;
+
+  // decode the March C- element
+  // up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+  assign two_ops      = (element_q != 3'd0) & (element_q != LAST_ELEMENT);
+  assign down         = (element_q == 3'd3) | (element_q == 3'd4);
+  assign is_read      = (two_ops & ~second_q) | (element_q == LAST_ELEMENT);
+  assign is_write     = (element_q == 3'd0) | (two_ops & second_q);
+  assign write_value  = (element_q == 3'd1) | (element_q == 3'd3);
+  assign read_value   = (element_q == 3'd2) | (element_q == 3'd4);
+  assign last_address = down ? (address_q == 9'd0) : (address_q == 9'd511);
+  assign issue        = (state_q == RUN) & run;
+
+  // The 64-word macros run the same sweep on the first 64 bank addresses
+  // and rest for the others, so their March order is kept.
+  assign small_active = (address_q[8:6] == 3'b000);
+
+  // sequence entry, run and exit
+  always_ff @(posedge clk or negedge test_reset_n) begin
+    if (!test_reset_n) begin
+      state_q       <= IDLE;
+      busy_q        <= 1'b0;
+      bist_enable_q <= 1'b0;
+      drain_q       <= '0;
+    end else begin
+      case (state_q)
+        IDLE: begin
+          if (run) begin
+            state_q <= ENTER;
+            busy_q  <= 1'b1;
+          end
+        end
+        // The busy flag holds the core in reset. Its asynchronous clear gets
+        // two cycles to reach every functional MEN before BIST_EN rises,
+        // because the reset tree alone can take most of one.
+        ENTER: begin
+          if (!run) begin
+            state_q <= EXIT_IDLE;
+          end else begin
+            state_q <= SETTLE;
+          end
+        end
+        SETTLE: begin
+          if (!run) begin
+            state_q <= EXIT_IDLE;
+          end else begin
+            state_q       <= RUN;
+            bist_enable_q <= 1'b1;
+          end
+        end
+        RUN: begin
+          if (!run) begin
+            state_q <= EXIT_IDLE;
+          end else if (pass_q && element_q == LAST_ELEMENT && last_address) begin
+            state_q <= DRAIN;
+            drain_q <= '0;
+          end
+        end
+        DRAIN: begin
+          drain_q <= drain_q + 2'd1;
+          if (!run) begin
+            state_q <= EXIT_IDLE;
+          end else if (drain_q == 2'd2) begin
+            state_q <= FINISHED;
+          end
+        end
+        FINISHED: begin
+          if (!run) begin
+            state_q <= EXIT_IDLE;
+          end
+        end
+        EXIT_IDLE: begin
+          state_q       <= EXIT_DISABLE;
+          bist_enable_q <= 1'b0;
+        end
+        default: begin
+          state_q <= IDLE;
+          busy_q  <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // step through passes, elements and addresses
+  always_ff @(posedge clk or negedge test_reset_n) begin
+    if (!test_reset_n) begin
+      pass_q    <= 1'b0;
+      element_q <= '0;
+      second_q  <= 1'b0;
+      address_q <= '0;
+    end else if (state_q == IDLE) begin
+      pass_q    <= 1'b0;
+      element_q <= '0;
+      second_q  <= 1'b0;
+      address_q <= '0;
+    end else if (issue) begin
+      if (two_ops && !second_q) begin
+        second_q <= 1'b1;
+      end else begin
+        second_q <= 1'b0;
+        if (!last_address) begin
+          address_q <= down ? address_q - 9'd1 : address_q + 9'd1;
+        end else if (element_q == LAST_ELEMENT) begin
+          pass_q    <= 1'b1;
+          element_q <= '0;
+          address_q <= '0;
+        end else begin
+          element_q <= element_q + 3'd1;
+          address_q <= (element_q == 3'd2 || element_q == 3'd3) ? 9'd511 : 9'd0;
+        end
+      end
+    end
+  end
+
+  // Register the macro controls. Pass 0 writes through port A and reads
+  // through port B, pass 1 the other way. A read keeps its expected value
+  // on the pattern line, which the macro ignores then.
+  always_ff @(posedge clk or negedge test_reset_n) begin
+    if (!test_reset_n) begin
+      a_write_q     <= 1'b0;
+      a_read_q      <= 1'b0;
+      b_write_q     <= 1'b0;
+      b_read_q      <= 1'b0;
+      small_write_q <= 1'b0;
+      small_read_q  <= 1'b0;
+      op_address_q  <= '0;
+      pattern_q     <= 1'b0;
+    end else begin
+      a_write_q     <= issue & ~pass_q & is_write;
+      a_read_q      <= issue & pass_q & is_read;
+      b_write_q     <= issue & pass_q & is_write;
+      b_read_q      <= issue & ~pass_q & is_read;
+      small_write_q <= issue & small_active & is_write;
+      small_read_q  <= issue & small_active & is_read;
+      if (issue) begin
+        op_address_q <= address_q;
+        pattern_q    <= is_write ? write_value : read_value;
+      end
+    end
+  end
+
+  // Compare two cycles after the read: the macro reads at the next edge and
+  // its output is captured at the one after.
+  always_ff @(posedge clk or negedge test_reset_n) begin
+    if (!test_reset_n) begin
+      bank_check1_q    <= 1'b0;
+      bank_check2_q    <= 1'b0;
+      small_check1_q   <= 1'b0;
+      small_check2_q   <= 1'b0;
+      expect1_q        <= 1'b0;
+      expect2_q        <= 1'b0;
+      port_a1_q        <= 1'b0;
+      port_a2_q        <= 1'b0;
+      small_all_ones_q <= '0;
+      small_any_one_q  <= '0;
+    end else begin
+      bank_check1_q  <= a_read_q | b_read_q;
+      bank_check2_q  <= bank_check1_q;
+      small_check1_q <= small_read_q;
+      small_check2_q <= small_check1_q;
+      expect1_q      <= pattern_q;
+      expect2_q      <= expect1_q;
+      port_a1_q      <= a_read_q;
+      port_a2_q      <= port_a1_q;
+      for (int m = 0; m < 7; m++) begin
+        small_all_ones_q[m] <= &small_read_data[64*m +: 64];
+        small_any_one_q[m]  <= |small_read_data[64*m +: 64];
+      end
+    end
+  end
+
+  assign bank_all_ones  = port_a2_q ? bank_a_all_ones : bank_b_all_ones;
+  assign bank_any_one   = port_a2_q ? bank_a_any_one : bank_b_any_one;
+  assign bank_mismatch  = expect2_q ? ~bank_all_ones : bank_any_one;
+  assign small_mismatch = expect2_q ? ~small_all_ones_q : small_any_one_q;
+
+  // keep the result until the next run or a core reset
+  always_ff @(posedge clk or negedge result_reset_n) begin
+    if (!result_reset_n) begin
+      done_q <= 1'b0;
+      fail_q <= '0;
+    end else if (state_q == IDLE && run) begin
+      done_q <= 1'b0;
+      fail_q <= '0;
+    end else begin
+      if (state_q == DRAIN && drain_q == 2'd2) begin
+        done_q <= 1'b1;
+      end
+      if (bank_check2_q) begin
+        fail_q[7:0] <= fail_q[7:0] | bank_mismatch;
+      end
+      if (small_check2_q) begin
+        fail_q[14:8] <= fail_q[14:8] | small_mismatch;
+      end
+    end
+  end
+
+  assign busy        = busy_q;
+  assign bist_enable = bist_enable_q;
+
+  assign bank_a_mem_enable   = a_write_q | a_read_q;
+  assign bank_a_write_enable = a_write_q;
+  assign bank_a_read_enable  = a_read_q;
+  assign bank_b_mem_enable   = b_write_q | b_read_q;
+  assign bank_b_write_enable = b_write_q;
+  assign bank_b_read_enable  = b_read_q;
+  assign bank_address        = op_address_q;
+  assign bank_pattern        = pattern_q;
+
+  assign small_mem_enable   = small_write_q | small_read_q;
+  assign small_write_enable = small_write_q;
+  assign small_read_enable  = small_read_q;
+  assign small_address      = op_address_q[5:0];
+  assign small_pattern      = pattern_q;
+
+  assign done = done_q;
+  assign fail = fail_q;
+
+endmodule
