@@ -1,0 +1,49 @@
+# Tool commands of the build
+
+THREADS ?= 8
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# Cells from the layout platform, macros from the kit
+CELL_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SLOW_LIBERTY := $(CELL_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Synthesis: OUT_DIR TAPS SDC
+SYNTH_SCRIPT := tools/synth.tcl
+synth_command = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(3) $(RTL_FILES)
+
+# Timing of a netlist in one mode: NETLIST MODE REPORT_DIR SDC
+sta_command = NETLIST=$(1) TIMING_MODE=$(2) REPORT_DIR=$(3) SDC_FILE=$(4) \
+	$(PNR) -threads $(THREADS) -exit -log $(3)/timing.log scripts/report_timing.tcl
+
+# Fail on constraints that name nothing: LOG
+sdc_unmatched = ! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
+
+# Layout step: SCRIPT LOG
+pnr_command = $(PNR) -threads $(THREADS) -exit -log $(2) $(1)
+
+# Pictures and the GDS merge
+OPENROAD_RUN := openroad -no_init -no_splash -threads $(THREADS) -exit
+KLAYOUT_RUN := klayout -zz
+
+# Equivalence reference from the RTL: OUT TAPS [REMOVED_PORTS]
+reference_command = $(SYNTH) ref --top kottayam_str $(addprefix --lib ,$(SLOW_LIBERTY)) -G TAPS=$(2) \
+	$(addprefix --remove-port ,$(3)) -o $(1) --findings $(1).findings $(RTL_FILES)
+
+# Equivalence job from its template: TEMPLATE JOB
+comma := ,
+empty :=
+space := $(empty) $(empty)
+equiv_job = sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SLOW_LIBERTY)))|" \
+	-e "s|@THREADS@|$(THREADS)|" $(1) > $(2)
+
+# Equivalence run in a real folder whose inputs lie in in/: DIR
+equiv_command = cd $(1) && $(EQUIV) --config job.yaml
+EQUIV_SYNTH_JOB := tools/eqcheck/synth.yaml.in
+EQUIV_LAYOUT_JOB := tools/eqcheck/layout.yaml.in
