@@ -1,0 +1,177 @@
+# Kottayam-STR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+TOP := kottayam_str
+TAPS ?= 6
+BUILD := build
+SYNTH_DIR ?= $(BUILD)/synth
+EQUIV_DIR := $(shell readlink -f $(BUILD))/eqcheck
+SIGNOFF_DIR := $(BUILD)/signoff
+CONFIG := signoff/$(TOP).toml
+SDC := constraints/$(TOP).sdc
+MODES := func shift mbist
+RTL_FILES ?= $(shell python3 scripts/design_files.py design.json)
+
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACED_DEF = $(LAYOUT_DIR)/place.def
+PLACED_NETLIST = $(LAYOUT_DIR)/place.v
+
+.PHONY: all synth floorplan place cts route gds eqcheck eqcheck-layout signoff-early \
+	signoff-early-synth check-floorplan check-bist-entry ci ci-function signoff clean FORCE
+
+all: gds
+
+# Synthesis
+synth: $(NETLIST) $(SYNTH_DIR)/cells.txt $(foreach mode,$(MODES),$(SYNTH_DIR)/timing/$(mode)/summary.txt)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files (design.json)"; exit 1; }
+	@python3 scripts/stamp.py $@ $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(SLOW_LIBERTY) TAPS=$(TAPS)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "synth: TAPS=$(TAPS), log in $(SYNTH_DIR)/synth.log"
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synth_command,$(SYNTH_DIR),$(TAPS),$(SDC)) 2>&1 | tee $(SYNTH_DIR)/synth.log | grep -E '^(synthesis:|ERROR|Warning|Note: \[FLOW-04)'
+	@test -s $@
+
+$(SYNTH_DIR)/cells.txt: $(NETLIST)
+	python3 scripts/count_cells.py $< --liberty $(SLOW_LIBERTY) --json $(SYNTH_DIR)/cells.json | tee $@
+
+# Synthesis timing, one session a mode
+$(SYNTH_DIR)/timing/inputs.sha: FORCE | $(NETLIST)
+	@python3 scripts/stamp.py $@ $(NETLIST) $(SDC) scripts/report_timing.tcl
+
+$(SYNTH_DIR)/timing/%/summary.txt: $(SYNTH_DIR)/timing/inputs.sha
+	@mkdir -p $(@D)
+	$(call sta_command,$(NETLIST),$*,$(@D),$(SDC)) > /dev/null
+	@$(call sdc_unmatched,$(@D)/timing.log) || { echo "timing: constraints name nothing in mode $*"; exit 1; }
+	@echo "timing: mode $*"; cat $@
+
+# Layout, one session a stage, each from the database of the one before
+LAYOUT_DIR := $(BUILD)/flow
+LAYOUT_NETLIST := $(NETLIST)
+include flow/layout.mk
+
+floorplan place cts route gds: %: $(LAYOUT_DIR)/%.done
+
+$(LAYOUT_DIR)/floorplan.sha: FORCE | $(NETLIST)
+	@python3 scripts/stamp.py $@ $(NETLIST) $(LAYOUT_SETUP) flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl
+
+$(LAYOUT_DIR)/floorplan.done: $(LAYOUT_DIR)/floorplan.sha
+	@echo "layout: floorplan"
+	$(call layout_stage,flow/floorplan.tcl,,floorplan)
+	@$(call sdc_unmatched,$(LAYOUT_DIR)/logs/floorplan.log) || { echo "layout: constraints name nothing"; exit 1; }
+	$(call layout_picture,floorplan)
+	cp $< $@
+
+$(LAYOUT_DIR)/place.sha: FORCE | $(LAYOUT_DIR)/floorplan.done
+	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/floorplan.done $(LAYOUT_SETUP) flow/place.tcl
+
+$(LAYOUT_DIR)/place.done: $(LAYOUT_DIR)/place.sha
+	@echo "layout: placement and scan chains"
+	$(call layout_stage,flow/place.tcl,$(LAYOUT_DIR)/floorplan.odb,place)
+	@$(call sdc_unmatched,$(LAYOUT_DIR)/logs/place.log) || { echo "layout: constraints name nothing"; exit 1; }
+	$(call layout_picture,place)
+	cp $< $@
+
+$(LAYOUT_DIR)/cts.sha: FORCE | $(LAYOUT_DIR)/place.done
+	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/place.done $(LAYOUT_SETUP) flow/cts.tcl
+
+$(LAYOUT_DIR)/cts.done: $(LAYOUT_DIR)/cts.sha
+	@echo "layout: clock tree"
+	$(call layout_stage,flow/cts.tcl,$(LAYOUT_DIR)/place.odb,cts)
+	$(call layout_picture,cts)
+	cp $< $@
+
+$(LAYOUT_DIR)/route.sha: FORCE | $(LAYOUT_DIR)/cts.done
+	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/cts.done $(LAYOUT_SETUP) flow/route.tcl
+
+$(LAYOUT_DIR)/route.done: $(LAYOUT_DIR)/route.sha
+	@echo "layout: routing"
+	$(call layout_stage,flow/route.tcl,$(LAYOUT_DIR)/cts.odb,route,CLOCK_TREE_BUILT=1)
+	cp $< $@
+
+$(LAYOUT_DIR)/gds.sha: FORCE | $(LAYOUT_DIR)/route.done
+	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/route.done $(LAYOUT_SETUP) flow/finish.tcl flow/gds_merge.py
+
+$(LAYOUT_DIR)/gds.done: $(LAYOUT_DIR)/gds.sha
+	@echo "layout: fill, final timing and GDS"
+	$(call layout_stage,flow/finish.tcl,$(LAYOUT_DIR)/route.odb,final,CLOCK_TREE_BUILT=1)
+	$(call layout_picture,final)
+	$(KLAYOUT_RUN) -rd def_file=$(LAYOUT_DIR)/final.def -rd out_file=$(LAYOUT_DIR)/final.gds \
+		-rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds_files="$(GDS_FILES)" \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r flow/gds_merge.py > $(LAYOUT_DIR)/logs/gds.log 2>&1
+	cp $< $@
+
+# Floorplan and scan targets on the placed design
+check-floorplan: place
+	$(call layout_stage,scripts/check_floorplan.tcl,$(LAYOUT_DIR)/place.odb,check_floorplan)
+
+# BIST entry through the asynchronous clears, on the clock tree
+BIST_ENTRY_CYCLES ?= 2
+check-bist-entry: cts
+	$(call layout_stage,scripts/check_bist_entry.tcl,$(LAYOUT_DIR)/cts.odb,check_bist_entry,\
+		TIMING_MODE=mbist CLOCK_TREE_BUILT=1 BIST_ENTRY_CYCLES=$(BIST_ENTRY_CYCLES))
+
+# Equivalence of the synthesized netlist with the RTL
+eqcheck: $(EQUIV_DIR)/synth/passed
+
+$(EQUIV_DIR)/synth/inputs.sha: FORCE | $(NETLIST)
+	@python3 scripts/stamp.py $@ $(NETLIST) $(RTL_FILES) $(EQUIV_SYNTH_JOB) TAPS=$(TAPS)
+
+$(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth/inputs.sha
+	rm -rf $(@D)/in $@
+	mkdir -p $(@D)/in
+	$(call reference_command,$(@D)/in/reference.v,$(TAPS))
+	cp $(NETLIST) $(@D)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+	$(call equiv_job,$(EQUIV_SYNTH_JOB),$(@D)/job.yaml)
+	$(call equiv_command,$(@D))
+	cp $< $@
+
+# Equivalence of the placed, scan-stitched netlist with the RTL
+eqcheck-layout: $(EQUIV_DIR)/layout/passed
+
+$(EQUIV_DIR)/layout/inputs.sha: FORCE | $(LAYOUT_DIR)/place.done
+	@python3 scripts/stamp.py $@ $(PLACED_NETLIST) $(RTL_FILES) $(EQUIV_LAYOUT_JOB) TAPS=$(TAPS)
+
+$(EQUIV_DIR)/layout/passed: $(EQUIV_DIR)/layout/inputs.sha
+	rm -rf $(@D)/in $@
+	mkdir -p $(@D)/in
+	$(call reference_command,$(@D)/in/reference.v,$(TAPS),scan_out)
+	python3 scripts/drop_output.py $(PLACED_NETLIST) $(@D)/in/netlist.v --port scan_out
+	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+	$(call equiv_job,$(EQUIV_LAYOUT_JOB),$(@D)/job.yaml)
+	$(call equiv_command,$(@D))
+	cp $< $@
+
+# Constraint checks before routing
+signoff-early: place
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
+
+signoff-early-synth: $(NETLIST)
+	signoff run $(CONFIG) --early $(NETLIST) --out $(SIGNOFF_DIR)/early-synth
+
+# Checks of every landing
+ci: ci-function place check-floorplan eqcheck-layout signoff-early
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/function
+
+# Full sign-off from a clean build
+signoff: clean
+	$(MAKE) gds
+	signoff run $(CONFIG)
+	$(MAKE) check-floorplan check-bist-entry
+
+# Remove the stages that make builds, and leave other runs in the layout folder alone
+clean:
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(SIGNOFF_DIR) $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	rm -f $(foreach stage,floorplan place cts global_route route gds final,$(addprefix $(LAYOUT_DIR)/$(stage).,sha done odb def v png gds))
+
+FORCE:

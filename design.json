@@ -1,0 +1,50 @@
+{
+  "top": "kottayam_str",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/bit_sync.sv",
+    "rtl/sram_1p_64x64.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/input_stage.sv",
+    "rtl/config_decoder.sv",
+    "rtl/fifo_control.sv",
+    "rtl/fifo_bank.sv",
+    "rtl/read_mux.sv",
+    "rtl/nco.sv",
+    "rtl/interpolator.sv",
+    "rtl/gardner_detector.sv",
+    "rtl/loop_filter.sv",
+    "rtl/coefficient_store.sv",
+    "rtl/context_store.sv",
+    "rtl/scheduler.sv",
+    "rtl/burst_processor.sv",
+    "rtl/output_stage.sv",
+    "rtl/tap_controller.sv",
+    "rtl/mbist_controller.sv",
+    "rtl/kottayam_str.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.7, "target_ns": 8.7},
+    {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "kottayam_str_tb",
+    "files": ["model/str_model_pkg.sv", "tb/kottayam_str_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/*.hex"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/str_model_pkg.sv",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings", "sdc": ["constraints/kottayam_str.sdc"]},
+  "goal": {"figure": "bench_burst_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst", "doc/design_review.rst"]}
+}

@@ -1,0 +1,333 @@
+# Floorplan and scan check
+
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+# Targets of the specification and the plan
+set target_utilization 52.0
+set utilization_tolerance 2.0
+set target_aspect 1.4
+set aspect_tolerance 0.01
+set least_channel 80.0
+set target_chains 8
+set chain_balance_pct 2.0
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set supply_pin_layer TopMetal1
+set taps_per_edge 5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc result {ok text} {
+  if {$ok} {
+    puts "check_floorplan: pass  $text"
+  } else {
+    puts "check_floorplan: FAIL  $text"
+    incr ::failures
+  }
+}
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Settings of the flow
+puts "check_floorplan: settings"
+result [expr {$::env(CORE_UTILIZATION) == $target_utilization}] "CORE_UTILIZATION is $::env(CORE_UTILIZATION)%, target $target_utilization%"
+result [expr {$::env(CORE_ASPECT_RATIO) == $target_aspect}] "CORE_ASPECT_RATIO is $::env(CORE_ASPECT_RATIO), target $target_aspect"
+result [expr {$::env(MACRO_CHANNEL) >= $least_channel}] "MACRO_CHANNEL is $::env(MACRO_CHANNEL) um, at least $least_channel"
+result [expr {$::env(STACK_CHANNEL) >= $least_channel}] "STACK_CHANNEL is $::env(STACK_CHANNEL) um, at least $least_channel"
+result [expr {$::env(SCAN_CHAINS) == $target_chains}] "SCAN_CHAINS is $::env(SCAN_CHAINS), target $target_chains"
+result [expr {$::env(MIN_ROUTING_LAYER) eq [lindex $signal_layers 0] && $::env(MAX_ROUTING_LAYER) eq [lindex $signal_layers end]}] \
+  "routing layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), target [lindex $signal_layers 0] to [lindex $signal_layers end]"
+
+# Utilization and outline
+puts "check_floorplan: outline and utilization"
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set cell_area 0.0
+set macro_area 0.0
+set placed 0
+set unplaced 0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+  if {[$inst isPlaced]} {
+    incr placed
+  } else {
+    incr unplaced
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+  "utilization [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2), target $target_utilization +- $utilization_tolerance"
+set aspect [expr {double([$core dy]) / [$core dx]}]
+result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] "core [format %.1f [um [$core dx]]] x [format %.1f [um [$core dy]]] um, height over width [format %.3f $aspect]"
+result [expr {$unplaced == 0}] "$placed instances placed, $unplaced unplaced"
+
+# Macro orientation, edges and channels
+puts "check_floorplan: macros"
+set edge_slack [ord::microns_to_dbu 1.0]
+set channel_dbu [ord::microns_to_dbu $least_channel]
+foreach macro $macros {
+  set name [$macro getName]
+  set orient [$macro getOrient]
+  result [expr {$orient in {R0 MX}}] "$name is $orient, R0 or MX"
+  set box [$macro getBBox]
+  set east [$core xMax]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$other_box xMin] >= [$box xMax] && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      set east [expr {min($east, [$other_box xMin] - [ord::microns_to_dbu $::env(MACRO_GAP)])}]
+    }
+  }
+  result [expr {abs($east - [$box xMax]) <= $edge_slack}] "$name is flush east, with the east edge or its neighbour in the row"
+
+  # The pin edge is the bottom of an R0 macro and the top of an MX macro; nothing may lie closer across it than a channel.
+  set facing_ok 1
+  foreach other $macros {
+    if {$other eq $macro} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {$orient eq "R0" && [$other_box yMax] <= [$box yMin] && [$box yMin] - [$other_box yMax] < $channel_dbu} {
+      set facing_ok 0
+    }
+    if {$orient eq "MX" && [$other_box yMin] >= [$box yMax] && [$other_box yMin] - [$box yMax] < $channel_dbu} {
+      set facing_ok 0
+    }
+  }
+  if {$orient eq "R0"} {
+    set facing_ok [expr {$facing_ok && [$box yMin] - [$core yMin] >= $channel_dbu}]
+  } else {
+    set facing_ok [expr {$facing_ok && [$core yMax] - [$box yMax] >= $channel_dbu}]
+  }
+  result $facing_ok "$name has a channel of at least $least_channel um at its pin edge"
+}
+
+# Keep-outs around macros
+puts "check_floorplan: keep-outs"
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set intruders 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  foreach inst $cells {
+    set cell_box [$inst getBBox]
+    if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+      incr intruders
+    }
+  }
+}
+result [expr {$intruders == 0}] "$intruders cells within $::env(MACRO_HALO) um of a macro"
+result [expr {[llength [$block getBlockages]] > 0}] "[llength [$block getBlockages]] placement blockages between macros"
+
+# Pin sides and order
+puts "check_floorplan: pins"
+proc pin_center {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc bus_bits {pattern} {
+  set bits {}
+  foreach port [get_ports $pattern] {
+    set index -1
+    regexp {\[(\d+)\]$} [get_name $port] -> index
+    lappend bits [list $index [get_name $port]]
+  }
+  set names {}
+  foreach bit [lsort -integer -decreasing -index 0 $bits] {
+    lappend names [lindex $bit 1]
+  }
+  return $names
+}
+set die [$block getDieArea]
+set clock [pin_center clk]
+result [expr {[llength $clock] == 2 && [lindex $clock 0] - [$die xMin] <= $edge_slack}] "clk on the west edge"
+set west_order {}
+foreach group {in_valid in_config in_carrier* in_i* in_q* clk out_valid out_ready out_midpoint out_carrier* out_i* out_q*} {
+  lappend west_order {*}[bus_bits $group]
+}
+set previous_y [$die yMax]
+set order_ok 1
+set side_ok 1
+foreach name $west_order {
+  lassign [pin_center $name] x y
+  if {$x eq "" || $x - [$die xMin] > $edge_slack} {
+    set side_ok 0
+    puts "check_floorplan: $name is not on the west edge"
+    continue
+  }
+  if {$y >= $previous_y} {
+    set order_ok 0
+    puts "check_floorplan: $name is out of order"
+  }
+  if {[string match in_* $name] && $y <= [lindex $clock 1]} {
+    set side_ok 0
+  }
+  if {[string match out_* $name] && $y >= [lindex $clock 1]} {
+    set side_ok 0
+  }
+  set previous_y $y
+}
+result $side_ok "[llength $west_order] stream pins on the west edge, inputs north of clk and results south"
+result $order_ok "stream pins in bit order from north to south"
+set bank_west [$core xMax]
+foreach macro $macros {
+  set bank_west [expr {min($bank_west, [[$macro getBBox] xMin])}]
+}
+set test_ok 1
+foreach name [concat tck tms tdi tdo trst_n scan_en [bus_bits scan_in*] [bus_bits scan_out*] test_mode rst_n] {
+  lassign [pin_center $name] x y
+  if {$x eq "" || $y - [$die yMin] > $edge_slack || $x >= $bank_west} {
+    set test_ok 0
+    puts "check_floorplan: $name is not on the south edge west of the macros"
+  }
+}
+result $test_ok "test pins and rst_n on the south edge west of the macros"
+
+# Supply pins and grid layers
+puts "check_floorplan: power grid"
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  set north 0
+  set south 0
+  set wrong_layer 0
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+          incr wrong_layer
+        }
+        if {[$box yMax] >= [$die yMax]} {
+          incr north
+        }
+        if {[$box yMin] <= [$die yMin]} {
+          incr south
+        }
+      }
+    }
+  }
+  result [expr {$north == $taps_per_edge && $south == $taps_per_edge && $wrong_layer == 0}] \
+    "$net_name has $north north and $south south pins on $supply_pin_layer, target $taps_per_edge each"
+  set top_metal 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+        incr top_metal
+      }
+    }
+  }
+  result [expr {$top_metal == 0}] "$net_name has $top_metal shapes on TopMetal2"
+}
+
+# Scan chains, traced from each scan_in through buffers to scan_out
+puts "check_floorplan: scan chains"
+set scan_cells [dict values [dict create {*}$::env(SCAN_CELL_MAP)]]
+proc passes_data {inst} {
+  set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+}
+proc next_in_chain {net scan_cells} {
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" && [[$inst getMaster] getName] in $scan_cells} {
+        return [list register $inst]
+      }
+      if {[$iterm isInputSignal] && [passes_data $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+set lengths {}
+set chained 0
+set chains_ok 1
+foreach port [bus_bits scan_in*] {
+  set net [[$block findBTerm $port] getNet]
+  set length 0
+  set last ""
+  while {1} {
+    set step [next_in_chain $net $scan_cells]
+    if {[llength $step] == 0} {
+      set chains_ok 0
+      puts "check_floorplan: chain from $port breaks after $length registers"
+      break
+    }
+    lassign $step kind object
+    if {$kind eq "port"} {
+      puts "check_floorplan: $port reaches $object through $length registers"
+      break
+    }
+    incr length
+    set last [$object getName]
+    set net [[$object findITerm Q] getNet]
+    if {$net eq "NULL" || $length > 1000000} {
+      set chains_ok 0
+      break
+    }
+  }
+  lappend lengths $length
+  incr chained $length
+  if {[string match $::env(SYNC_FIRST_STAGE) $last]} {
+    set chains_ok 0
+    puts "check_floorplan: chain from $port ends on the synchronizer stage $last"
+  }
+}
+set registers 0
+foreach register [all_registers -rise_clock $::env(SCAN_CLOCK) -edge_triggered -cells] {
+  if {![[[$block findInst [get_name $register]] getMaster] isBlock]} {
+    incr registers
+  }
+}
+result $chains_ok "every chain runs from scan_in to scan_out"
+result [expr {[llength $lengths] == $target_chains}] "[llength $lengths] chains, target $target_chains"
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set spread [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 100.0}]
+result [expr {$spread <= $chain_balance_pct}] "chain lengths [join $lengths {, }], spread [format %.2f $spread]%, at most $chain_balance_pct%"
+result [expr {$chained == $registers}] "$chained of $registers registers on $::env(SCAN_CLOCK) in the chains"
+
+if {$failures > 0} {
+  puts "check_floorplan: FAILED, $failures checks"
+  exit 1
+}
+puts "check_floorplan: PASSED"

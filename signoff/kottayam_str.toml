@@ -1,0 +1,70 @@
+include = "signoff/kottayam_str.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/kottayam_str.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# functional traffic
+[[mode]]
+name = "func"
+sdc = ["constraints/kottayam_str.sdc"]
+
+# scan shift
+[[mode]]
+name = "shift"
+sdc = ["constraints/kottayam_str.sdc"]
+
+# memory BIST through the TAP
+[[mode]]
+name = "mbist"
+sdc = ["constraints/kottayam_str.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# the platform's copy of this view states DOUT max_capacitance in the wrong unit
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# The stream ports keep their functional budgets in scan shift.
+[[timing.port]]
+name = ["out_ready"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# The scan ports take half the period in the functional and memory BIST modes.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_4"
+load_ff = 20
