@@ -10,7 +10,7 @@ TOP := kottayam_str
 TAPS ?= 6
 BUILD := build
 SYNTH_DIR ?= $(BUILD)/synth
-EQUIV_DIR := $(shell readlink -f $(BUILD))/eqcheck
+EQUIV_DIR := $(shell readlink -f $(BUILD))/equivalence
 SIGNOFF_DIR := $(BUILD)/signoff
 CONFIG := signoff/$(TOP).toml
 SDC := constraints/$(TOP).sdc
@@ -21,7 +21,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts route gds eqcheck eqcheck-layout signoff-early \
+.PHONY: all synth floorplan place cts route gds equivalence equivalence-layout signoff-early \
 	signoff-early-synth check-floorplan check-bist-entry ci ci-function signoff clean FORCE
 
 all: gds
@@ -119,7 +119,7 @@ check-bist-entry: cts
 		TIMING_MODE=mbist CLOCK_TREE_BUILT=1 BIST_ENTRY_CYCLES=$(BIST_ENTRY_CYCLES))
 
 # Equivalence of the synthesized netlist with the RTL
-eqcheck: $(EQUIV_DIR)/synth/passed
+equivalence: $(EQUIV_DIR)/synth/passed
 
 $(EQUIV_DIR)/synth/inputs.sha: FORCE | $(NETLIST)
 	@python3 scripts/stamp.py $@ $(NETLIST) $(RTL_FILES) $(EQUIV_SYNTH_JOB) TAPS=$(TAPS)
@@ -135,7 +135,7 @@ $(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth/inputs.sha
 	cp $< $@
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
-eqcheck-layout: $(EQUIV_DIR)/layout/passed
+equivalence-layout: $(EQUIV_DIR)/layout/passed
 
 $(EQUIV_DIR)/layout/inputs.sha: FORCE | $(LAYOUT_DIR)/place.done
 	@python3 scripts/stamp.py $@ $(PLACED_NETLIST) $(RTL_FILES) $(EQUIV_LAYOUT_JOB) TAPS=$(TAPS)
@@ -158,7 +158,7 @@ signoff-early-synth: $(NETLIST)
 	signoff run $(CONFIG) --early $(NETLIST) --out $(SIGNOFF_DIR)/early-synth
 
 # Checks of every landing
-ci: ci-function place check-floorplan eqcheck-layout signoff-early
+ci: ci-function place check-floorplan equivalence-layout signoff-early
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/function

@@ -11,3 +11,26 @@ synth-3c,synthesis,6,31721,1.350,0.000,-0.797,,,2026092.9,re-sweep; nearest to 3
 synth-3d,synthesis,7,34368,1.350,0.000,-0.799,,,2059032.3,re-sweep
 synth-3e,synthesis,8,36875,1.350,0.000,-0.799,,,2139233.5,re-sweep; sixth context macro
 synth-4,synthesis,6,31051,1.351,0.000,-0.797,,,2019509.9,cells from the layout platform; macros from the kit
+place-1,place,6,29390,-0.500,-0.577,,,,,platform Liberty of the 64x64 macro with a DOUT limit of 6.4e-14 pF; 450 capacitance violations
+place-1b,place,6,29390,0.050,0.000,,,,2099086,kit Liberty for both macros; ideal clocks; utilization 52%
+route-1,cts,6,29390,0.402,0.000,0.100,,,2124164,tree of clk: 3989 sinks; 1307 buffers; skew 954 ps
+route-1,global_route,6,29390,-0.318,-0.682,0.101,4,,2139759,edges without free tracks after the incremental antenna route; hot spot at the context 2/3 channel mouth
+route-1,route,6,29390,-0.986,-1.389,0.053,,0,2139819,extracted; BIST read-back of coefficient macro 0 over 1.2 mm of wire driven by buf_1
+route-2,global_route,6,29390,-1.030,-2.978,0.075,13,,2155584,repair_design -max_wire_length 500
+route-2,route,6,29390,-0.190,-0.452,0.070,,0,2155606,extracted; worst path still the small-macro BIST compare
+route-3a,place,6,29390,-2.160,-4.071,,,,,trial: 20% density in the small-macro channels; wire 6.2 m; rejected
+route-3b,global_route,6,29390,,,,11,,,trial: Metal3 adjustment 0.25; not kept
+route-3c,global_route,6,29390,,,,0,,,trial: 110 um small-macro channels; proposal pending the RTL change
+route-3,route,6,29390,,,,,4223,,repairs after global route left stale guides; extraction refused (RCX-0577)
+route-4,place,6,29390,0.032,0.000,,,,2105754,utilization 52.5%; 8 chains of 492 or 493; floorplan check passes
+route-4,cts,6,29390,0.310,0.000,0.100,,,2129747,
+route-4,global_route,6,29390,-1.030,-2.978,0.075,13,,2155584,repairs and antenna repair inside one incremental global route
+route-4,route,6,29390,-0.190,-0.452,0.070,,0,2155606,extracted; 0 antenna violations; GDS merged; failing ends: small-macro BIST compare
+route-5,place,6,31042,0.418,0.000,,,,,committed RTL from build/synth; core 1706.40 x 2388.96 um; 8 chains of 534 or 535
+route-5,cts,6,31042,0.700,0.000,0.100,,,,
+route-5,global_route,6,31042,-0.768,-2.496,0.103,89,,,62 edges without free tracks before repair; context 2/3 channel mouth; detailed routing stopped at 1240 violations
+route-5b,global_route,6,31042,,,,0,,,trial: 110 um small-macro channels; tightest 134% in the gap between banks 4 and 5
+route-6,place,6,31042,0.087,0.000,,,,,trial: STACK_CHANNEL 110
+route-6,cts,6,31042,0.319,0.000,0.100,,,,
+route-6,global_route,6,31042,-1.197,-8.772,-0.026,0,,,worst: u_fifo_gate enable from the banks' write_enable registers
+route-6,route,6,31042,-0.487,-1.019,-0.023,,0,2206266,extracted; 0 antenna violations; GDS merged; worst: u_mbist_controller.fail_q[5]

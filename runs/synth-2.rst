@@ -73,7 +73,7 @@ asynchronous and bounded by ``set_max_delay``. No constraint matched nothing.
 Equivalence
 -----------
 
-``make eqcheck`` proved the netlist equal to the RTL (exit 0, mode
+``make equivalence`` proved the netlist equal to the RTL (exit 0, mode
 ``replace``, both clocks listed, 15 macros compared at their pins). A copy of
 the netlist with one ``nand2`` turned into a ``nor2`` gave exit 1 and named
 that gate, so the check fails on a wrong netlist.

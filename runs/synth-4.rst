@@ -46,11 +46,11 @@ by both changes.
 The worst endpoint in ``func`` and ``mbist`` is still the capture row of a FIFO
 bank behind the 2P read, and in ``shift`` it is ``tdo`` (+4.406 ns). The
 worst path between flip-flops is now the interpolator's product-pair sum
-(``product_q_q[0][1]`` to ``pair_q_q[0][27]``). ``make eqcheck`` passed.
+(``product_q_q[0][1]`` to ``pair_q_q[0][27]``). ``make equivalence`` passed.
 
 The same netlist was placed with scan chains stitched (``make place``):
 setup WNS +0.035 ns with ideal clocks in the layout mode, and
-``make eqcheck-layout`` proved the placed netlist equal to the RTL with
+``make equivalence-layout`` proved the placed netlist equal to the RTL with
 ``scan_en`` held at 0 and the scan outputs taken off both designs.
 
 Not checked

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
-# Targets of the specification and the plan
+# Set the targets
 set target_utilization 52.0
 set utilization_tolerance 2.0
 set target_aspect 1.4
@@ -30,7 +30,7 @@ proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# Settings of the flow
+# Check the flow settings
 puts "check_floorplan: settings"
 result [expr {$::env(CORE_UTILIZATION) == $target_utilization}] "CORE_UTILIZATION is $::env(CORE_UTILIZATION)%, target $target_utilization%"
 result [expr {$::env(CORE_ASPECT_RATIO) == $target_aspect}] "CORE_ASPECT_RATIO is $::env(CORE_ASPECT_RATIO), target $target_aspect"
@@ -40,7 +40,7 @@ result [expr {$::env(SCAN_CHAINS) == $target_chains}] "SCAN_CHAINS is $::env(SCA
 result [expr {$::env(MIN_ROUTING_LAYER) eq [lindex $signal_layers 0] && $::env(MAX_ROUTING_LAYER) eq [lindex $signal_layers end]}] \
   "routing layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), target [lindex $signal_layers 0] to [lindex $signal_layers end]"
 
-# Utilization and outline
+# Check utilization and outline
 puts "check_floorplan: outline and utilization"
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -73,7 +73,7 @@ set aspect [expr {double([$core dy]) / [$core dx]}]
 result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] "core [format %.1f [um [$core dx]]] x [format %.1f [um [$core dy]]] um, height over width [format %.3f $aspect]"
 result [expr {$unplaced == 0}] "$placed instances placed, $unplaced unplaced"
 
-# Macro orientation, edges and channels
+# Check macro orientation, edges and channels
 puts "check_floorplan: macros"
 set edge_slack [ord::microns_to_dbu 1.0]
 set channel_dbu [ord::microns_to_dbu $least_channel]
@@ -91,7 +91,7 @@ foreach macro $macros {
   }
   result [expr {abs($east - [$box xMax]) <= $edge_slack}] "$name is flush east, with the east edge or its neighbour in the row"
 
-  # The pin edge is the bottom of an R0 macro and the top of an MX macro; nothing may lie closer across it than a channel.
+  # Require a channel of free space across the pin edge, the bottom of an R0 macro and the top of an MX one
   set facing_ok 1
   foreach other $macros {
     if {$other eq $macro} {
@@ -116,7 +116,7 @@ foreach macro $macros {
   result $facing_ok "$name has a channel of at least $least_channel um at its pin edge"
 }
 
-# Keep-outs around macros
+# Check the keep-outs around macros
 puts "check_floorplan: keep-outs"
 set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 set intruders 0
@@ -136,7 +136,7 @@ foreach macro $macros {
 result [expr {$intruders == 0}] "$intruders cells within $::env(MACRO_HALO) um of a macro"
 result [expr {[llength [$block getBlockages]] > 0}] "[llength [$block getBlockages]] placement blockages between macros"
 
-# Pin sides and order
+# Check pin sides and order
 puts "check_floorplan: pins"
 proc pin_center {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
@@ -204,7 +204,7 @@ foreach name [concat tck tms tdi tdo trst_n scan_en [bus_bits scan_in*] [bus_bit
 }
 result $test_ok "test pins and rst_n on the south edge west of the macros"
 
-# Supply pins and grid layers
+# Check supply pins and grid layers
 puts "check_floorplan: power grid"
 foreach net_name {VDD VSS} {
   set bterm [$block findBTerm $net_name]
@@ -239,7 +239,7 @@ foreach net_name {VDD VSS} {
   result [expr {$top_metal == 0}] "$net_name has $top_metal shapes on TopMetal2"
 }
 
-# Scan chains, traced from each scan_in through buffers to scan_out
+# Trace each scan chain from scan_in through buffers to scan_out
 puts "check_floorplan: scan chains"
 set scan_cells [dict values [dict create {*}$::env(SCAN_CELL_MAP)]]
 proc passes_data {inst} {

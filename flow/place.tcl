@@ -1,0 +1,175 @@
+# Placement
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_map [dict create {*}$::env(SCAN_CELL_MAP)]
+set scan_masters [dict values $scan_map]
+
+# Find the registers of the scan clock that have a scan twin
+proc scan_candidates {masters} {
+  set names {}
+  foreach register [all_registers -rise_clock $::env(SCAN_CLOCK) -edge_triggered -cells] {
+    if {[get_property $register ref_name] in $masters} {
+      lappend names [get_name $register]
+    }
+  }
+  return $names
+}
+
+# Swap each register for its scan twin, keeping its name and nets, with the scan enable on SCE.
+# The twin has two more pins, so the instance is made anew rather than given a new master.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach name [scan_candidates [dict keys $scan_map]] {
+  set inst [$block findInst $name]
+  set twin [$db findMaster [dict get $scan_map [[$inst getMaster] getName]]]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$iterm isSpecial] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SCE] connect $scan_enable
+  incr swapped
+}
+global_connect
+puts "scan: $swapped registers swapped for scan cells"
+
+# Place once for wire length alone, to stitch the chains by location
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+
+# Order the scan registers along a serpentine of horizontal bands and cut it into equal chains
+set core [$block getCoreArea]
+set band [ord::microns_to_dbu $::env(SCAN_BAND)]
+set ordered {}
+foreach name [scan_candidates $scan_masters] {
+  set box [[$block findInst $name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row [expr {($y - [$core yMin]) / $band}]
+  set along [expr {$row % 2 == 0 ? $x : -$x}]
+  lappend ordered [list $row $along $name]
+}
+set ordered [lsort -integer -index 1 $ordered]
+set ordered [lsort -integer -index 0 $ordered]
+set total [llength $ordered]
+set chains $::env(SCAN_CHAINS)
+set chain_lists {}
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
+  set members {}
+  foreach entry [lrange $ordered $start [expr {$start + $length - 1}]] {
+    lappend members [lindex $entry 2]
+  }
+  set start [expr {$start + $length}]
+
+  # Move a synchronizer's first stage away from the chain's end, where it would drive scan_out
+  set moves 0
+  while {$moves < [llength $members] - 1 && [string match $::env(SYNC_FIRST_STAGE) [lindex $members end]]} {
+    set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    incr moves
+  }
+  if {[string match $::env(SYNC_FIRST_STAGE) [lindex $members end]]} {
+    error "scan chain $chain ends on the synchronizer stage [lindex $members end]"
+  }
+  lappend chain_lists $members
+}
+
+# Return the net on a register's Q, making one where Q is unused
+proc q_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_q_[$inst getId]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Stitch each chain from scan_in to scan_out, releasing the constant that held scan_out
+set released {}
+set chain 0
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+foreach members $chain_lists {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "no port pair for scan chain $chain"
+  }
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach name $members {
+    set inst [$block findInst $name]
+    [$inst findITerm SCD] connect $previous
+    set previous [q_net $inst]
+  }
+  set old [$scan_out getNet]
+  if {$old ne "NULL"} {
+    $scan_out disconnect
+    lappend released $old
+  }
+  $scan_out connect $previous
+  puts $report "chain $chain length [llength $members] first [lindex $members 0] last [lindex $members end]"
+  foreach name $members {
+    puts $report "  $name"
+  }
+  incr chain
+}
+close $report
+
+# Remove tie cells that only held scan_out
+foreach net [lsort -unique $released] {
+  if {[llength [$net getBTerms]] == 0} {
+    set loads 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+}
+set lengths {}
+foreach members $chain_lists {
+  lappend lengths [llength $members]
+}
+puts "scan: $chains chains of [join $lengths {, }] registers"
+
+# Place for timing and routes with the chains in place
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Buffer the ports and repair slew, load and fanout, the scan enable tree included
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+
+# Legalize the placement
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place
+save_stage place
+write_verilog $::env(RESULTS_DIR)/place.v
