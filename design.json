@@ -26,25 +26,80 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.7, "target_ns": 8.7},
-    {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kottayam_str_tb",
-    "files": ["model/str_model_pkg.sv", "tb/kottayam_str_tb.sv"],
+    "files": [
+      "model/str_model_pkg.sv",
+      "tb/str_stimulus_pkg.sv",
+      "tb/kottayam_str_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/*.hex"],
+    "data": [
+      "tests/cases/*.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=bist",
+      "+test=resets",
+      "+test=stall",
+      "+test=overflow",
+      "+test=config",
+      "+test=single",
+      "+test=minstep",
+      "+test=mixed",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/str_model_pkg.sv",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings", "sdc": ["constraints/kottayam_str.sdc"]},
-  "goal": {"figure": "bench_burst_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst", "doc/design_review.rst"]}
+  "flow": {
+    "config": "flow/settings",
+    "sdc": [
+      "constraints/kottayam_str.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_burst_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst",
+      "doc/design_review.rst"
+    ]
+  }
 }

@@ -153,11 +153,56 @@ No sample is dropped when the input keeps to all of these:
   2,304 cycles (8 in 9),
 * each active carrier sends at a constant rate, with each interval within one
   cycle of its mean, from any start phase,
+* while two or more carriers are active, none sends more than one sample in
+  18 cycles (a sixteenth of the full rate),
 * ``out_ready`` is low for at most 64 cycles in any window of 2,304 cycles.
 
-A single carrier may use the whole input rate. The contract was checked with
-the reference model's scheduler on the cases listed in
-:doc:`design_review`.
+A carrier that is active alone may use the whole input rate of 8 in 9 while
+``out_ready`` stays high, and one sample in 4 cycles with the 64-cycle stall.
+
+The limit on a single carrier's rate comes from the FIFO depth. A burst keeps
+its 32 slots until its last sample is read, so a carrier's other 32 slots
+must absorb everything that it sends while it waits behind the bursts of
+other carriers, during its own burst and during a stall. A carrier at a ninth
+of the beats among 63 slow carriers that filled at the same time overflows
+even with ``out_ready`` high.
+
+The contract was checked with the cycle-level scheduler of the reference
+model (``model/contract.py``), with three scheduler timings and four stall
+phases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Case
+     - Worst FIFO fill
+     - Result
+   * - 64 equal carriers at 8 in 9, aligned start, 64-cycle stall
+     - 62
+     - no drop
+   * - 64 equal carriers at 8 in 9, random phases, 64-cycle stall
+     - 38
+     - no drop
+   * - Carriers 0 to 31 at one sample per 108 cycles, 32 to 63 at one per 54,
+       all reaching 32 samples together, 64-cycle stall
+     - 62
+     - no drop
+   * - 16 carriers at a quarter of the full rate, 64-cycle stall
+     - 39
+     - no drop
+   * - One carrier at a sixteenth of the beats among 63 slow carriers
+     - below 64
+     - no drop
+   * - One carrier at a ninth of the beats among 63 slow carriers
+     - 64
+     - drops
+   * - One carrier alone at 8 in 9, no stall
+     - below 64
+     - no drop
+   * - One carrier alone at 8 in 9, 64-cycle stall
+     - 64
+     - drops
 
 Results
 -------
@@ -231,7 +276,9 @@ that is at least 1 plus the correction limit, and at most 16 less the limit.
 A write is rejected, and the configuration error flag is set, when the step
 is out of range, when word 1 follows no word 0 of the same carrier, or when a
 word number is out of range (2 or more for settings, TAPS or more for
-coefficients). A rejected beat changes nothing else.
+coefficients). A rejected beat changes nothing else. A word 0 stays staged until
+a word 1 of the same carrier commits it, and a rejected word 1 leaves it
+staged.
 
 An accepted settings write to carrier ``c``:
 

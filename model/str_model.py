@@ -1,0 +1,288 @@
+"""Kottayam-STR reference model: timing loop arithmetic and scheduler."""
+
+TAPS = 6
+CARRIERS = 64
+BURST = 32
+FIFO_DEPTH = 64
+
+CORR_LIMIT = 16383
+INTEG_LIMIT = CORR_LIMIT * 256 + 255
+STEP_MIN = 0x103FFF
+STEP_MAX = 0xFFBFFF
+ONE = 1 << 20
+PHASE_MASK = (1 << 24) - 1
+CORR_LATENCY = 12
+LAST_DUE_POSITION = 19
+HELD_POSITION = 11
+
+
+def sat(value, limit):
+    return max(-limit, min(limit, value))
+
+
+def clip12(value):
+    return max(-2048, min(2047, value))
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+class Settings:
+    def __init__(self, step, kp_shift, ki_shift):
+        self.step = step
+        self.kp_shift = kp_shift
+        self.ki_shift = ki_shift
+
+    def __repr__(self):
+        return f"Settings(step=0x{self.step:06x}, kp={self.kp_shift}, ki={self.ki_shift})"
+
+
+class CarrierLoop:
+    """One carrier's timing loop, sample by sample."""
+
+    def __init__(self, settings, coefficients):
+        self.settings = settings
+        self.coefficients = coefficients
+        self.phase = 0
+        self.corr = 0
+        self.held = 0
+        self.held_valid = False
+        self.integ = 0
+        self.parity = 0
+        self.prev = (0, 0)
+        self.mid = (0, 0)
+        self.window = [(0, 0)] * (TAPS - 1)
+        self.due = {}
+        self.count = 0
+
+    def interpolate(self, row, sample):
+        taps = self.coefficients[row]
+        history = [sample] + self.window
+        result = []
+        for part in range(2):
+            acc = sum(taps[t] * history[t][part] for t in range(TAPS))
+            result.append(clip12((acc + 8192) >> 14))
+        return tuple(result)
+
+    def push(self, sample):
+        """Process one sample; return (midpoint, i, q) or None."""
+        n = self.count
+        position = n % BURST
+
+        # apply held and due corrections
+        if position == HELD_POSITION and self.held_valid:
+            self.corr = self.held
+            self.held_valid = False
+        if n in self.due:
+            self.corr = self.due.pop(n)
+
+        # advance the NCO
+        strobe = self.phase < ONE
+        row = (self.phase >> 14) & 63
+        step_used = (self.settings.step - self.corr) & PHASE_MASK
+        if strobe:
+            self.phase = (self.phase + step_used - ONE) & PHASE_MASK
+        else:
+            self.phase = (self.phase - ONE) & PHASE_MASK
+
+        result = None
+        if strobe:
+            y = self.interpolate(row, sample)
+            result = (self.parity, y[0], y[1])
+            if self.parity:
+                self.mid = y
+            else:
+                error = (y[0] - self.prev[0]) * self.mid[0] + (y[1] - self.prev[1]) * self.mid[1]
+                self.integ = sat(self.integ + (error >> self.settings.ki_shift), INTEG_LIMIT)
+                update = sat((error >> self.settings.kp_shift) + (self.integ >> 8), CORR_LIMIT)
+                self.prev = y
+                if position <= LAST_DUE_POSITION:
+                    self.due[n + CORR_LATENCY] = update
+                else:
+                    self.held = update
+                    self.held_valid = True
+            self.parity ^= 1
+
+        self.window = [sample] + self.window[:-1]
+        self.count += 1
+        return result
+
+
+def run_carrier(settings, coefficients, samples):
+    loop = CarrierLoop(settings, coefficients)
+    results = []
+    for sample in samples:
+        out = loop.push(sample)
+        if out is not None:
+            results.append(out)
+    return results, loop
+
+
+# configuration beats
+
+def settings_beats(carrier, settings):
+    word0 = (1 << 23) | (0 << 20) | (settings.step & 0xFFFFF)
+    word1 = ((1 << 23) | (1 << 20) | (settings.ki_shift << 9)
+             | (settings.kp_shift << 4) | (settings.step >> 20))
+    return [(carrier, word0), (carrier, word1)]
+
+
+def coefficient_beats(row, taps):
+    return [(row, (t << 20) | (taps[t] & 0xFFFF)) for t in range(TAPS)]
+
+
+class ConfigDecoder:
+    """Configuration beat decoding with the rejection rules."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.config_error = False
+        self.step_stage = None
+        self.tap_stage = [0] * TAPS
+
+    def beat(self, index, payload):
+        """Return ('coef', row, taps), ('settings', carrier, Settings), ('reject',) or None."""
+        target = (payload >> 23) & 1
+        word = (payload >> 20) & 7
+        data = payload & 0xFFFFF
+        if target == 0:
+            if word >= TAPS:
+                self.config_error = True
+                return ('reject',)
+            self.tap_stage[word] = signed(data, 16)
+            if word == TAPS - 1:
+                taps = self.tap_stage
+                self.tap_stage = [0] * TAPS
+                return ('coef', index, taps)
+            return None
+        if word >= 2:
+            self.config_error = True
+            return ('reject',)
+        if word == 0:
+            self.step_stage = (index, data)
+            return None
+        if self.step_stage is None or self.step_stage[0] != index:
+            self.config_error = True
+            return ('reject',)
+        step = ((data & 0xF) << 20) | self.step_stage[1]
+        if step < STEP_MIN or step > STEP_MAX:
+            self.config_error = True
+            return ('reject',)
+        self.step_stage = None
+        return ('settings', index, Settings(step, (data >> 4) & 31, (data >> 9) & 31))
+
+
+# scheduler at cycle level
+
+class Scheduler:
+    """Cycle model of FIFO counts, picks, bursts and stalls.
+
+    pick_position is the read position of the running burst at which the next
+    carrier is picked, switch_cycles the gap before a different carrier's first
+    read, free_delay the cycles from a burst's last read to the freeing of its
+    slots, and stall_extra the cycles that the branch stays stopped after
+    out_ready rises again.
+    """
+
+    def __init__(self, pick_position=0, switch_cycles=2, free_delay=2, stall_extra=2):
+        self.pick_position = pick_position
+        self.switch_cycles = switch_cycles
+        self.free_delay = free_delay
+        self.stall_extra = stall_extra
+        self.stored = [0] * CARRIERS
+        self.unclaimed = [0] * CARRIERS
+        self.enabled = [True] * CARRIERS
+        self.active = None
+        self.last_burst = None
+        self.reads = 0
+        self.staged = None
+        self.gap = 0
+        self.last_pick = CARRIERS - 1
+        self.frees = []
+        self.freeze = 0
+        self.drops = [0] * CARRIERS
+        self.max_stored = [0] * CARRIERS
+        self.burst_starts = []
+        self.picks = []
+        self.cycle = 0
+
+    def pick(self):
+        best = None
+        for offset in range(CARRIERS):
+            c = (self.last_pick + 1 + offset) % CARRIERS
+            if self.unclaimed[c] >= BURST and (best is None or self.unclaimed[c] > self.unclaimed[best]):
+                best = c
+        if best is not None:
+            self.unclaimed[best] -= BURST
+            self.last_pick = best
+            self.picks.append((self.cycle, best))
+        return best
+
+    def step(self, beat_carrier=None, out_ready=True):
+        """Advance one cycle with an optional sample beat."""
+
+        # free the slots of completed bursts
+        remaining = []
+        for when, carrier in self.frees:
+            if when <= self.cycle:
+                self.stored[carrier] -= BURST
+            else:
+                remaining.append((when, carrier))
+        self.frees = remaining
+
+        # write the arriving sample
+        if beat_carrier is not None:
+            c = beat_carrier
+            if not self.enabled[c] or self.stored[c] >= FIFO_DEPTH:
+                self.drops[c] += 1
+            else:
+                self.stored[c] += 1
+                self.unclaimed[c] += 1
+                self.max_stored[c] = max(self.max_stored[c], self.stored[c])
+
+        # hold the branch during a stall
+        if not out_ready:
+            self.freeze = self.stall_extra + 1
+        if self.freeze > 0:
+            self.freeze -= 1
+            self.cycle += 1
+            return
+
+        # start or continue bursts
+        if self.active is None:
+            if self.staged is None:
+                self.staged = self.pick()
+                self.gap = 0 if self.staged == self.last_burst else self.switch_cycles
+            if self.staged is not None:
+                if self.gap > 0:
+                    self.gap -= 1
+                else:
+                    self.active = self.staged
+                    self.staged = None
+                    self.reads = 0
+                    self.burst_starts.append((self.cycle, self.active))
+
+        if self.active is not None:
+            if self.staged is None and self.reads >= self.pick_position:
+                self.staged = self.pick()
+            self.reads += 1
+            if self.reads == BURST:
+                self.frees.append((self.cycle + self.free_delay, self.active))
+                if self.staged == self.active:
+                    self.reads = 0
+                    self.staged = None
+                    self.burst_starts.append((self.cycle + 1, self.active))
+                else:
+                    self.last_burst = self.active
+                    self.active = None
+                    self.gap = self.switch_cycles
+        self.cycle += 1
+
+
+def beat_slots(cycles):
+    """Cycles of an 8-in-9 input: eight beats, then one idle cycle."""
+    return [t for t in range(cycles) if t % 9 != 8]

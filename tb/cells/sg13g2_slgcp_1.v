@@ -1,0 +1,18 @@
+// Clock gate cell for simulations outside sign-off
+
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+
+  reg enable;
+
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule

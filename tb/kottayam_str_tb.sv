@@ -1,0 +1,1602 @@
+// Kottayam-STR top-level testbench
+
+`timescale 1ns / 1ps
+
+module kottayam_str_tb;
+  import str_model_pkg::*;
+  import str_stimulus_pkg::*;
+
+  localparam int STATUS_BITS = 82;
+  localparam int MACROS = 15;
+  localparam real TCK_PERIOD = 50.0;
+
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b0010;
+  localparam logic [3:0] IR_STATUS = 4'b0011;
+
+  // ports
+  logic        clk = 0;
+  logic        rst_n = 0;
+  logic        in_valid = 0;
+  logic        in_config = 0;
+  logic [5:0]  in_carrier = 0;
+  logic [11:0] in_i = 0;
+  logic [11:0] in_q = 0;
+  logic        out_valid;
+  logic        out_ready = 1;
+  logic        out_midpoint;
+  logic [5:0]  out_carrier;
+  logic [11:0] out_i;
+  logic [11:0] out_q;
+  logic        tck = 0;
+  logic        trst_n = 0;
+  logic        tms = 1;
+  logic        tdi = 0;
+  logic        tdo;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic [7:0]  scan_in = 0;
+  logic [7:0]  scan_out;
+
+  kottayam_str dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (in_valid),
+    .in_config   (in_config),
+    .in_carrier  (in_carrier),
+    .in_i        (in_i),
+    .in_q        (in_q),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_midpoint(out_midpoint),
+    .out_carrier (out_carrier),
+    .out_i       (out_i),
+    .out_q       (out_q),
+    .tck         (tck),
+    .trst_n      (trst_n),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // clocks
+  real period_ns = 8.7;
+  bit clk_stopped = 0;
+
+  // While clk_stopped is set, clk stays low.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk_stopped || clk)
+        clk = ~clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      tck = ~tck;
+    end
+  end
+
+  // test data
+  logic [23:0] signals[PROFILE_COUNT * SIGNAL_LENGTH];
+  logic [23:0] profiles[PROFILE_COUNT * 3];
+  logic [15:0] coefficient_rom[ROWS * TAPS];
+
+  // Loops over carriers take their bound from a variable, so that the
+  // simulator does not unroll them at every call site.
+  int carrier_count = CARRIERS;
+
+  str_scoreboard board;
+  str_stimulus stim;
+  string test_name;
+  int seed;
+  int errors;
+  int cycle;
+
+  // failure reporting
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at cycle %0d: %s", cycle, message);
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  always @(posedge clk)
+    if (errors > 20) begin
+      $display("ERROR: too many errors, stopping");
+      finish_bench();
+    end
+
+  // ---------------------------------------------------------------------
+  // Beat driver
+
+  bit driver_manual = 0;
+  bit accepting = 0;
+  bit pace = 1;
+  int samples_sent[CARRIERS];
+
+  function automatic void report_beat(bit config_beat, int index, int payload, int edge_cycle);
+    if (!accepting)
+      return;
+    if (config_beat)
+      void'(board.config_beat(edge_cycle, index, payload));
+    else begin
+      board.sample_beat(edge_cycle, index, (payload >> 12) & 'hFFF, payload & 'hFFF);
+      samples_sent[index]++;
+    end
+  endfunction
+
+  task automatic put_pins(bit valid, bit config_beat, int index, int payload);
+    in_valid = valid;
+    in_config = config_beat;
+    in_carrier = index[5:0];
+    in_i = payload[23:12];
+    in_q = payload[11:0];
+  endtask
+
+  always @(negedge clk) begin : driver
+    beat_t beat;
+    if (!driver_manual) begin
+      if (stim.next(cycle + 1, pace, beat)) begin
+        put_pins(1, beat.config_beat, beat.index, beat.payload);
+        report_beat(beat.config_beat, beat.index, beat.payload, cycle + 1);
+      end else
+        put_pins(0, 0, 0, 0);
+    end
+  end
+
+  // Drive one beat by hand in the next cycle.
+  task automatic manual_beat(bit config_beat, int index, int payload);
+    @(negedge clk);
+    put_pins(1, config_beat, index, payload);
+    report_beat(config_beat, index, payload, cycle + 1);
+  endtask
+
+  task automatic manual_idle(int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      put_pins(0, 0, 0, 0);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Result monitor
+
+  typedef enum {
+    READY_HIGH,
+    READY_LOW,
+    READY_TOGGLE,
+    READY_CONTRACT,
+    READY_RANDOM
+  } ready_mode_t;
+
+  ready_mode_t ready_mode = READY_HIGH;
+  int ready_phase = 0;
+  int ready_random_low = 0;
+  bit checking = 0;
+  bit protocol_check = 0;
+  bit in_reset = 1;
+  int edges_after_reset = 0;
+  bit last_valid = 0;
+  bit last_ready = 0;
+  logic [30:0] last_result = 0;
+  int results_seen = 0;
+  int port_carrier = -1;
+  bit run_logging = 0;
+  int run_cycles[$];
+  int run_carriers[$];
+  event run_started;
+  event run_ended;
+  int run_started_carrier;
+  int run_ended_carrier;
+  int capture_carrier = -1;
+  result_t captured[$];
+  bit ready_history[2304];
+  int low_in_window = 0;
+  bit bist_hold = 0;
+  int bist_hold_from = 0;
+
+  always @(negedge clk) begin : ready_driver
+    int edge_cycle;
+    edge_cycle = cycle + 1;
+    case (ready_mode)
+      READY_HIGH: out_ready = 1;
+      READY_LOW: out_ready = 0;
+      READY_TOGGLE: out_ready = edge_cycle[0];
+      READY_CONTRACT: out_ready = !((edge_cycle - ready_phase) % 2304 < 64 && edge_cycle >= ready_phase);
+      READY_RANDOM: begin
+        // random stalls, never more than 64 low cycles in any 2,304
+        if (ready_random_low == 0 && $urandom_range(0, 99) < 2)
+          ready_random_low = $urandom_range(1, 64);
+        out_ready = !(ready_random_low > 0 && low_in_window < 64);
+        if (ready_random_low > 0)
+          ready_random_low--;
+      end
+      default: out_ready = 1;
+    endcase
+    low_in_window += !out_ready - ready_history[edge_cycle % 2304];
+    ready_history[edge_cycle % 2304] = !out_ready;
+  end
+
+  always @(posedge clk) begin : monitor
+    result_t got;
+    logic [30:0] result_word;
+    cycle++;
+    if (!rst_n) begin
+      in_reset = 1;
+      edges_after_reset = 0;
+    end else if (in_reset) begin
+      edges_after_reset++;
+      if (edges_after_reset > 2)
+        in_reset = 0;
+    end
+
+    // out_valid stays low in reset and for two edges after it
+    if (checking && (!rst_n || in_reset) && cycle > 2 && out_valid === 1'b1)
+      fail("out_valid high during reset");
+
+    // out_valid stays low while BIST holds the functional logic
+    if (bist_hold && cycle > bist_hold_from && out_valid === 1'b1)
+      fail("out_valid high during BIST");
+
+    result_word = {out_midpoint, out_carrier, out_i, out_q};
+    if (checking && !in_reset) begin
+      if (!out_ready)
+        board.ready_low();
+
+      // hold a result until it is taken
+      if (protocol_check && last_valid && !last_ready) begin
+        if (out_valid !== 1'b1)
+          fail("out_valid fell before the result was taken");
+        else if (result_word !== last_result)
+          fail($sformatf("result changed while waiting: %h -> %h", last_result, result_word));
+      end
+
+      if (out_valid === 1'b1 && out_ready) begin
+        results_seen++;
+        if (int'(out_carrier) != port_carrier) begin
+          if (port_carrier >= 0) begin
+            run_ended_carrier = port_carrier;
+            ->run_ended;
+          end
+          port_carrier = out_carrier;
+          run_started_carrier = out_carrier;
+          ->run_started;
+          if (run_logging) begin
+            run_cycles.push_back(cycle);
+            run_carriers.push_back(out_carrier);
+          end
+        end
+        if (!board.result(cycle, out_carrier, out_midpoint, out_i, out_q))
+          fail(board.failure);
+        if (int'(out_carrier) == capture_carrier) begin
+          got.midpoint = out_midpoint;
+          got.i = int'($signed(out_i));
+          got.q = int'($signed(out_q));
+          captured.push_back(got);
+        end
+      end
+    end
+    last_valid = out_valid === 1'b1 && checking && !in_reset;
+    last_ready = out_ready;
+    last_result = result_word;
+  end
+
+  // Waits on the clock side run in one process, so that their code exists once.
+  typedef enum {
+    CORE_JOB_STREAMS,
+    CORE_JOB_QUEUE,
+    CORE_JOB_DRAIN,
+    CORE_JOB_RESET
+  } core_job_t;
+
+  core_job_t core_job;
+  int core_job_arg;
+  bit core_job_busy = 0;
+
+  initial begin : core_server
+    int start;
+    int quiet;
+    string detail;
+    forever begin
+      wait (core_job_busy);
+      start = cycle;
+      case (core_job)
+        CORE_JOB_STREAMS: begin
+          while (stim.busy()) begin
+            @(posedge clk);
+            if (cycle - start > core_job_arg) begin
+              fail("stimulus did not finish in time");
+              break;
+            end
+          end
+        end
+        CORE_JOB_QUEUE: begin
+          while (stim.queue.size() > 0)
+            @(posedge clk);
+          @(posedge clk);
+        end
+        CORE_JOB_DRAIN: begin
+          // wait until the ports are quiet and every owed result has come
+          quiet = 0;
+          while (quiet < 200) begin
+            @(posedge clk);
+            if (out_valid === 1'b1 || in_valid || stim.busy())
+              quiet = 0;
+            else
+              quiet++;
+            if (cycle - start > core_job_arg) begin
+              fail("results still flowing at the end of the drain");
+              break;
+            end
+          end
+          if (board.missing(detail) != 0)
+            fail(detail);
+        end
+        default: begin
+          // pulse rst_n in the middle of a cycle
+          @(posedge clk);
+          #(period_ns * 0.3);
+          rst_n = 0;
+          accepting = 0;
+          board.core_reset();
+          port_carrier = -1;
+          repeat (core_job_arg)
+            @(posedge clk);
+          @(negedge clk);
+          rst_n = 1;
+          repeat (2)
+            @(posedge clk);
+          accepting = 1;
+        end
+      endcase
+      core_job_busy = 0;
+    end
+  end
+
+  task automatic core_call(core_job_t job, int arg);
+    core_job = job;
+    core_job_arg = arg;
+    core_job_busy = 1;
+    wait (!core_job_busy);
+  endtask
+
+  task automatic wait_streams(int limit);
+    core_call(CORE_JOB_STREAMS, limit);
+  endtask
+
+  task automatic wait_queue();
+    core_call(CORE_JOB_QUEUE, 0);
+  endtask
+
+  task automatic drain(int limit);
+    core_call(CORE_JOB_DRAIN, limit);
+  endtask
+
+  task automatic core_reset(int low_cycles);
+    core_call(CORE_JOB_RESET, low_cycles);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Test access port
+
+  typedef enum logic [3:0] {
+    TAP_RESET,
+    TAP_IDLE,
+    TAP_SELECT_DR,
+    TAP_CAPTURE_DR,
+    TAP_SHIFT_DR,
+    TAP_EXIT1_DR,
+    TAP_PAUSE_DR,
+    TAP_EXIT2_DR,
+    TAP_UPDATE_DR,
+    TAP_SELECT_IR,
+    TAP_CAPTURE_IR,
+    TAP_SHIFT_IR,
+    TAP_EXIT1_IR,
+    TAP_PAUSE_IR,
+    TAP_EXIT2_IR,
+    TAP_UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TAP_RESET;
+  bit tap_tracking = 0;
+  int tap_ignore = 0;
+  event tap_paused;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit mode);
+    case (state)
+      TAP_RESET: return mode ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return mode ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return mode ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return mode ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return mode ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return mode ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return mode ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return mode ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return mode ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return mode ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return mode ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return mode ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return mode ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return mode ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return mode ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return mode ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  // Drive tms and tdi for one tck cycle and sample tdo at its rising edge.
+  task automatic tap_clock(bit mode, bit data, output bit sampled, input bit wait_fall = 1);
+    if (wait_fall)
+      @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    sampled = tdo;
+    if (tap_tracking) begin
+      if (tap_ignore > 0)
+        tap_ignore--;
+      else begin
+        if (tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo !== 1'b0)
+          fail($sformatf("tdo is %b outside the shift states (state %s)", tdo, tap_state.name()));
+        tap_state = tap_next(tap_state, mode);
+      end
+    end
+  endtask
+
+  // TAP operations run in one process, so that their code exists once.
+  typedef enum {
+    TAP_JOB_RESET,
+    TAP_JOB_IR,
+    TAP_JOB_DR,
+    TAP_JOB_STEPS,
+    TAP_JOB_CHECK,
+    TAP_JOB_TRST
+  } tap_job_t;
+
+  tap_job_t tap_job;
+  logic [127:0] tap_job_in;
+  logic [127:0] tap_job_out;
+  int tap_job_length;
+  int tap_job_pause_at;
+  int tap_job_pause_cycles;
+  bit tap_job_busy = 0;
+  string check_where;
+  bit check_done;
+  logic [MACROS-1:0] check_failed;
+  logic [STATUS_BITS-1:0] check_mask;
+
+  initial begin : tap_server
+    bit unused;
+    bit sampled;
+    bit is_ir;
+    bit pausing;
+    int length;
+    int passes;
+    logic [127:0] data;
+    logic [STATUS_BITS-1:0] status;
+    logic [STATUS_BITS-1:0] expected;
+    forever begin
+      wait (tap_job_busy);
+      tap_job_out = '0;
+      case (tap_job)
+        TAP_JOB_RESET: begin
+          for (int k = 0; k < 6; k++)
+            tap_clock(k < 5, 0, unused);
+        end
+        TAP_JOB_STEPS: begin
+          for (int k = 0; k < tap_job_length; k++)
+            tap_clock(tap_job_in[k], 0, unused);
+        end
+        TAP_JOB_TRST: begin
+          // pulse trst_n, then drive tms from the falling edge that releases it
+          @(negedge tck);
+          trst_n = 0;
+          tap_tracking = 0;
+          repeat (tap_job_pause_cycles)
+            @(negedge tck);
+          trst_n = 1;
+          tap_state = TAP_RESET;
+          tap_ignore = 2;
+          tap_tracking = 1;
+          for (int k = 0; k < tap_job_length; k++)
+            tap_clock(tap_job_in[k], 0, unused, k > 0);
+        end
+        default: begin
+          // one scan, or an instruction scan and a data scan for a status check
+          passes = tap_job == TAP_JOB_CHECK ? 2 : 1;
+          for (int pass = 0; pass < passes; pass++) begin
+            is_ir = tap_job == TAP_JOB_IR || (tap_job == TAP_JOB_CHECK && pass == 0);
+            length = tap_job == TAP_JOB_CHECK ? (is_ir ? 4 : STATUS_BITS) : tap_job_length;
+            data = tap_job == TAP_JOB_CHECK ? (is_ir ? {124'b0, IR_STATUS} : '0) : tap_job_in;
+            if (tap_state != TAP_IDLE)
+              fail($sformatf("TAP scan starts in %s", tap_state.name()));
+            tap_clock(1, 0, unused);
+            if (is_ir)
+              tap_clock(1, 0, unused);
+            tap_clock(0, 0, unused);
+            tap_clock(0, 0, unused);
+            for (int k = 0; k < length; k++) begin
+              // leave through Exit1 to Pause after the bit at pause_at
+              pausing = k == tap_job_pause_at && k < length - 1 && (is_ir == (tap_job == TAP_JOB_IR));
+              tap_clock(k == length - 1 || pausing, data[k], sampled);
+              tap_job_out[k] = sampled;
+              if (pausing) begin
+                ->tap_paused;
+                for (int p = 0; p <= tap_job_pause_cycles; p++)
+                  tap_clock(0, 0, unused);
+                tap_clock(1, 0, unused);
+                tap_clock(0, 0, unused);
+              end
+            end
+            tap_clock(1, 0, unused);
+            tap_clock(0, 0, unused);
+            if (is_ir && tap_job_out[3:0] !== 4'b0001)
+              fail($sformatf("Capture-IR loaded %b, expected 0001", tap_job_out[3:0]));
+          end
+          if (tap_job == TAP_JOB_CHECK) begin
+            // compare the snapshot with the model
+            status = tap_job_out[STATUS_BITS-1:0];
+            expected = expected_status(check_done, check_failed);
+            if (((status ^ expected) & ~check_mask) != 0)
+              fail($sformatf("%s: STATUS %s, expected %s", check_where, status_image(status),
+                             status_image(expected)));
+            else
+              $display("status %s: %s", check_where, status_image(status));
+          end
+        end
+      endcase
+      tap_job_busy = 0;
+    end
+  end
+
+  task automatic tap_call(tap_job_t job, logic [127:0] data, int length, int pause_at = -1, int pause_cycles = 0);
+    tap_job = job;
+    tap_job_in = data;
+    tap_job_length = length;
+    tap_job_pause_at = pause_at;
+    tap_job_pause_cycles = pause_cycles;
+    tap_job_busy = 1;
+    wait (!tap_job_busy);
+  endtask
+
+  // Read the status snapshot, with an optional pause in the middle of Shift-DR.
+  task automatic read_status(output logic [STATUS_BITS-1:0] status, input int pause_at = -1,
+                             input int pause_cycles = 0);
+    tap_call(TAP_JOB_IR, {124'b0, IR_STATUS}, 4);
+    tap_call(TAP_JOB_DR, '0, STATUS_BITS, pause_at, pause_cycles);
+    status = tap_job_out[STATUS_BITS-1:0];
+  endtask
+
+  task automatic write_run_bit(bit value);
+    tap_call(TAP_JOB_IR, {124'b0, IR_MBIST_CTRL}, 4);
+    tap_call(TAP_JOB_DR, {127'b0, value}, 1);
+  endtask
+
+  function automatic logic [STATUS_BITS-1:0] expected_status(bit done, logic [MACROS-1:0] failed);
+    logic [STATUS_BITS-1:0] status;
+    status = '0;
+    status[0] = 1;
+    status[1] = done;
+    status[16:2] = failed;
+    status[17] = board.config_error();
+    status[81:18] = board.drop_flags();
+    return status;
+  endfunction
+
+  function automatic string status_image(logic [STATUS_BITS-1:0] status);
+    return $sformatf("valid %b done %b fail %015b config_error %b drop %016h",
+                     status[0], status[1], status[16:2], status[17], status[81:18]);
+  endfunction
+
+  // Compare the status snapshot with the model; mask bits are not compared.
+  task automatic check_status(string where, bit done = 0, logic [MACROS-1:0] failed = '0,
+                              logic [STATUS_BITS-1:0] mask = '0);
+    check_where = where;
+    check_done = done;
+    check_failed = failed;
+    check_mask = mask;
+    tap_call(TAP_JOB_CHECK, '0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Common steps
+
+  task automatic start_block();
+    rst_n = 0;
+    trst_n = 0;
+    accepting = 0;
+    checking = 0;
+    repeat (6)
+      @(posedge clk);
+    checking = 1;
+    repeat (2)
+      @(posedge clk);
+    fork
+      tap_call(TAP_JOB_TRST, 'b0111111, 7, 0, 1);
+      begin
+        @(negedge clk);
+        rst_n = 1;
+        repeat (2)
+          @(posedge clk);
+        accepting = 1;
+        protocol_check = 1;
+      end
+    join
+    $display("%s: reset released at cycle %0d", test_name, cycle);
+  endtask
+
+  task automatic write_coefficients();
+    stim.queue_coefficients();
+    wait_queue();
+    board.mark_coefficients_written();
+  endtask
+
+  task automatic configure_carriers(int first, int last);
+    stim.queue_profiles(first, last);
+    wait_queue();
+  endtask
+
+  task automatic configure_block(int first, int last);
+    write_coefficients();
+    configure_carriers(first, last);
+  endtask
+
+  // Slot of carrier c in an aligned 8-in-9 frame of 72 cycles.
+  function automatic int aligned_slot(int carrier);
+    return 9 * (carrier / 8) + carrier % 8;
+  endfunction
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles)
+      @(posedge clk);
+  endtask
+
+  function automatic int next_frame(int from, int frame);
+    return ((from + frame) / frame) * frame;
+  endfunction
+
+  // Check the carriers of logged runs from the third on against the pick rule,
+  // given the unclaimed counts before the first pick. The first two picks may
+  // have been made before all samples arrived.
+  function automatic void check_pick_order(str_pick_rule rule, int runs);
+    int expected;
+    rule.claim(run_carriers[0]);
+    rule.claim(run_carriers[1]);
+    for (int k = 2; k < runs; k++) begin
+      expected = rule.pick(run_carriers[k - 1]);
+      if (run_carriers[k] != expected)
+        fail($sformatf("burst %0d went to carrier %0d, the pick rule gives %0d", k, run_carriers[k], expected));
+      rule.claim(run_carriers[k]);
+    end
+  endfunction
+
+  task automatic print_summary();
+    $display("%s: %0d results checked, %0d samples accepted, %0d dropped by the model",
+             test_name, board.results_checked, board.samples_accepted, board.samples_dropped);
+  endtask
+
+  task automatic finish_test(logic [STATUS_BITS-1:0] mask = '0);
+    drain(20000);
+    check_status("end of test", 0, 0, mask);
+    print_summary();
+    if (board.results_checked == 0 && test_name != "idle")
+      fail("no result was checked");
+    finish_bench();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Tests
+
+  // Full load: fill with out_ready low, time the bursts, then hold 8 in 9
+  task automatic test_workload();
+    int base;
+    int start;
+    str_pick_rule rule;
+    real mean;
+    int figure;
+
+    start_block();
+    configure_block(0, CARRIERS - 1);
+
+    // fill every FIFO with out_ready low
+    $display("workload: filling the FIFOs with out_ready low");
+    ready_mode = READY_LOW;
+    base = next_frame(cycle + 2, 72);
+    for (int c = 0; c < carrier_count; c++)
+      stim.start(c, 72.0, base + aligned_slot(c), FIFO_DEPTH);
+    wait_streams(FIFO_DEPTH * 72 + 500);
+    wait_cycles(100);
+
+    // release and time the starts of the runs
+    run_cycles.delete();
+    run_carriers.delete();
+    run_logging = 1;
+    port_carrier = -1;
+    ready_mode = READY_HIGH;
+    start = cycle;
+    while (run_cycles.size() < CARRIERS + 2 && cycle - start < 6000)
+      @(posedge clk);
+
+    // hold the full load for the power window
+    base = next_frame(cycle, 72);
+    for (int c = 0; c < carrier_count; c++)
+      stim.start(c, 72.0, base + aligned_slot(c), -1);
+
+    if (run_cycles.size() < CARRIERS + 2)
+      fail($sformatf("only %0d bursts seen after the release", run_cycles.size()));
+    else begin
+      mean = real'(run_cycles[CARRIERS + 1] - run_cycles[1]) / real'(CARRIERS);
+      figure = $rtoi(mean + 0.5);
+      $display("workload: %0d bursts from cycle %0d to %0d, mean %0.2f cycles per burst",
+               CARRIERS, run_cycles[1], run_cycles[CARRIERS + 1], mean);
+      $display("FIGURE burst_cycles %0d", figure);
+      if (mean > 36.0)
+        fail($sformatf("mean burst time %0.2f cycles exceeds 36", mean));
+
+      // check the pick order while no sample arrives
+      rule = new();
+      for (int c = 0; c < carrier_count; c++)
+        rule.set(c, FIFO_DEPTH);
+      check_pick_order(rule, CARRIERS + 2);
+    end
+    run_logging = 0;
+
+    wait_cycles(2304);
+    $display("FIGURE power_start_ns %0d", int'($realtime));
+    wait_cycles(2 * 2304);
+    $display("FIGURE power_end_ns %0d", int'($realtime));
+    stim.stop_all();
+    finish_test();
+  endtask
+
+  // Sixteen carriers at a quarter of the full sample rate
+  task automatic test_quarter();
+    int carriers[16] = '{0, 9, 18, 27, 36, 45, 54, 63, 4, 13, 22, 31, 32, 41, 50, 59};
+    int base;
+
+    start_block();
+    write_coefficients();
+    for (int k = 0; k < 16; k++)
+      stim.queue_profile(carriers[k], (carriers[k]) % PROFILE_COUNT);
+    wait_queue();
+
+    base = next_frame(cycle + 2, 72);
+    for (int k = 0; k < 16; k++)
+      stim.start(carriers[k], 72.0, base + aligned_slot(4 * k), -1);
+    wait_cycles(2304);
+    $display("FIGURE power_start_ns %0d", int'($realtime));
+    wait_cycles(2 * 2304);
+    $display("FIGURE power_end_ns %0d", int'($realtime));
+    stim.stop_all();
+    finish_test();
+  endtask
+
+  // Configuration beats only
+  task automatic test_idle();
+    int row;
+    start_block();
+    configure_block(0, CARRIERS - 1);
+
+    $display("FIGURE power_start_ns %0d", int'($realtime));
+    row = 0;
+    repeat (3 * 2304 / 128) begin
+      stim.queue_rom_row(row % ROWS);
+      if (row % 4 == 0)
+        stim.queue_profile((row / 4) % CARRIERS, (row / 4) % PROFILE_COUNT);
+      row++;
+      wait_cycles(128);
+    end
+    $display("FIGURE power_end_ns %0d", int'($realtime));
+    finish_test();
+    if (results_seen != 0)
+      fail("results appeared without samples");
+  endtask
+
+  // Short traffic on a few carriers after a restart of the functional logic
+  task automatic traffic_after_restart(string where, bit write_rows = 1);
+    $display("bist: traffic %s", where);
+    if (write_rows)
+      write_coefficients();
+    configure_carriers(0, 7);
+    for (int c = 0; c < 8; c++) begin
+      stim.set_data(c, c % PROFILE_COUNT, 100 * c);
+      stim.start(c, 12.0, cycle + 10 + c, 160);
+    end
+    wait_streams(4000);
+    drain(5000);
+  endtask
+
+  // Run BIST to the end and check its result through STATUS.
+  task automatic run_bist(logic [MACROS-1:0] expect_fail, bit pulse_reset, output bit done);
+    logic [STATUS_BITS-1:0] status;
+    int polls;
+
+    stim.stop_all();
+    drain(5000);
+    $display("bist: run bit set at cycle %0d", cycle);
+    write_run_bit(1);
+
+    // Capture-DR of MBIST_CTRL loads the run bit
+    tap_call(TAP_JOB_DR, 1, 1);
+    if (tap_job_out[0] !== 1'b1)
+      fail("MBIST_CTRL did not capture the run bit");
+    checking = 0;
+    accepting = 0;
+    board.bist_run();
+    port_carrier = -1;
+    bist_hold = 1;
+    bist_hold_from = cycle + 20;
+
+    // beats and ready changes during BIST are ignored
+    for (int c = 0; c < 4; c++)
+      stim.start(c, 7.0, cycle + 30, 40);
+    ready_mode = READY_TOGGLE;
+
+    if (pulse_reset) begin
+      wait_cycles(2000);
+      $display("bist: rst_n pulse during the run");
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 0;
+      wait_cycles(6);
+      @(negedge clk);
+      rst_n = 1;
+    end
+
+    done = 0;
+    polls = 0;
+    while (!done && polls < 60) begin
+      wait_cycles(500);
+      read_status(status);
+      polls++;
+      done = status[1];
+    end
+    ready_mode = READY_HIGH;
+    stim.stop_all();
+    if (!done) begin
+      fail($sformatf("bist_done not set after %0d polls (%s)", polls, status_image(status)));
+      return;
+    end
+    $display("bist: done after %0d polls at cycle %0d: %s", polls, cycle, status_image(status));
+    if (!status[0])
+      fail("STATUS valid bit not set");
+    if (status[16:2] != expect_fail) begin
+      if (expect_fail != 0 && status[16:2] == 0)
+        fail($sformatf("fault not flagged: bist_fail %015b, expected %015b", status[16:2], expect_fail));
+      else
+        fail($sformatf("bist_fail %015b, expected %015b", status[16:2], expect_fail));
+    end
+    if (status[17] || status[81:18] != 0)
+      fail($sformatf("flags of the functional logic set during BIST: %s", status_image(status)));
+
+    // bist_done stays high until the run bit is cleared, rst_n or not
+    if (pulse_reset) begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 0;
+      wait_cycles(6);
+      @(negedge clk);
+      rst_n = 1;
+      wait_cycles(20);
+      check_status("after rst_n with the run bit still set", 1, expect_fail);
+    end
+  endtask
+
+  // End BIST and let the functional logic restart.
+  task automatic end_bist();
+    write_run_bit(0);
+    wait_cycles(100);
+    bist_hold = 0;
+    checking = 1;
+    accepting = 1;
+    $display("bist: run bit cleared, traffic resumes at cycle %0d", cycle);
+  endtask
+
+  // Once the run bit is cleared, the specification does not fix bist_done
+  // and bist_fail, so they are not compared.
+  localparam logic [STATUS_BITS-1:0] bist_result_mask = {{STATUS_BITS-17{1'b0}}, 15'h7fff, 2'b10};
+
+  // Memory BIST through the TAP, an abort by trst_n, and a clean run
+  task automatic test_bist();
+    logic [MACROS-1:0] expect_fail;
+    bit done;
+    if (!$value$plusargs("bist_expect=%h", expect_fail))
+      expect_fail = '0;
+
+    start_block();
+    if (expect_fail == 0)
+      traffic_after_restart("before BIST");
+
+    // first run
+    run_bist(expect_fail, expect_fail == 0, done);
+    if (expect_fail != 0) begin
+      if (errors == 0)
+        $display("bist: fault flagged on exactly the expected macros %015b", expect_fail);
+      finish_bench();
+    end
+    end_bist();
+
+    // March C- ends by reading zeros, so every coefficient row is now zero
+    board.bist_complete();
+    traffic_after_restart("with the coefficient rows left by BIST", 0);
+    traffic_after_restart("after the first run");
+    check_status("after the first run", 0, 0, bist_result_mask);
+
+    // abort a run by trst_n
+    stim.stop_all();
+    drain(5000);
+    write_run_bit(1);
+    checking = 0;
+    accepting = 0;
+    board.bist_run();
+    port_carrier = -1;
+    bist_hold = 1;
+    bist_hold_from = cycle + 20;
+    wait_cycles(3000);
+    $display("bist: trst_n abort at cycle %0d", cycle);
+    tap_call(TAP_JOB_TRST, 'b0111111, 7, 0, 4);
+    wait_cycles(100);
+    bist_hold = 0;
+    checking = 1;
+    accepting = 1;
+    traffic_after_restart("after the abort");
+    check_status("after the abort", 0, 0, bist_result_mask);
+
+    // clean run
+    run_bist('0, 0, done);
+    end_bist();
+    traffic_after_restart("after the clean run");
+    finish_test(bist_result_mask);
+  endtask
+
+  // rst_n and trst_n alone in mid-traffic
+  task automatic test_resets();
+    logic [STATUS_BITS-1:0] status;
+    logic [STATUS_BITS-1:0] expected;
+
+    start_block();
+
+    // Test-Logic-Reset selects BYPASS, which captures 0
+    tap_call(TAP_JOB_DR, 'hA5, 8);
+    if (tap_job_out[7:0] !== 8'h4A)
+      fail($sformatf("BYPASS after reset shifted out %h, expected 4a", tap_job_out[7:0]));
+
+    // with clk stopped the core cannot answer, so STATUS captures zeros
+    @(negedge clk);
+    clk_stopped = 1;
+    read_status(status);
+    clk_stopped = 0;
+    if (status !== '0)
+      fail($sformatf("STATUS captured before the answer: %s, expected zeros", status_image(status)));
+    check_status("after clk restarts");
+
+    configure_block(0, 15);
+    for (int c = 0; c < 16; c++)
+      stim.start(c, 36.0, cycle + 5 + c, -1);
+    wait_cycles(1500);
+
+    // core reset in mid-traffic
+    $display("resets: rst_n in mid-traffic at cycle %0d", cycle);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    accepting = 0;
+    stim.stop_all();
+    board.core_reset();
+    port_carrier = -1;
+    driver_manual = 1;
+    manual_idle(8);
+
+    // beats at the first two edges are ignored, the third is taken
+    rst_n = 1;
+    put_pins(1, 1, 5, settings_word1(stim.step_of(5), 9, 15));
+    @(negedge clk);
+    put_pins(1, 0, 3, stim.sample(3));
+    @(negedge clk);
+    accepting = 1;
+    put_pins(1, 1, 9, settings_word0(stim.step_of(1)));
+    report_beat(1, 9, settings_word0(stim.step_of(1)), cycle + 1);
+    @(negedge clk);
+    put_pins(1, 1, 9, settings_word1(stim.step_of(1), stim.kp_of(1), stim.ki_of(1)));
+    report_beat(1, 9, settings_word1(stim.step_of(1), stim.kp_of(1), stim.ki_of(1)), cycle + 1);
+    @(negedge clk);
+    put_pins(0, 0, 0, 0);
+    driver_manual = 0;
+
+    // carrier 9 runs on the settings taken at the third edge
+    stim.set_data(9, 1, 2000);
+    stim.start(9, 4.0, cycle + 4, 512);
+    wait_streams(4000);
+    drain(3000);
+    check_status("after rst_n");
+
+    // trst_n in mid-traffic has no effect on results
+    for (int c = 0; c < 16; c++)
+      if (c != 9)
+        stim.queue_profile(c, c % PROFILE_COUNT);
+    wait_queue();
+    for (int c = 0; c < 16; c++)
+      stim.start(c, 24.0, cycle + 5 + c, -1);
+    wait_cycles(600);
+    // trst_n in mid-traffic, then a TAP access from the third tck edge on.
+    // The first sequence fails on a TAP that misses the third edge, the
+    // second on one that already follows the second edge.
+    $display("resets: trst_n in mid-traffic at cycle %0d", cycle);
+    tap_call(TAP_JOB_TRST, 'b010, 3, 0, 5);
+    check_status("right after trst_n");
+    wait_cycles(200);
+    tap_call(TAP_JOB_TRST, 'b0100, 4, 0, 5);
+    check_status("right after a second trst_n");
+    stim.stop_all();
+    drain(4000);
+
+    // rst_n during a STATUS shift leaves the TAP alone
+    expected = expected_status(0, '0);
+    fork
+      read_status(status, 40, 30);
+      begin
+        @(tap_paused);
+        core_reset(6);
+      end
+    join
+    if (status !== expected)
+      fail($sformatf("STATUS shifted across rst_n: %s, expected %s", status_image(status), status_image(expected)));
+
+    // an instruction scan through Pause-IR
+    tap_call(TAP_JOB_IR, {124'b0, IR_STATUS}, 4, 1, 3);
+    tap_call(TAP_JOB_DR, '0, STATUS_BITS);
+    if (tap_job_out[STATUS_BITS-1:0] !== expected_status(0, '0))
+      fail($sformatf("STATUS after a paused instruction scan: %s", status_image(tap_job_out[STATUS_BITS-1:0])));
+
+    // clean traffic after both resets
+    configure_carriers(0, 15);
+    for (int c = 0; c < 16; c++)
+      stim.start(c, 24.0, cycle + 5 + c, 200);
+    wait_streams(6000);
+    finish_test();
+  endtask
+
+  // out_ready toggling, long stalls, pick order and the contract stall
+  task automatic test_stall();
+    int carriers[16] = '{0, 9, 18, 27, 36, 45, 54, 63, 4, 13, 22, 31, 32, 41, 50, 59};
+    int order_carriers[10] = '{1, 2, 3, 5, 6, 7, 8, 10, 11, 12};
+    int counts[10] = '{32, 40, 33, 56, 48, 63, 36, 32, 40, 40};
+    str_pick_rule rule;
+    int base;
+    int start;
+
+    start_block();
+    configure_block(0, CARRIERS - 1);
+
+    // toggle out_ready every cycle
+    $display("stall: out_ready toggling every cycle");
+    ready_mode = READY_TOGGLE;
+    base = next_frame(cycle + 2, 72);
+    for (int k = 0; k < 16; k++)
+      stim.start(carriers[k], 72.0, base + aligned_slot(4 * k), -1);
+    wait_cycles(3000);
+
+    // long spans with out_ready low
+    $display("stall: long stalls");
+    for (int k = 0; k < 16; k++)
+      stim.interval[carriers[k]] = 300.0;
+    repeat (3) begin
+      ready_mode = READY_LOW;
+      wait_cycles(600);
+      ready_mode = READY_HIGH;
+      wait_cycles(250);
+    end
+    stim.stop_all();
+    drain(5000);
+
+    // pick order from prepared counts
+    $display("stall: pick order from prepared counts");
+    ready_mode = READY_LOW;
+    for (int k = 0; k < 10; k++) begin
+      stim.start(order_carriers[k], 1.0, cycle + 2, counts[k]);
+      wait_streams(200);
+      if (k == 0)
+        wait_cycles(100);
+    end
+    wait_cycles(50);
+    run_cycles.delete();
+    run_carriers.delete();
+    run_logging = 1;
+    port_carrier = -1;
+    ready_mode = READY_HIGH;
+    drain(5000);
+    run_logging = 0;
+    if (run_carriers.size() != 10)
+      fail($sformatf("%0d bursts seen in the pick order check, expected 10", run_carriers.size()));
+    else begin
+      rule = new();
+      for (int k = 0; k < 10; k++)
+        rule.set(order_carriers[k], counts[k]);
+      if (run_carriers[0] != 1)
+        fail($sformatf("first burst went to carrier %0d, expected 1", run_carriers[0]));
+      check_pick_order(rule, 10);
+    end
+
+    // full load with the longest stall of the traffic contract
+    $display("stall: full load with 64 cycles of out_ready low per 2304");
+    base = next_frame(cycle + 2, 2304);
+    ready_phase = base + 1000;
+    ready_mode = READY_CONTRACT;
+    for (int c = 0; c < carrier_count; c++)
+      stim.start(c, 72.0, base + aligned_slot(c), -1);
+    wait_cycles(3 * 2304);
+    stim.stop_all();
+    ready_mode = READY_HIGH;
+    finish_test();
+  endtask
+
+  // Overflow of one carrier under a long stall
+  task automatic test_overflow();
+    start_block();
+    write_coefficients();
+
+    // samples of carriers with no settings are dropped, and the flags stay set
+    for (int c = 0; c < carrier_count; c++)
+      stim.start(c, 2.0, cycle + 2 + c, 1 + c % 3);
+    wait_streams(500);
+    check_status("start-up drops");
+    wait_cycles(300);
+    check_status("start-up drops later");
+    stim.queue_profile(5, 5);
+    stim.queue_profile(20, 4);
+    for (int c = 10; c < 18; c++)
+      stim.queue_profile(c, c % PROFILE_COUNT);
+    wait_queue();
+    check_status("settings clear the start-up drop");
+
+    // overflow carrier 5 while the others stay below the limit
+    $display("overflow: carrier 5 overflows under a long stall");
+    board.mark_overflow(5);
+    ready_mode = READY_LOW;
+    for (int c = 10; c < 18; c++)
+      stim.start(c, 40.0, cycle + 3 + c, 40);
+    repeat (5) begin
+      stim.start(5, 1.2, cycle + 2, BURST);
+      wait_cycles(300);
+    end
+    wait_streams(3000);
+    wait_cycles(100);
+    ready_mode = READY_HIGH;
+    drain(5000);
+    check_status("after the overflow");
+
+    // a settings write clears the flag and restarts the carrier
+    stim.queue_settings(5, stim.step_of(2), stim.kp_of(2), stim.ki_of(2));
+    wait_queue();
+    check_status("after the settings write");
+    stim.set_data(5, 2, 0);
+    stim.start(5, 6.0, cycle + 2, 640);
+    for (int c = 10; c < 18; c++)
+      stim.start(c, 40.0, cycle + 3 + c, 64);
+    wait_streams(5000);
+    finish_test();
+  endtask
+
+  // Wait for the start of a run of one carrier at the port.
+  task automatic wait_run_start(int carrier, int limit, output bit seen);
+    int start;
+    start = cycle;
+    seen = 0;
+    while (!seen && cycle - start < limit) begin
+      @(run_started or posedge clk);
+      if (port_carrier == carrier && run_started_carrier == carrier && results_seen > 0)
+        seen = 1;
+    end
+  endtask
+
+  // Settings writes timed into every state of a burst, rejected writes and
+  // coefficient rewrites
+  task automatic test_config();
+    int step_variant[4];
+    int start;
+    int kind;
+    int variant;
+    bit seen;
+
+    start_block();
+    configure_block(0, 7);
+
+    // rejected writes set config_error and change nothing else
+    for (kind = 0; kind < 8; kind++) begin
+      for (int c = 0; c < 8; c++)
+        stim.start(c, 40.0, cycle + 3 + c, -1);
+      wait_cycles(300);
+      check_status($sformatf("before rejection %0d", kind));
+      case (kind)
+        0: stim.queue_settings(2, 'h103FFE, 9, 15);
+        1: stim.queue_settings(2, 'hFFC000, 9, 15);
+        2: stim.queue_beat(1, 4, settings_word1(stim.step_of(4), 9, 15));
+        3: begin
+          stim.queue_beat(1, 3, settings_word0(stim.step_of(3)));
+          stim.queue_beat(1, 4, settings_word1(stim.step_of(4), 9, 15));
+        end
+        4: stim.queue_beat(1, 2, (1 << 23) | (2 << 20) | 'h12345);
+        5: stim.queue_beat(1, 2, (1 << 23) | (7 << 20));
+        6: stim.queue_beat(1, 7, (TAPS << 20) | 'h1000);
+        default: stim.queue_beat(1, 7, (7 << 20) | 'h1000);
+      endcase
+      wait_queue();
+      if (!board.config_error())
+        fail($sformatf("model did not reject beat kind %0d", kind));
+      wait_cycles(300);
+      stim.stop_all();
+      drain(4000);
+      check_status($sformatf("after rejection %0d", kind));
+      core_reset(4);
+      configure_carriers(0, 7);
+    end
+
+    // settings writes against the bursts of carrier 1
+    step_variant = '{'h140000, 'h150000, 'h133333, 'h140000};
+    for (int c = 1; c <= 4; c++)
+      stim.start(c, c == 1 ? 4.0 : 16.0, cycle + 3 + c, -1);
+    // Sweep the time of the write across the burst, so that it meets the
+    // burst staged, active, retiring and written back.
+    for (int episode = 0; episode < 72; episode++) begin
+      variant = episode % 4;
+      case (episode % 3)
+        0: begin
+          // from the start of the burst at the port
+          wait_run_start(1, 3000, seen);
+          wait_cycles(2 * (episode / 3));
+        end
+        1: begin
+          // just after the burst ended at the port
+          start = cycle;
+          do
+            @(run_ended);
+          while (run_ended_carrier != 1 && cycle - start < 3000);
+          wait_cycles((episode / 3) % 12);
+        end
+        default: begin
+          // while another carrier's burst leaves the port and carrier 1 has a burst waiting
+          start = cycle;
+          while (!(samples_sent[1] % BURST == (episode / 3) % 5 && port_carrier != 1) && cycle - start < 3000)
+            @(posedge clk);
+        end
+      endcase
+      stim.queue_settings(1, step_variant[variant], 9 + variant % 2, 15);
+      wait_cycles(40 + 13 * (episode % 5));
+    end
+
+    // continuing bursts of carrier 1 alone
+    $display("config: settings write against continuing bursts");
+    stim.stop_all();
+    drain(4000);
+    for (int episode = 0; episode < 4; episode++) begin
+      ready_mode = READY_LOW;
+      stim.start(1, 1.5, cycle + 2, 2 * BURST - board.pending(1));
+      wait_streams(500);
+      ready_mode = READY_HIGH;
+      wait_run_start(1, 1000, seen);
+      wait_cycles(5 + 10 * episode);
+      stim.queue_settings(1, step_variant[episode], 9, 15);
+      drain(3000);
+    end
+
+    // a settings write discards unclaimed samples
+    $display("config: settings write discards unclaimed samples");
+    stim.start(1, 2.0, cycle + 2, 20);
+    wait_streams(200);
+    stim.queue_settings(1, 'h180000, 9, 15);
+    stim.start(1, 2.0, cycle + 10, 96);
+    wait_streams(500);
+    drain(3000);
+    ready_mode = READY_LOW;
+    stim.start(1, 1.5, cycle + 2, BURST);
+    wait_streams(200);
+    wait_cycles(60);
+    stim.start(2, 1.5, cycle + 2, BURST);
+    wait_streams(200);
+    stim.start(1, 1.5, cycle + 2, BURST);
+    wait_streams(200);
+    stim.queue_settings(1, 'h1A0000, 10, 15);
+    wait_queue();
+    ready_mode = READY_HIGH;
+    wait_cycles(200);
+    stim.start(1, 1.5, cycle + 2, 2 * BURST);
+    wait_streams(300);
+    drain(3000);
+
+    // coefficient rows rewritten with the same values during traffic
+    $display("config: coefficient rows rewritten during traffic");
+    for (int c = 1; c <= 4; c++)
+      stim.start(c, 6.0, cycle + 3 + c, 400);
+    for (int row = 0; row < ROWS; row += 3) begin
+      stim.queue_rom_row(row);
+      wait_cycles(30);
+    end
+    wait_streams(5000);
+    finish_test();
+  endtask
+
+  // One carrier at the full rate, A,B,A, a late 32nd sample and scheduling independence
+  task automatic test_single();
+    result_t alone[$];
+    int carrier_a;
+    int carrier_b;
+    int t32;
+    bit same;
+
+    carrier_a = 8;
+    carrier_b = 9;
+    start_block();
+    configure_block(8, 11);
+
+    // one carrier at the full rate
+    $display("single: carrier %0d alone at the full rate", carrier_a);
+    stim.set_data(carrier_a, 0, 0);
+    capture_carrier = carrier_a;
+    stim.start(carrier_a, 9.0 / 8.0, next_frame(cycle + 2, 9), 2048);
+    wait_streams(3000);
+    drain(3000);
+    alone = captured;
+    captured.delete();
+    capture_carrier = -1;
+
+    // A, B, A
+    $display("single: A, B, A sequences");
+    for (int episode = 0; episode < 12; episode++) begin
+      stim.queue_samples(carrier_a, 2 * BURST);
+      stim.queue_samples(carrier_b, BURST);
+      wait_queue();
+      wait_cycles(80 + 7 * episode);
+    end
+    drain(3000);
+
+    // the next burst becomes whole just after the previous one ends
+    $display("single: 32nd sample of the next burst near the end of the previous one");
+    for (int gap = 32; gap <= 64; gap++) begin
+      driver_manual = 1;
+      for (int k = 1; k < 2 * BURST; k++) begin
+        manual_beat(0, carrier_a, stim.next_sample(carrier_a));
+        if (k == BURST)
+          t32 = cycle + 1;
+      end
+      while (cycle + 1 < t32 + gap)
+        manual_idle(1);
+      manual_beat(0, carrier_a, stim.next_sample(carrier_a));
+      manual_idle(1);
+      driver_manual = 0;
+      wait_cycles(60);
+    end
+    drain(3000);
+
+    // the same samples again, interleaved with three other carriers
+    $display("single: carrier %0d again among three others", carrier_a);
+    stim.queue_profile(carrier_a, 0);
+    wait_queue();
+    stim.set_data(carrier_a, 0, 0);
+    capture_carrier = carrier_a;
+    stim.start(carrier_a, 4.5, cycle + 3, 2048);
+    stim.start(carrier_b, 4.5, cycle + 4, -1);
+    stim.start(10, 4.5, cycle + 5, -1);
+    stim.start(11, 4.5, cycle + 6, -1);
+    while (stim.left[carrier_a] != 0)
+      @(posedge clk);
+    stim.stop_all();
+    drain(4000);
+    capture_carrier = -1;
+    same = captured.size() == alone.size();
+    if (!same)
+      fail($sformatf("carrier %0d gave %0d results alone and %0d among others",
+                     carrier_a, alone.size(), captured.size()));
+    else
+      foreach (alone[k])
+        if (alone[k] != captured[k]) begin
+          fail($sformatf("carrier %0d result %0d differs between the runs: alone %0d %0d %0d, among others %0d %0d %0d",
+                         carrier_a, k, alone[k].midpoint, alone[k].i, alone[k].q,
+                         captured[k].midpoint, captured[k].i, captured[k].q));
+          break;
+        end
+    $display("single: %0d results of carrier %0d compared between the two runs", alone.size(), carrier_a);
+    finish_test();
+  endtask
+
+  // Minimum step with the correction at its limit, and odd result counts
+  task automatic test_minstep();
+    int steps[7] = '{'h103FFF, 'h103FFF, 'hFFBFFF, 'h2E8BA3, 'h1C71C7, 'h107FFF, 'h103FFF};
+    int kp[7] = '{0, 3, 9, 8, 9, 2, 0};
+    int ki[7] = '{0, 6, 15, 14, 15, 6, 0};
+    int data[7] = '{7, 0, 5, 6, 2, 4, 3};
+    str_loop loop;
+
+    start_block();
+    write_coefficients();
+    for (int k = 0; k < 7; k++) begin
+      stim.queue_settings(k + 1, steps[k], kp[k], ki[k]);
+      stim.set_data(k + 1, data[k], 37 * k);
+    end
+    wait_queue();
+    for (int k = 0; k < 7; k++)
+      stim.start(k + 1, 10.0, cycle + 3 + k, 1024);
+    wait_streams(12000);
+    drain(4000);
+
+    // the stimulus must reach the limit and give odd bursts
+    for (int k = 0; k < 7; k++) begin
+      loop = board.checkers[k + 1].hypotheses[0].loop;
+      $display("minstep: carrier %0d step 0x%06h: correction at its limit for %0d samples, %0d bursts with an odd result count",
+               k + 1, steps[k], loop.limit_hits, loop.odd_bursts);
+    end
+    if (board.checkers[1].hypotheses[0].loop.limit_hits == 0)
+      fail("the correction of carrier 1 never reached its limit");
+    if (board.checkers[4].hypotheses[0].loop.odd_bursts == 0)
+      fail("carrier 4 gave no burst with an odd result count");
+    finish_test();
+  endtask
+
+  // 2:1 rate mix, every carrier reaching 32 samples together
+  task automatic test_mixed();
+    int base;
+    int fast;
+    int slow;
+    int slot;
+
+    start_block();
+    configure_block(0, CARRIERS - 1);
+    base = next_frame(cycle + 2, 108);
+    fast = 0;
+    slow = 0;
+    for (int c = 0; c < carrier_count; c++)
+      if (c % 2 == 0) begin
+        slot = fast;
+        fast++;
+        stim.start(c, 54.0, base + 1728 + 9 * (slot / 8) + slot % 8, -1);
+      end else begin
+        slot = slow < 16 ? 32 + slow : 64 + slow;
+        slow++;
+        stim.start(c, 108.0, base + 9 * (slot / 8) + slot % 8, -1);
+      end
+    $display("mixed: slow carriers start at cycle %0d, fast at %0d", base, base + 1728);
+    while (cycle < base + 3456 + 300)
+      @(posedge clk);
+    ready_mode = READY_LOW;
+    wait_cycles(64);
+    ready_mode = READY_HIGH;
+    while (cycle < base + 3 * 3456)
+      @(posedge clk);
+    stim.stop_all();
+    finish_test();
+  endtask
+
+  function automatic int random_step();
+    case ($urandom_range(0, 5))
+      0: return STEP_MIN;
+      1: return STEP_MAX;
+      2: return $urandom_range(STEP_MIN, 'h180000);
+      default: return $urandom_range(STEP_MIN, 'h500000);
+    endcase
+  endfunction
+
+  // Random carriers, rates, settings writes, row changes and stalls
+  task automatic test_random();
+    int active[$];
+    int count;
+    int carrier;
+    int row;
+    int taps[TAPS];
+    int delta;
+    int stop_at;
+    real interval;
+
+    start_block();
+    write_coefficients();
+    count = $urandom_range(8, 24);
+    for (int k = 0; k < count; k++) begin
+      do
+        carrier = $urandom_range(0, CARRIERS - 1);
+      while (carrier inside {active});
+      active.push_back(carrier);
+      stim.set_data(carrier, $urandom_range(0, PROFILE_COUNT - 1), $urandom_range(0, SIGNAL_LENGTH - 1));
+      stim.queue_settings(carrier, random_step(), $urandom_range(0, 12), $urandom_range(4, 18));
+    end
+    wait_queue();
+    foreach (active[k]) begin
+      interval = real'(count) / 0.8 * (1.0 + real'($urandom_range(0, 100)) / 100.0);
+      stim.start(active[k], interval, cycle + $urandom_range(2, 300), -1);
+    end
+    $display("random: %0d carriers", count);
+    ready_mode = READY_RANDOM;
+
+    stop_at = cycle + 14000;
+    while (cycle < stop_at) begin
+      wait_cycles($urandom_range(200, 700));
+      carrier = active[$urandom_range(0, active.size() - 1)];
+      case ($urandom_range(0, 5))
+        0, 1: stim.queue_settings(carrier, random_step(), $urandom_range(0, 12), $urandom_range(4, 18));
+        2: begin
+          // change a row, keeping its sum
+          row = $urandom_range(0, ROWS - 1);
+          delta = $urandom_range(1, 300);
+          for (int t = 0; t < TAPS; t++)
+            taps[t] = stim.rom_tap(row, t);
+          taps[2] += delta;
+          taps[3] -= delta;
+          stim.queue_row(row, taps);
+        end
+        3: stim.queue_rom_row($urandom_range(0, ROWS - 1));
+        4: stim.queue_beat(1, carrier, (1 << 23) | ($urandom_range(2, 7) << 20));
+        default: stim.interval[carrier] = real'(count) / 0.8 * (1.0 + real'($urandom_range(0, 100)) / 100.0);
+      endcase
+    end
+    stim.stop_all();
+    ready_mode = READY_HIGH;
+    finish_test();
+  endtask
+
+  initial begin
+    int watchdog_cycles;
+    errors = 0;
+    cycle = 0;
+    board = new();
+    stim = new();
+    $readmemh("tests/cases/signals.hex", signals);
+    $readmemh("tests/cases/profiles.hex", profiles);
+    $readmemh("tests/cases/coefficients.hex", coefficient_rom);
+    if (^signals[0] === 1'bx || ^profiles[0] === 1'bx || ^coefficient_rom[0] === 1'bx || profiles[0] == 0)
+      $fatal(1, "test data in tests/cases could not be read");
+    foreach (signals[k])
+      stim.signals[k] = sign_extend(int'(signals[k]), 24) & 'hFFFFFF;
+    foreach (profiles[k])
+      stim.profiles[k] = int'(profiles[k]);
+    foreach (coefficient_rom[k])
+      stim.coefficients[k] = int'(coefficient_rom[k]);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    stim.default_data();
+    $display("%s: seed %0d, clk period %0.2f ns", test_name, seed, period_ns);
+
+    // watchdog
+    watchdog_cycles = 200000;
+    fork
+      begin
+        wait_cycles(watchdog_cycles);
+        $display("ERROR: watchdog expired after %0d cycles", watchdog_cycles);
+        errors++;
+        finish_bench();
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "quarter": test_quarter();
+      "idle": test_idle();
+      "bist": test_bist();
+      "resets": test_resets();
+      "stall": test_stall();
+      "overflow": test_overflow();
+      "config": test_config();
+      "single": test_single();
+      "minstep": test_minstep();
+      "mixed": test_mixed();
+      "random": test_random();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_bench();
+      end
+    endcase
+  end
+
+endmodule
