@@ -21,7 +21,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts route gds equivalence equivalence-layout signoff-early \
+.PHONY: all synth floorplan place cts route gds equivalence equivalence-layout signoff-early model-check bist-detects contract \
 	signoff-early-synth check-floorplan check-bist-entry ci ci-function signoff clean FORCE
 
 all: gds
@@ -161,7 +161,17 @@ signoff-early-synth: $(NETLIST)
 ci: ci-function place check-floorplan equivalence-layout signoff-early
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+
+# Model and testbench checks outside CI
+model-check:
+	scripts/check_model.sh
+
+bist-detects:
+	scripts/check_bist_detects.sh
+
+contract:
+	cd model && python3 contract.py
 
 # Full sign-off from a clean build
 signoff: clean

@@ -469,7 +469,7 @@ section 4.13):
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` with all-0
 and all-1 words. The two-port FIFO banks run it twice, writing through port A
 and reading through port B, then the other way round. The longest run, on a
-FIFO bank, takes 10,246 cycles of ``clk`` from the synchronized run bit.
+FIFO bank, takes 10,247 cycles of ``clk`` from the synchronized run bit.
 ``bist_done`` then rises.
 
 Writing 0 to the run bit ends BIST. The macros leave BIST mode with one idle

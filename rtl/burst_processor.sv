@@ -5,7 +5,10 @@ module burst_processor #(
   localparam int CONTEXT_MACROS = (TAPS == 8) ? 6 : 5
 ) (
   input  logic                           clk,
+  input  logic                           bist_clk,
   input  logic                           rst_n,
+  input  logic                           capture_reset_n,
+  input  logic                           test_reset_n,
   input  logic                           scan_en,
 
   // FIFO counters
@@ -46,7 +49,8 @@ module burst_processor #(
   input  logic                           bist_read_enable,
   input  logic [5:0]                     bist_address,
   input  logic                           bist_pattern,
-  output logic [64*(CONTEXT_MACROS+2)-1:0] small_macro_read_data
+  output logic [CONTEXT_MACROS+1:0]      small_all_ones,
+  output logic [CONTEXT_MACROS+1:0]      small_any_one
 );
 
   // context word fields
@@ -80,6 +84,7 @@ module burst_processor #(
 
   logic pipe_clk;
   logic gate_enable;
+  logic pipe_clock_enable;
   logic coef_hold;
   logic advance;
 
@@ -128,12 +133,14 @@ module burst_processor #(
   logic [23:0] retire_mid;
   logic [24*(TAPS-1)-1:0] retire_window;
 
-  // processing clock
+  // The processing clock also runs through BIST, because the coefficient
+  // capture register on it takes the BIST reads of the coefficient macros.
   assign advance = gate_enable & !output_stall & !coef_hold;
+  assign pipe_clock_enable = advance | bist_enable;
 
   clock_gate u_pipe_gate (
     .clk        (clk),
-    .enable     (advance),
+    .enable     (pipe_clock_enable),
     .test_enable(scan_en),
     .gated_clk  (pipe_clk)
   );
@@ -275,7 +282,10 @@ module burst_processor #(
   ) u_coefficient_store (
     .clk              (clk),
     .pipe_clk         (pipe_clk),
+    .bist_clk         (bist_clk),
     .rst_n            (rst_n),
+    .capture_reset_n  (capture_reset_n),
+    .test_reset_n     (test_reset_n),
     .read_enable      (token_valid[NCO] & strobe & advance),
     .read_row         (row),
     .capture          (token_strobe[FETCH]),
@@ -290,7 +300,8 @@ module burst_processor #(
     .bist_read_enable (bist_read_enable),
     .bist_address     (bist_address),
     .bist_pattern     (bist_pattern),
-    .bist_read_data   (small_macro_read_data[64*CONTEXT_MACROS +: 128])
+    .bist_all_ones    (small_all_ones[CONTEXT_MACROS +: 2]),
+    .bist_any_one     (small_any_one[CONTEXT_MACROS +: 2])
   );
 
   interpolator #(
@@ -380,7 +391,10 @@ module burst_processor #(
     .WORD_BITS(WORD_BITS)
   ) u_context_store (
     .clk              (clk),
+    .bist_clk         (bist_clk),
     .rst_n            (rst_n),
+    .capture_reset_n  (capture_reset_n),
+    .test_reset_n     (test_reset_n),
     .scan_en          (scan_en),
     .read_enable      (context_read),
     .write_enable     (context_write),
@@ -394,7 +408,8 @@ module burst_processor #(
     .bist_read_enable (bist_read_enable),
     .bist_address     (bist_address),
     .bist_pattern     (bist_pattern),
-    .bist_read_data   (small_macro_read_data[0 +: 64*CONTEXT_MACROS])
+    .bist_all_ones    (small_all_ones[0 +: CONTEXT_MACROS]),
+    .bist_any_one     (small_any_one[0 +: CONTEXT_MACROS])
   );
 
 endmodule

@@ -5,7 +5,10 @@ module coefficient_store #(
 ) (
   input  logic                 clk,
   input  logic                 pipe_clk,
+  input  logic                 bist_clk,
   input  logic                 rst_n,
+  input  logic                 capture_reset_n,
+  input  logic                 test_reset_n,
 
   // interpolator read, decided in the cycle of the access
   input  logic                 read_enable,
@@ -25,7 +28,8 @@ module coefficient_store #(
   input  logic                 bist_read_enable,
   input  logic [5:0]           bist_address,
   input  logic                 bist_pattern,
-  output logic [127:0]         bist_read_data
+  output logic [1:0]           bist_all_ones,
+  output logic [1:0]           bist_any_one
 );
 
   // The decoder keeps the row data for at least TAPS-2 cycles after its
@@ -39,6 +43,9 @@ module coefficient_store #(
   logic       mem_enable;
   logic [5:0] address;
   logic [127:0] read_data;
+  logic [127:0] captured;
+  logic [1:0]   all_ones_q;
+  logic [1:0]   any_one_q;
 
   assign write_now = pending_q & !read_enable;
   assign mem_enable = read_enable | write_now;
@@ -90,17 +97,50 @@ module coefficient_store #(
     );
   end
 
-  assign bist_read_data = read_data;
-
   // The macro keeps its output until the next read, and reads happen only
-  // when the pipeline advances, so the capture may follow a hold.
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // when the pipeline advances, so the capture may follow a hold. The same
+  // register captures every cycle of BIST, so its reset leaves out the hold
+  // that keeps the core in reset during a run.
+  always_ff @(posedge pipe_clk or negedge capture_reset_n) begin
+    if (!capture_reset_n) begin
       coefficients <= '0;
-    end else if (capture) begin
+    end else if (capture | bist_enable) begin
       coefficients <= read_data[16*TAPS-1:0];
     end
   end
+
+  // capture the unused taps for BIST alone
+  if (TAPS < 8) begin : g_spare
+    logic [127-16*TAPS:0] spare_q;
+
+    always_ff @(posedge bist_clk or negedge test_reset_n) begin
+      if (!test_reset_n) begin
+        spare_q <= '0;
+      end else begin
+        spare_q <= read_data[127:16*TAPS];
+      end
+    end
+
+    assign captured = {spare_q, coefficients};
+  end else begin : g_full
+    assign captured = coefficients;
+  end
+
+  // reduce each macro's captured word for the BIST engine
+  always_ff @(posedge bist_clk or negedge test_reset_n) begin
+    if (!test_reset_n) begin
+      all_ones_q <= '0;
+      any_one_q  <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        all_ones_q[m] <= &captured[64*m +: 64];
+        any_one_q[m]  <= |captured[64*m +: 64];
+      end
+    end
+  end
+
+  assign bist_all_ones = all_ones_q;
+  assign bist_any_one  = any_one_q;
 
   always @(posedge clk) begin
     if (write_valid) begin

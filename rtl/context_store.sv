@@ -5,7 +5,10 @@ module context_store #(
   parameter int WORD_BITS = 282
 ) (
   input  logic                  clk,
+  input  logic                  bist_clk,
   input  logic                  rst_n,
+  input  logic                  capture_reset_n,
+  input  logic                  test_reset_n,
   input  logic                  scan_en,
 
   input  logic                  read_enable,
@@ -21,7 +24,8 @@ module context_store #(
   input  logic                  bist_read_enable,
   input  logic [5:0]            bist_address,
   input  logic                  bist_pattern,
-  output logic [64*MACROS-1:0]  bist_read_data
+  output logic [MACROS-1:0]     bist_all_ones,
+  output logic [MACROS-1:0]     bist_any_one
 );
 
   logic                 read_done_q;
@@ -29,6 +33,9 @@ module context_store #(
   logic [64*MACROS-1:0] read_data;
   logic [64*MACROS-1:0] macro_data;
   logic [64*MACROS-1:0] macro_mask;
+  logic [64*MACROS-1:0] captured;
+  logic [MACROS-1:0]    all_ones_q;
+  logic [MACROS-1:0]    any_one_q;
 
   // bits above the word are never written
   assign macro_data = (64*MACROS)'(write_data);
@@ -53,9 +60,7 @@ module context_store #(
     );
   end
 
-  assign bist_read_data = read_data;
-
-  // register the word in the cycle after its read
+  // register the word in the cycle after its read, and throughout BIST
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done_q <= 1'b0;
@@ -66,18 +71,53 @@ module context_store #(
 
   clock_gate u_word_gate (
     .clk        (clk),
-    .enable     (read_done_q),
+    .enable     (read_done_q | bist_enable),
     .test_enable(scan_en),
     .gated_clk  (word_clk)
   );
 
-  always_ff @(posedge word_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The word register also captures the BIST reads, so its reset leaves
+  // out the hold that keeps the core in reset during a run.
+  always_ff @(posedge word_clk or negedge capture_reset_n) begin
+    if (!capture_reset_n) begin
       restored_word <= '0;
     end else begin
       restored_word <= read_data[WORD_BITS-1:0];
     end
   end
+
+  // capture the bits above the word for BIST alone
+  if (64 * MACROS > WORD_BITS) begin : g_spare
+    logic [64*MACROS-WORD_BITS-1:0] spare_q;
+
+    always_ff @(posedge bist_clk or negedge test_reset_n) begin
+      if (!test_reset_n) begin
+        spare_q <= '0;
+      end else begin
+        spare_q <= read_data[64*MACROS-1:WORD_BITS];
+      end
+    end
+
+    assign captured = {spare_q, restored_word};
+  end else begin : g_full
+    assign captured = restored_word;
+  end
+
+  // reduce each macro's captured word for the BIST engine
+  always_ff @(posedge bist_clk or negedge test_reset_n) begin
+    if (!test_reset_n) begin
+      all_ones_q <= '0;
+      any_one_q  <= '0;
+    end else begin
+      for (int m = 0; m < MACROS; m++) begin
+        all_ones_q[m] <= &captured[64*m +: 64];
+        any_one_q[m]  <= |captured[64*m +: 64];
+      end
+    end
+  end
+
+  assign bist_all_ones = all_ones_q;
+  assign bist_any_one  = any_one_q;
 
   always @(posedge clk) begin
     if (write_enable) begin

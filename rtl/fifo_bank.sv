@@ -41,6 +41,10 @@ module fifo_bank (
   logic [31:0] capture_b_q;
   logic [31:0] port_a_data;
   logic [31:0] port_b_data;
+  logic        a_all_ones_q;
+  logic        a_any_one_q;
+  logic        b_all_ones_q;
+  logic        b_any_one_q;
 
   // port A write register
   always_ff @(posedge write_clk or negedge rst_n) begin
@@ -121,10 +125,25 @@ module fifo_bank (
 
   assign read_data = capture_b_q[23:0];
 
-  // reduce the captured words for the BIST comparator
-  assign bist_a_all_ones = &capture_a_q;
-  assign bist_a_any_one  = |capture_a_q;
-  assign bist_b_all_ones = &capture_b_q;
-  assign bist_b_any_one  = |capture_b_q;
+  // Reduce the captured words a cycle later, so that only registered bits
+  // travel from the bank channel to the BIST engine.
+  always_ff @(posedge bist_clk or negedge test_reset_n) begin
+    if (!test_reset_n) begin
+      a_all_ones_q <= 1'b0;
+      a_any_one_q  <= 1'b0;
+      b_all_ones_q <= 1'b0;
+      b_any_one_q  <= 1'b0;
+    end else begin
+      a_all_ones_q <= &capture_a_q;
+      a_any_one_q  <= |capture_a_q;
+      b_all_ones_q <= &capture_b_q;
+      b_any_one_q  <= |capture_b_q;
+    end
+  end
+
+  assign bist_a_all_ones = a_all_ones_q;
+  assign bist_a_any_one  = a_any_one_q;
+  assign bist_b_all_ones = b_all_ones_q;
+  assign bist_b_any_one  = b_any_one_q;
 
 endmodule

@@ -50,6 +50,7 @@ module kottayam_str #(
 
   // input stage
   logic        sample_valid;
+  logic        sample_written;
   logic        config_valid;
   logic [5:0]  beat_carrier;
   logic [23:0] beat_data;
@@ -109,7 +110,8 @@ module kottayam_str #(
   logic        small_read_enable;
   logic [5:0]  small_bist_address;
   logic        small_bist_pattern;
-  logic [7*64-1:0] small_macro_read_data;
+  logic [6:0]  small_all_ones;
+  logic [6:0]  small_any_one;
   logic        bist_done;
   logic [14:0] bist_fail;
 
@@ -134,7 +136,8 @@ module kottayam_str #(
     .rst_out_n(test_reset_n)
   );
 
-  // rst_n clears the BIST result only while the engine is idle
+  // rst_n clears the BIST result, and the macro capture registers that BIST
+  // shares, only while the engine is idle
   reset_sync u_result_reset_sync (
     .clk      (clk),
     .rst_in_n (rst_n | (bist_active & ~test_mode)),
@@ -142,8 +145,10 @@ module kottayam_str #(
     .rst_out_n(result_reset_n)
   );
 
-  // root clock gates
-  assign fifo_clock_enable   = sample_valid | claim_valid | complete_valid | settings_valid | (|write_pending);
+  // Root clock gates. The FIFO branch stays on for the cycle after every
+  // sample, so that the bank write registers clear. That cycle is taken from
+  // the input stage, next to the gate, rather than from the bank registers.
+  assign fifo_clock_enable   = sample_valid | sample_written | claim_valid | complete_valid | settings_valid;
   assign config_clock_enable = config_valid | coef_write_valid | settings_valid;
   assign output_clock_enable = result_valid | output_active;
   assign bist_active         = bist_run | bist_busy;
@@ -177,17 +182,18 @@ module kottayam_str #(
   );
 
   input_stage u_input_stage (
-    .clk         (clk),
-    .rst_n       (core_reset_n),
-    .in_valid    (in_valid),
-    .in_config   (in_config),
-    .in_carrier  (in_carrier),
-    .in_i        (in_i),
-    .in_q        (in_q),
-    .sample_valid(sample_valid),
-    .config_valid(config_valid),
-    .beat_carrier(beat_carrier),
-    .beat_data   (beat_data)
+    .clk           (clk),
+    .rst_n         (core_reset_n),
+    .in_valid      (in_valid),
+    .in_config     (in_config),
+    .in_carrier    (in_carrier),
+    .in_i          (in_i),
+    .in_q          (in_q),
+    .sample_valid  (sample_valid),
+    .sample_written(sample_written),
+    .config_valid  (config_valid),
+    .beat_carrier  (beat_carrier),
+    .beat_data     (beat_data)
   );
 
   config_decoder #(
@@ -264,7 +270,10 @@ module kottayam_str #(
     .TAPS(TAPS)
   ) u_burst_processor (
     .clk                  (clk),
+    .bist_clk             (bist_clk),
     .rst_n                (core_reset_n),
+    .capture_reset_n      (result_reset_n),
+    .test_reset_n         (test_reset_n),
     .scan_en              (scan_en),
     .unclaimed_counts     (unclaimed_counts),
     .claim_half           (claim_half),
@@ -295,7 +304,8 @@ module kottayam_str #(
     .bist_read_enable     (small_read_enable),
     .bist_address         (small_bist_address),
     .bist_pattern         (small_bist_pattern),
-    .small_macro_read_data(small_macro_read_data)
+    .small_all_ones       (small_all_ones),
+    .small_any_one        (small_any_one)
   );
 
   output_stage u_output_stage (
@@ -340,10 +350,17 @@ module kottayam_str #(
     .small_read_enable  (small_read_enable),
     .small_address      (small_bist_address),
     .small_pattern      (small_bist_pattern),
-    .small_read_data    (small_macro_read_data),
+    .small_all_ones     (small_all_ones),
+    .small_any_one      (small_any_one),
     .done               (bist_done),
     .fail               (bist_fail)
   );
+
+  always @(posedge clk) begin
+    if (|write_pending) begin
+      write_clock_on : assert (sample_written);
+    end
+  end
 
   tap_controller u_tap_controller (
     .tck         (tck),

@@ -28,7 +28,8 @@ module mbist_controller (
   output logic         small_read_enable,
   output logic [5:0]   small_address,
   output logic         small_pattern,
-  input  logic [7*64-1:0] small_read_data,
+  input  logic [6:0]   small_all_ones,
+  input  logic [6:0]   small_any_one,
 
   output logic         done,
   output logic [14:0]  fail
@@ -75,16 +76,10 @@ module mbist_controller (
   logic [8:0]  op_address_q;
   logic        pattern_q;
 
-  logic        bank_check1_q;
-  logic        bank_check2_q;
-  logic        small_check1_q;
-  logic        small_check2_q;
-  logic        expect1_q;
-  logic        expect2_q;
-  logic        port_a1_q;
-  logic        port_a2_q;
-  logic [6:0]  small_all_ones_q;
-  logic [6:0]  small_any_one_q;
+  logic [2:0]  bank_check_q;
+  logic [2:0]  small_check_q;
+  logic [2:0]  expect_q;
+  logic [2:0]  port_a_q;
   logic [7:0]  bank_all_ones;
   logic [7:0]  bank_any_one;
   logic [7:0]  bank_mismatch;
@@ -153,7 +148,7 @@ module mbist_controller (
           drain_q <= drain_q + 2'd1;
           if (!run) begin
             state_q <= EXIT_IDLE;
-          end else if (drain_q == 2'd2) begin
+          end else if (drain_q == 2'd3) begin
             state_q <= FINISHED;
           end
         end
@@ -232,40 +227,27 @@ module mbist_controller (
     end
   end
 
-  // Compare two cycles after the read: the macro reads at the next edge and
-  // its output is captured at the one after.
+  // Check three cycles after the read. The macro reads at the next edge,
+  // its output is captured next to it at the one after, and each macro's
+  // captured word is reduced to an all-ones and an any-one bit at the third.
   always_ff @(posedge clk or negedge test_reset_n) begin
     if (!test_reset_n) begin
-      bank_check1_q    <= 1'b0;
-      bank_check2_q    <= 1'b0;
-      small_check1_q   <= 1'b0;
-      small_check2_q   <= 1'b0;
-      expect1_q        <= 1'b0;
-      expect2_q        <= 1'b0;
-      port_a1_q        <= 1'b0;
-      port_a2_q        <= 1'b0;
-      small_all_ones_q <= '0;
-      small_any_one_q  <= '0;
+      bank_check_q  <= '0;
+      small_check_q <= '0;
+      expect_q      <= '0;
+      port_a_q      <= '0;
     end else begin
-      bank_check1_q  <= a_read_q | b_read_q;
-      bank_check2_q  <= bank_check1_q;
-      small_check1_q <= small_read_q;
-      small_check2_q <= small_check1_q;
-      expect1_q      <= pattern_q;
-      expect2_q      <= expect1_q;
-      port_a1_q      <= a_read_q;
-      port_a2_q      <= port_a1_q;
-      for (int m = 0; m < 7; m++) begin
-        small_all_ones_q[m] <= &small_read_data[64*m +: 64];
-        small_any_one_q[m]  <= |small_read_data[64*m +: 64];
-      end
+      bank_check_q  <= {bank_check_q[1:0], a_read_q | b_read_q};
+      small_check_q <= {small_check_q[1:0], small_read_q};
+      expect_q      <= {expect_q[1:0], pattern_q};
+      port_a_q      <= {port_a_q[1:0], a_read_q};
     end
   end
 
-  assign bank_all_ones  = port_a2_q ? bank_a_all_ones : bank_b_all_ones;
-  assign bank_any_one   = port_a2_q ? bank_a_any_one : bank_b_any_one;
-  assign bank_mismatch  = expect2_q ? ~bank_all_ones : bank_any_one;
-  assign small_mismatch = expect2_q ? ~small_all_ones_q : small_any_one_q;
+  assign bank_all_ones  = port_a_q[2] ? bank_a_all_ones : bank_b_all_ones;
+  assign bank_any_one   = port_a_q[2] ? bank_a_any_one : bank_b_any_one;
+  assign bank_mismatch  = expect_q[2] ? ~bank_all_ones : bank_any_one;
+  assign small_mismatch = expect_q[2] ? ~small_all_ones : small_any_one;
 
   // keep the result until the next run or a core reset
   always_ff @(posedge clk or negedge result_reset_n) begin
@@ -276,13 +258,13 @@ module mbist_controller (
       done_q <= 1'b0;
       fail_q <= '0;
     end else begin
-      if (state_q == DRAIN && drain_q == 2'd2) begin
+      if (state_q == DRAIN && drain_q == 2'd3) begin
         done_q <= 1'b1;
       end
-      if (bank_check2_q) begin
+      if (bank_check_q[2]) begin
         fail_q[7:0] <= fail_q[7:0] | bank_mismatch;
       end
-      if (small_check2_q) begin
+      if (small_check_q[2]) begin
         fail_q[14:8] <= fail_q[14:8] | small_mismatch;
       end
     end
