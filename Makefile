@@ -158,10 +158,11 @@ signoff-early-synth: $(NETLIST)
 	signoff run $(CONFIG) --early $(NETLIST) --out $(SIGNOFF_DIR)/early-synth
 
 # Checks of every landing
-ci: ci-function place check-floorplan equivalence-layout signoff-early
+ci:
+	scripts/ci_steps.sh
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+	signoff run $(CONFIG) -j $(shell nproc) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
 
 # Model and testbench checks outside CI
 model-check:

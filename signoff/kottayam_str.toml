@@ -68,3 +68,38 @@ input_ns = [0.0, 4.35]
 output_ns = [0.0, 4.35]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# TAP run bit and status request into clk, acknowledge back into tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_controller.ack_q", "u_tap_controller.request_q", "u_tap_controller.run_q"]
+reason = "single control bits, each through a two-flop bit_sync; the run bit is level, request and acknowledge are toggles"
+
+# status holding register read by the TAP shift register
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_controller.holding_q"]
+to = ["u_tap_controller.dr_shift_q"]
+reason = "the holding register loads once per request and is captured on tck only after the synchronized acknowledge shows it loaded"
+
+# resets in the modes where the synchronizers are in use
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap_controller.u_tap_reset_sync.stage1_q", "u_tap_controller.u_tap_reset_sync.stage2_q", "u_test_reset_sync.stage1_q", "u_test_reset_sync.stage2_q"]
+modes = ["func", "mbist"]
+reason = "an outside asynchronous reset, released through reset_sync on tck, and with rst_n into the BIST engine's reset on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_result_reset_sync.stage1_q", "u_result_reset_sync.stage2_q", "u_test_reset_sync.stage1_q", "u_test_reset_sync.stage2_q"]
+modes = ["func", "mbist"]
+reason = "an outside asynchronous reset, released through reset_sync on clk"
+
+# scan shift drives the resets directly
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "trst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so the tester controls every reset directly; rst_n and trst_n are static during shift"

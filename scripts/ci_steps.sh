@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# Checks of every landing
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+
+# run one step and count it
+run_step() {
+    local name=$1
+    shift
+    echo "ci: $name"
+    if "$@"; then
+        echo "ci: $name passed"
+        passed=$((passed + 1))
+    else
+        echo "ci: $name FAILED"
+        failed=$((failed + 1))
+    fi
+}
+
+run_step "sign-off of design, testbench and mutants" make ci-function
+run_step "synthesis" make synth
+run_step "layout through global placement" make place
+run_step "floorplan and scan targets" make check-floorplan
+run_step "equivalence of the placed netlist" make equivalence-layout
+run_step "constraints on the placed design" make signoff-early
+
+echo "ci: $passed passed, $failed failed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
