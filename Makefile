@@ -21,7 +21,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts route gds equivalence equivalence-layout signoff-early model-check bist-detects contract \
+.PHONY: all synth floorplan place cts grt route repair gds eco equivalence equivalence-layout signoff-early model-check bist-detects contract \
 	signoff-early-synth check-floorplan check-bist-entry ci ci-function signoff clean FORCE
 
 all: gds
@@ -56,8 +56,9 @@ $(SYNTH_DIR)/timing/%/summary.txt: $(SYNTH_DIR)/timing/inputs.sha
 LAYOUT_DIR := $(BUILD)/flow
 LAYOUT_NETLIST := $(NETLIST)
 include flow/layout.mk
+include scripts/checks.mk
 
-floorplan place cts route gds: %: $(LAYOUT_DIR)/%.done
+floorplan place cts grt route repair gds: %: $(LAYOUT_DIR)/%.done
 
 $(LAYOUT_DIR)/floorplan.sha: FORCE | $(NETLIST)
 	@python3 scripts/stamp.py $@ $(NETLIST) $(LAYOUT_SETUP) flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl
@@ -88,25 +89,49 @@ $(LAYOUT_DIR)/cts.done: $(LAYOUT_DIR)/cts.sha
 	$(call layout_picture,cts)
 	cp $< $@
 
-$(LAYOUT_DIR)/route.sha: FORCE | $(LAYOUT_DIR)/cts.done
-	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/cts.done $(LAYOUT_SETUP) flow/route.tcl
+$(LAYOUT_DIR)/grt.sha: FORCE | $(LAYOUT_DIR)/cts.done
+	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/cts.done $(LAYOUT_SETUP) flow/global_route.tcl
 
-$(LAYOUT_DIR)/route.done: $(LAYOUT_DIR)/route.sha
-	@echo "layout: routing"
-	$(call layout_stage,flow/route.tcl,$(LAYOUT_DIR)/cts.odb,route,CLOCK_TREE_BUILT=1)
+$(LAYOUT_DIR)/grt.done: $(LAYOUT_DIR)/grt.sha
+	@echo "layout: global routing"
+	$(call layout_stage,flow/global_route.tcl,$(LAYOUT_DIR)/cts.odb,global_route,CLOCK_TREE_BUILT=1)
 	cp $< $@
 
-$(LAYOUT_DIR)/gds.sha: FORCE | $(LAYOUT_DIR)/route.done
-	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/route.done $(LAYOUT_SETUP) flow/finish.tcl flow/gds_merge.py
+$(LAYOUT_DIR)/route.sha: FORCE | $(LAYOUT_DIR)/grt.done
+	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/grt.done $(LAYOUT_SETUP) flow/route.tcl
+
+$(LAYOUT_DIR)/route.done: $(LAYOUT_DIR)/route.sha
+	@echo "layout: detailed routing"
+	$(call layout_stage,flow/route.tcl,$(LAYOUT_DIR)/global_route.odb,route,CLOCK_TREE_BUILT=1)
+	cp $< $@
+
+$(LAYOUT_DIR)/repair.sha: FORCE | $(LAYOUT_DIR)/route.done
+	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/route.done $(LAYOUT_SETUP) flow/repair.tcl flow/reroute.tcl
+
+$(LAYOUT_DIR)/repair.done: $(LAYOUT_DIR)/repair.sha
+	@echo "layout: repair on extracted wires"
+	$(call layout_stage,flow/repair.tcl,$(LAYOUT_DIR)/route.odb,repair,CLOCK_TREE_BUILT=1)
+	cp $< $@
+
+$(LAYOUT_DIR)/gds.sha: FORCE | $(LAYOUT_DIR)/repair.done
+	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/repair.done $(LAYOUT_SETUP) flow/finish.tcl flow/gds_merge.py
 
 $(LAYOUT_DIR)/gds.done: $(LAYOUT_DIR)/gds.sha
 	@echo "layout: fill, final timing and GDS"
-	$(call layout_stage,flow/finish.tcl,$(LAYOUT_DIR)/route.odb,final,CLOCK_TREE_BUILT=1)
+	$(call layout_stage,flow/finish.tcl,$(LAYOUT_DIR)/repair.odb,final,CLOCK_TREE_BUILT=1)
 	$(call layout_picture,final)
-	$(KLAYOUT_RUN) -rd def_file=$(LAYOUT_DIR)/final.def -rd out_file=$(LAYOUT_DIR)/final.gds \
-		-rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds_files="$(GDS_FILES)" \
-		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r flow/gds_merge.py > $(LAYOUT_DIR)/logs/gds.log 2>&1
+	$(call layout_gds,final)
 	cp $< $@
+
+# Change the finished layout where sign-off still finds misses, and make it the final one
+eco: gds
+	@echo "layout: engineering change on the final layout"
+	$(call layout_stage,flow/eco.tcl,$(LAYOUT_DIR)/final.odb,eco,CLOCK_TREE_BUILT=1)
+	$(call layout_picture,eco)
+	$(call layout_gds,eco)
+	cp $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/final.odb
+	cp $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/final.def
+	cp $(LAYOUT_DIR)/eco.gds $(LAYOUT_DIR)/final.gds
 
 # Floorplan and scan targets on the placed design
 check-floorplan: place
@@ -177,12 +202,14 @@ contract:
 # Full sign-off from a clean build
 signoff: clean
 	$(MAKE) gds
-	signoff run $(CONFIG)
-	$(MAKE) check-floorplan check-bist-entry
+	status=0; \
+	signoff run $(CONFIG) || status=$$?; \
+	$(MAKE) -k check-floorplan check-bist-entry checks || status=1; \
+	exit $$status
 
 # Remove the stages that make builds, and leave other runs in the layout folder alone
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(SIGNOFF_DIR) $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
-	rm -f $(foreach stage,floorplan place cts global_route route gds final,$(addprefix $(LAYOUT_DIR)/$(stage).,sha done odb def v png gds))
+	rm -f $(foreach stage,floorplan place cts grt global_route route repair gds final eco,$(addprefix $(LAYOUT_DIR)/$(stage).,sha done odb def v png gds))
 
 FORCE:

@@ -387,6 +387,60 @@ corrections of positions 0 to 19 of the same burst.
 The step of an output is at least ``0x103FFF - C = 2^20``, so one sample
 gives at most one result.
 
+Context word
+^^^^^^^^^^^^
+
+Each carrier's settings and loop state live in one word of the context store,
+at the carrier's address. The word is not visible at the ports, but you need
+its layout to read a memory dump. Pairs are stored with I in the upper half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Field
+     - Bits
+     - Written by
+   * - ``step``
+     - 23:0
+     - Settings write
+   * - ``kp_shift``
+     - 28:24
+     - Settings write
+   * - ``ki_shift``
+     - 33:29
+     - Settings write
+   * - ``phase``
+     - 57:34
+     - Write-back, cleared by a settings write
+   * - ``corr``
+     - 72:58
+     - Write-back, cleared by a settings write
+   * - ``held``
+     - 87:73
+     - Write-back, cleared by a settings write
+   * - ``held_valid``
+     - 88
+     - Write-back, cleared by a settings write
+   * - ``integ``
+     - 112:89
+     - Write-back, cleared by a settings write
+   * - ``parity``
+     - 113
+     - Write-back, cleared by a settings write
+   * - ``prev``
+     - 137:114
+     - Write-back, cleared by a settings write
+   * - ``mid``
+     - 161:138
+     - Write-back, cleared by a settings write
+   * - ``x[n-1-k]``, k = 0 to TAPS-2
+     - 162+24k to 185+24k
+     - Write-back, cleared by a settings write
+
+At TAPS = 6 the word ends at bit 281 of the 320 bits that five macros hold. A
+write-back masks bits 33:0, so it never changes the settings.
+
 Test access port
 ----------------
 

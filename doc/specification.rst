@@ -250,15 +250,36 @@ below the logic corridor, because no signal can reach a pin through a bank.
 Sizes
 ^^^^^
 
-Two banks side by side take 1,371 um of width, and a small macro 784 um.
-The macro area is 8 x 150,650 plus 7 x 50,489, or 1.559 mm2. The first
-estimate of the standard-cell area, with scan and the clock tree, is
-0.72 mm2. At 52% utilization, counting macros and cells over the core area,
-the core is about 4.38 mm2, which with the outline at 1.4 tall to 1 wide is
-about 1,770 by 2,480 um. The sizes are taken again from the first placed
-design and fixed at RTL freeze. The flow scripts compute the outline from the
-synthesized area in the same way, and ``flow/floorplan.tcl`` gives the macro
-positions.
+Two banks side by side take 1,371 um of width, and a small macro 784 um. The
+macro area is 8 x 150,650 plus 7 x 50,489, or 1,558,625 um2. The floorplan
+script takes the cell area from the synthesized netlist, adds the scan flops'
+extra area and 8% for port buffers, repair and the clock tree, and sizes the
+core so that cells and macros fill 52% of it with the outline at 1.4 tall to 1
+wide. For the netlist of run route-5 (31,042 cells) that gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Cell area, with scan and the 8% allowance
+     - 560,853 um2
+   * - Core area at 52%
+     - 4,076,521 um2
+   * - Core
+     - 1,706.40 by 2,388.96 um (width snapped to the 0.48 um site, height to
+       the 3.78 um row)
+   * - Die, with 7.68 and 7.56 um margins
+     - 1,721.76 by 2,404.08 um
+   * - Bank channels
+     - 80.1 um
+   * - Corridor west of the banks
+     - 325 um
+   * - Small-macro stack, with 80 um channels
+     - 800.5 um tall, in a middle band of 1,349 um
+
+The sizes are taken again from the frozen netlist at RTL freeze.
 
 Power
 -----

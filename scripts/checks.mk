@@ -1,0 +1,108 @@
+# Project checks on the layout's netlist
+
+include tools/sim_hooks.mk
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_STAGE ?= final
+CHECK_DB ?= $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+CHECK_NETLIST ?= $(CHECK_DIR)/netlist/$(CHECK_STAGE).v
+CHAIN_REPORT ?= $(LAYOUT_DIR)/reports/scan_chains.rpt
+SIGNOFF_PARASITICS := $(SIGNOFF_DIR)/$(TOP)/parasitics
+
+# Cell and macro models of the kit
+export CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(foreach macro,$(MACROS),$(SRAM_VIEWS)/verilog/$(macro).v) \
+	$(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+export CHECK_SIMULATOR CHECK_ACTIVITY CHECK_TIMER
+
+# Parasitics of a corner: sign-off's when newer than the layout, else the layout flow's own extraction,
+# else one of the checks' own
+CHECK_SPEF := $(if $(wildcard $(LAYOUT_DIR)/$(CHECK_STAGE).spef),,$(CHECK_DIR)/parasitics/$(CHECK_STAGE).spef)
+corner_spef = $(shell spef=$(SIGNOFF_PARASITICS)/$(1).spef; \
+	if [ "$$spef" -nt $(LAYOUT_DIR)/$(CHECK_STAGE).def ]; then echo $$spef; \
+	elif [ -s $(LAYOUT_DIR)/$(CHECK_STAGE).spef ]; then echo $(LAYOUT_DIR)/$(CHECK_STAGE).spef; \
+	elif [ -s $(CHECK_DIR)/parasitics/$(CHECK_STAGE).spef ]; then echo $(CHECK_DIR)/parasitics/$(CHECK_STAGE).spef; fi)
+
+.PHONY: checks check-scan check-x check-power check-timing check-scan-broken check-x-broken check-power-broken
+
+checks: check-scan check-x check-power check-timing
+
+# Write the netlist of a layout stage, so that every check reads the database's own
+# The database is no prerequisite, so that a check never starts the layout flow, and the netlist is
+# written again on every call, which takes seconds.
+$(CHECK_DIR)/netlist/%.v: FORCE
+	@test -s $(LAYOUT_DIR)/$*.odb || { echo "checks: layout $(LAYOUT_DIR)/$*.odb is missing"; exit 1; }
+	@mkdir -p $(@D)
+	STAGE_DB=$(LAYOUT_DIR)/$*.odb NETLIST_FILE=$@ \
+		$(subst {log},$(@D)/$*.log,$(subst {script},scripts/write_netlist.tcl,$(CHECK_TIMER))) > /dev/null
+
+# Extract a routed stage with the kit's rules where the layout flow wrote no parasitics
+$(CHECK_DIR)/parasitics/%.spef: FORCE
+	@test -s $(LAYOUT_DIR)/$*.odb || { echo "checks: layout $(LAYOUT_DIR)/$*.odb is missing"; exit 1; }
+	@mkdir -p $(@D)
+	STAGE_DB=$(LAYOUT_DIR)/$*.odb SPEF_FILE=$@ \
+		$(subst {log},$(@D)/$*.log,$(subst {script},scripts/write_spef.tcl,$(CHECK_TIMER))) > /dev/null
+
+# Scan shift through every chain
+check-scan: $(CHECK_NETLIST)
+	scripts/scan_shift.sh $(CHECK_NETLIST) $(CHAIN_REPORT) $(CHECK_DIR)/scan
+
+# Known control outputs after reset, in four states
+check-x: $(CHECK_NETLIST)
+	scripts/x_after_reset.sh $(CHECK_NETLIST) $(CHECK_DIR)/x_after_reset
+
+# Power ratios of the idle and quarter loads
+POWER_DIR := $(CHECK_DIR)/power
+check-power: $(CHECK_NETLIST)
+	@mkdir -p $(POWER_DIR)/logs
+	python3 scripts/macro_access_energy.py $(POWER_DIR)/lib \
+		$(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
+	scripts/power_activity.sh $(CHECK_NETLIST) $(POWER_DIR)/activity
+	$(call power_run,$(POWER_DIR)/activity,$(POWER_DIR)/report,$(POWER_DIR)/logs/power.log); exit $$status
+
+# Power of the loads from an activity folder: ACTIVITY REPORT LOG
+power_run = ACTIVITY_DIR=$(1) MACRO_LIB_DIR=$(POWER_DIR)/lib REPORT_DIR=$(2) POWER_DB=$(CHECK_DB) SDC_FILE=$(SDC) \
+	SPEF_FILE=$(call corner_spef,typ_1p20V_25C) $(if $(filter-out floorplan place,$(CHECK_STAGE)),CLOCK_TREE_BUILT=1) \
+	$(subst {log},$(3),$(subst {script},scripts/power_ratios.tcl,$(CHECK_TIMER))) > /dev/null; \
+	status=$$?; grep '^power: ' $(3)
+
+# Flat timing of the top in every mode at the slow and fast corners
+TIMING_DIR := $(CHECK_DIR)/timing
+check-timing: $(CHECK_NETLIST) $(CHECK_SPEF)
+	SDC_FILE=$(SDC) scripts/flat_timing.sh $(CHECK_NETLIST) '$(call corner_spef,slow_1p08V_125C)' \
+		'$(call corner_spef,fast_1p32V_m40C)' $(TIMING_DIR)
+	@for log in $(TIMING_DIR)/*.log; do \
+		$(call sdc_unmatched,$$log) > /dev/null || { echo "flat_timing: constraints name nothing in $$log"; exit 1; }; \
+	done
+
+# See the simulation checks fail on a netlist with one scan connection or one reset cut
+FAULT_DIR := $(CHECK_DIR)/faults
+check-scan-broken: $(CHECK_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	register=$$(awk '$$1 == "chain" {chain = $$2; count = 0; next} chain == 3 && ++count == 200 {print $$1}' $(CHAIN_REPORT)); \
+	python3 scripts/tie_netlist_pin.py $(CHECK_NETLIST) $(FAULT_DIR)/scan_cut.v --instance "$$register" --pin SCD
+	scripts/scan_shift.sh $(FAULT_DIR)/scan_cut.v $(CHAIN_REPORT) $(FAULT_DIR)/scan | tee $(FAULT_DIR)/scan.out; \
+	status=$$?; [ $$status -ne 0 ] && grep -q '^scan_shift: chain 3 FAIL' $(FAULT_DIR)/scan.out
+	@echo "check-scan-broken: the cut in chain 3 was found"
+
+check-x-broken: $(CHECK_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	python3 scripts/tie_netlist_pin.py $(CHECK_NETLIST) $(FAULT_DIR)/reset_cut.v \
+		--instance 'u_output_stage.out_valid_q*' --pin RESET_B --value "1'b1"
+	scripts/x_after_reset.sh $(FAULT_DIR)/reset_cut.v $(FAULT_DIR)/x_after_reset | tee $(FAULT_DIR)/x_after_reset.out; \
+	status=$$?; [ $$status -ne 0 ] && grep -q '^x_after_reset: out_valid unknown in [1-9]' $(FAULT_DIR)/x_after_reset.out
+	@echo "check-x-broken: the unknown out_valid was found"
+
+# See the power check fail when the idle load is given the full load's activity
+check-power-broken:
+	rm -rf $(FAULT_DIR)/power
+	mkdir -p $(FAULT_DIR)/power
+	cp -r $(POWER_DIR)/activity $(FAULT_DIR)/power/activity
+	for suffix in saif accesses origin; do \
+		cp $(POWER_DIR)/activity/workload.$$suffix $(FAULT_DIR)/power/activity/idle.$$suffix; \
+	done
+	$(call power_run,$(FAULT_DIR)/power/activity,$(FAULT_DIR)/power/report,$(FAULT_DIR)/power/power.log); \
+	[ $$status -ne 0 ] && grep -q '^power: idle over full load: 100.0%, limit 15%, FAIL' $(FAULT_DIR)/power/power.log
+	@echo "check-power-broken: the idle ratio failed as it must"
