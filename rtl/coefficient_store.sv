@@ -143,13 +143,13 @@ module coefficient_store #(
   assign bist_any_one  = any_one_q;
 
   always @(posedge clk) begin
-    if (write_valid) begin
+    if (rst_n && write_valid) begin
       single_row_pending : assert (!pending_q);
     end
   end
 
   always @(posedge clk) begin
-    if (pending_q) begin
+    if (rst_n && pending_q) begin
       written_in_time : assert (32'(age_q) <= LAST_AGE);
     end
   end

@@ -120,7 +120,7 @@ module context_store #(
   assign bist_any_one  = any_one_q;
 
   always @(posedge clk) begin
-    if (write_enable) begin
+    if (rst_n && write_enable) begin
       one_access : assert (!read_enable);
     end
   end

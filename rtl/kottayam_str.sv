@@ -357,7 +357,7 @@ module kottayam_str #(
   );
 
   always @(posedge clk) begin
-    if (|write_pending) begin
+    if (core_reset_n && |write_pending) begin
       write_clock_on : assert (sample_written);
     end
   end

@@ -164,13 +164,13 @@ module nco (
 
   // a due correction always meets the sample eleven places behind it
   always @(posedge clk) begin
-    if (correction_live && !correction_late) begin
+    if (rst_n && correction_live && !correction_late) begin
       due_alignment : assert (token_valid && token_position == correction_position + 5'd11);
     end
   end
 
   always @(posedge clk) begin
-    if (correction_retire) begin
+    if (rst_n && correction_retire) begin
       retiring_late : assert (correction_late);
     end
   end

@@ -420,7 +420,7 @@ module scheduler (
 
   // a restore always follows the write-back of the retiring carrier
   always @(posedge clk) begin
-    if (transfer && !next_continue_q) begin
+    if (rst_n && transfer && !next_continue_q) begin
       restore_after_write_back : assert (!retire_busy_q);
     end
   end

@@ -35,3 +35,6 @@ route-6,cts,6,31042,0.319,0.000,0.100,,,,
 route-6,global_route,6,31042,-1.197,-8.772,-0.026,0,,,worst: u_fifo_gate enable from the banks' write_enable registers
 route-6,route,6,31042,-0.487,-1.019,-0.023,,0,2206266,extracted; 0 antenna violations; GDS merged; worst: u_mbist_controller.fail_q[5]
 signoff-1,signoff,6,31027,-1.096,,-0.173,0,0,4139200,whole run on route-6; 19 passed; failed mutants gatesim rtl crossings power ir parasitics slack clocks electrical record
+mutants-2,mutants,6,31104,,,,,,,24 of 30 all modules and 16 of 20 control; offer check added
+check-2,checks,6,31104,,,,,,,own checks on build/flow/route.odb: scan, reset X, power ratios, flat timing all pass (runs/check-2.rst)
+power-1,power,6,31104,,,,,,,full 42.99 mW quarter 15.10 mW (35.1%) idle 4.00 mW (9.3%) at typ, extracted by the check (runs/power-1.rst)

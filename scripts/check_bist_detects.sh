@@ -38,12 +38,14 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   $srams tb/cells/sg13g2_slgcp_1.v $rtl $bench > "$build/build.log" 2>&1 \
   || { echo "check_bist_detects: build failed, see $build/build.log"; exit 1; }
 
-# run one fault in each kind of macro
+# Run one fault in each kind of macro, stuck at both values. A cell stuck at 0
+# is found only by a read that expects the all-ones word.
 status=0
-while read -r path mask; do
-  log="$build/$(echo "$path" | tr -c 'a-z0-9\n' '_').log"
-  echo "check_bist_detects: stuck-at cell in $path, expecting bist_fail $mask"
-  timeout 300 "$build/obj/bench" +test=bist +bist_expect="$mask" +stuck_macro="$path" > "$log" 2>&1 || true
+while read -r path mask value; do
+  log="$build/$(echo "$path" | tr -c 'a-z0-9\n' '_')$value.log"
+  echo "check_bist_detects: cell stuck at $value in $path, expecting bist_fail $mask"
+  timeout 300 "$build/obj/bench" +test=bist +bist_expect="$mask" +stuck_macro="$path" +stuck_value="$value" \
+    > "$log" 2>&1 || true
   grep -E "^(faulty SRAM|ERROR|bist:)" "$log" | sed 's/^/  /'
   if [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)" = "BENCH PASS" ]; then
     echo "check_bist_detects: $path flagged"
@@ -52,9 +54,11 @@ while read -r path mask; do
     status=1
   fi
 done << 'CASES'
-g_bank[3].u_fifo_bank 0008
-u_context_store.g_macro[2]. 0400
-u_coefficient_store.g_macro[1]. 4000
+g_bank[3].u_fifo_bank 0008 1
+g_bank[6].u_fifo_bank 0040 0
+u_context_store.g_macro[2]. 0400 0
+u_context_store.g_macro[4]. 1000 1
+u_coefficient_store.g_macro[1]. 4000 0
 CASES
 
 if [ $status -eq 0 ]; then

@@ -208,6 +208,13 @@ module kottayam_str_tb;
   bit bist_hold = 0;
   int bist_hold_from = 0;
 
+  // A result that is owed while out_ready stays low must still be offered.
+  // A whole burst is claimed within 34 cycles and its first result follows
+  // within about 30 more, so the bound leaves a wide margin.
+  localparam int OFFER_CYCLES = 128;
+  int ready_low_cycles = 0;
+  bit offer_owed = 0;
+
   always @(negedge clk) begin : ready_driver
     int edge_cycle;
     edge_cycle = cycle + 1;
@@ -233,6 +240,7 @@ module kottayam_str_tb;
   always @(posedge clk) begin : monitor
     result_t got;
     logic [30:0] result_word;
+    string offer_detail;
     cycle++;
     if (!rst_n) begin
       in_reset = 1;
@@ -255,6 +263,20 @@ module kottayam_str_tb;
     if (checking && !in_reset) begin
       if (!out_ready)
         board.ready_low();
+
+      // offer an owed result without waiting for out_ready
+      if (out_ready)
+        ready_low_cycles = 0;
+      else
+        ready_low_cycles++;
+      if (out_ready || out_valid === 1'b1)
+        offer_owed = 0;
+      else if (ready_low_cycles % OFFER_CYCLES == 0) begin
+        if (offer_owed)
+          fail($sformatf("no result offered in %0d cycles with out_ready low although one is owed (%s)",
+                         OFFER_CYCLES, offer_detail));
+        offer_owed = board.missing(offer_detail) != 0;
+      end
 
       // hold a result until it is taken
       if (protocol_check && last_valid && !last_ready) begin
@@ -288,6 +310,9 @@ module kottayam_str_tb;
           captured.push_back(got);
         end
       end
+    end else begin
+      ready_low_cycles = 0;
+      offer_owed = 0;
     end
     last_valid = out_valid === 1'b1 && checking && !in_reset;
     last_ready = out_ready;
