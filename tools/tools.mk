@@ -28,6 +28,15 @@ sdc_unmatched = ! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $
 # Layout step: SCRIPT LOG
 pnr_command = $(PNR) -threads $(THREADS) -exit -log $(2) $(1)
 
+# Clock tree options of the router's own. Bound the skew well below the specification's 0.5 ns for
+# port registers; unbounded, the tree spends up to a tenth of the period. At 0.4 ns, routing and
+# repair left one port register 0.55 ns after the mean.
+export CTS_EXTRA_ARGS := -max_skew 0.3
+
+# Repair options of the router's own on routed wires. Its repair moves cells along late paths by
+# default, and a routed net then kept its wire to a buffer's old place.
+export ROUTED_REPAIR_ARGS := -skip_cell_moves
+
 # Pictures and the GDS merge
 OPENROAD_RUN := openroad -no_init -no_splash -threads $(THREADS) -exit
 KLAYOUT_RUN := klayout -zz
