@@ -81,7 +81,7 @@ $(LAYOUT_DIR)/place.done: $(LAYOUT_DIR)/place.sha
 	cp $< $@
 
 $(LAYOUT_DIR)/cts.sha: FORCE | $(LAYOUT_DIR)/place.done
-	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/place.done $(LAYOUT_SETUP) flow/cts.tcl
+	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/place.done $(LAYOUT_SETUP) flow/cts.tcl "CTS_EXTRA_ARGS=$(CTS_EXTRA_ARGS)"
 
 $(LAYOUT_DIR)/cts.done: $(LAYOUT_DIR)/cts.sha
 	@echo "layout: clock tree"
@@ -106,7 +106,8 @@ $(LAYOUT_DIR)/route.done: $(LAYOUT_DIR)/route.sha
 	cp $< $@
 
 $(LAYOUT_DIR)/repair.sha: FORCE | $(LAYOUT_DIR)/route.done
-	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/route.done $(LAYOUT_SETUP) flow/repair.tcl flow/reroute.tcl
+	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/route.done $(LAYOUT_SETUP) flow/repair.tcl flow/reroute.tcl \
+		"ROUTED_REPAIR_ARGS=$(ROUTED_REPAIR_ARGS)"
 
 $(LAYOUT_DIR)/repair.done: $(LAYOUT_DIR)/repair.sha
 	@echo "layout: repair on extracted wires"

@@ -9,9 +9,7 @@ check_placement -verbose
 save_stage final
 
 # Time the extracted layout at both corners
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/final.spef
-read_spef $::env(RESULTS_DIR)/final.spef
+time_extracted final
 report_stage final
 check_antennas -report_file $::env(REPORTS_DIR)/final_antenna.rpt
 report_design_area

@@ -25,13 +25,20 @@ layout_stage = mkdir -p $(REPORTS_DIR) $(LAYOUT_DIR)/logs && \
 layout_picture = QT_QPA_PLATFORM=offscreen DEF_FILE=$(LAYOUT_DIR)/$(1).def IMAGE_FILE=$(LAYOUT_DIR)/$(1).png \
 	$(OPENROAD_RUN) flow/picture.tcl > $(LAYOUT_DIR)/logs/$(1).picture.log 2>&1
 
-.PHONY: layout layout-script layout-floorplan layout-place layout-cts layout-route layout-finish layout-check
+# Merge a stage's DEF with the cells' and macros' GDS: NAME
+layout_gds = $(KLAYOUT_RUN) -rd def_file=$(LAYOUT_DIR)/$(1).def -rd out_file=$(LAYOUT_DIR)/$(1).gds \
+	-rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds_files="$(GDS_FILES)" \
+	-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r flow/gds_merge.py > $(LAYOUT_DIR)/logs/$(1).gds.log 2>&1
+
+.PHONY: layout layout-script layout-floorplan layout-place layout-cts layout-grt layout-route layout-repair layout-finish layout-check
 
 layout: layout-finish
 layout-floorplan: $(LAYOUT_DIR)/floorplan.odb
 layout-place: $(LAYOUT_DIR)/place.odb
 layout-cts: $(LAYOUT_DIR)/cts.odb
+layout-grt: $(LAYOUT_DIR)/global_route.odb
 layout-route: $(LAYOUT_DIR)/route.odb
+layout-repair: $(LAYOUT_DIR)/repair.odb
 layout-finish: $(LAYOUT_DIR)/final.gds
 
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SETUP) flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl
@@ -46,17 +53,21 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.odb $(LAYOUT_SETUP) flow/cts.tcl
 	$(call layout_stage,flow/cts.tcl,$<,cts)
 	$(call layout_picture,cts)
 
-$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/cts.odb $(LAYOUT_SETUP) flow/route.tcl
+$(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/cts.odb $(LAYOUT_SETUP) flow/global_route.tcl
+	$(call layout_stage,flow/global_route.tcl,$<,global_route,CLOCK_TREE_BUILT=1)
+
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/global_route.odb $(LAYOUT_SETUP) flow/route.tcl
 	$(call layout_stage,flow/route.tcl,$<,route,CLOCK_TREE_BUILT=1)
 
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/route.odb $(LAYOUT_SETUP) flow/finish.tcl
+$(LAYOUT_DIR)/repair.odb: $(LAYOUT_DIR)/route.odb $(LAYOUT_SETUP) flow/repair.tcl flow/reroute.tcl
+	$(call layout_stage,flow/repair.tcl,$<,repair,CLOCK_TREE_BUILT=1)
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/repair.odb $(LAYOUT_SETUP) flow/finish.tcl
 	$(call layout_stage,flow/finish.tcl,$<,final,CLOCK_TREE_BUILT=1)
 	$(call layout_picture,final)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds_merge.py
-	$(KLAYOUT_RUN) -rd def_file=$(LAYOUT_DIR)/final.def -rd out_file=$@ \
-		-rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds_files="$(GDS_FILES)" \
-		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r flow/gds_merge.py > $(LAYOUT_DIR)/logs/gds.log 2>&1
+	$(call layout_gds,final)
 
 # Hold the placed design to the floorplan and scan targets
 layout-check: $(LAYOUT_DIR)/place.odb

@@ -7,12 +7,14 @@ set db [ord::get_db]
 set scan_map [dict create {*}$::env(SCAN_CELL_MAP)]
 set scan_masters [dict values $scan_map]
 
-# Find the registers of the scan clock that have a scan twin
+# Find the registers of the scan clock that have a scan twin.
+# The database's names keep the escapes of brackets inside bus-like names, and the timer's names drop
+# them. A register made anew under the timer's name no longer matches its nets in the parasitics.
 proc scan_candidates {masters} {
   set names {}
   foreach register [all_registers -rise_clock $::env(SCAN_CLOCK) -edge_triggered -cells] {
     if {[get_property $register ref_name] in $masters} {
-      lappend names [get_name $register]
+      lappend names [[sta::sta_to_db_inst $register] getName]
     }
   }
   return $names
@@ -155,13 +157,108 @@ foreach members $chain_lists {
 }
 puts "scan: $chains chains of [join $lengths {, }] registers"
 
+# Split loads {pin x y} into groups of at most size, halving along the wider side each time.
+# The first half takes a whole number of groups, so that all groups but one are full.
+proc split_loads {loads size} {
+  set count [llength $loads]
+  if {$count <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set groups [expr {($count + $size - 1) / $size}]
+  set first [expr {($groups / 2) * $size}]
+  return [concat [split_loads [lrange $loads 0 [expr {$first - 1}]] $size] \
+    [split_loads [lrange $loads $first end] $size]]
+}
+
+# Build a balanced tree under a net, one level of buffers at a time from the loads up.
+# Leaves get the first buffer cell and the levels above the second.
+proc build_buffer_tree {net tag} {
+  lassign $::env(FANOUT_TREE_BUFFERS) leaf_cell trunk_cell
+  set size $::env(FANOUT_TREE_SIZE)
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set level 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        lappend loads [list [sta::db_to_sta_pin $iterm] $x $y]
+      }
+    }
+    if {[llength $loads] <= $size} {
+      break
+    }
+    set cell [expr {$level == 0 ? $leaf_cell : $trunk_cell}]
+    set index 0
+    foreach group [split_loads $loads $size] {
+      set pins [lmap load $group {lindex $load 0}]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name "${tag}_tree_${level}_${index}" -net_name "${tag}_tree_${level}_${index}"
+      incr index
+    }
+    puts "tree: [$net getName] level $level, $index buffers"
+    incr level
+  }
+  return $level
+}
+
+# Keep a tree from later repairs, which would take its buffers out and chain the loads again, or
+# size its buffers down for area and unbalance it.
+proc hold_tree {net tag} {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match "${tag}_tree_*" [$inst getName]]} {
+      $inst setDoNotTouch 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          hold_tree [$output getNet] $tag
+        }
+      }
+    }
+  }
+}
+
+# Give the asynchronous resets balanced buffer trees.
+# Repair buffers a wide net as a chain, on which the core reset reached its last registers 4.5 ns late.
+set tree_nets {}
+foreach net [$block getNets] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in $::env(FANOUT_TREE_PINS)} {
+      incr loads
+    }
+  }
+  if {$loads >= $::env(FANOUT_TREE_MIN)} {
+    lappend tree_nets $net
+    puts "tree: [$net getName], $loads register pins"
+  }
+}
+set index 0
+foreach net $tree_nets {
+  set levels [build_buffer_tree $net "fanout$index"]
+  hold_tree $net "fanout$index"
+  puts "tree: [$net getName], $levels levels"
+  incr index
+}
+
 # Place for timing and routes with the chains in place
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
-# Buffer the ports and repair slew, load and fanout, the scan enable tree included
+# Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -cap_margin $::env(CAP_MARGIN)
 
 # Legalize the placement
 detailed_placement

@@ -1,31 +1,8 @@
-# Routing
+# Detailed routing
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Keep signals on Metal1 to Metal5 and leave room on the crowded lower layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal1 $::env(GRT_ADJUST_METAL1)
-set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
-
-# Route globally
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_stage global_route
-
-# Repair timing and antennas on the global routes, then route again what the repairs touched
-global_route -start_incremental
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_stage global_route_repaired
-save_stage global_route
 
 # Route in detail. The router cures antenna violations itself; diodes go only where some remain.
 detailed_route \
@@ -43,10 +20,10 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/route_antenna.rpt] > 0} {
     -verbose 1
   check_antennas -report_file $::env(REPORTS_DIR)/route_antenna.rpt
 }
+
+# Save before extraction, which drops the router's patches
 save_stage route
 
 # Time the routed design on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/route.spef
-read_spef $::env(RESULTS_DIR)/route.spef
+time_extracted route
 report_stage route

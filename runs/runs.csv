@@ -38,3 +38,22 @@ signoff-1,signoff,6,31027,-1.096,,-0.173,0,0,4139200,whole run on route-6; 19 pa
 mutants-2,mutants,6,31104,,,,,,,24 of 30 all modules and 16 of 20 control; offer check added
 check-2,checks,6,31104,,,,,,,own checks on build/flow/route.odb: scan, reset X, power ratios, flat timing all pass (runs/check-2.rst)
 power-1,power,6,31104,,,,,,,full 42.99 mW quarter 15.10 mW (35.1%) idle 4.00 mW (9.3%) at typ, extracted by the check (runs/power-1.rst)
+route-7,place,6,31104,0.501,0.000,,,,,new netlist (per-macro BIST compare); 80 um stack channels; reset trees (lost in timing placement); 8 chains of 547 or 548
+route-7,cts,6,31104,0.243,0.000,0.100,,,,max_skew 0.4: skew 351 ps; hold 0.195 at slow
+route-7,global_route,6,31104,-0.093,-0.093,0.091,0,,,all edges keep free tracks; tightest 133% between banks 2 and 3
+route-7,route,6,31104,-0.427,-1.094,-0.043,,0,,route and repair timed placement estimates (no SPEF read); repair resized 5177 cells; pd-1: parasitics and clocks pass
+route-8,route,6,31104,0.240,0.000,0.109,,0,2231392,extracted via SPEF; repair stage added 1246 hold buffers; pd-2: all but setup pass (-0.240 at slow; vias without resistance in the flow)
+route-9a,global_route,6,31104,-0.861,-8.150,-0.207,0,,,trial: scan_en tree held too; scan_en hold in layout mode could not be padded
+route-9,cts,6,31104,0.736,0.000,0.100,,,2176717,reset trees held (nets only); 4 trees of 2 or 3 levels
+route-9,global_route,6,31104,-0.170,-2.888,-0.156,0,,2213674,scan SCD hold at fast left to the repair after routing
+route-9,route,6,31104,0.387,0.000,0.109,,0,2228688,kit via resistances in extraction; pd-3: slack 60 of 60 pass; 4 tree leaves sized down to buf_1 over 300 fF
+route-10a,global_route,6,31104,-1.205,-2.550,0.092,51,,,trial: tree buffers held too; 51 edges without free tracks in the 10 um gap between banks 4 and 5
+route-10,place,6,31104,0.266,0.000,,,,2145903,MACRO_GAP 30; tree nets and buffers held
+route-10,cts,6,31104,0.648,0.000,0.100,,,2178774,skew 398 ps
+route-10,global_route,6,31104,0.248,0.000,0.035,0,,2206094,all edges keep free tracks; tightest 131% at the context 2/3 channel mouth
+route-10,route,6,31104,0.240,0.000,0.112,,0,2217813,extracted; hold 0.267 at slow; core reset tree 2.7 ns from its synchronizer to the last pin
+route-11,route,6,31104,0.237,0.000,0.112,,0,,route 10 with the repair after routing rerun (2891 nets rerouted); flow shows no limit misses
+eco-1,route,6,31104,0.237,0.000,0.112,,0,,make eco on route 11: 122 hold buffers and 256 nets rerouted; pd-5: all pass but port skew 0.549
+route-12,cts,6,31104,0.704,0.000,0.100,,,2187382,max_skew 0.3: skew 219 ps
+route-12,global_route,6,31104,-0.129,-0.129,0.092,0,,2213825,all edges keep free tracks; tightest 130% at the context 2/3 channel mouth
+route-12,route,6,31104,0.586,0.000,0.110,,0,2222939,final layout; pd-6: parasitics slack clocks electrical power ir routing antenna all pass (setup +0.412 hold +0.109 port skew 0.203)

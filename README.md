@@ -56,7 +56,8 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth` | Synthesis at the slow corner into `build/synth` |
-| `make floorplan place cts route gds` | The layout stages into `build/flow`, each restarting from the last stage whose inputs changed |
+| `make floorplan place cts grt route repair gds` | The layout stages into `build/flow`, each restarting from the last stage whose inputs changed |
+| `make eco` | Repairs the finished layout on its extracted wires (or on sign-off's SPEF files, `ECO_SPEF="slow FILE fast FILE"`), routes the changed nets again and makes the result the final DEF and GDS |
 | `make signoff` | A clean build to GDS, then the whole sign-off run and the project's own checks |
 | `make model-check` | The reference model against its Python twin, and the generated cases against their generator |
 | `make bist-detects` | BIST with a faulty SRAM model must flag exactly that macro |
