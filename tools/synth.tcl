@@ -40,7 +40,7 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_thread_count $threads
 
 # Read the design
-read_rtl -top $top -parameter TAPS=$taps {*}$rtl_files
+read_rtl -top $top -arrays bits -parameter TAPS=$taps {*}$rtl_files
 
 # Name the asynchronous resets
 set_reset_inputs {rst_n trst_n}
