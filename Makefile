@@ -203,6 +203,8 @@ contract:
 # Full sign-off from a clean build
 signoff: clean
 	$(MAKE) gds
+	signoff run $(CONFIG) --only parasitics --out $(SIGNOFF_DIR)/eco-parasitics
+	$(MAKE) eco ECO_SPEF="slow $(SIGNOFF_DIR)/eco-parasitics/parasitics/slow_1p08V_125C.spef fast $(SIGNOFF_DIR)/eco-parasitics/parasitics/fast_1p32V_m40C.spef"
 	status=0; \
 	signoff run $(CONFIG) || status=$$?; \
 	$(MAKE) -k check-floorplan check-bist-entry checks || status=1; \

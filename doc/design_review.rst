@@ -68,25 +68,25 @@ First review
      - The BIST branch is enabled by the synchronized run bit or the
        engine's busy flag. Macro clocks are ungated. Each ``BIST_EN`` change
        has an idle cycle on each side.
-     - ``bist`` on RTL and on the final netlist
+     - ``bist`` on RTL and on the final netlist (sign-off gatesim, run signoff-2)
    * - 8
      - ``scan_en`` is held constant in every timed mode, so its fall before
        capture is never timed.
      - Serious
      - ``shift`` holds only ``test_mode`` and times ``scan_en`` with 20 ns.
-     - Sign-off timing in all three modes
+     - Sign-off timing in all three modes (run signoff-2)
    * - 9
      - Gating the macro clock and the memory enable counts the access rate
        twice in the Liberty power model.
      - Serious
      - Macro clocks stay ungated. Only the enables pulse.
-     - Power runs at the three loads, macro power per instance
+     - Power of the three loads with macro power per instance (runs power-1, check-3)
    * - 10
      - A facing pair of 64x64 macros sends about 290 nets west through a
        50 um channel that has about 160 usable tracks.
      - Serious
      - 80 um channels, stack about 820 um tall.
-     - Global route with no overflow
+     - Global route with free tracks on every edge at 80 um (runs route-7 to route-12)
    * - 11
      - A two-entry skid buffer has no room for the result already in flight
        when the registered stall takes effect.

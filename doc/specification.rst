@@ -255,7 +255,7 @@ macro area is 8 x 150,650 plus 7 x 50,489, or 1,558,625 um2. The floorplan
 script takes the cell area from the synthesized netlist, adds the scan flops'
 extra area and 8% for port buffers, repair and the clock tree, and sizes the
 core so that cells and macros fill 52% of it with the outline at 1.4 tall to 1
-wide. For the netlist of run route-5 (31,042 cells) that gives:
+wide. For the frozen netlist (31,104 cells, run route-12) that gives:
 
 .. list-table::
    :header-rows: 1
@@ -263,23 +263,31 @@ wide. For the netlist of run route-5 (31,042 cells) that gives:
 
    * - Quantity
      - Value
-   * - Cell area, with scan and the 8% allowance
-     - 560,853 um2
+   * - Netlist cell area
+     - 465,336 um2
+   * - Scan flops' extra area (4,380 registers)
+     - 63,577 um2
+   * - Cell area with the 8% allowance
+     - 566,139 um2
    * - Core area at 52%
-     - 4,076,521 um2
+     - 4,088,714 um2
    * - Core
-     - 1,706.40 by 2,388.96 um (width snapped to the 0.48 um site, height to
+     - 1,708.80 by 2,392.74 um (width snapped to the 0.48 um site, height to
        the 3.78 um row)
    * - Die, with 7.68 and 7.56 um margins
-     - 1,721.76 by 2,404.08 um
+     - 1,724.16 by 2,407.86 um
    * - Bank channels
      - 80.1 um
+   * - Gap between the two bank columns
+     - 30 um
    * - Corridor west of the banks
-     - 325 um
+     - 307 um
    * - Small-macro stack, with 80 um channels
-     - 800.5 um tall, in a middle band of 1,349 um
+     - 860.5 um tall, in a middle band of 1,353 um
 
-The sizes are taken again from the frozen netlist at RTL freeze.
+The gap between the bank columns was widened from 10 to 30 um after global
+routing overflowed there (run route-10). The hold buffers and repair after
+routing bring the final utilization to about 54%.
 
 Power
 -----

@@ -17,7 +17,7 @@ report_stage global_route
 # Repair limits, timing and antennas on the global routes, then route again what the repairs touched.
 # Hold is repaired last and with a margin, since the SRAM inputs need about 1 ns of hold at the slow corner.
 global_route -start_incremental
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -cap_margin $::env(CAP_MARGIN)
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)

@@ -258,7 +258,7 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -cap_margin $::env(CAP_MARGIN)
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 
 # Legalize the placement
 detailed_placement

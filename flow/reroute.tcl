@@ -73,7 +73,7 @@ proc repair_routed {stage} {
     set options $::env(ROUTED_REPAIR_ARGS)
   }
   global_route -start_incremental
-  repair_design -cap_margin $::env(CAP_MARGIN)
+  repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$options
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$options
 

@@ -57,3 +57,9 @@ eco-1,route,6,31104,0.237,0.000,0.112,,0,,make eco on route 11: 122 hold buffers
 route-12,cts,6,31104,0.704,0.000,0.100,,,2187382,max_skew 0.3: skew 219 ps
 route-12,global_route,6,31104,-0.129,-0.129,0.092,0,,2213825,all edges keep free tracks; tightest 130% at the context 2/3 channel mouth
 route-12,route,6,31104,0.586,0.000,0.110,,0,2222939,final layout; pd-6: parasitics slack clocks electrical power ir routing antenna all pass (setup +0.412 hold +0.109 port skew 0.203)
+signoff-2,signoff,6,31089,0.412,0.000,0.109,0,0,4151500,whole run on route-12; 27 passed; failed rtl (array bit names); open mutants
+check-3,checks,6,31089,0.413,0.000,0.109,,,,own checks on route-12: scan, reset X, idle 10.8% and quarter 36.3% of 43.88 mW, flat timing all pass
+route-13,route,6,31089,0.128,0.000,0.132,0,0,,array bit names; sign-off setup -0.232 ns at slow (max RC) on BIST address wires
+route-14,route,6,31089,0.423,0.000,0.132,0,0,,setup margin 0.4 ns for the max-RC corner
+route-15,route,6,31089,0.378,0.000,0.132,0,0,,slew margin 20%; sign-off setup -0.031 ns at one endpoint
+eco-2,eco,6,31089,0.479,0.000,0.132,,0,,ECO on route-15 with the sign-off SPEF files: one endpoint repaired
