@@ -9,31 +9,51 @@ samples per symbol with their carrier number and an on-time or midpoint label. T
 block is one flat level, `kottayam_str`, in IHP SG13G2 at 115 MHz (8.70 ns), with about
 31,000 standard cells and 15 SRAM macros.
 
-![Layout](runs/route-6.png)
+![Layout](runs/route-15.png)
 
-The picture is the routed layout of run route-6 (see `runs/route-6.rst`).
+The picture is the routed layout of run route-15 after its ECO (`runs/route-14.rst`), made
+by the flow at commit 7a58834. The figures below come from that layout and commit.
 
 ## Status
 
-The block is **not signed off**. The layout reaches GDS, but timing, the power ratios and
-several sign-off items are still open. The table gives every target with its latest
-measured figure and the run that produced it. Open items are listed in `signoff/pending`.
+The block is **not signed off**. The whole sign-off run on that layout
+(`runs/signoff-3.rst`, out folder `build/signoff/kottayam_str`) passes every check but
+one: the mutant bar of the all-modules draw, which stays open in `signoff/pending`
+(24 of 30 caught, 26 needed). The project's own checks pass on the same layout. The RTL
+was frozen at commit 6a9c1c8: from there on an RTL change needs a reason from a report,
+a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.70 ns (115 MHz) | see below | |
-| Standard cells | about 31,000 | 31,104 at TAPS = 6 | synthesis at commit 0e18b0b |
-| Macros | 8 x 2P 512x32, 7 x 1P 64x64, 1,558,000 um2 or more | 15 macros, 1,558,625 um2 | route-6 |
-| Burst throughput | 32 samples in at most 36 cycles | 32 cycles per burst | bench `+test=workload`, commit 0e18b0b |
-| Placed setup WNS at slow (func) | no worse than -0.435 ns | +0.418 ns | route-5 |
-| Routed setup WNS at slow | 0 or better | -0.487 ns | route-6 |
-| Routed hold WNS at fast | 0 or better | -0.023 ns | route-6 |
-| Static IR drop per rail | 1.6% at full load | not measured yet | |
-| Idle power / full | at most 15% | not measured yet | |
-| Quarter power / full | at most 40% | not measured yet | |
-| Scan chains | 8, lengths within 2% | 8 of 534 or 535 | route-5 |
-| Coverage | 90% lines and branches | 95.3% lines, 96.5% branches | sign-off full-1 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | sign-off full-1 |
+| Clock | 8.70 ns (115 MHz) in func and mbist, 40 ns in shift | met | signoff-3 |
+| Setup slack, every mode at slow, typical and fast | 0 or more | +0.416 ns | signoff-3 |
+| Hold slack, every mode at slow, typical and fast | 0 or more | +0.129 ns | signoff-3 |
+| Port budgets and port-register skew | per the specification | met | signoff-3 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met | signoff-3 |
+| Standard cells | about 31,000 | 31,119 at TAPS = 6 | signoff-3 (synthesis) |
+| Macros | 8 x 2P 512x32, 7 x 1P 64x64, at least 1,558,000 um2 | 15, 1,558,625 um2 | signoff-3 |
+| Utilization | 52% at the start | 52.0% planned, 54.4% final | route-15, signoff-3 |
+| Die | 1.4 tall to 1 wide | 1,724.16 by 2,407.86 um | route-15 |
+| Burst throughput | 32 samples in at most 36 cycles | 32 cycles per burst | signoff-3 (bench) |
+| Static IR drop per rail | 2% at 1.25 x full load (1.6% at full load) | 0.42% (5.07 mV) | signoff-3 |
+| Idle power / full load | at most 15% | 10.8% (4.75 of 43.74 mW) | check-4 |
+| Quarter load power / full load | at most 40% | 36.3% (15.89 of 43.74 mW) | check-4 |
+| Scan | 8 chains within 2% | 547 or 548 registers, all shift intact | check-4 |
+| DRC and LVS | clean, no waiver | clean (0 markers), LVS 11 of 11 | signoff-3 |
+| Coverage | 90% of lines and branches | 94.5% lines, 95.4% branches | signoff-3 |
+| Mutants | 26 of 30, and 14 of 20 in control | 24 of 30, 16 of 20 | signoff-3 (open) |
+
+The power figures of the project's own check count every SRAM access from the simulation,
+because the SRAM views weight access energy by the product of independent enable duties,
+which understates it where the enables are one net (`runs/power-1.rst`). Weighted the
+views' way, idle is 11.3% and quarter load 36.3% of full load on route 5, so both ways
+meet the targets. The sign-off command's own power figure uses the views' weighting
+(26.8 mW at full load) and its IR drop rests on that figure. With the counted macro
+power (about 44 mW) the drop would scale to about 0.7%, still under the limit.
+
+The traffic contract under which no sample is dropped is narrower than first planned: while
+other carriers are active, one carrier may use at most a sixteenth of the full rate, because
+a burst holds its 32 FIFO slots until it completes (`doc/interface.rst`, Traffic contract).
 
 ## Using the repository
 
