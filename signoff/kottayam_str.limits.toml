@@ -93,3 +93,9 @@ max = 36
 [[goal]]
 figure = "macro_area_um2"
 min = 1558000
+
+# outline fixed at RTL freeze: 1,724.16 by 2,407.86 um, 52% utilization, 1.4 tall to 1 wide
+[[goal]]
+figure = "die_area_um2"
+min = 4151000
+max = 4152100
