@@ -42,7 +42,7 @@ foreach register [all_registers -rise_clock $::env(SCAN_CLOCK) -edge_triggered -
   }
 }
 
-# Size the core for the target utilization and aspect ratio
+# Take the fixed core, and measure what the netlist fills of it
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
@@ -52,9 +52,15 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set placed_cell_area [expr {$cell_area * (1.0 + $::env(LAYOUT_GROWTH) / 100.0) + $scan_growth}]
-set core_area [expr {($placed_cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [snap_up [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}] $site_width]
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+if {abs([snap_down $core_width $site_width] - $core_width) > 1e-6 || abs([snap_down $core_height $row_height] - $core_height) > 1e-6} {
+  error "the core of $core_width x $core_height um is not a whole number of sites and rows"
+}
+set planned_utilization [expr {100.0 * ($placed_cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$planned_utilization > $::env(CORE_UTILIZATION_LIMIT)} {
+  error "the netlist fills [format %.1f $planned_utilization]% of the fixed core, more than $::env(CORE_UTILIZATION_LIMIT)%"
+}
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -198,7 +204,8 @@ puts $report "cell area with growth  [format %.0f $placed_cell_area] um2 ($::env
 puts $report "macro area             [format %.0f $macro_area] um2"
 puts $report "core                   [format %.2f $core_width] x [format %.2f $core_height] um, [format %.0f [expr {$core_width * $core_height}]] um2"
 puts $report "die                    [format %.2f $die_width] x [format %.2f $die_height] um"
-puts $report "planned utilization    [format %.1f [expr {100.0 * ($placed_cell_area + $macro_area) / ($core_width * $core_height)}]]%"
+puts $report "die area               [format %.0f [expr {$die_width * $die_height}]] um2"
+puts $report "planned utilization    [format %.1f $planned_utilization]% of the fixed core"
 puts $report "netlist utilization    [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
 puts $report "corridor west of banks [format %.2f [expr {$west_x - $core_lx}]] um"
 puts $report "middle band            [format %.2f $band_ly] to [format %.2f $band_uy] um, small macro stack [format %.2f $stack_height] um"

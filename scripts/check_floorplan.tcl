@@ -7,6 +7,8 @@ set target_utilization 52.0
 set utilization_tolerance 2.0
 set target_aspect 1.4
 set aspect_tolerance 0.01
+set target_core {1708.80 2392.74}
+set die_area_range {4151000 4152100}
 set least_channel 80.0
 set target_chains 8
 set chain_balance_pct 2.0
@@ -32,8 +34,8 @@ proc um {value} {
 
 # Check the flow settings
 puts "check_floorplan: settings"
-result [expr {$::env(CORE_UTILIZATION) == $target_utilization}] "CORE_UTILIZATION is $::env(CORE_UTILIZATION)%, target $target_utilization%"
-result [expr {$::env(CORE_ASPECT_RATIO) == $target_aspect}] "CORE_ASPECT_RATIO is $::env(CORE_ASPECT_RATIO), target $target_aspect"
+result [expr {$::env(CORE_WIDTH) == [lindex $target_core 0] && $::env(CORE_HEIGHT) == [lindex $target_core 1]}] \
+  "core setting $::env(CORE_WIDTH) x $::env(CORE_HEIGHT) um, fixed at [lindex $target_core 0] x [lindex $target_core 1]"
 result [expr {$::env(MACRO_CHANNEL) >= $least_channel}] "MACRO_CHANNEL is $::env(MACRO_CHANNEL) um, at least $least_channel"
 result [expr {$::env(STACK_CHANNEL) >= $least_channel}] "STACK_CHANNEL is $::env(STACK_CHANNEL) um, at least $least_channel"
 result [expr {$::env(SCAN_CHAINS) == $target_chains}] "SCAN_CHAINS is $::env(SCAN_CHAINS), target $target_chains"
@@ -68,7 +70,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  "utilization [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2), target $target_utilization +- $utilization_tolerance"
+  "utilization of the fixed core [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2), target $target_utilization +- $utilization_tolerance"
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+result [expr {$die_area >= [lindex $die_area_range 0] && $die_area <= [lindex $die_area_range 1]}] \
+  "die [format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um, [format %.0f $die_area] um2, fixed within [lindex $die_area_range 0] to [lindex $die_area_range 1]"
 set aspect [expr {double([$core dy]) / [$core dx]}]
 result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] "core [format %.1f [um [$core dx]]] x [format %.1f [um [$core dy]]] um, height over width [format %.3f $aspect]"
 result [expr {$unplaced == 0}] "$placed instances placed, $unplaced unplaced"
