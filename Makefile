@@ -188,7 +188,7 @@ ci:
 	scripts/ci_steps.sh
 
 ci-function:
-	signoff run $(CONFIG) -j $(shell nproc) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+	signoff run $(CONFIG) -j $(shell nproc) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 # Model and testbench checks outside CI
 model-check:

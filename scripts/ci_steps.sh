@@ -21,7 +21,7 @@ run_step() {
     fi
 }
 
-run_step "sign-off of design, testbench and mutants" make ci-function
+run_step "sign-off of design, testbench, coverage and mutants" make ci-function
 run_step "synthesis" make synth
 run_step "layout through global placement" make place
 run_step "floorplan and scan targets" make check-floorplan
