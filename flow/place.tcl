@@ -252,6 +252,56 @@ foreach net $tree_nets {
   incr index
 }
 
+# Place the root-level clock gates in a column beside the clock port, one row each, nearest rows first.
+# Each gated branch then starts at the root as the free branch does, so the tree builder balances
+# branches of one shape. Placed at their sinks, a gate would be a leaf of the free tree and add a
+# whole tree level to its branch.
+set clock_port [$block findBTerm $::env(SCAN_CLOCK)]
+set clock_net [$clock_port getNet]
+set root_gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL) || [[$iterm getMTerm] getName] ne "CLK"} {
+    continue
+  }
+  foreach pattern $::env(ROOT_CLOCK_GATES) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend root_gates $inst
+      break
+    }
+  }
+}
+set root_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates]
+if {[llength $root_gates] != [llength $::env(ROOT_CLOCK_GATES)]} {
+  error "found [llength $root_gates] of the [llength $::env(ROOT_CLOCK_GATES)] root-level clock gates on the clock port $::env(SCAN_CLOCK)"
+}
+set port_box [$clock_port getBBox]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set rows [lsort -command {apply {{a b} {
+  set ya [[$a getBBox] yMin]
+  set yb [[$b getBBox] yMin]
+  expr {$ya < $yb ? -1 : $ya > $yb}
+}}} [$block getRows]]
+set row_order {}
+foreach row $rows {
+  set box [$row getBBox]
+  if {[$box xMin] == [$core xMin]} {
+    lappend row_order [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $port_y)}] $row]
+  }
+}
+set row_order [lsort -integer -index 0 $row_order]
+set gate_x [expr {[$core xMin] + [ord::microns_to_dbu $::env(ROOT_GATE_OFFSET)]}]
+set site_step [[[lindex $rows 0] getSite] getWidth]
+set gate_x [expr {$gate_x - $gate_x % $site_step}]
+foreach gate $root_gates entry [lrange $row_order 0 [expr {[llength $root_gates] - 1}]] {
+  set row [lindex $entry 1]
+  set orient [expr {[$row getOrient] eq "R0" ? "R0" : "MX"}]
+  $gate setOrient $orient
+  $gate setLocation $gate_x [[$row getBBox] yMin]
+  $gate setPlacementStatus FIRM
+  puts "clock gate: [$gate getName] at [format %.2f [ord::dbu_to_microns $gate_x]] [format %.2f [ord::dbu_to_microns [[$row getBBox] yMin]]] $orient"
+}
+
 # Place for timing and routes with the chains in place
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
