@@ -73,6 +73,15 @@ report_checks -path_delay max -group_path_count 100 -format end -digits 3 > $rep
 report_checks -path_delay min -group_path_count 100 -format end -digits 3 > $report_dir/hold_ends.rpt
 check_setup -verbose > $report_dir/check_setup.rpt
 
+# Report the clock branches in the functional mode
+if {$mode eq "func"} {
+  source [file join [file dirname [info script]] clock_branches.tcl]
+  if {[catch {report_clock_branches $report_dir/clock_branches.rpt sg13g2_slgcp_1} message]} {
+    fail "clock branch report: $message"
+  }
+  puts "timing: $name, clock branches in $report_dir/clock_branches.rpt"
+}
+
 # Judge setup and hold
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
