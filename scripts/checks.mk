@@ -25,7 +25,7 @@ corner_spef = $(shell spef=$(SIGNOFF_PARASITICS)/$(1).spef; \
 	elif [ -s $(LAYOUT_DIR)/$(CHECK_STAGE).spef ]; then echo $(LAYOUT_DIR)/$(CHECK_STAGE).spef; \
 	elif [ -s $(CHECK_DIR)/parasitics/$(CHECK_STAGE).spef ]; then echo $(CHECK_DIR)/parasitics/$(CHECK_STAGE).spef; fi)
 
-.PHONY: checks check-scan check-x check-power check-timing check-scan-broken check-x-broken check-power-broken
+.PHONY: checks power check-scan check-x check-power check-timing check-scan-broken check-x-broken check-power-broken
 
 checks: check-scan check-x check-power check-timing
 
@@ -53,19 +53,32 @@ check-scan: $(CHECK_NETLIST)
 check-x: $(CHECK_NETLIST)
 	scripts/x_after_reset.sh $(CHECK_NETLIST) $(CHECK_DIR)/x_after_reset
 
-# Power ratios of the idle and quarter loads
-POWER_DIR := $(CHECK_DIR)/power
-check-power: $(CHECK_NETLIST)
-	@mkdir -p $(POWER_DIR)/logs
-	python3 scripts/macro_access_energy.py $(POWER_DIR)/lib \
-		$(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
+# Power of the three loads at the typical corner, and the idle and quarter ratios
+# Each load is timed twice on the same activity: with the macro views as they are, whose weighting
+# sign-off's power figure uses, and with the access energy counted from the simulation. The
+# difference per macro type is what the sign-off configuration must add to each macro.
+POWER_DIR := $(BUILD)/handoff/power
+POWER_SPEF := $(CHECK_DIR)/parasitics/$(CHECK_STAGE).spef
+KIT_MACRO_LIBS := $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
+SPLIT_MACRO_LIBS := $(addprefix $(POWER_DIR)/lib/,$(notdir $(KIT_MACRO_LIBS)))
+ACCESS_TABLE := $(POWER_DIR)/lib/access_energy.tsv
+power: $(CHECK_NETLIST) $(POWER_SPEF)
+	rm -rf $(POWER_DIR)
+	mkdir -p $(POWER_DIR)/logs
+	python3 scripts/macro_access_energy.py split $(POWER_DIR)/lib $(KIT_MACRO_LIBS)
 	scripts/power_activity.sh $(CHECK_NETLIST) $(POWER_DIR)/activity
-	$(call power_run,$(POWER_DIR)/activity,$(POWER_DIR)/report,$(POWER_DIR)/logs/power.log); exit $$status
+	$(call power_run,$(POWER_DIR)/activity,$(POWER_DIR)/weighted,$(POWER_DIR)/logs/weighted.log,$(KIT_MACRO_LIBS)); exit $$status
+	$(call power_run,$(POWER_DIR)/activity,$(POWER_DIR),$(POWER_DIR)/logs/counted.log,$(SPLIT_MACRO_LIBS),$(ACCESS_TABLE)); \
+	ratios=$$status; \
+	python3 scripts/macro_access_energy.py missed $(POWER_DIR)/workload.macros.tsv $(POWER_DIR)/weighted/workload.macros.tsv \
+		--out $(POWER_DIR)/macro_mw.toml --config $(CONFIG) || exit 1; \
+	exit $$ratios
 
-# Power of the loads from an activity folder: ACTIVITY REPORT LOG
-power_run = ACTIVITY_DIR=$(1) MACRO_LIB_DIR=$(POWER_DIR)/lib REPORT_DIR=$(2) POWER_DB=$(CHECK_DB) SDC_FILE=$(SDC) \
-	SPEF_FILE=$(call corner_spef,typ_1p20V_25C) $(if $(filter-out floorplan place,$(CHECK_STAGE)),CLOCK_TREE_BUILT=1) \
-	$(subst {log},$(3),$(subst {script},scripts/power_ratios.tcl,$(CHECK_TIMER))) > /dev/null; \
+check-power: power
+
+# Power of the loads from an activity folder: ACTIVITY REPORT LOG MACRO_VIEWS [ACCESS_ENERGY]
+power_run = ACTIVITY_DIR=$(1) REPORT_DIR=$(2) MACRO_LIBS="$(4)" ACCESS_ENERGY=$(5) POWER_DB=$(CHECK_DB) SDC_FILE=$(SDC) \
+	SPEF_FILE=$(POWER_SPEF) $(subst {log},$(3),$(subst {script},scripts/power_ratios.tcl,$(CHECK_TIMER))) > /dev/null; \
 	status=$$?; grep '^power: ' $(3)
 
 # Flat timing of the top in every mode at the slow and fast corners
@@ -103,6 +116,6 @@ check-power-broken:
 	for suffix in saif accesses origin; do \
 		cp $(POWER_DIR)/activity/workload.$$suffix $(FAULT_DIR)/power/activity/idle.$$suffix; \
 	done
-	$(call power_run,$(FAULT_DIR)/power/activity,$(FAULT_DIR)/power/report,$(FAULT_DIR)/power/power.log); \
+	$(call power_run,$(FAULT_DIR)/power/activity,$(FAULT_DIR)/power/report,$(FAULT_DIR)/power/power.log,$(SPLIT_MACRO_LIBS),$(ACCESS_TABLE)); \
 	[ $$status -ne 0 ] && grep -q '^power: idle over full load: 100.0%, limit 15%, FAIL' $(FAULT_DIR)/power/power.log
 	@echo "check-power-broken: the idle ratio failed as it must"

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Split the SRAM access energy from the macros' Liberty views."""
+"""Split the SRAM access energy from the macros' Liberty views, and derive what their weighting misses."""
 
 import argparse
+import csv
 import pathlib
 import re
 import sys
+import tomllib
 
 STATE_PINS = ("MEN", "WEN", "REN")
 
@@ -50,13 +52,8 @@ def scalar(block, kind):
     return float(match.group(1))
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("out_dir", type=pathlib.Path)
-    parser.add_argument("liberty", type=pathlib.Path, nargs="+")
-    args = parser.parse_args()
+def split(args):
     args.out_dir.mkdir(parents=True, exist_ok=True)
-
     rows = []
     for path in args.liberty:
         if not path.is_file():
@@ -115,6 +112,95 @@ def main():
         for cell, port, state, rise, fall in rows:
             out.write(f"{cell}\t{port}\t{state}\t{rise}\t{fall}\n")
     print(f"macro_access_energy: {len(rows)} access energies in {table}")
+
+
+def macro_table(path):
+    """Read one load's macro table, written by the power script, as instance: (cell, total mW)."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    with path.open() as table:
+        rows = list(csv.DictReader(table, delimiter="\t"))
+    if not rows:
+        fail(f"{path} lists no macro")
+    try:
+        return {row["instance"]: (row["cell"], float(row["total_mw"]), float(row["access_mw"])) for row in rows}
+    except (KeyError, TypeError, ValueError):
+        fail(f"cannot read {path}")
+
+
+def missed(args):
+    counted = macro_table(args.counted)
+    weighted = macro_table(args.weighted)
+    if counted.keys() != weighted.keys():
+        fail(f"{args.counted} and {args.weighted} list other macros")
+
+    # Average what the weighting leaves out over the instances of each macro
+    cells = {}
+    for instance, (cell, total, access) in counted.items():
+        cells.setdefault(cell, []).append((total, weighted[instance][1], access))
+    derived = {}
+    for cell, rows in sorted(cells.items()):
+        count = len(rows)
+        counted_mw = sum(row[0] for row in rows) / count
+        weighted_mw = sum(row[1] for row in rows) / count
+        derived[cell] = round(counted_mw - weighted_mw, 3)
+        print(f"macro_access_energy: {cell}, {count} instances, {counted_mw:.3f} mW counted and "
+              f"{weighted_mw:.3f} mW weighted each, {derived[cell]:.3f} mW missed each")
+        if derived[cell] < 0:
+            fail(f"the weighting of {cell} gives more than the counted accesses")
+
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    with args.out.open("w") as out:
+        out.write(f"# Macro access power that the views' weighting misses, from {args.counted} and {args.weighted}\n")
+        out.write("[power]\n")
+        for cell, value in derived.items():
+            out.write(f"macro_mw.{cell} = {value:.3f}\n")
+    print(f"macro_access_energy: settings in {args.out}")
+
+    # Compare with the sign-off configuration
+    if not args.config.is_file():
+        fail(f"{args.config} is missing")
+    with args.config.open("rb") as config_file:
+        configured = tomllib.load(config_file).get("power", {}).get("macro_mw", {})
+    failures = 0
+    for cell, value in derived.items():
+        if cell not in configured:
+            print(f"macro_access_energy: {args.config} sets no power.macro_mw.{cell}")
+            failures += 1
+            continue
+        deviation = abs(configured[cell] - value) / max(value, 0.001)
+        verdict = "pass" if deviation <= args.tolerance else "FAIL"
+        print(f"macro_access_energy: {cell}, configured {configured[cell]:.3f} mW, derived {value:.3f} mW, "
+              f"{100 * deviation:.1f}% apart, {verdict}")
+        if verdict != "pass":
+            failures += 1
+    for cell in configured.keys() - derived.keys():
+        print(f"macro_access_energy: {args.config} sets power.macro_mw.{cell}, which is no macro of the layout")
+        failures += 1
+    if failures:
+        fail(f"{failures} macro_mw settings in {args.config} differ from the derived ones")
+    print("macro_access_energy: PASS")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    split_command = commands.add_parser("split", help="copy the views without access groups and list their energies")
+    split_command.add_argument("out_dir", type=pathlib.Path)
+    split_command.add_argument("liberty", type=pathlib.Path, nargs="+")
+    split_command.set_defaults(run=split)
+
+    missed_command = commands.add_parser("missed", help="derive the access power per macro that the weighting misses")
+    missed_command.add_argument("counted", type=pathlib.Path, help="macro table with counted accesses")
+    missed_command.add_argument("weighted", type=pathlib.Path, help="macro table with the views' weighting")
+    missed_command.add_argument("--out", type=pathlib.Path, required=True)
+    missed_command.add_argument("--config", type=pathlib.Path, required=True)
+    missed_command.add_argument("--tolerance", type=float, default=0.02)
+    missed_command.set_defaults(run=missed)
+
+    args = parser.parse_args()
+    args.run(args)
 
 
 if __name__ == "__main__":

@@ -1,8 +1,8 @@
 # Power of the loads at the typical corner
 
 set activity_dir $::env(ACTIVITY_DIR)
-set macro_lib_dir $::env(MACRO_LIB_DIR)
 set report_dir $::env(REPORT_DIR)
+set loads {workload quarter idle}
 file mkdir $report_dir
 
 proc fail {message} {
@@ -31,6 +31,9 @@ proc json_instance_powers {text} {
   return $powers
 }
 proc read_text {path} {
+  if {![file exists $path]} {
+    fail "$path is missing"
+  }
   set file [open $path]
   set text [read $file]
   close $file
@@ -40,69 +43,54 @@ proc mw {watts} {
   return [format %.3f [expr {$watts * 1000.0}]]
 }
 
-# Read the typical views, the macros' without their access energy
-# The macros charge each access to the clock pin under a condition on MEN, WEN and REN. The timer
-# weighs a condition by the product of the pins' duties, as if they were independent, which put the
-# macros' power 4 to 12 times too low in these loads, so the access energy is added from counted states.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set macro_libs [glob -nocomplain $macro_lib_dir/*_typ_1p20V_25C.lib]
-if {[llength $macro_libs] == 0} {
-  fail "no macro views in $macro_lib_dir"
+# Read the typical views
+# With ACCESS_ENERGY, the macro views are copies without their access groups, and the access energy
+# is added from counted enable states. The timer weighs each access condition by the product of the
+# enable duties, as if they were independent, which puts the macros far too low in these loads.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+if {[llength $::env(MACRO_LIBS)] == 0} {
+  fail "no macro views given"
 }
-foreach lib $macro_libs {
+foreach lib $::env(MACRO_LIBS) {
+  if {![file exists $lib]} {
+    fail "macro view $lib is missing"
+  }
   read_liberty $lib
 }
+set counted [expr {[info exists ::env(ACCESS_ENERGY)] && $::env(ACCESS_ENERGY) ne ""}]
+if {$counted} {
+  set macro_basis "counted accesses"
+  set estimate "the macro figures rest on the SRAM views' scalar access energies"
+} else {
+  set macro_basis "the views' weighting"
+  set estimate "the macro figures rest on the SRAM views' weighting of their access conditions, which undercounts accesses"
+}
+puts "power: macro access energy from $macro_basis"
 
-# Read the layout and the functional constraints
+# Read the layout, the functional constraints and the extracted parasitics
+if {![file exists $::env(POWER_DB)]} {
+  fail "layout $::env(POWER_DB) is missing"
+}
 puts "power: reading $::env(POWER_DB)"
 read_db $::env(POWER_DB)
-if {[info exists ::env(CLOCK_TREE_BUILT)]} {
-  set ::clock_tree_built 1
-}
+set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC_FILE)
-
-# Read extracted parasitics, extract them from the routing, or estimate them from placement
-set estimates {}
-set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
+if {![info exists ::env(SPEF_FILE)] || ![file exists $::env(SPEF_FILE)]} {
+  fail "no extracted parasitics (SPEF_FILE)"
 }
-if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
-  if {![file exists $::env(SPEF_FILE)]} {
-    fail "parasitics $::env(SPEF_FILE) are missing"
-  }
-  read_spef $::env(SPEF_FILE)
-  set parasitics "extracted, read from $::env(SPEF_FILE)"
-} elseif {$routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $report_dir/typical.spef
-  read_spef $report_dir/typical.spef
-  set parasitics "extracted from the routing with [file tail $::env(RCX_RULES)]"
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement, no routing"
-  lappend estimates "parasitics estimated from placement"
-}
-puts "power: parasitics $parasitics"
+read_spef $::env(SPEF_FILE)
+puts "power: parasitics from $::env(SPEF_FILE)"
 
-# Require extracted parasitics on every net
-if {[llength $estimates] == 0} {
-  report_parasitic_annotation > $report_dir/annotation.rpt
-  set annotation [read_text $report_dir/annotation.rpt]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    fail "cannot read the parasitic annotation report"
-  }
-  if {$unannotated > 0 || $partial > 0} {
-    fail "$unannotated drivers have no parasitics and $partial have only some"
-  }
+# Require parasitics on every net
+report_parasitic_annotation > $report_dir/annotation.rpt
+set annotation [read_text $report_dir/annotation.rpt]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "cannot read the parasitic annotation report"
+}
+if {$unannotated > 0 || $partial > 0} {
+  fail "$unannotated drivers have no parasitics and $partial have only some"
 }
 
 # Map nets to their leaf drivers
@@ -121,13 +109,15 @@ puts "power: $driven nets with a driver cell"
 
 # Read the access energy of each macro port and state
 set energy {}
-set table [open $macro_lib_dir/access_energy.tsv]
-gets $table
-while {[gets $table line] >= 0} {
-  lassign [split $line \t] cell port state rise fall
-  dict set energy $cell $port $state [expr {$rise + $fall}]
+if {$counted} {
+  set table [open $::env(ACCESS_ENERGY)]
+  gets $table
+  while {[gets $table line] >= 0} {
+    lassign [split $line \t] cell port state rise fall
+    dict set energy $cell $port $state [expr {$rise + $fall}]
+  }
+  close $table
 }
-close $table
 
 # Find the macros
 set macros {}
@@ -138,13 +128,13 @@ if {[dict size $macros] == 0} {
   fail "no macros in the design"
 }
 
-set loads {workload quarter idle}
 set results {}
 foreach load $loads {
   set saif $activity_dir/$load.saif
   if {![file exists $saif]} {
     fail "activity $saif is missing"
   }
+  set origin [string trim [read_text $activity_dir/$load.origin]]
   puts "power: $load, activity from $saif"
 
   # Annotate the ports, then every net's driver, since the activity lists nets alone
@@ -190,11 +180,13 @@ foreach load $loads {
   }
   set window_ns [expr {$duration / 1000.0}]
 
-  # Report power without the access energy
+  # Report the timer's own power
   report_power -format json -digits 6 > $report_dir/$load.power.json
   set design [json_powers [read_text $report_dir/$load.power.json]]
-  if {![dict exists $design Total] || [dict size $design] < 5} {
-    fail "cannot read the power report of $load"
+  foreach group {Sequential Combinational Clock Macro Pad Total} {
+    if {![dict exists $design $group]} {
+      fail "the power report of $load has no $group group"
+    }
   }
   report_power -digits 4 > $report_dir/$load.power.rpt
   report_power -instances [get_cells -filter "ref_name =~ RM_*" *] -format json -digits 6 > $report_dir/$load.macros.json
@@ -204,36 +196,37 @@ foreach load $loads {
   }
 
   # Add each macro port's access energy from the counts of its enable states
-  set counts_file $activity_dir/$load.accesses
-  if {![file exists $counts_file]} {
-    fail "access counts $counts_file are missing"
-  }
   set access {}
-  set file [open $counts_file]
-  while {[gets $file line] >= 0} {
-    if {![regexp {^MACRO_ACCESS kottayam_str_tb\.dut\.(\S+)\.u_port_([ab])_accesses ((?:\d+ ){8})unknown (\d+)$} \
-            $line -> instance port counts unknown]} {
-      fail "cannot read line '$line' of $counts_file"
-    }
-    if {![dict exists $macros $instance]} {
-      fail "$counts_file names $instance, which is no macro of the layout"
-    }
-    set cell [dict get $macros $instance]
-    set port [string toupper $port]
-    set joules 0.0
-    set state 0
-    foreach count $counts {
-      set bits [format %d%d%d [expr {($state >> 2) & 1}] [expr {($state >> 1) & 1}] [expr {$state & 1}]]
-      set joules [expr {$joules + $count * [dict get $energy $cell $port $bits] * 1e-12}]
-      incr state
-    }
-    set previous [expr {[dict exists $access $instance] ? [dict get $access $instance] : 0.0}]
-    dict set access $instance [expr {$previous + $joules / ($window_ns * 1e-9)}]
-  }
-  close $file
+  set counted_ports {}
   foreach instance [dict keys $macros] {
-    if {![dict exists $access $instance]} {
-      fail "$counts_file has no count for $instance"
+    dict set access $instance 0.0
+  }
+  if {$counted} {
+    set counts_file $activity_dir/$load.accesses
+    foreach line [split [string trim [read_text $counts_file]] \n] {
+      if {![regexp {^MACRO_ACCESS kottayam_str_tb\.dut\.(\S+)\.u_port_([ab])_accesses ((?:\d+ ){8})unknown (\d+)$} \
+              $line -> instance port counts unknown]} {
+        fail "cannot read line '$line' of $counts_file"
+      }
+      if {![dict exists $macros $instance]} {
+        fail "$counts_file names $instance, which is no macro of the layout"
+      }
+      set cell [dict get $macros $instance]
+      set port [string toupper $port]
+      set joules 0.0
+      set state 0
+      foreach count $counts {
+        set bits [format %d%d%d [expr {($state >> 2) & 1}] [expr {($state >> 1) & 1}] [expr {$state & 1}]]
+        set joules [expr {$joules + $count * [dict get $energy $cell $port $bits] * 1e-12}]
+        incr state
+      }
+      dict set counted_ports $instance $port 1
+      dict set access $instance [expr {[dict get $access $instance] + $joules / ($window_ns * 1e-9)}]
+    }
+    foreach instance [dict keys $macros] {
+      if {![dict exists $counted_ports $instance]} {
+        fail "$counts_file has no count for $instance"
+      }
     }
   }
 
@@ -246,61 +239,80 @@ foreach load $loads {
     set access_power [dict get $access $instance]
     set access_total [expr {$access_total + $access_power}]
     set macro_total [expr {$macro_total + $total + $access_power}]
-    lappend macro_rows [list $instance $access_power $internal $switching $leakage [expr {$total + $access_power}]]
+    lappend macro_rows [list $instance [dict get $macros $instance] $access_power \
+      [expr {$internal + $access_power}] $switching $leakage [expr {$total + $access_power}]]
   }
-  set design_total [expr {[lindex [dict get $design Total] 3] + $access_total}]
-  dict set results $load total $design_total
-  dict set results $load access $access_total
-  dict set results $load macros $macro_total
-  dict set results $load design $design
-  dict set results $load macro_rows $macro_rows
-  dict set results $load window_ns $window_ns
-  puts "power: $load [mw $design_total] mW, macros [mw $macro_total] mW of which accesses [mw $access_total] mW"
-}
+  lassign [dict get $design Total] internal switching leakage total
+  set figures [dict create window_ns $window_ns total [expr {$total + $access_total}] \
+    internal [expr {$internal + $access_total}] switching $switching leakage $leakage \
+    clock [lindex [dict get $design Clock] 3] macros $macro_total access $access_total]
+  dict set results $load $figures
+  puts "power: $load [mw [dict get $figures total]] mW, macros [mw $macro_total] mW of which counted accesses [mw $access_total] mW"
 
-# Write the report
-set report [open $report_dir/power.rpt w]
-puts $report "Power at typ_1p20V_25C, mode func, parasitics $parasitics"
-puts $report "Layout $::env(POWER_DB)"
-if {[llength $estimates] > 0} {
-  puts $report "ESTIMATE: [join $estimates {, }]"
-}
-foreach load $loads {
-  set origin $activity_dir/$load.origin
-  if {![file exists $origin]} {
-    fail "the origin of the $load activity, $origin, is missing"
+  # Write the load's report and its macro table
+  set report [open $report_dir/$load.rpt w]
+  puts $report "Power of the $load load at typ_1p20V_25C, mode func"
+  puts $report "Layout $::env(POWER_DB)"
+  puts $report "Parasitics $::env(SPEF_FILE)"
+  puts $report "Macro access energy from $macro_basis"
+  puts $report "ESTIMATE: $estimate"
+  foreach line [split $origin \n] {
+    puts $report "Activity: $line"
   }
-  puts $report "Activity of $load: [join [split [string trim [read_text $origin]] \n] {, }]"
-}
-puts $report ""
-puts $report [format "%-10s %10s %10s %10s %10s %10s %10s %10s" load window_ns total_mW seq_mW comb_mW clock_mW macro_mW access_mW]
-foreach load $loads {
-  set design [dict get $results $load design]
-  puts $report [format "%-10s %10.1f %10s %10s %10s %10s %10s %10s" $load [dict get $results $load window_ns] \
-    [mw [dict get $results $load total]] [mw [lindex [dict get $design Sequential] 3]] \
-    [mw [lindex [dict get $design Combinational] 3]] [mw [lindex [dict get $design Clock] 3]] \
-    [mw [dict get $results $load macros]] [mw [dict get $results $load access]]]
-}
-foreach load $loads {
   puts $report ""
-  puts $report "Macros, $load"
-  puts $report [format "%-64s %10s %10s %10s %10s %10s" instance access_mW internal_mW switch_mW leak_mW total_mW]
-  foreach row [dict get $results $load macro_rows] {
-    lassign $row instance access_power internal switching leakage total
-    puts $report [format "%-64s %10s %10s %10s %10s %10s" $instance [mw $access_power] [mw $internal] [mw $switching] [mw $leakage] [mw $total]]
+  puts $report [format "%-14s %12s %12s %12s %12s" group internal_mW switching_mW leakage_mW total_mW]
+  foreach group {Sequential Combinational Clock Macro Pad} {
+    lassign [dict get $design $group] internal switching leakage total
+    if {$group eq "Macro"} {
+      set internal [expr {$internal + $access_total}]
+      set total [expr {$total + $access_total}]
+    }
+    puts $report [format "%-14s %12s %12s %12s %12s" $group [mw $internal] [mw $switching] [mw $leakage] [mw $total]]
   }
+  puts $report [format "%-14s %12s %12s %12s %12s" Total [mw [dict get $figures internal]] \
+    [mw [dict get $figures switching]] [mw [dict get $figures leakage]] [mw [dict get $figures total]]]
+  puts $report ""
+  puts $report [format "%-64s %-32s %10s %10s %10s %10s %10s" instance cell access_mW internal_mW switch_mW leak_mW total_mW]
+  set table [open $report_dir/$load.macros.tsv w]
+  puts $table [join {instance cell access_mw internal_mw switching_mw leakage_mw total_mw} \t]
+  foreach row $macro_rows {
+    lassign $row instance cell access_power internal switching leakage total
+    set values [lmap watts [lrange $row 2 end] {mw $watts}]
+    puts $report [format "%-64s %-32s %10s %10s %10s %10s %10s" $instance $cell {*}$values]
+    puts $table [join [list $instance $cell {*}$values] \t]
+  }
+  close $table
+  close $report
 }
 
-# Compare the ratios with their limits
-set idle_limit 0.15
-set quarter_limit 0.40
-set full [dict get $results workload total]
-set failures 0
+# Write the summary
+set report [open $report_dir/power.rpt w]
+puts $report "Power at typ_1p20V_25C, mode func, macro access energy from $macro_basis"
+puts $report "Layout $::env(POWER_DB)"
+puts $report "Parasitics $::env(SPEF_FILE)"
+puts $report "ESTIMATE: $estimate"
 puts $report ""
-foreach {load limit} [list idle $idle_limit quarter $quarter_limit] {
+set columns {window_ns total internal switching leakage clock macros access}
+puts $report [format "%-10s %10s %10s %10s %10s %10s %10s %10s %10s" load {*}$columns]
+foreach load $loads {
+  set figures [dict get $results $load]
+  set row [list [format %.1f [dict get $figures window_ns]]]
+  foreach column [lrange $columns 1 end] {
+    lappend row [mw [dict get $figures $column]]
+  }
+  puts $report [format "%-10s %10s %10s %10s %10s %10s %10s %10s %10s" $load {*}$row]
+}
+
+# Compare the ratios with their limits, and judge them only with counted accesses
+set failures 0
+set full [dict get $results workload total]
+puts $report ""
+foreach {load limit} {idle 0.15 quarter 0.40} {
   set ratio [expr {[dict get $results $load total] / $full}]
   set verdict [expr {$ratio <= $limit ? "pass" : "FAIL"}]
-  if {$ratio > $limit} {
+  if {!$counted} {
+    set verdict "not judged"
+  } elseif {$ratio > $limit} {
     incr failures
   }
   set line "$load over full load: [format %.1f [expr {100.0 * $ratio}]]%, limit [format %.0f [expr {100.0 * $limit}]]%, $verdict"
@@ -309,9 +321,6 @@ foreach {load limit} [list idle $idle_limit quarter $quarter_limit] {
 }
 close $report
 puts "power: report in $report_dir/power.rpt"
-if {[llength $estimates] > 0} {
-  puts "power: ESTIMATE, [join $estimates {, }]"
-}
 if {$failures > 0} {
   puts "power: FAIL"
   exit 1
