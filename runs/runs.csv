@@ -65,3 +65,4 @@ route-15,route,6,31089,0.378,0.000,0.132,0,0,,slew margin 20%; sign-off setup -0
 eco-2,eco,6,31089,0.479,0.000,0.132,,0,,ECO on route-15 with the sign-off SPEF files: one endpoint repaired
 check-4,checks,6,31089,0.416,0.000,0.129,,,,own checks on route-15 after ECO: scan, reset X, idle 10.8% and quarter 36.3% of 43.74 mW, flat timing all pass
 signoff-3,signoff,6,31119,0.416,0.000,0.129,0,0,4151536,whole run on route-15 after ECO; 28 passed; open mutants (24 of 30)
+power-2,power,6,31134,,,,,,,final layout copy with the fixed outline; sign-off power 48.68 mW with macro_mw 0.879 and 0.503 mW; drop VDD 0.640% VSS 0.628% (0.800% at 1.25x); make power full 43.95 quarter 15.97 (36.3%) idle 4.77 mW (10.8%) (runs/power-2.rst)

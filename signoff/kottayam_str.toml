@@ -103,3 +103,13 @@ scheme = "other"
 from = ["rst_n", "trst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so the tester controls every reset directly; rst_n and trst_n are static during shift"
+
+# Judge power and drop over the full-load window of the workload run. The macro views weigh each
+# access condition by the product of independent enable duties and miss most SRAM access energy,
+# so each macro gets the missing part, derived by scripts/macro_access_energy.py in make power
+# (runs/power-2.rst).
+[power]
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.879
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.503
