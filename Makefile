@@ -57,6 +57,7 @@ LAYOUT_DIR := $(BUILD)/flow
 LAYOUT_NETLIST := $(NETLIST)
 include flow/layout.mk
 include scripts/checks.mk
+include handoff/handoff.mk
 
 floorplan place cts grt route repair gds: %: $(LAYOUT_DIR)/%.done
 
