@@ -6,10 +6,23 @@ HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 FINAL_DB := $(LAYOUT_DIR)/final.odb
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SIM_NETLIST := $(HANDOFF_DIR)/$(TOP).v
 
+# Liberty of each corner, cells from the layout platform and macros from the kit
+corner_libs.slow_1p08V_125C = $(SLOW_LIB_FILES)
+corner_libs.typ_1p20V_25C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call macro_views,lib,_typ_1p20V_25C.lib)
+corner_libs.fast_1p32V_m40C = $(FAST_LIB_FILES)
+
+# Wire capacitance of each corner over the nominal extraction. Sign-off takes its maximum and
+# minimum RC corners so, with the resistance left nominal.
+corner_cap_scale.slow_1p08V_125C = 1.12
+corner_cap_scale.typ_1p20V_25C = 1.0
+corner_cap_scale.fast_1p32V_m40C = 0.88
+
+SDC_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_nofill.gds $(SIM_NETLIST) $(HANDOFF_DIR)/$(TOP)_lvs.v \
-	$(HANDOFF_DIR)/$(TOP).lef
+	$(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) $(SDC_VIEWS)
 
 # Run the router's timer on a script, with its progress lines on the screen: SCRIPT LOG VARIABLES
 handoff_run = mkdir -p $(HANDOFF_DIR)/logs && FINAL_DB=$(FINAL_DB) $(3) taskset -c $(LAYOUT_CPUS) \
@@ -17,14 +30,18 @@ handoff_run = mkdir -p $(HANDOFF_DIR)/logs && FINAL_DB=$(FINAL_DB) $(3) taskset 
 handoff_session = { $(call handoff_run,$(1),$(2),$(3)); } \
 	|| { echo "handoff: $(2) failed, log in $(HANDOFF_DIR)/logs/$(2).log"; exit 1; }
 
-.PHONY: handoff handoff-views check-handoff check-handoff-abstract check-handoff-broken check-handoff-abstract-broken
+# Variables of a corner's session: CORNER
+corner_variables = HANDOFF_CORNER=$(1) CORNER_NAME=$(1) CORNER_LIB_FILES="$(corner_libs.$(1))"
+
+.PHONY: handoff handoff-views check-handoff check-handoff-abstract check-handoff-sdc \
+	check-handoff-broken check-handoff-abstract-broken
 
 handoff: handoff-views check-handoff
 	@echo "handoff: views and checks in $(HANDOFF_DIR)"
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/SHA256SUMS
 
-check-handoff: check-handoff-abstract
+check-handoff: check-handoff-abstract check-handoff-sdc
 
 # Stamp the final layout, so that the views follow its content and never start the layout flow
 $(HANDOFF_WORK)/final.sha: FORCE
@@ -52,6 +69,36 @@ $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_WORK)/final.sha handoff/write_abstract.tcl
 
 check-handoff-abstract: $(HANDOFF_DIR)/$(TOP).lef
 	@$(call handoff_session,handoff/check_abstract.tcl,check_abstract,LEF_FILE=$< PDN_TAPS=$(PDN_TAPS))
+
+# Parasitics of each corner
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK)/final.sha handoff/write_spef.tcl
+	@$(call handoff_session,handoff/write_spef.tcl,spef_$*,\
+		HANDOFF_CORNER=$* CORNER_CAP_SCALE=$(corner_cap_scale.$*) SPEF_FILE=$@)
+
+# Stand-alone constraints of each mode at a corner, with the corner's mean clock arrivals
+$(HANDOFF_WORK)/sdc_%.done: $(HANDOFF_DIR)/$(TOP)_%.spef $(SDC) handoff/clock_arrival.tcl handoff/write_sdc.tcl
+	@for mode in $(MODES); do \
+		$(call handoff_session,handoff/clock_arrival.tcl,arrival_$${mode}_$*,$(call corner_variables,$*) \
+			SIGNOFF_MODE=$$mode SDC_FILE=$(SDC) SPEF_FILE=$< ARRIVAL_FILE=$(HANDOFF_WORK)/arrival_$${mode}_$*.tcl) && \
+		tclsh handoff/write_sdc.tcl $(SDC) $$mode standalone $(HANDOFF_WORK)/arrival_$${mode}_$*.tcl \
+			$(HANDOFF_DIR)/$(TOP)_$${mode}_$*.sdc || exit 1; \
+	done
+	touch $@
+
+$(SDC_VIEWS): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc_$(corner).done)
+
+check-handoff-sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/sdc_$(corner).passed)
+
+$(HANDOFF_CHECKS)/sdc_%.passed: $(SIM_NETLIST) $(HANDOFF_WORK)/sdc_%.done handoff/check_sdc.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	@for mode in $(MODES); do \
+		$(call handoff_session,handoff/check_sdc.tcl,check_sdc_$${mode}_$*,$(call corner_variables,$*) \
+			SIM_NETLIST=$(SIM_NETLIST) SDC_FILE=$(HANDOFF_DIR)/$(TOP)_$${mode}_$*.sdc) || exit 1; \
+		$(call sdc_unmatched,$(HANDOFF_DIR)/logs/check_sdc_$${mode}_$*.log) > /dev/null \
+			|| { echo "check_sdc: constraints name nothing in mode $$mode at $*"; exit 1; }; \
+	done
+	touch $@
 
 $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > $(notdir $@)
