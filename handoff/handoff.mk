@@ -20,9 +20,15 @@ corner_cap_scale.slow_1p08V_125C = 1.12
 corner_cap_scale.typ_1p20V_25C = 1.0
 corner_cap_scale.fast_1p32V_m40C = 0.88
 
+# Ports whose model slack is shown and not judged. rst_n and trst_n have no clock and no budget,
+# only a bound on their delay from the pin, which the model turns into a recovery check on clk.
+UNJUDGED_PORTS := rst_n trst_n
+MODEL_SLACK_LIMIT := 0.050
+
 SDC_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_nofill.gds $(SIM_NETLIST) $(HANDOFF_DIR)/$(TOP)_lvs.v \
-	$(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) $(SDC_VIEWS)
+	$(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	$(SDC_VIEWS)
 
 # Run the router's timer on a script, with its progress lines on the screen: SCRIPT LOG VARIABLES
 handoff_run = mkdir -p $(HANDOFF_DIR)/logs && FINAL_DB=$(FINAL_DB) $(3) taskset -c $(LAYOUT_CPUS) \
@@ -33,15 +39,15 @@ handoff_session = { $(call handoff_run,$(1),$(2),$(3)); } \
 # Variables of a corner's session: CORNER
 corner_variables = HANDOFF_CORNER=$(1) CORNER_NAME=$(1) CORNER_LIB_FILES="$(corner_libs.$(1))"
 
-.PHONY: handoff handoff-views check-handoff check-handoff-abstract check-handoff-sdc \
-	check-handoff-broken check-handoff-abstract-broken
+.PHONY: handoff handoff-views check-handoff check-handoff-abstract check-handoff-sdc check-handoff-model \
+	check-handoff-broken check-handoff-abstract-broken check-handoff-model-broken
 
 handoff: handoff-views check-handoff
 	@echo "handoff: views and checks in $(HANDOFF_DIR)"
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/SHA256SUMS
 
-check-handoff: check-handoff-abstract check-handoff-sdc
+check-handoff: check-handoff-abstract check-handoff-sdc check-handoff-model
 
 # Stamp the final layout, so that the views follow its content and never start the layout flow
 $(HANDOFF_WORK)/final.sha: FORCE
@@ -100,11 +106,40 @@ $(HANDOFF_CHECKS)/sdc_%.passed: $(SIM_NETLIST) $(HANDOFF_WORK)/sdc_%.done handof
 	done
 	touch $@
 
+# Timing model of each corner, from constraints without drivers and port budgets
+$(HANDOFF_WORK)/$(TOP)_func_model.sdc: $(SDC) handoff/write_sdc.tcl
+	@mkdir -p $(@D)
+	tclsh handoff/write_sdc.tcl $(SDC) func model - $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_WORK)/$(TOP)_func_model.sdc handoff/write_model.tcl
+	@$(call handoff_session,handoff/write_model.tcl,model_$*,$(call corner_variables,$*) \
+		SDC_FILE=$(HANDOFF_WORK)/$(TOP)_func_model.sdc SPEF_FILE=$< MODEL_FILE=$@)
+
+# Each model in a wrapper against the flat layout, in mode func with the corner's stand-alone constraints
+check-handoff-model: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/model_$(corner).passed)
+
+$(HANDOFF_CHECKS)/model_%.passed: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_WORK)/sdc_%.done handoff/port_slacks.tcl handoff/compare_slacks.tcl
+	@mkdir -p $(HANDOFF_CHECKS)/own $(HANDOFF_CHECKS)/standalone
+	rm -f $@
+	@$(call handoff_session,handoff/port_slacks.tcl,port_slacks_own_$*,$(call corner_variables,$*) PORT_TIMING=flat \
+		SIGNOFF_MODE=func SDC_FILE=$(SDC) SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$*.spef REPORT_DIR=$(HANDOFF_CHECKS)/own \
+		WRAPPER_FILE=$(HANDOFF_WORK)/wrapper_$*.v)
+	@$(call handoff_session,handoff/port_slacks.tcl,port_slacks_flat_$*,$(call corner_variables,$*) PORT_TIMING=flat \
+		SDC_FILE=$(HANDOFF_DIR)/$(TOP)_func_$*.sdc SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$*.spef \
+		REPORT_DIR=$(HANDOFF_CHECKS)/standalone WRAPPER_FILE=$(HANDOFF_WORK)/wrapper_$*.v)
+	@$(call handoff_session,handoff/port_slacks.tcl,port_slacks_model_$*,$(call corner_variables,$*) PORT_TIMING=model \
+		SDC_FILE=$(HANDOFF_DIR)/$(TOP)_func_$*.sdc MODEL_FILE=$< REPORT_DIR=$(HANDOFF_CHECKS) \
+		WRAPPER_FILE=$(HANDOFF_WORK)/wrapper_$*.v)
+	tclsh handoff/compare_slacks.tcl $* $(MODEL_SLACK_LIMIT) $(HANDOFF_CHECKS)/own/flat.$*.txt \
+		$(HANDOFF_CHECKS)/standalone/flat.$*.txt $(HANDOFF_CHECKS)/model.$*.txt $(HANDOFF_CHECKS)/model_slacks_$*.txt \
+		"$(UNJUDGED_PORTS)"
+	touch $@
+
 $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > $(notdir $@)
 
-# See the checks fail on damaged views: a moved pin in the LEF
-check-handoff-broken: check-handoff-abstract-broken
+# See the checks fail on damaged views: a moved pin in the LEF, a scaled arc in the model
+check-handoff-broken: check-handoff-abstract-broken check-handoff-model-broken
 
 check-handoff-abstract-broken: $(HANDOFF_DIR)/$(TOP).lef
 	@mkdir -p $(HANDOFF_CHECKS)/broken
@@ -113,3 +148,16 @@ check-handoff-abstract-broken: $(HANDOFF_DIR)/$(TOP).lef
 		LEF_FILE=$(HANDOFF_CHECKS)/broken/moved_pin.lef PDN_TAPS=$(PDN_TAPS)); }
 	grep -q '^check_abstract: pin in_valid has ports' $(HANDOFF_DIR)/logs/check_abstract_broken.log
 	@echo "check-handoff-abstract-broken: the moved pin was found"
+
+BROKEN_CORNER := slow_1p08V_125C
+check-handoff-model-broken: $(HANDOFF_CHECKS)/model_$(BROKEN_CORNER).passed
+	@mkdir -p $(HANDOFF_CHECKS)/broken
+	tclsh handoff/scale_arc.tcl $(HANDOFF_DIR)/$(TOP)_$(BROKEN_CORNER).lib out_valid 1.05 $(HANDOFF_CHECKS)/broken/scaled_arc.lib
+	@$(call handoff_session,handoff/port_slacks.tcl,port_slacks_broken,$(call corner_variables,$(BROKEN_CORNER)) \
+		PORT_TIMING=model SDC_FILE=$(HANDOFF_DIR)/$(TOP)_func_$(BROKEN_CORNER).sdc \
+		MODEL_FILE=$(HANDOFF_CHECKS)/broken/scaled_arc.lib REPORT_DIR=$(HANDOFF_CHECKS)/broken WRAPPER_FILE=$(HANDOFF_WORK)/wrapper_$(BROKEN_CORNER).v)
+	! tclsh handoff/compare_slacks.tcl $(BROKEN_CORNER) $(MODEL_SLACK_LIMIT) $(HANDOFF_CHECKS)/own/flat.$(BROKEN_CORNER).txt \
+		$(HANDOFF_CHECKS)/standalone/flat.$(BROKEN_CORNER).txt $(HANDOFF_CHECKS)/broken/model.$(BROKEN_CORNER).txt \
+		$(HANDOFF_CHECKS)/broken/model_slacks.txt "$(UNJUDGED_PORTS)" | tee $(HANDOFF_CHECKS)/broken/compare.out
+	grep -q '^compare_slacks: $(BROKEN_CORNER), out_valid model setup' $(HANDOFF_CHECKS)/broken/compare.out
+	@echo "check-handoff-model-broken: the scaled out_valid arc was found"
