@@ -40,12 +40,12 @@ handoff_session = { $(call handoff_run,$(1),$(2),$(3)); } \
 corner_variables = HANDOFF_CORNER=$(1) CORNER_NAME=$(1) CORNER_LIB_FILES="$(corner_libs.$(1))"
 
 .PHONY: handoff handoff-views check-handoff check-handoff-abstract check-handoff-sdc check-handoff-model \
-	check-handoff-broken check-handoff-abstract-broken check-handoff-model-broken
+	check-handoff-broken check-handoff-abstract-broken check-handoff-model-broken check-pins-broken
 
 handoff: handoff-views check-handoff
 	@echo "handoff: views and checks in $(HANDOFF_DIR)"
 
-handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/SHA256SUMS
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/pin_table.rst doc/pin_table.rst $(HANDOFF_DIR)/SHA256SUMS
 
 check-handoff: check-handoff-abstract check-handoff-sdc check-handoff-model
 
@@ -135,11 +135,18 @@ $(HANDOFF_CHECKS)/model_%.passed: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_WORK)/sd
 		"$(UNJUDGED_PORTS)"
 	touch $@
 
+# Pin table, checked against the pin order, and its copy for the documents
+$(HANDOFF_DIR)/pin_table.rst: $(HANDOFF_WORK)/final.sha flow/pin_order.tcl handoff/pin_table.py
+	python3 handoff/pin_table.py $(FINAL_DEF) flow/pin_order.tcl $@ --taps $(PDN_TAPS) --source $(FINAL_DEF)
+
+doc/pin_table.rst: $(HANDOFF_DIR)/pin_table.rst
+	cp $< $@
+
 $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > $(notdir $@)
 
-# See the checks fail on damaged views: a moved pin in the LEF, a scaled arc in the model
-check-handoff-broken: check-handoff-abstract-broken check-handoff-model-broken
+# See the checks fail on damaged views: a moved pin in the LEF, a scaled arc in the model, a swapped pin in the DEF
+check-handoff-broken: check-handoff-abstract-broken check-handoff-model-broken check-pins-broken
 
 check-handoff-abstract-broken: $(HANDOFF_DIR)/$(TOP).lef
 	@mkdir -p $(HANDOFF_CHECKS)/broken
@@ -161,3 +168,12 @@ check-handoff-model-broken: $(HANDOFF_CHECKS)/model_$(BROKEN_CORNER).passed
 		$(HANDOFF_CHECKS)/broken/model_slacks.txt "$(UNJUDGED_PORTS)" | tee $(HANDOFF_CHECKS)/broken/compare.out
 	grep -q '^compare_slacks: $(BROKEN_CORNER), out_valid model setup' $(HANDOFF_CHECKS)/broken/compare.out
 	@echo "check-handoff-model-broken: the scaled out_valid arc was found"
+
+check-pins-broken: $(HANDOFF_DIR)/pin_table.rst
+	@mkdir -p $(HANDOFF_CHECKS)/broken
+	sed -e 's/^    - in_i\[3\] + NET in_i\[3\] /    - SWAP /' -e 's/^    - in_i\[4\] + NET in_i\[4\] /    - in_i[3] + NET in_i[3] /' \
+		-e 's/^    - SWAP /    - in_i[4] + NET in_i[4] /' $(FINAL_DEF) > $(HANDOFF_CHECKS)/broken/swapped_pins.def
+	! python3 handoff/pin_table.py $(HANDOFF_CHECKS)/broken/swapped_pins.def flow/pin_order.tcl \
+		$(HANDOFF_CHECKS)/broken/pin_table.rst --taps $(PDN_TAPS) | tee $(HANDOFF_CHECKS)/broken/pin_table.out
+	grep -q "^pin_table: west inputs north to south are \['in_i\[3\]', 'in_i\[4\]'" $(HANDOFF_CHECKS)/broken/pin_table.out
+	@echo "check-pins-broken: the swapped pins were found"
