@@ -40,7 +40,7 @@ handoff_session = { $(call handoff_run,$(1),$(2),$(3)); } \
 corner_variables = HANDOFF_CORNER=$(1) CORNER_NAME=$(1) CORNER_LIB_FILES="$(corner_libs.$(1))"
 
 .PHONY: handoff handoff-views check-handoff check-handoff-abstract check-handoff-sdc check-handoff-model \
-	check-handoff-broken check-handoff-abstract-broken check-handoff-model-broken check-pins-broken
+	check-handoff-broken check-handoff-abstract-broken check-handoff-sdc-broken check-handoff-model-broken check-pins-broken
 
 handoff: handoff-views check-handoff
 	@echo "handoff: views and checks in $(HANDOFF_DIR)"
@@ -145,8 +145,9 @@ doc/pin_table.rst: $(HANDOFF_DIR)/pin_table.rst
 $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > $(notdir $@)
 
-# See the checks fail on damaged views: a moved pin in the LEF, a scaled arc in the model, a swapped pin in the DEF
-check-handoff-broken: check-handoff-abstract-broken check-handoff-model-broken check-pins-broken
+# See the checks fail on damaged views: a moved pin in the LEF, a misspelt port in the SDC, a scaled arc in
+# the model, a swapped pin in the DEF
+check-handoff-broken: check-handoff-abstract-broken check-handoff-sdc-broken check-handoff-model-broken check-pins-broken
 
 check-handoff-abstract-broken: $(HANDOFF_DIR)/$(TOP).lef
 	@mkdir -p $(HANDOFF_CHECKS)/broken
@@ -157,6 +158,16 @@ check-handoff-abstract-broken: $(HANDOFF_DIR)/$(TOP).lef
 	@echo "check-handoff-abstract-broken: the moved pin was found"
 
 BROKEN_CORNER := slow_1p08V_125C
+check-handoff-sdc-broken: $(HANDOFF_CHECKS)/sdc_$(BROKEN_CORNER).passed
+	@mkdir -p $(HANDOFF_CHECKS)/broken
+	sed 's/get_ports {tms tdi}/get_ports {tms tdx}/' $(HANDOFF_DIR)/$(TOP)_func_$(BROKEN_CORNER).sdc \
+		> $(HANDOFF_CHECKS)/broken/misspelt_port.sdc
+	@$(call handoff_session,handoff/check_sdc.tcl,check_sdc_broken,$(call corner_variables,$(BROKEN_CORNER)) \
+		SIM_NETLIST=$(SIM_NETLIST) SDC_FILE=$(HANDOFF_CHECKS)/broken/misspelt_port.sdc)
+	if $(call sdc_unmatched,$(HANDOFF_DIR)/logs/check_sdc_broken.log); then \
+		echo "check-handoff-sdc-broken: the misspelt port was not found"; exit 1; fi
+	@echo "check-handoff-sdc-broken: the misspelt port was found"
+
 check-handoff-model-broken: $(HANDOFF_CHECKS)/model_$(BROKEN_CORNER).passed
 	@mkdir -p $(HANDOFF_CHECKS)/broken
 	tclsh handoff/scale_arc.tcl $(HANDOFF_DIR)/$(TOP)_$(BROKEN_CORNER).lib out_valid 1.05 $(HANDOFF_CHECKS)/broken/scaled_arc.lib
