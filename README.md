@@ -82,6 +82,8 @@ Other targets:
 | `make model-check` | The reference model against its Python twin, and the generated cases against their generator |
 | `make bist-detects` | BIST with a faulty SRAM model must flag exactly that macro |
 | `make contract` | The traffic contract on the cycle-level scheduler model |
+| `make handoff` | The hand-off views of the final layout in `build/handoff` (GDS and netlists with and without fill, LEF, Liberty and SPEF at three corners, stand-alone SDC of each mode and corner, pin table), each checked (`runs/handoff-1.rst`) |
+| `make check-handoff-broken` | The hand-off checks on damaged copies of the LEF, an SDC, a timing model and the DEF, each of which must fail |
 
 `build/` is a folder of results that every target can rebuild; make it a link to a
 cache folder if you like.
