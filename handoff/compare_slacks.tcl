@@ -1,10 +1,7 @@
 # Port slacks of the timing model against the flat layout
-#
-# tclsh handoff/compare_slacks.tcl CORNER LIMIT_NS SIGNOFF_TABLE FLAT_TABLE MODEL_TABLE OUTPUT [UNJUDGED_PORTS]
-# Each table holds one line a port: name, setup slack, hold slack (ns, or none). FLAT_TABLE and
-# MODEL_TABLE are timed with the same stand-alone constraints, SIGNOFF_TABLE with the project's own,
-# which is shown beside them and not judged.
 
+# Read the arguments. The flat and model tables are timed with the same stand-alone constraints and
+# judged against each other. The signoff table, timed with the project's own, is only shown.
 lassign $argv corner limit signoff_table flat_table model_table output unjudged
 if {[llength $argv] < 6} {
   puts stderr "usage: tclsh compare_slacks.tcl CORNER LIMIT SIGNOFF FLAT MODEL OUTPUT \[UNJUDGED_PORTS\]"
@@ -17,7 +14,7 @@ proc fail {message} {
   exit 1
 }
 
-# Read a table into {port {setup hold}}
+# Read a table of one line a port (name, setup and hold slack in ns, or none) into {port {setup hold}}
 proc read_table {path} {
   if {![file exists $path]} {
     fail "$path is missing"

@@ -164,7 +164,7 @@ check-handoff-sdc-broken: $(HANDOFF_CHECKS)/sdc_$(BROKEN_CORNER).passed
 		> $(HANDOFF_CHECKS)/broken/misspelt_port.sdc
 	@$(call handoff_session,handoff/check_sdc.tcl,check_sdc_broken,$(call corner_variables,$(BROKEN_CORNER)) \
 		SIM_NETLIST=$(SIM_NETLIST) SDC_FILE=$(HANDOFF_CHECKS)/broken/misspelt_port.sdc)
-	if $(call sdc_unmatched,$(HANDOFF_DIR)/logs/check_sdc_broken.log); then \
+	@if $(call sdc_unmatched,$(HANDOFF_DIR)/logs/check_sdc_broken.log); then \
 		echo "check-handoff-sdc-broken: the misspelt port was not found"; exit 1; fi
 	@echo "check-handoff-sdc-broken: the misspelt port was found"
 

@@ -1,7 +1,4 @@
-# Damaged copy of a timing model, for a check that must fail
-#
-# tclsh handoff/scale_arc.tcl MODEL PIN FACTOR OUTPUT
-# Scales the late clock-to-output delays (cell_rise and cell_fall) of the first arc to PIN.
+# Damaged copy of a timing model
 
 lassign $argv model_file pin factor out_file
 if {[llength $argv] != 4} {

@@ -1,9 +1,7 @@
 # Stand-alone constraints of one mode
-#
-# tclsh handoff/write_sdc.tcl SOURCE MODE FORM ARRIVALS OUTPUT
-# FORM is standalone (every constraint, port budgets as numbers) or model (no drivers and no port
-# budgets, for the timing model). ARRIVALS is the clock arrival file of clock_arrival.tcl, or - for model.
 
+# Read the arguments. The standalone form keeps every constraint and writes the port budgets as
+# numbers, the model form leaves drivers and port budgets out and takes no arrival file.
 lassign $argv source_file mode form arrival_file out_file
 if {[llength $argv] != 5 || $form ni {standalone model}} {
   puts stderr "usage: tclsh write_sdc.tcl SOURCE MODE standalone|model ARRIVALS OUTPUT"
@@ -222,7 +220,7 @@ proc set_output_delay {args} {
   port_delay set_output_delay [caller_line] $args
 }
 
-# Take the mean-arrival helpers from this writer, and refuse any other file
+# Take the mean-arrival procs from this writer, and refuse any other file
 rename source source_file
 proc source {file} {
   if {[file tail $file] eq "sdc.tcl"} {
