@@ -4,7 +4,6 @@ read_db $::env(FINAL_DB)
 set block [ord::get_db_block]
 set lef_file $::env(LEF_FILE)
 set taps_per_edge $::env(PDN_TAPS)
-set obstruction_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set errors 0
 
 proc miss {message} {
@@ -137,7 +136,23 @@ if {[dict size $pins] > 0} {
   miss "pins that the layout lacks: [dict keys $pins]"
 }
 
-# Require obstructions on the routing layers, none on TopMetal2, and none over a supply tap
+# Require obstructions on the signal routing layers, none on TopMetal2, and none over a supply tap
+set obstruction_layers {}
+set routing 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  if {[$layer getName] eq $::env(MIN_ROUTING_LAYER)} {
+    set routing 1
+  }
+  if {$routing} {
+    lappend obstruction_layers [$layer getName]
+  }
+  if {[$layer getName] eq $::env(MAX_ROUTING_LAYER)} {
+    set routing 0
+  }
+}
 foreach layer $obstruction_layers {
   if {![dict exists $obstructions $layer]} {
     miss "no obstruction on $layer"
@@ -161,5 +176,5 @@ if {$errors > 0} {
   puts "check_abstract: FAIL"
   exit 1
 }
-puts "check_abstract: size, [llength [$block getBTerms]] pins and obstructions agree with the layout"
+puts "check_abstract: size, [llength [$block getBTerms]] pins and obstructions on $obstruction_layers agree with the layout"
 puts "check_abstract: PASS"

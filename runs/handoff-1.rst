@@ -8,7 +8,7 @@ Handoff 1: hand-off views of the rebuilt final layout
 fill cells. From a clean ``build/handoff`` the target took 57 s on 4 threads and peaked at
 0.5 GB, and every check in it passed::
 
-   check_abstract: size, 92 pins and obstructions agree with the layout
+   check_abstract: size, 92 pins and obstructions on Metal1 Metal2 Metal3 Metal4 Metal5 agree with the layout
    check_sdc: build/handoff/kottayam_str_mbist_fast_1p32V_m40C.sdc read, 2 clocks
    compare_slacks: slow_1p08V_125C, 84 ports judged, largest difference 0.009 ns, limit 0.050 ns
    compare_slacks: typ_1p20V_25C, 84 ports judged, largest difference 0.005 ns, limit 0.050 ns
