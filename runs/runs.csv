@@ -66,3 +66,4 @@ eco-2,eco,6,31089,0.479,0.000,0.132,,0,,ECO on route-15 with the sign-off SPEF f
 check-4,checks,6,31089,0.416,0.000,0.129,,,,own checks on route-15 after ECO: scan, reset X, idle 10.8% and quarter 36.3% of 43.74 mW, flat timing all pass
 signoff-3,signoff,6,31119,0.416,0.000,0.129,0,0,4151536,whole run on route-15 after ECO; 28 passed; open mutants (24 of 30)
 power-2,power,6,31134,,,,,,,final layout copy with the fixed outline; sign-off power 48.68 mW with macro_mw 0.879 and 0.503 mW; drop VDD 0.640% VSS 0.628% (0.800% at 1.25x); make power full 43.95 quarter 15.97 (36.3%) idle 4.77 mW (10.8%) (runs/power-2.rst)
+handoff-1,handoff,6,,,,,,,,make handoff on the main layout rebuild of 20 December: GDS netlists LEF Liberty SPEF SDC and pin table; model port slacks within 9 ps of flat; all checks pass (runs/handoff-1.rst)
