@@ -48,10 +48,13 @@ foreach file [list $::env(NETLIST) $spef] {
 puts "timing: $name, netlist $::env(NETLIST)"
 read_verilog $::env(NETLIST)
 link_design kottayam_str
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 puts "timing: $name, parasitics $spef"
 read_spef $spef
+
+# Read the constraints after the parasitics, since the port budgets take the mean clock arrival
+# from the extracted tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 
 # Require parasitics on every net
 report_parasitic_annotation > $report_dir/annotation.rpt
