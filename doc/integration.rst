@@ -1,0 +1,455 @@
+Kottayam-STR integration
+========================
+
+Kottayam-STR is a flat hard block in IHP SG13G2, 1,724.16 um wide and
+2,407.86 um tall (run route-15), that sits east of the channelizer and the
+demodulator and shares their 115 MHz system-synchronous clock. It has 90
+signal pins on the west and south edges and takes its supplies through
+TopMetal1 taps on the north and south edges. What each port does is specified
+in :doc:`interface`, and how the block is built in :doc:`specification`.
+
+Pin order
+---------
+
+Both neighbours sit west of the block, so both streams use the west edge,
+each in its bit order (carrier ID, then I, then Q, MSB first). The sample
+stream takes the north half of the edge and the result stream the south half,
+with ``clk`` between them at the middle. ``out_ready`` is an input, but it
+belongs to the result stream and sits next to ``out_valid``. The test pins and
+``rst_n`` are placed at the west end of the south edge, below the logic
+corridor, because no signal can reach a pin through a FIFO bank.
+
+This is the order offered to the owners of the channelizer and the
+demodulator. ``flow/pin_order.tcl`` places every pin from lists of names and
+fails on any port that the lists leave out. A change that either owner asks
+for is made there, and the layout is rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 10 18 32
+
+   * - Group
+     - Edge
+     - Layer
+     - Pitch
+     - Order
+   * - Sample stream, 32 pins
+     - West, north half
+     - Metal3
+     - 10.08 um
+     - North to south: ``in_valid``, ``in_config``, ``in_carrier[5:0]``,
+       ``in_i[11:0]``, ``in_q[11:0]``
+   * - ``clk``
+     - West, middle
+     - Metal3
+     - 20.16 um to the nearest stream pin on each side
+     - Alone
+   * - Result stream, 33 pins
+     - West, south half
+     - Metal3
+     - 10.08 um
+     - North to south: ``out_valid``, ``out_ready``, ``out_midpoint``,
+       ``out_carrier[5:0]``, ``out_i[11:0]``, ``out_q[11:0]``
+   * - Test and reset, 24 pins
+     - South, from 20.16 um east of the south-west corner
+     - Metal2
+     - 5.04 um
+     - West to east: ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,
+       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``,
+       ``rst_n``
+   * - ``VDD``, ``VSS``
+     - North and south
+     - TopMetal1
+     - See `Supplies`_
+     - Five taps per rail on each edge
+
+The table below is generated from the final DEF. It gives every pin with its
+direction, edge, layer and coordinate.
+
+.. include:: pin_table.rst
+
+Clocking
+--------
+
+``clk`` enters at the middle of the west edge on Metal3 and drives the root of
+the block's clock tree, which starts there between the two streams. ``tck``
+enters on Metal2 as the westernmost pin of the south edge. The block has no
+clock output.
+
+``clk`` has a period of 8.70 ns in the ``func`` and ``mbist`` modes and 40 ns
+in ``shift``, and is shared system-synchronously with the channelizer and the
+demodulator. ``tck`` has a period of 50 ns and is asynchronous to ``clk``. The
+block was closed with 0.26 ns of setup and 0.05 ns of hold uncertainty on both
+clocks and 5% derates on cells and nets.
+
+Insertion delay
+^^^^^^^^^^^^^^^
+
+===============================================================  ===============  ===========================
+Figure                                                           Value            Run
+===============================================================  ===============  ===========================
+``clk`` latency to the registers, earliest to latest             2.78 to 3.00 ns  route-12, clock tree stage
+``clk`` skew over the whole tree                                 219 ps           route-12, clock tree stage
+Mean ``clk`` arrival at the port registers, ``func``, slow       2.939 ns         route-12, sign-off run pd-6
+Port registers' largest distance from that mean, ``func``, slow  0.328 ns         signoff-3
+``tck`` latency                                                  not recorded     none yet
+===============================================================  ===============  ===========================
+
+The latency figures come from route-12, the last run whose record gives
+them. The final layout's tree can differ. The closure run's clock report
+replaces the route-12 rows and adds the typical and fast corners. Sign-off
+holds the port registers within 0.5 ns of the mean, and that spread is timed
+inside the block. You need only the mean to integrate.
+
+Port budgets
+^^^^^^^^^^^^
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the ``clk`` pin. At each corner the constraints put every input and
+output delay on the mean arrival of ``clk`` (of ``tck`` for the TAP pins), so
+a 3.9 ns input budget is the time from the edge reaching the block's
+registers on average to the data at the pin. The inside share is what the
+block keeps of 8.70 ns at the slow corner (the specification's budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 24 14 22
+
+   * - Ports
+     - Clock
+     - Outside, max
+     - Outside, min
+     - Inside
+   * - ``in_valid``, ``in_config``, ``in_carrier``, ``in_i``, ``in_q``
+     - ``clk``
+     - 3.9 ns input
+     - 0 ns
+     - 4.54 ns, pin to first register
+   * - ``out_valid``, ``out_midpoint``, ``out_carrier``, ``out_i``, ``out_q``
+     - ``clk``
+     - 3.5 ns output
+     - 0 ns
+     - 4.94 ns, clock to pin
+   * - ``out_ready``
+     - ``clk``
+     - 4.0 ns input
+     - 0 ns
+     - 4.44 ns, pin to first register
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 20 ns in ``shift``, 4.35 ns in ``func`` and ``mbist``
+     - 0 ns
+     - The rest of the period
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 20 ns
+     - 0 ns
+     - The rest of 50 ns
+
+The stream ports keep their functional budgets in ``shift``. ``rst_n`` and
+``trst_n`` have no clock and are bounded to 8.70 ns from the pin (see
+`Resets`_), and ``test_mode`` is static. Every input was timed as driven by an
+``sg13g2_buf_4``, and every port with a 20 fF load.
+
+The neighbours' clock must reach their port registers when the block's
+registers see the same edge on average, that is at the arrival at the ``clk``
+pin plus the block's mean insertion delay at that corner. Balance the chip's
+tree to that point at the slow and at the fast corner, since the mean moves
+with the corner. An offset between the two clocks comes straight out of the
+budgets, out of setup on one side of the boundary and out of hold on the
+other. The minimum delays of 0 ns mean that the block's hold checks assume
+no input change before the mean arrival, and that its outputs are checked not
+to change before it.
+
+Traffic contract
+----------------
+
+The sample stream has no ready signal. The block drops a sample only by the
+rules of :doc:`interface`, and none while the input keeps to its contract
+(section Traffic contract), in short:
+
+* at most one beat per cycle and 2,048 sample beats in any 2,304 cycles
+  (8 in 9),
+* each active carrier at a constant rate, every interval within one cycle of
+  its mean,
+* while two or more carriers are active, no carrier above one sample in 18
+  cycles,
+* ``out_ready`` low for at most 64 cycles in any 2,304.
+
+A carrier active alone may use 8 in 9 while ``out_ready`` stays high. Write
+the coefficient rows before the first settings write, and write each
+carrier's settings before its samples, because a carrier with no accepted
+settings write drops its samples. The drop flags and the configuration error
+can be read through the TAP (see `Test`_).
+
+Supplies
+--------
+
+The block's grid has Metal1 rails, Metal5 straps across the macros and five
+pairs of TopMetal1 straps that run the full height of the die. Each strap is
+tapped at the north edge and again at the south edge, so each rail has ten
+taps, five on each edge, where the chip's TopMetal2 feeds it.
+
+=============================================  ====================================================
+Item                                           Value
+=============================================  ====================================================
+TopMetal1 straps per rail                      5 (``PDN_TAPS``)
+Strap and tap width                            10.0 um (``PDN_TM1_WIDTH``)
+Space between the VDD and VSS strap of a pair  10.0 um (``PDN_TM1_SPACING``)
+Tap length from the die edge                   10.0 um (``PDN_TAP_LENGTH``)
+Pitch of the pairs                             341.76 um, a fifth of the 1,708.80 um core width
+Place                                          One pair in each fifth of the core, VDD on the west
+=============================================  ====================================================
+
+The LEF gives the exact place of every tap. Land the chip's TopMetal2 of each
+rail on each of its ten taps, with TopVia2 inside the 10 by 10 um tap area.
+The taps of the two rails alternate along each edge with 10 um between them,
+so every tap needs its own landing. The block uses no TopMetal2, and your
+TopMetal2 may cross it anywhere. TopMetal1 over the block carries the block's
+own straps, so keep the chip's TopMetal1 wiring outside the outline.
+
+Tap current
+^^^^^^^^^^^
+
+The current of each rail is the full-load power over the 1.2 V supply. Each
+rail has ten taps, and the table assumes that they share its current evenly.
+Because the macros lie east, the real share differs from tap to tap, and the
+sign-off run's IR report holds the current of every segment if you need it.
+With ``P`` the full-load power at the typical corner:
+
+``I_rail = P / 1.2 V`` and ``I_tap = I_rail / 10``, times 1.25 for the
+specification's margin.
+
+===========================================  ========  ========  =======  ===============  ==============
+Full-load power                              ``P``     Per rail  Per tap  Per rail x 1.25  Per tap x 1.25
+===========================================  ========  ========  =======  ===============  ==============
+SRAM accesses counted (check-4)              43.74 mW  36.4 mA   3.64 mA  45.6 mA          4.56 mA
+SRAM views' weighting (signoff-3), estimate  26.8 mW   22.3 mA   2.23 mA  27.9 mA          2.79 mA
+===========================================  ========  ========  =======  ===============  ==============
+
+Integrate against the first row. The SRAM views weight access energy by the
+product of independent enable duties, which understates it where the enables
+are one net (``runs/power-1.rst``). The second row is low for that reason. Both figures
+leave glitch power out, because the activity comes from a zero-delay
+simulation. A new full-load figure carries through the formula unchanged.
+
+IR drop
+^^^^^^^
+
+The specification allows a static drop of 2% per rail at 1.25 times full-load
+power, which is 1.6% at the full-load workload because the drop is linear in
+current. The block was held to that whole limit from its taps, with every tap
+at the ideal supply. The chip's drop up to the taps adds to the block's, so
+where the chip holds the whole path to the same 2%, its own grid gets what the
+block leaves.
+
+========================================  ===============  ====================  ==================
+VDD drop                                  Full load        1.25 times full load  Left of 2% (24 mV)
+========================================  ===============  ====================  ==================
+At 26.8 mW (signoff-3), estimate          5.07 mV, 0.42%   6.34 mV, 0.53%        17.66 mV, 1.47%
+Scaled to 43.74 mW (check-4), estimate    8.27 mV, 0.69%   10.34 mV, 0.86%       13.66 mV, 1.14%
+========================================  ===============  ====================  ==================
+
+The first row is the sign-off run's own figure, at its power, which uses the
+views' weighting. The second scales it by the counted power
+(``5.07 mV x P / 26.8 mW``) and is the one to budget against. VSS passed the
+same check in signoff-3, with no figure recorded.
+
+Resets
+------
+
+Each reset acts alone. ``rst_n`` resets the functional logic and ``trst_n``
+the TAP, and neither touches what the other owns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 26 26
+
+   * - Reset
+     - Clears
+     - Leaves alone
+     - Release
+   * - ``rst_n``
+     - Every FIFO, the carrier enables, drop flags, configuration error,
+       staging registers, scheduler, processing pipeline and skid buffer.
+       ``out_valid`` falls at once.
+     - The TAP, a running BIST, the coefficient rows and context words
+     - Two-stage synchronizer on ``clk``. A beat at the third rising edge
+       of ``clk`` after ``rst_n`` rises is accepted.
+   * - ``trst_n``
+     - The TAP state machine (to Test-Logic-Reset), the instruction and the
+       BIST run bit. A running BIST ends as if the run bit were written 0.
+     - All functional state and traffic
+     - Two-stage synchronizer on ``tck``. The state machine follows ``tms``
+       from the third rising edge of ``tck`` after ``trst_n`` rises.
+
+Both resets are asserted asynchronously. Their wires and gates are bounded to
+one core period (8.70 ns) from the pin, with no hold check. You can release
+either at any time, because each is released through its own synchronizer. While ``rst_n`` is low, beats are ignored and ``out_valid``
+stays low. ``rst_n`` asserted during BIST leaves the run going, and the
+functional logic stays in reset until the run ends.
+
+At power-up, assert ``rst_n`` and ``trst_n`` together. The BIST engine is
+reset only while both are low, so either reset alone lets a run end in order.
+In ``test_mode`` both synchronizers are bypassed and the pins reach the
+registers directly.
+
+Test
+----
+
+The test access port follows IEEE 1149.1 for its state machine, with a 4-bit
+instruction register and no boundary scan. Capture-IR loads ``0001``,
+Test-Logic-Reset selects ``BYPASS``, and register bits leave on ``tdo`` LSB
+first. ``tdo`` changes on the falling edge of ``tck`` and is 0 outside
+Shift-IR and Shift-DR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 12 52
+
+   * - Instruction
+     - Code
+     - Length
+     - Data register
+   * - ``MBIST_CTRL``
+     - ``0010``
+     - 1
+     - BIST run bit, written at Update-DR
+   * - ``STATUS``
+     - ``0011``
+     - 82
+     - Read only: ``valid`` (bit 0), ``bist_done`` (1), ``bist_fail[14:0]``
+       (16:2), ``config_error`` (17), ``drop[63:0]`` (81:18)
+   * - ``BYPASS``
+     - ``1111`` and every other code
+     - 1
+     - Captures 0
+
+``bist_fail`` bits 0 to 7 are the FIFO banks, 8 to 12 the context macros and
+13 and 14 the coefficient macros.
+
+Scan
+^^^^
+
+Every ``clk`` register is on one of eight chains. The TAP registers, which run
+on ``tck``, are not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Chains
+     - 8, ``scan_in[k]`` to ``scan_out[k]``
+   * - Length
+     - 547 or 548 registers (check-4), within the 2% target
+   * - Shift clock
+     - ``clk`` at 40 ns (25 MHz)
+   * - ``test_mode``
+     - High for the whole scan test. It bypasses the reset synchronizers.
+   * - ``scan_en``
+     - High to shift. It is timed with its 20 ns budget in ``shift``, so its
+       fall before capture is checked, and it drives the clock gates' test
+       enables.
+
+Hold ``rst_n`` and ``trst_n`` high and static during shift, because in
+``test_mode`` they reach the registers directly. The project's own scan check
+shifts through every chain of the final netlist, and all eight shift intact
+(check-4).
+
+Memory BIST
+^^^^^^^^^^^
+
+The BIST engine runs March C- on all 15 macros at once, both ports of every
+FIFO bank included. To run it:
+
+#. At power-up, assert ``rst_n`` and ``trst_n`` together and release them.
+#. Load ``MBIST_CTRL`` and write 1 to the run bit. Traffic stops at once, as
+   under ``rst_n``, and results not yet taken are lost.
+#. Wait at least 10,247 ``clk`` cycles from the synchronized run bit, the
+   longest run, that of a FIFO bank. This is 89.15 us at 8.70 ns, or 1,783
+   ``tck`` cycles at 50 ns. Add a few cycles for the synchronizer.
+#. Load ``STATUS`` and shift its 82 bits out. Check that ``valid`` and
+   ``bist_done`` are 1 and every ``bist_fail`` bit is 0. Repeat the read if
+   ``bist_done`` is still 0.
+#. Load ``MBIST_CTRL`` and write 0. The functional logic restarts as after
+   ``rst_n``, about four cycles after the macros leave BIST mode.
+#. Write the coefficient rows and every carrier's settings again, because
+   BIST overwrote every macro.
+
+The run time comes from the engine's specification in :doc:`interface`. The
+testbench's ``bist`` run, which polls ``STATUS`` every 500 cycles, passes on
+the final netlist in signoff-3.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final layout into
+``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - View
+     - Forms
+     - Use
+   * - GDS
+     - With fill and without fill
+     - Merge the form without fill when the chip runs its own fill over
+       the block, and the form with fill otherwise. Density was not checked
+       at block level.
+   * - Verilog netlist
+     - With and without filler cells
+     - Use the form without them for simulation and timing, and the form
+       with them for LVS against the GDS. The block has no well-tap cells,
+       since the kit needs none.
+   * - LEF abstract
+     - One
+     - Place and route the chip with it. It has the signal pins on Metal2
+       and Metal3, the supply taps on TopMetal1, obstructions on Metal1 to
+       Metal5 and nothing on TopMetal2.
+   * - Liberty model
+     - Slow, typical and fast, mode ``func``
+     - Time the chip with it. The port budgets are left out, so you time
+       the paths to the neighbours yourself. Use the netlist for the
+       ``shift`` and ``mbist`` modes.
+   * - SPEF
+     - One per corner
+     - Annotate the block's own nets when you time the netlist flat.
+   * - SDC
+     - ``func``, ``shift`` and ``mbist``, each stand-alone
+     - Time the block alone with the netlist and SPEF, or check the chip's
+       constraints against the block's.
+
+Sign-off status
+---------------
+
+The block is not signed off. The figures in this guide come from route-15
+after its ECO, laid out by the flow at commit 7a58834 from the RTL frozen at
+commit 6a9c1c8, and from the runs named beside them. The whole sign-off run on
+that layout (signoff-3) ended::
+
+   SIGNOFF OPEN kottayam_str (not signed off): 28 passed; open: mutants;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+==================================================  ====================================  =========
+Check                                               Result                                Run
+==================================================  ====================================  =========
+Setup and hold, every mode and corner               Worst slack +0.416 and +0.129 ns      signoff-3
+Port budgets, clocks, slew, capacitance, fanout     Pass, port-register skew 0.328 ns     signoff-3
+Testbench on the RTL and both netlists              Pass                                  signoff-3
+Static IR drop, VDD                                 0.42% (limit 1.6% at full load)       signoff-3
+DRC and LVS                                         0 markers, LVS 11 of 11               signoff-3
+Mutants, all-modules draw                           24 of 30 caught, 26 needed, open      signoff-3
+Scan shift, known outputs after reset, flat timing  Pass                                  check-4
+Idle and quarter-load power over full load          10.8% and 36.3% (limits 15% and 40%)  check-4
+==================================================  ====================================  =========
+
+The open mutant bar is listed in ``signoff/pending``. Not checked at block
+level: metal density and the inside of the kit's SRAM macros, which the decks
+take as black boxes. The power and IR figures rest on the typical corner and
+leave glitch power out. When a whole run on the final layout gives SIGNOFF
+PASS, its record replaces this table, the insertion delays and the power
+figures above.

@@ -92,4 +92,6 @@ cache folder if you like.
 - `doc/interface.rst`: ports, configuration, the exact timing-loop arithmetic, TAP
   registers, resets and the outcome where requests meet
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them
+- `doc/integration.rst`: pin order, clocking, supplies, resets, test and the hand-off views
+  for the chip team
 - `runs/`: the run table `runs/runs.csv` and a record of each run that decided something
