@@ -201,13 +201,13 @@ bist-detects:
 contract:
 	cd model && python3 contract.py
 
-# Full sign-off from a clean build
+# Full sign-off from a clean build. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
 signoff: clean
 	$(MAKE) gds
 	signoff run $(CONFIG) --only parasitics --out $(SIGNOFF_DIR)/eco-parasitics
 	$(MAKE) eco ECO_SPEF="slow $(SIGNOFF_DIR)/eco-parasitics/parasitics/slow_1p08V_125C.spef fast $(SIGNOFF_DIR)/eco-parasitics/parasitics/fast_1p32V_m40C.spef"
 	status=0; \
-	signoff run $(CONFIG) || status=$$?; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k check-floorplan check-bist-entry checks || status=1; \
 	exit $$status
 
