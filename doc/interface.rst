@@ -565,6 +565,16 @@ two-stage synchronizer on ``tck`` in the same way: the state machine first
 follows ``tms`` at the third rising edge of ``tck`` after ``trst_n`` rises.
 In ``test_mode`` both synchronizers are bypassed.
 
+The BIST engine, and the two-stage synchronizers that bring it the run bit
+and bring the core a STATUS request, are reset while ``rst_n`` and
+``trst_n`` are both low. They leave reset at the third rising edge of
+``clk`` after either reset rises, and a run bit or request that is already
+waiting reaches the core two edges later. So if you release both resets, set
+the run bit and load STATUS while ``clk`` is stopped, and then start
+``clk``, the core takes a beat at the third edge, the snapshot is taken at
+the fifth, and BIST holds the functional logic in reset from just after the
+fifth. The snapshot then shows the flags that the beat set.
+
 Meeting requests
 ----------------
 

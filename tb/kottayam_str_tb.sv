@@ -934,7 +934,89 @@ module kottayam_str_tb;
   // and bist_fail, so they are not compared.
   localparam logic [STATUS_BITS-1:0] bist_result_mask = {{STATUS_BITS-17{1'b0}}, 15'h7fff, 2'b10};
 
-  // Memory BIST through the TAP, an abort by trst_n, and a clean run
+  // Carrier whose sample, dropped before BIST starts, shows the start's edge.
+  localparam int EARLY_CARRIER = 21;
+
+  // Assert rst_n and trst_n with clk stopped and release both, then set the
+  // run bit and load STATUS. When clk restarts, the functional logic takes a
+  // beat at the third edge and BIST holds it in reset after the fifth, where
+  // the snapshot is taken, so the snapshot shows the beat's drop flag. A
+  // synchronizer that releases early moves the snapshot or the BIST start to
+  // an earlier edge and hides the flag.
+  task automatic bist_from_stopped_clock();
+    logic [STATUS_BITS-1:0] status;
+    logic [STATUS_BITS-1:0] expected;
+    stim.stop_all();
+    drain(5000);
+    $display("bist: both resets, the run bit and a status request with clk stopped at cycle %0d", cycle);
+    @(negedge clk);
+    clk_stopped = 1;
+    checking = 0;
+    accepting = 0;
+    rst_n = 0;
+    board.core_reset();
+    port_carrier = -1;
+    tap_call(TAP_JOB_TRST, 'b0111111, 7, 0, 1);
+    rst_n = 1;
+    write_run_bit(1);
+    tap_call(TAP_JOB_IR, {124'b0, IR_STATUS}, 4);
+
+    // restart clk with a sample of an unconfigured carrier at the third edge
+    driver_manual = 1;
+    clk_stopped = 0;
+    repeat (2)
+      @(negedge clk);
+    put_pins(1, 0, EARLY_CARRIER, stim.sample(EARLY_CARRIER));
+    @(negedge clk);
+    put_pins(0, 0, 0, 0);
+    driver_manual = 0;
+    board.bist_run();
+    bist_hold = 1;
+    bist_hold_from = cycle + 20;
+
+    // read the snapshot once the answer has crossed to tck
+    wait_cycles(40);
+    tap_call(TAP_JOB_DR, '0, STATUS_BITS);
+    status = tap_job_out[STATUS_BITS-1:0];
+    expected = '0;
+    expected[0] = 1;
+    expected[STATUS_BITS - CARRIERS + EARLY_CARRIER] = 1;
+    if (status !== expected)
+      fail($sformatf("STATUS after the restart of clk: %s, expected %s", status_image(status), status_image(expected)));
+    else
+      $display("bist: snapshot from the fifth edge after the restart: %s", status_image(status));
+  endtask
+
+  // Stop the run with a trst_n pulse shorter than a clk period while rst_n is
+  // low. The pulse also clears the run bit, so BIST must not start again and
+  // the functional logic restarts once rst_n rises.
+  task automatic abort_by_both_resets();
+    wait_cycles(3000);
+    $display("bist: rst_n and a short trst_n pulse stop the run at cycle %0d", cycle);
+    tap_tracking = 0;
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 0;
+    #(period_ns * 0.2);
+    trst_n = 0;
+    #(period_ns * 0.3);
+    trst_n = 1;
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n = 1;
+
+    // bring the TAP back to Run-Test/Idle
+    tap_call(TAP_JOB_RESET, '0, 0);
+    tap_state = TAP_IDLE;
+    tap_tracking = 1;
+    wait_cycles(100);
+    bist_hold = 0;
+    checking = 1;
+    accepting = 1;
+  endtask
+
+  // Memory BIST through the TAP, a start from a stopped clk, aborts by both
+  // resets and by trst_n, and a clean run
   task automatic test_bist();
     logic [MACROS-1:0] expect_fail;
     bit done;
@@ -959,6 +1041,12 @@ module kottayam_str_tb;
     traffic_after_restart("with the coefficient rows left by BIST", 0);
     traffic_after_restart("after the first run");
     check_status("after the first run", 0, 0, bist_result_mask);
+
+    // start from a stopped clk, then stop by both resets
+    bist_from_stopped_clock();
+    abort_by_both_resets();
+    traffic_after_restart("after the abort by both resets");
+    check_status("after the abort by both resets", 0, 0, bist_result_mask);
 
     // abort a run by trst_n
     stim.stop_all();
