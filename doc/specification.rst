@@ -101,11 +101,64 @@ the same time.
 For each sample the NCO adds its step to the output-time accumulator in one
 cycle (a 24-bit add and select). When an output instant falls before the
 sample, the top 6 bits of its fraction address one of 64 coefficient rows.
-The loop from an on-time interpolant to the step that it corrects is fixed
-at 12 samples. A correction that would land in the carrier's next burst is
-held and applied at position 11 of that burst, so every result is the same
-whether the carrier's bursts run back to back or with its state stored in
-between. The exact rule is in :doc:`interface`.
+
+Timing loop
+^^^^^^^^^^^
+
+The NCO's phase register holds the output instant, and its bits 19:14 are
+the coefficient row, so it is the loop's coefficient address register. The
+path from the interpolant register back to it takes 7 cycles, which meets
+the architecture's limit of 7 with no cycle to spare:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 36
+
+   * - Cycle
+     - Register loaded
+     - Module
+   * - 0
+     - Interpolant (``result_i``, ``result_q``)
+     - ``interpolator``
+   * - 1
+     - Difference from the last on-time interpolant, and the midpoint
+     - ``gardner_detector``
+   * - 2
+     - Products with the midpoint
+     - ``gardner_detector``
+   * - 3
+     - Timing error
+     - ``gardner_detector``
+   * - 4
+     - Proportional and integral terms, integrator
+     - ``loop_filter``
+   * - 5
+     - Correction
+     - ``loop_filter``
+   * - 6
+     - Step less the correction
+     - ``nco``
+   * - 7
+     - Phase, with the coefficient row
+     - ``nco``
+
+A sample's own phase update and its coefficient read happen at the same
+edge, when the sample leaves the NCO stage. Its interpolant reaches the
+interpolant register 5 cycles later, after the coefficient capture, the
+multiply, the pair sums, the sum and the rounding. A burst feeds one sample
+per cycle, so the first phase update that uses the correction from sample
+``n`` is that of sample ``n + 12``, 5 + 7 cycles after the update of sample
+``n``. This is the 12-sample delay of the loop in :doc:`interface`. Every
+stage holds in the same cycles, so output stalls and coefficient holds do not
+change it. One cycle more anywhere on the path would make the delay 13
+samples. The testbench measures the delay at the result port by replaying one
+carrier's results with delays of 11, 12 and 13 samples, of which only 12
+gives every result (run single, record mutants-3).
+
+A correction that would land in the carrier's next burst is held and applied
+at position 11 of that burst, so every result is the same whether the
+carrier's bursts run back to back or with its state stored in between. The
+exact rule is in :doc:`interface`.
 
 When another carrier's burst starts, the previous carrier's state moves to a
 retiring register set. Updates still in the loop pipeline land there, and the

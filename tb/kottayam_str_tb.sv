@@ -1441,12 +1441,79 @@ module kottayam_str_tb;
     finish_test();
   endtask
 
+  // Timing loop of one carrier with a chosen correction delay
+  class delayed_loop extends str_loop;
+    int delay;
+
+    function new(str_settings settings, int delay);
+      super.new(settings);
+      this.delay = delay;
+    endfunction
+
+    // move the correction that the model schedules to this loop's delay
+    function bit push(sample_t sample, str_coef_table coefficients, output result_t result);
+      int position;
+      int value;
+      position = count % BURST;
+      push = super.push(sample, coefficients, result);
+      if (push && !result.midpoint && position <= LAST_DUE_POSITION && delay != CORR_LATENCY) begin
+        value = due_value[position + CORR_LATENCY];
+        due_valid[position + CORR_LATENCY] = 0;
+        if (position + delay < BURST) begin
+          due_valid[position + delay] = 1;
+          due_value[position + delay] = value;
+        end else begin
+          held = value;
+          held_valid = 1;
+        end
+      end
+    endfunction
+  endclass
+
+  // Replay the first settings epoch of a carrier with correction delays of
+  // CORR_LATENCY - 1 to CORR_LATENCY + 1 samples, and return the one delay
+  // that gives all the captured results, or -1.
+  function automatic int measure_loop_delay(int carrier, result_t got[$]);
+    str_epoch epoch;
+    str_coef_table coefficients;
+    delayed_loop loop;
+    result_t result;
+    int found;
+    int fitting;
+    int count;
+    int differences;
+    epoch = board.checkers[carrier].epochs[0];
+    coefficients = board.versions[board.versions.size() - 1].coefficients;
+    found = -1;
+    fitting = 0;
+    for (int delay = CORR_LATENCY - 1; delay <= CORR_LATENCY + 1; delay++) begin
+      loop = new(epoch.settings, delay);
+      count = 0;
+      differences = 0;
+      foreach (epoch.samples[k])
+        if (loop.push(epoch.samples[k], coefficients, result)) begin
+          if (count >= got.size() || result != got[count])
+            differences++;
+          count++;
+        end
+      differences += count > got.size() ? 0 : got.size() - count;
+      $display("single: a correction delay of %0d samples gives %0d of %0d results differently", delay,
+               differences, got.size());
+      if (differences == 0) begin
+        found = delay;
+        fitting++;
+      end
+    end
+    return fitting == 1 ? found : -1;
+  endfunction
+
   // One carrier at the full rate, A,B,A, a late 32nd sample and scheduling independence
   task automatic test_single();
     result_t alone[$];
     int carrier_a;
     int carrier_b;
     int t32;
+    int delay;
     bit same;
 
     carrier_a = 8;
@@ -1464,6 +1531,14 @@ module kottayam_str_tb;
     alone = captured;
     captured.delete();
     capture_carrier = -1;
+
+    // check that corrections take effect 12 samples late
+    delay = measure_loop_delay(carrier_a, alone);
+    if (delay != CORR_LATENCY)
+      fail($sformatf("the results of carrier %0d follow a correction delay of %0d samples, expected %0d",
+                     carrier_a, delay, CORR_LATENCY));
+    else
+      $display("single: results of carrier %0d follow a correction delay of %0d samples", carrier_a, delay);
 
     // A, B, A
     $display("single: A, B, A sequences");
