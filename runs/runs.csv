@@ -65,3 +65,4 @@ route-15,route,6,31089,0.378,0.000,0.132,0,0,,slew margin 20%; sign-off setup -0
 eco-2,eco,6,31089,0.479,0.000,0.132,,0,,ECO on route-15 with the sign-off SPEF files: one endpoint repaired
 check-4,checks,6,31089,0.416,0.000,0.129,,,,own checks on route-15 after ECO: scan, reset X, idle 10.8% and quarter 36.3% of 43.74 mW, flat timing all pass
 signoff-3,signoff,6,31119,0.416,0.000,0.129,0,0,4151536,whole run on route-15 after ECO; 28 passed; open mutants (24 of 30)
+mutants-3,mutants,6,,,,,,,,26 of 30 all modules and 16 of 20 control; BIST start from a stopped clk; loop delay measured at the port
