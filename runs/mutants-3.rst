@@ -14,7 +14,7 @@ those. A first version of this work bound checks to the macros and clock gate ce
 operation by operation at every macro's BIST port, and capture and context-word clock edges
 only after a read of their macro or during BIST. In a scratch build against the mutated netlist
 it caught survivors 5, 10 and 14 (and 90, 103 and 109 of the control draw). The sign-off's
-design check refuses it in the testbench::
+design check refuses it in the testbench, so the file was not kept::
 
    FAIL  design       13 of 14 items passed, 1 s
          fail bench/inside: 3 places where the bench reaches inside the design:
