@@ -67,3 +67,4 @@ check-4,checks,6,31089,0.416,0.000,0.129,,,,own checks on route-15 after ECO: sc
 signoff-3,signoff,6,31119,0.416,0.000,0.129,0,0,4151536,whole run on route-15 after ECO; 28 passed; open mutants (24 of 30)
 power-2,power,6,31134,,,,,,,final layout copy with the fixed outline; sign-off power 48.68 mW with macro_mw 0.879 and 0.503 mW; drop VDD 0.640% VSS 0.628% (0.800% at 1.25x); make power full 43.95 quarter 15.97 (36.3%) idle 4.77 mW (10.8%) (runs/power-2.rst)
 handoff-1,handoff,6,,,,,,,,make handoff on the main layout rebuild of 20 December: GDS netlists LEF Liberty SPEF SDC and pin table; model port slacks within 9 ps of flat; all checks pass (runs/handoff-1.rst)
+mutants-3,mutants,6,,,,,,,,26 of 30 all modules and 16 of 20 control; BIST start from a stopped clk; loop delay measured at the port

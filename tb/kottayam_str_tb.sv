@@ -934,7 +934,89 @@ module kottayam_str_tb;
   // and bist_fail, so they are not compared.
   localparam logic [STATUS_BITS-1:0] bist_result_mask = {{STATUS_BITS-17{1'b0}}, 15'h7fff, 2'b10};
 
-  // Memory BIST through the TAP, an abort by trst_n, and a clean run
+  // Carrier whose sample, dropped before BIST starts, shows the start's edge.
+  localparam int EARLY_CARRIER = 21;
+
+  // Assert rst_n and trst_n with clk stopped and release both, then set the
+  // run bit and load STATUS. When clk restarts, the functional logic takes a
+  // beat at the third edge and BIST holds it in reset after the fifth, where
+  // the snapshot is taken, so the snapshot shows the beat's drop flag. A
+  // synchronizer that releases early moves the snapshot or the BIST start to
+  // an earlier edge and hides the flag.
+  task automatic bist_from_stopped_clock();
+    logic [STATUS_BITS-1:0] status;
+    logic [STATUS_BITS-1:0] expected;
+    stim.stop_all();
+    drain(5000);
+    $display("bist: both resets, the run bit and a status request with clk stopped at cycle %0d", cycle);
+    @(negedge clk);
+    clk_stopped = 1;
+    checking = 0;
+    accepting = 0;
+    rst_n = 0;
+    board.core_reset();
+    port_carrier = -1;
+    tap_call(TAP_JOB_TRST, 'b0111111, 7, 0, 1);
+    rst_n = 1;
+    write_run_bit(1);
+    tap_call(TAP_JOB_IR, {124'b0, IR_STATUS}, 4);
+
+    // restart clk with a sample of an unconfigured carrier at the third edge
+    driver_manual = 1;
+    clk_stopped = 0;
+    repeat (2)
+      @(negedge clk);
+    put_pins(1, 0, EARLY_CARRIER, stim.sample(EARLY_CARRIER));
+    @(negedge clk);
+    put_pins(0, 0, 0, 0);
+    driver_manual = 0;
+    board.bist_run();
+    bist_hold = 1;
+    bist_hold_from = cycle + 20;
+
+    // read the snapshot once the answer has crossed to tck
+    wait_cycles(40);
+    tap_call(TAP_JOB_DR, '0, STATUS_BITS);
+    status = tap_job_out[STATUS_BITS-1:0];
+    expected = '0;
+    expected[0] = 1;
+    expected[STATUS_BITS - CARRIERS + EARLY_CARRIER] = 1;
+    if (status !== expected)
+      fail($sformatf("STATUS after the restart of clk: %s, expected %s", status_image(status), status_image(expected)));
+    else
+      $display("bist: snapshot from the fifth edge after the restart: %s", status_image(status));
+  endtask
+
+  // Stop the run with a trst_n pulse shorter than a clk period while rst_n is
+  // low. The pulse also clears the run bit, so BIST must not start again and
+  // the functional logic restarts once rst_n rises.
+  task automatic abort_by_both_resets();
+    wait_cycles(3000);
+    $display("bist: rst_n and a short trst_n pulse stop the run at cycle %0d", cycle);
+    tap_tracking = 0;
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 0;
+    #(period_ns * 0.2);
+    trst_n = 0;
+    #(period_ns * 0.3);
+    trst_n = 1;
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n = 1;
+
+    // bring the TAP back to Run-Test/Idle
+    tap_call(TAP_JOB_RESET, '0, 0);
+    tap_state = TAP_IDLE;
+    tap_tracking = 1;
+    wait_cycles(100);
+    bist_hold = 0;
+    checking = 1;
+    accepting = 1;
+  endtask
+
+  // Memory BIST through the TAP, a start from a stopped clk, aborts by both
+  // resets and by trst_n, and a clean run
   task automatic test_bist();
     logic [MACROS-1:0] expect_fail;
     bit done;
@@ -959,6 +1041,12 @@ module kottayam_str_tb;
     traffic_after_restart("with the coefficient rows left by BIST", 0);
     traffic_after_restart("after the first run");
     check_status("after the first run", 0, 0, bist_result_mask);
+
+    // start from a stopped clk, then stop by both resets
+    bist_from_stopped_clock();
+    abort_by_both_resets();
+    traffic_after_restart("after the abort by both resets");
+    check_status("after the abort by both resets", 0, 0, bist_result_mask);
 
     // abort a run by trst_n
     stim.stop_all();
@@ -1353,12 +1441,79 @@ module kottayam_str_tb;
     finish_test();
   endtask
 
+  // Timing loop of one carrier with a chosen correction delay
+  class delayed_loop extends str_loop;
+    int delay;
+
+    function new(str_settings settings, int delay);
+      super.new(settings);
+      this.delay = delay;
+    endfunction
+
+    // move the correction that the model schedules to this loop's delay
+    function bit push(sample_t sample, str_coef_table coefficients, output result_t result);
+      int position;
+      int value;
+      position = count % BURST;
+      push = super.push(sample, coefficients, result);
+      if (push && !result.midpoint && position <= LAST_DUE_POSITION && delay != CORR_LATENCY) begin
+        value = due_value[position + CORR_LATENCY];
+        due_valid[position + CORR_LATENCY] = 0;
+        if (position + delay < BURST) begin
+          due_valid[position + delay] = 1;
+          due_value[position + delay] = value;
+        end else begin
+          held = value;
+          held_valid = 1;
+        end
+      end
+    endfunction
+  endclass
+
+  // Replay the first settings epoch of a carrier with correction delays of
+  // CORR_LATENCY - 1 to CORR_LATENCY + 1 samples, and return the one delay
+  // that gives all the captured results, or -1.
+  function automatic int measure_loop_delay(int carrier, result_t got[$]);
+    str_epoch epoch;
+    str_coef_table coefficients;
+    delayed_loop loop;
+    result_t result;
+    int found;
+    int fitting;
+    int count;
+    int differences;
+    epoch = board.checkers[carrier].epochs[0];
+    coefficients = board.versions[board.versions.size() - 1].coefficients;
+    found = -1;
+    fitting = 0;
+    for (int delay = CORR_LATENCY - 1; delay <= CORR_LATENCY + 1; delay++) begin
+      loop = new(epoch.settings, delay);
+      count = 0;
+      differences = 0;
+      foreach (epoch.samples[k])
+        if (loop.push(epoch.samples[k], coefficients, result)) begin
+          if (count >= got.size() || result != got[count])
+            differences++;
+          count++;
+        end
+      differences += count > got.size() ? 0 : got.size() - count;
+      $display("single: a correction delay of %0d samples gives %0d of %0d results differently", delay,
+               differences, got.size());
+      if (differences == 0) begin
+        found = delay;
+        fitting++;
+      end
+    end
+    return fitting == 1 ? found : -1;
+  endfunction
+
   // One carrier at the full rate, A,B,A, a late 32nd sample and scheduling independence
   task automatic test_single();
     result_t alone[$];
     int carrier_a;
     int carrier_b;
     int t32;
+    int delay;
     bit same;
 
     carrier_a = 8;
@@ -1376,6 +1531,14 @@ module kottayam_str_tb;
     alone = captured;
     captured.delete();
     capture_carrier = -1;
+
+    // check that corrections take effect 12 samples late
+    delay = measure_loop_delay(carrier_a, alone);
+    if (delay != CORR_LATENCY)
+      fail($sformatf("the results of carrier %0d follow a correction delay of %0d samples, expected %0d",
+                     carrier_a, delay, CORR_LATENCY));
+    else
+      $display("single: results of carrier %0d follow a correction delay of %0d samples", carrier_a, delay);
 
     // A, B, A
     $display("single: A, B, A sequences");
