@@ -246,8 +246,14 @@ nets. The modes differ only in their case analysis:
 
 The clock root is at the west edge between the two streams. Root-level clock
 gates serve the FIFO write branch, the processing branch, the configuration
-branch and the BIST engine. Every gate enable is a register output one cycle
-ahead. The BIST branch is enabled by the synchronized TAP run bit or by the
+branch, the result branch and the BIST engine. Every gate enable is a register
+output one cycle ahead. The five root-level gates stand in a column 20 um inside
+the west edge next to the ``clk`` pin, one row each, so every gated branch
+starts at the root as the free branch does and the tree builder balances
+branches of one shape. Placed among their sinks, the gates would be leaves of
+the free tree, and their branches would be one tree level deeper. The gates of
+the bank capture rows, the context word and the TAP snapshot are placed with
+their sinks, which lie close together. The BIST branch is enabled by the synchronized TAP run bit or by the
 engine's busy flag, so an exit forced by ``trst_n`` still gets the clock
 edges that it needs. Clock gates take ``scan_en`` on their test enable.
 
