@@ -58,10 +58,18 @@ proc touched_nets {before} {
 # Repair limits, setup and hold on extracted wires, then route what the repairs touched again
 # ECO_SPEF may name a SPEF for each corner (slow FILE fast FILE), such as those of a sign-off run.
 proc repair_routed {stage} {
+  set cap_margin $::env(CAP_MARGIN)
+  set slew_margin $::env(SLEW_MARGIN)
+  set setup_margin $::env(SETUP_SLACK_MARGIN)
+  set hold_margin $::env(HOLD_SLACK_MARGIN)
   if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
     foreach {corner file} $::env(ECO_SPEF) {
       read_spef -corner $corner $file
     }
+    set cap_margin $::env(ECO_CAP_MARGIN)
+    set slew_margin $::env(ECO_SLEW_MARGIN)
+    set setup_margin $::env(ECO_SETUP_MARGIN)
+    set hold_margin $::env(ECO_HOLD_MARGIN)
   } else {
     time_extracted ${stage}_before
   }
@@ -73,9 +81,9 @@ proc repair_routed {stage} {
     set options $::env(ROUTED_REPAIR_ARGS)
   }
   global_route -start_incremental
-  repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$options
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$options
+  repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+  repair_timing -setup -setup_margin $setup_margin {*}$options
+  repair_timing -hold -hold_margin $hold_margin {*}$options
 
   # Legalize the new and resized cells around the others, which keep their wires
   set held {}
