@@ -31,6 +31,11 @@ module kottayam_str #(
   output logic [7:0]  scan_out
 );
 
+  // Eight taps add a sixth context macro to the five context and two
+  // coefficient macros.
+  localparam int SMALL_MACROS = (TAPS == 8) ? 8 : 7;
+  localparam int BIST_MACROS = 8 + SMALL_MACROS;
+
   // resets
   logic        core_reset_n;
   logic        test_reset_n;
@@ -110,10 +115,10 @@ module kottayam_str #(
   logic        small_read_enable;
   logic [5:0]  small_bist_address;
   logic        small_bist_pattern;
-  logic [6:0]  small_all_ones;
-  logic [6:0]  small_any_one;
+  logic [SMALL_MACROS-1:0] small_all_ones;
+  logic [SMALL_MACROS-1:0] small_any_one;
   logic        bist_done;
-  logic [14:0] bist_fail;
+  logic [BIST_MACROS-1:0]  bist_fail;
 
   // Scan chains are stitched in the layout.
   assign scan_out = '0;
@@ -326,7 +331,9 @@ module kottayam_str #(
     .out_q          (out_q)
   );
 
-  mbist_controller u_mbist_controller (
+  mbist_controller #(
+    .SMALL_MACROS(SMALL_MACROS)
+  ) u_mbist_controller (
     .clk                (bist_clk),
     .test_reset_n       (test_reset_n),
     .result_reset_n     (result_reset_n),
@@ -362,7 +369,9 @@ module kottayam_str #(
     end
   end
 
-  tap_controller u_tap_controller (
+  tap_controller #(
+    .BIST_MACROS(BIST_MACROS)
+  ) u_tap_controller (
     .tck         (tck),
     .trst_n      (trst_n),
     .tms         (tms),

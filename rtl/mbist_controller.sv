@@ -1,6 +1,8 @@
 // March C- memory BIST engine
 
-module mbist_controller (
+module mbist_controller #(
+  parameter int SMALL_MACROS = 7
+) (
   input  logic         clk,
   input  logic         test_reset_n,
   input  logic         result_reset_n,
@@ -28,11 +30,11 @@ module mbist_controller (
   output logic         small_read_enable,
   output logic [5:0]   small_address,
   output logic         small_pattern,
-  input  logic [6:0]   small_all_ones,
-  input  logic [6:0]   small_any_one,
+  input  logic [SMALL_MACROS-1:0] small_all_ones,
+  input  logic [SMALL_MACROS-1:0] small_any_one,
 
   output logic         done,
-  output logic [14:0]  fail
+  output logic [SMALL_MACROS+7:0] fail
 );
 
   typedef enum logic [2:0] {
@@ -83,10 +85,10 @@ module mbist_controller (
   logic [7:0]  bank_all_ones;
   logic [7:0]  bank_any_one;
   logic [7:0]  bank_mismatch;
-  logic [6:0]  small_mismatch;
+  logic [SMALL_MACROS-1:0] small_mismatch;
 
   logic        done_q;
-  logic [14:0] fail_q;
+  logic [SMALL_MACROS+7:0] fail_q;
 
   // decode the March C- element
   // up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
@@ -265,7 +267,7 @@ module mbist_controller (
         fail_q[7:0] <= fail_q[7:0] | bank_mismatch;
       end
       if (small_check_q[2]) begin
-        fail_q[14:8] <= fail_q[14:8] | small_mismatch;
+        fail_q[SMALL_MACROS+7:8] <= fail_q[SMALL_MACROS+7:8] | small_mismatch;
       end
     end
   end

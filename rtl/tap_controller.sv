@@ -1,6 +1,8 @@
 // Test access port
 
-module tap_controller (
+module tap_controller #(
+  parameter int BIST_MACROS = 15
+) (
   input  logic        tck,
   input  logic        trst_n,
   input  logic        tms,
@@ -14,12 +16,13 @@ module tap_controller (
   output logic        run,
 
   input  logic        bist_done,
-  input  logic [14:0] bist_fail,
+  input  logic [BIST_MACROS-1:0] bist_fail,
   input  logic        config_error,
   input  logic [63:0] drop
 );
 
-  localparam int STATUS_BITS = 82;
+  // drop flags, configuration error, fail bits, done and valid
+  localparam int STATUS_BITS = 64 + 1 + BIST_MACROS + 1 + 1;
 
   localparam logic [3:0] IR_CAPTURE    = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b0010;
