@@ -7,6 +7,7 @@ import sys
 
 import numpy as np
 
+import str_model
 from str_model import (TAPS, BURST, Settings, CarrierLoop, ONE, STEP_MIN, STEP_MAX,
                        CORR_LIMIT, settings_beats, coefficient_beats)
 
@@ -185,11 +186,17 @@ def write_hex(path, lines, digits):
 
 
 def main():
+    global TAPS
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--report", action="store_true")
+    parser.add_argument("--taps", type=int, default=TAPS, choices=range(4, 9))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+
+    # size the model and the cases
+    TAPS = args.taps
+    str_model.TAPS = args.taps
 
     # write the coefficient table
     coefficients = design_coefficients()

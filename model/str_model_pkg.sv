@@ -1,8 +1,13 @@
 // Kottayam-STR reference model
 
+`ifndef STR_TAPS
+`define STR_TAPS 6
+`endif
+
 package str_model_pkg;
 
-  localparam int TAPS = 6;
+  // Runs at another size define STR_TAPS and set the design's TAPS to match.
+  localparam int TAPS = `STR_TAPS;
   localparam int CARRIERS = 64;
   localparam int BURST = 32;
   localparam int FIFO_DEPTH = 64;
@@ -18,6 +23,9 @@ package str_model_pkg;
   localparam int LAST_DUE_POSITION = 19;
   localparam int HELD_POSITION = 11;
   localparam int MAX_HYPOTHESES = 256;
+
+  // one BIST fail bit per macro, the sixth context macro at 8 taps included
+  localparam int BIST_MACROS = (TAPS == 8) ? 16 : 15;
 
   // Results that reach the port this many cycles after a coefficient row
   // write, not counting cycles with out_ready low, must use the new row.

@@ -6,8 +6,9 @@ module kottayam_str_tb;
   import str_model_pkg::*;
   import str_stimulus_pkg::*;
 
-  localparam int STATUS_BITS = 82;
-  localparam int MACROS = 15;
+  localparam int MACROS = BIST_MACROS;
+  localparam int ERROR_BIT = MACROS + 2;
+  localparam int STATUS_BITS = ERROR_BIT + 1 + CARRIERS;
   localparam real TCK_PERIOD = 50.0;
 
   localparam logic [3:0] IR_MBIST_CTRL = 4'b0010;
@@ -615,15 +616,15 @@ module kottayam_str_tb;
     status = '0;
     status[0] = 1;
     status[1] = done;
-    status[16:2] = failed;
-    status[17] = board.config_error();
-    status[81:18] = board.drop_flags();
+    status[MACROS+1:2] = failed;
+    status[ERROR_BIT] = board.config_error();
+    status[STATUS_BITS-1:ERROR_BIT+1] = board.drop_flags();
     return status;
   endfunction
 
   function automatic string status_image(logic [STATUS_BITS-1:0] status);
     return $sformatf("valid %b done %b fail %015b config_error %b drop %016h",
-                     status[0], status[1], status[16:2], status[17], status[81:18]);
+                     status[0], status[1], status[MACROS+1:2], status[ERROR_BIT], status[STATUS_BITS-1:ERROR_BIT+1]);
   endfunction
 
   // Compare the status snapshot with the model; mask bits are not compared.
@@ -898,13 +899,13 @@ module kottayam_str_tb;
     $display("bist: done after %0d polls at cycle %0d: %s", polls, cycle, status_image(status));
     if (!status[0])
       fail("STATUS valid bit not set");
-    if (status[16:2] != expect_fail) begin
-      if (expect_fail != 0 && status[16:2] == 0)
-        fail($sformatf("fault not flagged: bist_fail %015b, expected %015b", status[16:2], expect_fail));
+    if (status[MACROS+1:2] != expect_fail) begin
+      if (expect_fail != 0 && status[MACROS+1:2] == 0)
+        fail($sformatf("fault not flagged: bist_fail %015b, expected %015b", status[MACROS+1:2], expect_fail));
       else
-        fail($sformatf("bist_fail %015b, expected %015b", status[16:2], expect_fail));
+        fail($sformatf("bist_fail %015b, expected %015b", status[MACROS+1:2], expect_fail));
     end
-    if (status[17] || status[81:18] != 0)
+    if (status[ERROR_BIT] || status[STATUS_BITS-1:ERROR_BIT+1] != 0)
       fail($sformatf("flags of the functional logic set during BIST: %s", status_image(status)));
 
     // bist_done stays high until the run bit is cleared, rst_n or not
@@ -932,7 +933,7 @@ module kottayam_str_tb;
 
   // Once the run bit is cleared, the specification does not fix bist_done
   // and bist_fail, so they are not compared.
-  localparam logic [STATUS_BITS-1:0] bist_result_mask = {{STATUS_BITS-17{1'b0}}, 15'h7fff, 2'b10};
+  localparam logic [STATUS_BITS-1:0] bist_result_mask = {{STATUS_BITS-MACROS-2{1'b0}}, {MACROS{1'b1}}, 2'b10};
 
   // Memory BIST through the TAP, an abort by trst_n, and a clean run
   task automatic test_bist();
