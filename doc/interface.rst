@@ -438,8 +438,10 @@ its layout to read a memory dump. Pairs are stored with I in the upper half.
      - 162+24k to 185+24k
      - Write-back, cleared by a settings write
 
-At TAPS = 6 the word ends at bit 281 of the 320 bits that five macros hold. A
-write-back masks bits 33:0, so it never changes the settings.
+The word ends at bit 161 + 24(TAPS-1), which is bit 281 at TAPS = 6. Five
+macros hold 320 bits, enough for TAPS 4 to 7, and at TAPS = 8 a sixth macro
+brings 384 bits for a word that ends at bit 329. A write-back masks bits 33:0,
+so it never changes the settings.
 
 Test access port
 ----------------
@@ -462,7 +464,7 @@ register. Test-Logic-Reset selects BYPASS. The TAP has no boundary scan.
        writes it.
    * - ``STATUS``
      - ``0011``
-     - 82
+     - M + 67
      - Status snapshot, read only (shifted-in bits are ignored).
    * - ``BYPASS``
      - ``1111`` and every other code
@@ -470,6 +472,9 @@ register. Test-Logic-Reset selects BYPASS. The TAP has no boundary scan.
      - Captures 0.
 
 Capture-IR loads ``0001``. The register bits leave on ``tdo`` LSB first.
+
+M is the number of SRAM macros, which is 15 for TAPS 4 to 7 and 16 at
+TAPS = 8, so ``STATUS`` is 82 bits long at the planned TAPS = 6.
 
 Status snapshot
 ^^^^^^^^^^^^^^^
@@ -491,13 +496,15 @@ Update-IR directly.
      - ``valid``: the snapshot below was taken
    * - 1
      - ``bist_done``: the last BIST run has finished
-   * - 16:2
-     - ``bist_fail[14:0]``: one bit per macro that failed, in the order of
+   * - M+1:2 (16:2)
+     - ``bist_fail[M-1:0]``: one bit per macro that failed, in the order of
        the table below
-   * - 17
+   * - M+2 (17)
      - ``config_error``: sticky, cleared by ``rst_n``
-   * - 81:18
+   * - M+66:M+3 (81:18)
      - ``drop[63:0]``: sticky drop flag of each carrier
+
+The positions in parentheses are those at TAPS = 6.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +514,9 @@ Update-IR directly.
      - Macro
    * - 0 to 7
      - FIFO banks 0 to 7 (carrier ``c`` lives in bank ``c mod 8``)
-   * - 8 to 12
-     - Context macros 0 to 4
-   * - 13, 14
+   * - 8 to 12 (8 to 13 at TAPS = 8)
+     - Context macros 0 to 4 (0 to 5 at TAPS = 8)
+   * - 13, 14 (14, 15 at TAPS = 8)
      - Coefficient macros 0 and 1
 
 Memory BIST

@@ -10,10 +10,11 @@ stores each carrier's samples, processes one carrier at a time in bursts of
 each with its carrier number and an on-time or midpoint label.
 
 The block is one flat level, ``kottayam_str``, in IHP SG13G2 at 115 MHz
-(8.70 ns), with about 31,000 standard cells and 15 SRAM macros. What is seen
-at the ports and in the test registers, including the exact arithmetic of
-every result, is in :doc:`interface`. This document is the plan: how the
-block is built, clocked, laid out, powered and tested.
+(8.70 ns), with about 31,000 standard cells and 15 SRAM macros at the planned
+6 taps per phase. What is seen at the ports and in the test registers,
+including the exact arithmetic of every result, is in :doc:`interface`. This
+document is the plan: how the block is built, clocked, laid out, powered and
+tested.
 
 Data flow
 ---------
@@ -55,7 +56,8 @@ coefficient rows and the carrier settings.
      - Pipelined 8:1 selection of the banks' capture registers
    * - Context store
      - ``context_store``
-     - Five 64x64 macros, a 320-bit word per carrier
+     - Five 64x64 macros (six at 8 taps), a 320-bit word per carrier (384
+       bits at 8 taps)
    * - Coefficient store
      - ``coefficient_store``
      - Two 64x64 macros, one 128-bit row per phase
@@ -78,7 +80,9 @@ coefficient rows and the carrier settings.
 
 The sizing parameter is ``TAPS``, the taps per phase, from 4 to 8. It sets the
 tap window, the number of multipliers and the context width, never the
-throughput. At 8 taps the context word needs a sixth macro.
+throughput. At 8 taps the context word needs a sixth macro, so the block has
+15 SRAM macros for TAPS 4 to 7 and 16 at TAPS = 8, and the BIST status has a
+fail bit for each.
 
 Burst pipeline
 --------------
@@ -131,9 +135,9 @@ Memories
        rows ``{c div 8, slot}``, I and Q in 24 bits.
    * - Context
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
-     - 5
-     - 320 bits per carrier at address ``c``. One read and one write per
-       burst, settings writes in free cycles.
+     - 5 (6 at 8 taps)
+     - 320 bits per carrier (384 at 8 taps) at address ``c``. One read and
+       one write per burst, settings writes in free cycles.
    * - Coefficients
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - 2
@@ -241,11 +245,12 @@ The eight banks form two blocks of four, against the north and south edges
 and flush with the east edge. In each block one row is mirrored so that all
 four pin edges face one 80 um channel, which holds the banks' write and
 capture registers. Their buses run west along the channel to the logic. The
-seven small macros stack against the east edge of the middle band in facing
-pairs with 80 um channels that open west. A pair sends about 290 nets west,
-which a 50 um channel can't carry. The coefficient pair is nearest the
-interpolator. The test pins and reset sit at the west end of the south edge,
-below the logic corridor, because no signal can reach a pin through a bank.
+seven small macros (eight at 8 taps) stack against the east edge of the
+middle band in facing pairs with 80 um channels that open west. A pair sends
+about 290 nets west, which a 50 um channel can't carry. The coefficient pair
+is nearest the interpolator. The test pins and reset sit at the west end of
+the south edge, below the logic corridor, because no signal can reach a pin
+through a bank.
 
 Sizes
 ^^^^^
