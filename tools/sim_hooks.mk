@@ -8,3 +8,6 @@ CHECK_ACTIVITY := --activity {file} --activity-scope {scope} --activity-from {fr
 
 # Tcl script in the router's timer on four threads ({script} {log})
 CHECK_TIMER := $(PNR) -threads 4 -exit -log {log} {script}
+
+# Testbench on the RTL in four states, in the bench's timescale, on four threads at most
+BENCH_SIMULATOR := $(SIM) sim -nospecify --threads 4 --timescale 1ns/1ps

@@ -41,9 +41,9 @@ export ROUTED_REPAIR_ARGS := -skip_cell_moves
 OPENROAD_RUN := openroad -no_init -no_splash -threads $(THREADS) -exit
 KLAYOUT_RUN := klayout -zz
 
-# Equivalence reference from the RTL: OUT TAPS [REMOVED_PORTS]
+# Equivalence reference from the RTL, by default the checkout's: OUT TAPS [REMOVED_PORTS] [RTL_FILES]
 reference_command = $(SYNTH) ref --top kottayam_str $(addprefix --lib ,$(SLOW_LIBERTY)) -G TAPS=$(2) \
-	$(addprefix --remove-port ,$(3)) -o $(1) --findings $(1).findings $(RTL_FILES)
+	$(addprefix --remove-port ,$(3)) -o $(1) --findings $(1).findings $(or $(4),$(RTL_FILES))
 
 # Equivalence job from its template: TEMPLATE JOB
 comma := ,
