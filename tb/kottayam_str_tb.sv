@@ -1240,8 +1240,9 @@ module kottayam_str_tb;
     start_block();
     configure_block(0, 7);
 
-    // rejected writes set config_error and change nothing else
-    for (kind = 0; kind < 8; kind++) begin
+    // Rejected writes set config_error and change nothing else. At 8 taps
+    // every coefficient word number is in range, so kinds 6 and 7 drop out.
+    for (kind = 0; kind < (TAPS < 8 ? 8 : 6); kind++) begin
       for (int c = 0; c < 8; c++)
         stim.start(c, 40.0, cycle + 3 + c, -1);
       wait_cycles(300);
