@@ -57,6 +57,7 @@ LAYOUT_DIR := $(BUILD)/flow
 LAYOUT_NETLIST := $(NETLIST)
 include flow/layout.mk
 include scripts/checks.mk
+include scripts/taps.mk
 
 floorplan place cts grt route repair gds: %: $(LAYOUT_DIR)/%.done
 
@@ -144,16 +145,28 @@ check-bist-entry: cts
 	$(call layout_stage,scripts/check_bist_entry.tcl,$(LAYOUT_DIR)/cts.odb,check_bist_entry,\
 		TIMING_MODE=mbist CLOCK_TREE_BUILT=1 BIST_ENTRY_CYCLES=$(BIST_ENTRY_CYCLES))
 
-# Equivalence of the synthesized netlist with the RTL
+# Equivalence of the synthesized netlist with the RTL, or with the same RTL files as they
+# stand at REFERENCE_COMMIT
 equivalence: $(EQUIV_DIR)/synth/passed
 
+REFERENCE_COMMIT ?=
+REFERENCE_HASH := $(if $(REFERENCE_COMMIT),$(shell git rev-parse --verify --quiet '$(REFERENCE_COMMIT)^{commit}'))
+REFERENCE_RTL_DIR := $(EQUIV_DIR)/synth/reference_rtl
+
 $(EQUIV_DIR)/synth/inputs.sha: FORCE | $(NETLIST)
-	@python3 scripts/stamp.py $@ $(NETLIST) $(RTL_FILES) $(EQUIV_SYNTH_JOB) TAPS=$(TAPS)
+	@python3 scripts/stamp.py $@ $(NETLIST) $(RTL_FILES) $(EQUIV_SYNTH_JOB) TAPS=$(TAPS) \
+		$(if $(REFERENCE_COMMIT),REFERENCE=$(REFERENCE_HASH))
 
 $(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth/inputs.sha
-	rm -rf $(@D)/in $@
+	rm -rf $(@D)/in $(REFERENCE_RTL_DIR) $@
 	mkdir -p $(@D)/in
-	$(call reference_command,$(@D)/in/reference.v,$(TAPS))
+ifneq ($(REFERENCE_COMMIT),)
+	@test -n "$(REFERENCE_HASH)" || { echo "equivalence: $(REFERENCE_COMMIT) names no commit"; exit 1; }
+	@echo "equivalence: reference is the RTL of commit $(REFERENCE_HASH)"
+	mkdir -p $(REFERENCE_RTL_DIR)
+	git archive $(REFERENCE_HASH) $(RTL_FILES) | tar -x -C $(REFERENCE_RTL_DIR)
+endif
+	$(call reference_command,$(@D)/in/reference.v,$(TAPS),,$(if $(REFERENCE_COMMIT),$(addprefix $(REFERENCE_RTL_DIR)/,$(RTL_FILES))))
 	cp $(NETLIST) $(@D)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
 	$(call equiv_job,$(EQUIV_SYNTH_JOB),$(@D)/job.yaml)
