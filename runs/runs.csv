@@ -65,3 +65,6 @@ route-15,route,6,31089,0.378,0.000,0.132,0,0,,slew margin 20%; sign-off setup -0
 eco-2,eco,6,31089,0.479,0.000,0.132,,0,,ECO on route-15 with the sign-off SPEF files: one endpoint repaired
 check-4,checks,6,31089,0.416,0.000,0.129,,,,own checks on route-15 after ECO: scan, reset X, idle 10.8% and quarter 36.3% of 43.74 mW, flat timing all pass
 signoff-3,signoff,6,31119,0.416,0.000,0.129,0,0,4151536,whole run on route-15 after ECO; 28 passed; open mutants (24 of 30)
+taps-1a,synthesis,4,26288,1.351,0.000,-0.797,,,1967031.7,make taps-check: 15 macros and 15 fail bits; bench 14 of 14 pass
+taps-1b,synthesis,8,36045,1.351,0.000,-0.797,,,2136675.8,make taps-check: 16 macros and 16 fail bits; bench 14 of 14 pass; 27a59cd RTL flags no fault in coefficient macro 1
+taps-1c,synthesis,6,31134,1.351,0.000,-0.797,,,2024078.7,netlist byte-identical to that of 27a59cd and proved equal to its RTL

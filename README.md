@@ -82,6 +82,7 @@ Other targets:
 | `make model-check` | The reference model against its Python twin, and the generated cases against their generator |
 | `make bist-detects` | BIST with a faulty SRAM model must flag exactly that macro |
 | `make contract` | The traffic contract on the cycle-level scheduler model |
+| `make taps-check` | Synthesis and every bench run at TAPS 4 and 8 (`TAPS_SIZES`), each size in `build/taps-N` |
 
 `build/` is a folder of results that every target can rebuild; make it a link to a
 cache folder if you like.
