@@ -11,3 +11,6 @@ CHECK_ACTIVITY := --activity {file} --activity-scope {scope} --activity-from {fr
 
 # Tcl script in the router's timer ({script} {log})
 CHECK_TIMER := $(PNR) -threads $(CHECK_THREADS) -exit -log {log} {script}
+
+# Testbench on the RTL in four states, in the bench's timescale, on four threads at most
+BENCH_SIMULATOR := $(SIM) sim -nospecify --threads 4 --timescale 1ns/1ps

@@ -84,6 +84,7 @@ Other targets:
 | `make contract` | The traffic contract on the cycle-level scheduler model |
 | `make handoff` | The hand-off views of the final layout in `build/handoff` (GDS and netlists with and without fill, LEF, Liberty and SPEF at three corners, stand-alone SDC of each mode and corner, pin table), each checked (`runs/handoff-1.rst`) |
 | `make check-handoff-broken` | The hand-off checks on damaged copies of the LEF, an SDC, a timing model and the DEF, each of which must fail |
+| `make taps-check` | Synthesis and every bench run at TAPS 4 and 8 (`TAPS_SIZES`), each size in `build/taps-N` |
 
 `build/` is a folder of results that every target can rebuild; make it a link to a
 cache folder if you like.
