@@ -161,3 +161,68 @@ Second review
        finishes on the old settings, and the new loop starts with the first
        sample after the write.
      - ``config``
+
+Review of the landed design
+---------------------------
+
+A reading of the laid-out design and its records found the cases below.
+Rows 20 to 22 concern the design, rows 23 to 26 the flow and its records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 20
+     - At ``TAPS`` = 8 the top keeps seven small macros' BIST results and
+       15 fail bits, so coefficient macro 1 is never judged and the STATUS
+       fields move by one bit.
+     - Serious
+     - The small-macro count, the fail bits and the STATUS length follow
+       ``TAPS``. The 6-tap netlist is unchanged.
+     - ``make taps-check`` (``runs/taps-1.rst``)
+   * - 21
+     - The 12-sample correction delay is stated without the cycle count
+       from the interpolant to the next coefficient address, which the
+       block must keep at 7 or fewer.
+     - Moderate
+     - The specification gives the 7-cycle path and derives the 12 samples
+       from it.
+     - ``single`` (delays of 11, 12 and 13 samples replayed)
+   * - 22
+     - Six mutants of the all-modules draw change no port, and the bench
+       does not catch them.
+     - Moderate
+     - Two are caught by a BIST start from a stopped ``clk``, one is shown
+       equivalent, three change only macro and clock-gate pins.
+     - ``bist`` (``runs/mutants-3.rst``)
+   * - 23
+     - The root-level clock gates stand where the placer leaves them, so
+       each gated branch is a whole tree level deeper than the free one.
+     - Moderate
+     - The gates stand in a column beside the ``clk`` pin, and the flat
+       timing reports each branch's insertion delay.
+     - ``check-timing`` (``clock_branches.rpt``)
+   * - 24
+     - Sign-off's power and IR drop use the SRAM views' weighting, which
+       leaves out most access energy.
+     - Moderate
+     - The missed access power is added per macro type from the counted
+       full load.
+     - ``make power`` (``runs/power-2.rst``)
+   * - 25
+     - The floorplan sizes the core from the netlist, so any netlist change
+       moves the outline.
+     - Moderate
+     - The core is a fixed setting, and the floorplan check holds the die
+       area to the specification's window.
+     - ``check-floorplan``
+   * - 26
+     - Coverage is judged outside CI.
+     - Minor
+     - CI's sign-off step runs the coverage check.
+     - ``make ci``
