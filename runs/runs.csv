@@ -71,3 +71,8 @@ mutants-3,mutants,6,,,,,,,,26 of 30 all modules and 16 of 20 control; BIST start
 taps-1a,synthesis,4,26288,1.351,0.000,-0.797,,,1967031.7,make taps-check: 15 macros and 15 fail bits; bench 14 of 14 pass
 taps-1b,synthesis,8,36045,1.351,0.000,-0.797,,,2136675.8,make taps-check: 16 macros and 16 fail bits; bench 14 of 14 pass; 27a59cd RTL flags no fault in coefficient macro 1
 taps-1c,synthesis,6,31134,1.351,0.000,-0.797,,,2024078.7,netlist byte-identical to that of 27a59cd and proved equal to its RTL
+route-16,route,6,31119,0.392,0.000,0.109,0,0,4151536,fixed outline; root clock gates beside the clk pin; ECO on sign-off parasitics with 0.05 ns margin routed 4 nets (runs/route-16.rst)
+signoff-4,signoff,6,31119,0.105,0.000,0.108,0,0,4151536,make signoff on a clean checkout of b2e50e0: SIGNOFF PASS 29 passed; own BIST entry check failed on its query (runs/signoff-5.rst)
+signoff-5,signoff,6,31119,0.105,0.000,0.108,0,0,4151536,make signoff on a clean checkout of c46fb53: SIGNOFF PASS 29 passed; every own check passes; recorded (runs/signoff-5.rst)
+check-5,checks,6,31119,0.105,0.000,0.108,,,,own checks of signoff-5: floorplan, BIST entry +6.86 ns, scan, reset X, idle 8.0% and quarter 34.3% of 42.96 mW, flat timing all pass
+handoff-2,handoff,6,31119,,,,,,,make handoff on the layout of signoff-5: every view built and checked; models within 9 ps of flat port slacks (runs/handoff-2.rst)
