@@ -2,7 +2,7 @@ Kottayam-STR integration
 ========================
 
 Kottayam-STR is a flat hard block in IHP SG13G2, 1,724.16 um wide and
-2,407.86 um tall (run route-15), that sits east of the channelizer and the
+2,407.86 um tall (run route-16), that sits east of the channelizer and the
 demodulator and shares their 115 MHz system-synchronous clock. It has 90
 signal pins on the west and south edges and takes its supplies through
 TopMetal1 taps on the north and south edges. What each port does is specified
@@ -85,21 +85,27 @@ clocks and 5% derates on cells and nets.
 Insertion delay
 ^^^^^^^^^^^^^^^
 
-===============================================================  ===============  ===========================
-Figure                                                           Value            Run
-===============================================================  ===============  ===========================
-``clk`` latency to the registers, earliest to latest             2.78 to 3.00 ns  route-12, clock tree stage
-``clk`` skew over the whole tree                                 219 ps           route-12, clock tree stage
-Mean ``clk`` arrival at the port registers, ``func``, slow       2.939 ns         route-12, sign-off run pd-6
-Port registers' largest distance from that mean, ``func``, slow  0.328 ns         signoff-3
-``tck`` latency                                                  not recorded     none yet
-===============================================================  ===============  ===========================
+The table gives the arrival of the rising ``clk`` edge at the block's
+registers and macros, from the ``clk`` pin, in the signed-off layout. Early
+arrivals carry the 0.95 derate and late ones the 1.05 derate. The mean is the
+one that the port budgets count from.
 
-The latency figures come from route-12, the last run whose record gives
-them. The final layout's tree can differ. The closure run's clock report
-replaces the route-12 rows and adds the typical and fast corners. Sign-off
-holds the port registers within 0.5 ns of the mean, and that spread is timed
-inside the block. You need only the mean to integrate.
+=================================================  =================  =================  =================  ==========
+Figure                                             Slow               Typical            Fast               Run
+=================================================  =================  =================  =================  ==========
+``clk`` to every register and macro                2.566 to 3.859 ns  not reported       1.038 to 1.669 ns  check-5
+``clk`` to the stream port registers               2.692 to 3.415 ns  not reported       1.095 to 1.361 ns  check-5
+Mean ``clk`` arrival at the port registers         3.074 ns           1.924 ns           1.291 ns           signoff-5
+Port registers' largest distance from the mean     0.493 ns           0.291 ns           0.166 ns           signoff-5
+Mean ``tck`` arrival at the TAP port registers     1.602 ns           1.006 ns           0.682 ns           signoff-5
+=================================================  =================  =================  =================  ==========
+
+The ``make check-timing`` target writes the arrival of every branch, free and
+gated, at the slow and fast corners into
+``build/checks/timing/func.CORNER/clock_branches.rpt``. Sign-off holds the
+port registers within 0.5 ns of the mean, and that spread is timed inside the
+block. You need only the mean to integrate. The stand-alone SDC files of
+``make handoff`` give the same means, within 13 ps, as numbers.
 
 Port budgets
 ^^^^^^^^^^^^
@@ -182,6 +188,66 @@ carrier's settings before its samples, because a carrier with no accepted
 settings write drops its samples. The drop flags and the configuration error
 can be read through the TAP (see `Test`_).
 
+Power
+-----
+
+``make power`` gives the power of three load cases at the typical corner
+(1.20 V, 25 C) in mode ``func``, on the final netlist and its extracted
+parasitics, and writes each case's activity (SAIF), window and report into
+``build/handoff/power``. Each case is a testbench run with seed 1, and its
+activity is counted over the window that the testbench marks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 9 9 9 9 9 9 12
+
+   * - Load
+     - Activity, window
+     - Total
+     - Internal
+     - Switching
+     - Leakage
+     - Clock
+     - Macros
+     - Over full load
+   * - Full
+     - ``+test=workload``, 84,099 to 124,188 ns
+     - 42.96*
+     - 30.17*
+     - 12.77
+     - 0.012
+     - 9.20
+     - 13.85*
+     -
+   * - Quarter
+     - ``+test=quarter``, 24,156 to 64,245 ns
+     - 14.73*
+     - 10.04*
+     - 4.68
+     - 0.012
+     - 4.62
+     - 3.48*
+     - 34.3% (limit 40%)
+   * - Idle
+     - ``+test=idle``, 4,946 to 65,080 ns
+     - 3.44*
+     - 2.34*
+     - 1.10
+     - 0.012
+     - 2.32
+     - 0.17*
+     - 8.0% (limit 15%)
+
+All figures are in mW, from run check-5. The clock column is the part of the
+total spent in the clock network. Figures marked * are estimates, because they
+rest on the SRAM views, which exist at the typical corner with one access
+energy per access state; ``make power`` counts each access in the window and
+charges it that energy. With the views' own weighting of access conditions
+instead, the three loads come to 32.40, 11.55 and 3.30 mW, and the ratios to
+10.2% and 35.6%. The sign-off command's figure at full load, 47.69 mW, adds the
+missed access power per macro type to the views' weighting (``runs/power-2.rst``),
+and its sequential power is higher than the project's own (``runs/power-2.rst``).
+
 Supplies
 --------
 
@@ -220,18 +286,21 @@ With ``P`` the full-load power at the typical corner:
 ``I_rail = P / 1.2 V`` and ``I_tap = I_rail / 10``, times 1.25 for the
 specification's margin.
 
-===========================================  ========  ========  =======  ===============  ==============
-Full-load power                              ``P``     Per rail  Per tap  Per rail x 1.25  Per tap x 1.25
-===========================================  ========  ========  =======  ===============  ==============
-SRAM accesses counted (check-4)              43.74 mW  36.4 mA   3.64 mA  45.6 mA          4.56 mA
-SRAM views' weighting (signoff-3), estimate  26.8 mW   22.3 mA   2.23 mA  27.9 mA          2.79 mA
-===========================================  ========  ========  =======  ===============  ==============
+=============================================  ========  ========  =======  ===============  ==============
+Full-load power                                ``P``     Per rail  Per tap  Per rail x 1.25  Per tap x 1.25
+=============================================  ========  ========  =======  ===============  ==============
+Sign-off, with the missed SRAM access power    47.69 mW  39.7 mA   3.97 mA  49.7 mA          4.97 mA
+(signoff-5)
+``make power``, SRAM accesses counted          42.96 mW  35.8 mA   3.58 mA  44.7 mA          4.47 mA
+(check-5), estimate
+=============================================  ========  ========  =======  ===============  ==============
 
-Integrate against the first row. The SRAM views weight access energy by the
-product of independent enable duties, which understates it where the enables
-are one net (``runs/power-1.rst``). The second row is low for that reason. Both figures
-leave glitch power out, because the activity comes from a zero-delay
-simulation. A new full-load figure carries through the formula unchanged.
+Integrate against the first row, the higher one. The SRAM views weight access
+energy by the product of independent enable duties, which understates it
+where the enables are one net, so sign-off's configuration adds the access
+power that this leaves out, per macro type (``runs/power-2.rst``). The two
+figures differ mostly in the registers' internal power. Both leave glitch
+power out, because the activity comes from a zero-delay simulation.
 
 IR drop
 ^^^^^^^
@@ -243,17 +312,15 @@ at the ideal supply. The chip's drop up to the taps adds to the block's, so
 where the chip holds the whole path to the same 2%, its own grid gets what the
 block leaves.
 
-========================================  ===============  ====================  ==================
-VDD drop                                  Full load        1.25 times full load  Left of 2% (24 mV)
-========================================  ===============  ====================  ==================
-At 26.8 mW (signoff-3), estimate          5.07 mV, 0.42%   6.34 mV, 0.53%        17.66 mV, 1.47%
-Scaled to 43.74 mW (check-4), estimate    8.27 mV, 0.69%   10.34 mV, 0.86%       13.66 mV, 1.14%
-========================================  ===============  ====================  ==================
+=========================  ===============  ====================  ==================
+Rail, at 47.69 mW          Full load        1.25 times full load  Left of 2% (24 mV)
+=========================  ===============  ====================  ==================
+VDD (signoff-5)            8.19 mV, 0.683%  10.24 mV, 0.853%      13.76 mV, 1.147%
+VSS (signoff-5)            7.46 mV, 0.622%  9.33 mV, 0.778%       14.67 mV, 1.222%
+=========================  ===============  ====================  ==================
 
-The first row is the sign-off run's own figure, at its power, which uses the
-views' weighting. The second scales it by the counted power
-(``5.07 mV x P / 26.8 mW``) and is the one to budget against. VSS passed the
-same check in signoff-3, with no figure recorded.
+The full-load figures are the sign-off run's own. The drop is linear in
+current, so the figures at 1.25 times full load are scaled from them.
 
 Resets
 ------
@@ -343,7 +410,7 @@ on ``tck``, are not.
    * - Chains
      - 8, ``scan_in[k]`` to ``scan_out[k]``
    * - Length
-     - 547 or 548 registers (check-4), within the 2% target
+     - 547 or 548 registers (check-5), within the 2% target
    * - Shift clock
      - ``clk`` at 40 ns (25 MHz)
    * - ``test_mode``
@@ -356,7 +423,7 @@ on ``tck``, are not.
 Hold ``rst_n`` and ``trst_n`` high and static during shift, because in
 ``test_mode`` they reach the registers directly. The project's own scan check
 shifts through every chain of the final netlist, and all eight shift intact
-(check-4).
+(check-5).
 
 Memory BIST
 ^^^^^^^^^^^
@@ -380,76 +447,91 @@ FIFO bank included. To run it:
 
 The run time comes from the engine's specification in :doc:`interface`. The
 testbench's ``bist`` run, which polls ``STATUS`` every 500 cycles, passes on
-the final netlist in signoff-3.
+the final netlist in signoff-5.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from the final layout into
-``build/handoff``.
+``build/handoff`` and checks them. It takes about a minute on four threads.
+``SHA256SUMS`` in the same folder lists every view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 22 30 48
 
    * - View
-     - Forms
+     - Files
      - Use
    * - GDS
-     - With fill and without fill
+     - ``kottayam_str.gds``, ``kottayam_str_nofill.gds``
      - Merge the form without fill when the chip runs its own fill over
        the block, and the form with fill otherwise. Density was not checked
        at block level.
    * - Verilog netlist
-     - With and without filler cells
-     - Use the form without them for simulation and timing, and the form
-       with them for LVS against the GDS. The block has no well-tap cells,
-       since the kit needs none.
+     - ``kottayam_str.v``, ``kottayam_str_lvs.v``
+     - Use the first, without filler cells, for simulation and timing, and
+       the second, with every cell, for LVS against the GDS. The block has
+       no well-tap cells, since the kit needs none.
    * - LEF abstract
-     - One
+     - ``kottayam_str.lef``
      - Place and route the chip with it. It has the signal pins on Metal2
        and Metal3, the supply taps on TopMetal1, obstructions on Metal1 to
        Metal5 and nothing on TopMetal2.
    * - Liberty model
-     - Slow, typical and fast, mode ``func``
+     - ``kottayam_str_slow.lib``, ``_typ.lib``, ``_fast.lib``, mode ``func``
      - Time the chip with it. The port budgets are left out, so you time
-       the paths to the neighbours yourself. Use the netlist for the
-       ``shift`` and ``mbist`` modes.
+       the paths to the neighbours yourself. The setup and hold arcs hold
+       the block's 5% derates, and the clock-to-output arcs are nominal, so
+       keep the chip's own cell derates on the model's instance. The
+       recovery arcs of ``rst_n`` and ``trst_n`` are not judged by the
+       check below, and the chip must bound those wires itself. Use the
+       netlist for the ``shift`` and ``mbist`` modes.
    * - SPEF
-     - One per corner
+     - ``kottayam_str_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - Annotate the block's own nets when you time the netlist flat.
    * - SDC
-     - ``func``, ``shift`` and ``mbist``, each stand-alone
+     - ``kottayam_str_MODE_CORNER.sdc`` for each of ``func``, ``shift`` and
+       ``mbist`` at each corner
      - Time the block alone with the netlist and SPEF, or check the chip's
-       constraints against the block's.
+       constraints against the block's. Each file stands alone and gives
+       the mean clock arrival of its corner as a number.
+
+``make handoff`` checks each view as you would use it: the LEF against the
+database (outline, every pin, obstruction layers), each SDC read on the
+netlist with no unmatched object, and each Liberty model read in place of
+the block, whose port slacks must match the flat layout's within 50 ps.
+``make check-handoff-broken`` shows each check failing on a damaged copy.
 
 Sign-off status
 ---------------
 
-The block is not signed off. The figures in this guide come from route-15
-after its ECO, laid out by the flow at commit 7a58834 from the RTL frozen at
-commit 6a9c1c8, and from the runs named beside them. The whole sign-off run on
-that layout (signoff-3) ended::
+The block is signed off at release 1.0. The figures in this guide come from
+route 16, laid out by ``make signoff`` on a clean checkout of commit c46fb53,
+and from the runs named beside them. The whole sign-off run on that layout
+(signoff-5) ended::
 
-   SIGNOFF OPEN kottayam_str (not signed off): 28 passed; open: mutants;
-   not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS kottayam_str: 29 passed; not applicable: frozen, rebuilt,
+   levels, faults, record
 
-==================================================  ====================================  =========
-Check                                               Result                                Run
-==================================================  ====================================  =========
-Setup and hold, every mode and corner               Worst slack +0.416 and +0.129 ns      signoff-3
-Port budgets, clocks, slew, capacitance, fanout     Pass, port-register skew 0.328 ns     signoff-3
-Testbench on the RTL and both netlists              Pass                                  signoff-3
-Static IR drop, VDD                                 0.42% (limit 1.6% at full load)       signoff-3
-DRC and LVS                                         0 markers, LVS 11 of 11               signoff-3
-Mutants, all-modules draw                           24 of 30 caught, 26 needed, open      signoff-3
-Scan shift, known outputs after reset, flat timing  Pass                                  check-4
-Idle and quarter-load power over full load          10.8% and 36.3% (limits 15% and 40%)  check-4
-==================================================  ====================================  =========
+===================================================  ======================================  =========
+Check                                                Result                                  Run
+===================================================  ======================================  =========
+Setup and hold, every mode and corner                Worst slack +0.105 and +0.108 ns        signoff-5
+Port budgets, clocks, slew, capacitance, fanout      Pass, port-register skew 0.493 ns       signoff-5
+Testbench on the RTL and both netlists               Pass                                    signoff-5
+Static IR drop at 47.69 mW                           VDD 0.683%, VSS 0.622% (limit 1.6%)     signoff-5
+DRC and LVS                                          Clean, LVS 11 of 11                     signoff-5
+Mutants, all-modules and control draws               26 of 30 and 16 of 20 caught            signoff-5
+Scan shift, known outputs after reset, flat timing   Pass                                    check-5
+Idle and quarter-load power over full load           8.0% and 34.3% (limits 15% and 40%)     check-5
+Hand-off views and their checks                      Pass                                    handoff-2
+===================================================  ======================================  =========
 
-The open mutant bar is listed in ``signoff/pending``. Not checked at block
-level: metal density and the inside of the kit's SRAM macros, which the decks
-take as black boxes. The power and IR figures rest on the typical corner and
-leave glitch power out. When a whole run on the final layout gives SIGNOFF
-PASS, its record replaces this table, the insertion delays and the power
-figures above.
+The port-register skew at the slow corner leaves 7 ps of the 0.5 ns limit.
+Three mutants still survive, because they change only macro and clock-gate
+pins (``runs/mutants-3.rst``). The README lists what else stays open.
+
+Not checked at block level: metal density and the inside of the kit's SRAM
+macros, which the decks take as black boxes. The power and IR figures rest on
+the typical corner and leave glitch power out.

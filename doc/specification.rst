@@ -261,6 +261,47 @@ their sinks, which lie close together. The BIST branch is enabled by the synchro
 engine's busy flag, so an exit forced by ``trst_n`` still gets the clock
 edges that it needs. Clock gates take ``scan_en`` on their test enable.
 
+The table gives the insertion delay of ``clk`` from the port to the register
+and macro clock pins of the signed-off layout (run signoff-5), with the early
+arrivals derated by 0.95 and the late ones by 1.05. ``make check-timing``
+writes it for each branch into ``build/checks/timing/func.CORNER/clock_branches.rpt``.
+The neighbours share ``clk`` system-synchronously, so chip integration
+balances their trees against the mean arrival at the stream port registers,
+from which the port budgets count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Sinks of ``clk``
+     - Slow corner
+     - Fast corner
+     - Branch
+   * - Every register and macro
+     - 2.566 to 3.859 ns
+     - 1.038 to 1.669 ns
+     - All
+   * - Free branch (macros and ungated registers)
+     - 2.566 to 3.776 ns
+     - 1.038 to 1.522 ns
+     - ``clk``
+   * - Processing branch
+     - 2.751 to 3.752 ns
+     - 1.174 to 1.669 ns
+     - ``u_pipe_gate``
+   * - FIFO write branch
+     - 2.754 to 3.666 ns
+     - 1.167 to 1.529 ns
+     - ``u_fifo_gate``
+   * - Stream port registers, 66
+     - 2.692 to 3.415 ns, late mean 3.118 ns, spread 0.440 ns
+     - 1.095 to 1.361 ns, late mean 1.292 ns, spread 0.151 ns
+     - Several
+
+The mean arrival that the port budgets count from is 3.087 ns at the slow
+corner, 1.931 ns at the typical corner and 1.294 ns at the fast corner, as
+the stand-alone SDC files of ``make handoff`` give it.
+
 ``rst_n`` is asserted asynchronously and released through ``reset_sync``. The
 functional reset is also held while BIST runs. ``trst_n`` resets the TAP
 alone. In ``test_mode`` the synchronizers are bypassed so scan controls the
