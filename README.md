@@ -9,51 +9,63 @@ samples per symbol with their carrier number and an on-time or midpoint label. T
 block is one flat level, `kottayam_str`, in IHP SG13G2 at 115 MHz (8.70 ns), with about
 31,000 standard cells and 15 SRAM macros.
 
-![Layout](runs/route-15.png)
+![Layout](runs/route-16.png)
 
-The picture is the routed layout of run route-15 after its ECO (`runs/route-14.rst`), made
-by the flow at commit 7a58834. The figures below come from that layout and commit.
+The picture is the signed-off layout, route 16 (`runs/route-16.rst`), made by
+`make signoff` on a clean checkout of commit c46fb53. Every figure below comes from that
+run, signoff-5 (`runs/signoff-5.rst`), unless the table names another.
 
-## Status
+## Status: release 1.0
 
-The block is **not signed off**. The whole sign-off run on that layout
-(`runs/signoff-3.rst`, out folder `build/signoff/kottayam_str`) passes every check but
-one: the mutant bar of the all-modules draw, which stays open in `signoff/pending`
-(24 of 30 caught, 26 needed). The project's own checks pass on the same layout. The RTL
-was frozen at commit 6a9c1c8: from there on an RTL change needs a reason from a report,
-a review or a failing test.
+The block is **signed off**. The whole sign-off run on a clean checkout ended
+`SIGNOFF PASS kottayam_str: 29 passed`, and the project's own checks passed on the same
+layout. Release 1.0 is tagged `v1.0`. The RTL was frozen at commit 6a9c1c8, and the
+changes since then (sizing of the BIST status by `TAPS`) leave the 6-tap netlist
+byte-identical (`runs/taps-1.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.70 ns (115 MHz) in func and mbist, 40 ns in shift | met | signoff-3 |
-| Setup slack, every mode at slow, typical and fast | 0 or more | +0.416 ns | signoff-3 |
-| Hold slack, every mode at slow, typical and fast | 0 or more | +0.129 ns | signoff-3 |
-| Port budgets and port-register skew | per the specification | met | signoff-3 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met | signoff-3 |
-| Standard cells | about 31,000 | 31,119 at TAPS = 6 | signoff-3 (synthesis) |
-| Macros | 8 x 2P 512x32, 7 x 1P 64x64, at least 1,558,000 um2 | 15, 1,558,625 um2 | signoff-3 |
-| Utilization | 52% at the start | 52.0% planned, 54.4% final | route-15, signoff-3 |
-| Die | 1.4 tall to 1 wide | 1,724.16 by 2,407.86 um | route-15 |
-| Burst throughput | 32 samples in at most 36 cycles | 32 cycles per burst | signoff-3 (bench) |
-| Static IR drop per rail | 2% at 1.25 x full load (1.6% at full load) | 0.42% (5.07 mV) | signoff-3 |
-| Idle power / full load | at most 15% | 10.8% (4.75 of 43.74 mW) | check-4 |
-| Quarter load power / full load | at most 40% | 36.3% (15.89 of 43.74 mW) | check-4 |
-| Scan | 8 chains within 2% | 547 or 548 registers, all shift intact | check-4 |
-| DRC and LVS | clean, no waiver | clean (0 markers), LVS 11 of 11 | signoff-3 |
-| Coverage | 90% of lines and branches | 94.5% lines, 95.4% branches | signoff-3 |
-| Mutants | 26 of 30, and 14 of 20 in control | 24 of 30, 16 of 20 | signoff-3 (open) |
+| Clock | 8.70 ns (115 MHz) in func and mbist, 40 ns in shift | met | signoff-5 |
+| Setup slack, every mode at slow, typical and fast | 0 or more | +0.105 ns | signoff-5 |
+| Hold slack, every mode at slow, typical and fast | 0 or more | +0.108 ns | signoff-5 |
+| Port-register skew, func | 0.5 ns | 0.493 ns at slow | signoff-5 |
+| Port budgets, slew, capacitance, fanout | the specification's and Liberty's limits | met | signoff-5 |
+| Standard cells | about 31,000 | 31,119 at TAPS = 6 | signoff-5 (synthesis) |
+| Macros | 8 x 2P 512x32, 7 x 1P 64x64 | 15, 1,558,625 um2 | signoff-5 |
+| Die | 4,151,000 to 4,152,100 um2, 1.4 tall to 1 wide | 1,724.16 by 2,407.86 um, 4,151,536 um2 | signoff-5 |
+| Utilization | 52% at the start | 52.0% planned, 54.7% final | route-16, signoff-5 |
+| Burst throughput | 32 samples in at most 36 cycles | 32 cycles per burst | signoff-5 (bench) |
+| Static IR drop per rail | 2% at 1.25 x full load (1.6% at full load) | 0.683% (8.19 mV) at 47.7 mW, 0.85% at 1.25 x | signoff-5 |
+| Idle power / full load | at most 15% | 8.0% (3.44 of 42.96 mW) | check-5 |
+| Quarter load power / full load | at most 40% | 34.3% (14.73 of 42.96 mW) | check-5 |
+| Scan | 8 chains within 2% | 547 or 548 registers, all shift intact | check-5 |
+| DRC and LVS | clean, no waiver | clean, LVS 11 of 11 | signoff-5 |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.3% branches | signoff-5 |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | signoff-5 |
 
-The power figures of the project's own check count every SRAM access from the simulation,
-because the SRAM views weight access energy by the product of independent enable duties,
-which understates it where the enables are one net (`runs/power-1.rst`). Weighted the
-views' way, idle is 11.3% and quarter load 36.3% of full load on route 5, so both ways
-meet the targets. The sign-off command's own power figure uses the views' weighting
-(26.8 mW at full load) and its IR drop rests on that figure. With the counted macro
-power (about 44 mW) the drop would scale to about 0.7%, still under the limit.
+Sign-off judges power and IR drop at the counted full load: the SRAM views weight access
+energy by the product of independent enable duties, so the configuration adds the access
+power that this leaves out, per macro type (`runs/power-2.rst`). The power ratios of the
+project's own check (`make power`) count every SRAM access from the simulation. The IR
+drop at 1.25 times full load is scaled linearly from the figure at full load.
 
-The traffic contract under which no sample is dropped is narrower than first planned: while
-other carriers are active, one carrier may use at most a sixteenth of the full rate, because
-a burst holds its 32 FIFO slots until it completes (`doc/interface.rst`, Traffic contract).
+What stays open or weak, each with its record:
+
+- Three mutants of the all-modules draw survive. They change only macro and clock-gate
+  pins, never a port, and the sign-off command refuses bench checks that reach inside the
+  design. A fourth is equivalent (`runs/mutants-3.rst`).
+- The port-register skew at the slow corner is 0.493 ns against 0.5 ns. The latest port
+  register sits on the context word's gated branch (`doc/specification.rst`, Clocks).
+- The RTL-to-netlist check proves all but 330 of 17,918 compare points. Those, in the
+  Gardner detector's products, rest on 20,000 random cycles.
+- The traffic contract is narrower than first planned: while other carriers are active,
+  one carrier may use at most a sixteenth of the full rate, because a burst holds its 32
+  FIFO slots until it completes (`doc/interface.rst`, Traffic contract).
+- `TAPS` = 8 builds and passes the bench (`make taps-check`), but it was not laid out. In
+  the fixed outline its cells and macros would start at about 55% utilization.
+- A few random register fills at simulation start (`+verilator+rand+reset+2`) fail the
+  bench with or without a mutant, because resets act on random values before the first
+  clock edge. Sign-off does not run such fills.
 
 ## Using the repository
 
@@ -66,7 +78,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command on the design, testbench and mutants, synthesizes the
+It runs the sign-off command on the design, testbench, coverage and mutants, synthesizes the
 block, lays it out through global placement with scan stitched, checks the floorplan and
 scan targets, proves the placed netlist equal to the RTL, and runs the sign-off
 command's early checks of the constraints on the placed design.
@@ -78,11 +90,12 @@ Other targets:
 | `make synth` | Synthesis at the slow corner into `build/synth` |
 | `make floorplan place cts grt route repair gds` | The layout stages into `build/flow`, each restarting from the last stage whose inputs changed |
 | `make eco` | Repairs the finished layout on its extracted wires (or on sign-off's SPEF files, `ECO_SPEF="slow FILE fast FILE"`), routes the changed nets again and makes the result the final DEF and GDS |
-| `make signoff` | A clean build to GDS, then the whole sign-off run and the project's own checks |
+| `make signoff` | A clean build to GDS, an ECO on sign-off's parasitics, then the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make power` | Idle, quarter and full-load power at the typical corner on the final layout, with each load's activity, in `build/handoff/power` |
 | `make model-check` | The reference model against its Python twin, and the generated cases against their generator |
 | `make bist-detects` | BIST with a faulty SRAM model must flag exactly that macro |
 | `make contract` | The traffic contract on the cycle-level scheduler model |
-| `make handoff` | The hand-off views of the final layout in `build/handoff` (GDS and netlists with and without fill, LEF, Liberty and SPEF at three corners, stand-alone SDC of each mode and corner, pin table), each checked (`runs/handoff-1.rst`) |
+| `make handoff` | The hand-off views of the final layout in `build/handoff` (GDS and netlists with and without fill, LEF, Liberty and SPEF at three corners, stand-alone SDC of each mode and corner, pin table), each checked (`runs/handoff-2.rst`) |
 | `make check-handoff-broken` | The hand-off checks on damaged copies of the LEF, an SDC, a timing model and the DEF, each of which must fail |
 | `make taps-check` | Synthesis and every bench run at TAPS 4 and 8 (`TAPS_SIZES`), each size in `build/taps-N` |
 
