@@ -76,3 +76,4 @@ signoff-4,signoff,6,31119,0.105,0.000,0.108,0,0,4151536,make signoff on a clean 
 signoff-5,signoff,6,31119,0.105,0.000,0.108,0,0,4151536,make signoff on a clean checkout of c46fb53: SIGNOFF PASS 29 passed; every own check passes; recorded (runs/signoff-5.rst)
 check-5,checks,6,31119,0.105,0.000,0.108,,,,own checks of signoff-5: floorplan, BIST entry +6.86 ns, scan, reset X, idle 8.0% and quarter 34.3% of 42.96 mW, flat timing all pass
 handoff-2,handoff,6,31119,,,,,,,make handoff on the layout of signoff-5: every view built and checked; models within 9 ps of flat port slacks (runs/handoff-2.rst)
+signoff-6,signoff,6,31119,0.105,0.000,0.108,0,0,4151536,signoff run --release on the layout of signoff-5 at 9761e8f: SIGNOFF PASS 30 passed with the record check (runs/signoff-5.rst)

@@ -88,3 +88,13 @@ LVS take the kit's SRAMs as black boxes, and density was not checked; the power 
 comes from a zero-delay run, so glitch power is left out; ``rst_n`` and ``trst_n`` are
 timed by their maximum delay alone. ``runs/signoff.csv`` holds the recorded figures of
 signoff-5.
+
+Release bars
+------------
+
+The sign-off command's release run (``signoff run signoff/kottayam_str.toml --release``)
+then ran on the same layout in the checkout of commit 9761e8f, whose code equals
+c46fb53's, and judged the recorded figures against ``runs/signoff.csv`` too::
+
+   PASS  record      18 of 18 items passed
+   SIGNOFF PASS kottayam_str: 30 passed; not applicable: frozen, rebuilt, levels, faults
