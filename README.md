@@ -20,7 +20,9 @@ run, signoff-5 (`runs/signoff-5.rst`), unless the table names another.
 The block is **signed off**. The whole sign-off run on a clean checkout ended
 `SIGNOFF PASS kottayam_str: 29 passed`, and the project's own checks passed on the same
 layout. The command's release run on that layout, which also holds the figures to
-`runs/signoff.csv`, ended `SIGNOFF PASS kottayam_str: 30 passed`. Release 1.0 is tagged `v1.0`. The RTL was frozen at commit 6a9c1c8, and the
+`runs/signoff.csv`, ended `SIGNOFF PASS kottayam_str: 30 passed`. Release 1.0 is
+tagged `v1.0`. Build its hand-off views with `make handoff` after `make signoff`, and
+read `doc/integration.rst` for their use. The RTL was frozen at commit 6a9c1c8, and the
 changes since then (sizing of the BIST status by `TAPS`) leave the 6-tap netlist
 byte-identical (`runs/taps-1.rst`).
 
