@@ -30,8 +30,10 @@ pnr_command = $(PNR) -threads $(THREADS) -exit -log $(2) $(1)
 
 # Clock tree options of the router's own. Bound the skew well below the specification's 0.5 ns for
 # port registers; unbounded, the tree spends up to a tenth of the period. At 0.4 ns, routing and
-# repair left one port register 0.55 ns after the mean.
-export CTS_EXTRA_ARGS := -max_skew 0.3
+# repair left one port register 0.55 ns after the mean. Leaves aim at a slew of 0.15 ns at the slow
+# corner, about 0.1 ns at the typical one, where sign-off allows 0.15 ns; the default aim of 84 ps
+# made clusters small and the tree deep.
+export CTS_EXTRA_ARGS := -max_skew 0.3 -max_slew 0.15
 
 # Repair options of the router's own on routed wires. Its repair moves cells along late paths by
 # default, and a routed net then kept its wire to a buffer's old place.
