@@ -113,3 +113,9 @@ from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.879
 macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.503
+
+# Chip integration holds the pins and outline of release 1.0
+[frozen]
+start = "signoff/release-1.0.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "the chip's abstract of release 1.0 stays valid in place; the start holds the macros alone, so placement holds their places"
