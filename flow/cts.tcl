@@ -2,15 +2,94 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# Find the spaces between the small macros of the stack, sorted from south to north.
+# A macro blocks every vertical signal layer, so a wire between two of these spaces runs round the
+# stack's west end. The tree builder's estimate doesn't see that detour.
+set block [ord::get_db_block]
+set stack {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SMALL_MACRO)} {
+    lappend stack [$inst getBBox]
+  }
+}
+set stack [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $stack]
+set stack_x [tcl::mathfunc::min {*}[lmap box $stack {$box xMin}]]
+set spaces {}
+foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
+  lappend spaces [list [$lower yMax] [$upper yMin]]
+}
+
+# Find the clock nets that reach sinks: the clock port's net and every clock gate's output
+set clock_port_net [[$block findBTerm $::env(SCAN_CLOCK)] getNet]
+set clock_nets [list $clock_port_net]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+    lappend clock_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+
+# Move the local clock gates that stand inside the stack to its west edge, where the entries are
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] >= $stack_x && $y > [lindex $spaces 0 0] && $y < [lindex $spaces end 1]} {
+    $inst setLocation [expr {$stack_x - [ord::microns_to_dbu [expr {2 * $::env(STACK_ENTRY_OFFSET)}]]}] [$box yMin]
+    puts "clock gate: [$inst getName] moved to the stack's west edge"
+  }
+}
+
+# Feed each space from its west end: one buffer a space and clock net, at the stack's west edge,
+# drives that net's sinks in the space. The tree builder grows the tree below it and reaches it
+# from the west.
+set entry_x [expr {$stack_x - [ord::microns_to_dbu $::env(STACK_ENTRY_OFFSET)]}]
+set entries 0
+foreach net $clock_nets {
+  set by_space [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $stack_x} {
+      continue
+    }
+    set index 0
+    foreach space $spaces {
+      if {$y >= [lindex $space 0] && $y <= [lindex $space 1]} {
+        dict lappend by_space $index [sta::db_to_sta_pin $iterm]
+      }
+      incr index
+    }
+  }
+  dict for {index pins} $by_space {
+    set y [expr {([lindex $spaces $index 0] + [lindex $spaces $index 1]) / 2}]
+    set buffer [insert_buffer -buffer_cell $::env(STACK_ENTRY_CELL) -load_pins $pins \
+      -location [list [ord::dbu_to_microns $entry_x] [ord::dbu_to_microns $y]] \
+      -buffer_name "clock_entry_$entries" -net_name "clock_entry_$entries"]
+    set_dont_touch $buffer
+    puts [format "clock entry: %s drives %d sinks of %s in the space at %.1f um" [get_full_name $buffer] \
+      [llength $pins] [$net getName] [ord::dbu_to_microns $y]]
+    incr entries
+  }
+}
+detailed_placement
+
 # Build the trees of clk and tck.
 # Liberty's fanout limit of 8 binds clock nets too, so no leaf cluster may hold more than 8 sinks.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 set tree_options [list \
   -buf_list $::env(CTS_BUF_LIST) \
   -root_buf $::env(CTS_ROOT_BUF) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE)]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -apply_ndr $::env(CTS_APPLY_NDR)]
 if {[info exists ::env(CTS_EXTRA_ARGS)]} {
   lappend tree_options {*}$::env(CTS_EXTRA_ARGS)
 }

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 # Take the fillers out, so that repair has room in the rows
 remove_fillers

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # Keep signals on Metal1 to Metal5 and leave room on the crowded lower layers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_global_routing_layer_adjustment Metal1 $::env(GRT_ADJUST_METAL1)
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)

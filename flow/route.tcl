@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 # Route in detail. The router cures antenna violations itself; diodes go only where some remain.
 detailed_route \
