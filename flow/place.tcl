@@ -48,11 +48,74 @@ puts "scan: $swapped registers swapped for scan cells"
 # Place once for wire length alone, to stitch the chains by location
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 
-# Order the scan registers along a serpentine of horizontal bands and cut it into equal chains
+# Find the clock nets at the root: the clock port's net and the outputs of the root-level gates.
+# A chain that ends behind a local gate has its port register on the latest branch of the tree.
+set root_clock_nets [list [[$block findBTerm $::env(SCAN_CLOCK)] getNet]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+    continue
+  }
+  foreach pattern $::env(ROOT_CLOCK_GATES) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend root_clock_nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+
+# Return the register nearest a port that is clocked at the root, is no synchronizer's first stage and
+# takes or drives no port itself. A stream register at a chain's end would carry the scan port's wire.
+proc nearest_register {names port clock_nets} {
+  set block [ord::get_db_block]
+  set port_box [$port getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set best ""
+  set best_distance -1
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {[string match $::env(SYNC_FIRST_STAGE) $name] || [[$inst findITerm CLK] getNet] ni $clock_nets} {
+      continue
+    }
+    set at_port 0
+    foreach pin {D Q} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+        set at_port 1
+      }
+    }
+    if {$at_port} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $port_x) + abs(([$box yMin] + [$box yMax]) / 2 - $port_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no root-clocked register for [$port getName]"
+  }
+  return $best
+}
+
+# Pick each chain's first and last register: the root-clocked register nearest its scan_in and scan_out pin
+set candidates [scan_candidates $scan_masters]
+set chains $::env(SCAN_CHAINS)
+set ends [dict create]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  foreach {side port} [list first "scan_in\[$chain\]" last "scan_out\[$chain\]"] {
+    set name [nearest_register $candidates [$block findBTerm $port] $root_clock_nets]
+    set candidates [lsearch -all -inline -not -exact $candidates $name]
+    dict set ends $chain $side $name
+  }
+}
+
+# Order the other scan registers along a serpentine of horizontal bands and cut it into equal chains
 set core [$block getCoreArea]
 set band [ord::microns_to_dbu $::env(SCAN_BAND)]
 set ordered {}
-foreach name [scan_candidates $scan_masters] {
+foreach name $candidates {
   set box [[$block findInst $name] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -63,26 +126,16 @@ foreach name [scan_candidates $scan_masters] {
 set ordered [lsort -integer -index 1 $ordered]
 set ordered [lsort -integer -index 0 $ordered]
 set total [llength $ordered]
-set chains $::env(SCAN_CHAINS)
 set chain_lists {}
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
-  set members {}
+  set members [list [dict get $ends $chain first]]
   foreach entry [lrange $ordered $start [expr {$start + $length - 1}]] {
     lappend members [lindex $entry 2]
   }
+  lappend members [dict get $ends $chain last]
   set start [expr {$start + $length}]
-
-  # Move a synchronizer's first stage away from the chain's end, where it would drive scan_out
-  set moves 0
-  while {$moves < [llength $members] - 1 && [string match $::env(SYNC_FIRST_STAGE) [lindex $members end]]} {
-    set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
-    incr moves
-  }
-  if {[string match $::env(SYNC_FIRST_STAGE) [lindex $members end]]} {
-    error "scan chain $chain ends on the synchronizer stage [lindex $members end]"
-  }
   lappend chain_lists $members
 }
 
@@ -304,6 +357,9 @@ foreach gate $root_gates entry [lrange $row_order 0 [expr {[llength $root_gates]
 
 # Place for timing and routes with the chains in place
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Add the spare cells where the logic lies
+source [file join [file dirname [info script]] spares.tcl]
 
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
