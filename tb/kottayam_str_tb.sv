@@ -16,7 +16,7 @@ module kottayam_str_tb;
 
   // ports
   logic        clk = 0;
-  logic        rst_n = 0;
+  logic        rst_n = 1;
   logic        in_valid = 0;
   logic        in_config = 0;
   logic [5:0]  in_carrier = 0;
@@ -29,11 +29,11 @@ module kottayam_str_tb;
   logic [11:0] out_i;
   logic [11:0] out_q;
   logic        tck = 0;
-  logic        trst_n = 0;
+  logic        trst_n = 1;
   logic        tms = 1;
   logic        tdi = 0;
   logic        tdo;
-  logic        test_mode = 0;
+  logic        test_mode = 1;
   logic        scan_en = 0;
   logic [7:0]  scan_in = 0;
   logic [7:0]  scan_out;
@@ -641,8 +641,16 @@ module kottayam_str_tb;
   // Common steps
 
   task automatic start_block();
+    // Assert both resets after time zero, with test_mode still high, and
+    // drop test_mode before the first clk edge. The simulator clears a flop
+    // only on an edge of its reset net, and a register fill that leaves a
+    // reset synchronizer at 0 would pass no edge on. The bypass brings the
+    // edge to every reset pin, as the reset level does in silicon.
+    #(period_ns / 4.0);
     rst_n = 0;
     trst_n = 0;
+    #(period_ns / 8.0);
+    test_mode = 0;
     accepting = 0;
     checking = 0;
     repeat (6)
