@@ -22,7 +22,7 @@ PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
 .PHONY: all synth floorplan place cts grt route repair gds eco equivalence equivalence-layout signoff-early model-check bist-detects contract \
-	signoff-early-synth check-floorplan check-bist-entry ci ci-function signoff clean FORCE
+	signoff-early-synth check-floorplan check-bist-entry ci ci-function bench-fills bench-fills-broken signoff clean FORCE
 
 all: gds
 
@@ -201,8 +201,27 @@ signoff-early-synth: $(NETLIST)
 ci:
 	scripts/ci_steps.sh
 
+SIGNOFF_JOBS ?= $(shell nproc)
 ci-function:
-	signoff run $(CONFIG) -j $(shell nproc) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
+
+# Every bench run from random register fills. The bench of release 1.0, whose resets started low at
+# time zero, fails on fills 3, 4 and 5 in each of the three ways that runs/fills-1.rst describes.
+FILL_SEEDS ?= 3 4 5
+FILLS_DIR := $(BUILD)/bench_fills
+FILLS_BROKEN_COMMIT := 0c6b3e8
+bench-fills:
+	FILL_SEEDS="$(FILL_SEEDS)" scripts/bench_fills.sh $(FILLS_DIR)
+
+# See the fill runs fail on the bench of release 1.0
+bench-fills-broken:
+	rm -rf $(FILLS_DIR)-broken
+	mkdir -p $(FILLS_DIR)-broken
+	git show $(FILLS_BROKEN_COMMIT):tb/kottayam_str_tb.sv > $(FILLS_DIR)-broken/kottayam_str_tb.sv
+	FILL_SEEDS="$(FILL_SEEDS)" scripts/bench_fills.sh $(FILLS_DIR)-broken/run $(FILLS_DIR)-broken/kottayam_str_tb.sv \
+		| tee $(FILLS_DIR)-broken/fills.out; \
+	status=$$?; [ $$status -ne 0 ] && grep -q '^bench_fills: [0-9]* runs failed$$' $(FILLS_DIR)-broken/fills.out
+	@echo "bench-fills-broken: the old reset sequence failed as it must"
 
 # Model and testbench checks outside CI
 model-check:

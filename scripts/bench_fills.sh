@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# Testbench runs from random register fills
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out_dir=${1:?output folder}
+bench_file=${2:-tb/kottayam_str_tb.sv}
+seeds=${FILL_SEEDS:-1 2 3}
+jobs=${FILL_JOBS:-4}
+
+fail() {
+    echo "bench_fills: $*"
+    echo "bench_fills: FAIL"
+    exit 1
+}
+
+# Check the inputs
+command -v verilator > /dev/null || fail "verilator not found"
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -s "$bench_file" ] || fail "bench $bench_file is missing"
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models="$kit/RM_IHPSG13_2P_512x32_c2_bm_bist.v $kit/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+    $kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+    tb/cells/sg13g2_slgcp_1.v"
+for model in $models; do
+    [ -s "$model" ] || fail "model $model is missing"
+done
+rtl=$(python3 scripts/design_files.py design.json) || fail "no RTL files"
+packages=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["bench"]["files"] if not f.endswith("_tb.sv")))') \
+    || fail "no bench files in design.json"
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
+    || fail "no clock period in design.json"
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+[ ${#runs[@]} -gt 0 ] || fail "no bench runs in design.json"
+rm -rf "$out_dir"
+mkdir -p "$out_dir/logs" || fail "cannot make $out_dir"
+
+# Build the bench once, with unknown bits drawn at random as the sign-off's gate-level runs do
+echo "bench_fills: building $bench_file in $out_dir"
+# shellcheck disable=SC2086
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --x-initial unique --x-assign unique --top-module kottayam_str_tb -Mdir "$out_dir/obj" -o bench \
+    $models $rtl $packages "$bench_file" > "$out_dir/build.log" 2>&1 \
+    || fail "build failed, see $out_dir/build.log"
+[ -x "$out_dir/obj/bench" ] || fail "no bench binary in $out_dir/obj"
+echo "bench_fills: ${#runs[@]} runs from fills $seeds, $jobs at a time, logs in $out_dir/logs"
+
+# Run one bench run from one fill and judge it: SEED PLUSARGS
+# A failed assertion stops the run without BENCH FAIL, so the exit status counts as well.
+run_one() {
+    local seed=$1 plusargs=$2
+    local name log status verdict start end line
+    name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+    log=$out_dir/logs/fill$seed.$name.log
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    timeout 300 "$out_dir/obj/bench" "+verilator+seed+$seed" +verilator+rand+reset+2 \
+        $plusargs "+period_ns=$period" > "$log" 2>&1
+    status=$?
+    end=$(date +%s.%N)
+    verdict=FAIL
+    if [ $status -eq 0 ] && [ "$(grep -v -E '^\s*$|^- ' "$log" | tail -1)" = "BENCH PASS" ] \
+        && ! grep -q -E 'BENCH FAIL|%Error|^ERROR' "$log"; then
+        verdict=PASS
+    fi
+    line=$(printf 'bench_fills: fill %s %-16s %s %5.1f s  %s' "$seed" "$name" "$verdict" \
+        "$(awk "BEGIN { print $end - $start }")" \
+        "$(grep -m1 -E '%Error|^ERROR|BENCH FAIL' "$log" | cut -c1-130)")
+    echo "$line"
+    echo "$line" >> "$out_dir/summary.txt"
+}
+
+# Run every bench run from every fill
+for seed in $seeds; do
+    for plusargs in "${runs[@]}"; do
+        while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+            wait -n
+        done
+        run_one "$seed" "$plusargs" &
+    done
+done
+wait
+touch "$out_dir/summary.txt"
+sort -k3,3n -k4,4 "$out_dir/summary.txt" -o "$out_dir/summary.txt"
+
+# Count the verdicts
+expected=$(( ${#runs[@]} * $(echo $seeds | wc -w) ))
+passed=$(grep -c ' PASS ' "$out_dir/summary.txt")
+total=$(wc -l < "$out_dir/summary.txt")
+[ "$total" -eq "$expected" ] || fail "$total verdicts for $expected runs"
+echo "bench_fills: $passed of $total runs pass"
+[ "$passed" -eq "$total" ] || fail "$((total - passed)) runs failed"
+echo "bench_fills: PASS"
