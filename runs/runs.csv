@@ -77,3 +77,4 @@ signoff-5,signoff,6,31119,0.105,0.000,0.108,0,0,4151536,make signoff on a clean 
 check-5,checks,6,31119,0.105,0.000,0.108,,,,own checks of signoff-5: floorplan, BIST entry +6.86 ns, scan, reset X, idle 8.0% and quarter 34.3% of 42.96 mW, flat timing all pass
 handoff-2,handoff,6,31119,,,,,,,make handoff on the layout of signoff-5: every view built and checked; models within 9 ps of flat port slacks (runs/handoff-2.rst)
 signoff-6,signoff,6,31119,0.105,0.000,0.108,0,0,4151536,signoff run --release on the layout of signoff-5 at 9761e8f: SIGNOFF PASS 30 passed with the record check (runs/signoff-5.rst)
+fills-1,bench,6,31134,,,,,,,bench from random register fills: 480 of 480 runs over fills 1 to 40 (140 before); make bench-fills 36 of 36; netlist unchanged (runs/fills-1.rst)

@@ -35,11 +35,12 @@ mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("des
 rm -rf "$out_dir"
 mkdir -p "$out_dir/logs" || fail "cannot make $out_dir"
 
-# Build the bench once, with unknown bits drawn at random as the sign-off's gate-level runs do
+# Build the bench once, with the macro models in their functional form and unknown bits drawn at
+# random, as in the sign-off's gate-level runs
 echo "bench_fills: building $bench_file in $out_dir"
 # shellcheck disable=SC2086
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --x-initial unique --x-assign unique --top-module kottayam_str_tb -Mdir "$out_dir/obj" -o bench \
+    -DFUNCTIONAL --x-initial unique --x-assign unique --top-module kottayam_str_tb -Mdir "$out_dir/obj" -o bench \
     $models $rtl $packages "$bench_file" > "$out_dir/build.log" 2>&1 \
     || fail "build failed, see $out_dir/build.log"
 [ -x "$out_dir/obj/bench" ] || fail "no bench binary in $out_dir/obj"

@@ -66,9 +66,9 @@ What stays open or weak, each with its record:
   FIFO slots until it completes (`doc/interface.rst`, Traffic contract).
 - `TAPS` = 8 builds and passes the bench (`make taps-check`), but it was not laid out. In
   the fixed outline its cells and macros would start at about 55% utilization.
-- A few random register fills at simulation start (`+verilator+rand+reset+2`) fail the
-  bench with or without a mutant, because resets act on random values before the first
-  clock edge. Sign-off does not run such fills.
+- The bench passes from random register fills only since its reset sequence gives every
+  reset pin an edge after time zero (`runs/fills-1.rst`). CI runs every bench run from
+  three fills (`make bench-fills`), and sign-off's own gate-level fills were not repeated.
 
 ## Using the repository
 
