@@ -1057,12 +1057,15 @@ module kottayam_str_tb;
     traffic_after_restart("after the abort by both resets");
     check_status("after the abort by both resets", 0, 0, bist_result_mask);
 
-    // abort a run by trst_n
-    stim.stop_all();
-    drain(5000);
+    // start a run in mid-traffic, which stops the traffic at once, and abort it by trst_n
+    for (int c = 0; c < 8; c++)
+      stim.start(c, 12.0, cycle + 10 + c, -1);
+    wait_cycles(1000);
+    $display("bist: run bit set in mid-traffic at cycle %0d", cycle);
     write_run_bit(1);
     checking = 0;
     accepting = 0;
+    stim.stop_all();
     board.bist_run();
     port_carrier = -1;
     bist_hold = 1;
