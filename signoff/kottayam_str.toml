@@ -32,6 +32,13 @@ lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_b
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# Checks at the pins of the macros and clock gates, which the main bench may not reach: March C-
+# at every BIST port, and capture and context word clock edges only after a read or during BIST
+[[extra_bench]]
+top = "kottayam_str_macro_tb"
+files = ["model/str_model_pkg.sv", "tb/str_stimulus_pkg.sv", "tb/kottayam_str_tb.sv", "tb/kottayam_str_macro_tb.sv"]
+plusargs = ["+test=bist", "+test=quarter"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
