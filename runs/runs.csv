@@ -78,3 +78,4 @@ check-5,checks,6,31119,0.105,0.000,0.108,,,,own checks of signoff-5: floorplan, 
 handoff-2,handoff,6,31119,,,,,,,make handoff on the layout of signoff-5: every view built and checked; models within 9 ps of flat port slacks (runs/handoff-2.rst)
 signoff-6,signoff,6,31119,0.105,0.000,0.108,0,0,4151536,signoff run --release on the layout of signoff-5 at 9761e8f: SIGNOFF PASS 30 passed with the record check (runs/signoff-5.rst)
 fills-1,bench,6,31134,,,,,,,bench from random register fills: 480 of 480 runs over fills 1 to 40 (140 before); make bench-fills 36 of 36; netlist unchanged (runs/fills-1.rst)
+mutants-4,mutants,6,,,,,,,,with the extra bench 29 of 30 all modules and 19 of 20 control; main bench alone 26 of 30 and 16 of 20, which bind at a release (runs/mutants-4.rst)

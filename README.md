@@ -54,9 +54,11 @@ drop at 1.25 times full load is scaled linearly from the figure at full load.
 
 What stays open or weak, each with its record:
 
-- Three mutants of the all-modules draw survive. They change only macro and clock-gate
-  pins, never a port, and the sign-off command refuses bench checks that reach inside the
-  design. A fourth is equivalent (`runs/mutants-3.rst`).
+- Three mutants of the all-modules draw survive the main bench, whose figures alone count
+  at a release. They change only macro and clock-gate pins, never a port, and the sign-off
+  command refuses a main bench that reaches inside the design. A fourth is equivalent
+  (`runs/mutants-3.rst`). An extra bench with checks at those pins catches the three and
+  three control survivors, 29 of 30 and 19 of 20 (`runs/mutants-4.rst`).
 - The port-register skew at the slow corner is 0.493 ns against 0.5 ns. The latest port
   register sits on the context word's gated branch (`doc/specification.rst`, Clocks).
 - The RTL-to-netlist check proves all but 330 of 17,918 compare points. Those, in the
@@ -81,10 +83,16 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command on the design, testbench, coverage and mutants, synthesizes the
+It runs the sign-off command on the design, testbench, coverage and mutants, runs every
+testbench run from three random register fills (`make bench-fills`), synthesizes the
 block, lays it out through global placement with scan stitched, checks the floorplan and
 scan targets, proves the placed netlist equal to the RTL, and runs the sign-off
 command's early checks of the constraints on the placed design.
+
+The testbench, `tb/kottayam_str_tb.sv`, drives and checks the ports alone, in the twelve
+runs of `design.json`. A second top, `tb/kottayam_str_macro_tb.sv`, runs the same bench
+with checks bound to the SRAM macros and clock gates. Sign-off counts it for coverage and
+mutants, but not at a release.
 
 Other targets:
 
@@ -97,6 +105,7 @@ Other targets:
 | `make power` | Idle, quarter and full-load power at the typical corner on the final layout, with each load's activity, in `build/handoff/power` |
 | `make model-check` | The reference model against its Python twin, and the generated cases against their generator |
 | `make bist-detects` | BIST with a faulty SRAM model must flag exactly that macro |
+| `make bench-fills-broken` | The fill step on the testbench of release 1.0, which must fail |
 | `make contract` | The traffic contract on the cycle-level scheduler model |
 | `make handoff` | The hand-off views of the final layout in `build/handoff` (GDS and netlists with and without fill, LEF, Liberty and SPEF at three corners, stand-alone SDC of each mode and corner, pin table), each checked (`runs/handoff-2.rst`) |
 | `make check-handoff-broken` | The hand-off checks on damaged copies of the LEF, an SDC, a timing model and the DEF, each of which must fail |
