@@ -66,8 +66,10 @@ What stays open or weak, each with its record:
 - The traffic contract is narrower than first planned: while other carriers are active,
   one carrier may use at most a sixteenth of the full rate, because a burst holds its 32
   FIFO slots until it completes (`doc/interface.rst`, Traffic contract).
-- `TAPS` = 8 builds and passes the bench (`make taps-check`), but it was not laid out. In
-  the fixed outline its cells and macros would start at about 55% utilization.
+- `TAPS` = 8 builds, but it was not laid out. In the fixed outline its cells and macros
+  would start at about 55% utilization. It passes 13 of the 14 runs of `make taps-check`.
+  The single run fails there, because on its test signal a loop delay of 11 samples gives
+  the same results as 12, so the loop-delay check cannot decide.
 - The bench passes from random register fills only since its reset sequence gives every
   reset pin an edge after time zero (`runs/fills-1.rst`). CI runs every bench run from
   three fills (`make bench-fills`), and sign-off's own gate-level fills were not repeated.
