@@ -134,6 +134,12 @@ arm is reached at time zero, not tested with scan. The extra bench adds its two
 runs to each mutant's runs, and the mutant check took 200 s with 6 jobs (251 s
 in mutants-3). The 12 runs of the main bench took 1.54 s together.
 
+``make ci SIGNOFF_JOBS=6 THREADS=6`` with both benches and the fill step passed all
+7 steps in 11 min 36 s: the sign-off run 3 min 10 s, the fill step 35 s, placement
+and the floorplan check under half a minute, the equivalence proof of the placed
+netlist 6 min 50 s and the early constraint checks 39 s. Synthesis was up to date
+from an earlier ``make synth`` of the same RTL.
+
 Survivors 6 (the Gardner detector's ``mid_q`` never reset, argued equivalent in
 mutants-3) and 107 (``token_epoch`` never reset) remain. Neither changes a
 macro or clock gate pin in any run.
