@@ -16,7 +16,7 @@ module kottayam_str_tb;
 
   // ports
   logic        clk = 0;
-  logic        rst_n = 0;
+  logic        rst_n = 1;
   logic        in_valid = 0;
   logic        in_config = 0;
   logic [5:0]  in_carrier = 0;
@@ -29,11 +29,11 @@ module kottayam_str_tb;
   logic [11:0] out_i;
   logic [11:0] out_q;
   logic        tck = 0;
-  logic        trst_n = 0;
+  logic        trst_n = 1;
   logic        tms = 1;
   logic        tdi = 0;
   logic        tdo;
-  logic        test_mode = 0;
+  logic        test_mode = 1;
   logic        scan_en = 0;
   logic [7:0]  scan_in = 0;
   logic [7:0]  scan_out;
@@ -641,8 +641,16 @@ module kottayam_str_tb;
   // Common steps
 
   task automatic start_block();
+    // Assert both resets after time zero, with test_mode still high, and
+    // drop test_mode before the first clk edge. The simulator clears a flop
+    // only on an edge of its reset net, and a register fill that leaves a
+    // reset synchronizer at 0 would pass no edge on. The bypass brings the
+    // edge to every reset pin, as the reset level does in silicon.
+    #(period_ns / 4.0);
     rst_n = 0;
     trst_n = 0;
+    #(period_ns / 8.0);
+    test_mode = 0;
     accepting = 0;
     checking = 0;
     repeat (6)
@@ -1049,12 +1057,15 @@ module kottayam_str_tb;
     traffic_after_restart("after the abort by both resets");
     check_status("after the abort by both resets", 0, 0, bist_result_mask);
 
-    // abort a run by trst_n
-    stim.stop_all();
-    drain(5000);
+    // start a run in mid-traffic, which stops the traffic at once, and abort it by trst_n
+    for (int c = 0; c < 8; c++)
+      stim.start(c, 12.0, cycle + 10 + c, -1);
+    wait_cycles(1000);
+    $display("bist: run bit set in mid-traffic at cycle %0d", cycle);
     write_run_bit(1);
     checking = 0;
     accepting = 0;
+    stim.stop_all();
     board.bist_run();
     port_carrier = -1;
     bist_hold = 1;
