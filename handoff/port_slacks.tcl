@@ -23,14 +23,11 @@ if {$form eq "flat"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   read_spef $::env(SPEF_FILE)
-  report_parasitic_annotation > $::env(REPORT_DIR)/annotation.$corner.rpt
-  set file [open $::env(REPORT_DIR)/annotation.$corner.rpt]
-  set annotation [read $file]
-  close $file
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    fail "cannot read the parasitic annotation report"
+  source [file join [file dirname [info script]] .. scripts annotation.tcl]
+  if {[catch {unannotated_drivers $::env(REPORT_DIR)/annotation.$corner.rpt} counts]} {
+    fail $counts
   }
+  lassign $counts unannotated partial idle
   if {$unannotated > 0 || $partial > 0} {
     fail "$unannotated drivers have no parasitics and $partial have only some"
   }

@@ -56,15 +56,13 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# Require parasitics on every net
-report_parasitic_annotation > $report_dir/annotation.rpt
-set file [open $report_dir/annotation.rpt]
-set annotation [read $file]
-close $file
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail "cannot read the parasitic annotation report"
+# Require parasitics on every net that drives something
+source [file join [file dirname [info script]] annotation.tcl]
+if {[catch {unannotated_drivers $report_dir/annotation.rpt} counts]} {
+  fail $counts
 }
+lassign $counts unannotated partial idle
+puts "timing: $name, $idle outputs that drive nothing"
 if {$unannotated > 0 || $partial > 0} {
   fail "$unannotated drivers have no parasitics and $partial have only some"
 }

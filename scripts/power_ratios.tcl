@@ -82,29 +82,13 @@ if {![info exists ::env(SPEF_FILE)] || ![file exists $::env(SPEF_FILE)]} {
 read_spef $::env(SPEF_FILE)
 puts "power: parasitics from $::env(SPEF_FILE)"
 
-# Require parasitics on every net. An output with no net, such as a spare cell's, has no wire to annotate.
-report_parasitic_annotation -report_unannotated > $report_dir/annotation.rpt
-set annotation [read_text $report_dir/annotation.rpt]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail "cannot read the parasitic annotation report"
+# Require parasitics on every net that drives something
+source [file join [file dirname [info script]] annotation.tcl]
+if {[catch {unannotated_drivers $report_dir/annotation.rpt} counts]} {
+  fail $counts
 }
-set unannotated 0
-set unconnected 0
-foreach line [split $annotation "\n"] {
-  if {[regexp {^\s+(\S+)$} $line -> name]} {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 1 && [llength [get_nets -quiet -of_objects $pin]] == 0} {
-      incr unconnected
-    } else {
-      incr unannotated
-    }
-  }
-}
-if {$unannotated + $unconnected < $listed} {
-  fail "cannot read the unannotated drivers of the parasitic annotation report"
-}
-puts "power: $unconnected outputs without a net"
+lassign $counts unannotated partial idle
+puts "power: $idle outputs that drive nothing"
 if {$unannotated > 0 || $partial > 0} {
   fail "$unannotated drivers have no parasitics and $partial have only some"
 }
