@@ -226,3 +226,114 @@ Rows 20 to 22 concern the design, rows 23 to 26 the flow and its records.
      - Minor
      - CI's sign-off step runs the coverage check.
      - ``make ci``
+
+Review of the clock distribution
+--------------------------------
+
+The clock distribution of release 1.1 (``doc/specification.rst``, Clock
+distribution) was reviewed against the requirements and the first layout built
+with it, route 17, each finding with a failing case. Rows 27 to 39 give the
+findings, the fixes and the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - Tree stages that link two spaces of the small-macro stack run round
+       the stack's west end. In route 17 one net had 551 um of half-perimeter
+       and 2,670 um of wire, two stages took 0.495 and 0.365 ns, and the
+       window over every sink was about 1.0 ns.
+     - Major
+     - Each space takes the clock from a buffer at the stack's west edge, and
+       a local gate inside the stack moves there.
+     - ``check-timing`` (``clock_branches.rpt``), ``runs/clock-1.rst``
+   * - 28
+     - The plan's insertion range (1.4 to 2.2 ns) gave a window of 0.98 ns by
+       its own arithmetic, against an estimate of 0.7 ns.
+     - Minor
+     - The estimate states the latency with the tree's spread and derives the
+       window from it.
+     - Specification, Clock distribution
+   * - 29
+     - The plan gave Metal4 and Metal5 a quarter of the resistance of Metal2
+       and Metal3, which the technology does not. The clock layer range also
+       reaches only the tree's inner nets, not its leaf nets.
+     - Minor
+     - The plan gives room as the reason and says that leaf nets route as
+       signals.
+     - Specification, Clock distribution
+   * - 30
+     - The rule of double width and spacing was the tool's default, not set,
+       and global routing dropped it on 14 clock nets in route 17.
+     - Minor
+     - ``CTS_APPLY_NDR`` sets it. Global routing dropped it on no net in the
+       later layouts.
+     - ``flow/settings``, global routing log
+   * - 31
+     - Spare flip-flops have their clock tied low, so the timer lists them as
+       unclocked, and most leaf buffers are at the fanout limit, so a fix
+       cannot simply clock a spare flip-flop.
+     - Moderate
+     - Sign-off's constraint check passes with them. The specification and
+       the integration notes say how a fix clocks a spare flip-flop.
+     - Sign-off ``constrained``, CI ``signoff-early``
+   * - 32
+     - The spares were not yet checked by equivalence or LVS.
+     - Moderate
+     - The placed netlist with spares is proved equal to the RTL in CI, and
+       sign-off runs equivalence, the RTL check, structure and LVS on it.
+     - ``make ci``, whole sign-off run
+   * - 33
+     - The mean clock arrival moves about 1.3 ns earlier, so a chip balanced
+       for release 1.0 would clock this block early.
+     - Major
+     - The integration notes and the hand-off views give the new means by
+       corner, and the notes say that the neighbours must be balanced again.
+     - ``make handoff``
+   * - 34
+     - ``[frozen]`` held pins and outline but not the macros' places.
+     - Minor
+     - ``placement`` is kept too; the start holds the macros alone.
+     - Sign-off ``frozen``
+   * - 35
+     - Chain ends taken from each chain's own band left hops of up to
+       1,095 um, put stream port registers at three chain ends, and gave
+       ``valid_q`` a 1,690 um branch to ``scan_out[6]``.
+     - Moderate
+     - The 16 end registers are picked near the pins from every register
+       before the chains are cut, never a stream port register.
+     - Sign-off ``slack`` in ``shift``, ``check-scan``
+   * - 36
+     - The macros became the earliest sinks, and the plan had no rule for the
+       SRAM read paths, which failed by -0.60 ns at global routing.
+     - Moderate
+     - No rule was added: the read paths close in the routed layout, and the
+       run record gives their worst slack.
+     - Sign-off ``slack``
+   * - 37
+     - The plan did not estimate clock power. Route 18, with leaves of
+       ``sg13g2_buf_8``, measured 9.61 mW in the clock group at full load,
+       against 9.20 mW in release 1.0.
+     - Major
+     - ``sg13g2_buf_4`` serves the leaves again.
+     - ``make power``
+   * - 38
+     - The rejected trunk rested on a record that was not committed and on
+       the claim that a trunk lengthens every path, which is false for the
+       far sinks.
+     - Minor
+     - ``runs/clock-1.rst`` records the trials and their settings, and the
+       plan states the reason that the trials support.
+     - ``runs/clock-1.rst``
+   * - 39
+     - The clock branch report mixes corners when both are loaded.
+     - Minor
+     - The window comes from ``check-timing``, which loads one corner a
+       session; the port figure comes from sign-off's clock check.
+     - ``check-timing``

@@ -248,18 +248,120 @@ nets. The modes differ only in their case analysis:
      - ``scan_en`` and ``test_mode`` low, the BIST engine driving the macros'
        BIST ports
 
-The clock root is at the west edge between the two streams. Root-level clock
-gates serve the FIFO write branch, the processing branch, the configuration
-branch, the result branch and the BIST engine. Every gate enable is a register
-output one cycle ahead. The five root-level gates stand in a column 20 um inside
-the west edge next to the ``clk`` pin, one row each, so every gated branch
-starts at the root as the free branch does and the tree builder balances
-branches of one shape. Placed among their sinks, the gates would be leaves of
-the free tree, and their branches would be one tree level deeper. The gates of
-the bank capture rows, the context word and the TAP snapshot are placed with
-their sinks, which lie close together. The BIST branch is enabled by the synchronized TAP run bit or by the
-engine's busy flag, so an exit forced by ``trst_n`` still gets the clock
-edges that it needs. Clock gates take ``scan_en`` on their test enable.
+Root-level clock gates serve the FIFO write branch, the processing branch, the
+configuration branch, the result branch and the BIST engine. Every gate enable
+is a register output one cycle ahead. Local gates serve the bank capture rows,
+the context word and the TAP snapshot. The BIST branch is enabled by the
+synchronized TAP run bit or by the engine's busy flag, so an exit forced by
+``trst_n`` still gets the clock edges that it needs. Clock gates take
+``scan_en`` on their test enable.
+
+Clock distribution
+^^^^^^^^^^^^^^^^^^
+
+``clk`` enters at the middle of the west edge, between the two streams, where
+the pin order of release 1.0 puts it (y = 1,204 um). Its 4,426 sinks cover the
+whole core: the write and capture registers of the banks lie in the two bank
+channels, 1,870 um apart, the processing registers in the middle band and in
+the spaces between the small macros, and the clock pins of the 15 macros along
+the bank and stack edges. The farthest sink, at the east end of the north
+channel, is 2,650 um from the pin along a route. At the slow corner a tree stage
+of ``sg13g2_buf_8`` or ``sg13g2_buf_16`` costs 0.13 to 0.18 ns, while 600 um of
+wire adds about 0.02 ns. The number of stages therefore sets the insertion
+delay, and the tree is planned for few, strong stages that lie far apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Plan
+   * - Entry
+     - The tree builder's root buffer (``sg13g2_buf_16``) stands near the pin,
+       and its first levels run east on ``sg13g2_buf_16`` cells. No separate
+       trunk leads to the middle of the sinks. The far sinks lie east of the
+       middle, so a trunk would lie on their way, but its cells add stages that
+       a tree from the pin shares with its branching, and the near sinks are
+       padded up to the far ones in either case. Tried at the tree stage on the
+       placement of release 1.0, a trunk of ``sg13g2_buf_16`` cells on Metal4
+       and Metal5 to the middle (989, 1,204 um) made every sink 0.2 to 0.3 ns
+       later (``runs/clock-1.rst``).
+   * - Root-level gates
+     - In a column 20 um inside the west edge beside the pin, one row each,
+       placed by ``flow/place.tcl`` before timing-driven placement. Every gated
+       branch then starts at the root, as the free branch does. A gate at its
+       branch's centre would be a leaf of the free tree, and its branch would
+       carry the free tree's depth as well as its own.
+   * - Local gates
+     - With their sinks, which lie within 200 um of one another, as leaves of
+       the root branches. A local gate that stands inside the stack of small
+       macros is moved to the stack's west edge.
+   * - Tree below the gates
+     - Built by the tree builder from ``sg13g2_buf_8`` and ``sg13g2_buf_16``,
+       stages up to 600 um apart, leaf clusters of at most 8 sinks within 150
+       um, and a leaf slew aim of 0.15 ns at the slow corner (about 0.1 ns at
+       the typical corner, where sign-off allows 0.15 ns). A rule of double
+       width and spacing goes on the upper half of its levels
+       (``CTS_APPLY_NDR``), where the routes leave room for it.
+   * - Macro stack
+     - A small macro is 784 um wide and blocks Metal1 to Metal4, and Metal5
+       runs east and west only, so a wire between two spaces of the stack runs
+       round the stack's west end. Each space therefore takes the clock from a
+       buffer 10 um west of the stack, one for each clock net with sinks in the
+       space, placed by ``flow/cts.tcl`` before the tree is built. The tree
+       builder grows the tree below each of these buffers inside its space and
+       reaches the buffer itself from the west.
+   * - Wires
+     - The tree's inner nets route on Metal4 (vertical) and Metal5
+       (horizontal), which have free tracks over the logic (17% and 14% used
+       after global routing). Metal2 to Metal5 have the same sheet resistance,
+       so the choice is about room, not speed. The leaf nets, which reach
+       register pins, route as signals. The tree builder prices clock wires as
+       Metal4, whose values lie close to the extracted wires of every layer.
+       With the platform's default clock wire values, which are four times as
+       resistive, it balanced the tree against wires that were not routed.
+   * - Balance
+     - The builder balances the gated branches against the free branch,
+       counting each gate's own delay of about 0.2 ns, and treats the macros'
+       clock pins as register pins.
+   * - Scan chain ends
+     - Each chain begins and ends on the register nearest its ``scan_in`` and
+       ``scan_out`` pin that is clocked from the root (by the clock port's net
+       or a root-level gate). It is never a register behind a local gate, a
+       stream port register or a synchronizer's first stage. The 16 end
+       registers are picked before the chains are cut, so every chain keeps
+       547 or 548 registers. In release 1.0 a chain ended on the context
+       word's gated branch, and that register was the latest port register.
+
+The figures below were estimated from these distances and stage delays before
+the layout, and checked at the tree stage on release 1.0's placement. The
+window is the latest late arrival times 1.05 less the earliest early arrival
+times 0.95, at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Estimate
+     - Release 1.0
+   * - Stages from pin to sink
+     - 9 to 12 (560 leaf clusters under levels of up to 4, and 5 stages of
+       600 um to the farthest sink, shared with those levels)
+     - 17 to 23
+   * - Insertion delay, the tree's own spread included
+     - 1.7 to 2.0 ns (0.08 ns at the pin, 0.13 to 0.18 ns a stage, 0.3 ns
+       of skew allowed to the builder)
+     - 2.6 to 3.9 ns
+   * - Window over every register and macro
+     - 2.0 x 1.05 - 1.7 x 0.95 = 0.49 ns, with 0.3 ns left for routing
+     - 1.29 ns
+   * - Port registers from their mean
+     - within 0.2 ns, mean about 1.9 ns
+     - 0.493 ns, mean 3.074 ns
+   * - Tree buffers
+     - about 850, on about the same length of clock wire
+     - 1,530
 
 The table gives the insertion delay of ``clk`` from the port to the register
 and macro clock pins of the signed-off layout (run signoff-5), with the early
@@ -393,6 +495,61 @@ wide. For the frozen netlist (31,104 cells, run route-12) that gives:
 The gap between the bank columns was widened from 10 to 30 um after global
 routing overflowed there (run route-10). The hold buffers and repair after
 routing bring the final utilization to about 54%.
+
+Spare cells
+^^^^^^^^^^^
+
+The block carries spare cells for a functional fix in the metal layers alone.
+``flow/spares.tcl`` adds them after global placement in groups of one fixed
+mix, about 1% of the standard cells, and gives each group to the 200 um bin
+with the most cell area per group already given, so the groups follow the
+logic's density. Every input of a spare cell is tied low by a tie cell that
+holds at most 8 inputs (the kit's fanout limit), no output is connected, and
+every spare cell and tie net is marked ``dont_touch``. The spares are added
+after the scan chains are stitched, so no chain holds one. Their names begin
+with ``spare_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Cell
+     - In a group
+     - In the block (25 groups)
+   * - ``sg13g2_inv_2``
+     - 2
+     - 50
+   * - ``sg13g2_buf_2``
+     - 1
+     - 25
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 50
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 50
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 25
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 25
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 25
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - 25
+   * - ``sg13g2_tielo``
+     - 3
+     - 75
+   * - All
+     - 14
+     - 350
+
+A spare flip-flop has its clock tied low. Most leaf buffers of the clock tree
+drive 8 clock pins, the fanout limit, so a fix that uses a spare flip-flop
+takes its clock through the group's spare buffer from a leaf net that has room.
 
 Power
 -----
