@@ -79,3 +79,8 @@ handoff-2,handoff,6,31119,,,,,,,make handoff on the layout of signoff-5: every v
 signoff-6,signoff,6,31119,0.105,0.000,0.108,0,0,4151536,signoff run --release on the layout of signoff-5 at 9761e8f: SIGNOFF PASS 30 passed with the record check (runs/signoff-5.rst)
 fills-1,bench,6,31134,,,,,,,bench from random register fills: 480 of 480 runs over fills 1 to 40 (140 before); make bench-fills 36 of 36; netlist unchanged (runs/fills-1.rst)
 mutants-4,mutants,6,,,,,,,,with the extra bench 29 of 30 all modules and 19 of 20 control; main bench alone 26 of 30 and 16 of 20, which bind at a release (runs/mutants-4.rst)
+route-17,layout,6,31119,-0.073,,0.110,0,0,4151536,first layout of the clock plan: tree of buf_8/buf_16 up to 600 um; sign-off timing failed setup; window about 1.0 ns (runs/route-19.rst)
+route-18,layout,6,31119,0.132,0.000,0.111,0,0,4151536,stack spaces fed from the west edge; chain ends near the scan pins; port registers 0.082 ns; clock group 9.61 mW (runs/route-19.rst)
+route-19,layout,6,31119,0.257,0.000,0.112,0,0,4151536,leaves may take buf_4: clock group 7.63 mW; window 0.566 ns; one capacitance miss before the ECO (runs/route-19.rst)
+signoff-7,signoff,6,31119,0.258,0.000,0.112,0,0,4151536,make signoff on a clean checkout of 667b8b1 (route 20): SIGNOFF PASS 30 passed; every own check passes; recorded (runs/signoff-7.rst)
+check-7,checks,6,31119,0.258,0.000,0.112,,,,own checks of signoff-7: floorplan, BIST entry +8.96 ns, scan, reset X, idle 6.9% and quarter 33.4% of 41.26 mW, flat timing all pass; window 0.566 ns
