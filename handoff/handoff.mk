@@ -40,7 +40,7 @@ handoff_session = { $(call handoff_run,$(1),$(2),$(3)); } \
 corner_variables = HANDOFF_CORNER=$(1) CORNER_NAME=$(1) CORNER_LIB_FILES="$(corner_libs.$(1))"
 
 .PHONY: handoff handoff-views check-handoff check-handoff-abstract check-handoff-sdc check-handoff-model \
-	check-handoff-broken check-handoff-abstract-broken check-handoff-sdc-broken check-handoff-model-broken check-pins-broken
+	check-handoff-broken check-handoff-abstract-broken check-handoff-sdc-broken check-handoff-model-broken check-pins-broken check-abstract-pins
 
 handoff: handoff-views check-handoff
 	@echo "handoff: views and checks in $(HANDOFF_DIR)"
@@ -188,3 +188,8 @@ check-pins-broken: $(HANDOFF_DIR)/pin_table.rst
 		$(HANDOFF_CHECKS)/broken/pin_table.rst --taps $(PDN_TAPS) | tee $(HANDOFF_CHECKS)/broken/pin_table.out
 	grep -q "^pin_table: west inputs north to south are \['in_i\[3\]', 'in_i\[4\]'" $(HANDOFF_CHECKS)/broken/pin_table.out
 	@echo "check-pins-broken: the swapped pins were found"
+
+# The abstract's pins and size against those of another release's abstract (REFERENCE_LEF)
+check-abstract-pins: $(HANDOFF_DIR)/$(TOP).lef
+	@test -n "$(REFERENCE_LEF)" || { echo "check-abstract-pins: give REFERENCE_LEF"; exit 1; }
+	python3 scripts/compare_abstract_pins.py $(REFERENCE_LEF) $<
