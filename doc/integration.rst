@@ -2,8 +2,8 @@ Kottayam-STR integration
 ========================
 
 Kottayam-STR is a flat hard block in IHP SG13G2, 1,724.16 um wide and
-2,407.86 um tall (run route-16), that sits east of the channelizer and the
-demodulator and shares their 115 MHz system-synchronous clock. It has 90
+2,407.86 um tall (runs route-16 and route-20), that sits east of the
+channelizer and the demodulator and shares their 115 MHz system-synchronous clock. It has 90
 signal pins on the west and south edges and takes its supplies through
 TopMetal1 taps on the north and south edges. What each port does is specified
 in :doc:`interface`, and how the block is built in :doc:`specification`.
@@ -86,26 +86,33 @@ Insertion delay
 ^^^^^^^^^^^^^^^
 
 The table gives the arrival of the rising ``clk`` edge at the block's
-registers and macros, from the ``clk`` pin, in the signed-off layout. Early
-arrivals carry the 0.95 derate and late ones the 1.05 derate. The mean is the
-one that the port budgets count from.
+registers and macros, from the ``clk`` pin, in the signed-off layout of
+release 1.1. Early arrivals carry the 0.95 derate and late ones the 1.05
+derate. The mean is the one that the port budgets count from.
 
 =================================================  =================  =================  =================  ==========
-Figure                                             Slow               Typical            Fast               Run
+Figure, release 1.1                                Slow               Typical            Fast               Run
 =================================================  =================  =================  =================  ==========
-``clk`` to every register and macro                2.566 to 3.859 ns  not reported       1.038 to 1.669 ns  check-5
-``clk`` to the stream port registers               2.692 to 3.415 ns  not reported       1.095 to 1.361 ns  check-5
-Mean ``clk`` arrival at the port registers         3.074 ns           1.924 ns           1.291 ns           signoff-5
-Port registers' largest distance from the mean     0.493 ns           0.291 ns           0.166 ns           signoff-5
-Mean ``tck`` arrival at the TAP port registers     1.602 ns           1.006 ns           0.682 ns           signoff-5
+``clk`` to every register and macro                1.469 to 2.035 ns  not reported       0.610 to 0.920 ns  check-7
+``clk`` to the port registers                      1.600 to 2.004 ns  not reported       0.663 to 0.881 ns  check-7
+Mean ``clk`` arrival at the port registers         1.777 ns           1.134 ns           0.766 ns           signoff-7
+Port registers' largest distance from the mean     0.132 ns           0.095 ns           0.073 ns           signoff-7
+Mean ``tck`` arrival at the TAP port registers     1.069 ns           0.671 ns           0.445 ns           signoff-7
 =================================================  =================  =================  =================  ==========
+
+Release 1.1 brings the clock to the block about 1.3 ns earlier at the slow
+corner and 0.5 ns earlier at the fast corner than release 1.0 (mean arrival
+3.074, 1.924 and 1.291 ns at slow, typical and fast, signoff-5). If your chip
+was balanced for release 1.0, balance the channelizer's and the demodulator's
+trees again against the new means, and take the new Liberty models and SDC
+files of ``make handoff``. The pins and the abstract are those of release 1.0.
 
 The ``make check-timing`` target writes the arrival of every branch, free and
 gated, at the slow and fast corners into
 ``build/checks/timing/func.CORNER/clock_branches.rpt``. Sign-off holds the
 port registers within 0.5 ns of the mean, and that spread is timed inside the
 block. You need only the mean to integrate. The stand-alone SDC files of
-``make handoff`` give the same means, within 13 ps, as numbers.
+``make handoff`` give the same means as numbers.
 
 Port budgets
 ^^^^^^^^^^^^
@@ -212,39 +219,40 @@ activity is counted over the window that the testbench marks.
      - Over full load
    * - Full
      - ``+test=workload``, 84,099 to 124,188 ns
-     - 42.96*
-     - 30.17*
-     - 12.77
-     - 0.012
-     - 9.20
+     - 41.26*
+     - 28.88*
+     - 12.37
+     - 0.011
+     - 7.63
      - 13.85*
      -
    * - Quarter
      - ``+test=quarter``, 24,156 to 64,245 ns
-     - 14.73*
-     - 10.04*
-     - 4.68
-     - 0.012
-     - 4.62
+     - 13.76*
+     - 9.27*
+     - 4.49
+     - 0.011
+     - 3.69
      - 3.48*
-     - 34.3% (limit 40%)
+     - 33.4% (limit 40%)
    * - Idle
      - ``+test=idle``, 4,946 to 65,080 ns
-     - 3.44*
-     - 2.34*
-     - 1.10
-     - 0.012
-     - 2.32
+     - 2.86*
+     - 1.85*
+     - 1.01
+     - 0.011
+     - 1.74
      - 0.17*
-     - 8.0% (limit 15%)
+     - 6.9% (limit 15%)
 
-All figures are in mW, from run check-5. The clock column is the part of the
+All figures are in mW, from run check-7 (release 1.0, check-5: 42.96, 14.73
+and 3.44 mW, clock 9.20 mW at full load). The clock column is the part of the
 total spent in the clock network. Figures marked * are estimates, because they
 rest on the SRAM views, which exist at the typical corner with one access
 energy per access state; ``make power`` counts each access in the window and
 charges it that energy. With the views' own weighting of access conditions
-instead, the three loads come to 32.40, 11.55 and 3.30 mW, and the ratios to
-10.2% and 35.6%. The sign-off command's figure at full load, 47.69 mW, adds the
+instead, the three loads come to 30.71, 10.58 and 2.72 mW, and the ratios to
+8.9% and 34.4%. The sign-off command's figure at full load, 45.99 mW, adds the
 missed access power per macro type to the views' weighting (``runs/power-2.rst``),
 and its sequential power is higher than the project's own (``runs/power-2.rst``).
 
@@ -289,10 +297,10 @@ specification's margin.
 =============================================  ========  ========  =======  ===============  ==============
 Full-load power                                ``P``     Per rail  Per tap  Per rail x 1.25  Per tap x 1.25
 =============================================  ========  ========  =======  ===============  ==============
-Sign-off, with the missed SRAM access power    47.69 mW  39.7 mA   3.97 mA  49.7 mA          4.97 mA
-(signoff-5)
-``make power``, SRAM accesses counted          42.96 mW  35.8 mA   3.58 mA  44.7 mA          4.47 mA
-(check-5), estimate
+Sign-off, with the missed SRAM access power    45.99 mW  38.3 mA   3.83 mA  47.9 mA          4.79 mA
+(signoff-7)
+``make power``, SRAM accesses counted          41.26 mW  34.4 mA   3.44 mA  43.0 mA          4.30 mA
+(check-7), estimate
 =============================================  ========  ========  =======  ===============  ==============
 
 Integrate against the first row, the higher one. The SRAM views weight access
@@ -313,10 +321,10 @@ where the chip holds the whole path to the same 2%, its own grid gets what the
 block leaves.
 
 =========================  ===============  ====================  ==================
-Rail, at 47.69 mW          Full load        1.25 times full load  Left of 2% (24 mV)
+Rail, at 45.99 mW          Full load        1.25 times full load  Left of 2% (24 mV)
 =========================  ===============  ====================  ==================
-VDD (signoff-5)            8.19 mV, 0.683%  10.24 mV, 0.853%      13.76 mV, 1.147%
-VSS (signoff-5)            7.46 mV, 0.622%  9.33 mV, 0.778%       14.67 mV, 1.222%
+VDD (signoff-7)            7.27 mV, 0.606%  9.09 mV, 0.758%       14.91 mV, 1.242%
+VSS (signoff-7)            7.23 mV, 0.603%  9.04 mV, 0.753%       14.96 mV, 1.247%
 =========================  ===============  ====================  ==================
 
 The full-load figures are the sign-off run's own. The drop is linear in
@@ -410,7 +418,7 @@ on ``tck``, are not.
    * - Chains
      - 8, ``scan_in[k]`` to ``scan_out[k]``
    * - Length
-     - 547 or 548 registers (check-5), within the 2% target
+     - 547 or 548 registers (check-7), within the 2% target
    * - Shift clock
      - ``clk`` at 40 ns (25 MHz)
    * - ``test_mode``
@@ -423,7 +431,7 @@ on ``tck``, are not.
 Hold ``rst_n`` and ``trst_n`` high and static during shift, because in
 ``test_mode`` they reach the registers directly. The project's own scan check
 shifts through every chain of the final netlist, and all eight shift intact
-(check-5).
+(check-7).
 
 Memory BIST
 ^^^^^^^^^^^
@@ -447,7 +455,23 @@ FIFO bank included. To run it:
 
 The run time comes from the engine's specification in :doc:`interface`. The
 testbench's ``bist`` run, which polls ``STATUS`` every 500 cycles, passes on
-the final netlist in signoff-5.
+the final netlist in signoff-7.
+
+Spare cells
+-----------
+
+The block holds 350 spare cells in 25 groups, placed where the logic is
+densest, for a functional fix in the metal layers alone. Each group has two
+``sg13g2_inv_2``, one ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1``, one
+``sg13g2_mux2_1``, one ``sg13g2_dfrbpq_1`` and three ``sg13g2_tielo``, which
+hold every input low. Their instances are named ``spare_N_CELL_K`` and
+``spare_N_tie_K``, and ``build/flow/reports/spares.rpt`` gives each group's
+place. No output of a spare cell is connected, none is on a scan chain, and
+each is ``dont_touch``. A spare flip-flop's clock is tied low. Most leaf
+buffers of the clock tree already drive 8 clock pins, the kit's fanout limit,
+so a fix that uses a spare flip-flop clocks it through the group's spare
+buffer from a leaf net that has room.
 
 Hand-off views
 --------------
@@ -506,31 +530,32 @@ the block, whose port slacks must match the flat layout's within 50 ps.
 Sign-off status
 ---------------
 
-The block is signed off at release 1.0. The figures in this guide come from
-route 16, laid out by ``make signoff`` on a clean checkout of commit c46fb53,
+The block is signed off at release 1.1. The figures in this guide come from
+route 20, laid out by ``make signoff`` on a clean checkout of commit 667b8b1,
 and from the runs named beside them. The whole sign-off run on that layout
-(signoff-5) ended::
+(signoff-7) ended::
 
-   SIGNOFF PASS kottayam_str: 29 passed; not applicable: frozen, rebuilt,
-   levels, faults, record
+   SIGNOFF PASS kottayam_str: 30 passed; not applicable: rebuilt, levels,
+   faults, record
 
 ===================================================  ======================================  =========
 Check                                                Result                                  Run
 ===================================================  ======================================  =========
-Setup and hold, every mode and corner                Worst slack +0.105 and +0.108 ns        signoff-5
-Port budgets, clocks, slew, capacitance, fanout      Pass, port-register skew 0.493 ns       signoff-5
-Testbench on the RTL and both netlists               Pass                                    signoff-5
-Static IR drop at 47.69 mW                           VDD 0.683%, VSS 0.622% (limit 1.6%)     signoff-5
-DRC and LVS                                          Clean, LVS 11 of 11                     signoff-5
-Mutants, all-modules and control draws               26 of 30 and 16 of 20 caught            signoff-5
-Scan shift, known outputs after reset, flat timing   Pass                                    check-5
-Idle and quarter-load power over full load           8.0% and 34.3% (limits 15% and 40%)     check-5
-Hand-off views and their checks                      Pass                                    handoff-2
+Setup and hold, every mode and corner                Worst slack +0.258 and +0.112 ns        signoff-7
+Port budgets, clocks, slew, capacitance, fanout      Pass, port-register skew 0.132 ns       signoff-7
+Pins, pin order, outline and macros against 1.0      Unchanged                               signoff-7
+Testbench on the RTL and both netlists               Pass                                    signoff-7
+Static IR drop at 45.99 mW                           VDD 0.606%, VSS 0.603% (limit 1.6%)     signoff-7
+DRC and LVS                                          Clean, LVS 11 of 11                     signoff-7
+Mutants, all-modules and control draws, main bench   26 of 30 and 16 of 20 caught            signoff-7
+Scan shift, known outputs after reset, flat timing   Pass                                    check-7
+Idle and quarter-load power over full load           6.9% and 33.4% (limits 15% and 40%)     check-7
+Hand-off views and their checks, pins as in 1.0      Pass                                    handoff-3
 ===================================================  ======================================  =========
 
-The port-register skew at the slow corner leaves 7 ps of the 0.5 ns limit.
-Three mutants still survive, because they change only macro and clock-gate
-pins (``runs/mutants-3.rst``). The README lists what else stays open.
+Three mutants still survive the main bench, because they change only macro
+and clock-gate pins; the extra bench catches them (``runs/mutants-4.rst``).
+The README lists what else stays open.
 
 Not checked at block level: metal density and the inside of the kit's SRAM
 macros, which the decks take as black boxes. The power and IR figures rest on

@@ -364,45 +364,82 @@ times 0.95, at the slow corner.
      - 1,530
 
 The table gives the insertion delay of ``clk`` from the port to the register
-and macro clock pins of the signed-off layout (run signoff-5), with the early
-arrivals derated by 0.95 and the late ones by 1.05. ``make check-timing``
-writes it for each branch into ``build/checks/timing/func.CORNER/clock_branches.rpt``.
-The neighbours share ``clk`` system-synchronously, so chip integration
-balances their trees against the mean arrival at the stream port registers,
-from which the port budgets count.
+and macro clock pins, from the earliest early arrival to the latest late one,
+with the early arrivals derated by 0.95 and the late ones by 1.05, for the
+signed-off layouts of release 1.0 (run signoff-5) and release 1.1 (run
+signoff-7). ``make check-timing`` writes it for each branch, one corner a
+session, into ``build/checks/timing/func.CORNER/clock_branches.rpt``. The
+neighbours share ``clk`` system-synchronously, so chip integration balances
+their trees against the mean arrival at the port registers, from which the
+port budgets count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Sinks of ``clk``
-     - Slow corner
-     - Fast corner
-     - Branch
-   * - Every register and macro
-     - 2.566 to 3.859 ns
-     - 1.038 to 1.669 ns
-     - All
+     - 1.0, slow
+     - 1.1, slow
+     - 1.0, fast
+     - 1.1, fast
    * - Free branch (macros and ungated registers)
      - 2.566 to 3.776 ns
+     - 1.469 to 2.035 ns
      - 1.038 to 1.522 ns
-     - ``clk``
-   * - Processing branch
+     - 0.610 to 0.920 ns
+   * - Processing branch, ``u_pipe_gate``
      - 2.751 to 3.752 ns
+     - 1.643 to 1.948 ns
      - 1.174 to 1.669 ns
-     - ``u_pipe_gate``
-   * - FIFO write branch
+     - 0.710 to 0.835 ns
+   * - FIFO write branch, ``u_fifo_gate``
      - 2.754 to 3.666 ns
+     - 1.641 to 1.916 ns
      - 1.167 to 1.529 ns
-     - ``u_fifo_gate``
-   * - Stream port registers, 66
-     - 2.692 to 3.415 ns, late mean 3.118 ns, spread 0.440 ns
-     - 1.095 to 1.361 ns, late mean 1.292 ns, spread 0.151 ns
-     - Several
+     - 0.712 to 0.848 ns
+   * - BIST branch, ``u_bist_gate``
+     - 2.877 to 3.472 ns
+     - 1.647 to 2.004 ns
+     - 1.192 to 1.464 ns
+     - 0.707 to 0.881 ns
+   * - Configuration branch, ``u_config_gate``
+     - 2.848 to 3.200 ns
+     - 1.652 to 1.857 ns
+     - 1.208 to 1.357 ns
+     - 0.716 to 0.806 ns
+   * - Result branch, ``u_output_gate``
+     - 2.869 to 3.198 ns
+     - 1.637 to 1.819 ns
+     - 1.209 to 1.349 ns
+     - 0.701 to 0.780 ns
+   * - Context word, ``u_word_gate``
+     - 3.239 to 3.859 ns
+     - 1.682 to 1.945 ns
+     - 1.335 to 1.589 ns
+     - 0.711 to 0.812 ns
+   * - TAP snapshot, ``u_snapshot_gate``
+     - 2.787 to 3.100 ns
+     - 1.623 to 1.832 ns
+     - 1.154 to 1.282 ns
+     - 0.686 to 0.776 ns
+   * - Bank capture rows, 8 local gates
+     - 2.861 to 3.381 ns
+     - 1.651 to 1.922 ns
+     - 1.169 to 1.377 ns
+     - 0.689 to 0.817 ns
+   * - Every register and macro
+     - 2.566 to 3.859 ns
+     - 1.469 to 2.035 ns
+     - 1.038 to 1.669 ns
+     - 0.610 to 0.920 ns
 
-The mean arrival that the port budgets count from is 3.087 ns at the slow
-corner, 1.931 ns at the typical corner and 1.294 ns at the fast corner, as
-the stand-alone SDC files of ``make handoff`` give it.
+The window over every register and macro is 0.566 ns at the slow corner in
+release 1.1, against 1.29 ns in release 1.0 and the estimate of 0.49 ns. The
+tree has 851 buffers in 8 to 11 stages. The mean arrival that the port
+budgets count from is 1.777 ns at the slow corner, 1.134 ns at the typical
+corner and 0.766 ns at the fast corner in release 1.1 (3.074, 1.924 and
+1.291 ns in release 1.0), and the 82 port registers lie within 0.132 ns of it
+at the slow corner (0.493 ns in release 1.0).
 
 ``rst_n`` is asserted asynchronously and released through ``reset_sync``. The
 functional reset is also held while BIST runs. ``trst_n`` resets the TAP

@@ -149,7 +149,7 @@ routed layers. Three trials went through global routing with the tree of t5 or t
      - 0.454 ns (a chain end behind the context word gate)
      - 2.317 ns
 
-The laypnr command that evens out a standing tree (``tools/README.rst``) was tried on
+The router's own command that evens out a standing tree (``tools/README.rst``) was tried on
 the globally routed t9 and t10. It changed 84 and 133 clock cells, found no round that
 kept setup and hold, and left the skew at 0.70 and 0.61 ns.
 

@@ -1,5 +1,5 @@
 Routes 17 to 19: the clock distribution of release 1.1
-=====================================================
+======================================================
 
 Three layouts took the clock distribution of the specification (Clock
 distribution) from its first form to the one signed off. Each is a whole layout

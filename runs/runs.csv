@@ -84,3 +84,5 @@ route-18,layout,6,31119,0.132,0.000,0.111,0,0,4151536,stack spaces fed from the 
 route-19,layout,6,31119,0.257,0.000,0.112,0,0,4151536,leaves may take buf_4: clock group 7.63 mW; window 0.566 ns; one capacitance miss before the ECO (runs/route-19.rst)
 signoff-7,signoff,6,31119,0.258,0.000,0.112,0,0,4151536,make signoff on a clean checkout of 667b8b1 (route 20): SIGNOFF PASS 30 passed; every own check passes; recorded (runs/signoff-7.rst)
 check-7,checks,6,31119,0.258,0.000,0.112,,,,own checks of signoff-7: floorplan, BIST entry +8.96 ns, scan, reset X, idle 6.9% and quarter 33.4% of 41.26 mW, flat timing all pass; window 0.566 ns
+signoff-8,signoff,6,31119,0.258,0.000,0.112,0,0,4151536,signoff run --release on the layout of signoff-7 at 033929f: SIGNOFF PASS 31 passed with the record check 18 of 18 (runs/release-1.1.rst)
+handoff-3,handoff,6,31119,,,,,,,make handoff on the layout of signoff-7: every view built and checked; models within 11 ps of flat port slacks; abstract pins equal release 1.0's (runs/handoff-3.rst)

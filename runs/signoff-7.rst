@@ -1,12 +1,12 @@
 Sign-off 7: release 1.1 from a clean checkout
-============================================
+=============================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit 667b8b1, with
 ``build/`` linked to an empty cache folder and an empty ``HOME``. It synthesized the
-block, laid it out (route 20, the same layout as route 19, ``runs/route-19.rst``),
+block, laid it out (route 20, whose repaired DEF equals route 19's byte for byte, ``runs/route-19.rst``),
 ran the ECO on sign-off's parasitics, then the whole sign-off run with ``--record``
-and the project's own checks. It took 37 minutes on 15 cores, 30 of them in the
-sign-off run (DRC alone 30 minutes).
+and the project's own checks. It took about 39 minutes on 15 cores, of which the
+sign-off run took about 30, most of them in DRC.
 
 ::
 
@@ -42,6 +42,25 @@ Excerpts of the reports
    coverage | lines    | 99.366 % (941 of 947), branches 98.551 % (408 of 414)
    lvs      | top/kottayam_str | compared 178097 instances, 43597 nets and 92 ports
    size     | cells    | 30162 cells (at most 93000), buffers and ties aside
+   drc      | deck     | ran 862 KLayout rules; markers in .../signoff/kottayam_str/drc (0 markers, PASS 3 of 3)
+   electrical            28 of 28 items passed
+   figures  | bench_burst_cycles 32, macro_area_um2 1558625, utilisation_pct 53.9, die_area_um2 4151536
+            | (1,724.16 by 2,407.86 um), clock_slew_ps 62.9, clock_power_mw 7.54, ir_drop_pct 0.606
+
+The synthesized netlist has 31,119 standard cells by synthesis's count (every cell but
+the 15 macros, 955 buffers and 2 tie cells included, ``build/synth/cells.txt``), and
+30,162 by sign-off's size note, which leaves buffers and ties aside. The IR drop at 1.25
+times the full load, scaled linearly, is 0.758% on VDD.
+
+From the project's own checks::
+
+   check_floorplan: PASSED
+   check_bist_entry: pass  worst slack 8.96 ns
+   scan_shift: all 8 chains shift intact (547 or 548 registers each)
+   x_after_reset: out_valid and tdo known in every cycle
+   power: idle over full load: 6.9%, limit 15%, pass
+   power: quarter over full load: 33.4%, limit 40%, pass
+   flat_timing: PASS
 
 Worst paths of each mode
 ------------------------
