@@ -31,7 +31,7 @@ The mutant check at a release counts the main bench alone: 26 of 30 in the all-m
 draw (survivors 5, 6, 10 and 14) and 16 of 20 in control. With the extra bench the whole
 run of signoff-7 caught 29 of 30 and 19 of 20.
 
-The README that declares release 1.1 is the commit that adds this record.
+The README that declares release 1.1 is that of commit 44ee842.
 
 Clock figures
 -------------

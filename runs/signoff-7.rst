@@ -62,6 +62,15 @@ From the project's own checks::
    power: quarter over full load: 33.4%, limit 40%, pass
    flat_timing: PASS
 
+Spare cells
+-----------
+
+The 350 spare cells (``flow/spares.tcl``) passed through every check as they should.
+Sign-off's equivalence, RTL and structure checks passed with them, its constraint check
+did not object to the spare flip-flops' tied clocks, and LVS compared 178,097 instances
+with no fault. In CI (run at commit 033929f on a clean clone), the placed netlist with the
+spares was proved equal to the RTL by the equivalence checker.
+
 Worst paths of each mode
 ------------------------
 

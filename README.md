@@ -23,7 +23,7 @@ tag does not travel with the repository:
 | Release | Layout and sign-off run | Release run | Declared in the README at |
 |---|---|---|---|
 | 1.0 | `make signoff` on a clean checkout of c46fb53 (signoff-5, route 16) | signoff-6 at 9761e8f, `SIGNOFF PASS`, 30 passed | 9761e8f |
-| 1.1 | `make signoff` on a clean checkout of 667b8b1 (signoff-7, route 20) | signoff-8 at 033929f, `SIGNOFF PASS`, 31 passed | the commit that adds this row (`runs/release-1.1.rst`) |
+| 1.1 | `make signoff` on a clean checkout of 667b8b1 (signoff-7, route 20) | signoff-8 at 033929f, `SIGNOFF PASS`, 31 passed | 44ee842 (`runs/release-1.1.rst`) |
 
 For 1.1 the whole sign-off run ended `SIGNOFF PASS kottayam_str: 30 passed`, and every
 check of the project's own passed on the same layout. The command's release run on that
