@@ -337,3 +337,32 @@ findings, the fixes and the runs that cover them.
      - The window comes from ``check-timing``, which loads one corner a
        session; the port figure comes from sign-off's clock check.
      - ``check-timing``
+
+Release 1.2 scheduler change
+----------------------------
+
+The change to slot release and pick order was reviewed against the
+requirements and the plan before its RTL, by reading traffic cases through a
+cycle model of the new rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 40
+     - Inside the 1.1 contract: 16 carriers (0, 4, ... 60) at one sample in
+       18 cycles, starting within 17 cycles of one another, with
+       ``out_ready`` low for 64 cycles once per 2,304. All reach 32 samples
+       together, the last carrier picked waits 15 bursts and the stall, and
+       reaches 64 stored before any slot of its burst is free. One sample is
+       dropped in every run of the 1.1 model.
+     - Serious
+     - Each slot is free from the cycle after its read, so a carrier's
+       stored count peaks when its burst starts. The pick serves the
+       earliest deadline and is made six cycles before the last read.
+     - ``+test=contract16``, ``make contract``

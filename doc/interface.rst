@@ -123,21 +123,52 @@ A dropped sample has no other effect. Drop flags are sticky. A carrier's flag
 is cleared by a settings write to that carrier and by ``rst_n``.
 
 Each carrier's samples are taken in groups of 32 in the order in which they
-arrived. A group is called a burst. A carrier whose FIFO holds a complete
-burst that nobody has claimed is eligible, and the scheduler claims one burst
-at a time from the eligible carriers. The samples of a burst leave the FIFO
-when all 32 have been read.
+arrived. A group is called a burst, and the FIFO holds two of them, in two
+halves of 32 slots. A carrier whose FIFO holds a complete burst that nobody
+has claimed is eligible, and the scheduler claims one burst at a time from
+the eligible carriers. A burst reads one sample per cycle, and each sample
+leaves the FIFO in the cycle after it is read. The slot that it held can take
+a new sample from then on, so a FIFO counts as full only while it holds 64
+samples that have not been read.
 
 Scheduling
 ^^^^^^^^^^
 
-The scheduler picks the eligible carrier with the most unclaimed samples.
-Among carriers with equal counts it takes the first at or after the carrier
-that follows the last one picked, in increasing carrier number, wrapping from
-63 to 0. A pick is made while the current burst runs, so a burst takes 32
-cycles and the switch to another carrier at most 2 more. When the carrier
-picked is the one whose burst just ended, the burst simply continues and
-takes 32 cycles.
+The scheduler serves the eligible carrier with the earliest deadline. The
+deadline of a burst is the time at which its carrier's other half would fill
+at the rate at which this burst filled, so a fast carrier is served before
+slow carriers that filled at the same time.
+
+Time is counted in ticks of 32 cycles by a counter that starts at 0 when the
+functional logic leaves reset and wraps after 512 ticks. For each carrier:
+
+* when the first sample of a half is accepted, the current tick ``S`` is
+  recorded,
+* when the 32nd sample of a half is accepted at tick ``T``, and the carrier
+  has no other complete burst unclaimed, its deadline becomes
+  ``D = (T + min((T - S) mod 512, 127)) mod 512``,
+* when the carrier's other half is also complete and unclaimed (the FIFO
+  holds 64 samples), the deadline of the older burst is kept, and the
+  remaining burst inherits it once the older one is claimed.
+
+A deadline ``a`` is earlier than ``b`` when ``(a - b) mod 512`` is 256 or
+more. Among carriers with equal deadlines the scheduler takes the first at or
+after the carrier that follows the last one picked, in increasing carrier
+number, wrapping from 63 to 0. Deadlines are compared only among eligible
+carriers, and within the traffic contract every pending deadline lies within
+256 ticks of every other. A carrier slower than one sample in 512 cycles has
+a half that takes longer than the counter's period to fill, and its fill time
+is then taken modulo 512 ticks.
+
+The next burst is picked while the current one runs, at the earliest six
+cycles before the current burst's last sample is read, so that its context
+can be read and staged in time. A carrier that becomes eligible after the
+pick waits for the picked burst. The pick rests for two cycles after any claim
+or settings write, while the counts settle. When the carrier picked is the
+one whose burst just ended, the burst simply continues in place. A burst
+takes 32 cycles. A switch to another carrier costs nothing when the pick is
+made at least two cycles before the current burst's last read, and one cycle
+for each cycle that it is later.
 
 The order in which carriers are served is visible only in the interleaving
 of results. Each carrier's results are exactly determined by its own samples
@@ -591,9 +622,9 @@ Meeting requests
 
    * - Requests
      - Outcome
-   * - Sample write and burst completion, one carrier, one cycle
-     - Both take effect. The write sees the slots that the burst frees in the
-       same cycle, so a full FIFO accepts the sample.
+   * - Sample write and the read of a sample of the same carrier, one cycle
+     - The slot of the sample read is free from the next cycle on, so a full
+       FIFO accepts a sample in the cycle after its oldest sample is read.
    * - Settings write and a burst of the same carrier that is claimed,
        running or ending
      - The burst finishes on the old settings, its results leave, and its

@@ -88,19 +88,88 @@ Burst pipeline
 --------------
 
 A burst reads 32 samples from one bank, one per cycle. The scheduler picks
-the next carrier while the current burst runs and has its context read and
-staged before the last sample, so a switch to another carrier costs at most
-2 cycles and a burst at most 34. Full load is 32 samples every 36 cycles
-(8 in 9), which leaves 2 cycles in 36 for output stalls and coefficient
-writes. A carrier picked again straight after its own burst continues in
-place and takes 32 cycles.
+the next carrier at the earliest six cycles before the current burst's last
+read and has its context read and staged in time, so a switch to another
+carrier costs nothing when the pick is not delayed. A pick rests for two
+cycles after any claim or settings write, so the five cycles from position 26
+to 30 of the running burst leave room for one settings write without a gap.
+Full load is 32 samples every 36 cycles (8 in 9), which leaves 4 cycles in 36
+for output stalls and coefficient writes. A carrier picked again straight
+after its own burst continues in place.
 
-The scheduler keeps two counts per carrier. The stored count (0 to 64)
-decides when a FIFO is full. The unclaimed count drops by 32 when a burst is
-claimed and decides eligibility, so samples being read are never claimed
-twice. The eligible carrier with the most unclaimed samples is served first,
-so that a fast carrier is not held behind a row of slow ones that filled at
-the same time.
+FIFO counts and slot release
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The FIFO control keeps for each carrier the half at the head of its FIFO, the
+number of claimed bursts (0 to 2) and the unclaimed count (0 to 64). The
+scheduler reports the carrier of the burst being read and how many of its
+samples have been read so far, and the FIFO control subtracts that number for
+the carrier. The stored count that decides a drop is therefore
+
+.. math::
+
+   \mathit{stored} = 32 \cdot \mathit{claimed} + \mathit{unclaimed} - \mathit{read}
+
+and a slot is free from the cycle after its sample is read. The write slot
+stays ``{head ^ claimed[0] ^ unclaimed[5], unclaimed[4:0]}``, because the ring
+order of the slots does not change. A sample written into the half being read
+lands only in a slot already read, since the stored count stays below 64. The
+read count returns to 0 in the cycle in which the burst's completion lowers
+the claimed count, so the two never count the last slot twice. The bank write
+follows the acceptance by two edges and the read was sampled an edge before
+it, so a slot is never written and read in the same cycle.
+
+In release 1.1 a burst kept its 32 slots until its last read, so a carrier
+waiting behind other bursts had only its other 32 slots. With 16 carriers at
+one sample in 18 cycles that fill together and a 64-cycle stall, the last
+carrier picked waits 15 bursts and the stall, 544 cycles, and receives 30 more
+samples while its first 32 wait, then 2 more during its own burst before any
+slot is free: 64 stored and a drop (review row 40). With the release at each
+read, the carrier's stored count peaks when its burst starts and falls by one
+per cycle from then on.
+
+Deadline order
+^^^^^^^^^^^^^^
+
+The 1.1 rule served the carrier with the most unclaimed samples. Slow
+carriers that fill together keep gaining samples while they wait, so a fast
+carrier had to gather almost a full FIFO before it won (a carrier at a ninth
+of the beats among 63 slow ones dropped samples even with ``out_ready``
+high). The scheduler now serves the earliest deadline, where a burst's
+deadline is the time at which the other half of its FIFO would fill at the
+rate at which this half filled. The rule needs no rate setting, since the
+fill time of the half is measured.
+
+A 14-bit counter runs on ``clk`` from the core reset, and its bits 13:5 are
+the tick (32 cycles). The FIFO control records, for each carrier, the tick of
+the first sample of the filling half and the deadline of the oldest unclaimed
+burst, both 9 bits, in registers on the FIFO branch clock that are written
+only by that carrier's accepted samples. The fill time is capped at 127 ticks
+(4,064 cycles), so a carrier slower than one sample in 131 cycles is treated
+as one of that rate. A cap too low would make slow carriers look urgent and
+push fast ones back; at 127 ticks the cap lies above every carrier whose rate
+matters to the fill of another.
+
+The pick compares keys of eligibility, deadline and a round-robin bit through
+the same two-stage tree as before: eight groups of eight reduced and
+registered, then the eight group winners. Two deadlines are compared by the
+sign of their 9-bit difference, which orders every pair within 256 ticks
+(8,192 cycles). Within the contract a burst waits at most about 2,300 cycles
+and its deadline lies at most 4,064 cycles ahead, so every pending pair is in
+range.
+
+Requests under the new rules:
+
+* A settings write discards the unclaimed samples. Bursts already claimed run
+  to their end and free their slots at each read as usual. The next sample
+  starts a new half with a new start tick, and the carrier's deadline is
+  rewritten before it can be eligible again, because eligibility needs a
+  completed half.
+* A BIST start holds the functional logic in reset. The counts, the ticks,
+  the deadlines and the tick counter are cleared, and every carrier starts
+  empty and disabled after BIST, as in 1.1.
+* A reset in mid-burst clears the same state. The read count is cleared with
+  the scheduler, so no slot is freed twice.
 
 For each sample the NCO adds its step to the output-time accumulator in one
 cycle (a 24-bit add and select). When an output instant falls before the
