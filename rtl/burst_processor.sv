@@ -13,11 +13,14 @@ module burst_processor #(
 
   // FIFO counters
   input  logic [64*7-1:0]                unclaimed_counts,
+  input  logic [64*9-1:0]                deadlines,
   input  logic [63:0]                    claim_half,
   output logic                           claim_valid,
   output logic [5:0]                     claim_carrier,
   output logic                           complete_valid,
   output logic [5:0]                     complete_carrier,
+  output logic [5:0]                     free_carrier,
+  output logic [4:0]                     free_count,
 
   // FIFO bank reads
   output logic [7:0]                     bank_read_enable,
@@ -153,11 +156,14 @@ module burst_processor #(
     .pipeline_busy    (pipeline_busy),
     .retire_drained   (token_restore[CORRECTION]),
     .unclaimed_counts (unclaimed_counts),
+    .deadlines        (deadlines),
     .claim_half       (claim_half),
     .claim_valid      (claim_valid),
     .claim_carrier    (claim_carrier),
     .complete_valid   (complete_valid),
     .complete_carrier (complete_carrier),
+    .free_carrier     (free_carrier),
+    .free_count       (free_count),
     .bank_read_enable (bank_read_enable),
     .bank_read_address(bank_read_address),
     .read_valid       (read_valid),

@@ -2,6 +2,7 @@
 
 module fifo_control (
   input  logic           clk,
+  input  logic           write_clk,
   input  logic           rst_n,
 
   input  logic           sample_valid,
@@ -12,10 +13,13 @@ module fifo_control (
   input  logic [5:0]     claim_carrier,
   input  logic           complete_valid,
   input  logic [5:0]     complete_carrier,
+  input  logic [5:0]     free_carrier,
+  input  logic [4:0]     free_count,
   input  logic           settings_valid,
   input  logic [5:0]     settings_carrier,
 
   output logic [64*7-1:0] unclaimed_counts,
+  output logic [64*9-1:0] deadlines,
   output logic [63:0]    claim_half,
   output logic [63:0]    drop,
 
@@ -25,13 +29,20 @@ module fifo_control (
 );
 
   // Each carrier keeps its FIFO as two halves of 32 slots. claimed_q counts
-  // the whole groups taken by bursts (0 to 2), so the stored count is
-  // 32 * claimed_q + unclaimed_q and need not be kept.
+  // the whole groups taken by bursts (0 to 2). A slot is free once its sample
+  // is read, so the stored count is 32 * claimed_q + unclaimed_q less the
+  // reads of the burst in progress, and need not be kept.
+  localparam logic [8:0] SPAN_LIMIT = 9'd127;
+
+  logic [13:0] time_q;
+  logic [8:0]  tick;
   logic        head_q [64];
   logic [1:0]  claimed_q [64];
   logic [6:0]  unclaimed_q [64];
   logic        enabled_q [64];
   logic        drop_q [64];
+  logic [8:0]  start_q [64];
+  logic [8:0]  deadline_q [64];
 
   logic        claim_hit;
   logic        complete_hit;
@@ -43,9 +54,25 @@ module fifo_control (
   logic        head_seen;
   logic [1:0]  claimed_seen;
   logic [6:0]  unclaimed_seen;
-  logic [6:0]  stored;
+  logic [7:0]  stored;
+  logic [4:0]  read_done;
   logic        accept;
   logic [5:0]  slot;
+  logic        half_start;
+  logic        half_full;
+  logic [8:0]  span;
+  logic [8:0]  deadline;
+
+  // count cycles from reset, one tick every 32
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_q <= '0;
+    end else begin
+      time_q <= time_q + 14'd1;
+    end
+  end
+
+  assign tick = time_q[13:5];
 
   // look up the sample's carrier
   assign head      = head_q[sample_carrier];
@@ -68,9 +95,18 @@ module fifo_control (
     end
   end
 
-  assign stored = {claimed_seen, 5'b00000} + unclaimed_seen;
-  assign accept = sample_valid & (enabled | settings_hit) & (stored != 7'd64);
-  assign slot   = {head_seen ^ claimed_seen[0] ^ unclaimed_seen[5], unclaimed_seen[4:0]};
+  // The read count falls to 0 in the cycle of the completion, so the last
+  // slot of a burst is never freed twice.
+  assign read_done = (free_carrier == sample_carrier) ? free_count : 5'd0;
+  assign stored    = {1'b0, claimed_seen, 5'b00000} + {1'b0, unclaimed_seen} - {3'b000, read_done};
+  assign accept    = sample_valid & (enabled | settings_hit) & (stored < 8'd64);
+  assign slot      = {head_seen ^ claimed_seen[0] ^ unclaimed_seen[5], unclaimed_seen[4:0]};
+
+  // stamp the first sample of a half, and give a full half its deadline
+  assign half_start = accept & (unclaimed_seen[4:0] == 5'd0);
+  assign half_full  = accept & (unclaimed_seen[5:0] == 6'd31);
+  assign span       = tick - start_q[sample_carrier];
+  assign deadline   = tick + ((span > SPAN_LIMIT) ? SPAN_LIMIT : span);
 
   // update every carrier's counters
   for (genvar c = 0; c < 64; c++) begin : g_carrier
@@ -92,7 +128,7 @@ module fifo_control (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge write_clk or negedge rst_n) begin
       if (!rst_n) begin
         head_q[c]      <= 1'b0;
         claimed_q[c]   <= '0;
@@ -108,7 +144,22 @@ module fifo_control (
       end
     end
 
+    always_ff @(posedge write_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_q[c]    <= '0;
+        deadline_q[c] <= '0;
+      end else begin
+        if (sample_c && half_start) begin
+          start_q[c] <= tick;
+        end
+        if (sample_c && half_full) begin
+          deadline_q[c] <= deadline;
+        end
+      end
+    end
+
     assign unclaimed_counts[7*c +: 7] = unclaimed_q[c];
+    assign deadlines[9*c +: 9]        = deadline_q[c];
     assign claim_half[c]              = head_q[c] ^ claimed_q[c][0];
     assign drop[c]                    = drop_q[c];
   end

@@ -73,12 +73,15 @@ module kottayam_str #(
 
   // FIFO control and banks
   logic [64*7-1:0] unclaimed_counts;
+  logic [64*9-1:0] deadlines;
   logic [63:0]     claim_half;
   logic [63:0]     drop;
   logic            claim_valid;
   logic [5:0]      claim_carrier;
   logic            complete_valid;
   logic [5:0]      complete_carrier;
+  logic [5:0]      free_carrier;
+  logic [4:0]      free_count;
   logic [7:0]      write_select;
   logic [8:0]      write_address;
   logic [23:0]     write_data;
@@ -221,7 +224,8 @@ module kottayam_str #(
   );
 
   fifo_control u_fifo_control (
-    .clk             (fifo_clk),
+    .clk             (clk),
+    .write_clk       (fifo_clk),
     .rst_n           (core_reset_n),
     .sample_valid    (sample_valid),
     .sample_carrier  (beat_carrier),
@@ -230,9 +234,12 @@ module kottayam_str #(
     .claim_carrier   (claim_carrier),
     .complete_valid  (complete_valid),
     .complete_carrier(complete_carrier),
+    .free_carrier    (free_carrier),
+    .free_count      (free_count),
     .settings_valid  (settings_valid),
     .settings_carrier(settings_carrier),
     .unclaimed_counts(unclaimed_counts),
+    .deadlines       (deadlines),
     .claim_half      (claim_half),
     .drop            (drop),
     .write_select    (write_select),
@@ -281,11 +288,14 @@ module kottayam_str #(
     .test_reset_n         (test_reset_n),
     .scan_en              (scan_en),
     .unclaimed_counts     (unclaimed_counts),
+    .deadlines            (deadlines),
     .claim_half           (claim_half),
     .claim_valid          (claim_valid),
     .claim_carrier        (claim_carrier),
     .complete_valid       (complete_valid),
     .complete_carrier     (complete_carrier),
+    .free_carrier         (free_carrier),
+    .free_count           (free_count),
     .bank_read_enable     (bank_read_enable),
     .bank_read_address    (bank_read_address),
     .bank_read_data       (bank_read_data),

@@ -11,11 +11,14 @@ module scheduler (
 
   // FIFO counters
   input  logic [64*7-1:0]  unclaimed_counts,
+  input  logic [64*9-1:0]  deadlines,
   input  logic [63:0]      claim_half,
   output logic             claim_valid,
   output logic [5:0]       claim_carrier,
   output logic             complete_valid,
   output logic [5:0]       complete_carrier,
+  output logic [5:0]       free_carrier,
+  output logic [4:0]       free_count,
 
   // bank reads
   output logic [7:0]       bank_read_enable,
@@ -45,10 +48,10 @@ module scheduler (
   output logic [4:0]       context_ki_shift
 );
 
-  localparam logic [4:0] CLAIM_POSITION = 5'd20;
+  localparam logic [4:0] CLAIM_POSITION = 5'd26;
 
   // pick state
-  logic [7:0]  group_key_q [8];
+  logic [10:0] group_key_q [8];
   logic [2:0]  group_lane_q [8];
   logic [1:0]  settle_q;
   logic [5:0]  last_pick_q;
@@ -85,8 +88,8 @@ module scheduler (
   logic        issue_epoch_token_q;
 
   logic        claim_now;
-  logic [7:0]  carrier_key [64];
-  logic [7:0]  group_key [8];
+  logic [10:0] carrier_key [64];
+  logic [10:0] group_key [8];
   logic [2:0]  group_lane [8];
   logic        winner_valid;
   logic [5:0]  winner;
@@ -98,26 +101,39 @@ module scheduler (
   logic        settings_hit_next;
   logic        settings_hit_retire;
 
-  // Ties go to the lowest carrier above the last pick, then to the lowest
-  // carrier overall, which is the round-robin order from the last pick. A
-  // carrier without a full unclaimed burst gets key 0.
+  // A key is {eligible, deadline, above the last pick}. Deadlines compare by
+  // the sign of their 9-bit difference, which orders any two within 256
+  // ticks. Ties go to the lowest carrier above the last pick, then to the
+  // lowest carrier overall, which is the round-robin order from the last pick.
+  function automatic logic better(logic [10:0] key_a, logic [10:0] key_b);
+    logic [8:0] difference;
+    difference = key_a[9:1] - key_b[9:1];
+    if (key_a[10] != key_b[10]) begin
+      return key_a[10];
+    end else if (difference != 9'd0) begin
+      return key_a[10] & difference[8];
+    end else begin
+      return key_a[10] & key_a[0] & !key_b[0];
+    end
+  endfunction
+
   always_comb begin
     for (int c = 0; c < 64; c++) begin
       logic [6:0] count;
       count = unclaimed_counts[7*c +: 7];
-      carrier_key[c] = (count[6:5] != 2'b00) ? {count, (6'(c) > last_pick_q)} : 8'd0;
+      carrier_key[c] = {(count[6:5] != 2'b00), deadlines[9*c +: 9], (6'(c) > last_pick_q)};
     end
   end
 
   // reduce each group of eight, the lower carrier wins equal keys
   always_comb begin
     for (int g = 0; g < 8; g++) begin
-      logic [7:0] key_1 [4];
-      logic [2:0] lane_1 [4];
-      logic [7:0] key_2 [2];
-      logic [2:0] lane_2 [2];
+      logic [10:0] key_1 [4];
+      logic [2:0]  lane_1 [4];
+      logic [10:0] key_2 [2];
+      logic [2:0]  lane_2 [2];
       for (int k = 0; k < 4; k++) begin
-        if (carrier_key[8*g+2*k+1] > carrier_key[8*g+2*k]) begin
+        if (better(carrier_key[8*g+2*k+1], carrier_key[8*g+2*k])) begin
           key_1[k] = carrier_key[8*g+2*k+1];
           lane_1[k] = 3'(2*k+1);
         end else begin
@@ -126,7 +142,7 @@ module scheduler (
         end
       end
       for (int k = 0; k < 2; k++) begin
-        if (key_1[2*k+1] > key_1[2*k]) begin
+        if (better(key_1[2*k+1], key_1[2*k])) begin
           key_2[k] = key_1[2*k+1];
           lane_2[k] = lane_1[2*k+1];
         end else begin
@@ -134,7 +150,7 @@ module scheduler (
           lane_2[k] = lane_1[2*k];
         end
       end
-      if (key_2[1] > key_2[0]) begin
+      if (better(key_2[1], key_2[0])) begin
         group_key[g] = key_2[1];
         group_lane[g] = lane_2[1];
       end else begin
@@ -160,12 +176,12 @@ module scheduler (
 
   // reduce the eight groups
   always_comb begin
-    logic [7:0] key_1 [4];
-    logic [5:0] carrier_1 [4];
-    logic [7:0] key_2 [2];
-    logic [5:0] carrier_2 [2];
+    logic [10:0] key_1 [4];
+    logic [5:0]  carrier_1 [4];
+    logic [10:0] key_2 [2];
+    logic [5:0]  carrier_2 [2];
     for (int k = 0; k < 4; k++) begin
-      if (group_key_q[2*k+1] > group_key_q[2*k]) begin
+      if (better(group_key_q[2*k+1], group_key_q[2*k])) begin
         key_1[k] = group_key_q[2*k+1];
         carrier_1[k] = {3'(2*k+1), group_lane_q[2*k+1]};
       end else begin
@@ -174,7 +190,7 @@ module scheduler (
       end
     end
     for (int k = 0; k < 2; k++) begin
-      if (key_1[2*k+1] > key_1[2*k]) begin
+      if (better(key_1[2*k+1], key_1[2*k])) begin
         key_2[k] = key_1[2*k+1];
         carrier_2[k] = carrier_1[2*k+1];
       end else begin
@@ -182,11 +198,11 @@ module scheduler (
         carrier_2[k] = carrier_1[2*k];
       end
     end
-    if (key_2[1] > key_2[0]) begin
-      winner_valid = (key_2[1] != 8'd0);
+    if (better(key_2[1], key_2[0])) begin
+      winner_valid = key_2[1][10];
       winner = carrier_2[1];
     end else begin
-      winner_valid = (key_2[0] != 8'd0);
+      winner_valid = key_2[0][10];
       winner = carrier_2[0];
     end
   end
@@ -398,14 +414,21 @@ module scheduler (
     end
   end
 
-  // free the slots once the last sample of the burst is read
+  // Free each slot after its read. The last read completes the burst
+  // instead, which frees its whole group and clears the count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       complete_valid <= 1'b0;
       complete_carrier <= '0;
+      free_carrier <= '0;
+      free_count <= '0;
     end else begin
       complete_valid <= advance & issue_valid_q & (issue_position_q == 5'd31);
       complete_carrier <= issue_carrier_q;
+      if (advance && issue_valid_q) begin
+        free_carrier <= issue_carrier_q;
+        free_count <= issue_position_q + 5'd1;
+      end
     end
   end
 
