@@ -336,17 +336,78 @@ package str_model_pkg;
     return (tap << 20) | (value & 'hFFFF);
   endfunction
 
-  // Scheduler pick rule: most unclaimed samples, round-robin among equals
+  // Scheduler pick rule: earliest deadline, round-robin among equals
+
+  localparam int TICK_CYCLES = 32;
+  localparam int TICK_PERIOD = 512;
+  localparam int FILL_CAP_TICKS = 127;
+
+  function automatic int tick_wrap(int value);
+    return ((value % TICK_PERIOD) + TICK_PERIOD) % TICK_PERIOD;
+  endfunction
+
+  function automatic bit earlier_deadline(int a, int b);
+    return tick_wrap(a - b) >= TICK_PERIOD / 2;
+  endfunction
 
   class str_pick_rule;
-    int unclaimed[CARRIERS];
+    int origin;
+    int filling[CARRIERS];
+    int start_tick[CARRIERS];
+    int waiting[CARRIERS];
+    int deadline[CARRIERS];
 
-    function void set(int carrier, int count);
-      unclaimed[carrier] = count;
+    // origin is the cycle at which the tick counter reads 0
+    function new(int origin = 0);
+      this.origin = origin;
+    endfunction
+
+    function str_pick_rule copy();
+      copy = new this;
+    endfunction
+
+    function int tick(int cycle);
+      int elapsed;
+      elapsed = cycle - origin;
+      if (elapsed < 0)
+        return tick_wrap((elapsed - TICK_CYCLES + 1) / TICK_CYCLES);
+      return tick_wrap(elapsed / TICK_CYCLES);
+    endfunction
+
+    // An accepted sample. The 32nd of a half sets the deadline only when no
+    // older burst of the carrier waits, whose deadline the new burst inherits.
+    function void sample(int carrier, int cycle);
+      int now;
+      int fill;
+      now = tick(cycle);
+      if (filling[carrier] == 0)
+        start_tick[carrier] = now;
+      filling[carrier]++;
+      if (filling[carrier] == BURST) begin
+        fill = tick_wrap(now - start_tick[carrier]);
+        if (fill > FILL_CAP_TICKS)
+          fill = FILL_CAP_TICKS;
+        if (waiting[carrier] == 0)
+          deadline[carrier] = tick_wrap(now + fill);
+        waiting[carrier]++;
+        filling[carrier] = 0;
+      end
     endfunction
 
     function void claim(int carrier);
-      unclaimed[carrier] -= BURST;
+      waiting[carrier]--;
+    endfunction
+
+    // A settings write discards the samples that no burst has claimed.
+    function void discard(int carrier);
+      filling[carrier] = 0;
+      waiting[carrier] = 0;
+    endfunction
+
+    function int eligible();
+      eligible = 0;
+      for (int c = 0; c < CARRIERS; c++)
+        eligible += waiting[c];
     endfunction
 
     function int pick(int last_pick);
@@ -355,7 +416,7 @@ package str_model_pkg;
       best = -1;
       for (int offset = 0; offset < CARRIERS; offset++) begin
         c = (last_pick + 1 + offset) % CARRIERS;
-        if (unclaimed[c] >= BURST && (best < 0 || unclaimed[c] > unclaimed[best]))
+        if (waiting[c] > 0 && (best < 0 || earlier_deadline(deadline[c], deadline[best])))
           best = c;
       end
       return best;
@@ -806,6 +867,20 @@ package str_model_pkg;
         total += owed;
       end
       return total;
+    endfunction
+
+    // Sample of the carrier's last checked result within its epoch, or -1
+    // while the open outcomes disagree on it
+    function int result_sample(int carrier);
+      str_carrier_checker own;
+      own = checkers[carrier];
+      if (own.failed || own.hypotheses.size() == 0)
+        return -1;
+      foreach (own.hypotheses[k])
+        if (own.hypotheses[k].epoch != own.hypotheses[0].epoch
+            || own.hypotheses[k].position != own.hypotheses[0].position)
+          return -1;
+      return own.hypotheses[0].position - 1;
     endfunction
 
     // Samples of a carrier that no whole burst holds yet

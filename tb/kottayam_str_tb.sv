@@ -127,6 +127,7 @@ module kottayam_str_tb;
   bit accepting = 0;
   bit pace = 1;
   int samples_sent[CARRIERS];
+  int sample_cycles[CARRIERS][$];
 
   function automatic void report_beat(bit config_beat, int index, int payload, int edge_cycle);
     if (!accepting)
@@ -136,6 +137,7 @@ module kottayam_str_tb;
     else begin
       board.sample_beat(edge_cycle, index, (payload >> 12) & 'hFFF, payload & 'hFFF);
       samples_sent[index]++;
+      sample_cycles[index].push_back(edge_cycle);
     end
   endfunction
 
@@ -185,6 +187,7 @@ module kottayam_str_tb;
 
   ready_mode_t ready_mode = READY_HIGH;
   int ready_phase = 0;
+  int ready_low_length = 64;
   int ready_random_low = 0;
   bit checking = 0;
   bit protocol_check = 0;
@@ -198,6 +201,9 @@ module kottayam_str_tb;
   bit run_logging = 0;
   int run_cycles[$];
   int run_carriers[$];
+  int run_first_sample[$];
+  int run_last_sample[$];
+  int origin_cycle = 0;
   event run_started;
   event run_ended;
   int run_started_carrier;
@@ -206,6 +212,7 @@ module kottayam_str_tb;
   result_t captured[$];
   bit ready_history[2304];
   int low_in_window = 0;
+  int most_low_in_window = 0;
   bit bist_hold = 0;
   int bist_hold_from = 0;
 
@@ -223,7 +230,7 @@ module kottayam_str_tb;
       READY_HIGH: out_ready = 1;
       READY_LOW: out_ready = 0;
       READY_TOGGLE: out_ready = edge_cycle[0];
-      READY_CONTRACT: out_ready = !((edge_cycle - ready_phase) % 2304 < 64 && edge_cycle >= ready_phase);
+      READY_CONTRACT: out_ready = !((edge_cycle - ready_phase) % 2304 < ready_low_length && edge_cycle >= ready_phase);
       READY_RANDOM: begin
         // random stalls, never more than 64 low cycles in any 2,304
         if (ready_random_low == 0 && $urandom_range(0, 99) < 2)
@@ -236,6 +243,8 @@ module kottayam_str_tb;
     endcase
     low_in_window += !out_ready - ready_history[edge_cycle % 2304];
     ready_history[edge_cycle % 2304] = !out_ready;
+    if (low_in_window > most_low_in_window)
+      most_low_in_window = low_in_window;
   end
 
   always @(posedge clk) begin : monitor
@@ -248,8 +257,10 @@ module kottayam_str_tb;
       edges_after_reset = 0;
     end else if (in_reset) begin
       edges_after_reset++;
-      if (edges_after_reset > 2)
+      if (edges_after_reset > 2) begin
         in_reset = 0;
+        origin_cycle = cycle;
+      end
     end
 
     // out_valid stays low in reset and for two edges after it
@@ -304,6 +315,13 @@ module kottayam_str_tb;
         end
         if (!board.result(cycle, out_carrier, out_midpoint, out_i, out_q))
           fail(board.failure);
+        if (run_logging && run_carriers.size() > 0) begin
+          if (run_first_sample.size() < run_carriers.size())
+            run_first_sample.push_back(board.result_sample(out_carrier));
+          if (run_last_sample.size() < run_carriers.size())
+            run_last_sample.push_back(-1);
+          run_last_sample[$] = board.result_sample(out_carrier);
+        end
         if (int'(out_carrier) == capture_carrier) begin
           got.midpoint = out_midpoint;
           got.i = int'($signed(out_i));
@@ -653,6 +671,12 @@ module kottayam_str_tb;
     test_mode = 0;
     accepting = 0;
     checking = 0;
+    board.core_reset();
+    port_carrier = -1;
+    foreach (sample_cycles[c]) begin
+      sample_cycles[c].delete();
+      samples_sent[c] = 0;
+    end
     repeat (6)
       @(posedge clk);
     checking = 1;
@@ -702,19 +726,143 @@ module kottayam_str_tb;
     return ((from + frame) / frame) * frame;
   endfunction
 
-  // Check the carriers of logged runs from the third on against the pick rule,
-  // given the unclaimed counts before the first pick. The first two picks may
-  // have been made before all samples arrived.
-  function automatic void check_pick_order(str_pick_rule rule, int runs);
-    int expected;
-    rule.claim(run_carriers[0]);
-    rule.claim(run_carriers[1]);
-    for (int k = 2; k < runs; k++) begin
-      expected = rule.pick(run_carriers[k - 1]);
-      if (run_carriers[k] != expected)
-        fail($sformatf("burst %0d went to carrier %0d, the pick rule gives %0d", k, run_carriers[k], expected));
-      rule.claim(run_carriers[k]);
+  // Start logging the runs of results at the port.
+  task automatic start_run_log();
+    run_cycles.delete();
+    run_carriers.delete();
+    run_first_sample.delete();
+    run_last_sample.delete();
+    port_carrier = -1;
+    run_logging = 1;
+  endtask
+
+  // Picks seen at the port. A carrier picked again straight after its own
+  // burst continues in place, so a run stands for every burst that its
+  // results came from.
+  function automatic void seen_picks(ref int picks[$]);
+    int bursts;
+    picks.delete();
+    foreach (run_carriers[k]) begin
+      bursts = 1;
+      if (k >= run_first_sample.size() || run_first_sample[k] < 0 || run_last_sample[k] < 0)
+        fail($sformatf("run %0d of carrier %0d: the samples of its results are not known", k, run_carriers[k]));
+      else
+        bursts = run_last_sample[k] / BURST - run_first_sample[k] / BURST + 1;
+      repeat (bursts)
+        picks.push_back(run_carriers[k]);
     end
+  endfunction
+
+  // Offsets, in cycles, of the scheduler's tick counter from the bench's
+  // count, which starts at the first edge that takes a beat. The
+  // specification leaves the latency of the input stage open.
+  localparam int ORIGIN_SLACK = 4;
+
+  // Replay the recorded samples of some carriers in a pick rule with the
+  // given tick origin. Each of the first given picks is claimed as soon as
+  // its carrier has a burst when its bit in early is set, else after the
+  // last sample.
+  function automatic str_pick_rule replay_samples(int carriers[$], int origin, int picks[$], int given, int early);
+    str_pick_rule rule;
+    int soon[CARRIERS];
+    int late[CARRIERS];
+    int c;
+    rule = new(origin);
+    for (int k = 0; k < given; k++)
+      if (early[k])
+        soon[picks[k]]++;
+      else
+        late[picks[k]]++;
+    foreach (carriers[n]) begin
+      c = carriers[n];
+      foreach (sample_cycles[c][k]) begin
+        rule.sample(c, sample_cycles[c][k]);
+        if (soon[c] > 0 && rule.waiting[c] > 0) begin
+          rule.claim(c);
+          soon[c]--;
+        end
+      end
+      late[c] += soon[c];
+      repeat (late[c])
+        rule.claim(c);
+    end
+    return rule;
+  endfunction
+
+  // Follow the picks after the given ones, and return how many of them the
+  // rule gives, with the first difference in detail.
+  function automatic int follow_picks(str_pick_rule rule, int picks[$], int given, bit drained, output string detail);
+    int expected;
+    int last;
+    detail = "";
+    last = picks[given - 1];
+    for (int k = given; k < picks.size(); k++) begin
+      expected = rule.pick(last);
+      if (expected != picks[k]) begin
+        detail = $sformatf("burst %0d went to carrier %0d, the pick rule gives %0d (deadline %0d against %0d)",
+                           k, picks[k], expected, rule.deadline[picks[k]], expected < 0 ? -1 : rule.deadline[expected]);
+        return k - given;
+      end
+      rule.claim(expected);
+      last = expected;
+    end
+    if (drained && rule.eligible() > 0) begin
+      detail = $sformatf("%0d bursts that the pick rule holds eligible were never served, first of carrier %0d",
+                         rule.eligible(), rule.pick(last));
+      return picks.size() - given - 1;
+    end
+    return picks.size() - given;
+  endfunction
+
+  // Check the bursts of the logged runs after the first given ones against
+  // the pick rule, with the samples recorded for the carriers. The first picks
+  // may have been made while samples still arrived. The order must follow
+  // the rule at one tick origin in the slack at least, or at every one when
+  // every_origin is set, for a case built with margins to the tick edges.
+  function automatic void check_pick_order(string where, int carriers[$], int given, bit drained, bit every_origin);
+    int picks[$];
+    str_pick_rule rule;
+    string detail;
+    string closest;
+    string origins;
+    int followed;
+    int most;
+    int worlds;
+    int matched;
+    int listed;
+    seen_picks(picks);
+    if (picks.size() <= given) begin
+      fail($sformatf("%s: %0d bursts seen, too few to check the pick order", where, picks.size()));
+      return;
+    end
+    most = -1;
+    worlds = 0;
+    matched = 0;
+    origins = "";
+    listed = ORIGIN_SLACK + 1;
+    for (int shift = -ORIGIN_SLACK; shift <= ORIGIN_SLACK; shift++)
+      for (int early = 0; early < (1 << given); early++) begin
+        rule = replay_samples(carriers, origin_cycle + shift, picks, given, early);
+        followed = follow_picks(rule, picks, given, drained, detail);
+        worlds++;
+        if (detail == "") begin
+          matched++;
+          if (shift != listed)
+            origins = {origins, $sformatf(" %0d", shift)};
+          listed = shift;
+        end else if (followed > most) begin
+          most = followed;
+          closest = $sformatf("tick origin %0d: %s", shift, detail);
+        end
+      end
+    if (matched == 0)
+      fail($sformatf("%s: no tick origin within %0d cycles gives the pick order; closest, %s",
+                     where, ORIGIN_SLACK, closest));
+    else if (every_origin && matched != worlds)
+      fail($sformatf("%s: the pick order follows the rule at tick origins%s only; otherwise %s",
+                     where, origins, closest));
+    else
+      $display("%s: %0d bursts follow the deadline order at tick origins%s", where, picks.size() - given, origins);
   endfunction
 
   task automatic print_summary();
@@ -728,7 +876,27 @@ module kottayam_str_tb;
     print_summary();
     if (board.results_checked == 0 && test_name != "idle")
       fail("no result was checked");
-    finish_bench();
+  endtask
+
+  // Bring the bench back to its start for the next test of a run. The
+  // coefficient versions stay, as the rows do in the design.
+  task automatic restart_bench();
+    stim.stop_all();
+    stim.queue.delete();
+    stim.default_data();
+    ready_mode = READY_HIGH;
+    ready_low_length = 64;
+    most_low_in_window = 0;
+    pace = 1;
+    driver_manual = 0;
+    run_logging = 0;
+    capture_carrier = -1;
+    captured.delete();
+    results_seen = 0;
+    clk_stopped = 0;
+    board.samples_accepted = 0;
+    board.samples_dropped = 0;
+    board.results_checked = 0;
   endtask
 
   // ---------------------------------------------------------------------
@@ -737,8 +905,8 @@ module kottayam_str_tb;
   // Full load: fill with out_ready low, time the bursts, then hold 8 in 9
   task automatic test_workload();
     int base;
-    int start;
-    str_pick_rule rule;
+    int all_carriers[$];
+    int bursts;
     real mean;
     int figure;
 
@@ -754,39 +922,39 @@ module kottayam_str_tb;
     wait_streams(FIFO_DEPTH * 72 + 500);
     wait_cycles(100);
 
-    // release and time the starts of the runs
-    run_cycles.delete();
-    run_carriers.delete();
-    run_logging = 1;
-    port_carrier = -1;
+    // Release, time the starts of the runs and let every FIFO empty. A
+    // carrier whose deadline comes late still holds 64 samples when others
+    // have had both their bursts, so the full load waits for the drain.
+    start_run_log();
     ready_mode = READY_HIGH;
-    start = cycle;
-    while (run_cycles.size() < CARRIERS + 2 && cycle - start < 6000)
-      @(posedge clk);
+    drain(3 * CARRIERS * 2 * BURST);
+
+    if (run_cycles.size() < CARRIERS + 2)
+      fail($sformatf("only %0d runs seen after the release", run_cycles.size()));
+    else begin
+      // a run of a carrier picked again in place holds more than one burst
+      bursts = 0;
+      for (int k = 1; k <= CARRIERS; k++)
+        bursts += run_last_sample[k] / BURST - run_first_sample[k] / BURST + 1;
+      mean = real'(run_cycles[CARRIERS + 1] - run_cycles[1]) / real'(bursts);
+      figure = $rtoi(mean + 0.5);
+      $display("workload: %0d bursts from cycle %0d to %0d, mean %0.2f cycles per burst",
+               bursts, run_cycles[1], run_cycles[CARRIERS + 1], mean);
+      $display("FIGURE burst_cycles %0d", figure);
+      if (mean > 36.0)
+        fail($sformatf("mean burst time %0.2f cycles exceeds 36", mean));
+
+      // check the pick order of every burst, while no sample arrives
+      for (int c = 0; c < carrier_count; c++)
+        all_carriers.push_back(c);
+      check_pick_order("workload", all_carriers, 2, 1, 0);
+    end
+    run_logging = 0;
 
     // hold the full load for the power window
     base = next_frame(cycle, 72);
     for (int c = 0; c < carrier_count; c++)
       stim.start(c, 72.0, base + aligned_slot(c), -1);
-
-    if (run_cycles.size() < CARRIERS + 2)
-      fail($sformatf("only %0d bursts seen after the release", run_cycles.size()));
-    else begin
-      mean = real'(run_cycles[CARRIERS + 1] - run_cycles[1]) / real'(CARRIERS);
-      figure = $rtoi(mean + 0.5);
-      $display("workload: %0d bursts from cycle %0d to %0d, mean %0.2f cycles per burst",
-               CARRIERS, run_cycles[1], run_cycles[CARRIERS + 1], mean);
-      $display("FIGURE burst_cycles %0d", figure);
-      if (mean > 36.0)
-        fail($sformatf("mean burst time %0.2f cycles exceeds 36", mean));
-
-      // check the pick order while no sample arrives
-      rule = new();
-      for (int c = 0; c < carrier_count; c++)
-        rule.set(c, FIFO_DEPTH);
-      check_pick_order(rule, CARRIERS + 2);
-    end
-    run_logging = 0;
 
     wait_cycles(2304);
     $display("FIGURE power_start_ns %0d", int'($realtime));
@@ -1194,12 +1362,23 @@ module kottayam_str_tb;
     finish_test();
   endtask
 
+  // Start one half of a carrier with its first sample in the middle of tick
+  // zero + first and its 32nd in the middle of tick zero + last.
+  function automatic void start_half(int carrier, int zero, int first, int last);
+    int from;
+    from = origin_cycle + TICK_CYCLES * (zero + first) + TICK_CYCLES / 2;
+    stim.start(carrier, real'(TICK_CYCLES * (last - first)) / real'(BURST - 1), from, BURST);
+  endfunction
+
   // out_ready toggling, long stalls, pick order and the contract stall
   task automatic test_stall();
     int carriers[16] = '{0, 9, 18, 27, 36, 45, 54, 63, 4, 13, 22, 31, 32, 41, 50, 59};
     int order_carriers[10] = '{1, 2, 3, 5, 6, 7, 8, 10, 11, 12};
     int counts[10] = '{32, 40, 33, 56, 48, 63, 36, 32, 40, 40};
-    str_pick_rule rule;
+    int counted[$];
+    int timed[$] = '{14, 15, 16, 17, 19, 23, 24, 25, 26};
+    int picks[$];
+    int zero;
     int base;
     int start;
 
@@ -1237,22 +1416,60 @@ module kottayam_str_tb;
         wait_cycles(100);
     end
     wait_cycles(50);
-    run_cycles.delete();
-    run_carriers.delete();
-    run_logging = 1;
-    port_carrier = -1;
+    start_run_log();
     ready_mode = READY_HIGH;
     drain(5000);
     run_logging = 0;
-    if (run_carriers.size() != 10)
-      fail($sformatf("%0d bursts seen in the pick order check, expected 10", run_carriers.size()));
+    seen_picks(picks);
+    if (picks.size() != 10)
+      fail($sformatf("%0d bursts seen in the pick order check, expected 10", picks.size()));
     else begin
-      rule = new();
-      for (int k = 0; k < 10; k++)
-        rule.set(order_carriers[k], counts[k]);
+      foreach (order_carriers[k])
+        counted.push_back(order_carriers[k]);
       if (run_carriers[0] != 1)
         fail($sformatf("first burst went to carrier %0d, expected 1", run_carriers[0]));
-      check_pick_order(rule, 10);
+      check_pick_order("stall: prepared counts", counted, 2, 1, 0);
+    end
+
+    // Pick order from prepared deadlines. Carrier 14 takes the first burst
+    // alone, and its minimum step fills the skid buffer within a few reads, so
+    // that no other pick is made before out_ready rises. The others fill at
+    // their own rates with every first and last sample of a half in the
+    // middle of a tick, around the wrap of the tick counter.
+    $display("stall: pick order from prepared deadlines");
+    zero = (cycle - origin_cycle) / TICK_CYCLES + 8;
+    while (zero % TICK_PERIOD < 218 || zero % TICK_PERIOD > 234)
+      zero++;
+    stim.queue_settings(14, STEP_MIN, 9, 15);
+    wait_queue();
+    ready_mode = READY_LOW;
+    while (cycle < origin_cycle + TICK_CYCLES * (zero - 4))
+      @(posedge clk);
+    stim.start(14, 1.0, cycle + 2, BURST);
+    start_half(15, zero, 260, 264);
+    start_half(16, zero, 60, 200);
+    start_half(17, zero, 130, 230);
+    start_half(19, zero, 150, 225);
+    start_half(23, zero, 0, 150);
+    start_half(24, zero, 262, 295);
+    start_half(25, zero, 200, 250);
+    start_half(26, zero, 230, 265);
+    while (cycle < origin_cycle + TICK_CYCLES * (zero + 160))
+      @(posedge clk);
+    start_half(23, zero, 255, 258);
+    wait_streams(TICK_CYCLES * 160);
+    wait_cycles(50);
+    start_run_log();
+    ready_mode = READY_HIGH;
+    drain(5000);
+    run_logging = 0;
+    seen_picks(picks);
+    if (picks.size() != 10)
+      fail($sformatf("%0d bursts seen in the pick order check, expected 10", picks.size()));
+    else begin
+      if (run_carriers[0] != 14)
+        fail($sformatf("first burst went to carrier %0d, expected 14", run_carriers[0]));
+      check_pick_order("stall: prepared deadlines", timed, 1, 1, 1);
     end
 
     // full load with the longest stall of the traffic contract
@@ -1744,8 +1961,176 @@ module kottayam_str_tb;
     finish_test();
   endtask
 
+  // Check that the sample beats from a cycle on keep to the traffic
+  // contract: one beat a cycle, at most 2,048 in any 2,304 cycles, and every
+  // interval of a carrier within one cycle of the carrier's mean. out_ready
+  // must stay low for at most 64 cycles in any 2,304.
+  function automatic void check_contract_stimulus(string where, int from_cycle);
+    int beats[$];
+    int own[$];
+    int busiest;
+    int oldest;
+    real mean;
+    real spread;
+    real worst;
+    worst = 0.0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      own.delete();
+      foreach (sample_cycles[c][k])
+        if (sample_cycles[c][k] >= from_cycle)
+          own.push_back(sample_cycles[c][k]);
+      beats = {beats, own};
+      if (own.size() < 2)
+        continue;
+      mean = real'(own[$] - own[0]) / real'(own.size() - 1);
+      for (int k = 1; k < own.size(); k++) begin
+        spread = real'(own[k] - own[k - 1]) - mean;
+        if (spread < 0.0)
+          spread = -spread;
+        if (spread > worst)
+          worst = spread;
+      end
+    end
+    beats.sort();
+    busiest = 0;
+    oldest = 0;
+    foreach (beats[k]) begin
+      if (k > 0 && beats[k] == beats[k - 1])
+        fail($sformatf("%s: stimulus puts two beats into cycle %0d", where, beats[k]));
+      while (beats[k] - beats[oldest] >= 2304)
+        oldest++;
+      if (k - oldest + 1 > busiest)
+        busiest = k - oldest + 1;
+    end
+    if (worst > 1.0 || busiest > 2048 || most_low_in_window > 64)
+      fail($sformatf("%s: stimulus breaks the traffic contract: %0d beats in 2,304 cycles, an interval %0.2f cycles from its mean, out_ready low for %0d cycles in 2,304",
+                     where, busiest, worst, most_low_in_window));
+    else
+      $display("%s: %0d sample beats keep the contract: at most %0d in 2,304 cycles, every interval within %0.2f cycles of its mean, out_ready low for at most %0d cycles in 2,304",
+               where, beats.size(), busiest, worst, most_low_in_window);
+  endfunction
+
+  // Hold out_ready low for stall cycles once in every 2,304 from phase on.
+  task automatic contract_stall(int base, int phase, int stall);
+    ready_low_length = stall;
+    ready_phase = base + phase;
+    ready_mode = stall > 0 ? READY_CONTRACT : READY_HIGH;
+    if (stall > 0)
+      $display("%s: out_ready low for %0d cycles from cycle %0d and every 2,304 cycles after", test_name, stall,
+               ready_phase);
+  endtask
+
+  // Run the traffic for whole windows of 2,304 cycles from base, and read the
+  // drop flags at the end of each.
+  task automatic contract_windows(int base, int windows);
+    for (int w = 1; w <= windows; w++) begin
+      while (cycle < base + 2304 * w)
+        @(posedge clk);
+      check_status($sformatf("%s window %0d", test_name, w));
+    end
+    stim.stop_all();
+    ready_mode = READY_HIGH;
+  endtask
+
+  function automatic int plusarg_or(string name, int fallback);
+    int value;
+    if ($value$plusargs({name, "=%d"}, value))
+      return value;
+    return fallback;
+  endfunction
+
+  // Sixteen carriers at a sixteenth of the full rate each, whose halves fill
+  // together, with the stall where the last carrier in the pick order reaches
+  // its fullest
+  task automatic test_contract16();
+    int base;
+
+    start_block();
+    write_coefficients();
+    for (int k = 0; k < 16; k++)
+      stim.queue_profile(4 * k, plusarg_or("profile", k % PROFILE_COUNT));
+    wait_queue();
+
+    // one sample every 18 cycles, with an offset of one cycle between carriers
+    pace = 0;
+    base = next_frame(cycle + 2, 2304);
+    for (int k = 0; k < 16; k++)
+      stim.start(4 * k, 18.0, base + k, -1);
+    contract_stall(base, plusarg_or("stall_phase", 1152), plusarg_or("stall", 64));
+    $display("contract16: carriers 0 to 60 in steps of 4 from cycle %0d", base);
+    contract_windows(base, 6);
+    pace = 1;
+    check_contract_stimulus("contract16", base);
+    finish_test();
+  endtask
+
+  // Eight carriers at a ninth of the beats each, starting together
+  task automatic test_contract8();
+    int base;
+
+    start_block();
+    configure_block(0, 7);
+    pace = 0;
+    base = next_frame(cycle + 2, 2304);
+    for (int c = 0; c < 8; c++)
+      stim.start(c, 9.0, base + c, -1);
+    contract_stall(base, plusarg_or("stall_phase", 1152), plusarg_or("stall", 0));
+    $display("contract8: carriers 0 to 7 from cycle %0d", base);
+    contract_windows(base, 6);
+    pace = 1;
+    check_contract_stimulus("contract8", base);
+    finish_test();
+  endtask
+
+  // Carrier 0 at a ninth of the beats among 63 slow carriers that fill
+  // together. In each 81 cycles carrier 0 takes the first of every 9, the
+  // slow carriers one each of the next 7, and the ninth stays idle.
+  task automatic test_fastshare();
+    int base;
+
+    start_block();
+    configure_block(0, CARRIERS - 1);
+    pace = 0;
+    base = next_frame(cycle + 2, 2304);
+    stim.start(0, 9.0, base, -1);
+    for (int c = 1; c < carrier_count; c++)
+      stim.start(c, 81.0, base + 9 * ((c - 1) / 7) + 1 + (c - 1) % 7, -1);
+    // The stall starts 224 cycles into each window, where it holds back a
+    // burst of carrier 0 while the slow carriers wait with nearly full FIFOs.
+    // This phase drops samples of carrier 0 under the rule that served the
+    // carrier with the most unclaimed samples.
+    contract_stall(base, plusarg_or("stall_phase", 224), plusarg_or("stall", 64));
+    $display("fastshare: carrier 0 every 9 cycles, 1 to 63 every 81, from cycle %0d", base);
+    contract_windows(base, 6);
+    pace = 1;
+    check_contract_stimulus("fastshare", base);
+    finish_test();
+  endtask
+
+  // A run is one test or several in a row, named with commas between them.
+  function automatic void split_tests(string names, ref string tests[$]);
+    int from;
+    from = 0;
+    for (int k = 0; k <= names.len(); k++)
+      if (k == names.len() || names[k] == ",") begin
+        tests.push_back(names.substr(from, k - 1));
+        from = k + 1;
+      end
+  endfunction
+
+  // A trace needs the bench's trace top, which reaches inside the design.
+  initial begin
+    #1;
+    if ($test$plusargs("trace=") && !trace_attached) begin
+      fail("+trace needs the top kottayam_str_trace_tb, which this build does not have");
+      finish_bench();
+    end
+  end
+
   initial begin
     int watchdog_cycles;
+    string tests[$];
+    int errors_before;
     errors = 0;
     cycle = 0;
     board = new();
@@ -1763,6 +2148,7 @@ module kottayam_str_tb;
       stim.coefficients[k] = int'(coefficient_rom[k]);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    split_tests(test_name, tests);
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -1770,7 +2156,7 @@ module kottayam_str_tb;
     $display("%s: seed %0d, clk period %0.2f ns", test_name, seed, period_ns);
 
     // watchdog
-    watchdog_cycles = 200000;
+    watchdog_cycles = 200000 * tests.size();
     fork
       begin
         wait_cycles(watchdog_cycles);
@@ -1780,24 +2166,38 @@ module kottayam_str_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "quarter": test_quarter();
-      "idle": test_idle();
-      "bist": test_bist();
-      "resets": test_resets();
-      "stall": test_stall();
-      "overflow": test_overflow();
-      "config": test_config();
-      "single": test_single();
-      "minstep": test_minstep();
-      "mixed": test_mixed();
-      "random": test_random();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        finish_bench();
+    foreach (tests[k]) begin
+      test_name = tests[k];
+      errors_before = errors;
+      if (k > 0) begin
+        $display("%s: next test of the run", test_name);
+        restart_bench();
       end
-    endcase
+      case (test_name)
+        "workload": test_workload();
+        "quarter": test_quarter();
+        "idle": test_idle();
+        "bist": test_bist();
+        "resets": test_resets();
+        "stall": test_stall();
+        "overflow": test_overflow();
+        "config": test_config();
+        "single": test_single();
+        "minstep": test_minstep();
+        "mixed": test_mixed();
+        "random": test_random();
+        "contract16": test_contract16();
+        "contract8": test_contract8();
+        "fastshare": test_fastshare();
+        default: begin
+          fail($sformatf("unknown test %s", test_name));
+          finish_bench();
+        end
+      endcase
+      if (tests.size() > 1)
+        $display("%s: %s", test_name, errors == errors_before ? "passed" : $sformatf("%0d errors", errors - errors_before));
+    end
+    finish_bench();
   end
 
 endmodule

@@ -4,6 +4,9 @@ package str_stimulus_pkg;
   import str_model_pkg::*;
 
   localparam int SIGNAL_LENGTH = 4096;
+
+  // set by the trace top, which the bench needs for +trace
+  bit trace_attached = 0;
   localparam int PROFILE_COUNT = 8;
 
   typedef struct {
