@@ -22,7 +22,7 @@ PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
 .PHONY: all synth floorplan place cts grt route repair gds eco equivalence equivalence-layout signoff-early model-check bist-detects contract \
-	signoff-early-synth check-floorplan check-bist-entry ci ci-function bench-fills bench-fills-broken signoff clean FORCE
+	signoff-early-synth check-floorplan check-bist-entry ci ci-function bench-fills bench-fills-broken bench-run signoff clean FORCE
 
 all: gds
 
@@ -222,6 +222,13 @@ bench-fills-broken:
 		| tee $(FILLS_DIR)-broken/fills.out; \
 	status=$$?; [ $$status -ne 0 ] && grep -q '^bench_fills: [0-9]* runs failed$$' $(FILLS_DIR)-broken/fills.out
 	@echo "bench-fills-broken: the old reset sequence failed as it must"
+
+# One testbench run on the RTL in Verilator, with BENCH_RUN as its plusargs. Add +trace=FILE for
+# the scheduler's cycle trace, which the trace top (tb/kottayam_str_trace_tb.sv) writes from inside
+# the design, so it has no netlist form.
+BENCH_RUN ?= +test=workload
+bench-run:
+	scripts/bench_run.sh $(BUILD)/bench_run $(BENCH_RUN)
 
 # Model and testbench checks outside CI
 model-check:

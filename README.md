@@ -159,6 +159,7 @@ Other targets:
 | `make model-check` | The reference model against its Python twin, and the generated cases against their generator |
 | `make bist-detects` | BIST with a faulty SRAM model must flag exactly that macro |
 | `make bench-fills-broken` | The fill step on the testbench of release 1.0, which must fail |
+| `make bench-run BENCH_RUN="+test=NAME"` | One testbench run on the RTL in Verilator, in `build/bench_run`; `+trace=FILE` adds a cycle trace of the port beats, claims, bank reads and pipeline advance |
 | `make contract` | The traffic contract on the cycle-level scheduler model |
 | `make handoff` | The hand-off views of the final layout in `build/handoff` (GDS and netlists with and without fill, LEF, Liberty and SPEF at three corners, stand-alone SDC of each mode and corner, pin table), each checked (`runs/handoff-2.rst`) |
 | `make check-abstract-pins REFERENCE_LEF=FILE` | The abstract's pins and size against another release's abstract (`runs/handoff-3.rst`) |
