@@ -1520,6 +1520,25 @@ module kottayam_str_tb;
     drain(5000);
     check_status("after the overflow");
 
+    // A read frees its slot at once. Carrier 20 gets 64 samples with
+    // out_ready low, so its first burst stops after the reads that fill the
+    // skid buffer and its FIFO holds fewer than 64 unread samples. A 65th
+    // sample must then be taken, although no burst has ended.
+    $display("overflow: a sample after 64 is taken once a read has freed its slot");
+    ready_mode = READY_LOW;
+    stim.start(20, 2.0, cycle + 2, FIFO_DEPTH);
+    wait_streams(500);
+    wait_cycles(200);
+    stim.start(20, 1.0, cycle + 2, 1);
+    wait_streams(100);
+    wait_cycles(20);
+    check_status("after the 65th sample with out_ready low");
+    ready_mode = READY_HIGH;
+    drain(3000);
+    stim.start(20, 2.0, cycle + 2, BURST - 1);
+    wait_streams(500);
+    drain(3000);
+
     // a settings write clears the flag and restarts the carrier
     stim.queue_settings(5, stim.step_of(2), stim.kp_of(2), stim.ki_of(2));
     wait_queue();
