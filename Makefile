@@ -21,7 +21,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts grt route repair gds eco equivalence equivalence-layout signoff-early model-check bist-detects contract \
+.PHONY: all synth floorplan place cts grt route repair gds eco equivalence equivalence-layout signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
 	signoff-early-synth check-floorplan check-bist-entry ci ci-function bench-fills bench-fills-broken signoff clean FORCE
 
 all: gds
@@ -232,6 +232,27 @@ bist-detects:
 
 contract:
 	cd model && python3 contract.py
+
+# Compare the scheduler model with the RTL, cycle by cycle, on the bench runs that drive the
+# contract's hardest traffic. TRACE_CLAIM_POSITION=20 moves the model's pick and must fail.
+TRACE_DIR := $(BUILD)/trace
+TRACE_RUNS ?= contract16 fastshare
+TRACE_CLAIM_POSITION ?= 26
+trace-check:
+	scripts/trace_check.sh $(TRACE_DIR) "$(TRACE_RUNS)" $(TRACE_CLAIM_POSITION)
+
+trace-check-broken:
+	! scripts/trace_check.sh $(TRACE_DIR) contract16 20
+	@echo "trace-check-broken: the model with the pick at position 20 differed from the RTL as it must"
+
+# See the contract check fail on the scheduler model of release 1.1
+CONTRACT_DIR := $(BUILD)/contract
+contract-broken:
+	mkdir -p $(CONTRACT_DIR)
+	cd model && python3 contract.py --release 1.1 --mixes 200 > $(abspath $(CONTRACT_DIR))/release-1.1.out; \
+	status=$$?; cat $(abspath $(CONTRACT_DIR))/release-1.1.out; \
+	[ $$status -ne 0 ] && grep -q '^contract: FAILED$$' $(abspath $(CONTRACT_DIR))/release-1.1.out
+	@echo "contract-broken: release 1.1's scheduler failed as it must"
 
 # Full sign-off from a clean build. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
 signoff: clean

@@ -366,3 +366,55 @@ cycle model of the new rules.
        stored count peaks when its burst starts. The pick serves the
        earliest deadline and is made six cycles before the last read.
      - ``+test=contract16``, ``make contract``
+   * - 41
+     - Carrier 0 at one sample in 18 cycles with carriers 1 to 20 (or 63) at
+       one in 530 that fill together. A slow half takes 31 x 530 cycles,
+       which wraps the 9-bit tick difference to about 1 tick, so every slow
+       burst looks due at once and carrier 0 waits behind up to 63 bursts:
+       4 drops (1,712 with 63 slow carriers) in the cycle model.
+     - Serious
+     - Each half keeps an age in steps of 128 ticks. A half that saw two
+       steps has no measured deadline.
+     - ``make contract`` (cases at 1/530)
+   * - 42
+     - Carriers 0 to 11 at 1/18 and 52 carriers at 1/300 that fill together,
+       load 0.84. The 127-tick cap gives the slow bursts deadlines far
+       earlier than their true ones, and after about 110 ticks they beat
+       every fresh deadline of the fast carriers: 306 drops in 7 of 12 runs.
+     - Serious
+     - A fill time above 127 ticks gives no measured deadline, so such a
+       burst waits for every measured one, and a carrier with 48 unclaimed
+       samples is urgent and goes first.
+     - ``make contract`` (12 at 1/18 among 52 at 1/300)
+   * - 43
+     - A carrier at 1/9 stops after 40 to 56 samples for 3,000 cycles and
+       resumes, among 63 carriers at 1/81 that fill together. The pause
+       enters its fill time, its deadline comes after the slow carriers' and
+       it drops 558 samples (2,298 with the stall).
+     - Major
+     - The urgency rule of row 42 serves it once it holds 48 unclaimed
+       samples. The contract still asks for a constant rate.
+     - ``make contract`` (pausing carriers)
+   * - 44
+     - The pick tree's keys grow from 8 to 13 bits. Synthesized apart from the
+       block with another tool and no wires, the second stage took 8.83 ns
+       against 8.70.
+     - Major
+     - No change: the block's own synthesis met the period and the routed
+       layout meets it with the tree's paths, as the run records show.
+     - Sign-off ``slack``
+   * - 45
+     - 1,152 stamp registers and their logic were not sized against the fixed
+       outline.
+     - Moderate
+     - Sized after synthesis, by unit, in the run record, and the layout
+       holds them on the frozen outline.
+     - ``runs/synth-5.rst``
+   * - 46
+     - The outcome of a claim or a settings write meeting a sample of the same
+       carrier in one cycle was not stated for the new stamps.
+     - Minor
+     - Both now stand in the interface: the claim and the settings write
+       count first.
+     - No directed bench run; ``make trace-check`` compares every pick of
+       its runs with the model, which follows the stated order

@@ -136,29 +136,42 @@ Scheduling
 
 The scheduler serves the eligible carrier with the earliest deadline. The
 deadline of a burst is the time at which its carrier's other half would fill
-at the rate at which this burst filled, so a fast carrier is served before
-slow carriers that filled at the same time.
+at the rate at which this half filled, so a fast carrier is served before
+slow carriers that filled at the same time. A carrier whose half filled slower
+than one sample in 131 cycles has no measured deadline and waits for the
+carriers that have one, and a carrier that holds 48 unclaimed samples is
+urgent and goes first.
 
-Time is counted in ticks of 32 cycles by a counter that starts at 0 when the
-functional logic leaves reset and wraps after 512 ticks. For each carrier:
+Time is counted in ticks of 32 cycles by a 14-bit cycle counter that starts at
+0 when the functional logic leaves reset. The tick is bits 13:5 of the
+counter, and the counter makes an age step whenever its bits 11:0 are 0 (every
+128 ticks). For each carrier:
 
-* when the first sample of a half is accepted, the current tick ``S`` is
-  recorded,
-* when the 32nd sample of a half is accepted at tick ``T``, and the carrier
-  has no other complete burst unclaimed, its deadline becomes
-  ``D = (T + min((T - S) mod 512, 127)) mod 512``,
+* when the first sample of a half is accepted at tick ``S``, ``S`` is
+  recorded and the half's age is set to 0,
+* each age step adds 1 to the age, up to 3,
+* when the 32nd sample of a half is accepted at tick ``T`` and the carrier has
+  no other complete burst unclaimed, the fill time is
+  ``F = (T - S) mod 512``. The burst is measured if its age is below 2 and
+  ``F`` is at most 127, and its deadline is ``D = (T + F) mod 512``,
 * when the carrier's other half is also complete and unclaimed (the FIFO
-  holds 64 samples), the deadline of the older burst is kept, and the
-  remaining burst inherits it once the older one is claimed.
+  holds 64 samples), the older burst's deadline and class are kept, and the
+  remaining burst inherits them once the older one is claimed.
 
-A deadline ``a`` is earlier than ``b`` when ``(a - b) mod 512`` is 256 or
-more. Among carriers with equal deadlines the scheduler takes the first at or
-after the carrier that follows the last one picked, in increasing carrier
-number, wrapping from 63 to 0. Deadlines are compared only among eligible
-carriers, and within the traffic contract every pending deadline lies within
-256 ticks of every other. A carrier slower than one sample in 512 cycles has
-a half that takes longer than the counter's period to fill, and its fill time
-is then taken modulo 512 ticks.
+The age keeps a half whose fill time passed the counter's period from
+looking fast: such a half has seen at least two age steps.
+
+The pick order among eligible carriers is:
+
+1. urgent carriers (48 or more unclaimed samples) before the others,
+2. then measured carriers before those without a measured deadline,
+3. then, between two measured carriers, the earlier deadline, where ``a`` is
+   earlier than ``b`` when ``(a - b) mod 512`` is 256 or more,
+4. then the first at or after the carrier that follows the last one picked,
+   in increasing carrier number, wrapping from 63 to 0.
+
+Within the traffic contract every pair of measured deadlines that are
+compared lies within 256 ticks.
 
 The next burst is picked while the current one runs, at the earliest six
 cycles before the current burst's last sample is read, so that its context
@@ -185,55 +198,168 @@ No sample is dropped when the input keeps to all of these:
 * each active carrier sends at a constant rate, with each interval within one
   cycle of its mean, from any start phase,
 * while two or more carriers are active, none sends more than one sample in
-  18 cycles (a sixteenth of the full rate),
+  9 cycles (an eighth of the full rate),
 * ``out_ready`` is low for at most 64 cycles in any window of 2,304 cycles.
 
 A carrier that is active alone may use the whole input rate of 8 in 9 while
 ``out_ready`` stays high, and one sample in 4 cycles with the 64-cycle stall.
 
-The limit on a single carrier's rate comes from the FIFO depth. A burst keeps
-its 32 slots until its last sample is read, so a carrier's other 32 slots
-must absorb everything that it sends while it waits behind the bursts of
-other carriers, during its own burst and during a stall. A carrier at a ninth
-of the beats among 63 slow carriers that filled at the same time overflows
-even with ``out_ready`` high.
+Release 1.1 allowed one sample in 18 cycles per carrier while others were
+active, and dropped samples inside that contract when 16 such carriers filled
+together (see :doc:`design_review`, row 40).
 
-The contract was checked with the cycle-level scheduler of the reference
-model (``model/contract.py``), with three scheduler timings and four stall
-phases:
+Worst-case fill
+"""""""""""""""
+
+A carrier's FIFO is fullest in the cycle in which its next burst starts to
+read, because from then on one sample leaves per cycle and at most one
+arrives in 9. Take a carrier that sends one sample every ``I`` cycles and
+completes a half at cycle ``M``. It holds 32 unread samples then, and its
+burst starts at ``M + W``. It drops a sample only if a 33rd sample arrives
+before the first read, that is if ``W`` exceeds ``32 I`` less one interval.
+
+The wait ``W`` is made of four parts:
+
+* the bursts with earlier deadlines, 32 cycles each,
+* at most one burst picked in the cycles before the carrier became eligible,
+  up to 38 cycles (the running burst's last 6 reads and the picked burst),
+* the stall, at most 64 cycles, during which no sample is read,
+* 4 cycles from the completing sample at the port to a pick that can see it.
+
+Equal carriers that complete their halves together are the worst case for
+the last one served, since every other carrier's deadline is then earlier or
+equal and nothing else can block it. With ``n`` equal carriers at the
+contract's total of 8 in 9, ``I = 36 n``, the last carrier waits
+``32 (n - 1)`` cycles for the others, and its limit is ``32 I - I = 31 I``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 30 14 14 14 14 14
+
+   * - Carriers
+     - ``I`` (cycles)
+     - Others' bursts
+     - Stall and pick
+     - Wait ``W``
+     - Limit ``31 I``
+   * - 16 at one sample in 18
+     - 18
+     - 480
+     - 68
+     - 548
+     - 558
+   * - 8 at one sample in 9
+     - 9
+     - 224
+     - 68
+     - 292
+     - 279 to 288
+   * - 64 at one sample in 72
+     - 72
+     - 2,016
+     - 68
+     - 2,084
+     - 2,232
+
+The eight carriers at one sample in 9 are at the edge: with the 64-cycle
+stall the last one served reaches 63 or 64 samples, depending on where its
+samples fall against the reads, and the model holds every phase that it ran.
+Without the stall they reach 56, so the stall they hold for certain by this
+arithmetic is 64 less the 3 cycles by which the worst phase exceeds the
+limit, 61 cycles, and the model holds 72 (fill 64) and drops from 80.
+
+A carrier faster than its peers gains from the deadline order: its deadline
+comes round every ``32 I`` cycles, so it waits at most for the burst picked
+before it and for bursts of carriers at least as fast. One carrier at one
+sample in 9 cycles among 63 slow carriers that fill together waits at most
+about 106 cycles and reaches 59 samples with the stall.
+
+Evidence
+""""""""
+
+``make contract`` runs the register-level model of the scheduler
+(``model/str_model.py``, class ``Scheduler``), whose picks and reads equal the
+RTL's cycle by cycle (``make trace-check``), with the processing branch
+stopped from the cycle after ``out_ready`` falls until the cycle after it
+rises, the longest stop that the RTL's skid buffer allows. Each stalled case
+runs with the stall at four phases of the 2,304-cycle window, over six
+windows. The run from commit 11d9d5c gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 24
 
    * - Case
-     - Worst FIFO fill
+     - Stall
+     - Fill
      - Result
-   * - 64 equal carriers at 8 in 9, aligned start, 64-cycle stall
-     - 62
+   * - 16 carriers at 1/18, starting together
+     - 64
+     - 61
      - no drop
-   * - 64 equal carriers at 8 in 9, random phases, 64-cycle stall
-     - 38
+   * - 16 carriers at 1/18, random starts (4 draws)
+     - 64
+     - 44
      - no drop
-   * - Carriers 0 to 31 at one sample per 108 cycles, 32 to 63 at one per 54,
-       all reaching 32 samples together, 64-cycle stall
-     - 62
+   * - 64 carriers at 1/72, starting together
+     - 64
+     - 60
      - no drop
-   * - 16 carriers at a quarter of the full rate, 64-cycle stall
-     - 39
+   * - 64 carriers at 1/72, random starts (4 draws)
+     - 64
+     - 35
      - no drop
-   * - One carrier at a sixteenth of the beats among 63 slow carriers
-     - below 64
+   * - 2:1 mix at 1/54 and 1/108, 32nd samples aligned (two orders)
+     - 64
+     - 57
      - no drop
-   * - One carrier at a ninth of the beats among 63 slow carriers
+   * - 8 carriers at 1/9, starting together
+     - 0
+     - 56
+     - no drop
+   * - 8 carriers at 1/9, random starts (4 draws)
+     - 0
+     - 40
+     - no drop
+   * - 8 carriers at 1/9, starting together
+     - 64
+     - 63
+     - no drop
+   * - 8 carriers at 1/9, random starts (4 draws)
+     - 64
+     - 47
+     - no drop
+   * - One carrier at 1/9 among 63 slow that fill together
+     - 0
+     - 58
+     - no drop
+   * - One carrier at 1/9 among 63 slow that fill together
+     - 64
+     - 59
+     - no drop
+   * - One carrier alone at 8 in 9
+     - 0
+     - 36
+     - no drop
+   * - One carrier alone at 1/4
+     - 64
+     - 49
+     - no drop
+   * - 1,000 random mixes of 1 to 64 carriers inside the contract, aligned
+       or random starts, 4 stall phases each
+     - 64
+     - 63
+     - no drop
+   * - One carrier alone at 8 in 9 (outside the contract)
+     - 64
      - 64
      - drops
-   * - One carrier alone at 8 in 9, no stall
-     - below 64
-     - no drop
-   * - One carrier alone at 8 in 9, 64-cycle stall
-     - 64
-     - drops
+
+The fastest single carrier among 63 slow ones that fill together is one
+sample in 3.5 cycles with the 64-cycle stall and one in 2 cycles without it
+(``make contract`` with ``--limits``). The same cases on release 1.1's model
+(``make contract-broken``) drop samples in the 16-carrier case, the
+eight-carrier cases and the fast carrier among slow ones.
 
 Results
 -------
@@ -622,6 +748,12 @@ Meeting requests
 
    * - Requests
      - Outcome
+   * - Sample write and a claim of the same carrier, one cycle
+     - The claim counts first. If the sample completes the next half, that
+       half gets its own deadline from its own fill time.
+   * - Sample write and a settings write to the same carrier, one cycle
+     - The settings write counts first: the unclaimed samples are discarded
+       and the sample is the first of a new half, which records its tick.
    * - Sample write and the read of a sample of the same carrier, one cycle
      - The slot of the sample read is free from the next cycle on, so a full
        FIFO accepts a sample in the cycle after its oldest sample is read.

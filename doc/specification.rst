@@ -142,31 +142,45 @@ fill time of the half is measured.
 
 A 14-bit counter runs on ``clk`` from the core reset, and its bits 13:5 are
 the tick (32 cycles). The FIFO control records, for each carrier, the tick of
-the first sample of the filling half and the deadline of the oldest unclaimed
-burst, both 9 bits, in registers on the FIFO branch clock that are written
-only by that carrier's accepted samples. The fill time is capped at 127 ticks
-(4,064 cycles), so a carrier slower than one sample in 131 cycles is treated
-as one of that rate. A cap too low would make slow carriers look urgent and
-push fast ones back; at 127 ticks the cap lies above every carrier whose rate
-matters to the fill of another.
+the first sample of the filling half (9 bits), the half's age in steps of 128
+ticks (2 bits, saturating), and the deadline and class of the oldest
+unclaimed burst (9 bits and 1). These registers sit on a clock branch of
+their own, enabled by a sample beat or an age step, and each carrier's are
+written only by its own samples and by the age steps.
 
-The pick compares keys of eligibility, deadline and a round-robin bit through
-the same two-stage tree as before: eight groups of eight reduced and
-registered, then the eight group winners. Two deadlines are compared by the
-sign of their 9-bit difference, which orders every pair within 256 ticks
-(8,192 cycles). Within the contract a burst waits at most about 2,300 cycles
-and its deadline lies at most 4,064 cycles ahead, so every pending pair is in
-range.
+Three rules keep the deadlines honest, each found by the review of the first
+form of the plan (rows 41 to 43):
+
+* A fill time above 127 ticks (4,064 cycles, one sample in 131 cycles) gives
+  no measured deadline. Capping it instead made a wave of slow carriers look
+  due long before they were, and they then beat fresh deadlines of fast
+  carriers.
+* A half that saw two age steps took at least 128 ticks, whatever the 9-bit
+  difference says, so a carrier slower than one sample in 528 cycles cannot
+  wrap its fill time to a short one.
+* A carrier with 48 unclaimed samples is urgent and goes first. This serves a
+  carrier that paused in mid-half, whose fill time then overstates its
+  interval, and the slow carriers without a measured deadline, which have
+  1.5 halves waiting before they are urgent and at least 2,096 cycles more
+  before they would drop.
+
+The pick compares keys of eligibility, urgency, class, deadline and a
+round-robin bit through the same two-stage tree as before: eight groups of
+eight reduced and registered, then the eight group winners. Two deadlines are
+compared by the sign of their 9-bit difference, which orders every pair
+within 256 ticks (8,192 cycles). A measured deadline lies at most 4,064
+cycles ahead, and within the contract a measured burst is served within a
+few hundred cycles of its deadline, so every pair compared is in range.
 
 Requests under the new rules:
 
 * A settings write discards the unclaimed samples. Bursts already claimed run
-  to their end and free their slots at each read as usual. The next sample
-  starts a new half with a new start tick, and the carrier's deadline is
-  rewritten before it can be eligible again, because eligibility needs a
-  completed half.
+  to their end and free their slots at each read as usual. The next sample,
+  or one in the same cycle, starts a new half with a new start tick and age,
+  and the carrier's deadline and class are rewritten before it can be
+  eligible again, because eligibility needs a completed half.
 * A BIST start holds the functional logic in reset. The counts, the ticks,
-  the deadlines and the tick counter are cleared, and every carrier starts
+  the ages, the deadlines and the cycle counter are cleared, and every carrier starts
   empty and disabled after BIST, as in 1.1.
 * A reset in mid-burst clears the same state. The read count is cleared with
   the scheduler, so no slot is freed twice.
@@ -317,9 +331,12 @@ nets. The modes differ only in their case analysis:
      - ``scan_en`` and ``test_mode`` low, the BIST engine driving the macros'
        BIST ports
 
-Root-level clock gates serve the FIFO write branch, the processing branch, the
-configuration branch, the result branch and the BIST engine. Every gate enable
-is a register output one cycle ahead. Local gates serve the bank capture rows,
+Root-level clock gates serve the FIFO write branch, the tick stamps, the
+processing branch, the configuration branch, the result branch and the BIST
+engine. Every gate enable is a register output one cycle ahead. The 1,152
+stamp registers of release 1.2 have a branch of their own, enabled by an
+accepted-sample beat, because on the FIFO branch they doubled its sinks and
+its tree grew by a level, which moved every arrival about 0.2 ns later. Local gates serve the bank capture rows,
 the context word and the TAP snapshot. The BIST branch is enabled by the
 synchronized TAP run bit or by the engine's busy flag, so an exit forced by
 ``trst_n`` still gets the clock edges that it needs. Clock gates take

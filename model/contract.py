@@ -1,14 +1,26 @@
 #!/usr/bin/env python3
-"""Traffic contract check with the cycle model of the scheduler."""
+"""Traffic contract check on the scheduler model."""
 
 import argparse
+import os
 import random
 import sys
+from multiprocessing import Pool
 
-from str_model import CARRIERS, Scheduler
+from str_model import CARRIERS, FIFO_DEPTH, Scheduler, Scheduler11, advance_from_ready
 
 FRAME = 2304
 STALL = 64
+PHASES = [0, 576, 1152, 1728]
+FAST = 9
+SLOW = 18
+
+# Release 1.1's model brackets its RTL with three timings.
+TIMINGS_11 = [
+    dict(pick_position=0),
+    dict(pick_position=24),
+    dict(pick_position=0, free_delay=4, stall_extra=4),
+]
 
 
 def place(streams, cycles):
@@ -18,9 +30,11 @@ def place(streams, cycles):
     largest slip from the ideal time is returned with the schedule.
     """
     wanted = []
-    for carrier, start, interval in streams:
+    for stream in streams:
+        carrier, start, interval = stream[:3]
+        count = stream[3] if len(stream) > 3 else None
         k = 0
-        while True:
+        while count is None or k < count:
             t = int(start + k * interval)
             if t >= cycles:
                 break
@@ -39,7 +53,7 @@ def place(streams, cycles):
     return schedule, slip
 
 
-def check_window(schedule, cycles):
+def window_peak(schedule, cycles):
     """Largest number of beats in any window of 2,304 cycles."""
     beats = [0] * (cycles + 1)
     for t in schedule:
@@ -49,30 +63,100 @@ def check_window(schedule, cycles):
     return max(beats[t + FRAME] - beats[t] for t in range(cycles - FRAME + 1))
 
 
-def run(schedule, cycles, stall_phase, stall, scheduler):
+def ready_pattern(cycles, phase, stall):
+    if phase is None or stall == 0:
+        return [True] * cycles
+    return [not (phase <= t % FRAME < phase + stall) for t in range(cycles)]
+
+
+def run_one(schedule, cycles, phase, stall, release):
+    """Drops and peak fill of one run."""
+    ready = ready_pattern(cycles, phase, stall)
+    if release == "1.1":
+        worst_drops = 0
+        worst_fill = 0
+        for timing in TIMINGS_11:
+            model = Scheduler11(**timing)
+            for t in range(cycles):
+                model.step(schedule.get(t), ready[t])
+            worst_drops += sum(model.drops)
+            worst_fill = max(worst_fill, max(model.max_stored))
+        return worst_drops, worst_fill
+    model = Scheduler()
+    advance = advance_from_ready(ready)
     for t in range(cycles):
-        ready = not (stall_phase is not None and stall_phase <= t % FRAME < stall_phase + stall)
-        scheduler.step(schedule.get(t), ready)
-    return sum(scheduler.drops), max(scheduler.max_stored)
+        model.step(schedule.get(t), advance[t])
+    return sum(model.drops), max(model.max_stored)
 
 
-def equal_aligned(cycles):
-    streams = [(c, 9 * (c // 8) + c % 8, 72) for c in range(CARRIERS)]
-    return streams
+def run_job(job):
+    schedule, cycles, phase, stall, release = job
+    return run_one(schedule, cycles, phase, stall, release)
 
 
-def equal_random(cycles, seed):
+def run_all(pool, schedules, cycles, stall, release):
+    """Total drops and peak fill over schedules and stall phases."""
+    jobs = [(s, cycles, p, stall, release) for s in schedules for p in (PHASES if stall else [None])]
+    results = pool.map(run_job, jobs)
+    return sum(r[0] for r in results), max(r[1] for r in results)
+
+
+# traffic
+
+def together(carriers, interval, spread=None, seed=None):
+    """Equal carriers that reach 32 samples within one interval of each other."""
     rng = random.Random(seed)
-    slots = list(range(CARRIERS))
-    rng.shuffle(slots)
     streams = []
-    for c, j in enumerate(slots):
-        start = 72 * rng.randrange(FRAME // 72) + 9 * (j // 8) + j % 8
-        streams.append((c, start, 72))
+    for k, c in enumerate(carriers):
+        start = k if seed is None else rng.uniform(0, spread or interval)
+        streams.append((c, start, interval))
     return streams
 
 
-def mix_two_to_one(cycles, fast_even=True):
+def scattered(carriers, interval, seed):
+    rng = random.Random(seed)
+    return [(c, rng.uniform(0, 32 * interval), interval) for c in carriers]
+
+
+def fast_among_slow(interval):
+    """One carrier at one sample per interval, 63 slow ones that fill together
+    and take the rest of the 8-in-9 input."""
+    slow = (CARRIERS - 1) / (8 / 9 - 1 / interval)
+    streams = [(0, 0, interval)]
+    for c in range(1, CARRIERS):
+        streams.append((c, c * slow / (CARRIERS - 1), slow))
+    return streams
+
+
+def fast_among_very_slow(fast, slow_count, seed=None):
+    """Carriers at 1/18 with slow ones at one sample in 530 cycles that fill
+    together, whose half takes longer than the tick counter's period."""
+    rng = random.Random(seed)
+    streams = [(c, rng.uniform(0, 18 * 32) if seed is not None else c, SLOW) for c in range(fast)]
+    for c in range(fast, fast + slow_count):
+        streams.append((c, c, 530))
+    return streams
+
+
+def fast_among_capped(seed):
+    """Carriers 0 to 11 at 1/18 and 52 slow ones at 1/300 that fill together."""
+    rng = random.Random(seed)
+    streams = [(c, rng.uniform(0, 18 * 32), SLOW) for c in range(12)]
+    for c in range(12, CARRIERS):
+        streams.append((c, 2000 + 3 * c, 300))
+    return streams
+
+
+def paused(fast_interval, stop, slow):
+    """One carrier that stops after some samples for 3,000 cycles, among 63
+    slow ones that fill together."""
+    streams = [(0, 0, fast_interval, stop), (0, stop * fast_interval + 3000, fast_interval)]
+    for c in range(1, CARRIERS):
+        streams.append((c, 1000 + c * slow / (CARRIERS - 1), slow))
+    return streams
+
+
+def two_to_one(fast_even):
     streams = []
     fast_slot = 0
     slow_slot = 0
@@ -89,125 +173,144 @@ def mix_two_to_one(cycles, fast_even=True):
     return streams
 
 
-def single_full(cycles, interval=9 / 8):
-    return [(0, 0, interval)]
-
-
-def quarter(cycles):
-    return [(4 * c, 9 * ((4 * c) // 8) + (4 * c) % 8, 72) for c in range(16)]
-
-
-def fast_share(cycles, share=9):
-    """One carrier with 1/share of the beats, 63 slow carriers that fill together."""
-    frame = 9 * share
-    slow = frame * (CARRIERS - 1) / (8 * (share - 1))
-    streams = [(0, 0, frame / 8)]
-    for c in range(1, CARRIERS):
-        streams.append((c, c * slow / (CARRIERS - 1), slow))
-    return streams
+def random_mix(rng):
+    """A mix inside the contract with the stall: 1 to 64 carriers, each at most
+    one sample in 9 cycles (in 4 alone), together at most 8 in 9. Their halves
+    fill together, or at random, or the slow ones fill in one wave."""
+    count = rng.choice([1, 2, 3, 4, 6, 8, 12, 16, 24, 32, 48, 64, rng.randint(1, 64)])
+    carriers = rng.sample(range(CARRIERS), count)
+    limit = 4 if count == 1 else FAST
+    weights = [rng.choice([1.0, 1.0, rng.uniform(0.05, 1.0), rng.uniform(0.01, 0.2), rng.uniform(0.002, 0.02)])
+               for _ in carriers]
+    total = rng.choice([8 / 9, 8 / 9, rng.uniform(0.3, 8 / 9)])
+    rates = [total * w / sum(weights) for w in weights]
+    for _ in range(8):
+        excess = sum(max(0.0, r - 1 / limit) for r in rates)
+        rates = [min(r, 1 / limit) for r in rates]
+        room = [c for c, r in enumerate(rates) if r < 1 / limit]
+        if excess < 1e-12 or not room:
+            break
+        for c in room:
+            rates[c] += excess / len(room)
+    starts = rng.choice(["aligned", "random", "wave"])
+    intervals = [1 / r for r in rates]
+    fill = min(max(31 * i for i in intervals), 3 * FRAME)
+    wave = rng.uniform(FRAME, 4 * FRAME)
+    streams = []
+    for c, interval in zip(carriers, intervals):
+        start = rng.uniform(0, min(32 * interval, 3 * FRAME))
+        if starts == "aligned" and fill - 31 * interval >= 0:
+            start = fill - 31 * interval + rng.uniform(0, 32)
+        if starts == "wave" and interval > 72:
+            start = wave - 31 * interval + 3 * c
+            while start < 0:
+                start += 32 * interval
+        streams.append((c, start, interval))
+    aligned = starts
+    return streams, aligned
 
 
 # Cases inside the contract must hold; those outside show where it ends.
-CASES = [
-    ("64 equal carriers, aligned", equal_aligned, True),
-    ("64 equal carriers, random phases", None, True),
-    ("2:1 mix, aligned 32nd sample, fast even", lambda n: mix_two_to_one(n, True), True),
-    ("2:1 mix, aligned 32nd sample, fast 0-31", lambda n: mix_two_to_one(n, False), True),
-    ("16 carriers at quarter load", quarter, True),
-    ("one carrier at 1/16 of the beats, 63 slow", lambda n: fast_share(n, 16), True),
-    ("one carrier alone, one beat per 4 cycles", lambda n: single_full(n, 4), True),
-    ("one carrier at the full rate", single_full, False),
-    ("one carrier at 1/9 of the beats, 63 slow", fast_share, False),
-]
-
-
-def worst_case(schedule, cycles, stall, phases, models):
-    drops = 0
-    worst = 0
-    for settings in models:
-        for phase in phases if stall else [None]:
-            d, w = run(schedule, cycles, phase, stall, Scheduler(**settings))
-            drops += d
-            worst = max(worst, w)
-    return drops, worst
-
-
-def fast_among_slow(cycles, interval, slow=8):
-    """One fast carrier and a few slow ones at one beat per 40 cycles."""
-    return [(0, 0, interval)] + [(c, 3 + 5 * c, 40) for c in range(1, slow + 1)]
-
-
-def largest_holding_stall(schedules, cycles, phases, models, limit):
-    for stall in [48, 32, 16, 8, 4, 2, 1, 0]:
-        if stall < limit and all(worst_case(s, cycles, stall, phases, models)[0] == 0 for s in schedules):
-            return stall
-    return None
+def cases(seeds):
+    quarter = [c for c in range(0, CARRIERS, 4)]
+    return [
+        ("16 carriers at 1/18, starting together", [together(quarter, SLOW)], STALL, True),
+        ("16 carriers at 1/18, random starts", [scattered(quarter, SLOW, s) for s in range(seeds)], STALL, True),
+        ("64 carriers at 1/72, starting together", [together(range(CARRIERS), 72)], STALL, True),
+        ("64 carriers at 1/72, random starts", [scattered(range(CARRIERS), 72, s) for s in range(seeds)], STALL, True),
+        ("2:1 mix, 32nd samples aligned, fast even", [two_to_one(True)], STALL, True),
+        ("2:1 mix, 32nd samples aligned, fast 0-31", [two_to_one(False)], STALL, True),
+        ("8 carriers at 1/9, starting together", [together(range(8), FAST)], 0, True),
+        ("8 carriers at 1/9, random starts", [scattered(range(8), FAST, s) for s in range(seeds)], 0, True),
+        ("8 carriers at 1/9, starting together", [together(range(8), FAST)], STALL, True),
+        ("8 carriers at 1/9, random starts", [scattered(range(8), FAST, s) for s in range(seeds)], STALL, True),
+        ("1/9 among 63 slow that fill together", [fast_among_slow(FAST)], 0, True),
+        ("1/9 among 63 slow that fill together", [fast_among_slow(FAST)], STALL, True),
+        ("1/18 among 20 or 63 at 1/530 together", [fast_among_very_slow(1, 20), fast_among_very_slow(1, 63)],
+         0, True),
+        ("8 at 1/18 among 56 at 1/530 together", [fast_among_very_slow(8, 56, s) for s in range(seeds)], 0, True),
+        ("12 at 1/18 among 52 at 1/300 together", [fast_among_capped(s) for s in range(seeds)], STALL, True),
+        ("1/9 pausing 3,000 cycles, 63 at 1/81", [paused(FAST, n, 81) for n in (40, 48, 56)], STALL, True),
+        ("1/18 pausing 3,000 cycles, 63 at 1/75.6", [paused(SLOW, n, 75.6) for n in (40, 48, 56)], STALL, True),
+        ("one carrier alone at 8 in 9", [[(0, 0, 9 / 8)]], 0, True),
+        ("one carrier alone at 1/4", [[(0, 0, 4)]], STALL, True),
+        ("one carrier alone at 8 in 9", [[(0, 0, 9 / 8)]], STALL, False),
+    ]
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--frames", type=int, default=6)
+    parser.add_argument("--frames", type=int, default=18)
     parser.add_argument("--seeds", type=int, default=4)
-    parser.add_argument("--stall", type=int, default=STALL)
+    parser.add_argument("--mixes", type=int, default=1000)
+    parser.add_argument("--mix-frames", type=int, default=8)
+    parser.add_argument("--release", choices=["1.2", "1.1"], default="1.2")
+    parser.add_argument("--jobs", type=int, default=int(os.environ.get("CONTRACT_JOBS", os.cpu_count() or 1)))
+    parser.add_argument("--limits", action="store_true", help="also search the largest rates and stalls that hold")
     args = parser.parse_args()
     cycles = args.frames * FRAME
-    models = [
-        dict(pick_position=0),
-        dict(pick_position=24),
-        dict(pick_position=0, free_delay=4, stall_extra=4),
-    ]
-    phases = [0, 576, 1152, 1728]
     failed = False
-    print(f"contract check: {cycles} cycles, stall of {args.stall} cycles once per {FRAME}, "
-          f"{len(models)} scheduler timings, {len(phases)} stall phases")
-    print(f"  {'case':42s} {'fill':>4s} {'drops':>5s} {'beats':>5s} {'slip':>4s}  verdict")
-    for name, maker, inside in CASES:
-        if maker is None:
-            variants = [equal_random(cycles, seed) for seed in range(args.seeds)]
-        else:
-            variants = [maker(cycles)]
-        schedules = []
-        slip = 0
-        peak = 0
-        for streams in variants:
-            schedule, s = place(streams, cycles)
-            schedules.append(schedule)
-            slip = max(slip, s)
-            peak = max(peak, check_window(schedule, cycles))
-        drops = 0
-        worst = 0
-        for schedule in schedules:
-            d, w = worst_case(schedule, cycles, args.stall, phases, models)
-            drops += d
-            worst = max(worst, w)
-        verdict = "holds"
-        if drops:
-            failed = failed or inside
-            holding = largest_holding_stall(schedules, cycles, phases, models, args.stall)
-            verdict = "FAILS, " + ("no stall holds" if holding is None else f"largest stall that holds {holding}")
-        if not inside:
-            verdict += " (outside the contract)"
-        print(f"  {name:42s} {worst:4d} {drops:5d} {peak:5d} {slip:4d}  {verdict}")
+    print(f"contract: release {args.release} scheduler model, {cycles} cycles, stall of {STALL} cycles "
+          f"once per {FRAME} at phases {PHASES}, {args.jobs} jobs")
+    print(f"  {'case':44s} {'stall':>5s} {'fill':>4s} {'drops':>5s} {'beats':>5s} {'slip':>4s}  verdict")
+    with Pool(args.jobs) as pool:
+        for name, variants, stall, inside in cases(args.seeds):
+            schedules = []
+            slip = 0
+            peak = 0
+            for streams in variants:
+                schedule, s = place(streams, cycles)
+                schedules.append(schedule)
+                slip = max(slip, s)
+                peak = max(peak, window_peak(schedule, cycles))
+            drops, fill = run_all(pool, schedules, cycles, stall, args.release)
+            verdict = "holds" if drops == 0 else "FAILS"
+            if drops and inside:
+                failed = True
+            if not inside:
+                verdict += " (outside the contract)"
+            print(f"  {name:44s} {stall:5d} {fill:4d} {drops:5d} {peak:5d} {slip:4d}  {verdict}", flush=True)
 
-    # rates that hold for one fast carrier
-    print("largest rates that hold:")
-    for interval in [9 / 8, 2, 3, 3.5, 4]:
-        schedule, _ = place(single_full(cycles, interval), cycles)
-        drops, worst = worst_case(schedule, cycles, args.stall, phases, models)
-        print(f"  one carrier alone, one beat per {interval:5.3f} cycles, stall {args.stall}: fill {worst}, drops {drops}")
-    for share in [9, 12, 16, 24]:
-        schedule, _ = place(fast_share(cycles, share), cycles)
-        quiet = worst_case(schedule, cycles, 0, phases, models)
-        stalled = worst_case(schedule, cycles, args.stall, phases, models)
-        print(f"  one carrier at 1/{share} of the beats, 63 slow: fill {quiet[1]}, drops {quiet[0]} "
-              f"without stall; fill {stalled[1]}, drops {stalled[0]} with stall {args.stall}")
-    for interval in [2, 2.5, 3, 4, 5, 6]:
-        schedule, _ = place(fast_among_slow(cycles, interval), cycles)
-        quiet = worst_case(schedule, cycles, 0, phases, models)
-        stalled = worst_case(schedule, cycles, args.stall, phases, models)
-        print(f"  one carrier at one beat per {interval} cycles, 8 at one per 40: fill {quiet[1]}, "
-              f"drops {quiet[0]} without stall; fill {stalled[1]}, drops {stalled[0]} with stall {args.stall}")
-    print("contract check " + ("FAILED" if failed else "passed"))
+        # random mixes inside the contract, every stall phase
+        rng = random.Random(12)
+        mix_cycles = args.mix_frames * FRAME
+        jobs = []
+        labels = []
+        for k in range(args.mixes):
+            streams, aligned = random_mix(rng)
+            schedule, _ = place(streams, mix_cycles)
+            if window_peak(schedule, mix_cycles) > 2048:
+                print(f"contract: mix {k} breaks the 8-in-9 rule, generator fault")
+                return 1
+            for phase in PHASES:
+                jobs.append((schedule, mix_cycles, phase, STALL, args.release))
+                labels.append((k, len(streams), aligned, phase))
+        results = pool.map(run_job, jobs, chunksize=4)
+        bad = [(labels[i], r) for i, r in enumerate(results) if r[0]]
+        worst = max((r[1] for r in results), default=0)
+        print(f"  random mixes: {args.mixes} mixes of 1 to 64 carriers over {mix_cycles} cycles, {len(jobs)} runs, "
+              f"{len(bad)} with drops, worst fill {worst}")
+        for (k, n, aligned, phase), (drops, fill) in bad[:10]:
+            print(f"    mix {k}: {n} carriers, {aligned} starts, "
+                  f"stall at {phase}: {drops} drops")
+        if bad:
+            failed = True
+
+        if args.limits:
+            print("limits:")
+            for stall in [96, 80, 72, 64, 48, 0]:
+                schedules = [place(together(range(8), FAST), cycles)[0]]
+                schedules += [place(scattered(range(8), FAST, s), cycles)[0] for s in range(args.seeds)]
+                drops, fill = run_all(pool, schedules, cycles, stall, args.release)
+                print(f"  8 carriers at 1/9, stall {stall}: fill {fill}, drops {drops}", flush=True)
+            for interval in [9, 6, 4.5, 3.5, 3, 2.5, 2, 1.5]:
+                schedule = place(fast_among_slow(interval), cycles)[0]
+                quiet = run_all(pool, [schedule], cycles, 0, args.release)
+                stalled = run_all(pool, [schedule], cycles, STALL, args.release)
+                print(f"  one carrier at 1/{interval} among 63 slow: fill {quiet[1]}, drops {quiet[0]} without "
+                      f"stall; fill {stalled[1]}, drops {stalled[0]} with the stall", flush=True)
+
+    print("contract: " + ("FAILED" if failed else "passed"))
     return 1 if failed else 0
 
 

@@ -176,10 +176,222 @@ class ConfigDecoder:
         return ('settings', index, Settings(step, (data >> 4) & 31, (data >> 9) & 31))
 
 
-# scheduler at cycle level
+# scheduler at register level
+
+TICK_SHIFT = 5
+TICK_MASK = 511
+SPAN_LIMIT = 127
+EPOCH_MASK = 4095
+AGE_LIMIT = 2
+URGENT = 48
+CLAIM_POSITION = 26
+SETTLE_CYCLES = 2
+
+
+def earlier(a, b):
+    """Deadline a is earlier than b by the sign of the 9-bit difference."""
+    return (a - b) & TICK_MASK >= 256
+
+
+def better(a, b):
+    """Pick order of two keys (urgent, measured, deadline, above the last pick)."""
+    if a[0] != b[0]:
+        return a[0]
+    if a[1] != b[1]:
+        return a[1]
+    if a[1] and a[2] != b[2]:
+        return earlier(a[2], b[2])
+    return a[3] and not b[3]
+
 
 class Scheduler:
-    """Cycle model of FIFO counts, picks, bursts and stalls.
+    """Register-level model of the FIFO counts, picks, reads and frees.
+
+    step() takes the port beat of one cycle and whether the processing branch
+    advances in it, and moves every register that decides a pick or a drop
+    by one clock edge, as the RTL does. advance_from_ready() gives the
+    latest advance that an out_ready pattern allows.
+    """
+
+    def __init__(self, claim_position=CLAIM_POSITION, span_limit=SPAN_LIMIT):
+        self.claim_position = claim_position
+        self.span_limit = span_limit
+        self.cycle = 0
+        self.time = 0
+        # input stage
+        self.sample = None
+        # FIFO control
+        self.head = [0] * CARRIERS
+        self.claimed = [0] * CARRIERS
+        self.unclaimed = [0] * CARRIERS
+        self.enabled = [True] * CARRIERS
+        self.start = [0] * CARRIERS
+        self.age = [0] * CARRIERS
+        self.deadline = [0] * CARRIERS
+        self.measured = [False] * CARRIERS
+        # values one edge old, as the group registers see them
+        self.seen_unclaimed = [0] * CARRIERS
+        self.seen_deadline = [0] * CARRIERS
+        self.seen_measured = [False] * CARRIERS
+        self.seen_last_pick = CARRIERS - 1
+        self.changes = []
+        # scheduler
+        self.settle = 0
+        self.last_pick = CARRIERS - 1
+        self.next_valid = False
+        self.next_carrier = 0
+        self.current_valid = False
+        self.current_carrier = 0
+        self.current_position = 0
+        self.issue_valid = False
+        self.issue_carrier = 0
+        self.issue_position = 0
+        self.claim_valid = False
+        self.claim_carrier = 0
+        self.complete_valid = False
+        self.complete_carrier = 0
+        self.free_carrier = 0
+        self.free_count = 0
+        # results
+        self.drops = [0] * CARRIERS
+        self.max_stored = [0] * CARRIERS
+        self.picks = []
+        self.reads = []
+        self.burst_starts = []
+
+    def stored(self, c):
+        read = self.free_count if self.free_carrier == c else 0
+        return 32 * self.claimed[c] + self.unclaimed[c] - read
+
+    def winner(self):
+        best = None
+        best_key = None
+        for offset in range(CARRIERS):
+            c = (self.seen_last_pick + 1 + offset) % CARRIERS
+            if self.seen_unclaimed[c] < BURST:
+                continue
+            key = (self.seen_unclaimed[c] >= URGENT, self.seen_measured[c], self.seen_deadline[c],
+                   c > self.seen_last_pick)
+            if best is None or better(key, best_key):
+                best = c
+                best_key = key
+        return best
+
+    def step(self, beat_carrier=None, advance=True):
+        changes = []
+        tick = (self.time >> TICK_SHIFT) & TICK_MASK
+        epoch = self.time & EPOCH_MASK == 0
+        started = None
+
+        # FIFO control, with this cycle's claim, completion and read count
+        claim = self.claim_carrier if self.claim_valid else None
+        complete = self.complete_carrier if self.complete_valid else None
+        accepted = None
+        if self.sample is not None:
+            c = self.sample
+            head = self.head[c] ^ (complete == c)
+            claimed = self.claimed[c] + (claim == c) - (complete == c)
+            unclaimed = self.unclaimed[c] - (BURST if claim == c else 0)
+            read = self.free_count if self.free_carrier == c else 0
+            stored = 32 * claimed + unclaimed - read
+            if self.enabled[c] and stored < FIFO_DEPTH:
+                accepted = c
+                self.max_stored[c] = max(self.max_stored[c], stored + 1)
+                if unclaimed % BURST == 0:
+                    self.start[c] = tick
+                    started = c
+                if unclaimed & 63 == 31:
+                    span = (tick - self.start[c]) & TICK_MASK
+                    measured = self.age[c] < AGE_LIMIT and span <= self.span_limit
+                    self.deadline[c] = (tick + min(span, self.span_limit)) & TICK_MASK
+                    self.measured[c] = measured
+                    changes.append(('deadline', c, (self.deadline[c], measured)))
+            else:
+                self.drops[c] += 1
+        if epoch:
+            self.age = [min(a + 1, 3) for a in self.age]
+        if started is not None:
+            self.age[started] = 0
+        if claim is not None:
+            self.claimed[claim] += 1
+            self.unclaimed[claim] -= BURST
+            changes.append(('unclaimed', claim, self.unclaimed[claim]))
+        if complete is not None:
+            self.head[complete] ^= 1
+            self.claimed[complete] -= 1
+        if accepted is not None:
+            self.unclaimed[accepted] += 1
+            changes.append(('unclaimed', accepted, self.unclaimed[accepted]))
+
+        # pick from the group registers
+        claim_now = None
+        if (self.settle == 0 and not self.next_valid
+                and (not self.current_valid or self.current_position >= self.claim_position)):
+            claim_now = self.winner()
+
+        # bursts, issue and reads
+        transfer = advance and self.next_valid and (not self.current_valid or self.current_position == 31)
+        read = advance and self.issue_valid
+        issue = (self.current_valid, self.current_carrier, self.current_position)
+        self.claim_valid = claim_now is not None
+        if claim_now is not None:
+            self.claim_carrier = claim_now
+            self.picks.append((self.cycle, claim_now))
+            self.settle = SETTLE_CYCLES
+        elif self.settle:
+            self.settle -= 1
+        self.complete_valid = read and self.issue_position == 31
+        self.complete_carrier = self.issue_carrier
+        if read:
+            self.reads.append((self.cycle, self.issue_carrier))
+            self.free_carrier = self.issue_carrier
+            self.free_count = (self.issue_position + 1) % BURST
+        if advance:
+            self.issue_valid = issue[0]
+            if issue[0]:
+                self.issue_carrier, self.issue_position = issue[1], issue[2]
+        if transfer:
+            self.current_valid = True
+            self.current_carrier = self.next_carrier
+            self.current_position = 0
+            self.burst_starts.append((self.cycle + 1, self.next_carrier))
+        elif advance and self.current_valid:
+            if self.current_position == 31:
+                self.current_valid = False
+            self.current_position = (self.current_position + 1) % BURST
+        if claim_now is not None:
+            self.next_valid = True
+            self.next_carrier = claim_now
+        elif transfer:
+            self.next_valid = False
+
+        # group registers take this cycle's counts at the edge
+        for kind, c, value in self.changes:
+            if kind == 'unclaimed':
+                self.seen_unclaimed[c] = value
+            else:
+                self.seen_deadline[c], self.seen_measured[c] = value
+        self.seen_last_pick = self.last_pick
+        if claim_now is not None:
+            self.last_pick = claim_now
+        self.changes = changes
+
+        # input stage
+        self.sample = beat_carrier
+        self.time = (self.time + 1) & 0x3FFF
+        self.cycle += 1
+
+
+def advance_from_ready(ready):
+    """The branch stops at the earliest in the cycle after out_ready falls and
+    resumes in the cycle after it rises."""
+    return [True] + list(ready[:-1])
+
+
+# scheduler at cycle level
+
+class Scheduler11:
+    """Release 1.1's cycle model: most unclaimed first, slots freed per burst.
 
     pick_position is the read position of the running burst at which the next
     carrier is picked, switch_cycles the gap before a different carrier's first

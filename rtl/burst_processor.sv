@@ -13,7 +13,7 @@ module burst_processor #(
 
   // FIFO counters
   input  logic [64*7-1:0]                unclaimed_counts,
-  input  logic [64*9-1:0]                deadlines,
+  input  logic [64*10-1:0]               deadlines,
   input  logic [63:0]                    claim_half,
   output logic                           claim_valid,
   output logic [5:0]                     claim_carrier,

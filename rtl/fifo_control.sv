@@ -3,6 +3,7 @@
 module fifo_control (
   input  logic           clk,
   input  logic           write_clk,
+  input  logic           stamp_clk,
   input  logic           rst_n,
 
   input  logic           sample_valid,
@@ -19,7 +20,8 @@ module fifo_control (
   input  logic [5:0]     settings_carrier,
 
   output logic [64*7-1:0] unclaimed_counts,
-  output logic [64*9-1:0] deadlines,
+  output logic [64*10-1:0] deadlines,
+  output logic           age_step,
   output logic [63:0]    claim_half,
   output logic [63:0]    drop,
 
@@ -33,6 +35,7 @@ module fifo_control (
   // is read, so the stored count is 32 * claimed_q + unclaimed_q less the
   // reads of the burst in progress, and need not be kept.
   localparam logic [8:0] SPAN_LIMIT = 9'd127;
+  localparam logic [1:0] AGE_LIMIT = 2'd2;
 
   logic [13:0] time_q;
   logic [8:0]  tick;
@@ -42,7 +45,9 @@ module fifo_control (
   logic        enabled_q [64];
   logic        drop_q [64];
   logic [8:0]  start_q [64];
+  logic [1:0]  age_q [64];
   logic [8:0]  deadline_q [64];
+  logic        measured_q [64];
 
   logic        claim_hit;
   logic        complete_hit;
@@ -62,6 +67,7 @@ module fifo_control (
   logic        half_full;
   logic [8:0]  span;
   logic [8:0]  deadline;
+  logic        measured;
 
   // count cycles from reset, one tick every 32
   always_ff @(posedge clk or negedge rst_n) begin
@@ -72,7 +78,8 @@ module fifo_control (
     end
   end
 
-  assign tick = time_q[13:5];
+  assign tick  = time_q[13:5];
+  assign age_step = (time_q[11:0] == 12'd0);
 
   // look up the sample's carrier
   assign head      = head_q[sample_carrier];
@@ -102,11 +109,14 @@ module fifo_control (
   assign accept    = sample_valid & (enabled | settings_hit) & (stored < 8'd64);
   assign slot      = {head_seen ^ claimed_seen[0] ^ unclaimed_seen[5], unclaimed_seen[4:0]};
 
-  // stamp the first sample of a half, and give a full half its deadline
+  // Stamp the first sample of a half, and give a full half its deadline. A
+  // half that took longer than the limit, or that saw two age steps 128 ticks
+  // apart and so may have wrapped the tick count, has no measured deadline.
   assign half_start = accept & (unclaimed_seen[4:0] == 5'd0);
   assign half_full  = accept & (unclaimed_seen[5:0] == 6'd31);
   assign span       = tick - start_q[sample_carrier];
-  assign deadline   = tick + ((span > SPAN_LIMIT) ? SPAN_LIMIT : span);
+  assign measured   = (age_q[sample_carrier] < AGE_LIMIT) & (span <= SPAN_LIMIT);
+  assign deadline   = tick + (measured ? span : SPAN_LIMIT);
 
   // update every carrier's counters
   for (genvar c = 0; c < 64; c++) begin : g_carrier
@@ -144,22 +154,28 @@ module fifo_control (
       end
     end
 
-    always_ff @(posedge write_clk or negedge rst_n) begin
+    always_ff @(posedge stamp_clk or negedge rst_n) begin
       if (!rst_n) begin
         start_q[c]    <= '0;
+        age_q[c]      <= '0;
         deadline_q[c] <= '0;
+        measured_q[c] <= 1'b0;
       end else begin
         if (sample_c && half_start) begin
           start_q[c] <= tick;
+          age_q[c]   <= '0;
+        end else if (age_step && age_q[c] != 2'd3) begin
+          age_q[c] <= age_q[c] + 2'd1;
         end
         if (sample_c && half_full) begin
           deadline_q[c] <= deadline;
+          measured_q[c] <= measured;
         end
       end
     end
 
     assign unclaimed_counts[7*c +: 7] = unclaimed_q[c];
-    assign deadlines[9*c +: 9]        = deadline_q[c];
+    assign deadlines[10*c +: 10]      = {measured_q[c], deadline_q[c]};
     assign claim_half[c]              = head_q[c] ^ claimed_q[c][0];
     assign drop[c]                    = drop_q[c];
   end

@@ -46,6 +46,8 @@ module kottayam_str #(
 
   // clock branches
   logic        fifo_clk;
+  logic        stamp_clk;
+  logic        age_step;
   logic        config_clk;
   logic        output_clk;
   logic        bist_clk;
@@ -73,7 +75,7 @@ module kottayam_str #(
 
   // FIFO control and banks
   logic [64*7-1:0] unclaimed_counts;
-  logic [64*9-1:0] deadlines;
+  logic [64*10-1:0] deadlines;
   logic [63:0]     claim_half;
   logic [63:0]     drop;
   logic            claim_valid;
@@ -168,6 +170,15 @@ module kottayam_str #(
     .gated_clk  (fifo_clk)
   );
 
+  // The tick stamps change only with an accepted sample or an age step, and have
+  // a branch of their own so that the FIFO branch keeps the depth of its tree.
+  clock_gate u_stamp_gate (
+    .clk        (clk),
+    .enable     (sample_valid | age_step),
+    .test_enable(scan_en),
+    .gated_clk  (stamp_clk)
+  );
+
   clock_gate u_config_gate (
     .clk        (clk),
     .enable     (config_clock_enable),
@@ -226,6 +237,7 @@ module kottayam_str #(
   fifo_control u_fifo_control (
     .clk             (clk),
     .write_clk       (fifo_clk),
+    .stamp_clk       (stamp_clk),
     .rst_n           (core_reset_n),
     .sample_valid    (sample_valid),
     .sample_carrier  (beat_carrier),
@@ -240,6 +252,7 @@ module kottayam_str #(
     .settings_carrier(settings_carrier),
     .unclaimed_counts(unclaimed_counts),
     .deadlines       (deadlines),
+    .age_step        (age_step),
     .claim_half      (claim_half),
     .drop            (drop),
     .write_select    (write_select),
