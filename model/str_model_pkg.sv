@@ -336,14 +336,24 @@ package str_model_pkg;
     return (tap << 20) | (value & 'hFFFF);
   endfunction
 
-  // Scheduler pick rule: earliest deadline, round-robin among equals
+  // Scheduler pick rule: urgent carriers, then measured deadlines, then
+  // round-robin
 
   localparam int TICK_CYCLES = 32;
   localparam int TICK_PERIOD = 512;
-  localparam int FILL_CAP_TICKS = 127;
+  localparam int FILL_LIMIT_TICKS = 127;
+  localparam int AGE_STEP_CYCLES = 4096;
+  localparam int MEASURED_AGE_LIMIT = 2;
+  localparam int URGENT_SAMPLES = 48;
 
   function automatic int tick_wrap(int value);
     return ((value % TICK_PERIOD) + TICK_PERIOD) % TICK_PERIOD;
+  endfunction
+
+  function automatic int floor_divide(int value, int divisor);
+    if (value < 0)
+      return (value - divisor + 1) / divisor;
+    return value / divisor;
   endfunction
 
   function automatic bit earlier_deadline(int a, int b);
@@ -354,41 +364,44 @@ package str_model_pkg;
     int origin;
     int filling[CARRIERS];
     int start_tick[CARRIERS];
+    int start_cycle[CARRIERS];
     int waiting[CARRIERS];
     int deadline[CARRIERS];
+    bit measured[CARRIERS];
 
-    // origin is the cycle at which the tick counter reads 0
+    // origin is the cycle at which the cycle counter reads 0
     function new(int origin = 0);
       this.origin = origin;
     endfunction
 
-    function str_pick_rule copy();
-      copy = new this;
-    endfunction
-
     function int tick(int cycle);
-      int elapsed;
-      elapsed = cycle - origin;
-      if (elapsed < 0)
-        return tick_wrap((elapsed - TICK_CYCLES + 1) / TICK_CYCLES);
-      return tick_wrap(elapsed / TICK_CYCLES);
+      return tick_wrap(floor_divide(cycle - origin, TICK_CYCLES));
     endfunction
 
-    // An accepted sample. The 32nd of a half sets the deadline only when no
-    // older burst of the carrier waits, whose deadline the new burst inherits.
+    // age steps after cycle from, up to and with cycle to
+    function int age_steps(int from, int to);
+      return floor_divide(to - origin, AGE_STEP_CYCLES) - floor_divide(from - origin, AGE_STEP_CYCLES);
+    endfunction
+
+    // An accepted sample. The 32nd of a half sets the deadline and class only
+    // when no older burst of the carrier waits, whose deadline and class the
+    // new burst inherits.
     function void sample(int carrier, int cycle);
       int now;
       int fill;
       now = tick(cycle);
-      if (filling[carrier] == 0)
+      if (filling[carrier] == 0) begin
         start_tick[carrier] = now;
+        start_cycle[carrier] = cycle;
+      end
       filling[carrier]++;
       if (filling[carrier] == BURST) begin
         fill = tick_wrap(now - start_tick[carrier]);
-        if (fill > FILL_CAP_TICKS)
-          fill = FILL_CAP_TICKS;
-        if (waiting[carrier] == 0)
+        if (waiting[carrier] == 0) begin
           deadline[carrier] = tick_wrap(now + fill);
+          measured[carrier] = fill <= FILL_LIMIT_TICKS
+                              && age_steps(start_cycle[carrier], cycle) < MEASURED_AGE_LIMIT;
+        end
         waiting[carrier]++;
         filling[carrier] = 0;
       end
@@ -404,10 +417,38 @@ package str_model_pkg;
       waiting[carrier] = 0;
     endfunction
 
+    function int unclaimed(int carrier);
+      return BURST * waiting[carrier] + filling[carrier];
+    endfunction
+
+    function bit urgent(int carrier);
+      return unclaimed(carrier) >= URGENT_SAMPLES;
+    endfunction
+
     function int eligible();
       eligible = 0;
       for (int c = 0; c < CARRIERS; c++)
         eligible += waiting[c];
+    endfunction
+
+    // Carrier a goes before carrier b, which comes earlier in round-robin order.
+    function bit goes_first(int a, int b);
+      if (urgent(a) != urgent(b))
+        return urgent(a);
+      if (measured[a] != measured[b])
+        return measured[a];
+      return measured[a] && deadline[a] != deadline[b] && earlier_deadline(deadline[a], deadline[b]);
+    endfunction
+
+    function string image(int carrier);
+      string class_name;
+      if (carrier < 0)
+        return "no carrier";
+      class_name = "measured";
+      if (!measured[carrier])
+        class_name = "not measured";
+      return $sformatf("carrier %0d (%0d unclaimed, %s, deadline %0d)", carrier, unclaimed(carrier),
+                       class_name, deadline[carrier]);
     endfunction
 
     function int pick(int last_pick);
@@ -416,7 +457,7 @@ package str_model_pkg;
       best = -1;
       for (int offset = 0; offset < CARRIERS; offset++) begin
         c = (last_pick + 1 + offset) % CARRIERS;
-        if (waiting[c] > 0 && (best < 0 || earlier_deadline(deadline[c], deadline[best])))
+        if (waiting[c] > 0 && (best < 0 || goes_first(c, best)))
           best = c;
       end
       return best;

@@ -753,13 +753,13 @@ module kottayam_str_tb;
     end
   endfunction
 
-  // Offsets, in cycles, of the scheduler's tick counter from the bench's
+  // Offsets, in cycles, of the scheduler's cycle counter from the bench's
   // count, which starts at the first edge that takes a beat. The
   // specification leaves the latency of the input stage open.
   localparam int ORIGIN_SLACK = 4;
 
   // Replay the recorded samples of some carriers in a pick rule with the
-  // given tick origin. Each of the first given picks is claimed as soon as
+  // given counter origin. Each of the first given picks is claimed as soon as
   // its carrier has a burst when its bit in early is set, else after the
   // last sample.
   function automatic str_pick_rule replay_samples(int carriers[$], int origin, int picks[$], int given, int early);
@@ -799,8 +799,8 @@ module kottayam_str_tb;
     for (int k = given; k < picks.size(); k++) begin
       expected = rule.pick(last);
       if (expected != picks[k]) begin
-        detail = $sformatf("burst %0d went to carrier %0d, the pick rule gives %0d (deadline %0d against %0d)",
-                           k, picks[k], expected, rule.deadline[picks[k]], expected < 0 ? -1 : rule.deadline[expected]);
+        detail = $sformatf("burst %0d went to %s, the pick rule gives %s", k, rule.image(picks[k]),
+                           rule.image(expected));
         return k - given;
       end
       rule.claim(expected);
@@ -817,7 +817,7 @@ module kottayam_str_tb;
   // Check the bursts of the logged runs after the first given ones against
   // the pick rule, with the samples recorded for the carriers. The first picks
   // may have been made while samples still arrived. The order must follow
-  // the rule at one tick origin in the slack at least, or at every one when
+  // the rule at one counter origin in the slack at least, or at every one when
   // every_origin is set, for a case built with margins to the tick edges.
   function automatic void check_pick_order(string where, int carriers[$], int given, bit drained, bit every_origin);
     int picks[$];
@@ -852,17 +852,24 @@ module kottayam_str_tb;
           listed = shift;
         end else if (followed > most) begin
           most = followed;
-          closest = $sformatf("tick origin %0d: %s", shift, detail);
+          closest = $sformatf("counter origin %0d: %s", shift, detail);
         end
       end
     if (matched == 0)
-      fail($sformatf("%s: no tick origin within %0d cycles gives the pick order; closest, %s",
+      fail($sformatf("%s: no counter origin within %0d cycles gives the pick order; closest, %s",
                      where, ORIGIN_SLACK, closest));
     else if (every_origin && matched != worlds)
-      fail($sformatf("%s: the pick order follows the rule at tick origins%s only; otherwise %s",
+      fail($sformatf("%s: the pick order follows the rule at counter origins%s only; otherwise %s",
                      where, origins, closest));
-    else
-      $display("%s: %0d bursts follow the deadline order at tick origins%s", where, picks.size() - given, origins);
+    else begin
+      $display("%s: %0d bursts follow the pick rule at counter origins%s", where, picks.size() - given, origins);
+      if (picks.size() <= 16) begin
+        detail = "";
+        foreach (picks[k])
+          detail = {detail, $sformatf(" %0d", picks[k])};
+        $display("%s: carriers in pick order%s", where, detail);
+      end
+    end
   endfunction
 
   task automatic print_summary();
@@ -1362,12 +1369,12 @@ module kottayam_str_tb;
     finish_test();
   endtask
 
-  // Start one half of a carrier with its first sample in the middle of tick
-  // zero + first and its 32nd in the middle of tick zero + last.
-  function automatic void start_half(int carrier, int zero, int first, int last);
+  // Start count samples of a carrier with the first in the middle of tick
+  // zero + first and the last in the middle of tick zero + last.
+  function automatic void start_samples(int carrier, int zero, int first, int last, int count);
     int from;
     from = origin_cycle + TICK_CYCLES * (zero + first) + TICK_CYCLES / 2;
-    stim.start(carrier, real'(TICK_CYCLES * (last - first)) / real'(BURST - 1), from, BURST);
+    stim.start(carrier, real'(TICK_CYCLES * (last - first)) / real'(count - 1), from, count);
   endfunction
 
   // out_ready toggling, long stalls, pick order and the contract stall
@@ -1376,7 +1383,7 @@ module kottayam_str_tb;
     int order_carriers[10] = '{1, 2, 3, 5, 6, 7, 8, 10, 11, 12};
     int counts[10] = '{32, 40, 33, 56, 48, 63, 36, 32, 40, 40};
     int counted[$];
-    int timed[$] = '{14, 15, 16, 17, 19, 23, 24, 25, 26};
+    int timed[$] = '{14, 16, 17, 19, 21, 23, 24, 25, 26, 28, 29};
     int picks[$];
     int zero;
     int base;
@@ -1435,37 +1442,57 @@ module kottayam_str_tb;
     // alone, and its minimum step fills the skid buffer within a few reads, so
     // that no other pick is made before out_ready rises. The others fill at
     // their own rates with every first and last sample of a half in the
-    // middle of a tick, around the wrap of the tick counter.
+    // middle of a tick, and the measured deadlines lie on both sides of the
+    // wrap of the tick counter. Ticks count from zero:
+    //   28: 64 samples, urgent, measured (100 ticks), a fast second half
+    //   23: 48 samples, urgent, its half not measured (140 ticks)
+    //   21: measured, 4 ticks, deadline 268, before the wrap
+    //   25, 26, 19: measured, equal deadlines 300, after the wrap, in
+    //     round-robin order from 21
+    //   24: measured, 33 ticks across the wrap of its own fill
+    //   17: 47 samples, not urgent, deadline 330
+    //   16: not measured, 140 ticks
+    //   29: not measured, 530 ticks, whose fill modulo 512 looks fast
     $display("stall: pick order from prepared deadlines");
-    zero = (cycle - origin_cycle) / TICK_CYCLES + 8;
-    while (zero % TICK_PERIOD < 218 || zero % TICK_PERIOD > 234)
+    zero = (cycle - origin_cycle) / TICK_CYCLES + 300;
+    while (zero % TICK_PERIOD < 220 || zero % TICK_PERIOD > 240)
       zero++;
     stim.queue_settings(14, STEP_MIN, 9, 15);
     wait_queue();
     ready_mode = READY_LOW;
-    while (cycle < origin_cycle + TICK_CYCLES * (zero - 4))
+    while (cycle < origin_cycle + TICK_CYCLES * (zero - 290))
       @(posedge clk);
     stim.start(14, 1.0, cycle + 2, BURST);
-    start_half(15, zero, 260, 264);
-    start_half(16, zero, 60, 200);
-    start_half(17, zero, 130, 230);
-    start_half(19, zero, 150, 225);
-    start_half(23, zero, 0, 150);
-    start_half(24, zero, 262, 295);
-    start_half(25, zero, 200, 250);
-    start_half(26, zero, 230, 265);
-    while (cycle < origin_cycle + TICK_CYCLES * (zero + 160))
+    start_samples(29, zero, -272, 258, BURST);
+    start_samples(16, zero, 60, 200, BURST);
+    start_samples(23, zero, 100, 240, BURST);
+    start_samples(17, zero, 130, 230, BURST);
+    start_samples(19, zero, 150, 225, BURST);
+    start_samples(28, zero, 150, 250, BURST);
+    start_samples(25, zero, 200, 250, BURST);
+    start_samples(26, zero, 230, 265, BURST);
+    start_samples(21, zero, 260, 264, BURST);
+    start_samples(24, zero, 262, 295, BURST);
+
+    // second parts, each after its carrier's first half
+    while (cycle < origin_cycle + TICK_CYCLES * (zero + 232))
       @(posedge clk);
-    start_half(23, zero, 255, 258);
-    wait_streams(TICK_CYCLES * 160);
+    start_samples(17, zero, 235, 250, 15);
+    while (cycle < origin_cycle + TICK_CYCLES * (zero + 242))
+      @(posedge clk);
+    start_samples(23, zero, 245, 260, 16);
+    while (cycle < origin_cycle + TICK_CYCLES * (zero + 252))
+      @(posedge clk);
+    start_samples(28, zero, 255, 258, BURST);
+    wait_streams(TICK_CYCLES * 60);
     wait_cycles(50);
     start_run_log();
     ready_mode = READY_HIGH;
     drain(5000);
     run_logging = 0;
     seen_picks(picks);
-    if (picks.size() != 10)
-      fail($sformatf("%0d bursts seen in the pick order check, expected 10", picks.size()));
+    if (picks.size() != 12)
+      fail($sformatf("%0d bursts seen in the pick order check, expected 12", picks.size()));
     else begin
       if (run_carriers[0] != 14)
         fail($sformatf("first burst went to carrier %0d, expected 14", run_carriers[0]));
