@@ -758,11 +758,12 @@ module kottayam_str_tb;
   // specification leaves the latency of the input stage open.
   localparam int ORIGIN_SLACK = 4;
 
-  // Replay the recorded samples of some carriers in a pick rule with the
-  // given counter origin. Each of the first given picks is claimed as soon as
-  // its carrier has a burst when its bit in early is set, else after the
-  // last sample.
-  function automatic str_pick_rule replay_samples(int carriers[$], int origin, int picks[$], int given, int early);
+  // Replay the samples of some carriers recorded from a cycle on in a pick
+  // rule with the given counter origin. Each of the first given picks is
+  // claimed as soon as its carrier has a burst when its bit in early is set,
+  // else after the last sample.
+  function automatic str_pick_rule replay_samples(int carriers[$], int from_cycle, int origin, int picks[$],
+                                                  int given, int early);
     str_pick_rule rule;
     int soon[CARRIERS];
     int late[CARRIERS];
@@ -776,6 +777,8 @@ module kottayam_str_tb;
     foreach (carriers[n]) begin
       c = carriers[n];
       foreach (sample_cycles[c][k]) begin
+        if (sample_cycles[c][k] < from_cycle)
+          continue;
         rule.sample(c, sample_cycles[c][k]);
         if (soon[c] > 0 && rule.waiting[c] > 0) begin
           rule.claim(c);
@@ -815,11 +818,13 @@ module kottayam_str_tb;
   endfunction
 
   // Check the bursts of the logged runs after the first given ones against
-  // the pick rule, with the samples recorded for the carriers. The first picks
-  // may have been made while samples still arrived. The order must follow
-  // the rule at one counter origin in the slack at least, or at every one when
-  // every_origin is set, for a case built with margins to the tick edges.
-  function automatic void check_pick_order(string where, int carriers[$], int given, bit drained, bit every_origin);
+  // the pick rule, with the samples recorded for the carriers from a cycle on,
+  // when their FIFOs were empty. The first picks may have been made while
+  // samples still arrived. The order must follow the rule at one counter
+  // origin in the slack at least, or at every one when every_origin is set,
+  // for a case built with margins to the tick edges.
+  function automatic void check_pick_order(string where, int carriers[$], int from_cycle, int given, bit drained,
+                                           bit every_origin);
     int picks[$];
     str_pick_rule rule;
     string detail;
@@ -842,7 +847,7 @@ module kottayam_str_tb;
     listed = ORIGIN_SLACK + 1;
     for (int shift = -ORIGIN_SLACK; shift <= ORIGIN_SLACK; shift++)
       for (int early = 0; early < (1 << given); early++) begin
-        rule = replay_samples(carriers, origin_cycle + shift, picks, given, early);
+        rule = replay_samples(carriers, from_cycle, origin_cycle + shift, picks, given, early);
         followed = follow_picks(rule, picks, given, drained, detail);
         worlds++;
         if (detail == "") begin
@@ -954,7 +959,7 @@ module kottayam_str_tb;
       // check the pick order of every burst, while no sample arrives
       for (int c = 0; c < carrier_count; c++)
         all_carriers.push_back(c);
-      check_pick_order("workload", all_carriers, 2, 1, 0);
+      check_pick_order("workload", all_carriers, 0, 2, 1, 0);
     end
     run_logging = 0;
 
@@ -1385,12 +1390,45 @@ module kottayam_str_tb;
     int counted[$];
     int timed[$] = '{14, 16, 17, 19, 21, 23, 24, 25, 26, 28, 29};
     int picks[$];
+    int every[$];
     int zero;
+    int from;
     int base;
     int start;
 
     start_block();
     configure_block(0, CARRIERS - 1);
+
+    // Age of a slow half on every carrier. Carrier 14 takes the first burst
+    // alone, as in the prepared deadlines below. Every other carrier but 33
+    // fills a half from tick k to tick k + 530, k its number, so that its
+    // fill modulo 512 is 18 ticks and only its age leaves it not measured.
+    // Carrier 33 fills in 100 ticks to a deadline later than any of theirs
+    // would be, so it goes first and the others follow in round-robin order.
+    $display("stall: pick order after slow halves on every carrier");
+    stim.queue_settings(14, STEP_MIN, 9, 15);
+    wait_queue();
+    from = cycle;
+    ready_mode = READY_LOW;
+    zero = (cycle - origin_cycle) / TICK_CYCLES + 4;
+    stim.start(14, 1.0, cycle + 2, BURST);
+    for (int c = 0; c < carrier_count; c++) begin
+      every.push_back(c);
+      if (c != 14 && c != 33)
+        start_samples(c, zero, c, c + 530, BURST);
+    end
+    start_samples(33, zero, 500, 600, BURST);
+    wait_streams(TICK_CYCLES * 620);
+    wait_cycles(50);
+    start_run_log();
+    ready_mode = READY_HIGH;
+    drain(8000);
+    run_logging = 0;
+    seen_picks(picks);
+    if (picks.size() != CARRIERS)
+      fail($sformatf("%0d bursts seen in the pick order check, expected %0d", picks.size(), CARRIERS));
+    else
+      check_pick_order("stall: slow halves", every, from, 1, 1, 1);
 
     // toggle out_ready every cycle
     $display("stall: out_ready toggling every cycle");
@@ -1415,6 +1453,7 @@ module kottayam_str_tb;
 
     // pick order from prepared counts
     $display("stall: pick order from prepared counts");
+    from = cycle;
     ready_mode = READY_LOW;
     for (int k = 0; k < 10; k++) begin
       stim.start(order_carriers[k], 1.0, cycle + 2, counts[k]);
@@ -1435,7 +1474,7 @@ module kottayam_str_tb;
         counted.push_back(order_carriers[k]);
       if (run_carriers[0] != 1)
         fail($sformatf("first burst went to carrier %0d, expected 1", run_carriers[0]));
-      check_pick_order("stall: prepared counts", counted, 2, 1, 0);
+      check_pick_order("stall: prepared counts", counted, from, 2, 1, 0);
     end
 
     // Pick order from prepared deadlines. Carrier 14 takes the first burst
@@ -1457,8 +1496,7 @@ module kottayam_str_tb;
     zero = (cycle - origin_cycle) / TICK_CYCLES + 300;
     while (zero % TICK_PERIOD < 220 || zero % TICK_PERIOD > 240)
       zero++;
-    stim.queue_settings(14, STEP_MIN, 9, 15);
-    wait_queue();
+    from = cycle;
     ready_mode = READY_LOW;
     while (cycle < origin_cycle + TICK_CYCLES * (zero - 290))
       @(posedge clk);
@@ -1496,7 +1534,7 @@ module kottayam_str_tb;
     else begin
       if (run_carriers[0] != 14)
         fail($sformatf("first burst went to carrier %0d, expected 14", run_carriers[0]));
-      check_pick_order("stall: prepared deadlines", timed, 1, 1, 1);
+      check_pick_order("stall: prepared deadlines", timed, from, 1, 1, 1);
     end
 
     // full load with the longest stall of the traffic contract
