@@ -400,9 +400,10 @@ cycle model of the new rules.
        block with another tool and no wires, the second stage took 8.83 ns
        against 8.70.
      - Major
-     - No change: the block's own synthesis met the period and the routed
-       layout meets it with the tree's paths, as the run records show.
-     - Sign-off ``slack``
+     - No change: in the block's own synthesis the second stage is the worst
+       flip-flop path with 2.08 ns to spare (synthesis 5), and in route 23
+       the first stage has 0.75 ns after routing.
+     - Sign-off ``slack``, ``runs/route-23.rst``
    * - 45
      - 1,152 stamp registers and their logic were not sized against the fixed
        outline.

@@ -86,3 +86,7 @@ signoff-7,signoff,6,31119,0.258,0.000,0.112,0,0,4151536,make signoff on a clean 
 check-7,checks,6,31119,0.258,0.000,0.112,,,,own checks of signoff-7: floorplan, BIST entry +8.96 ns, scan, reset X, idle 6.9% and quarter 33.4% of 41.26 mW, flat timing all pass; window 0.566 ns
 signoff-8,signoff,6,31119,0.258,0.000,0.112,0,0,4151536,signoff run --release on the layout of signoff-7 at 033929f: SIGNOFF PASS 31 passed with the record check 18 of 18 (runs/release-1.1.rst)
 handoff-3,handoff,6,31119,,,,,,,make handoff on the layout of signoff-7: every view built and checked; models within 11 ps of flat port slacks; abstract pins equal release 1.0's (runs/handoff-3.rst)
+synth-5,synthesis,6,38916,1.351,0.000,-0.797,,,2153200.1,release 1.2 RTL c13e891: +7782 cells and +1409 flip-flops over 1.1 (31134 re-synthesized here); worst flop path the pick tree +2.084 (runs/synth-5.rst)
+route-21,layout,6,37149,-0.149,,0.108,0,0,4151536,first 1.2 RTL (11d9d5c) on the frozen abstract; sign-off setup failed on input data to the south banks; port mean 1.995/0.857 ns slow/fast (runs/route-23.rst)
+route-22,layout,6,37055,0.534,0.000,0.109,0,0,4151536,stamp registers on a root gate of their own (uncommitted working copy); port mean 1.920/0.820 ns (runs/route-23.rst)
+route-23,layout,6,38916,0.176,0.000,0.112,0,0,4151536,c13e891 with the stamp gate at the root: port registers 0.107 ns from mean 1.809/0.773 ns; window 0.589 ns (runs/route-23.rst)
