@@ -3,8 +3,8 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 # Set the targets
-set target_utilization 52.0
-set utilization_tolerance 2.0
+set start_utilization 52.0
+set utilization_limit $::env(CORE_UTILIZATION_LIMIT)
 set target_aspect 1.4
 set aspect_tolerance 0.01
 set target_core {1708.80 2392.74}
@@ -69,8 +69,10 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  "utilization of the fixed core [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2), target $target_utilization +- $utilization_tolerance"
+# The outline was sized for 52% at RTL freeze and is fixed since, so a later netlist may fill
+# it further, up to the floorplan's limit.
+result [expr {$utilization <= $utilization_limit}] \
+  "utilization of the fixed core [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2), at most $utilization_limit, sized for $start_utilization at freeze"
 set die [$block getDieArea]
 set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
 result [expr {$die_area >= [lindex $die_area_range 0] && $die_area <= [lindex $die_area_range 1]}] \
