@@ -214,65 +214,79 @@ Worst-case fill
 A carrier's FIFO is fullest in the cycle in which its next burst starts to
 read, because from then on one sample leaves per cycle and at most one
 arrives in 9. Take a carrier that sends one sample every ``I`` cycles and
-completes a half at cycle ``M``. It holds 32 unread samples then, and its
-burst starts at ``M + W``. It drops a sample only if a 33rd sample arrives
-before the first read, that is if ``W`` exceeds ``32 I`` less one interval.
+completes a half at cycle ``M``, with its earlier burst read. It holds 32
+unread samples then, the 64th arrives at ``M + 32 I`` and the 65th, which
+would be dropped, at ``M + 33 I``. So it drops nothing if its burst starts
+within ``W < 33 I`` cycles, and it then holds ``32 + W / I`` samples at most.
 
-The wait ``W`` is made of four parts:
+The wait ``W`` of a measured carrier is made of four parts:
 
-* the bursts with earlier deadlines, 32 cycles each,
+* the bursts served before it, 32 cycles each: those with an earlier
+  deadline, and those of urgent carriers,
 * at most one burst picked in the cycles before the carrier became eligible,
   up to 38 cycles (the running burst's last 6 reads and the picked burst),
-* the stall, at most 64 cycles, during which no sample is read,
-* 4 cycles from the completing sample at the port to a pick that can see it.
+* the stall, at most 64 cycles, and the branch stops for one cycle more after
+  ``out_ready`` rises,
+* 3 cycles from the completing sample at the port to a pick that can see it.
 
 Equal carriers that complete their halves together are the worst case for
-the last one served, since every other carrier's deadline is then earlier or
-equal and nothing else can block it. With ``n`` equal carriers at the
-contract's total of 8 in 9, ``I = 36 n``, the last carrier waits
-``32 (n - 1)`` cycles for the others, and its limit is ``32 I - I = 31 I``:
+the last one served: every other carrier's deadline is then earlier or equal,
+and at the contract's total of 8 in 9 no other carrier is left to block it.
+With ``n`` such carriers, ``I = 36 n`` and the last one waits ``32 (n - 1)``
+cycles for the others:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 14 14 14
+   :widths: 28 12 14 14 12 10 10
 
    * - Carriers
      - ``I`` (cycles)
      - Others' bursts
      - Stall and pick
      - Wait ``W``
-     - Limit ``31 I``
+     - ``33 I``
+     - Fill
    * - 16 at one sample in 18
      - 18
      - 480
      - 68
      - 548
-     - 558
+     - 594
+     - 62
    * - 8 at one sample in 9
      - 9
      - 224
      - 68
      - 292
-     - 279 to 288
+     - 297
+     - 64
    * - 64 at one sample in 72
      - 72
      - 2,016
      - 68
      - 2,084
-     - 2,232
+     - 2,376
+     - 60
 
-The eight carriers at one sample in 9 are at the edge: with the 64-cycle
-stall the last one served reaches 63 or 64 samples, depending on where its
-samples fall against the reads, and the model holds every phase that it ran.
-Without the stall they reach 56, so the stall they hold for certain by this
-arithmetic is 64 less the 3 cycles by which the worst phase exceeds the
-limit, 61 cycles, and the model holds 72 (fill 64) and drops from 80.
+The eight carriers at one sample in 9 are at the edge, with 5 cycles to
+spare, so by this arithmetic they hold a stall of 68 cycles. The model, whose
+last carrier completes its half a few cycles after the first, holds 72
+(fill 64) and drops from 80.
 
-A carrier faster than its peers gains from the deadline order: its deadline
-comes round every ``32 I`` cycles, so it waits at most for the burst picked
-before it and for bursts of carriers at least as fast. One carrier at one
-sample in 9 cycles among 63 slow carriers that fill together waits at most
-about 106 cycles and reaches 59 samples with the stall.
+Fewer carriers at the same rates wait less, and a carrier faster than its
+peers gains from the deadline order: its deadline comes round every ``32 I``
+cycles, so it waits only for the burst picked before it and for bursts of
+carriers at least as fast. One carrier at one sample in 9 cycles among 63
+slow carriers that fill together waits at most about 106 cycles and reaches
+59 samples with the stall.
+
+A carrier without a measured deadline (slower than one sample in 131 cycles)
+waits for every measured one until it holds 48 unclaimed samples. It has then
+waited at least 16 of its intervals, 2,096 cycles, and has 17 intervals,
+more than 2,200 cycles, before it would drop. Slow carriers reach that point
+only when measured carriers keep the branch busy for thousands of cycles. No
+bound on the wait that urgent carriers then add was derived; the cases below,
+the wave of 52 slow carriers among them, dropped nothing.
 
 Evidence
 """"""""
@@ -281,9 +295,11 @@ Evidence
 (``model/str_model.py``, class ``Scheduler``), whose picks and reads equal the
 RTL's cycle by cycle (``make trace-check``), with the processing branch
 stopped from the cycle after ``out_ready`` falls until the cycle after it
-rises, the longest stop that the RTL's skid buffer allows. Each stalled case
-runs with the stall at four phases of the 2,304-cycle window, over six
-windows. The run from commit 11d9d5c gave:
+rises, the longest stop that the RTL's skid buffer allows. Each case runs
+over 18 windows of 2,304 cycles, and each stalled case with the stall at four
+phases of the window. Beats that want the same cycle are moved to the next
+free one, and the largest such slip of a case (up to 37 cycles) goes beyond
+the one cycle that the contract allows. The run from commit d70b156 gave:
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +353,28 @@ windows. The run from commit 11d9d5c gave:
      - 64
      - 59
      - no drop
+   * - One carrier at 1/18 among 20, and among 63, at 1/530 that fill
+       together
+     - 0
+     - 35
+     - no drop
+   * - 8 carriers at 1/18 among 56 at 1/530 that fill together (4 draws)
+     - 0
+     - 38
+     - no drop
+   * - 12 carriers at 1/18 among 52 at 1/300 that fill together (4 draws)
+     - 64
+     - 48
+     - no drop
+   * - One carrier at 1/9 that pauses 3,000 cycles after 40, 48 or 56
+       samples, among 63 at 1/81
+     - 64
+     - 59
+     - no drop
+   * - The same at 1/18 among 63 at 1/75.6
+     - 64
+     - 60
+     - no drop
    * - One carrier alone at 8 in 9
      - 0
      - 36
@@ -345,8 +383,9 @@ windows. The run from commit 11d9d5c gave:
      - 64
      - 49
      - no drop
-   * - 1,000 random mixes of 1 to 64 carriers inside the contract, aligned
-       or random starts, 4 stall phases each
+   * - 1,000 random mixes of 1 to 64 carriers inside the contract, halves
+       filling together, at random or with the slow carriers in one wave,
+       4 stall phases each, 8 windows
      - 64
      - 63
      - no drop
@@ -355,9 +394,15 @@ windows. The run from commit 11d9d5c gave:
      - 64
      - drops
 
+A carrier that pauses is outside the contract's constant rate. The cases
+above show that a pause of 3,000 cycles costs nothing, but no other pause was
+run.
+
 The fastest single carrier among 63 slow ones that fill together is one
-sample in 3.5 cycles with the 64-cycle stall and one in 2 cycles without it
-(``make contract`` with ``--limits``). The same cases on release 1.1's model
+sample in 4.5 cycles with the 64-cycle stall (one in 3.5 drops) and one in 2.5
+cycles without it (one in 2 drops), by ``make contract`` with ``--limits``.
+The eight carriers at 1/9 starting together hold a stall of 72 cycles
+(fill 64) and drop from 80. The same cases on release 1.1's model
 (``make contract-broken``) drop samples in the 16-carrier case, the
 eight-carrier cases and the fast carrier among slow ones.
 
