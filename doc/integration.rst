@@ -185,11 +185,16 @@ rules of :doc:`interface`, and none while the input keeps to its contract
   (8 in 9),
 * each active carrier at a constant rate, every interval within one cycle of
   its mean,
-* while two or more carriers are active, no carrier above one sample in 18
-  cycles,
+* while two or more carriers are active, no carrier above one sample in 9
+  cycles (release 1.1: one in 18),
 * ``out_ready`` low for at most 64 cycles in any 2,304.
 
-A carrier active alone may use 8 in 9 while ``out_ready`` stays high. Write
+A carrier active alone may use 8 in 9 while ``out_ready`` stays high, and one
+sample in 4 cycles with the 64-cycle stall. The scheduler serves the earliest
+deadline, measured from the fill time of each half, so the channelizer need
+not tell the block any rate. Keep each carrier's samples at a constant rate:
+a carrier that pauses in mid-half is served late until it holds 48 unclaimed
+samples, and only a pause of 3,000 cycles was shown to cost nothing. Write
 the coefficient rows before the first settings write, and write each
 carrier's settings before its samples, because a carrier with no accepted
 settings write drops its samples. The drop flags and the configuration error

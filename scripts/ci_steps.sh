@@ -24,6 +24,7 @@ run_step() {
 run_step "sign-off of design, testbench, coverage and mutants" make ci-function
 run_step "testbench from random register fills" make bench-fills
 run_step "traffic contract on the scheduler model" make contract
+run_step "scheduler model against the RTL, cycle by cycle" make trace-check
 run_step "synthesis" make synth
 run_step "layout through global placement" make place
 run_step "floorplan and scan targets" make check-floorplan
