@@ -7,20 +7,19 @@ import random
 import sys
 from multiprocessing import Pool
 
-from str_model import CARRIERS, FIFO_DEPTH, Scheduler, Scheduler11, advance_from_ready
+from str_model import CARRIERS, Scheduler, advance_from_ready
 
 FRAME = 2304
 STALL = 64
 PHASES = [0, 576, 1152, 1728]
+PHASE_STEP = 64
 FAST = 9
 SLOW = 18
 
-# Release 1.1's model brackets its RTL with three timings.
-TIMINGS_11 = [
-    dict(pick_position=0),
-    dict(pick_position=24),
-    dict(pick_position=0, free_delay=4, stall_extra=4),
-]
+# Release 1.1's scheduler at register level: slots freed per burst, most
+# unclaimed first, pick from position 20. Its picks and reads equal the 1.1
+# RTL's cycle by cycle (trace_check.py --release-1.1).
+RELEASE_11 = dict(claim_position=20, release=False, rule="unclaimed")
 
 
 def place(streams, cycles):
@@ -72,17 +71,7 @@ def ready_pattern(cycles, phase, stall):
 def run_one(schedule, cycles, phase, stall, release):
     """Drops and peak fill of one run."""
     ready = ready_pattern(cycles, phase, stall)
-    if release == "1.1":
-        worst_drops = 0
-        worst_fill = 0
-        for timing in TIMINGS_11:
-            model = Scheduler11(**timing)
-            for t in range(cycles):
-                model.step(schedule.get(t), ready[t])
-            worst_drops += sum(model.drops)
-            worst_fill = max(worst_fill, max(model.max_stored))
-        return worst_drops, worst_fill
-    model = Scheduler()
+    model = Scheduler(**RELEASE_11) if release == "1.1" else Scheduler()
     advance = advance_from_ready(ready)
     for t in range(cycles):
         model.step(schedule.get(t), advance[t])
@@ -94,9 +83,9 @@ def run_job(job):
     return run_one(schedule, cycles, phase, stall, release)
 
 
-def run_all(pool, schedules, cycles, stall, release):
+def run_all(pool, schedules, cycles, stall, release, phases=PHASES):
     """Total drops and peak fill over schedules and stall phases."""
-    jobs = [(s, cycles, p, stall, release) for s in schedules for p in (PHASES if stall else [None])]
+    jobs = [(s, cycles, p, stall, release) for s in schedules for p in (phases if stall else [None])]
     results = pool.map(run_job, jobs)
     return sum(r[0] for r in results), max(r[1] for r in results)
 
@@ -153,6 +142,16 @@ def paused(fast_interval, stop, slow):
     streams = [(0, 0, fast_interval, stop), (0, stop * fast_interval + 3000, fast_interval)]
     for c in range(1, CARRIERS):
         streams.append((c, 1000 + c * slow / (CARRIERS - 1), slow))
+    return streams
+
+
+def fast_and_slow_slots():
+    """Carriers 0, 4, ... 44 at 1/18 and 2, 6, ... 62 at 1/72 on fixed slots
+    of the 8-in-9 input, every usable slot taken."""
+    slots = [t for t in range(18) if t % 9 != 8]
+    streams = [(4 * j, slots[j], SLOW) for j in range(12)]
+    for i in range(16):
+        streams.append((4 * i + 2, slots[12 + i % 4] + 18 * (i // 4), 72))
     return streams
 
 
@@ -216,6 +215,7 @@ def cases(seeds):
     return [
         ("16 carriers at 1/18, starting together", [together(quarter, SLOW)], STALL, True),
         ("16 carriers at 1/18, random starts", [scattered(quarter, SLOW, s) for s in range(seeds)], STALL, True),
+        ("12 at 1/18 and 16 at 1/72 on fixed slots", [fast_and_slow_slots()], STALL, True),
         ("64 carriers at 1/72, starting together", [together(range(CARRIERS), 72)], STALL, True),
         ("64 carriers at 1/72, random starts", [scattered(range(CARRIERS), 72, s) for s in range(seeds)], STALL, True),
         ("2:1 mix, 32nd samples aligned, fast even", [two_to_one(True)], STALL, True),
@@ -251,7 +251,7 @@ def main():
     cycles = args.frames * FRAME
     failed = False
     print(f"contract: release {args.release} scheduler model, {cycles} cycles, stall of {STALL} cycles "
-          f"once per {FRAME} at phases {PHASES}, {args.jobs} jobs")
+          f"once per {FRAME} at every phase in steps of {PHASE_STEP} (random mixes at {PHASES}), {args.jobs} jobs")
     print(f"  {'case':44s} {'stall':>5s} {'fill':>4s} {'drops':>5s} {'beats':>5s} {'slip':>4s}  verdict")
     with Pool(args.jobs) as pool:
         for name, variants, stall, inside in cases(args.seeds):
@@ -263,7 +263,7 @@ def main():
                 schedules.append(schedule)
                 slip = max(slip, s)
                 peak = max(peak, window_peak(schedule, cycles))
-            drops, fill = run_all(pool, schedules, cycles, stall, args.release)
+            drops, fill = run_all(pool, schedules, cycles, stall, args.release, list(range(0, FRAME, PHASE_STEP)))
             verdict = "holds" if drops == 0 else "FAILS"
             if drops and inside:
                 failed = True

@@ -186,6 +186,7 @@ AGE_LIMIT = 2
 URGENT = 48
 CLAIM_POSITION = 26
 SETTLE_CYCLES = 2
+BURST_RELEASE_AT_READ = True
 
 
 def earlier(a, b):
@@ -213,9 +214,12 @@ class Scheduler:
     latest advance that an out_ready pattern allows.
     """
 
-    def __init__(self, claim_position=CLAIM_POSITION, span_limit=SPAN_LIMIT):
+    def __init__(self, claim_position=CLAIM_POSITION, span_limit=SPAN_LIMIT, release=BURST_RELEASE_AT_READ,
+                 rule="deadline"):
         self.claim_position = claim_position
         self.span_limit = span_limit
+        self.release_at_read = release
+        self.rule = rule
         self.cycle = 0
         self.time = 0
         # input stage
@@ -260,7 +264,7 @@ class Scheduler:
         self.burst_starts = []
 
     def stored(self, c):
-        read = self.free_count if self.free_carrier == c else 0
+        read = self.free_count if self.free_carrier == c and self.release_at_read else 0
         return 32 * self.claimed[c] + self.unclaimed[c] - read
 
     def winner(self):
@@ -269,6 +273,10 @@ class Scheduler:
         for offset in range(CARRIERS):
             c = (self.seen_last_pick + 1 + offset) % CARRIERS
             if self.seen_unclaimed[c] < BURST:
+                continue
+            if self.rule == "unclaimed":
+                if best is None or self.seen_unclaimed[c] > self.seen_unclaimed[best]:
+                    best = c
                 continue
             key = (self.seen_unclaimed[c] >= URGENT, self.seen_measured[c], self.seen_deadline[c],
                    c > self.seen_last_pick)
@@ -292,7 +300,7 @@ class Scheduler:
             head = self.head[c] ^ (complete == c)
             claimed = self.claimed[c] + (claim == c) - (complete == c)
             unclaimed = self.unclaimed[c] - (BURST if claim == c else 0)
-            read = self.free_count if self.free_carrier == c else 0
+            read = self.free_count if self.free_carrier == c and self.release_at_read else 0
             stored = 32 * claimed + unclaimed - read
             if self.enabled[c] and stored < FIFO_DEPTH:
                 accepted = c

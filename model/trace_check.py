@@ -31,6 +31,8 @@ def main():
     parser.add_argument("trace")
     parser.add_argument("--show", type=int, default=10, help="mismatches to print")
     parser.add_argument("--claim-position", type=int, default=None, help="pick position of the model")
+    parser.add_argument("--release-1.1", dest="release11", action="store_true",
+                        help="model release 1.1: slots freed per burst, most unclaimed first, pick at 20")
     args = parser.parse_args()
     try:
         rows = read_trace(args.trace)
@@ -40,7 +42,10 @@ def main():
         return 1
 
     # replay the port beats and the branch's advance of every cycle
-    model = Scheduler() if args.claim_position is None else Scheduler(claim_position=args.claim_position)
+    settings = dict(claim_position=20, release=False, rule="unclaimed") if args.release11 else {}
+    if args.claim_position is not None:
+        settings["claim_position"] = args.claim_position
+    model = Scheduler(**settings)
     model.time = -RESET_EDGES & 0x3FFF
     first = rows[0][0]
     rtl_claims = []
