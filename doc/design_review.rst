@@ -357,15 +357,19 @@ cycle model of the new rules.
    * - 40
      - Inside the 1.1 contract: 16 carriers (0, 4, ... 60) at one sample in
        18 cycles, starting within 17 cycles of one another, with
-       ``out_ready`` low for 64 cycles once per 2,304. All reach 32 samples
-       together, the last carrier picked waits 15 bursts and the stall, and
-       reaches 64 stored before any slot of its burst is free. One sample is
-       dropped in every run of the 1.1 model.
+       ``out_ready`` low for 64 cycles once per 2,304. The 1.1 model, whose
+       three timings picked earlier than its RTL, dropped one sample in every
+       run. The 1.1 RTL, and a register-level model whose picks equal it
+       cycle by cycle, peak at 63 and drop nothing. Carriers 0, 4, ... 44 at
+       1/18 with carriers 2, 6, ... 62 at 1/72 on fixed slots, stall at
+       phase 704, do drop on the 1.1 RTL: a slow carrier's burst sits in
+       front of the fast ones while each burst holds its 32 slots.
      - Serious
      - Each slot is free from the cycle after its read, so a carrier's
        stored count peaks when its burst starts. The pick serves the
        earliest deadline and is made six cycles before the last read.
-     - ``+test=contract16``, ``make contract``
+     - ``+test=contract16``, ``+test=contract12``, ``make contract``,
+       ``make contract-broken``
    * - 41
      - Carrier 0 at one sample in 18 cycles with carriers 1 to 20 (or 63) at
        one in 530 that fill together. A slow half takes 31 x 530 cycles,

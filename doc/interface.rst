@@ -296,10 +296,11 @@ Evidence
 RTL's cycle by cycle (``make trace-check``), with the processing branch
 stopped from the cycle after ``out_ready`` falls until the cycle after it
 rises, the longest stop that the RTL's skid buffer allows. Each case runs
-over 18 windows of 2,304 cycles, and each stalled case with the stall at four
-phases of the window. Beats that want the same cycle are moved to the next
-free one, and the largest such slip of a case (up to 37 cycles) goes beyond
-the one cycle that the contract allows. The run from commit d70b156 gave:
+over 18 windows of 2,304 cycles, and each stalled case with the stall at 36
+phases of the window, every 64 cycles. Beats that want the same cycle are
+moved to the next free one, and the largest such slip of a case (up to 37
+cycles) goes beyond the one cycle that the contract allows. The run from
+commit c438a09 gave:
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +317,10 @@ the one cycle that the contract allows. The run from commit d70b156 gave:
    * - 16 carriers at 1/18, random starts (4 draws)
      - 64
      - 44
+     - no drop
+   * - 12 carriers at 1/18 and 16 at 1/72 on fixed slots, every slot taken
+     - 64
+     - 59
      - no drop
    * - 64 carriers at 1/72, starting together
      - 64
@@ -351,7 +356,7 @@ the one cycle that the contract allows. The run from commit d70b156 gave:
      - no drop
    * - One carrier at 1/9 among 63 slow that fill together
      - 64
-     - 59
+     - 60
      - no drop
    * - One carrier at 1/18 among 20, and among 63, at 1/530 that fill
        together
@@ -364,7 +369,7 @@ the one cycle that the contract allows. The run from commit d70b156 gave:
      - no drop
    * - 12 carriers at 1/18 among 52 at 1/300 that fill together (4 draws)
      - 64
-     - 48
+     - 49
      - no drop
    * - One carrier at 1/9 that pauses 3,000 cycles after 40, 48 or 56
        samples, among 63 at 1/81
@@ -402,9 +407,12 @@ The fastest single carrier among 63 slow ones that fill together is one
 sample in 4.5 cycles with the 64-cycle stall (one in 3.5 drops) and one in 2.5
 cycles without it (one in 2 drops), by ``make contract`` with ``--limits``.
 The eight carriers at 1/9 starting together hold a stall of 72 cycles
-(fill 64) and drop from 80. The same cases on release 1.1's model
-(``make contract-broken``) drop samples in the 16-carrier case, the
-eight-carrier cases and the fast carrier among slow ones.
+(fill 64) and drop from 80 at the four phases of ``--limits``. The same cases
+on the register-level model of release 1.1 (``make contract-broken``) drop
+samples with 12 carriers at 1/18 and 16 at 1/72, which is inside the 1.1
+contract, and with the eight carriers at 1/9, the carrier at 1/9 among slow
+ones and the pausing carrier at 1/9, all with the stall. They hold the 16
+carriers at 1/18 starting together, at a fill of 63.
 
 Results
 -------

@@ -120,13 +120,15 @@ follows the acceptance by two edges and the read was sampled an edge before
 it, so a slot is never written and read in the same cycle.
 
 In release 1.1 a burst kept its 32 slots until its last read, so a carrier
-waiting behind other bursts had only its other 32 slots. With 16 carriers at
-one sample in 18 cycles that fill together and a 64-cycle stall, the last
-carrier picked waits 15 bursts and the stall, 544 cycles, and receives 30 more
-samples while its first 32 wait, then 2 more during its own burst before any
-slot is free: 64 stored and a drop (review row 40). With the release at each
-read, the carrier's stored count peaks when its burst starts and falls by one
-per cycle from then on.
+waiting behind other bursts had only its other 32 slots, and had to absorb
+its own burst's 32 cycles as well. With 16 carriers at one sample in 18 cycles
+that fill together and a 64-cycle stall, the last carrier picked waits 15
+bursts and the stall, 544 cycles, and reaches 63 stored in the 1.1 RTL, one
+short of a drop. With 12 carriers at 1/18 and 16 at 1/72 that take every slot
+of the input, a burst of a slow carrier can sit in front of the fast ones,
+and the 1.1 RTL drops samples (review row 40). With the release at each read,
+the carrier's stored count peaks when its burst starts and falls by one per
+cycle from then on, so its own burst no longer counts against it.
 
 Deadline order
 ^^^^^^^^^^^^^^
