@@ -73,7 +73,7 @@
       "+test=config",
       "+test=single",
       "+test=minstep",
-      "+test=mixed,contract16,contract8,fastshare",
+      "+test=mixed,contract16,contract12,contract8,fastshare",
       "+test=random +seed=1"
     ]
   },

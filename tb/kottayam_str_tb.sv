@@ -2148,6 +2148,40 @@ module kottayam_str_tb;
     finish_test();
   endtask
 
+  // Twelve fast carriers at one sample in 18 cycles and sixteen slow ones at
+  // one in 72, on fixed slots that fill every cycle of each 18 with
+  // (t mod 9) != 8, so the input carries exactly 2,048 beats in 2,304 cycles.
+  // Stall phases from 704 to 1160 drop samples of carriers 40 and 44 on the
+  // scheduler of release 1.1, which served the carrier with the most
+  // unclaimed samples.
+  task automatic test_contract12();
+    int fast_slot[12] = '{0, 1, 2, 3, 4, 5, 6, 7, 9, 10, 11, 12};
+    int slow_slot[4] = '{13, 14, 15, 16};
+    int base;
+
+    start_block();
+    write_coefficients();
+    for (int j = 0; j < 12; j++)
+      stim.queue_profile(4 * j, plusarg_or("profile", (4 * j) % PROFILE_COUNT));
+    for (int i = 0; i < 16; i++)
+      stim.queue_profile(4 * i + 2, plusarg_or("profile", (4 * i + 2) % PROFILE_COUNT));
+    wait_queue();
+
+    // start every stream on its own slot
+    pace = 0;
+    base = next_frame(cycle + 2, 2304);
+    for (int j = 0; j < 12; j++)
+      stim.start(4 * j, 18.0, base + fast_slot[j], -1);
+    for (int i = 0; i < 16; i++)
+      stim.start(4 * i + 2, 72.0, base + slow_slot[i % 4] + 18 * (i / 4), -1);
+    contract_stall(base, plusarg_or("stall_phase", 704), plusarg_or("stall", 64));
+    $display("contract12: carriers 0 to 44 every 18 cycles, 2 to 62 every 72, from cycle %0d", base);
+    contract_windows(base, 6);
+    pace = 1;
+    check_contract_stimulus("contract12", base);
+    finish_test();
+  endtask
+
   // Eight carriers at a ninth of the beats each, starting together
   task automatic test_contract8();
     int base;
@@ -2271,6 +2305,7 @@ module kottayam_str_tb;
         "mixed": test_mixed();
         "random": test_random();
         "contract16": test_contract16();
+        "contract12": test_contract12();
         "contract8": test_contract8();
         "fastshare": test_fastshare();
         default: begin
