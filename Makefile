@@ -243,7 +243,7 @@ contract:
 # Compare the scheduler model with the RTL, cycle by cycle, on the bench runs that drive the
 # contract's hardest traffic. TRACE_CLAIM_POSITION=20 moves the model's pick and must fail.
 TRACE_DIR := $(BUILD)/trace
-TRACE_RUNS ?= contract16 fastshare stall
+TRACE_RUNS ?= contract16 contract12 fastshare stall
 TRACE_CLAIM_POSITION ?= 26
 trace-check:
 	scripts/trace_check.sh $(TRACE_DIR) "$(TRACE_RUNS)" $(TRACE_CLAIM_POSITION)
