@@ -399,6 +399,15 @@ commit c438a09 gave:
      - 64
      - drops
 
+The model's stop is the longest that the skid buffer allows, but a longer
+stop is not always the worse one: on release 1.1's scheduler the case of 12
+carriers at 1/18 and 16 at 1/72 dropped at the RTL at one stall phase where
+the model, stopping longer, did not (and at seven where only the model did).
+So a verdict of ``make contract`` is strong evidence, not a bound. The bench
+run ``+test=contract12`` was therefore also swept at the RTL over 288 stall
+phases, every 8 cycles: release 1.2 dropped nothing, release 1.1 dropped at
+64 phases.
+
 A carrier that pauses is outside the contract's constant rate. The cases
 above show that a pause of 3,000 cycles costs nothing, but no other pause was
 run.
