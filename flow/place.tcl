@@ -361,9 +361,82 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # Add the spare cells where the logic lies
 source [file join [file dirname [info script]] spares.tcl]
 
-# Buffer the ports and repair slew, load and fanout
+# Buffer the ports
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# Put each port's buffer and register where an earlier release had them (PORT_PLACES, written by
+# scripts/port_places.py), found by connectivity, to hold the timing model's port arcs near that
+# release's. Repair then buffers the wires between them as before. Off by default: on release 1.1's
+# places it did not bring the arcs within 0.15 ns (runs/handoff-4.rst).
+if {[info exists ::env(PORT_PLACES)] && $::env(PORT_PLACES) ne ""} {
+  set places [dict create]
+  set file [open $::env(PORT_PLACES)]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line port direction role master x y orient
+    dict lappend places $port [list $direction $role $master $x $y $orient]
+  }
+  close $file
+  set placed 0
+  set unmatched {}
+  dict for {port cells} $places {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      lappend unmatched $port
+      continue
+    }
+    set direction [lindex $cells 0 0]
+    set buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      lappend unmatched $port
+      continue
+    }
+    set registers {}
+    if {$direction eq "in"} {
+      foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] in {D SCD} && [string match "sg13g2_*df*" [[[$iterm getInst] getMaster] getName]]} {
+          lappend registers [$iterm getInst]
+        }
+      }
+    } else {
+      foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "Q"} {
+          lappend registers [$iterm getInst]
+        }
+      }
+    }
+    set wanted [lsearch -all -inline -index 1 $cells register]
+    if {[llength $registers] != [llength $wanted]} {
+      lappend unmatched $port
+      set registers {}
+      set wanted {}
+    }
+    foreach inst [concat [list $buffer] $registers] cell [concat [lsearch -all -inline -index 1 $cells buffer] $wanted] {
+      lassign $cell direction role master x y orient
+      if {$role eq "buffer"} {
+        $inst swapMaster [$db findMaster $master]
+      }
+      $inst setOrient [dict get {N R0 S R180 FN MY FS MX} $orient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr placed
+    }
+  }
+  puts "port places: $placed cells of [dict size $places] ports placed as in $::env(PORT_PLACES)"
+  if {[llength $unmatched] > 0} {
+    puts "port places: no match for [llength $unmatched] ports: [lrange $unmatched 0 9]"
+  }
+}
+
+# Repair slew, load and fanout
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 
 # Legalize the placement

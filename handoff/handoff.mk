@@ -39,7 +39,7 @@ handoff_session = { $(call handoff_run,$(1),$(2),$(3)); } \
 # Variables of a corner's session: CORNER
 corner_variables = HANDOFF_CORNER=$(1) CORNER_NAME=$(1) CORNER_LIB_FILES="$(corner_libs.$(1))"
 
-.PHONY: handoff handoff-views check-handoff check-handoff-abstract check-handoff-sdc check-handoff-model \
+.PHONY: check-liberty-arcs handoff handoff-views check-handoff check-handoff-abstract check-handoff-sdc check-handoff-model \
 	check-handoff-broken check-handoff-abstract-broken check-handoff-sdc-broken check-handoff-model-broken check-pins-broken check-abstract-pins
 
 handoff: handoff-views check-handoff
@@ -193,3 +193,14 @@ check-pins-broken: $(HANDOFF_DIR)/pin_table.rst
 check-abstract-pins: $(HANDOFF_DIR)/$(TOP).lef
 	@test -n "$(REFERENCE_LEF)" || { echo "check-abstract-pins: give REFERENCE_LEF"; exit 1; }
 	python3 scripts/compare_abstract_pins.py $(REFERENCE_LEF) $<
+
+# Port arcs of the timing models against another release's, at the slow and fast corners
+REFERENCE_LIB_DIR ?=
+ARC_LIMIT ?= 0.15
+check-liberty-arcs:
+	@test -n "$(REFERENCE_LIB_DIR)" || { echo "check-liberty-arcs: give REFERENCE_LIB_DIR, the folder of the other release's Liberty"; exit 1; }
+	status=0; for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		echo "check-liberty-arcs: $$corner"; \
+		python3 handoff/compare_arcs.py $(REFERENCE_LIB_DIR)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)_$$corner.lib \
+			--limit $(ARC_LIMIT) || status=1; \
+	done; exit $$status
