@@ -87,25 +87,29 @@ Insertion delay
 
 The table gives the arrival of the rising ``clk`` edge at the block's
 registers and macros, from the ``clk`` pin, in the signed-off layout of
-release 1.1. Early arrivals carry the 0.95 derate and late ones the 1.05
+release 1.2. Early arrivals carry the 0.95 derate and late ones the 1.05
 derate. The mean is the one that the port budgets count from.
 
 =================================================  =================  =================  =================  ==========
-Figure, release 1.1                                Slow               Typical            Fast               Run
+Figure, release 1.2                                Slow               Typical            Fast               Run
 =================================================  =================  =================  =================  ==========
-``clk`` to every register and macro                1.469 to 2.035 ns  not reported       0.610 to 0.920 ns  check-7
-``clk`` to the port registers                      1.600 to 2.004 ns  not reported       0.663 to 0.881 ns  check-7
-Mean ``clk`` arrival at the port registers         1.777 ns           1.134 ns           0.766 ns           signoff-7
-Port registers' largest distance from the mean     0.132 ns           0.095 ns           0.073 ns           signoff-7
-Mean ``tck`` arrival at the TAP port registers     1.069 ns           0.671 ns           0.445 ns           signoff-7
+``clk`` to every register and macro                1.516 to 2.146 ns  not reported       0.642 to 0.949 ns  check-9
+``clk`` to the port registers                      1.617 to 1.987 ns  not reported       0.682 to 0.875 ns  check-9
+Mean ``clk`` arrival at the port registers         1.809 ns           1.148 ns           0.773 ns           signoff-9
+Port registers' largest distance from the mean     0.107 ns           0.077 ns           0.061 ns           signoff-9
+Mean ``tck`` arrival at the TAP port registers     0.922 ns           0.594 ns           0.412 ns           signoff-9
 =================================================  =================  =================  =================  ==========
 
-Release 1.1 brings the clock to the block about 1.3 ns earlier at the slow
-corner and 0.5 ns earlier at the fast corner than release 1.0 (mean arrival
-3.074, 1.924 and 1.291 ns at slow, typical and fast, signoff-5). If your chip
-was balanced for release 1.0, balance the channelizer's and the demodulator's
-trees again against the new means, and take the new Liberty models and SDC
-files of ``make handoff``. The pins and the abstract are those of release 1.0.
+Release 1.2 brings the clock to the port registers within 0.032 ns of release
+1.1 at the slow corner (1.777 ns) and within 0.007 ns at the fast one
+(0.766 ns), and the timing models' clock tree arcs of ``clk`` within 0.131 ns,
+so a chip balanced for release 1.1 needs no new balance of its trees. The
+data arcs of the ports did move, by up to 0.86 ns at the slow corner (inputs'
+setup and hold) and 1.63 ns on the scan outputs (``runs/handoff-4.rst``): take
+the new Liberty models and SDC files of ``make handoff`` and time the
+neighbours' paths to the block again. Release 1.1 had brought the clock about
+1.3 ns earlier than release 1.0 (signoff-5: 3.074, 1.924 and 1.291 ns at slow,
+typical and fast). The pins and the abstract are those of release 1.0.
 
 The ``make check-timing`` target writes the arrival of every branch, free and
 gated, at the slow and fast corners into
@@ -223,41 +227,42 @@ activity is counted over the window that the testbench marks.
      - Macros
      - Over full load
    * - Full
-     - ``+test=workload``, 84,099 to 124,188 ns
-     - 41.26*
-     - 28.88*
-     - 12.37
-     - 0.011
-     - 7.63
-     - 13.85*
+     - ``+test=workload``, 103,360 to 143,450 ns
+     - 46.28*
+     - 32.72*
+     - 13.55
+     - 0.013
+     - 9.51
+     - 13.84*
      -
    * - Quarter
      - ``+test=quarter``, 24,156 to 64,245 ns
-     - 13.76*
-     - 9.27*
-     - 4.49
-     - 0.011
-     - 3.69
+     - 15.37*
+     - 10.46*
+     - 4.89
+     - 0.013
+     - 4.31
      - 3.48*
-     - 33.4% (limit 40%)
+     - 33.2% (limit 40%)
    * - Idle
      - ``+test=idle``, 4,946 to 65,080 ns
-     - 2.86*
-     - 1.85*
-     - 1.01
-     - 0.011
-     - 1.74
+     - 3.29*
+     - 2.16*
+     - 1.12
+     - 0.013
+     - 1.98
      - 0.17*
-     - 6.9% (limit 15%)
+     - 7.1% (limit 15%)
 
-All figures are in mW, from run check-7 (release 1.0, check-5: 42.96, 14.73
-and 3.44 mW, clock 9.20 mW at full load). The clock column is the part of the
+All figures are in mW, from run check-9 (release 1.1, check-7: 41.26, 13.76
+and 2.86 mW, clock 7.63 mW at full load; the 1,409 registers of release 1.2
+add 1.9 mW of clock power at full load). The clock column is the part of the
 total spent in the clock network. Figures marked * are estimates, because they
 rest on the SRAM views, which exist at the typical corner with one access
 energy per access state; ``make power`` counts each access in the window and
 charges it that energy. With the views' own weighting of access conditions
-instead, the three loads come to 30.71, 10.58 and 2.72 mW, and the ratios to
-8.9% and 34.4%. The sign-off command's figure at full load, 45.99 mW, adds the
+instead, the three loads come to 35.73, 12.18 and 3.15 mW, and the ratios to
+8.8% and 34.1%. The sign-off command's figure at full load, 53.42 mW, adds the
 missed access power per macro type to the views' weighting (``runs/power-2.rst``),
 and its sequential power is higher than the project's own (``runs/power-2.rst``).
 
@@ -302,10 +307,10 @@ specification's margin.
 =============================================  ========  ========  =======  ===============  ==============
 Full-load power                                ``P``     Per rail  Per tap  Per rail x 1.25  Per tap x 1.25
 =============================================  ========  ========  =======  ===============  ==============
-Sign-off, with the missed SRAM access power    45.99 mW  38.3 mA   3.83 mA  47.9 mA          4.79 mA
-(signoff-7)
-``make power``, SRAM accesses counted          41.26 mW  34.4 mA   3.44 mA  43.0 mA          4.30 mA
-(check-7), estimate
+Sign-off, with the missed SRAM access power    53.42 mW  44.5 mA   4.45 mA  55.6 mA          5.56 mA
+(signoff-9)
+``make power``, SRAM accesses counted          46.28 mW  38.6 mA   3.86 mA  48.2 mA          4.82 mA
+(check-9), estimate
 =============================================  ========  ========  =======  ===============  ==============
 
 Integrate against the first row, the higher one. The SRAM views weight access
@@ -326,10 +331,10 @@ where the chip holds the whole path to the same 2%, its own grid gets what the
 block leaves.
 
 =========================  ===============  ====================  ==================
-Rail, at 45.99 mW          Full load        1.25 times full load  Left of 2% (24 mV)
+Rail, at 53.42 mW          Full load        1.25 times full load  Left of 2% (24 mV)
 =========================  ===============  ====================  ==================
-VDD (signoff-7)            7.27 mV, 0.606%  9.09 mV, 0.758%       14.91 mV, 1.242%
-VSS (signoff-7)            7.23 mV, 0.603%  9.04 mV, 0.753%       14.96 mV, 1.247%
+VDD (signoff-9)            8.52 mV, 0.710%  10.65 mV, 0.888%      13.35 mV, 1.112%
+VSS (signoff-9)            7.91 mV, 0.659%  9.89 mV, 0.824%       14.11 mV, 1.176%
 =========================  ===============  ====================  ==================
 
 The full-load figures are the sign-off run's own. The drop is linear in
@@ -423,7 +428,7 @@ on ``tck``, are not.
    * - Chains
      - 8, ``scan_in[k]`` to ``scan_out[k]``
    * - Length
-     - 547 or 548 registers (check-7), within the 2% target
+     - 723 or 724 registers (check-9), within the 2% target
    * - Shift clock
      - ``clk`` at 40 ns (25 MHz)
    * - ``test_mode``
@@ -436,7 +441,7 @@ on ``tck``, are not.
 Hold ``rst_n`` and ``trst_n`` high and static during shift, because in
 ``test_mode`` they reach the registers directly. The project's own scan check
 shifts through every chain of the final netlist, and all eight shift intact
-(check-7).
+(check-9).
 
 Memory BIST
 ^^^^^^^^^^^
@@ -465,8 +470,8 @@ the final netlist in signoff-7.
 Spare cells
 -----------
 
-The block holds 350 spare cells in 25 groups, placed where the logic is
-densest, for a functional fix in the metal layers alone. Each group has two
+The block holds 434 spare cells in 31 groups (1.0% of its standard cells),
+placed where the logic is densest, for a functional fix in the metal layers alone. Each group has two
 ``sg13g2_inv_2``, one ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two
 ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1``, one
 ``sg13g2_mux2_1``, one ``sg13g2_dfrbpq_1`` and three ``sg13g2_tielo``, which
