@@ -10,8 +10,8 @@ stores each carrier's samples, processes one carrier at a time in bursts of
 each with its carrier number and an on-time or midpoint label.
 
 The block is one flat level, ``kottayam_str``, in IHP SG13G2 at 115 MHz
-(8.70 ns), with about 31,000 standard cells and 15 SRAM macros at the planned
-6 taps per phase. What is seen at the ports and in the test registers,
+(8.70 ns), with about 31,000 standard cells in release 1.1 and 38,900 in
+release 1.2, and 15 SRAM macros at the planned 6 taps per phase. What is seen at the ports and in the test registers,
 including the exact arithmetic of every result, is in :doc:`interface`. This
 document is the plan: how the block is built, clocked, laid out, powered and
 tested.
@@ -528,6 +528,13 @@ budgets count from is 1.777 ns at the slow corner, 1.134 ns at the typical
 corner and 0.766 ns at the fast corner in release 1.1 (3.074, 1.924 and
 1.291 ns in release 1.0), and the 82 port registers lie within 0.132 ns of it
 at the slow corner (0.493 ns in release 1.0).
+
+Release 1.2 keeps this plan with 5,835 sinks of ``clk``, 1,409 more than 1.1,
+and the stamp registers on a root gate of their own. Its tree has 1,073
+buffers in 9 to 12 stages, the window is 0.630 ns at the slow corner (1.516 to
+2.146 ns), and the mean arrival at the 82 port registers is 1.809 ns at slow
+and 0.773 ns at fast, within 0.032 ns of release 1.1, with the port
+registers within 0.107 ns of it (signoff-9, ``runs/route-23.rst``).
 
 ``rst_n`` is asserted asynchronously and released through ``reset_sync``. The
 functional reset is also held while BIST runs. ``trst_n`` resets the TAP

@@ -90,3 +90,8 @@ synth-5,synthesis,6,38916,1.351,0.000,-0.797,,,2153200.1,release 1.2 RTL c13e891
 route-21,layout,6,37149,-0.149,,0.108,0,0,4151536,first 1.2 RTL (11d9d5c) on the frozen abstract; sign-off setup failed on input data to the south banks; port mean 1.995/0.857 ns slow/fast (runs/route-23.rst)
 route-22,layout,6,37055,0.534,0.000,0.109,0,0,4151536,stamp registers on a root gate of their own (uncommitted working copy); port mean 1.920/0.820 ns (runs/route-23.rst)
 route-23,layout,6,38916,0.176,0.000,0.112,0,0,4151536,c13e891 with the stamp gate at the root: port registers 0.107 ns from mean 1.809/0.773 ns; window 0.589 ns (runs/route-23.rst)
+contract-1,contract,6,,,,,,,,1.1 against 1.2 at model and RTL: 16 carriers at 1/18 peak at 63 on 1.1 RTL (its model dropped); 12 at 1/18 with 16 at 1/72 drop on 1.1 at 64 of 288 stall phases and never on 1.2; model equals both RTLs cycle by cycle (runs/contract-1.rst)
+signoff-9,signoff,6,38901,0.176,0.000,0.112,0,0,4151536,make signoff on a clean checkout of 49e2b06 (layout equal to route 23): SIGNOFF PASS 30 passed; every own check passes; recorded (runs/signoff-9.rst)
+check-9,checks,6,38901,0.174,0.000,0.112,,,,own checks of signoff-9: floorplan (56.4% of the fixed core), BIST entry +8.22 ns, scan 723/724 intact, reset X, idle 7.1% and quarter 33.2% of 46.28 mW, flat timing; window 0.630 ns
+handoff-4,handoff,6,38901,,,,,,,make handoff on the layout of signoff-9: every view built and checked; abstract pins equal 1.1's; clock arcs within 0.131 ns of 1.1; port data arcs up to 0.861 ns off (runs/handoff-4.rst)
+route-25,layout,6,38916,,,,,,4151536,trial with each port's buffer and register at release 1.1's places (PORT_PLACES): port arcs not within 0.15 ns of 1.1; not signed off (runs/handoff-4.rst)

@@ -6,92 +6,114 @@ to 64 carriers, stores them in per-carrier FIFOs, and runs one carrier at a time
 bursts of 32 samples through a shared polyphase interpolator steered by a Gardner
 detector, a proportional-integral loop filter and a 24-bit NCO. Results leave at two
 samples per symbol with their carrier number and an on-time or midpoint label. The
-block is one flat level, `kottayam_str`, in IHP SG13G2 at 115 MHz (8.70 ns), with about
-31,000 standard cells and 15 SRAM macros.
+block is one flat level, `kottayam_str`, in IHP SG13G2 at 115 MHz (8.70 ns), with 38,901
+standard cells and 15 SRAM macros.
 
-![Layout](runs/route-20.png)
+![Layout](runs/route-23.png)
 
-The picture is the signed-off layout of release 1.1, route 20, made by `make signoff` on a
-clean checkout of commit 667b8b1 (`runs/signoff-7.rst`). Every figure below names the run
-that made it, and that run's record in `runs/` holds it.
+The picture is the signed-off layout of release 1.2, route 23, which `make signoff` on a
+clean checkout of commit 49e2b06 reproduced exactly (`runs/signoff-9.rst`). Every figure
+below names the run that made it, and that run's record in `runs/` holds it.
 
-## Status: release 1.1
+## Status: release 1.2
 
-The block is **signed off** at release 1.1. Releases are named by their commits, since a
-tag does not travel with the repository:
+The block is **signed off** at release 1.2 by the whole sign-off run; the release run is
+recorded below. Releases are named by their commits, since a tag does not travel with the
+repository:
 
 | Release | Layout and sign-off run | Release run | Declared in the README at |
 |---|---|---|---|
 | 1.0 | `make signoff` on a clean checkout of c46fb53 (signoff-5, route 16) | signoff-6 at 9761e8f, `SIGNOFF PASS`, 30 passed | 9761e8f |
 | 1.1 | `make signoff` on a clean checkout of 667b8b1 (signoff-7, route 20) | signoff-8 at 033929f, `SIGNOFF PASS`, 31 passed | 44ee842 (`runs/release-1.1.rst`) |
+| 1.2 | `make signoff` on a clean checkout of 49e2b06 (signoff-9, route 23) | RELEASE_RUN | the commit that adds this row (`runs/release-1.2.rst`) |
 
-For 1.1 the whole sign-off run ended `SIGNOFF PASS kottayam_str: 30 passed`, and every
-check of the project's own passed on the same layout. The command's release run on that
-layout at commit 033929f (signoff-8), which counts the main bench alone and holds the
-figures to `runs/signoff.csv`, ended `SIGNOFF PASS kottayam_str: 31 passed`. Build the
-hand-off views with `make handoff` after `make signoff`, and read `doc/integration.rst`
-for their use.
+For 1.2 the whole sign-off run ended `SIGNOFF PASS kottayam_str: 30 passed`, and every
+check of the project's own passed on the same layout. Build the hand-off views with
+`make handoff` after `make signoff`, and read `doc/integration.rst` for their use.
 
-To build release 1.0 again, check out c46fb53 with `build/` linked to an empty folder and
-run `make signoff`, then `make handoff`. That checkout has the bench of its time, whose
-reset sequence fails from some random register fills (`runs/fills-1.rst`).
+To build release 1.1 or 1.0 again, check out 667b8b1 or c46fb53 with `build/` linked to an
+empty folder and run `make signoff`, then `make handoff`. Those checkouts have the
+scheduler and the bench of their time (`runs/contract-1.rst`; 1.0's bench also has the
+reset sequence that fails from some random register fills, `runs/fills-1.rst`).
 
-### What changed since 1.0, and why
+### What changed since 1.1, and why
 
-Pins, pin order, outline and macro places are those of 1.0, and sign-off holds them to
-it (`[frozen]` against `signoff/release-1.0.def`, which `scripts/frozen_start.py` wrote
-from the final DEF of release 1.0's `make signoff`). The RTL and the synthesized netlist are unchanged.
+The function changed, so that the traffic contract holds for carriers whose halves fill
+together, as they do in MF-TDMA, and admits faster carriers. Pins, pin order, outline and
+macro places are those of 1.0 and 1.1, and sign-off holds them (`[frozen]`, 4 of 4).
 
-- The clock distribution is planned from the floorplan (`doc/specification.rst`, Clock
-  distribution, `runs/clock-1.rst`). In 1.0 the tree was 17 to 23 stages deep, reached its
-  sinks between 2.566 and 3.859 ns at the slow corner, and the port registers lay up to
-  0.493 ns from their mean against the limit of 0.5 ns. The tree now has 8 to 11 stages of
-  `sg13g2_buf_4` to `sg13g2_buf_16` up to 600 um apart, its inner nets on Metal4 and
-  Metal5, each space of the small-macro stack fed from the stack's west edge, and each
-  scan chain begins and ends near its pins on a root-clocked register.
-- 350 spare cells in 25 groups (1.0% of the standard cells) serve a fix in the metal
-  layers alone (`doc/integration.rst`, Spare cells).
-- The testbench asserts `rst_n` and `trst_n` after time zero, so it passes from any random
-  register fill, and CI runs every bench run from three fills (`runs/fills-1.rst`).
-- An extra bench binds checks to the SRAM macros and clock gates (`runs/mutants-4.rst`).
-  Sign-off counts it for coverage and mutants, but the release bar counts the main
-  bench alone: 26 of 30 and 16 of 20 by the main bench, 29 of 30 and 19 of 20 with both.
-- A review of the clock plan found 13 cases, each fixed or answered
-  (`doc/design_review.rst`, rows 27 to 39).
+- Each FIFO slot is free from the cycle after its sample is read. In 1.1 a burst held its
+  32 slots until its last read, so a carrier waiting behind other bursts had only its
+  other half, and its own burst counted against it as well. With 12 carriers at 1/18 and
+  16 at 1/72 that take every slot of the input, the 1.1 RTL drops samples inside its own
+  contract (`doc/design_review.rst`, row 40).
+- The scheduler serves the earliest deadline, taken from the measured fill time of each
+  half, instead of the carrier with the most unclaimed samples. A half slower than one
+  sample in 131 cycles, or whose fill time may have wrapped the tick count, has no
+  measured deadline, and a carrier with 48 unclaimed samples goes first (review rows 41
+  to 43). The next burst is picked six cycles before the running burst's last read.
+- The change was reviewed before and after its first RTL (review rows 40 to 46), and the
+  RTL follows the interface's rules, which a register-level model of the scheduler holds
+  cycle by cycle (`make trace-check`, in CI).
+- It costs 7,782 cells and 1,409 flip-flops (`runs/synth-5.rst`), far beyond what the 350
+  spare cells could carry, so 1.2 is a new synthesis and layout on the frozen abstract.
+  The 1,152 stamp registers have a root clock gate of their own, which keeps the tree at
+  the depth of 1.1 (`runs/route-23.rst`).
 
-### Clock figures, release 1.0 against 1.1
+### Traffic contract, release 1.1 against 1.2
 
-Slow corner with sign-off's derates unless another is named (`runs/release-1.1.rst`).
+The contract is in `doc/interface.rst` (Traffic contract), with its worst-case fill
+arithmetic. The model runs are `make contract` at c438a09; the bench runs are RTL runs and
+sign-off's gate-level runs of the shared contract run (`runs/contract-1.rst`).
 
-| Figure | Target | 1.0 (signoff-5) | 1.1 (signoff-7) |
+| Rule or case | 1.1 | 1.2 | Shown by |
 |---|---|---|---|
-| Port registers from their mean (82, scan ports included) | 0.35 ns | 0.493 ns | 0.132 ns |
-| Window over every register and macro | 0.80 ns | 2.566 to 3.859 ns, 1.29 ns | 1.469 to 2.035 ns, 0.566 ns (check-7) |
-| Mean arrival at the port registers, slow and fast | no later than 1.0 | 3.074 and 1.291 ns | 1.777 and 0.766 ns |
-| Clock group at the full load, typical (`make power`) | no higher than 1.0 | 9.198 mW (check-5) | 7.631 mW (check-7) |
-| Tree buffers and stages | | 1,530, 17 to 23 | 851, 8 to 11 (route-19) |
+| Per carrier while others are active | one sample in 18 cycles | one sample in 9 cycles | `make contract`, 1,000 random mixes |
+| Total input | 8 in 9 | 8 in 9 | all runs |
+| `out_ready` low | 64 cycles in any 2,304 | 64 cycles in any 2,304 | every stalled case at 36 phases |
+| 16 carriers at 1/18 together, 64-cycle stall | no drop, fill 63 (its model dropped) | no drop, fill 61 | `+test=contract16`, `make contract` |
+| 12 at 1/18 and 16 at 1/72, every slot taken, stall | drops at 64 of 288 stall phases | no drop at 288 phases, fill 59 | `+test=contract12`, `make contract-broken` |
+| 8 carriers at 1/9 together, `out_ready` high | no drop (outside its contract) | no drop, fill 56 | `+test=contract8` |
+| 8 carriers at 1/9 together, longest stall | drops at 64 | 68 cycles by arithmetic, 72 held by the RTL at every phase tried and by the model | `+test=contract8 +stall=N`, `make contract --limits` |
+| 1/9 among 63 slow that fill together | drops with the stall; no drop without, fill 63 | no drop, fill 58, and 60 with the stall | `+test=fastshare`, `make contract` |
+| Fastest single carrier among 63 slow | below 1/9 with the stall | 1/4.5 with the stall, 1/2.5 without (model) | `make contract --limits` |
+| A carrier alone | 8 in 9, 1/4 with the stall | the same | `make contract` |
+
+### Clock and port figures, release 1.1 against 1.2
+
+Slow and fast corner with sign-off's derates (`runs/handoff-4.rst`).
+
+| Figure | Target | 1.1 (signoff-7) | 1.2 (signoff-9) |
+|---|---|---|---|
+| Port registers from their mean (82) | 0.35 ns | 0.132 ns | 0.107 ns |
+| Window over every `clk` register and macro, slow | 0.80 ns | 0.566 ns | 0.630 ns (1.516 to 2.146 ns, check-9) |
+| Mean arrival at the port registers, slow and fast | within 0.15 ns of 1.1 | 1.777 and 0.766 ns | 1.809 and 0.773 ns |
+| `clk` clock tree arcs of the timing models, slow and fast | within 0.15 ns of 1.1 | | +0.131 and +0.058 ns |
+| Port data arcs of the timing models, slow and fast | within 0.15 ns of 1.1 | | **missed**: up to 0.861 and 0.606 ns (1.631 ns on `scan_out`) |
+| Spare cells | about 1% | 350 in 25 groups | 434 in 31 groups, 1.00% |
+| Clock group at the full load (`make power`) | | 7.63 mW | 9.51 mW |
 
 ### Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.70 ns (115 MHz) in func and mbist, 40 ns in shift | met | signoff-7 |
-| Setup slack, every mode at slow, typical and fast | 0 or more | +0.258 ns | signoff-7 |
-| Hold slack, every mode at slow, typical and fast | 0 or more | +0.112 ns | signoff-7 |
-| Port-register skew, func | 0.5 ns | 0.132 ns at slow | signoff-7 |
-| Port budgets, slew, capacitance, fanout | the specification's and Liberty's limits | met, clock slew 63 ps at typical | signoff-7 |
-| Standard cells | about 31,000 | 31,119 by synthesis's count (every standard cell, 955 buffers and 2 tie cells included); 30,162 by sign-off's (buffers and ties aside) | signoff-7 |
-| Macros | 8 x 2P 512x32, 7 x 1P 64x64 | 15, 1,558,625 um2 | signoff-7 |
-| Die | 4,151,000 to 4,152,100 um2, 1.4 tall to 1 wide | 1,724.16 by 2,407.86 um, 4,151,536 um2 | signoff-7 |
-| Utilization | 52% at the start | 52.0% planned, 53.9% final | signoff-7 |
-| Burst throughput | 32 samples in at most 36 cycles | 32 cycles per burst | signoff-7 (bench) |
-| Static IR drop per rail | 2% at 1.25 x full load (1.6% at full load) | 0.606% (7.27 mV) at 46.0 mW, 0.76% at 1.25 x | signoff-7 |
-| Idle power / full load | at most 15% | 6.9% (2.86 of 41.26 mW) | check-7 |
-| Quarter load power / full load | at most 40% | 33.4% (13.76 of 41.26 mW) | check-7 |
-| Scan | 8 chains within 2% | 547 or 548 registers, all shift intact | check-7 |
-| DRC and LVS | clean, no waiver | clean, LVS 11 of 11 | signoff-7 |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches by the main bench | signoff-7 |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30 and 16 of 20 by the main bench | signoff-7 |
+| Clock | 8.70 ns (115 MHz) in func and mbist, 40 ns in shift | met | signoff-9 |
+| Setup slack, every mode at slow, typical and fast | 0 or more | +0.176 ns | signoff-9 |
+| Hold slack, every mode at slow, typical and fast | 0 or more | +0.112 ns | signoff-9 |
+| Port-register skew, func | 0.5 ns | 0.107 ns at slow | signoff-9 |
+| Port budgets, slew, capacitance, fanout | the specification's and Liberty's limits | met, clock slew 73 ps at typical | signoff-9 |
+| Standard cells | about 31,000 | 38,901 by sign-off's synthesis count, 37,546 buffers and ties aside; 38,916 by the project's count (`runs/synth-5.rst`) | signoff-9 |
+| Macros | 8 x 2P 512x32, 7 x 1P 64x64 | 15, 1,558,625 um2 | signoff-9 |
+| Die | 4,151,000 to 4,152,100 um2, 1.4 tall to 1 wide | 1,724.16 by 2,407.86 um, 4,151,536 um2 | signoff-9 |
+| Utilization | 52% at the start | 52.0% at freeze; 55.9% planned and 57.9% final for 1.2 on the fixed outline | signoff-9 |
+| Burst throughput | 32 samples in at most 36 cycles | 32 cycles per burst | signoff-9 (bench) |
+| Static IR drop per rail | 2% at 1.25 x full load (1.6% at full load) | 0.710% (8.52 mV) at 53.4 mW, 0.89% at 1.25 x | signoff-9 |
+| Idle power / full load | at most 15% | 7.1% (3.29 of 46.28 mW) | check-9 |
+| Quarter load power / full load | at most 40% | 33.2% (15.37 of 46.28 mW) | check-9 |
+| Scan | 8 chains within 2% | 723 or 724 registers, all shift intact | check-9 |
+| DRC and LVS | clean, no waiver | clean, LVS 11 of 11 | signoff-9 |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | signoff-9 |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 by the main bench; 29 of 30 and 20 of 20 with the extra bench | signoff-9 |
 
 Sign-off judges power and IR drop at the counted full load: the SRAM views weight access
 energy by the product of independent enable duties, so the configuration adds the access
@@ -101,25 +123,27 @@ drop at 1.25 times full load is scaled linearly from the figure at full load.
 
 What stays open or weak, each with its record:
 
-- The mean clock arrival at the port registers is 1.3 ns earlier than in 1.0 at the slow
-  corner. A chip balanced for 1.0 must balance its neighbours again against the new means
-  (`doc/integration.rst`, Insertion delay); the abstract's pins are unchanged.
-- Three mutants of the all-modules draw survive the main bench, whose figures alone count
-  at a release. They change only macro and clock-gate pins, never a port
-  (`runs/mutants-3.rst`). The extra bench catches them (`runs/mutants-4.rst`); survivors
-  6 and 107 (registers never reset) remain with both benches.
-- The RTL-to-netlist check proves all but 330 of 17,918 compare points. Those, in the
-  Gardner detector's products, rest on 20,000 random cycles (signoff-7).
-- The traffic contract is narrower than first planned: while other carriers are active,
-  one carrier may use at most a sixteenth of the full rate, because a burst holds its 32
-  FIFO slots until it completes (`doc/interface.rst`, Traffic contract).
-- `TAPS` = 8 builds, but it was not laid out. In the fixed outline its cells and macros
-  would start at about 55% utilization. It passes 13 of the 14 runs of `make taps-check`.
-  The single run fails there, because on its test signal a loop delay of 11 samples gives
-  the same results as 12, so the loop-delay check cannot decide.
-- The bench passes from random register fills only since its reset sequence gives every
-  reset pin an edge after time zero (`runs/fills-1.rst`). CI runs every bench run from
-  three fills (`make bench-fills`), and sign-off's own gate-level fills were not repeated.
+- The port data arcs of the 1.2 timing models differ from 1.1's by more than 0.15 ns (up to
+  0.86 ns on the inputs at the slow corner, 1.63 ns on the scan outputs), although the clock
+  arrival and the clock tree arcs stay within 0.15 ns. The port paths of 1.1 were long
+  chains of repair and hold buffers whose delay followed its placement; a trial that held
+  each port's buffer and register at 1.1's places did not close it (`runs/handoff-4.rst`).
+  A chip balanced for 1.1 keeps its clock balance but must time its paths to the block
+  again with the 1.2 models.
+- The block has 38,901 cells against the specification's "about 31,000", a quarter more,
+  all in the FIFO control and the scheduler (`runs/synth-5.rst`).
+- `make contract` stops the branch for the longest time that the skid buffer allows, and a
+  longer stop is not always the worse one, so its verdicts are strong evidence, not a bound;
+  the hardest case was swept at the RTL too (`runs/contract-1.rst`). No bound was derived for
+  the wait that urgent carriers without a measured deadline add. A pause of a carrier in
+  mid-half is outside the contract; only pauses of 3,000 cycles were run.
+- Mutants 5, 10, 14, 92 and 108 survive the main bench, whose figures alone count at a
+  release; each changes only macro and clock-gate pins, and the extra bench catches it.
+  Mutant 6 (a register never reset) survives both benches (`runs/signoff-9.rst`).
+- The RTL-to-netlist check proves all but 330 of 22,145 compare points. Those, in the
+  Gardner detector's products, rest on 20,000 random cycles (signoff-9).
+- `TAPS` = 8 builds, but it was not laid out, and its single run cannot decide the loop
+  delay (`runs/taps-1.rst`); it was not rerun on the 1.2 RTL.
 - A spare flip-flop has its clock tied low, and most clock leaves are at the fanout limit
   of 8, so a fix that uses one needs a spare buffer as well. No fix with spares has been
   tried.
@@ -137,13 +161,16 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command on the design, testbench, coverage and mutants, runs every
-testbench run from three random register fills (`make bench-fills`), synthesizes the
-block, lays it out through global placement with scan stitched, checks the floorplan and
+testbench run from three random register fills (`make bench-fills`), checks the traffic
+contract on the scheduler model (`make contract`), compares that model with the RTL cycle
+by cycle on four bench runs (`make trace-check`), synthesizes the block, lays it out through global placement with scan stitched, checks the floorplan and
 scan targets, proves the placed netlist equal to the RTL, and runs the sign-off
 command's early checks of the constraints on the placed design.
 
 The testbench, `tb/kottayam_str_tb.sv`, drives and checks the ports alone, in the twelve
-runs of `design.json`. A second top, `tb/kottayam_str_macro_tb.sv`, runs the same bench
+runs of `design.json`, one of which runs the five contract tests in turn. A third top,
+`tb/kottayam_str_trace_tb.sv`, writes the scheduler's cycle trace (`make bench-run
+BENCH_RUN="+test=NAME +trace=FILE"`). A second top, `tb/kottayam_str_macro_tb.sv`, runs the same bench
 with checks bound to the SRAM macros and clock gates. Sign-off counts it for coverage and
 mutants, but not at a release.
 
@@ -160,7 +187,11 @@ Other targets:
 | `make bist-detects` | BIST with a faulty SRAM model must flag exactly that macro |
 | `make bench-fills-broken` | The fill step on the testbench of release 1.0, which must fail |
 | `make bench-run BENCH_RUN="+test=NAME"` | One testbench run on the RTL in Verilator, in `build/bench_run`; `+trace=FILE` adds a cycle trace of the port beats, claims, bank reads and pipeline advance |
-| `make contract` | The traffic contract on the cycle-level scheduler model |
+| `make contract` | The traffic contract on the register-level scheduler model; `--limits` in `model/contract.py` adds the largest rates and stalls |
+| `make contract-broken` | The same cases on release 1.1's scheduler model, which must fail |
+| `make trace-check` | The scheduler model against the RTL's picks and reads, cycle by cycle; `make trace-check-broken` must fail |
+| `make bench-run BENCH_RUN=...` | One testbench run on the RTL in Verilator |
+| `make check-liberty-arcs REFERENCE_LIB_DIR=DIR` | The timing models' port arcs against another release's, within 0.15 ns (`runs/handoff-4.rst`) |
 | `make handoff` | The hand-off views of the final layout in `build/handoff` (GDS and netlists with and without fill, LEF, Liberty and SPEF at three corners, stand-alone SDC of each mode and corner, pin table), each checked (`runs/handoff-2.rst`) |
 | `make check-abstract-pins REFERENCE_LEF=FILE` | The abstract's pins and size against another release's abstract (`runs/handoff-3.rst`) |
 | `make check-handoff-broken` | The hand-off checks on damaged copies of the LEF, an SDC, a timing model and the DEF, each of which must fail |
