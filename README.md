@@ -25,7 +25,7 @@ repository:
 |---|---|---|---|
 | 1.0 | `make signoff` on a clean checkout of c46fb53 (signoff-5, route 16) | signoff-6 at 9761e8f, `SIGNOFF PASS`, 30 passed | 9761e8f |
 | 1.1 | `make signoff` on a clean checkout of 667b8b1 (signoff-7, route 20) | signoff-8 at 033929f, `SIGNOFF PASS`, 31 passed | 44ee842 (`runs/release-1.1.rst`) |
-| 1.2 | `make signoff` on a clean checkout of 49e2b06 (signoff-9, route 23) | RELEASE_RUN | the commit that adds this row (`runs/release-1.2.rst`) |
+| 1.2 | `make signoff` on a clean checkout of 49e2b06 (signoff-9, route 23) | not yet run at this commit | not declared yet |
 
 For 1.2 the whole sign-off run ended `SIGNOFF PASS kottayam_str: 30 passed`, and every
 check of the project's own passed on the same layout. Build the hand-off views with
