@@ -95,3 +95,4 @@ signoff-9,signoff,6,38901,0.176,0.000,0.112,0,0,4151536,make signoff on a clean 
 check-9,checks,6,38901,0.174,0.000,0.112,,,,own checks of signoff-9: floorplan (56.4% of the fixed core), BIST entry +8.22 ns, scan 723/724 intact, reset X, idle 7.1% and quarter 33.2% of 46.28 mW, flat timing; window 0.630 ns
 handoff-4,handoff,6,38901,,,,,,,make handoff on the layout of signoff-9: every view built and checked; abstract pins equal 1.1's; clock arcs within 0.131 ns of 1.1; port data arcs up to 0.861 ns off (runs/handoff-4.rst)
 route-25,layout,6,38916,,,,,,4151536,trial with each port's buffer and register at release 1.1's places (PORT_PLACES): port arcs not within 0.15 ns of 1.1; not signed off (runs/handoff-4.rst)
+signoff-10,signoff,6,38901,0.176,0.000,0.112,0,0,4151536,signoff run --release on the layout of signoff-9 at af37a9f: SIGNOFF PASS 31 passed with the record check 18 of 18; contract runs pass at gate level (runs/release-1.2.rst)

@@ -17,18 +17,20 @@ below names the run that made it, and that run's record in `runs/` holds it.
 
 ## Status: release 1.2
 
-The block is **signed off** at release 1.2 by the whole sign-off run; the release run is
-recorded below. Releases are named by their commits, since a tag does not travel with the
+The block is **signed off** at release 1.2. Releases are named by their commits, since a tag does not travel with the
 repository:
 
 | Release | Layout and sign-off run | Release run | Declared in the README at |
 |---|---|---|---|
 | 1.0 | `make signoff` on a clean checkout of c46fb53 (signoff-5, route 16) | signoff-6 at 9761e8f, `SIGNOFF PASS`, 30 passed | 9761e8f |
 | 1.1 | `make signoff` on a clean checkout of 667b8b1 (signoff-7, route 20) | signoff-8 at 033929f, `SIGNOFF PASS`, 31 passed | 44ee842 (`runs/release-1.1.rst`) |
-| 1.2 | `make signoff` on a clean checkout of 49e2b06 (signoff-9, route 23) | not yet run at this commit | not declared yet |
+| 1.2 | `make signoff` on a clean checkout of 49e2b06 (signoff-9, route 23) | signoff-10 at af37a9f, `SIGNOFF PASS`, 31 passed | the commit that adds this row (`runs/release-1.2.rst`) |
 
 For 1.2 the whole sign-off run ended `SIGNOFF PASS kottayam_str: 30 passed`, and every
-check of the project's own passed on the same layout. Build the hand-off views with
+check of the project's own passed on the same layout. The command's release run on that
+layout at commit af37a9f (signoff-10), which counts the main bench alone, runs the bench
+with its `contract12` run at RTL and on both netlists, and holds the figures to
+`runs/signoff.csv`, ended `SIGNOFF PASS kottayam_str: 31 passed`. Build the hand-off views with
 `make handoff` after `make signoff`, and read `doc/integration.rst` for their use.
 
 To build release 1.1 or 1.0 again, check out 667b8b1 or c46fb53 with `build/` linked to an
