@@ -145,7 +145,9 @@ What stays open or weak, each with its record:
 - The RTL-to-netlist check proves all but 330 of 22,145 compare points. Those, in the
   Gardner detector's products, rest on 20,000 random cycles (signoff-9).
 - `TAPS` = 8 builds, but it was not laid out, and its single run cannot decide the loop
-  delay (`runs/taps-1.rst`); it was not rerun on the 1.2 RTL.
+  delay (`runs/taps-1.rst`). On the 1.2 RTL `make taps-check` gave 33,899 cells and 14 of
+  14 runs at TAPS = 4, and 43,678 cells and 13 of 14 at TAPS = 8, the single run failing
+  for that reason (taps-2).
 - A spare flip-flop has its clock tied low, and most clock leaves are at the fanout limit
   of 8, so a fix that uses one needs a spare buffer as well. No fix with spares has been
   tried.
