@@ -12,6 +12,13 @@ within their tolerance of flat port slacks at the three corners::
     compare_slacks: typ_1p20V_25C PASS
     compare_slacks: fast_1p32V_m40C PASS
 
+``make check-handoff-broken`` on the same views found each damage, as it must::
+
+    check-handoff-abstract-broken: the moved pin was found
+    check-handoff-sdc-broken: the misspelt port was found
+    check-handoff-model-broken: the scaled out_valid arc was found
+    check-pins-broken: the swapped pins were found
+
 The abstract's pins equal release 1.1's (``make check-abstract-pins
 REFERENCE_LEF=`` the LEF of release 1.1)::
 
