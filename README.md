@@ -97,25 +97,28 @@ Slow and fast corner with sign-off's derates (`runs/handoff-4.rst`).
 
 ### Targets
 
+From the release run signoff-10 at af37a9f on the layout of signoff-9, whose figures it
+holds to (`runs/release-1.2.rst`), and from the project's own checks of signoff-9 (check-9).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.70 ns (115 MHz) in func and mbist, 40 ns in shift | met | signoff-9 |
-| Setup slack, every mode at slow, typical and fast | 0 or more | +0.176 ns | signoff-9 |
-| Hold slack, every mode at slow, typical and fast | 0 or more | +0.112 ns | signoff-9 |
-| Port-register skew, func | 0.5 ns | 0.107 ns at slow | signoff-9 |
-| Port budgets, slew, capacitance, fanout | the specification's and Liberty's limits | met, clock slew 73 ps at typical | signoff-9 |
-| Standard cells | about 31,000 | 38,901 by sign-off's synthesis count, 37,546 buffers and ties aside; 38,916 by the project's count (`runs/synth-5.rst`) | signoff-9 |
-| Macros | 8 x 2P 512x32, 7 x 1P 64x64 | 15, 1,558,625 um2 | signoff-9 |
-| Die | 4,151,000 to 4,152,100 um2, 1.4 tall to 1 wide | 1,724.16 by 2,407.86 um, 4,151,536 um2 | signoff-9 |
-| Utilization | 52% at the start | 52.0% at freeze; 55.9% planned and 57.9% final for 1.2 on the fixed outline | signoff-9 |
-| Burst throughput | 32 samples in at most 36 cycles | 32 cycles per burst | signoff-9 (bench) |
-| Static IR drop per rail | 2% at 1.25 x full load (1.6% at full load) | 0.710% (8.52 mV) at 53.4 mW, 0.89% at 1.25 x | signoff-9 |
+| Clock | 8.70 ns (115 MHz) in func and mbist, 40 ns in shift | met | signoff-10 |
+| Setup slack, every mode at slow, typical and fast | 0 or more | +0.176 ns | signoff-10 |
+| Hold slack, every mode at slow, typical and fast | 0 or more | +0.112 ns | signoff-10 |
+| Port-register skew, func | 0.5 ns | 0.107 ns at slow | signoff-10 |
+| Port budgets, slew, capacitance, fanout | the specification's and Liberty's limits | met, clock slew 73 ps at typical | signoff-10 |
+| Standard cells | about 31,000 | 38,901 by sign-off's synthesis count, 37,546 buffers and ties aside; 38,916 by the project's count (`runs/synth-5.rst`) | signoff-10 |
+| Macros | 8 x 2P 512x32, 7 x 1P 64x64 | 15, 1,558,625 um2 | signoff-10 |
+| Die | 4,151,000 to 4,152,100 um2, 1.4 tall to 1 wide | 1,724.16 by 2,407.86 um, 4,151,536 um2 | signoff-10 |
+| Utilization | 52% at the start | 52.0% at freeze; 55.9% planned and 57.9% final for 1.2 on the fixed outline | signoff-10 |
+| Burst throughput | 32 samples in at most 36 cycles | 32 cycles per burst | signoff-10 (bench) |
+| Static IR drop per rail | 2% at 1.25 x full load (1.6% at full load) | 0.710% (8.52 mV) at 53.4 mW, 0.89% at 1.25 x | signoff-10 |
 | Idle power / full load | at most 15% | 7.1% (3.29 of 46.28 mW) | check-9 |
 | Quarter load power / full load | at most 40% | 33.2% (15.37 of 46.28 mW) | check-9 |
 | Scan | 8 chains within 2% | 723 or 724 registers, all shift intact | check-9 |
-| DRC and LVS | clean, no waiver | clean, LVS 11 of 11 | signoff-9 |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | signoff-9 |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 by the main bench; 29 of 30 and 20 of 20 with the extra bench | signoff-9 |
+| DRC and LVS | clean, no waiver | clean, LVS 11 of 11 | signoff-10 |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | signoff-10 |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 by the main bench (signoff-10); 29 of 30 and 20 of 20 with the extra bench (signoff-9) | signoff-10 |
 
 Sign-off judges power and IR drop at the counted full load: the SRAM views weight access
 energy by the product of independent enable duties, so the configuration adds the access
