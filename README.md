@@ -17,8 +17,8 @@ below names the run that made it, and that run's record in `runs/` holds it.
 
 ## Status: release 1.2
 
-The block is **signed off** at release 1.2. Releases are named by their commits, since a tag does not travel with the
-repository:
+The block is **signed off** at release 1.2. Releases are named by their commits, since a
+tag does not travel with the repository:
 
 | Release | Layout and sign-off run | Release run | Declared in the README at |
 |---|---|---|---|
@@ -54,9 +54,10 @@ macro places are those of 1.0 and 1.1, and sign-off holds them (`[frozen]`, 4 of
   sample in 131 cycles, or whose fill time may have wrapped the tick count, has no
   measured deadline, and a carrier with 48 unclaimed samples goes first (review rows 41
   to 43). The next burst is picked six cycles before the running burst's last read.
-- The change was reviewed before and after its first RTL (review rows 40 to 46), and the
-  RTL follows the interface's rules, which a register-level model of the scheduler holds
-  cycle by cycle (`make trace-check`, in CI).
+- The plan of the change was reviewed against traffic cases (review rows 40 to 46), and
+  the three faults that dropped samples were fixed in the plan and the RTL. A
+  register-level model of the scheduler, written to the interface's rules, equals the
+  RTL's picks and reads cycle by cycle (`make trace-check`, in CI).
 - It costs 7,782 cells and 1,409 flip-flops (`runs/synth-5.rst`), far beyond what the 350
   spare cells could carry, so 1.2 is a new synthesis and layout on the frozen abstract.
   The 1,152 stamp registers have a root clock gate of their own, which keeps the tree at
