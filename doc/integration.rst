@@ -105,9 +105,12 @@ Release 1.2 brings the clock to the port registers within 0.032 ns of release
 (0.766 ns), and the timing models' clock tree arcs of ``clk`` within 0.131 ns,
 so a chip balanced for release 1.1 needs no new balance of its trees. The
 data arcs of the ports did move, by up to 0.86 ns at the slow corner (inputs'
-setup and hold) and 1.63 ns on the scan outputs (``runs/handoff-4.rst``): take
-the new Liberty models and SDC files of ``make handoff`` and time the
-neighbours' paths to the block again. Release 1.1 had brought the clock about
+setup and hold) and 1.63 ns on the scan outputs (``runs/handoff-4.rst``). Every
+port still meets the specification's budgets, counted from the mean clock
+arrival, in sign-off (signoff-9), so a neighbour that keeps its side of those
+budgets still meets timing; take the new Liberty models and SDC files of
+``make handoff`` and time the neighbours' paths to the block again to see the
+new margins. Release 1.1 had brought the clock about
 1.3 ns earlier than release 1.0 (signoff-5: 3.074, 1.924 and 1.291 ns at slow,
 typical and fast). The pins and the abstract are those of release 1.0.
 
