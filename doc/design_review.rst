@@ -129,6 +129,7 @@ Second review
        carrier 0 lets the fast carriers overflow before their turn.
      - Serious
      - The eligible carrier with the most unclaimed samples is picked first.
+       Release 1.2 replaced this by the earliest deadline (rows 40 to 43).
      - ``mixed``, and the scheduler model's contract cases
    * - 16
      - A carrier's 32nd sample arrives 2 cycles after its own burst ends with
