@@ -158,7 +158,7 @@ What stays open or weak, each with its record:
 - `make ci` passes, 9 steps of 9, on a clean clone with an empty `HOME`, but takes 24
   minutes on this machine with nothing else running (at 5559754), against the aim of 20:
   the proof that the placed netlist equals the RTL now takes about 15 minutes, where it
-  took 2 in release 1.1, because of the new deadline arithmetic.
+  took 2 in release 1.1; the cause, likely the new per-carrier arithmetic, was not examined.
 - Not checked at block level: metal density, and the inside of the kit's SRAM macros.
 
 ## Using the repository
