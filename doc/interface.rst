@@ -142,10 +142,12 @@ than one sample in 131 cycles has no measured deadline and waits for the
 carriers that have one, and a carrier that holds 48 unclaimed samples is
 urgent and goes first.
 
-Time is counted in ticks of 32 cycles by a 14-bit cycle counter that starts at
-0 when the functional logic leaves reset. The tick is bits 13:5 of the
-counter, and the counter makes an age step whenever its bits 11:0 are 0 (every
-128 ticks). For each carrier:
+Time is counted in ticks of 32 cycles by a 14-bit cycle counter. It is 0 up
+to the third rising edge of ``clk`` after ``rst_n`` rises, the edge that takes
+the first beat, and adds one at that edge and at every edge after it. A sample
+taken at the port at an edge is stamped with the counter's value just after
+that edge. The tick is bits 13:5 of the counter, and the counter makes an age
+step whenever its bits 11:0 are 0 (every 128 ticks). For each carrier:
 
 * when the first sample of a half is accepted at tick ``S``, ``S`` is
   recorded and the half's age is set to 0,
