@@ -546,6 +546,117 @@ enters the core through ``bit_sync``, and the status snapshot, a request and
 acknowledge pair through ``bit_sync`` in each direction that qualifies the
 holding register.
 
+Port structure
+--------------
+
+From release 1.3 the timing of every stream, ready, test and scan port is set
+by a fixed structure at its pin rather than by the placement of the core.
+Each such port has its first or last register at its pin, in the corridor
+west of the banks for the stream ports and along the west end of the south
+edge for the test ports. Between pin and register there are only the cells
+that this plan names, placed by ``flow/place.tcl`` at fixed offsets from the
+pin and marked ``dont_touch``, so repair never adds, sizes or removes a cell
+there. The core side of each register, which the core's placement decides, is
+a net like any other and repair buffers it as usual. A change of the core
+therefore moves the paths inside the block but not the port arcs that a
+neighbour sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 16 24
+
+   * - Ports
+     - First or last register
+     - Clock
+     - Place
+   * - ``in_valid``, ``in_config``, ``in_carrier``, ``in_i``, ``in_q``
+     - ``u_input_stage``: ``valid_q``, ``config_q``, ``carrier_q``, ``i_q``,
+       ``q_q``, one a pin
+     - ``clk``, free branch
+     - West edge, in the row of its pin
+   * - ``out_valid``, ``out_midpoint``, ``out_carrier``, ``out_i``, ``out_q``
+     - ``u_output_stage``: ``out_valid_q``, ``out_data_q``, one a pin
+     - ``u_output_gate``
+     - West edge, in the row of its pin
+   * - ``out_ready``
+     - The 32 output registers (their load enable), ``skid_valid_q`` and
+       ``stall_q``
+     - ``u_output_gate``
+     - ``skid_valid_q`` and ``stall_q`` beside the ``out_ready`` pin
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - ``scan_head_q[k]`` and ``scan_tail_q[k]`` of the top level
+     - ``clk``, free branch
+     - South edge, at the chain's pins
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``u_tap_controller``: ``state_q``, ``ir_shift_q``, ``dr_shift_q`` at
+       ``tms`` and ``tdi``, ``tdo_q`` at ``tdo``
+     - ``tck``
+     - South edge
+   * - ``rst_n``, ``trst_n``
+     - ``stage1_q`` and ``stage2_q`` of the reset synchronizers
+       (``u_core_reset_sync``, ``u_result_reset_sync``, ``u_test_reset_sync``
+       at ``rst_n``, ``u_tap_reset_sync`` at ``trst_n``)
+     - ``clk``, ``tck``
+     - South edge
+
+Every register in the table must lie within 100 um of its pin, centre to
+pin. ``scan_en``, ``test_mode``, ``clk`` and ``tck`` have no port register.
+``scan_en`` is static in each mode and reaches the scan flops through a
+buffer tree, and ``test_mode`` is held by case analysis.
+
+Cells between pin and register
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An input passes one ``sg13g2_buf_4`` at the pin, the port buffer that
+sign-off asks for on every switching port, and then a fixed hold delay of
+``sg13g2_dlygate4sd3_1`` cells before the register's ``D`` (and ``SCD`` at
+``scan_in``). An output leaves its register's ``Q`` through one
+``sg13g2_buf_4`` at the pin. ``out_ready`` passes its buffer and hold delay
+and then the enable logic of the output stage as synthesis mapped it.
+
+The hold delay follows from the ``-min 0`` budgets, which count from the mean
+clock arrival at the port registers. Data reaches the pin at that mean, and
+the register's clock arrives up to 0.15 ns later at the fast corner (half the
+0.35 ns window allowed to the port registers, less the tree's own spread). The
+hold check then needs that offset, the 0.05 ns hold uncertainty, 5% early and
+late derates on the two clock arrivals of about 0.77 ns (0.08 ns), and the
+register's hold time, about 0.35 ns in all at the fast corner. The chain
+that gives it at the fast corner takes roughly three times as long at the
+slow corner, well inside the 4.54 ns that the 3.9 ns input delay leaves. The
+number of delay cells is set once from the measured cell delays
+(``flow/settings``, ``PORT_HOLD_CELLS``) and is the same on every input.
+
+The ports table and the cells on each path are written by
+``scripts/port_structure.py`` from the final DEF, and ``make check-ports``
+fails on a register more than 100 um from its pin, on a cell that the plan
+does not name, or on a cell list that differs from the one committed in
+``flow/port_cells.txt``.
+
+Scan chain ends
+^^^^^^^^^^^^^^^
+
+Chain ``k`` runs from ``scan_in[k]`` through ``scan_head_q[k]``, then through
+its share of the other scan flops in the serpentine order of earlier
+releases, to ``scan_tail_q[k]`` and ``scan_out[k]``. The ends are named in the
+RTL, so they do not change with the netlist, and they sit at their pins. In
+function and capture the pair passes ``scan_in[k]`` to ``scan_out[k]`` two
+cycles later, so their paths are timed in every mode. Neither is a
+synchronizer stage, and both are on the free branch of ``clk``.
+
+Clock at the port registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The stream port registers lie within about 350 um of the ``clk`` pin, and
+the root gate of the result branch, ``u_output_gate``, stands in the column of
+root gates beside it. The tree builder balances them against the rest of the
+tree like any sink, so it pads their short branches with delay to the common
+insertion. The scan ends lie 1,200 um south of the clock pin, as far as the
+farthest bank registers. The targets are those of release 1.2: mean
+``clk`` arrival at the port registers within 0.15 ns of 1.809 ns (slow) and
+0.773 ns (fast), the port registers within 0.35 ns of their mean, every
+``clk`` sink within 0.80 ns, and the clock-tree arcs of the timing models
+within 0.15 ns of release 1.2's.
+
 Floorplan
 ---------
 
@@ -714,6 +825,59 @@ and five along the south edge, onto the block's TopMetal1 stripes. Metal5
 stripes cross the macros to reach their Metal4 supply pins. The drop limit is
 2% per rail at 1.25 times full-load power, which is 1.6% at the full-load
 workload because static drop is linear in current.
+
+Register clock enables
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 put 2,112 per-carrier registers of ``fifo_control`` on clocks
+that run with every sample at full load: the 768 FIFO counters on the FIFO
+branch and the 1,344 tick stamps, deadlines, classes and age bits on the
+stamp branch. A carrier's registers change only with that carrier's own
+events, at most one sample a cycle, so each register saw about 64 clock edges
+for every one that could change it, and each stamp and deadline bit held its
+value through a multiplexer. Release 1.3 gives each carrier three clock gates
+of its own, below the root gates, with enables that are true exactly when the
+registers behind them may change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 36 24
+
+   * - Registers of carrier ``c``
+     - Bits
+     - Enable
+     - Parent branch
+   * - ``head_q``, ``claimed_q``, ``unclaimed_q``, ``enabled_q``, ``drop_q``
+     - 12
+     - A sample, claim, completion or settings write of carrier ``c``
+     - FIFO (``u_fifo_gate``)
+   * - ``start_q``
+     - 9
+     - An accepted first sample of a half of carrier ``c``
+     - Stamp (``u_stamp_gate``)
+   * - ``deadline_q``, ``measured_q``
+     - 10
+     - An accepted 32nd sample of a half of carrier ``c``
+     - Stamp (``u_stamp_gate``)
+
+The age bits (128) stay on the stamp branch with their own hold logic,
+because they also step on the age step of every carrier at once. The next
+state of every register is the one of release 1.2, and a register whose gate
+is closed would have kept its value, so the registers hold the same values in
+every cycle. The enable paths of the start and deadline gates pass the same
+count lookup as the registers' data did (1.14 ns of slack at the slow corner
+in release 1.2) and lose the gates' earlier clock, about 0.3 ns.
+
+The pick tree's inputs change only when a count crosses 32 or 48, a deadline
+is written or a pick is made, so it is already still between those cycles. If
+the targets below are missed with the gates alone, the pick registers
+(``group_key_q``, ``group_lane_q``, 128 bits) are the next group to gate, on
+the cycle after any such change.
+
+The targets at the typical corner with release 1.2's activity are at most
+44.0 mW at full load and 8.0 mW in the clock group, no more than 3.29 mW
+idle, the idle and quarter ratios within 15% and 40%, and fewer cells and
+less cell area than release 1.2 in every unit at synthesis 5's settings.
 
 Test
 ----
