@@ -101,6 +101,10 @@ module kottayam_str #(
   logic        output_stall;
   logic        output_active;
 
+  // scan port registers
+  logic [7:0]  scan_head_q;
+  logic [7:0]  scan_tail_q;
+
   // memory BIST
   logic        bist_enable;
   logic        bank_a_mem_enable;
@@ -125,8 +129,21 @@ module kottayam_str #(
   logic        bist_done;
   logic [BIST_MACROS-1:0]  bist_fail;
 
-  // Scan chains are stitched in the layout.
-  assign scan_out = '0;
+  // Each scan chain starts and ends on a register of its own at its pins, so
+  // the ends and their port timing do not follow the netlist. The chains are
+  // stitched between these registers in the layout. In function and capture
+  // the pair passes scan_in to scan_out two cycles later.
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      scan_head_q <= '0;
+      scan_tail_q <= '0;
+    end else begin
+      scan_head_q <= scan_in;
+      scan_tail_q <= scan_head_q;
+    end
+  end
+
+  assign scan_out = scan_tail_q;
 
   // Hold the functional logic in reset while BIST owns the macros. The
   // hold is taken out of the reset in test_mode, so scan keeps rst_n alone.
