@@ -5,6 +5,7 @@ module fifo_control (
   input  logic           write_clk,
   input  logic           stamp_clk,
   input  logic           rst_n,
+  input  logic           test_enable,
 
   input  logic           sample_valid,
   input  logic [5:0]     sample_carrier,
@@ -125,11 +126,38 @@ module fifo_control (
     logic       settings_c;
     logic       sample_c;
     logic [6:0] unclaimed_c;
+    logic       count_clk;
+    logic       start_clk;
+    logic       deadline_clk;
 
     assign claim_c    = claim_valid & (claim_carrier == 6'(c));
     assign complete_c = complete_valid & (complete_carrier == 6'(c));
     assign settings_c = settings_valid & (settings_carrier == 6'(c));
     assign sample_c   = sample_valid & (sample_carrier == 6'(c));
+
+    // Clock each carrier's registers only in the cycles that may change them.
+    // Every enable covers exactly the events in the next state below, so a
+    // closed gate holds what the register would have kept anyway.
+    clock_gate u_count_gate (
+      .clk        (write_clk),
+      .enable     (sample_c | claim_c | complete_c | settings_c),
+      .test_enable(test_enable),
+      .gated_clk  (count_clk)
+    );
+
+    clock_gate u_start_gate (
+      .clk        (stamp_clk),
+      .enable     (sample_c & half_start),
+      .test_enable(test_enable),
+      .gated_clk  (start_clk)
+    );
+
+    clock_gate u_deadline_gate (
+      .clk        (stamp_clk),
+      .enable     (sample_c & half_full),
+      .test_enable(test_enable),
+      .gated_clk  (deadline_clk)
+    );
 
     always_comb begin
       unclaimed_c = unclaimed_q[c] - (claim_c ? 7'd32 : 7'd0);
@@ -138,7 +166,7 @@ module fifo_control (
       end
     end
 
-    always_ff @(posedge write_clk or negedge rst_n) begin
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         head_q[c]      <= 1'b0;
         claimed_q[c]   <= '0;
@@ -154,23 +182,33 @@ module fifo_control (
       end
     end
 
+    // The age also steps on the age step of every carrier at once, so it
+    // stays on the stamp branch.
     always_ff @(posedge stamp_clk or negedge rst_n) begin
       if (!rst_n) begin
-        start_q[c]    <= '0;
-        age_q[c]      <= '0;
+        age_q[c] <= '0;
+      end else if (sample_c && half_start) begin
+        age_q[c] <= '0;
+      end else if (age_step && age_q[c] != 2'd3) begin
+        age_q[c] <= age_q[c] + 2'd1;
+      end
+    end
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_q[c] <= '0;
+      end else begin
+        start_q[c] <= tick;
+      end
+    end
+
+    always_ff @(posedge deadline_clk or negedge rst_n) begin
+      if (!rst_n) begin
         deadline_q[c] <= '0;
         measured_q[c] <= 1'b0;
       end else begin
-        if (sample_c && half_start) begin
-          start_q[c] <= tick;
-          age_q[c]   <= '0;
-        end else if (age_step && age_q[c] != 2'd3) begin
-          age_q[c] <= age_q[c] + 2'd1;
-        end
-        if (sample_c && half_full) begin
-          deadline_q[c] <= deadline;
-          measured_q[c] <= measured;
-        end
+        deadline_q[c] <= deadline;
+        measured_q[c] <= measured;
       end
     end
 

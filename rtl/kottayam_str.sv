@@ -256,6 +256,7 @@ module kottayam_str #(
     .write_clk       (fifo_clk),
     .stamp_clk       (stamp_clk),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .sample_valid    (sample_valid),
     .sample_carrier  (beat_carrier),
     .sample_data     (beat_data),
