@@ -151,12 +151,14 @@ check-bist-entry: cts
 equivalence: $(EQUIV_DIR)/synth/passed
 
 REFERENCE_COMMIT ?=
+# Outputs left out of the comparison, e.g. scan_out against a release whose scan ports were tied
+EQUIV_REMOVED_PORTS ?=
 REFERENCE_HASH := $(if $(REFERENCE_COMMIT),$(shell git rev-parse --verify --quiet '$(REFERENCE_COMMIT)^{commit}'))
 REFERENCE_RTL_DIR := $(EQUIV_DIR)/synth/reference_rtl
 
 $(EQUIV_DIR)/synth/inputs.sha: FORCE | $(NETLIST)
 	@python3 scripts/stamp.py $@ $(NETLIST) $(RTL_FILES) $(EQUIV_SYNTH_JOB) TAPS=$(TAPS) \
-		$(if $(REFERENCE_COMMIT),REFERENCE=$(REFERENCE_HASH))
+		$(if $(REFERENCE_COMMIT),REFERENCE=$(REFERENCE_HASH)) REMOVED=$(EQUIV_REMOVED_PORTS)
 
 $(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth/inputs.sha
 	rm -rf $(@D)/in $(REFERENCE_RTL_DIR) $@
@@ -167,8 +169,8 @@ ifneq ($(REFERENCE_COMMIT),)
 	mkdir -p $(REFERENCE_RTL_DIR)
 	git archive $(REFERENCE_HASH) $(RTL_FILES) | tar -x -C $(REFERENCE_RTL_DIR)
 endif
-	$(call reference_command,$(@D)/in/reference.v,$(TAPS),,$(if $(REFERENCE_COMMIT),$(addprefix $(REFERENCE_RTL_DIR)/,$(RTL_FILES))))
-	cp $(NETLIST) $(@D)/in/netlist.v
+	$(call reference_command,$(@D)/in/reference.v,$(TAPS),$(EQUIV_REMOVED_PORTS),$(if $(REFERENCE_COMMIT),$(addprefix $(REFERENCE_RTL_DIR)/,$(RTL_FILES))))
+	$(if $(EQUIV_REMOVED_PORTS),python3 scripts/drop_output.py $(NETLIST) $(@D)/in/netlist.v $(addprefix --port ,$(EQUIV_REMOVED_PORTS)),cp $(NETLIST) $(@D)/in/netlist.v)
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
 	$(call equiv_job,$(EQUIV_SYNTH_JOB),$(@D)/job.yaml)
 	$(call equiv_command,$(@D))
