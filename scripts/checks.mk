@@ -119,3 +119,90 @@ check-power-broken:
 	$(call power_run,$(FAULT_DIR)/power/activity,$(FAULT_DIR)/power/report,$(FAULT_DIR)/power/power.log,$(SPLIT_MACRO_LIBS),$(ACCESS_TABLE)); \
 	[ $$status -ne 0 ] && grep -q '^power: idle over full load: 100.0%, limit 15%, FAIL' $(FAULT_DIR)/power/power.log
 	@echo "check-power-broken: the idle ratio failed as it must"
+
+# Port structure of the final layout: the cells between each port and its registers, and the port
+# slacks in every mode at the slow and fast corners
+PORTS_DIR := $(CHECK_DIR)/ports
+PORTS_DEF ?= $(LAYOUT_DIR)/final.def
+PORTS_DB ?= $(LAYOUT_DIR)/final.odb
+PORT_MASTERS := flow/port_masters.txt
+PORT_CELLS := flow/port_cells.txt
+PORT_LIMIT ?= 100
+PORT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+PORT_SLACKS := $(foreach mode,$(MODES),$(foreach corner,$(PORT_CORNERS),$(PORTS_DIR)/slacks/$(mode)/flat.$(corner).txt))
+# The constraints drop hold on the resets, which have no launching clock.
+PORT_UNTIMED_HOLD := rst_n trst_n
+port_structure = python3 scripts/port_structure.py $(1) --lef $(SC_LEF) $(MACRO_LEFS) --masters $(PORT_MASTERS) \
+	--limit $(PORT_LIMIT)
+port_check = $(call port_structure,check $(1)) --cells $(PORT_CELLS)
+
+.PHONY: check-ports check-ports-structure check-ports-against check-ports-broken port-cells
+
+check-ports: $(PORT_SLACKS)
+	@mkdir -p $(PORTS_DIR)
+	$(call port_check,$(PORTS_DEF)) --report $(PORTS_DIR)/ports.rst --untimed-hold $(PORT_UNTIMED_HOLD) \
+		--parasitics "$(foreach corner,$(PORT_CORNERS),$(call corner_spef,$(corner)))" \
+		--slacks $(foreach slacks,$(PORT_SLACKS),$(notdir $(patsubst %/,%,$(dir $(slacks)))).$(patsubst flat.%.txt,%,$(notdir $(slacks)))=$(slacks))
+
+check-ports-structure:
+	@mkdir -p $(PORTS_DIR)
+	$(call port_check,$(PORTS_DEF)) --structure-only --report $(PORTS_DIR)/structure.rst
+
+# The same cells and registers as in another layout (REFERENCE_DEF)
+check-ports-against:
+	@test -n "$(REFERENCE_DEF)" || { echo "check-ports-against: give REFERENCE_DEF, the other layout's DEF"; exit 1; }
+	@mkdir -p $(PORTS_DIR)
+	$(call port_check,$(PORTS_DEF)) --structure-only --against $(REFERENCE_DEF) --report $(PORTS_DIR)/against.rst
+
+# Stamp the layout, the constraints and the parasitics of a session, so that it runs again only on new content
+$(PORTS_DIR)/slacks/%.sha: FORCE
+	@spef='$(call corner_spef,$(patsubst flat.%,%,$(notdir $*)))'; \
+	test -s "$$spef" || { echo "check-ports: no parasitics for $(notdir $*)"; exit 1; }; \
+	test -s $(PORTS_DB) || { echo "check-ports: layout $(PORTS_DB) is missing"; exit 1; }; \
+	python3 scripts/stamp.py $@ $(PORTS_DB) $(SDC) handoff/port_slacks.tcl scripts/annotation.tcl "$$spef" > /dev/null
+
+.PRECIOUS: $(PORTS_DIR)/slacks/%.sha
+
+# Port slacks of one mode at one corner, in a timer session of its own
+$(PORTS_DIR)/slacks/%.txt: $(PORTS_DIR)/slacks/%.sha
+	@mkdir -p $(@D)/logs
+	@echo "check-ports: port slacks, mode $(notdir $(@D)), corner $(patsubst flat.%,%,$(notdir $*))"
+	FINAL_DB=$(PORTS_DB) SIGNOFF_MODE=$(notdir $(@D)) SDC_FILE=$(SDC) PORT_TIMING=flat REPORT_DIR=$(@D) \
+		SPEF_FILE='$(call corner_spef,$(patsubst flat.%,%,$(notdir $*)))' WRAPPER_FILE=$(@D)/$(notdir $*).wrapper.v \
+		$(call corner_variables,$(patsubst flat.%,%,$(notdir $*))) \
+		$(subst {log},$(@D)/logs/$(notdir $*).log,$(subst {script},handoff/port_slacks.tcl,$(CHECK_TIMER))) \
+		| grep '^port_slacks: '
+	@$(call sdc_unmatched,$(@D)/logs/$(notdir $*).log) > /dev/null \
+		|| { echo "check-ports: constraints name nothing in $(@D)/logs/$(notdir $*).log"; exit 1; }
+	@test -s $@
+
+# Write the committed cells from a layout whose structure passes, e.g.
+# make port-cells PORT_CELLS_SOURCE="the final DEF of run route-30 at 1234abc"
+port-cells:
+	@test -n "$(PORT_CELLS_SOURCE)" || { echo "port-cells: give PORT_CELLS_SOURCE, which layout this is"; exit 1; }
+	$(call port_structure,write-cells $(PORTS_DEF)) --output $(PORT_CELLS) --source "$(PORT_CELLS_SOURCE)"
+
+# See the check fail on damaged copies of the layout: a register moved 150 um further from its pin,
+# and a port buffer given another master, which the comparison with the layout must also find; and
+# on a slack table with a negative setup slack and a missing hold path
+BROKEN_PORT := in_valid
+BROKEN_SESSION := func.slow_1p08V_125C
+PORTS_BROKEN := $(PORTS_DIR)/broken
+check-ports-broken: $(PORTS_DIR)/slacks/func/flat.slow_1p08V_125C.txt
+	@mkdir -p $(PORTS_BROKEN)
+	$(call port_structure,damage $(PORTS_DEF)) $(PORTS_BROKEN)/moved.def --port $(BROKEN_PORT) --move 150 \
+		--expect $(PORTS_BROKEN)/moved.expect
+	! $(call port_check,$(PORTS_BROKEN)/moved.def) --structure-only > $(PORTS_BROKEN)/moved.out
+	grep -F -f $(PORTS_BROKEN)/moved.expect $(PORTS_BROKEN)/moved.out
+	$(call port_structure,damage $(PORTS_DEF)) $(PORTS_BROKEN)/swapped.def --port $(BROKEN_PORT) --master sg13g2_buf_8 \
+		--expect $(PORTS_BROKEN)/swapped.expect
+	! $(call port_check,$(PORTS_BROKEN)/swapped.def) --structure-only > $(PORTS_BROKEN)/swapped.out
+	grep -F -f $(PORTS_BROKEN)/swapped.expect $(PORTS_BROKEN)/swapped.out
+	! $(call port_check,$(PORTS_DEF)) --structure-only --against $(PORTS_BROKEN)/swapped.def > $(PORTS_BROKEN)/against.out
+	grep -F 'port_structure: $(BROKEN_PORT): differs from $(PORTS_BROKEN)/swapped.def' $(PORTS_BROKEN)/against.out
+	sed -e 's/^$(BROKEN_PORT) \S* /$(BROKEN_PORT) -0.100 /' -e 's/^out_valid \(\S*\) \S*$$/out_valid \1 none/' $< \
+		> $(PORTS_BROKEN)/slacks.txt
+	! $(call port_check,$(PORTS_DEF)) --slacks $(BROKEN_SESSION)=$(PORTS_BROKEN)/slacks.txt > $(PORTS_BROKEN)/slacks.out
+	grep -F 'port_structure: $(BROKEN_PORT): $(BROKEN_SESSION): setup slack -0.100 ns' $(PORTS_BROKEN)/slacks.out
+	grep -F 'port_structure: out_valid: $(BROKEN_SESSION): no hold path' $(PORTS_BROKEN)/slacks.out
+	@echo "check-ports-broken: the moved register, the swapped buffer, the difference between the layouts and the bad slacks were found"
