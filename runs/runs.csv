@@ -97,3 +97,4 @@ handoff-4,handoff,6,38901,,,,,,,make handoff on the layout of signoff-9: every v
 route-25,layout,6,38916,,,,,,4151536,trial with each port's buffer and register at release 1.1's places (PORT_PLACES): port arcs not within 0.15 ns of 1.1; not signed off (runs/handoff-4.rst)
 signoff-10,signoff,6,38901,0.176,0.000,0.112,0,0,4151536,signoff run --release on the layout of signoff-9 at af37a9f: SIGNOFF PASS 31 passed with the record check 18 of 18; contract runs pass at gate level (runs/release-1.2.rst)
 taps-2,synthesis,4 and 8,33899 and 43678,,,,,,,make taps-check on the 1.2 RTL (c438a09 and later): TAPS 4 passes 14 of 14; TAPS 8 passes 13 of 14, single undecided between loop delays 11 and 12 as before
+ports-1,checks,6,,,,,,,,make check-ports on release 1.2 (route 23): 81 of 86 ports fail the fixed port structure (registers up to 1398.5 um from their pins and repair buffers between); port budgets met in every mode and corner (runs/ports-1.rst)

@@ -207,6 +207,9 @@ Other targets:
 | `make handoff` | The hand-off views of the final layout in `build/handoff` (GDS and netlists with and without fill, LEF, Liberty and SPEF at three corners, stand-alone SDC of each mode and corner, pin table), each checked (`runs/handoff-2.rst`) |
 | `make check-abstract-pins REFERENCE_LEF=FILE` | The abstract's pins and size against another release's abstract (`runs/handoff-3.rst`) |
 | `make check-handoff-broken` | The hand-off checks on damaged copies of the LEF, an SDC, a timing model and the DEF, each of which must fail |
+| `make check-ports` | The cells between every stream, ready, test and scan port and its registers in the final DEF, against `flow/port_masters.txt` and `flow/port_cells.txt`, and the port slacks of every mode at the slow and fast corners, into `build/checks/ports/ports.rst` (`runs/ports-1.rst`); `make check-ports-broken` must fail on damaged copies |
+| `make port-cells PORT_CELLS_SOURCE=TEXT` | Writes `flow/port_cells.txt` from a final DEF whose port structure passes |
+| `make check-ports-against REFERENCE_DEF=FILE` | The port cells and registers against another layout's |
 | `make taps-check` | Synthesis and every bench run at TAPS 4 and 8 (`TAPS_SIZES`), each size in `build/taps-N` |
 
 `build/` is a folder of results that every target can rebuild; make it a link to a
