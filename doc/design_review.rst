@@ -424,3 +424,124 @@ cycle model of the new rules.
        count first.
      - No directed bench run; ``make trace-check`` compares every pick of
        its runs with the model, which follows the stated order
+
+Release 1.3 port structure and register clock enables
+-----------------------------------------------------
+
+The fixed port structure and the per-carrier clock gates were reviewed against
+the requirements and the plan before their layout, by reading cases through
+the plan, the RTL and the signed-off layout of release 1.2 (signoff-9), on
+which the timer was queried at the slow and fast corners. Figures marked as
+estimates scale release 1.2's paths by the planned moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 47
+     - Hold on ``out_q[0]`` at the fast corner with its register at the pin.
+       Release 1.2 had 0.216 ns through 0.336 ns from ``CLK`` to the pin. The
+       plan leaves ``Q`` and one ``sg13g2_buf_4``, 0.207 ns early-derated
+       (0.140 and 0.067 ns), and allows no other cell. The plan lets a port
+       register sit 0.15 ns from the 0.773 ns mean at fast. Clocked 0.15 ns
+       early (0.592 ns derated), the data arrives at 0.799 ns against 0.833 ns
+       (reference 0.811 ns late, 0.05 ns uncertainty, 0.028 ns common path),
+       a slack of -0.034 ns. Every result output and ``scan_out`` is alike.
+       The plan derives only the input side, which holds because the ``D``
+       hold time is -0.10 ns at fast rather than positive.
+     - Moderate
+     - Derive hold for both sides from the library's hold times. Either put
+       one ``sg13g2_dlygate4sd3_1`` before each output buffer (0.28 ns at
+       fast, 0.86 ns at slow against a clock-to-pin slack of about 4 ns with
+       the register at its pin), or require every output and scan end register
+       to be no more than 0.08 ns before the mean at fast.
+     - Sign-off ``slack`` (``output_hold`` in ``func`` and ``shift`` at fast),
+       ``check-ports``
+   * - 48
+     - The core side of the moved stream registers has no budget. In release
+       1.2 ``q_q[9]`` stood at (475, 1291) um with 0.814 ns to the write
+       register of bank 0, and ``carrier_q[2]`` at (420, 1435) um with
+       0.642 ns through the count lookup to bank 0's write address (0.702 ns
+       into the unclaimed counts). At their pins they are 455 and 400 um
+       farther west. Repair buffered these nets with ``sg13g2_buf_1`` and
+       ``sg13g2_buf_2`` at 1.3 to 2.2 ns per mm, so the moves cost about 0.7
+       to 1.0 ns and 0.5 to 0.7 ns. Estimated slack is -0.2 to +0.15 ns. The
+       start and deadline gate enables begin at the same lookup. The plan's
+       1.14 ns is 0.970 ns at ``start_q`` in release 1.2, and a gate's clock
+       leads its registers by the gate and the buffer that 9 to 12 sinks need
+       at fanout 8, about 0.4 ns rather than 0.3 ns.
+     - Moderate (estimate)
+     - Before the plan is fixed, place release 1.2's netlist with the stream
+       registers at their pins and time it after global routing. Every path
+       from a port register must keep 0.3 ns at slow. Where one does not, a
+       second input register in the core takes the lookup and the bank
+       writes, and the interface's cycle origin moves by one.
+     - Run record of the trial placement, sign-off ``slack`` (``setup`` in
+       ``func`` at slow)
+   * - 49
+     - ``flow/place.tcl`` picks chain ends with ``nearest_register``, which
+       skips every register whose ``D`` or ``Q`` net carries a port. With the
+       new RTL, ``scan_head_q[k]`` (``D`` on ``scan_in[k]``) and
+       ``scan_tail_q[k]`` (``Q`` on ``scan_out[k]``) are never picked. They
+       are stitched into the serpentine, other registers near the pins become
+       the ends, and the stitcher disconnects ``scan_out[k]`` from
+       ``scan_tail_q[k]``. The plan's Clock distribution still states that
+       rule, with release 1.1's 547 or 548 registers. Equivalence takes the
+       scan outputs off both designs and ``check-floorplan`` follows only
+       ``SCD`` links, so the lost path from ``scan_in`` to ``scan_out`` passes
+       every check.
+     - Moderate
+     - The Clock distribution row names ``scan_head_q[k]`` and
+       ``scan_tail_q[k]`` as the ends. ``flow/place.tcl`` takes them by name
+       and leaves them out of the serpentine (725 or 726 registers a chain).
+       Equivalence keeps ``scan_out`` with ``scan_en`` at 0, since the RTL
+       now defines it. ``check-floorplan`` requires chain ``k`` to start on
+       ``scan_head_q[k]`` and end on ``scan_tail_q[k]``.
+     - ``check-floorplan`` (scan chains), equivalence of the placed netlist in
+       CI, ``check-scan``
+   * - 50
+     - The plan names only the port buffer and the hold delay between an
+       input pin and its register, and lists ``state_q``, ``ir_shift_q`` and
+       ``dr_shift_q`` at ``tms`` and ``tdi``. In release 1.2 ``tms`` reaches
+       ``state_q`` through about 20 cells of the state decoder and also
+       reaches ``ir_q[3:0]`` and ``request_q`` through the Update-IR decode.
+       ``tdi`` reaches ``dr_shift_q[0]``, ``dr_shift_q[81]`` and
+       ``ir_shift_q[3]`` through muxes. ``rst_n`` reaches the three ``clk``
+       synchronizers through the BIST hold gating, and ``trst_n`` reaches
+       ``u_test_reset_sync`` through ``rst_n | trst_n``. ``make check-ports`` as specified fails on each of
+       these ports, and ``ir_q`` and ``request_q`` have no place rule.
+     - Minor
+     - List the TAP next-state logic and the reset gating as the cells of
+       these ports, as for ``out_ready``. Add ``ir_q`` and ``request_q`` to
+       the ``tms`` row. Give ``rst_n`` and ``trst_n`` no hold delay, since
+       their hold check is false.
+     - ``check-ports``, shown to fail once on a netlist with a cell added on a
+       port path
+   * - 51
+     - Idle power has a target of release 1.2's own figure, 3.29 mW. The
+       gates save almost nothing at idle, where the FIFO and stamp branches
+       are already shut (a settings write every 512 cycles and an age step
+       every 4,096 cycles save about 0.003 mW). The 16 scan end registers are
+       on the free branch and are clocked every cycle. At the 1.35 uW per
+       register that release 1.2's 1,409 added registers cost (1.9 mW, run
+       check-9), with their branch to the south-west corner, idle rises by
+       about 0.02 to 0.03 mW, to about 3.31 mW.
+     - Minor
+     - State the idle target as 3.32 mW, which counts the scan ends, or clock
+       ``scan_head_q`` and ``scan_tail_q`` from a root gate enabled by
+       ``test_mode``. The 15% ratio is unchanged.
+     - ``make power`` (idle)
+   * - 52
+     - The target of fewer cells and less cell area than release 1.2 in
+       every unit cannot be met. The top level gains the 16 scan end
+       registers, and the units whose RTL does not change keep their counts at
+       synthesis 5's settings.
+     - Minor
+     - State the target for ``fifo_control``, the unit whose registers are
+       gated, and for the block total less the 16 scan end registers.
+     - Synthesis report by unit (``runs/synth-5.rst`` form)
