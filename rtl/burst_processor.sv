@@ -12,6 +12,7 @@ module burst_processor #(
   input  logic                           scan_en,
 
   // FIFO counters
+  input  logic                           fifo_event,
   input  logic [64*7-1:0]                unclaimed_counts,
   input  logic [64*10-1:0]               deadlines,
   input  logic [63:0]                    claim_half,
@@ -151,6 +152,8 @@ module burst_processor #(
   scheduler u_scheduler (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (scan_en),
+    .fifo_event       (fifo_event),
     .advance          (advance),
     .gate_enable      (gate_enable),
     .pipeline_busy    (pipeline_busy),

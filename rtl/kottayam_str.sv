@@ -318,6 +318,7 @@ module kottayam_str #(
     .capture_reset_n      (result_reset_n),
     .test_reset_n         (test_reset_n),
     .scan_en              (scan_en),
+    .fifo_event           (fifo_clock_enable),
     .unclaimed_counts     (unclaimed_counts),
     .deadlines            (deadlines),
     .claim_half           (claim_half),

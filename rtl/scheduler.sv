@@ -3,6 +3,7 @@
 module scheduler (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   input  logic             advance,
   output logic             gate_enable,
@@ -10,6 +11,7 @@ module scheduler (
   input  logic             retire_drained,
 
   // FIFO counters
+  input  logic             fifo_event,
   input  logic [64*7-1:0]  unclaimed_counts,
   input  logic [64*10-1:0] deadlines,
   input  logic [63:0]      claim_half,
@@ -55,6 +57,8 @@ module scheduler (
   logic [2:0]  group_lane_q [8];
   logic [1:0]  settle_q;
   logic [5:0]  last_pick_q;
+  logic        keys_changed_q;
+  logic        key_clk;
 
   // burst slots
   logic        next_valid_q;
@@ -169,7 +173,34 @@ module scheduler (
     end
   end
 
+  // The keys follow the counts, the deadlines and the last pick, which change
+  // only at an edge after a FIFO event or a claim. The group registers load on
+  // the edge after such an edge and otherwise hold, which is the value they
+  // would load. Their reset value is the keys of the reset state.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      keys_changed_q <= 1'b0;
+    end else begin
+      keys_changed_q <= fifo_event | claim_now;
+    end
+  end
+
+  clock_gate u_key_gate (
+    .clk        (clk),
+    .enable     (keys_changed_q),
+    .test_enable(test_enable),
+    .gated_clk  (key_clk)
+  );
+
+  always @(posedge clk) begin
+    if (rst_n && !keys_changed_q) begin
+      for (int g = 0; g < 8; g++) begin
+        keys_held : assert (group_key[g] == group_key_q[g] && group_lane[g] == group_lane_q[g]);
+      end
+    end
+  end
+
+  always_ff @(posedge key_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int g = 0; g < 8; g++) begin
         group_key_q[g] <= '0;

@@ -126,3 +126,9 @@ macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.503
 start = "signoff/release-1.0.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "the chip's abstract of release 1.0 stays valid in place; the start holds the macros alone, so placement holds their places"
+
+# The pick keys' clock gate must open after every FIFO event, which the scheduler's keys_held
+# assertion sees in the bench.
+[[fault]]
+patch = "tests/faults/key_gate_event.patch"
+fails = "bench"
