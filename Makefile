@@ -185,8 +185,8 @@ $(EQUIV_DIR)/layout/inputs.sha: FORCE | $(LAYOUT_DIR)/place.done
 $(EQUIV_DIR)/layout/passed: $(EQUIV_DIR)/layout/inputs.sha
 	rm -rf $(@D)/in $@
 	mkdir -p $(@D)/in
-	$(call reference_command,$(@D)/in/reference.v,$(TAPS),scan_out)
-	python3 scripts/drop_output.py $(PLACED_NETLIST) $(@D)/in/netlist.v --port scan_out
+	$(call reference_command,$(@D)/in/reference.v,$(TAPS))
+	cp $(PLACED_NETLIST) $(@D)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
 	$(call equiv_job,$(EQUIV_LAYOUT_JOB),$(@D)/job.yaml)
 	$(call equiv_command,$(@D))
