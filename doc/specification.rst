@@ -335,7 +335,7 @@ nets. The modes differ only in their case analysis:
 
 Root-level clock gates serve the FIFO write branch, the tick stamps, the
 processing branch, the configuration branch, the result branch and the BIST
-engine. Every gate enable is a register output one cycle ahead. The 1,152
+engine. Every gate enable is a register output one cycle ahead. The 1,344
 stamp registers of release 1.2 have a branch of their own, enabled by an
 accepted-sample beat, because on the FIFO branch they doubled its sinks and
 its tree grew by a level, which moved every arrival about 0.2 ns later. Local gates serve the bank capture rows,
@@ -413,13 +413,12 @@ delay, and the tree is planned for few, strong stages that lie far apart.
        counting each gate's own delay of about 0.2 ns, and treats the macros'
        clock pins as register pins.
    * - Scan chain ends
-     - Each chain begins and ends on the register nearest its ``scan_in`` and
-       ``scan_out`` pin that is clocked from the root (by the clock port's net
-       or a root-level gate). It is never a register behind a local gate, a
-       stream port register or a synchronizer's first stage. The 16 end
-       registers are picked before the chains are cut, so every chain keeps
-       547 or 548 registers. In release 1.0 a chain ended on the context
-       word's gated branch, and that register was the latest port register.
+     - From release 1.3 chain ``k`` begins on ``scan_head_q[k]`` and ends on
+       ``scan_tail_q[k]``, registers of their own on the free branch (see Port
+       structure). Up to release 1.2 each chain began and ended on the
+       root-clocked register nearest its pins, which changed with every
+       netlist. In release 1.0 a chain ended on the context word's gated
+       branch, and that register was the latest port register.
 
 The figures below were estimated from these distances and stage delays before
 the layout, and checked at the tree stage on release 1.0's placement. The
@@ -611,8 +610,12 @@ An input passes one ``sg13g2_buf_4`` at the pin, the port buffer that
 sign-off asks for on every switching port, and then a fixed hold delay of
 ``sg13g2_dlygate4sd3_1`` cells before the register's ``D`` (and ``SCD`` at
 ``scan_in``). An output leaves its register's ``Q`` through one
-``sg13g2_buf_4`` at the pin. ``out_ready`` passes its buffer and hold delay
-and then the enable logic of the output stage as synthesis mapped it.
+``sg13g2_dlygate4sd3_1`` and one ``sg13g2_buf_4`` at the pin. ``out_ready``
+passes its buffer and hold delay and then the enable logic of the output
+stage as synthesis mapped it. ``tms`` and ``tdi`` reach their registers
+through the TAP's own logic, and ``rst_n`` and ``trst_n`` reach their
+synchronizers through the BIST reset gating and the OR of the two resets.
+That logic is the netlist's, and the check holds it to the committed list.
 
 The hold delay follows from the ``-min 0`` budgets, which count from the mean
 clock arrival at the port registers. Data reaches the pin at that mean, and
@@ -620,11 +623,15 @@ the register's clock arrives up to 0.15 ns later at the fast corner (half the
 0.35 ns window allowed to the port registers, less the tree's own spread). The
 hold check then needs that offset, the 0.05 ns hold uncertainty, 5% early and
 late derates on the two clock arrivals of about 0.77 ns (0.08 ns), and the
-register's hold time, about 0.35 ns in all at the fast corner. The chain
-that gives it at the fast corner takes roughly three times as long at the
-slow corner, well inside the 4.54 ns that the 3.9 ns input delay leaves. The
-number of delay cells is set once from the measured cell delays
-(``flow/settings``, ``PORT_HOLD_CELLS``) and is the same on every input.
+register's hold time, which is negative at the fast corner (about -0.10 ns),
+so about 0.25 ns in all. The chain that gives it at the fast corner takes
+roughly three times as long at the slow corner, well inside the 4.54 ns that
+the 3.9 ns input delay leaves. An output has only its register's clock to
+``Q`` and the port buffer, about 0.21 ns at the fast corner, against the same
+offset and margins, so it takes one delay cell too (0.28 ns at fast, 0.86 ns
+at slow, inside the 4.94 ns from clock to pin). The number of delay cells is
+set once from the measured cell delays (``flow/settings``,
+``PORT_HOLD_CELLS``) and is the same on every port of a direction.
 
 The ports table and the cells on each path are written by
 ``scripts/port_structure.py`` from the final DEF, and ``make check-ports``
@@ -641,7 +648,11 @@ releases, to ``scan_tail_q[k]`` and ``scan_out[k]``. The ends are named in the
 RTL, so they do not change with the netlist, and they sit at their pins. In
 function and capture the pair passes ``scan_in[k]`` to ``scan_out[k]`` two
 cycles later, so their paths are timed in every mode. Neither is a
-synchronizer stage, and both are on the free branch of ``clk``.
+synchronizer stage, and both are on the free branch of ``clk``. The other scan
+flops, 725 or 726 a chain with the ends, follow in the serpentine order.
+Since the RTL defines ``scan_out``, the equivalence of the placed netlist
+compares it with ``scan_en`` held low, and ``check-floorplan`` requires each
+chain to begin and end on its named registers.
 
 Clock at the port registers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -650,8 +661,8 @@ The stream port registers lie within about 350 um of the ``clk`` pin, and
 the root gate of the result branch, ``u_output_gate``, stands in the column of
 root gates beside it. The tree builder balances them against the rest of the
 tree like any sink, so it pads their short branches with delay to the common
-insertion. The scan ends lie 1,200 um south of the clock pin, as far as the
-farthest bank registers. The targets are those of release 1.2: mean
+insertion. The scan ends lie 1,200 um south of the clock pin, well inside
+the 2,650 um to the farthest sink. The targets are those of release 1.2: mean
 ``clk`` arrival at the port registers within 0.15 ns of 1.809 ns (slow) and
 0.773 ns (fast), the port registers within 0.35 ns of their mean, every
 ``clk`` sink within 0.80 ns, and the clock-tree arcs of the timing models
@@ -865,19 +876,26 @@ because they also step on the age step of every carrier at once. The next
 state of every register is the one of release 1.2, and a register whose gate
 is closed would have kept its value, so the registers hold the same values in
 every cycle. The enable paths of the start and deadline gates pass the same
-count lookup as the registers' data did (1.14 ns of slack at the slow corner
-in release 1.2) and lose the gates' earlier clock, about 0.3 ns.
+count lookup as the registers' data did (0.97 ns of slack at the slow corner
+in release 1.2) and lose the gates' earlier clock and the buffer below each
+gate, about 0.4 ns.
 
-The pick tree's inputs change only when a count crosses 32 or 48, a deadline
-is written or a pick is made, so it is already still between those cycles. If
-the targets below are missed with the gates alone, the pick registers
-(``group_key_q``, ``group_lane_q``, 128 bits) are the next group to gate, on
-the cycle after any such change.
+The pick tree's inputs change only with a count, a deadline or the last
+pick, which change only at an edge after a FIFO event or a claim. The 128
+group registers of the pick tree (``group_key_q``, ``group_lane_q``) have a
+local gate, ``u_key_gate``, that opens on the edge after such an edge, so
+they hold their values while the keys stand still and load the same values
+as before when they move. Their reset value is the keys of the reset state.
+The scheduler's ``keys_held`` assertion checks in every bench run that a
+closed gate never holds a key that differs from the tree's output. At idle
+this saves more than the 16 scan end registers add.
 
 The targets at the typical corner with release 1.2's activity are at most
 44.0 mW at full load and 8.0 mW in the clock group, no more than 3.29 mW
 idle, the idle and quarter ratios within 15% and 40%, and fewer cells and
-less cell area than release 1.2 in every unit at synthesis 5's settings.
+less cell area than release 1.2 in every changed unit at synthesis 5's
+settings. The top level grows by the 16 scan end registers of the port
+structure.
 
 Test
 ----
