@@ -94,17 +94,9 @@ if {$unannotated > 0 || $partial > 0} {
 }
 
 # Map nets to their leaf drivers
-set drivers {}
-set driven 0
-foreach net [get_nets *] {
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {[get_property $pin direction] eq "output"} {
-      dict set drivers [get_full_name $net] $pin
-      incr driven
-      break
-    }
-  }
-}
+source [file join [file dirname [info script]] saif_activity.tcl]
+set drivers [net_drivers]
+set driven [dict size $drivers]
 puts "power: $driven nets with a driver cell"
 
 # Read the access energy of each macro port and state
@@ -136,49 +128,14 @@ foreach load $loads {
   }
   set origin [string trim [read_text $activity_dir/$load.origin]]
   puts "power: $load, activity from $saif"
-
-  # Annotate the ports, then every net's driver, since the activity lists nets alone
-  read_saif -scope kottayam_str_tb/dut $saif
-  set file [open $saif]
-  set duration 0
-  set matched 0
-  set unknown_time 0
-  set entries 0
-  set depth 0
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\(DURATION (\d+)\)$} $line -> duration]} {
-      continue
-    }
-    if {[regexp {^\(INSTANCE } $line]} {
-      incr depth
-      continue
-    }
-    if {[regexp {^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$} $line -> name t0 t1 tx tc]} {
-      incr entries
-      set name [string map {\\ {}} $name]
-      if {$tx > 0} {
-        incr unknown_time
-      }
-      if {[dict exists $drivers $name]} {
-        set known [expr {$t0 + $t1}]
-        set duty [expr {$known > 0 ? double($t1) / $known : 0.5}]
-        set density [expr {double($tc) / ($duration / 1000.0)}]
-        set_power_activity -pins [dict get $drivers $name] -density $density -duty $duty
-        incr matched
-      }
-    } elseif {[regexp {^\((T0|TC|IG|TB|TZ)} $line]} {
-      fail "cannot read line '$line' of $saif"
-    }
+  if {[catch {annotate_saif $saif $drivers} counts]} {
+    fail $counts
   }
-  close $file
-  if {$duration == 0 || $depth != 2} {
-    fail "$saif has no duration or another hierarchy than the bench and the design"
-  }
+  lassign $counts window_ns entries matched unknown_time
   puts "power: $load, $entries nets in the activity, $matched of $driven driven nets annotated, $unknown_time with some unknown time"
   if {$matched != $driven} {
     fail "$load activity leaves [expr {$driven - $matched}] driven nets without activity"
   }
-  set window_ns [expr {$duration / 1000.0}]
 
   # Report the timer's own power
   report_power -format json -digits 6 > $report_dir/$load.power.json
