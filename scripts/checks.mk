@@ -25,7 +25,7 @@ corner_spef = $(shell spef=$(SIGNOFF_PARASITICS)/$(1).spef; \
 	elif [ -s $(LAYOUT_DIR)/$(CHECK_STAGE).spef ]; then echo $(LAYOUT_DIR)/$(CHECK_STAGE).spef; \
 	elif [ -s $(CHECK_DIR)/parasitics/$(CHECK_STAGE).spef ]; then echo $(CHECK_DIR)/parasitics/$(CHECK_STAGE).spef; fi)
 
-.PHONY: checks power check-scan check-x check-power check-timing check-scan-broken check-x-broken check-power-broken
+.PHONY: checks power power-groups check-scan check-x check-power check-timing check-scan-broken check-x-broken check-power-broken
 
 checks: check-scan check-x check-power check-timing
 
@@ -80,6 +80,24 @@ check-power: power
 power_run = ACTIVITY_DIR=$(1) REPORT_DIR=$(2) MACRO_LIBS="$(4)" ACCESS_ENERGY=$(5) POWER_DB=$(CHECK_DB) SDC_FILE=$(SDC) \
 	SPEF_FILE=$(POWER_SPEF) $(subst {log},$(3),$(subst {script},scripts/power_ratios.tcl,$(CHECK_TIMER))) > /dev/null; \
 	status=$$?; grep '^power: ' $(3)
+
+# Power by unit and register group of the three loads, on the inputs and activity of a finished
+# power check, and cells by unit of the synthesized and the layout netlists
+POWER_GROUPS_DIR ?= $(CHECK_DIR)/power_groups
+POWER_GROUPS_INPUTS = $(CHECK_DB) $(CHECK_NETLIST) $(POWER_SPEF) $(NETLIST) $(SPLIT_MACRO_LIBS) \
+	$(foreach load,workload quarter idle,$(POWER_DIR)/activity/$(load).saif $(POWER_DIR)/$(load).rpt $(POWER_DIR)/$(load).macros.tsv)
+power-groups:
+	@for input in $(POWER_GROUPS_INPUTS); do \
+		test -s $$input || { echo "power_groups: $$input is missing; the layout and make power come first"; exit 1; }; \
+	done
+	mkdir -p $(POWER_GROUPS_DIR)
+	python3 scripts/cell_units.py $(NETLIST) --liberty $(SLOW_LIBERTY) --cells $(POWER_GROUPS_DIR)/synthesis_cells.txt
+	python3 scripts/cell_units.py $(CHECK_NETLIST) --liberty $(SLOW_LIBERTY) --cells $(POWER_GROUPS_DIR)/layout_cells.txt \
+		--map $(POWER_GROUPS_DIR)/instances.tsv
+	ACTIVITY_DIR=$(POWER_DIR)/activity POWER_DIR=$(POWER_DIR) REPORT_DIR=$(POWER_GROUPS_DIR) MACRO_LIBS="$(SPLIT_MACRO_LIBS)" \
+		UNIT_MAP=$(POWER_GROUPS_DIR)/instances.tsv POWER_DB=$(CHECK_DB) SDC_FILE=$(SDC) SPEF_FILE=$(POWER_SPEF) \
+		$(subst {log},$(POWER_GROUPS_DIR)/power_groups.log,$(subst {script},scripts/power_groups.tcl,$(CHECK_TIMER))) > /dev/null; \
+	status=$$?; grep '^power_groups: ' $(POWER_GROUPS_DIR)/power_groups.log; exit $$status
 
 # Flat timing of the top in every mode at the slow and fast corners
 TIMING_DIR := $(CHECK_DIR)/timing

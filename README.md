@@ -195,6 +195,7 @@ Other targets:
 | `make eco` | Repairs the finished layout on its extracted wires (or on sign-off's SPEF files, `ECO_SPEF="slow FILE fast FILE"`), routes the changed nets again and makes the result the final DEF and GDS |
 | `make signoff` | A clean build to GDS, an ECO on sign-off's parasitics, then the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make power` | Idle, quarter and full-load power at the typical corner on the final layout, with each load's activity, in `build/handoff/power` |
+| `make power-groups` | After `make power`, the power of each load by unit, clock branch and register group, and the cells and area by unit, in `build/checks/power_groups` (`runs/power-3.rst`) |
 | `make model-check` | The reference model against its Python twin, and the generated cases against their generator |
 | `make bist-detects` | BIST with a faulty SRAM model must flag exactly that macro |
 | `make bench-fills-broken` | The fill step on the testbench of release 1.0, which must fail |
