@@ -97,3 +97,4 @@ handoff-4,handoff,6,38901,,,,,,,make handoff on the layout of signoff-9: every v
 route-25,layout,6,38916,,,,,,4151536,trial with each port's buffer and register at release 1.1's places (PORT_PLACES): port arcs not within 0.15 ns of 1.1; not signed off (runs/handoff-4.rst)
 signoff-10,signoff,6,38901,0.176,0.000,0.112,0,0,4151536,signoff run --release on the layout of signoff-9 at af37a9f: SIGNOFF PASS 31 passed with the record check 18 of 18; contract runs pass at gate level (runs/release-1.2.rst)
 taps-2,synthesis,4 and 8,33899 and 43678,,,,,,,make taps-check on the 1.2 RTL (c438a09 and later): TAPS 4 passes 14 of 14; TAPS 8 passes 13 of 14, single undecided between loop delays 11 and 12 as before
+power-3,power,6,31119 and 38901,,,,,,,power by unit and register group of releases 1.1 and 1.2 at typ: full 41.26 to 46.28 mW; stamp registers' clock pins 2.97 mW and their tree 2.20 mW; clk tree +0.21 and scheduler +0.15 mW; quarter +1.60 and idle +0.43 mW (runs/power-3.rst)
