@@ -28,6 +28,7 @@ REGISTERS = [
     ("u_burst_processor.u_scheduler", r"group_lane_q", "group_lane_q", "pick"),
     ("u_burst_processor.u_scheduler", r"last_pick_q", "last_pick_q", "pick"),
     ("u_burst_processor.u_scheduler", r"settle_q", "settle_q", "pick"),
+    ("u_burst_processor.u_scheduler", r"keys_changed_q", "keys_changed_q", "pick"),
     ("u_burst_processor.u_scheduler", r"(next|current|live|retire)_\w+_q|issue_epoch_q", None, "burst slots"),
     ("u_burst_processor.u_scheduler", r"issue_\w+_q|read_\w+", None, "issue and read tokens"),
     ("u_burst_processor.u_scheduler", r"claim_\w+|complete_\w+|free_\w+|context_\w+|gate_enable", None,
@@ -213,6 +214,9 @@ def unit_of(name):
     """The unit of an instance from its hierarchical name, or None for a cell that the layout added."""
     parts = name.split(".")
     if len(parts) < 2:
+        # Scan end registers of the top level; synthesis names each tail after the port it drives
+        if re.match(r"(scan_head_q|scan_tail_q|scan_out)\[\d+\]", name):
+            return "scan_ends"
         return None
     if parts[0].startswith("g_bank["):
         return "g_bank"
