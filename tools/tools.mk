@@ -58,3 +58,5 @@ equiv_job = sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(patsubst %,'
 equiv_command = cd $(1) && $(EQUIV) --config job.yaml
 EQUIV_SYNTH_JOB := tools/eqcheck/synth.yaml.in
 EQUIV_LAYOUT_JOB := tools/eqcheck/layout.yaml.in
+# Two syntheses from reset, with each clock gate read as the enable of its registers
+EQUIV_RELEASE_JOB := tools/eqcheck/release.yaml.in
