@@ -21,7 +21,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts grt route repair gds eco equivalence equivalence-layout signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
+.PHONY: all synth floorplan place cts grt route repair gds eco equivalence equivalence-layout equivalence-release signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
 	signoff-early-synth check-floorplan check-bist-entry ci ci-function bench-fills bench-fills-broken bench-run signoff clean FORCE
 
 all: gds
@@ -173,6 +173,33 @@ endif
 	$(if $(EQUIV_REMOVED_PORTS),python3 scripts/drop_output.py $(NETLIST) $(@D)/in/netlist.v $(addprefix --port ,$(EQUIV_REMOVED_PORTS)),cp $(NETLIST) $(@D)/in/netlist.v)
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
 	$(call equiv_job,$(EQUIV_SYNTH_JOB),$(@D)/job.yaml)
+	$(call equiv_command,$(@D))
+	cp $< $@
+
+# Equivalence of this synthesis with the synthesis of RELEASE_COMMIT's RTL, from reset, with the
+# clock gates read as enables. It shows that a change of clock gating or registers kept every
+# output. scan_out is left out, since releases before 1.3 tied it low.
+RELEASE_COMMIT ?= b2a98fe
+RELEASE_HASH := $(shell git rev-parse --verify --quiet '$(RELEASE_COMMIT)^{commit}')
+RELEASE_EQUIV_DIR := $(EQUIV_DIR)/release
+
+equivalence-release: $(RELEASE_EQUIV_DIR)/passed
+
+$(RELEASE_EQUIV_DIR)/inputs.sha: FORCE | $(NETLIST)
+	@python3 scripts/stamp.py $@ $(NETLIST) $(EQUIV_RELEASE_JOB) $(SYNTH_SCRIPT) $(SDC) TAPS=$(TAPS) RELEASE=$(RELEASE_HASH)
+
+$(RELEASE_EQUIV_DIR)/passed: $(RELEASE_EQUIV_DIR)/inputs.sha
+	@test -n "$(RELEASE_HASH)" || { echo "equivalence: $(RELEASE_COMMIT) names no commit"; exit 1; }
+	rm -rf $(@D)/in $(@D)/rtl $(@D)/synth $@
+	mkdir -p $(@D)/in $(@D)/rtl
+	git archive $(RELEASE_HASH) design.json rtl | tar -x -C $(@D)/rtl
+	@echo "equivalence: synthesizing the RTL of $(RELEASE_HASH)"
+	$(SYNTH) $(SYNTH_SCRIPT) $(@D)/synth $(TAPS) $(THREADS) $(SDC) \
+		$$(cd $(@D)/rtl && python3 $(CURDIR)/scripts/design_files.py design.json | tr ' ' '\n' | sed 's|^|$(@D)/rtl/|') \
+		> $(@D)/synth.log 2>&1
+	python3 scripts/drop_output.py $(@D)/synth/$(TOP).v $(@D)/in/golden.v --port scan_out
+	python3 scripts/drop_output.py $(NETLIST) $(@D)/in/candidate.v --port scan_out
+	$(call equiv_job,$(EQUIV_RELEASE_JOB),$(@D)/job.yaml)
 	$(call equiv_command,$(@D))
 	cp $< $@
 
