@@ -10,8 +10,8 @@ stores each carrier's samples, processes one carrier at a time in bursts of
 each with its carrier number and an on-time or midpoint label.
 
 The block is one flat level, ``kottayam_str``, in IHP SG13G2 at 115 MHz
-(8.70 ns), with about 31,000 standard cells in release 1.1 and 38,900 in
-release 1.2, and 15 SRAM macros at the planned 6 taps per phase. What is seen at the ports and in the test registers,
+(8.70 ns), with about 31,000 standard cells in release 1.1, 38,900 in
+release 1.2 and 36,100 in release 1.3, and 15 SRAM macros at the planned 6 taps per phase. What is seen at the ports and in the test registers,
 including the exact arithmetic of every result, is in :doc:`interface`. This
 document is the plan: how the block is built, clocked, laid out, powered and
 tested.
@@ -749,6 +749,84 @@ wide. For the frozen netlist (31,104 cells, run route-12) that gives:
 The gap between the bank columns was widened from 10 to 30 um after global
 routing overflowed there (run route-10). The hold buffers and repair after
 routing bring the final utilization to about 54%.
+
+Planned and measured cells by unit
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The plan sized the block at about 31,000 standard cells. The table sets the
+units' planned cells against the synthesized netlists of releases 1.1, 1.2 and
+1.3 (synthesis 5 and synthesis 6, same script, TAPS = 6, 8 threads), counted
+by ``scripts/cell_units.py``, which gives each cell to the unit whose
+registers it feeds. Cells that the flat netlist shares between units (about
+110) and the clock gates' own rows are in "Other".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 12
+
+   * - Unit
+     - Planned
+     - 1.1
+     - 1.2
+     - 1.3
+   * - FIFO control and scheduler
+     - 4,000
+     - 7,429
+     - 15,006
+     - 12,239
+   * - Interpolator and read mux
+     - 15,000
+     - 13,366
+     - 13,455
+     - 13,424
+   * - Timing loop (detector, filter, NCO)
+     - 5,000
+     - 4,126
+     - 4,162
+     - 4,147
+   * - Configuration and output stage
+     - 1,500
+     - 1,366
+     - 1,366
+     - 1,369
+   * - Test access (TAP and BIST engine)
+     - 3,000
+     - 886
+     - 887
+     - 900
+   * - Bank write and capture registers
+     - with the macros
+     - 1,912
+     - 1,916
+     - 1,914
+   * - Context and coefficient stores
+     - with the macros
+     - 1,499
+     - 1,520
+     - 1,490
+   * - Other (input stage, burst control, resets, scan ends)
+     - in other control
+     - 535
+     - 589
+     - 580
+   * - Block
+     - about 31,000
+     - 31,119
+     - 38,901
+     - 36,063
+
+The plan's 4,000 cells for the FIFO control and the scheduler counted the
+per-carrier pointers, counts and drop flags (768 flip-flops) and little
+logic. Each of them also needs a 64-way lookup by the sample's carrier, and
+the scheduler needs a 64-way pick tree, so release 1.1 already measured 7,429.
+The deadline order of release 1.2 added 1,344 stamp flip-flops with their hold
+logic and wider pick keys (15,006). Release 1.3 clocks each carrier's stamps
+and counters by its own gate, so the stamps lose their hold logic (12,239).
+The rest of the block lies within 3% of release 1.1 in every unit, and the
+test access came in far below its plan, whose BIST engine is a single March
+C- sequencer for every macro. The planned 31,000 cells now stand at 36,100
+for release 1.3, and the outline, sized for release 1.0 at 52%, carries it
+(see Floorplan).
 
 Spare cells
 ^^^^^^^^^^^
