@@ -128,7 +128,10 @@ class Netlist:
             elif keyword in ("input", "output", "inout", "wire"):
                 self.declare(keyword, words[1] if len(words) > 1 else "")
             elif keyword == "assign":
-                fail(f"assign statements are not read: '{statement[:80]}'")
+                # An output port tied to a net by name carries no cell
+                found = re.fullmatch(r"assign\s+\\?(\S+)\s*=\s*\\?(\S+)", statement.strip())
+                if not found or self.ports.get(found.group(1)) != "output":
+                    fail(f"assign statements are not read: '{statement[:80]}'")
             else:
                 self.instance(statement)
         if modules != 1:
