@@ -73,7 +73,7 @@ $(LAYOUT_DIR)/floorplan.done: $(LAYOUT_DIR)/floorplan.sha
 	cp $< $@
 
 $(LAYOUT_DIR)/place.sha: FORCE | $(LAYOUT_DIR)/floorplan.done
-	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/floorplan.done $(LAYOUT_SETUP) flow/place.tcl flow/spares.tcl $(PORT_PLACES)
+	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/floorplan.done $(LAYOUT_SETUP) flow/place.tcl flow/ports.tcl flow/spares.tcl
 
 $(LAYOUT_DIR)/place.done: $(LAYOUT_DIR)/place.sha
 	@echo "layout: placement and scan chains"

@@ -19,8 +19,12 @@ foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
   lappend spaces [list [$lower yMax] [$upper yMin]]
 }
 
-# Find the clock nets that reach sinks: the clock port's net and every clock gate's output
+# Find the clock nets that reach sinks: the net behind the clock port's root buffer and every clock
+# gate's output
 set clock_port_net [[$block findBTerm $::env(SCAN_CLOCK)] getNet]
+foreach iterm [$clock_port_net getITerms] {
+  set clock_port_net [[[$iterm getInst] findITerm X] getNet]
+}
 set clock_nets [list $clock_port_net]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {

@@ -45,7 +45,7 @@ $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SETUP) flow/floorplan.tc
 	$(call layout_stage,flow/floorplan.tcl,,floorplan)
 	$(call layout_picture,floorplan)
 
-$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_SETUP) flow/place.tcl flow/spares.tcl
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_SETUP) flow/place.tcl flow/ports.tcl flow/spares.tcl
 	$(call layout_stage,flow/place.tcl,$<,place)
 	$(call layout_picture,place)
 

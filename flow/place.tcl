@@ -44,75 +44,96 @@ foreach name [scan_candidates [dict keys $scan_map]] {
 }
 global_connect
 puts "scan: $swapped registers swapped for scan cells"
+set core [$block getCoreArea]
 
-# Place once for wire length alone, to stitch the chains by location
-global_placement -skip_io -density $::env(PLACE_DENSITY)
-
-# Find the clock nets at the root: the clock port's net and the outputs of the root-level gates.
-# A chain that ends behind a local gate has its port register on the latest branch of the tree.
-set root_clock_nets [list [[$block findBTerm $::env(SCAN_CLOCK)] getNet]]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+# Place the root-level clock gates in a column beside the clock port, one row each, nearest rows first.
+# Each gated branch then starts at the root as the free branch does, so the tree builder balances
+# branches of one shape. Placed at their sinks, a gate would be a leaf of the free tree and add a
+# whole tree level to its branch.
+set clock_port [$block findBTerm $::env(SCAN_CLOCK)]
+set clock_net [$clock_port getNet]
+set root_gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL) || [[$iterm getMTerm] getName] ne "CLK"} {
     continue
   }
   foreach pattern $::env(ROOT_CLOCK_GATES) {
     if {[string match $pattern [$inst getName]]} {
-      lappend root_clock_nets [[$inst findITerm GCLK] getNet]
+      lappend root_gates $inst
+      break
     }
   }
 }
-
-# Return the register nearest a port that is clocked at the root, is no synchronizer's first stage and
-# takes or drives no port itself. A stream register at a chain's end would carry the scan port's wire.
-proc nearest_register {names port clock_nets} {
-  set block [ord::get_db_block]
-  set port_box [$port getBBox]
-  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-  set best ""
-  set best_distance -1
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {[string match $::env(SYNC_FIRST_STAGE) $name] || [[$inst findITerm CLK] getNet] ni $clock_nets} {
-      continue
-    }
-    set at_port 0
-    foreach pin {D Q} {
-      set net [[$inst findITerm $pin] getNet]
-      if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
-        set at_port 1
-      }
-    }
-    if {$at_port} {
-      continue
-    }
-    set box [$inst getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $port_x) + abs(([$box yMin] + [$box yMax]) / 2 - $port_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no root-clocked register for [$port getName]"
-  }
-  return $best
+set root_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates]
+if {[llength $root_gates] != [llength $::env(ROOT_CLOCK_GATES)]} {
+  error "found [llength $root_gates] of the [llength $::env(ROOT_CLOCK_GATES)] root-level clock gates on the clock port $::env(SCAN_CLOCK)"
 }
 
-# Pick each chain's first and last register: the root-clocked register nearest its scan_in and scan_out pin
-set candidates [scan_candidates $scan_masters]
+# Put the free branch behind a buffer of its own in the same column, so that the clock root drives the
+# column alone. With the free branch's sinks beside the gates on the root's net, the tree builder put a
+# buffer at the centre of them all, up to 510 um inside the core, and fed the gates back from there.
+set free_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)] clock_free_root]
+set free_net [odb::dbNet_create $block clock_free_branch]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ni $root_gates} {
+    $iterm disconnect
+    $iterm connect $free_net
+  }
+}
+[$free_root findITerm A] connect $clock_net
+[$free_root findITerm X] connect $free_net
+set port_box [$clock_port getBBox]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set rows [lsort -command {apply {{a b} {
+  set ya [[$a getBBox] yMin]
+  set yb [[$b getBBox] yMin]
+  expr {$ya < $yb ? -1 : $ya > $yb}
+}}} [$block getRows]]
+set row_order {}
+foreach row $rows {
+  set box [$row getBBox]
+  if {[$box xMin] == [$core xMin]} {
+    lappend row_order [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $port_y)}] $row]
+  }
+}
+set row_order [lsort -integer -index 0 $row_order]
+set gate_x [expr {[$core xMin] + [ord::microns_to_dbu $::env(ROOT_GATE_OFFSET)]}]
+set site_step [[[lindex $rows 0] getSite] getWidth]
+set gate_x [expr {$gate_x - $gate_x % $site_step}]
+foreach gate [concat $root_gates [list $free_root]] entry [lrange $row_order 0 [llength $root_gates]] {
+  set row [lindex $entry 1]
+  set orient [expr {[$row getOrient] eq "R0" ? "R0" : "MX"}]
+  $gate setOrient $orient
+  $gate setLocation $gate_x [[$row getBBox] yMin]
+  $gate setPlacementStatus FIRM
+  puts "clock gate: [$gate getName] at [format %.2f [ord::dbu_to_microns $gate_x]] [format %.2f [ord::dbu_to_microns [[$row getBBox] yMin]]] $orient"
+}
+
+# Build the port structure and fix its cells at the pins
+source [file join [file dirname [info script]] ports.tcl]
+$free_root setDoNotTouch 1
+
+# Place once for wire length alone, to stitch the chains by location
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+
+# Take each chain's ends from the registers at its scan pins
 set chains $::env(SCAN_CHAINS)
 set ends [dict create]
+set candidates [scan_candidates $scan_masters]
 for {set chain 0} {$chain < $chains} {incr chain} {
   foreach {side port} [list first "scan_in\[$chain\]" last "scan_out\[$chain\]"] {
-    set name [nearest_register $candidates [$block findBTerm $port] $root_clock_nets]
+    if {![dict exists $port_registers $port]} {
+      error "no register at $port"
+    }
+    set name [[dict get $port_registers $port] getName]
     set candidates [lsearch -all -inline -not -exact $candidates $name]
     dict set ends $chain $side $name
   }
 }
 
-# Order the other scan registers along a serpentine of horizontal bands and cut it into equal chains
-set core [$block getCoreArea]
+# Order the other scan registers along a serpentine of horizontal bands and cut it into equal chains.
+# Registers at one x, such as the port registers in their column, follow each other from south to north.
 set band [ord::microns_to_dbu $::env(SCAN_BAND)]
 set ordered {}
 foreach name $candidates {
@@ -121,8 +142,9 @@ foreach name $candidates {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set row [expr {($y - [$core yMin]) / $band}]
   set along [expr {$row % 2 == 0 ? $x : -$x}]
-  lappend ordered [list $row $along $name]
+  lappend ordered [list $row $along $name $y]
 }
+set ordered [lsort -integer -index 3 $ordered]
 set ordered [lsort -integer -index 1 $ordered]
 set ordered [lsort -integer -index 0 $ordered]
 set total [llength $ordered]
@@ -150,32 +172,17 @@ proc q_net {inst} {
   return $net
 }
 
-# Stitch each chain from scan_in to scan_out, releasing the constant that held scan_out
-set released {}
+# Stitch each chain from the net at its head's D, which the scan_in pin drives through the port
+# structure, to its tail, which drives scan_out
 set chain 0
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 foreach members $chain_lists {
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-    error "no port pair for scan chain $chain"
-  }
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
-  }
+  set previous [[[$block findInst [lindex $members 0]] findITerm D] getNet]
   foreach name $members {
     set inst [$block findInst $name]
     [$inst findITerm SCD] connect $previous
     set previous [q_net $inst]
   }
-  set old [$scan_out getNet]
-  if {$old ne "NULL"} {
-    $scan_out disconnect
-    lappend released $old
-  }
-  $scan_out connect $previous
   puts $report "chain $chain length [llength $members] first [lindex $members 0] last [lindex $members end]"
   foreach name $members {
     puts $report "  $name"
@@ -184,26 +191,6 @@ foreach members $chain_lists {
 }
 close $report
 
-# Remove tie cells that only held scan_out
-foreach net [lsort -unique $released] {
-  if {[llength [$net getBTerms]] == 0} {
-    set loads 0
-    set ties {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend ties [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $net
-    }
-  }
-}
 set lengths {}
 foreach members $chain_lists {
   lappend lengths [llength $members]
@@ -301,140 +288,21 @@ set index 0
 foreach net $tree_nets {
   set levels [build_buffer_tree $net "fanout$index"]
   hold_tree $net "fanout$index"
+  # Leave the root net to repair. The synchronizers stand at the reset pins, up to 3 mm from the top
+  # of their trees, and that wire needs buffers.
+  $net setDoNotTouch 0
   puts "tree: [$net getName], $levels levels"
   incr index
 }
 
-# Place the root-level clock gates in a column beside the clock port, one row each, nearest rows first.
-# Each gated branch then starts at the root as the free branch does, so the tree builder balances
-# branches of one shape. Placed at their sinks, a gate would be a leaf of the free tree and add a
-# whole tree level to its branch.
-set clock_port [$block findBTerm $::env(SCAN_CLOCK)]
-set clock_net [$clock_port getNet]
-set root_gates {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL) || [[$iterm getMTerm] getName] ne "CLK"} {
-    continue
-  }
-  foreach pattern $::env(ROOT_CLOCK_GATES) {
-    if {[string match $pattern [$inst getName]]} {
-      lappend root_gates $inst
-      break
-    }
-  }
-}
-set root_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates]
-if {[llength $root_gates] != [llength $::env(ROOT_CLOCK_GATES)]} {
-  error "found [llength $root_gates] of the [llength $::env(ROOT_CLOCK_GATES)] root-level clock gates on the clock port $::env(SCAN_CLOCK)"
-}
-set port_box [$clock_port getBBox]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set rows [lsort -command {apply {{a b} {
-  set ya [[$a getBBox] yMin]
-  set yb [[$b getBBox] yMin]
-  expr {$ya < $yb ? -1 : $ya > $yb}
-}}} [$block getRows]]
-set row_order {}
-foreach row $rows {
-  set box [$row getBBox]
-  if {[$box xMin] == [$core xMin]} {
-    lappend row_order [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $port_y)}] $row]
-  }
-}
-set row_order [lsort -integer -index 0 $row_order]
-set gate_x [expr {[$core xMin] + [ord::microns_to_dbu $::env(ROOT_GATE_OFFSET)]}]
-set site_step [[[lindex $rows 0] getSite] getWidth]
-set gate_x [expr {$gate_x - $gate_x % $site_step}]
-foreach gate $root_gates entry [lrange $row_order 0 [expr {[llength $root_gates] - 1}]] {
-  set row [lindex $entry 1]
-  set orient [expr {[$row getOrient] eq "R0" ? "R0" : "MX"}]
-  $gate setOrient $orient
-  $gate setLocation $gate_x [[$row getBBox] yMin]
-  $gate setPlacementStatus FIRM
-  puts "clock gate: [$gate getName] at [format %.2f [ord::dbu_to_microns $gate_x]] [format %.2f [ord::dbu_to_microns [[$row getBBox] yMin]]] $orient"
-}
+# Hold the port structure now that the chains and reset trees reach its registers
+hold_port_structure
 
 # Place for timing and routes with the chains in place
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # Add the spare cells where the logic lies
 source [file join [file dirname [info script]] spares.tcl]
-
-# Buffer the ports
-estimate_parasitics -placement
-buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
-
-# Put each port's buffer and register where an earlier release had them (PORT_PLACES, written by
-# scripts/port_places.py), found by connectivity, to hold the timing model's port arcs near that
-# release's. Repair then buffers the wires between them as before. Off by default: on release 1.1's
-# places it did not bring the arcs within 0.15 ns (runs/handoff-4.rst).
-if {[info exists ::env(PORT_PLACES)] && $::env(PORT_PLACES) ne ""} {
-  set places [dict create]
-  set file [open $::env(PORT_PLACES)]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "#*" $line] || [string trim $line] eq ""} {
-      continue
-    }
-    lassign $line port direction role master x y orient
-    dict lappend places $port [list $direction $role $master $x $y $orient]
-  }
-  close $file
-  set placed 0
-  set unmatched {}
-  dict for {port cells} $places {
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL"} {
-      lappend unmatched $port
-      continue
-    }
-    set direction [lindex $cells 0 0]
-    set buffer ""
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
-        set buffer [$iterm getInst]
-      }
-    }
-    if {$buffer eq ""} {
-      lappend unmatched $port
-      continue
-    }
-    set registers {}
-    if {$direction eq "in"} {
-      foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] in {D SCD} && [string match "sg13g2_*df*" [[[$iterm getInst] getMaster] getName]]} {
-          lappend registers [$iterm getInst]
-        }
-      }
-    } else {
-      foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "Q"} {
-          lappend registers [$iterm getInst]
-        }
-      }
-    }
-    set wanted [lsearch -all -inline -index 1 $cells register]
-    if {[llength $registers] != [llength $wanted]} {
-      lappend unmatched $port
-      set registers {}
-      set wanted {}
-    }
-    foreach inst [concat [list $buffer] $registers] cell [concat [lsearch -all -inline -index 1 $cells buffer] $wanted] {
-      lassign $cell direction role master x y orient
-      if {$role eq "buffer"} {
-        $inst swapMaster [$db findMaster $master]
-      }
-      $inst setOrient [dict get {N R0 S R180 FN MY FS MX} $orient]
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      incr placed
-    }
-  }
-  puts "port places: $placed cells of [dict size $places] ports placed as in $::env(PORT_PLACES)"
-  if {[llength $unmatched] > 0} {
-    puts "port places: no match for [llength $unmatched] ports: [lrange $unmatched 0 9]"
-  }
-}
 
 # Repair slew, load and fanout
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
