@@ -365,8 +365,17 @@ delay, and the tree is planned for few, strong stages that lie far apart.
    * - Part
      - Plan
    * - Entry
-     - The tree builder's root buffer (``sg13g2_buf_16``) stands near the pin,
-       and its first levels run east on ``sg13g2_buf_16`` cells. No separate
+     - From release 1.3 a root buffer (``sg13g2_buf_16``, ``port_clk_root``)
+       stands at the pin, placed by ``flow/ports.tcl``, and drives only the
+       column of root-level gates, in which the free branch has a buffer of
+       its own (``clock_free_root``). The tree builder places each of its
+       buffers at the centre of the cells that it drives. With the free
+       branch's sinks on the root's net, its root stood 106 to 510 um inside
+       the core from one layout to the next, the gates were fed back from
+       there, and every sink came up to 0.2 ns later where it stood far in.
+       The column fixes the top of the tree at the cost of two stages on the
+       free branch (Clock at the port registers). Below the root the first
+       levels run east on ``sg13g2_buf_16`` cells. No separate
        trunk leads to the middle of the sinks. The far sinks lie east of the
        middle, so a trunk would lie on their way, but its cells add stages that
        a tree from the pin shares with its branching, and the near sinks are
@@ -376,7 +385,8 @@ delay, and the tree is planned for few, strong stages that lie far apart.
        later (``runs/clock-1.rst``).
    * - Root-level gates
      - In a column 20 um inside the west edge beside the pin, one row each,
-       placed by ``flow/place.tcl`` before timing-driven placement. Every gated
+       with the free branch's buffer in the next row, placed by
+       ``flow/place.tcl`` before the first placement. Every gated
        branch then starts at the root, as the free branch does. A gate at its
        branch's centre would be a leaf of the free tree, and its branch would
        carry the free tree's depth as well as its own.
@@ -413,13 +423,12 @@ delay, and the tree is planned for few, strong stages that lie far apart.
        counting each gate's own delay of about 0.2 ns, and treats the macros'
        clock pins as register pins.
    * - Scan chain ends
-     - Each chain begins and ends on the register nearest its ``scan_in`` and
-       ``scan_out`` pin that is clocked from the root (by the clock port's net
-       or a root-level gate). It is never a register behind a local gate, a
-       stream port register or a synchronizer's first stage. The 16 end
-       registers are picked before the chains are cut, so every chain keeps
-       547 or 548 registers. In release 1.0 a chain ended on the context
-       word's gated branch, and that register was the latest port register.
+     - From release 1.3 the registers ``scan_head_q`` and ``scan_tail_q`` of
+       the top level, at the scan pins on the free branch (Port structure).
+       Before, each chain began and ended on the root-clocked register nearest
+       its pin, picked before the chains were cut. In release 1.0 a chain
+       ended on the context word's gated branch, and that register was the
+       latest port register.
 
 The figures below were estimated from these distances and stage delays before
 the layout, and checked at the tree stage on release 1.0's placement. The
@@ -554,7 +563,7 @@ by a fixed structure at its pin rather than by the placement of the core.
 Each such port has its first or last register at its pin, in the corridor
 west of the banks for the stream ports and along the west end of the south
 edge for the test ports. Between pin and register there are only the cells
-that this plan names, placed by ``flow/place.tcl`` at fixed offsets from the
+that this plan names, placed by ``flow/ports.tcl`` at fixed offsets from the
 pin and marked ``dont_touch``, so repair never adds, sizes or removes a cell
 there. The core side of each register, which the core's placement decides, is
 a net like any other and repair buffers it as usual. A change of the core
@@ -588,8 +597,10 @@ neighbour sees.
      - ``clk``, free branch
      - South edge, at the chain's pins
    * - ``tms``, ``tdi``, ``tdo``
-     - ``u_tap_controller``: ``state_q``, ``ir_shift_q``, ``dr_shift_q`` at
-       ``tms`` and ``tdi``, ``tdo_q`` at ``tdo``
+     - ``u_tap_controller``: the registers that ``tms`` and ``tdi`` reach
+       (``state_q``, ``ir_q`` and ``request_q`` at ``tms``, ``ir_shift_q[3]``
+       and the first and last bits of ``dr_shift_q`` at ``tdi``), ``tdo_q``
+       at ``tdo``
      - ``tck``
      - South edge
    * - ``rst_n``, ``trst_n``
@@ -607,24 +618,77 @@ buffer tree, and ``test_mode`` is held by case analysis.
 Cells between pin and register
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-An input passes one ``sg13g2_buf_4`` at the pin, the port buffer that
-sign-off asks for on every switching port, and then a fixed hold delay of
-``sg13g2_dlygate4sd3_1`` cells before the register's ``D`` (and ``SCD`` at
-``scan_in``). An output leaves its register's ``Q`` through one
-``sg13g2_buf_4`` at the pin. ``out_ready`` passes its buffer and hold delay
-and then the enable logic of the output stage as synthesis mapped it.
+``flow/ports.tcl`` inserts these cells, fixes them and their registers beside
+the pins, and marks the cells, the nets that join them and the registers
+``dont_touch``. The count of delay cells is ``PORT_HOLD_CELLS`` for inputs
+and ``PORT_OUTPUT_HOLD_CELLS`` for outputs in ``flow/settings``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Cells from pin to register, or from register to pin
+   * - Stream inputs, ``scan_in``
+     - ``sg13g2_buf_4`` at the pin, one ``sg13g2_dlygate4sd3_1``, then the
+       register's ``D`` (and ``SCD`` at ``scan_in``)
+   * - ``out_ready``
+     - ``sg13g2_buf_4`` and one ``sg13g2_dlygate4sd3_1``, then the enable
+       logic of the output stage as synthesis mapped it
+   * - Stream outputs, ``scan_out``
+     - The register's ``Q``, one ``sg13g2_dlygate4sd3_1``, then
+       ``sg13g2_buf_4`` at the pin
+   * - ``tdo``
+     - ``Q`` of ``tdo_q``, then ``sg13g2_buf_4`` at the pin
+   * - ``tms``, ``tdi``, ``trst_n``, ``rst_n``, ``scan_en``
+     - ``sg13g2_buf_4`` at the pin, then the logic, trees and repair of the
+       core
+   * - ``clk``, ``tck``
+     - ``sg13g2_buf_16`` at the pin, the root of the clock tree
 
 The hold delay follows from the ``-min 0`` budgets, which count from the mean
-clock arrival at the port registers. Data reaches the pin at that mean, and
-the register's clock arrives up to 0.15 ns later at the fast corner (half the
-0.35 ns window allowed to the port registers, less the tree's own spread). The
-hold check then needs that offset, the 0.05 ns hold uncertainty, 5% early and
-late derates on the two clock arrivals of about 0.77 ns (0.08 ns), and the
-register's hold time, about 0.35 ns in all at the fast corner. The chain
-that gives it at the fast corner takes roughly three times as long at the
-slow corner, well inside the 4.54 ns that the 3.9 ns input delay leaves. The
-number of delay cells is set once from the measured cell delays
-(``flow/settings``, ``PORT_HOLD_CELLS``) and is the same on every input.
+clock arrival at the registers. At the fast corner the cells take these
+times (Liberty at light load, and the extracted layout of route 24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Cell and arc
+     - Fast
+     - Slow
+   * - ``sg13g2_buf_4``, A to X
+     - 0.04 to 0.06 ns
+     - 0.10 to 0.16 ns
+   * - ``sg13g2_dlygate4sd3_1``, A to X
+     - 0.23 to 0.26 ns
+     - 0.58 to 0.64 ns
+   * - ``sg13g2_sdfrbpq_1``, clock to ``Q``
+     - 0.15 ns
+     - 0.28 ns
+   * - ``sg13g2_sdfrbpq_1``, hold time at ``D``
+     - -0.09 to -0.11 ns
+     - -0.27 ns
+
+An input register may take its clock up to 0.175 ns after the mean (half
+the 0.35 ns window allowed to the port registers). The hold check then
+needs that offset, the 0.05 ns hold uncertainty and 5% early and late
+derates on two clock arrivals of about 0.9 ns (0.09 ns), less the
+register's negative hold time of 0.10 ns, or 0.21 ns in all. The port
+buffer and one delay cell give 0.29 ns, 0.28 ns after the early derate, so
+one delay cell leaves 0.07 ns. An output register may take its clock 0.175
+ns before the mean, and the output's hold check needs that offset, the
+uncertainty and the derates, or 0.31 ns. Clock to ``Q`` and the port buffer
+give only 0.20 ns after the derate, so each output needs a delay cell too,
+which brings it to 0.43 ns. Without it the output ``out_q[11]`` missed hold
+by 0.113 ns at the fast corner on the first clock tree of release 1.2's
+RTL with this structure, where its register took its clock 0.15 ns before the
+mean. At the slow corner an input's cells take 0.8 ns of the 4.54 ns that
+the 3.9 ns input delay leaves, and an output's 1.1 ns of the 4.94 ns that
+the 3.5 ns output delay leaves. On route 24 the worst hold slack at the
+fast corner was 0.332 ns at the stream inputs, 0.254 ns at the stream
+outputs and 0.201 ns at ``scan_out``, with the port registers within
+0.045 ns of the mean there.
 
 The ports table and the cells on each path are written by
 ``scripts/port_structure.py`` from the final DEF, and ``make check-ports``
@@ -656,6 +720,52 @@ farthest bank registers. The targets are those of release 1.2: mean
 0.773 ns (fast), the port registers within 0.35 ns of their mean, every
 ``clk`` sink within 0.80 ns, and the clock-tree arcs of the timing models
 within 0.15 ns of release 1.2's.
+
+Release 1.2's RTL laid out with this structure (route 24, ``runs/route-24.rst``)
+gave these figures at sign-off, with the flat check's clock branches on
+sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Target
+     - Release 1.2
+     - Route 24
+   * - Mean ``clk`` arrival that the budgets count from, slow
+     - within 0.15 ns of 1.809 ns
+     - 1.809 ns
+     - 2.030 ns, missed
+   * - The same, fast
+     - within 0.15 ns of 0.773 ns
+     - 0.773 ns
+     - 0.879 ns
+   * - Port registers from that mean, slow (sign-off)
+     - 0.35 ns
+     - 0.107 ns
+     - 0.105 ns
+   * - Spread of the 82 port registers' late arrivals, slow
+     -
+     - 0.200 ns
+     - 0.144 ns
+   * - Window over every ``clk`` sink, slow
+     - 0.80 ns
+     - 0.630 ns
+     - 0.754 ns
+   * - Largest change of the ``clk`` clock-tree arcs, slow and fast
+     - 0.15 ns
+     -
+     - +0.337 and +0.165 ns, missed
+
+The port registers sit closer together than in release 1.2, but the whole
+tree is about 0.2 ns later at the slow corner. On the way to the free
+branch's first level, the fixed top of the tree passes the root at the pin,
+the free branch's buffer in the column and a buffer that the tree builder
+adds below it, where release 1.2 passed only the builder's root, and the
+builder balances every branch to the deepest. The timing models of release
+1.3 are compared with those of route 24, whose top they share, and not with
+release 1.2's.
 
 Floorplan
 ---------
