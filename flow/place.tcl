@@ -83,6 +83,8 @@ foreach iterm [$clock_net getITerms] {
 }
 [$free_root findITerm A] connect $clock_net
 [$free_root findITerm X] connect $free_net
+
+# Take the column's rows nearest the clock port first
 set port_box [$clock_port getBBox]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set rows [lsort -command {apply {{a b} {
@@ -112,6 +114,8 @@ foreach gate [concat $root_gates [list $free_root]] entry [lrange $row_order 0 [
 
 # Build the port structure and fix its cells at the pins
 source [file join [file dirname [info script]] ports.tcl]
+
+# Keep the free branch's buffer, which the tree builder would otherwise replace with a tree of its own
 $free_root setDoNotTouch 1
 
 # Place once for wire length alone, to stitch the chains by location
