@@ -7,7 +7,8 @@ with the port structure of the specification (Port structure) on the frozen
 abstract. Each stream, ready, scan and test port has its first or last
 register fixed beside its pin, behind a port buffer and a fixed hold delay
 that repair may not touch, and the clock ports have their tree's root at the
-pin. The layout ran with 8 threads from floorplan to GDS in 5 minutes, then
+pin. The layout of the flow at commit 79775dd ran with 8 threads from
+floorplan to GDS in 5 minutes, then
 through sign-off's parasitics and the ECO on them, as ``make signoff`` does.
 It was judged with sign-off's ``frozen``, ``slack``, ``clocks`` and
 ``electrical`` checks, the flat timing check on sign-off's parasitics, the
@@ -104,6 +105,9 @@ passed. Lines from sign-off::
    * - Port registers from their pins, centre to pin along x and y
      - 400 to 1,000 um in 1.1, ``i_q[3]`` at 581 um in 1.2
      - 19 to 39 um, TAP and reset registers 13 to 38 um
+   * - Spare cells
+     - 434 in 31 groups, 0.99%
+     - 434 in 31 groups, 1.00%
    * - Utilization of the fixed core, placed and final
      - 56.4%, 57.9%
      - 56.5%, 58%
@@ -238,7 +242,12 @@ Not run or not met
   core), ``check-scan`` (725 or 726 registers a chain, all 8 intact),
   ``check-bist-entry`` (+6.74 ns, against +8.22 ns in release 1.2),
   ``check-x`` and ``check-timing`` (every mode passes at both corners)
-  passed on this layout.
+  passed on this layout. ``make equivalence-layout`` proved the placed,
+  stitched netlist equal to the RTL with ``scan_en`` low, and ``make
+  check-scan-broken`` still finds its cut in chain 3.
+- The layout from placement on, the ECO, the sign-off checks and the
+  hand-off were run a second time at commit 79775dd and gave the same
+  figures.
 
 .. image:: route-24.png
    :width: 60%

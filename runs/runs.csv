@@ -97,5 +97,5 @@ handoff-4,handoff,6,38901,,,,,,,make handoff on the layout of signoff-9: every v
 route-25,layout,6,38916,,,,,,4151536,trial with each port's buffer and register at release 1.1's places (PORT_PLACES): port arcs not within 0.15 ns of 1.1; not signed off (runs/handoff-4.rst)
 signoff-10,signoff,6,38901,0.176,0.000,0.112,0,0,4151536,signoff run --release on the layout of signoff-9 at af37a9f: SIGNOFF PASS 31 passed with the record check 18 of 18; contract runs pass at gate level (runs/release-1.2.rst)
 taps-2,synthesis,4 and 8,33899 and 43678,,,,,,,make taps-check on the 1.2 RTL (c438a09 and later): TAPS 4 passes 14 of 14; TAPS 8 passes 13 of 14, single undecided between loop delays 11 and 12 as before
-route-24,layout,6,38872,0.071,0.000,0.109,,0,4151536,1.2 RTL with named scan ends and the port structure (4529bae): port registers 19-39 um from their pins behind a fixed buffer and one delay cell; ECO on sign-off's parasitics; frozen/slack/clocks/electrical pass; clk mean 2.030/0.879 ns slow/fast (slow 0.221 ns after 1.2's); window 0.754 ns (runs/route-24.rst)
+route-24,layout,6,38872,0.071,0.000,0.109,,0,4151536,1.2 RTL with named scan ends and the port structure (79775dd): port registers 19-39 um from their pins behind a fixed buffer and one delay cell; ECO on sign-off's parasitics; frozen/slack/clocks/electrical pass; clk mean 2.030/0.879 ns slow/fast (slow 0.221 ns after 1.2's); window 0.754 ns (runs/route-24.rst)
 handoff-5,handoff,6,38872,,,,,,,make handoff on route 24: every view built and checked; against 1.2's models the clock arcs move up to +0.337 ns and the port data arcs up to 1.480 ns (tms); reference for release 1.3 (runs/route-24.rst)
