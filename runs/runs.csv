@@ -99,5 +99,5 @@ signoff-10,signoff,6,38901,0.176,0.000,0.112,0,0,4151536,signoff run --release o
 taps-2,synthesis,4 and 8,33899 and 43678,,,,,,,make taps-check on the 1.2 RTL (c438a09 and later): TAPS 4 passes 14 of 14; TAPS 8 passes 13 of 14, single undecided between loop delays 11 and 12 as before
 ports-1,checks,6,,,,,,,,make check-ports on release 1.2 (route 23): 81 of 86 ports fail the fixed port structure (registers up to 1398.5 um from their pins and repair buffers between); port budgets met in every mode and corner (runs/ports-1.rst)
 power-3,power,6,31119 and 38901,,,,,,,power by unit and register group of releases 1.1 and 1.2 at typ: full 41.26 to 46.28 mW; stamp registers' clock pins 2.97 mW and their tree 2.20 mW; clk tree +0.21 and scheduler +0.15 mW; quarter +1.60 and idle +0.43 mW (runs/power-3.rst)
-route-24,layout,6,38872,0.071,0.000,0.109,,0,4151536,1.2 RTL with named scan ends and the port structure (4529bae): port registers 19-39 um from their pins behind a fixed buffer and one delay cell; ECO on sign-off's parasitics; frozen/slack/clocks/electrical pass; clk mean 2.030/0.879 ns slow/fast (slow 0.221 ns after 1.2's); window 0.754 ns (runs/route-24.rst)
+route-24,layout,6,38872,0.071,0.000,0.109,,0,4151536,1.2 RTL with named scan ends and the port structure (79775dd): port registers 19-39 um from their pins behind a fixed buffer and one delay cell; ECO on sign-off's parasitics; frozen/slack/clocks/electrical pass; clk mean 2.030/0.879 ns slow/fast (slow 0.221 ns after 1.2's); window 0.754 ns (runs/route-24.rst)
 handoff-5,handoff,6,38872,,,,,,,make handoff on route 24: every view built and checked; against 1.2's models the clock arcs move up to +0.337 ns and the port data arcs up to 1.480 ns (tms); reference for release 1.3 (runs/route-24.rst)
