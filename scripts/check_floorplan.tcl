@@ -292,6 +292,7 @@ set chains_ok 1
 foreach port [bus_bits scan_in*] {
   set net [[$block findBTerm $port] getNet]
   set length 0
+  set first ""
   set last ""
   while {1} {
     set step [next_in_chain $net $scan_cells]
@@ -307,6 +308,9 @@ foreach port [bus_bits scan_in*] {
     }
     incr length
     set last [$object getName]
+    if {$first eq ""} {
+      set first $last
+    }
     set net [[$object findITerm Q] getNet]
     if {$net eq "NULL" || $length > 1000000} {
       set chains_ok 0
@@ -318,6 +322,19 @@ foreach port [bus_bits scan_in*] {
   if {[string match $::env(SYNC_FIRST_STAGE) $last]} {
     set chains_ok 0
     puts "check_floorplan: chain from $port ends on the synchronizer stage $last"
+  }
+
+  # Each chain begins and ends on its own scan end registers, whose tail synthesis names after its port
+  set index [string range $port [expr {[string first "\[" $port] + 1}] end-1]
+  set first_name [string map {\\ {}} $first]
+  set last_name [string map {\\ {}} $last]
+  if {![string match "scan_head_q\\\[$index\\\]*" $first_name]} {
+    set chains_ok 0
+    puts "check_floorplan: chain from $port begins on $first_name, not on scan_head_q\[$index\]"
+  }
+  if {![string match "scan_out\\\[$index\\\]*" $last_name] && ![string match "scan_tail_q\\\[$index\\\]*" $last_name]} {
+    set chains_ok 0
+    puts "check_floorplan: chain from $port ends on $last_name, not on its scan_out register"
   }
 }
 set registers 0
