@@ -265,6 +265,8 @@ class Plan:
                 rest = rest.split()
                 if kind in ("input", "output") and ports and rest:
                     self.groups.append((kind, [pattern(port) for port in ports], ports, set(rest)))
+                elif kind == "placed" and ports and not rest:
+                    self.groups.append((kind, [pattern(port) for port in ports], ports, set()))
                 elif kind == "none" and ports and not rest:
                     self.groups.append((kind, [pattern(port) for port in ports], ports, set()))
                 elif kind == "registers" and ports and rest:
@@ -597,11 +599,15 @@ def trace_layout(path, cells, plan, limit):
         if kind == "none":
             continue
         direction = layout.pins[port]["direction"]
-        if (kind == "input") != (direction == "INPUT"):
+        if (kind in ("input", "placed")) != (direction == "INPUT"):
             faults.append((port, f"is planned as {kind} and the layout has it as {direction}"))
             continue
         rows, port_faults = tracer.trace(port, direction, plan.register_filter(port))
         faults += [(port, message) for message in port_faults]
+        if kind == "placed":
+            # Only the registers' places are planned; the cells before them are the core's
+            for row in rows:
+                row["cells"], row["masters"] = [], []
         rows_of[port] = rows
         unplanned = {}
         for row in rows:
