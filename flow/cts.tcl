@@ -105,6 +105,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Feed the port registers from fixed cells
+source [file join [file dirname [info script]] port_clock.tcl]
 report_stage cts_tree
 
 # Record the tree: skew, and each macro's clock against the latest register that captures its data
