@@ -18,7 +18,7 @@ proc clock_sinks {port gate_cell} {
           set next [get_full_name $cell]
         }
         lappend queue [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] $next]
-      } elseif {[regexp {^sg13g2_(buf|inv)_} $ref]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} $ref]} {
         lappend queue [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] $branch]
       } else {
         lappend sinks [list $branch $pin]
