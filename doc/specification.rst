@@ -714,62 +714,55 @@ chain to begin and end on its named registers.
 Clock at the port registers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The stream port registers lie within about 350 um of the ``clk`` pin, and
-the root gate of the result branch, ``u_output_gate``, stands in the column of
-root gates beside it. The tree builder balances them against the rest of the
-tree like any sink, so it pads their short branches with delay to the common
-insertion. The scan ends lie 1,200 um south of the clock pin, well inside
-the 2,650 um to the farthest sink. The targets are those of release 1.2: mean
-``clk`` arrival at the port registers within 0.15 ns of 1.809 ns (slow) and
-0.773 ns (fast), the port registers within 0.35 ns of their mean, every
-``clk`` sink within 0.80 ns, and the clock-tree arcs of the timing models
-within 0.15 ns of release 1.2's.
-
-Release 1.2's RTL laid out with this structure (route 24, ``runs/route-24.rst``)
-gave these figures at sign-off, with the flat check's clock branches on
-sign-off's parasitics:
+Every port arc of the timing models counts from the clock arrival at its
+register, so the clock path to the port registers is fixed as well. The tree
+builder's tree changes with every netlist: release 1.2's RTL with the fixed
+cells at the pins (route 24) put its port registers 0.14 ns later at the slow
+corner than release 1.3's RTL with the same scripts, and the input arcs of the
+two timing models moved by 0.16 to 0.20 ns with it. ``flow/port_clock.tcl``
+therefore cuts the port registers from the built tree and gives each group a
+feed of fixed cells at fixed places, marked ``dont_touch``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 26 22 52
 
-   * - Figure
-     - Target
-     - Release 1.2
-     - Route 24
-   * - Mean ``clk`` arrival that the budgets count from, slow
-     - within 0.15 ns of 1.809 ns
-     - 1.809 ns
-     - 2.030 ns, missed
-   * - The same, fast
-     - within 0.15 ns of 0.773 ns
-     - 0.773 ns
-     - 0.879 ns
-   * - Port registers from that mean, slow (sign-off)
-     - 0.35 ns
-     - 0.107 ns
-     - 0.105 ns
-   * - Spread of the 82 port registers' late arrivals, slow
-     -
-     - 0.200 ns
-     - 0.144 ns
-   * - Window over every ``clk`` sink, slow
-     - 0.80 ns
-     - 0.630 ns
-     - 0.754 ns
-   * - Largest change of the ``clk`` clock-tree arcs, slow and fast
-     - 0.15 ns
-     -
-     - +0.337 and +0.165 ns, missed
+   * - Group
+     - Taps
+     - Feed
+   * - Stream inputs (32)
+     - The clock root's net at the pin
+     - One ``sg13g2_dlygate4sd3_1`` and seven ``sg13g2_buf_8`` beside the
+       root, a trunk buffer every 200 um, then one ``sg13g2_buf_8`` leaf for
+       each run of up to 8 registers along the edge
+   * - Result branch (65, the 34 port registers and the skid data)
+     - The clock root's net at the pin
+     - One delay cell and three buffers, then ``u_output_gate`` itself, whose
+       clock input the feed drives. From the gate, a trunk buffer and five
+       leaves serve the port registers, and a buffer beside the gate with
+       four leaves serves the rest, so that the gate's load does not follow
+       where placement put the rest
+   * - Scan ends (16)
+     - The clock root's net at the pin
+     - Seven buffers, a trunk buffer every 200 um along the 1,200 um to the
+       south edge, and two leaves
 
-The port registers sit closer together than in release 1.2, but the whole
-tree is about 0.2 ns later at the slow corner. On the way to the free
-branch's first level, the fixed top of the tree passes the root at the pin,
-the free branch's buffer in the column and a buffer that the tree builder
-adds below it, where release 1.2 passed only the builder's root, and the
-builder balances every branch to the deepest. The timing models of release
-1.3 are compared with those of route 24, whose top they share, and not with
-release 1.2's.
+The cells of each feed are set in ``flow/settings`` (``PORT_CLOCK_DELAY``)
+so that its registers take their clock near the tree's mean insertion, and
+the tree buffers that the port registers leave without loads are removed.
+The result branch moves as a whole, since its gate can drive only one tree,
+so the gate's own clock is fixed too. The clock root buffer at the pin and
+the free branch's buffer in the column of root gates stay, since the tree
+builder otherwise placed its own root anywhere from 106 to 510 um inside the
+core.
+
+The targets are those of release 1.2: mean ``clk`` arrival at the port
+registers within 0.15 ns of 1.809 ns (slow) and 0.773 ns (fast), the port
+registers within 0.35 ns of their mean, every ``clk`` sink within 0.80 ns,
+and the clock-tree arcs of the timing models within 0.15 ns of release
+1.2's. Sign-off's port budgets count from the mean arrival over every
+register, which the core's tree sets. The figures of release 1.3 are in the
+README and ``runs/release-1.3.rst``.
 
 Floorplan
 ---------
