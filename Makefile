@@ -297,7 +297,7 @@ signoff: clean
 	$(MAKE) eco ECO_SPEF="slow $(SIGNOFF_DIR)/eco-parasitics/parasitics/slow_1p08V_125C.spef fast $(SIGNOFF_DIR)/eco-parasitics/parasitics/fast_1p32V_m40C.spef"
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) -k check-floorplan check-bist-entry checks || status=1; \
+	$(MAKE) -k check-floorplan check-bist-entry checks check-ports || status=1; \
 	exit $$status
 
 # Remove the stages that make builds, and leave other runs in the layout folder alone

@@ -474,7 +474,7 @@ def read_cells(path):
 
 
 def row_key(rows):
-    return {row["name"]: (row["pins"], row["masters"]) for row in rows}
+    return {row["name"]: (row["pins"], row["fixed"]) for row in rows}
 
 
 def describe(listing):
@@ -611,6 +611,10 @@ def trace_layout(path, cells, plan, limit):
         rows_of[port] = rows
         unplanned = {}
         for row in rows:
+            # The layout's own cells are compared between layouts; the logic of the netlist that a
+            # port passes is listed in the report alone, since synthesis maps it anew each time
+            row["fixed"] = [master for cell, master in zip(row["cells"], row["masters"])
+                            if master in masters or layout.components[cell][2] != "NETLIST"]
             if row["distance"] > limit:
                 faults.append((port, f"register {row['name']} is {row['distance']:.1f} um from its pin, "
                                      f"limit {limit:g} um"))
@@ -703,7 +707,7 @@ def write_cells(args):
              "# port register pins cells from the pin"]
     for port, rows in rows_of.items():
         for row in rows:
-            lines.append(f"{port} {row['name']} {row['pins']} {' '.join(row['masters']) or '-'}")
+            lines.append(f"{port} {row['name']} {row['pins']} {' '.join(row['fixed']) or '-'}")
     with open(args.output, "w") as listing:
         listing.write("\n".join(lines) + "\n")
     say(f"{len(rows_of)} ports written to {args.output}")
