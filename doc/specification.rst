@@ -732,24 +732,27 @@ feed of fixed cells at fixed places, marked ``dont_touch``:
      - Feed
    * - Stream inputs (32)
      - The clock root's net at the pin
-     - One ``sg13g2_dlygate4sd3_1`` and seven ``sg13g2_buf_8`` beside the
-       root, a trunk buffer every 200 um, then one ``sg13g2_buf_8`` leaf for
-       each run of up to 8 registers along the edge
+     - One ``sg13g2_dlygate4sd3_1`` and five ``sg13g2_buf_1`` beside the
+       root, an ``sg13g2_buf_8`` trunk buffer every 200 um, then one
+       ``sg13g2_buf_4`` leaf for each run of up to 8 registers along the edge
    * - Result branch (65, the 34 port registers and the skid data)
      - The clock root's net at the pin
-     - One delay cell and three buffers, then ``u_output_gate`` itself, whose
+     - One delay cell and three ``sg13g2_buf_1``, then ``u_output_gate`` itself, whose
        clock input the feed drives. From the gate, a trunk buffer and five
        leaves serve the port registers, and a buffer beside the gate with
        four leaves serves the rest, so that the gate's load does not follow
        where placement put the rest
    * - Scan ends (16)
      - The clock root's net at the pin
-     - Seven buffers, a trunk buffer every 200 um along the 1,200 um to the
-       south edge, and two leaves
+     - Four ``sg13g2_buf_1``, a trunk buffer every 200 um along the 1,200 um
+       to the south edge, and two leaves
 
 The cells of each feed are set in ``flow/settings`` (``PORT_CLOCK_DELAY``)
 so that its registers take their clock near the tree's mean insertion, and
-the tree buffers that the port registers leave without loads are removed.
+the tree buffers that the port registers leave without loads are removed. The
+delay is made of small cells, since the feeds of the stream inputs and the scan
+ends run on every cycle: built of ``sg13g2_buf_8`` cells they took 0.39 mW at
+idle (route 26), about the whole rise of idle power over the old scripts.
 The result branch moves as a whole, since its gate can drive only one tree,
 so the gate's own clock is fixed too. The clock root buffer at the pin and
 the free branch's buffer in the column of root gates stay, since the tree
