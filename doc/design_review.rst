@@ -455,11 +455,10 @@ estimates scale release 1.2's paths by the planned moves.
        The plan derives only the input side, which holds because the ``D``
        hold time is -0.10 ns at fast rather than positive.
      - Moderate
-     - Derive hold for both sides from the library's hold times. Either put
-       one ``sg13g2_dlygate4sd3_1`` before each output buffer (0.28 ns at
-       fast, 0.86 ns at slow against a clock-to-pin slack of about 4 ns with
-       the register at its pin), or require every output and scan end register
-       to be no more than 0.08 ns before the mean at fast.
+     - Each stream and scan output passes one ``sg13g2_dlygate4sd3_1``
+       before its port buffer (``PORT_OUTPUT_HOLD_CELLS``), and the plan
+       derives hold for both sides from the library's hold times. Route 24
+       missed hold on ``out_q[11]`` by 0.113 ns without it.
      - Sign-off ``slack`` (``output_hold`` in ``func`` and ``shift`` at fast),
        ``check-ports``
    * - 48
@@ -476,11 +475,11 @@ estimates scale release 1.2's paths by the planned moves.
        leads its registers by the gate and the buffer that 9 to 12 sinks need
        at fanout 8, about 0.4 ns rather than 0.3 ns.
      - Moderate (estimate)
-     - Before the plan is fixed, place release 1.2's netlist with the stream
-       registers at their pins and time it after global routing. Every path
-       from a port register must keep 0.3 ns at slow. Where one does not, a
-       second input register in the core takes the lookup and the bank
-       writes, and the interface's cycle origin moves by one.
+     - Routes 24, 26 and 27 laid out both RTLs with the registers at their
+       pins. Repair buffers the core side, and sign-off's setup held at
+       +0.184 ns (route 27) and +0.194 ns (route 26, from ``i_q[10]`` to bank
+       3's write data). No second register was needed, which would have
+       changed the interface.
      - Run record of the trial placement, sign-off ``slack`` (``setup`` in
        ``func`` at slow)
    * - 49
@@ -496,12 +495,12 @@ estimates scale release 1.2's paths by the planned moves.
        ``SCD`` links, so the lost path from ``scan_in`` to ``scan_out`` passes
        every check.
      - Moderate
-     - The Clock distribution row names ``scan_head_q[k]`` and
-       ``scan_tail_q[k]`` as the ends. ``flow/place.tcl`` takes them by name
-       and leaves them out of the serpentine (725 or 726 registers a chain).
-       Equivalence keeps ``scan_out`` with ``scan_en`` at 0, since the RTL
-       now defines it. ``check-floorplan`` requires chain ``k`` to start on
-       ``scan_head_q[k]`` and end on ``scan_tail_q[k]``.
+     - Done as proposed: the plan names the ends, ``flow/place.tcl`` takes
+       them by name (725 or 726 registers a chain), the equivalence of the
+       placed netlist keeps ``scan_out`` with ``scan_en`` at 0, and
+       ``check-floorplan`` requires each chain's ends, failing on every chain
+       of release 1.2's placement. The old scripts' placed netlist failed the
+       equivalence at ``scan_out[2]``.
      - ``check-floorplan`` (scan chains), equivalence of the placed netlist in
        CI, ``check-scan``
    * - 50
@@ -516,10 +515,12 @@ estimates scale release 1.2's paths by the planned moves.
        ``u_test_reset_sync`` through ``rst_n | trst_n``. ``make check-ports`` as specified fails on each of
        these ports, and ``ir_q`` and ``request_q`` have no place rule.
      - Minor
-     - List the TAP next-state logic and the reset gating as the cells of
-       these ports, as for ``out_ready``. Add ``ir_q`` and ``request_q`` to
-       the ``tms`` row. Give ``rst_n`` and ``trst_n`` no hold delay, since
-       their hold check is false.
+     - ``flow/port_masters.txt`` allows the netlist's logic after the fixed
+       cells on ``out_ready``, ``tms`` and ``tdi``, and judges only the
+       synchronizers' places on ``rst_n`` and ``trst_n``. ``tms`` and ``tdi``
+       take the inputs' hold delay, which took hold repair off their paths.
+       Placement puts every register that ``tms`` and ``tdi`` reach beside
+       them, ``ir_q`` and ``request_q`` included.
      - ``check-ports``, shown to fail once on a netlist with a cell added on a
        port path
    * - 51
@@ -532,9 +533,10 @@ estimates scale release 1.2's paths by the planned moves.
        check-9), with their branch to the south-west corner, idle rises by
        about 0.02 to 0.03 mW, to about 3.31 mW.
      - Minor
-     - State the idle target as 3.32 mW, which counts the scan ends, or clock
-       ``scan_head_q`` and ``scan_tail_q`` from a root gate enabled by
-       ``test_mode``. The 15% ratio is unchanged.
+     - The target stays. The pick tree's 128 group registers take a gate that
+       opens only after a FIFO event or a claim, which saves more at idle
+       than the scan ends add. The port clock feeds, added later, first cost
+       0.39 mW at idle and were rebuilt from small cells.
      - ``make power`` (idle)
    * - 52
      - The target of fewer cells and less cell area than release 1.2 in
@@ -542,6 +544,7 @@ estimates scale release 1.2's paths by the planned moves.
        registers, and the units whose RTL does not change keep their counts at
        synthesis 5's settings.
      - Minor
-     - State the target for ``fifo_control``, the unit whose registers are
-       gated, and for the block total less the 16 scan end registers.
+     - The README and ``runs/synth-6.rst`` give each unit's cells and area,
+       with the units that miss the target and why. No unit is padded or cut
+       to meet it.
      - Synthesis report by unit (``runs/synth-5.rst`` form)
