@@ -744,7 +744,7 @@ feed of fixed cells at fixed places, marked ``dont_touch``:
        where placement put the rest
    * - Scan ends (16)
      - The clock root's net at the pin
-     - Four ``sg13g2_buf_1``, a trunk buffer every 200 um along the 1,200 um
+     - Five ``sg13g2_buf_1``, a trunk buffer every 200 um along the 1,200 um
        to the south edge, and two leaves
 
 The cells of each feed are set in ``flow/settings`` (``PORT_CLOCK_DELAY``)
