@@ -12,12 +12,13 @@ were the same cells. What moved was the clock: the tree builder grows a new
 tree for each netlist, and every port arc counts from the arrival at its
 register.
 
-Route 26 is release 1.3's RTL (synthesis 6) and route 27 is release 1.2's
-RTL with the scan ends (commit e0bb373, route 24's synthesis), both laid out
-with the scripts of commit a8bf829, then taken through sign-off's parasitics,
-the ECO on them and ``make handoff``, as ``make signoff`` does. Route 26 ran
-in a work folder on 8 threads, and ``make signoff`` on a clean checkout of
-a8bf829 made the same flow's layout of record (signoff-11).
+Route 26 is release 1.3's RTL (synthesis 6) laid out in a work folder on 8
+threads while the feeds were built, and route 27 is release 1.2's RTL with the
+scan ends (commit e0bb373, route 24's synthesis) laid out with the final
+scripts of commit e483e8c. Both were taken through sign-off's parasitics, the
+ECO on them and ``make handoff``, as ``make signoff`` does. Release 1.3's own
+layout with the same scripts is route 28, made by ``make signoff`` on a clean
+checkout of e483e8c (signoff-11).
 
 Steps
 -----
@@ -40,11 +41,19 @@ sign-off.
    gate, since leaves shared with the skid data made the port registers' clock
    follow where placement put the skid data: 1.95 to 1.99 ns in route 27
    against 2.01 to 2.11 ns in route 26 at that step.
-3. The delay of each feed was set once at the tree stage, to the tree's mean
-   insertion, with buffers for most of it, so that the feeds scale with the
-   corner as the tree does: the stream inputs 1.983 to 1.987 ns, the scan
-   ends 1.978 to 1.980 ns and the result branch's port registers 1.969 to
-   1.978 ns at the slow corner, and 0.761 to 0.793 ns at the fast one.
+3. The delay of each feed was set at the tree stage near the tree's mean
+   insertion. Built of ``sg13g2_buf_8`` cells (the stream inputs 1.983 to
+   1.987 ns, the scan ends 1.978 to 1.980 ns, the result branch's port
+   registers 1.969 to 1.978 ns at the slow corner), the feeds of the stream
+   inputs and the scan ends ran on every cycle and took 0.39 mW at idle
+   (``make power-groups``), which put idle at 3.345 mW and the clock group at
+   8.183 mW at full load, over their targets. The final feeds use one
+   ``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_1`` cells for the delay,
+   ``sg13g2_buf_8`` trunk buffers and ``sg13g2_buf_4`` leaves.
+4. In the first layout with those feeds the scan ends were the earliest
+   ``clk`` sinks (1.576 ns early at the slow corner) and the window over every
+   sink was 0.803 ns against 0.80 ns. One more ``sg13g2_buf_1`` in their
+   feed gave route 28's 0.750 ns, for 0.022 mW more at full load.
 
 The floorplan check now holds each chain's ends to ``scan_head_q[k]`` and the
 register at ``scan_out[k]``, and failed on every chain of release 1.2's
@@ -55,39 +64,32 @@ Results
 -------
 
 Sign-off's ``frozen``, ``slack``, ``clocks`` and ``electrical`` checks passed
-on both layouts after the ECO. Lines from route 26::
-
-    PASS  frozen       4 of 4 items passed, 34 s
-    PASS  electrical   28 of 28 items passed, 122 s
-    PASS  slack        60 of 60 items passed, 122 s
-    PASS  clocks       24 of 24 items passed, 198 s
-    port_skew/func/slow_1p08V_125C/clk 0.2308 ns (at most 0.5), scan_head_q[3]$_DFF_PP0_/CLK at 1.743, mean 1.974
-    port_skew/func/fast_1p32V_m40C/clk 0.095753 ns (at most 0.5), scan_head_q[3]$_DFF_PP0_/CLK at 0.7509, mean 0.8466
+on every layout after the ECO, and route 28 passed the whole sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Route 27 (1.2 RTL)
-     - Route 26 (1.3 RTL)
+     - Route 28 (1.3 RTL, signoff-11)
    * - Setup WNS, func at slow (ns)
-     - +0.184
-     - +0.194
+     - +0.238
+     - +0.069
    * - Hold WNS, every mode at fast (ns)
      - +0.109
-     - +0.096
+     - +0.098
    * - Mean arrival over every register, slow and fast (ns)
-     - 1.744, 0.755
-     - 1.974, 0.847
+     - 1.737, 0.750
+     - 1.971, 0.845
    * - Port registers from that mean, slow (ns)
-     - 0.110
-     - 0.231
+     - 0.064
+     - 0.246
    * - Port cells against ``flow/port_cells.txt``
      - written from this layout
      - same cells and registers on every port
 
-``make check-liberty-arcs`` between the two layouts' timing models, largest
-change of each group:
+``make check-liberty-arcs`` between the two layouts' timing models
+(``REFERENCE_LIB_DIR`` route 27's), largest change of each group:
 
 .. list-table::
    :header-rows: 1
@@ -96,40 +98,43 @@ change of each group:
      - Slow
      - Fast
    * - Stream inputs, setup and hold
+     - 0.034 ns
      - 0.012 ns
-     - 0.007 ns
    * - Stream outputs
-     - 0.142 ns (``out_q``), others 0.025 ns
-     - 0.043 ns
+     - 0.145 ns (``out_q``), others 0.030 ns
+     - 0.046 ns
    * - ``out_ready``
-     - 0.129 ns
-     - 0.042 ns
+     - 0.079 ns
+     - 0.029 ns
    * - ``scan_in``, ``scan_out``
-     - 0.028 ns
      - 0.011 ns
+     - 0.004 ns
    * - ``tms``, ``tdi``
-     - **0.211 ns**, over
-     - 0.081 ns
-   * - ``trst_n`` against ``clk``
-     - **0.205 ns**, over
-     - 0.103 ns
+     - **0.187 ns**, over
+     - 0.072 ns
+   * - ``rst_n`` and ``trst_n`` against ``clk``
+     - **0.207 and 0.218 ns**, over
+     - 0.105 and 0.108 ns
    * - ``clk`` clock-tree arcs
-     - **+0.210 and +0.183 ns**, over
-     - +0.066 ns
+     - **+0.233 and +0.200 ns**, over
+     - +0.058 and +0.068 ns
 
-The stream, ready and scan arcs now agree within 0.15 ns at both corners,
-against 0.16 to 0.36 ns before the feeds. Three groups do not:
+Before the feeds the same comparison gave 0.16 to 0.20 ns on the stream
+inputs and 0.356 ns on ``out_q`` at the slow corner. The stream, ready and
+scan arcs now agree within 0.15 ns at both corners. Three groups do not, at
+the slow corner only:
 
 - ``tms`` and ``tdi`` pass the TAP's own logic, which synthesis maps afresh
-  in each flat netlist (9 cells from ``tms`` to ``ir_q[0]`` in route 26, 29
-  in route 27), and the ``tck`` tree, which has no fixed feed (its arcs moved
-  by 0.117 ns).
-- ``trst_n`` reaches its synchronizers through the reset gating, which
-  repair buffers.
+  in each flat netlist (9 cells from ``tms`` to ``ir_q[0]`` in one layout, 29
+  in the other), and the ``tck`` tree, which has no fixed feed (its arcs moved
+  by 0.107 ns).
+- ``rst_n`` and ``trst_n`` reach their synchronizers and the reset trees
+  through the reset gating, which repair buffers; only the synchronizers'
+  places are fixed.
 - The ``clk`` clock-tree arcs are the earliest and latest arrival over every
-  sink, which the core's tree sets: release 1.3's per-carrier gates add a
+  sink, which the core's tree sets. Release 1.3's per-carrier gates add a
   gated level below the FIFO and stamp branches, and its tree's mean lies
   0.23 ns later than route 27's.
 
-Not done here: the bench, equivalence, DRC, LVS and power by sign-off, which
-signoff-11 ran on the same flow.
+Not done here: the bench, equivalence, DRC, LVS and power by sign-off on
+routes 26 and 27, which signoff-11 ran on route 28.

@@ -101,3 +101,9 @@ ports-1,checks,6,,,,,,,,make check-ports on release 1.2 (route 23): 81 of 86 por
 power-3,power,6,31119 and 38901,,,,,,,power by unit and register group of releases 1.1 and 1.2 at typ: full 41.26 to 46.28 mW; stamp registers' clock pins 2.97 mW and their tree 2.20 mW; clk tree +0.21 and scheduler +0.15 mW; quarter +1.60 and idle +0.43 mW (runs/power-3.rst)
 route-24,layout,6,38872,0.071,0.000,0.109,,0,4151536,1.2 RTL with named scan ends and the port structure (79775dd): port registers 19-39 um from their pins behind a fixed buffer and one delay cell; ECO on sign-off's parasitics; frozen/slack/clocks/electrical pass; clk mean 2.030/0.879 ns slow/fast (slow 0.221 ns after 1.2's); window 0.754 ns (runs/route-24.rst)
 handoff-5,handoff,6,38872,,,,,,,make handoff on route 24: every view built and checked; against 1.2's models the clock arcs move up to +0.337 ns and the port data arcs up to 1.480 ns (tms); reference for release 1.3 (runs/route-24.rst)
+synth-6,synthesis,6,36063,1.351,0.000,-0.794,,,2132460.3,release 1.3 RTL 1d7b3e9: per-carrier clock gates and the pick keys' gate; -2853 cells and -20740 um2 of cells against synth-5; equivalent to 1.2 from reset (runs/synth-6.rst)
+route-26,layout,6,36063,0.194,0.000,0.096,,0,4151536,1.3 RTL with the port structure and the first port clock feeds (work folder): port arcs within 0.15 ns of route 27 for stream ready and scan ports; feeds of strength-8 buffers cost 0.39 mW at idle (runs/route-26.rst)
+route-27,layout,6,38872,0.238,0.000,0.109,,0,4151536,1.2 RTL (e0bb373) with the scripts of e483e8c: reference timing models and committed port cells for release 1.3 (runs/route-26.rst)
+route-28,layout,6,36063,0.069,0.000,0.098,0,0,4151536,release 1.3 layout of make signoff at e483e8c: port registers 13-36 um from their pins; window 0.750 ns; port registers 1.811-1.881 ns late at slow (runs/signoff-11.rst)
+signoff-11,signoff,6,36063,0.069,0.000,0.098,0,0,4151536,make signoff on a clean checkout of e483e8c: SIGNOFF PASS 30 passed (lock not applicable outside the project tree); every own check passes; recorded (runs/signoff-11.rst)
+check-10,checks,6,36063,0.068,0.000,0.098,,,,own checks of signoff-11: floorplan 56.0%; BIST entry +6.04 ns; scan 725/726 on named ends; reset X; 40.42 mW full, idle 7.9%, quarter 33.5%, clock group 8.004 mW; flat timing; check-ports pass
