@@ -87,32 +87,36 @@ Insertion delay
 
 The table gives the arrival of the rising ``clk`` edge at the block's
 registers and macros, from the ``clk`` pin, in the signed-off layout of
-release 1.2. Early arrivals carry the 0.95 derate and late ones the 1.05
-derate. The mean is the one that the port budgets count from.
+release 1.3. Early arrivals carry the 0.95 derate and late ones the 1.05
+derate. The mean is the one that the port budgets count from, over every
+register.
 
 =================================================  =================  =================  =================  ==========
-Figure, release 1.2                                Slow               Typical            Fast               Run
+Figure, release 1.3                                Slow               Typical            Fast               Run
 =================================================  =================  =================  =================  ==========
-``clk`` to every register and macro                1.516 to 2.146 ns  not reported       0.642 to 0.949 ns  check-9
-``clk`` to the port registers                      1.617 to 1.987 ns  not reported       0.682 to 0.875 ns  check-9
-Mean ``clk`` arrival at the port registers         1.809 ns           1.148 ns           0.773 ns           signoff-9
-Port registers' largest distance from the mean     0.107 ns           0.077 ns           0.061 ns           signoff-9
-Mean ``tck`` arrival at the TAP port registers     0.922 ns           0.594 ns           0.412 ns           signoff-9
+``clk`` to every register and macro                1.613 to 2.363 ns  not reported       0.677 to 0.997 ns  check-10
+``clk`` to the port registers                      1.639 to 1.881 ns  not reported       0.688 to 0.791 ns  check-10
+Mean ``clk`` arrival over every register           1.971 ns           1.252 ns           0.845 ns           signoff-11
+Port registers' largest distance from that mean    0.246 ns           0.174 ns           0.122 ns           signoff-11
+Mean ``tck`` arrival at the TAP port registers     0.906 ns           0.582 ns           0.402 ns           signoff-11
 =================================================  =================  =================  =================  ==========
 
-Release 1.2 brings the clock to the port registers within 0.032 ns of release
-1.1 at the slow corner (1.777 ns) and within 0.007 ns at the fast one
-(0.766 ns), and the timing models' clock tree arcs of ``clk`` within 0.131 ns,
-so a chip balanced for release 1.1 needs no new balance of its trees. The
-data arcs of the ports did move, by up to 0.86 ns at the slow corner (inputs'
-setup and hold) and 1.63 ns on the scan outputs (``runs/handoff-4.rst``). Every
-port still meets the specification's budgets, counted from the mean clock
-arrival, in sign-off (signoff-9), so a neighbour that keeps its side of those
-budgets still meets timing; take the new Liberty models and SDC files of
-``make handoff`` and time the neighbours' paths to the block again to see the
-new margins. Release 1.1 had brought the clock about
-1.3 ns earlier than release 1.0 (signoff-5: 3.074, 1.924 and 1.291 ns at slow,
-typical and fast). The pins and the abstract are those of release 1.0.
+Release 1.3 takes the port registers' clock from fixed feeds (see `Port
+structure`_), so their arrival no longer follows the core's tree. The core's
+tree itself came out later than release 1.2's: its mean lies 0.162 ns later at
+the slow corner (1.971 against 1.809 ns) and 0.072 ns at the fast one, and the
+``clk`` clock-tree arcs of the timing models moved by up to +0.232 ns at the
+slow corner and +0.057 ns at the fast one, because the per-carrier clock gates
+add a gated level below the FIFO and stamp branches. A chip balanced for
+release 1.2 must move its balance point by that much at the slow corner. The
+data arcs of the ports moved once, by up to 0.58 ns on the streams and 1.01 ns
+on ``tms`` at the slow corner (``runs/release-1.3.rst``), because release 1.2's
+port paths were chains of repair buffers; every port meets the specification's
+budgets in sign-off (signoff-11). Take the new Liberty models and SDC files of
+``make handoff`` and time the neighbours' paths to the block again. Release
+1.2 had brought the clock to the port registers within 0.032 ns of release 1.1,
+and release 1.1 about 1.3 ns earlier than release 1.0. The pins and the
+abstract are those of release 1.0.
 
 The ``make check-timing`` target writes the arrival of every branch, free and
 gated, at the slow and fast corners into
@@ -181,6 +185,28 @@ other. The minimum delays of 0 ns mean that the block's hold checks assume
 no input change before the mean arrival, and that its outputs are checked not
 to change before it.
 
+Port structure
+^^^^^^^^^^^^^^
+
+From release 1.3 every stream, ready, test and scan port has its first or
+last register within 40 um of its pin, and the cells between pin and register
+are the same in every layout: an ``sg13g2_buf_4`` at the pin and one
+``sg13g2_dlygate4sd3_1`` for hold, before the register on an input and after
+it on an output (``tdo`` takes the buffer alone). ``out_ready``, ``tms`` and
+``tdi`` pass their own logic after these cells. The clock reaches the port
+registers through fixed feeds from the clock root at the pin, so their arrival
+does not follow the core's tree either. The specification's Port structure
+section gives the rules, and ``make check-ports`` lists every port's
+register, distance and cells (``build/checks/ports/ports.rst``).
+
+For you this means that the port arcs of the timing models now stay put
+when the core changes. Release 1.2's RTL laid out with this structure (route
+27) and release 1.3 give stream, ready and scan arcs within 0.15 ns of each
+other at both corners (see `Sign-off status`_). The arcs did move once,
+between release 1.2 and 1.3, because release 1.2's port paths were chains of
+repair buffers that followed its placement. Time your paths to the block again
+with the 1.3 models.
+
 Traffic contract
 ----------------
 
@@ -231,43 +257,46 @@ activity is counted over the window that the testbench marks.
      - Over full load
    * - Full
      - ``+test=workload``, 103,360 to 143,450 ns
-     - 46.28*
-     - 32.72*
-     - 13.55
-     - 0.013
-     - 9.51
+     - 40.42*
+     - 28.07*
+     - 12.34
+     - 0.014
+     - 8.00
      - 13.84*
      -
    * - Quarter
      - ``+test=quarter``, 24,156 to 64,245 ns
-     - 15.37*
-     - 10.46*
-     - 4.89
-     - 0.013
-     - 4.31
+     - 13.54*
+     - 8.97*
+     - 4.56
+     - 0.014
+     - 3.92
      - 3.48*
-     - 33.2% (limit 40%)
+     - 33.5% (limit 40%)
    * - Idle
      - ``+test=idle``, 4,946 to 65,080 ns
-     - 3.29*
-     - 2.16*
-     - 1.12
-     - 0.013
-     - 1.98
+     - 3.19*
+     - 2.05*
+     - 1.13
+     - 0.014
+     - 2.12
      - 0.17*
-     - 7.1% (limit 15%)
+     - 7.9% (limit 15%)
 
-All figures are in mW, from run check-9 (release 1.1, check-7: 41.26, 13.76
-and 2.86 mW, clock 7.63 mW at full load; the 1,409 registers of release 1.2
-add 1.9 mW of clock power at full load). The clock column is the part of the
-total spent in the clock network. Figures marked * are estimates, because they
-rest on the SRAM views, which exist at the typical corner with one access
-energy per access state; ``make power`` counts each access in the window and
-charges it that energy. With the views' own weighting of access conditions
-instead, the three loads come to 35.73, 12.18 and 3.15 mW, and the ratios to
-8.8% and 34.1%. The sign-off command's figure at full load, 53.42 mW, adds the
-missed access power per macro type to the views' weighting (``runs/power-2.rst``),
-and its sequential power is higher than the project's own (``runs/power-2.rst``).
+All figures are in mW, from run check-10 (release 1.2, check-9: 46.28, 15.37
+and 3.29 mW, clock 9.51 mW at full load; release 1.1, check-7: 41.26, 13.76
+and 2.86 mW). Release 1.3 clocks each carrier's FIFO counters, start tick and
+deadline through gates of their own, which took 5.9 mW off the full load, and
+its port clock feeds add about 0.15 mW on the ungated tree. The clock column
+is the part of the total spent in the clock network. Figures marked * are
+estimates, because they rest on the SRAM views, which exist at the typical
+corner with one access energy per access state; ``make power`` counts each
+access in the window and charges it that energy. With the views' own
+weighting of access conditions instead, the three loads come to 29.87, 10.35
+and 3.05 mW. The sign-off command's figure at full load, 44.22 mW, adds the
+missed access power per macro type to the views' weighting
+(``runs/power-2.rst``), and its sequential power is higher than the project's
+own.
 
 Supplies
 --------
@@ -310,10 +339,10 @@ specification's margin.
 =============================================  ========  ========  =======  ===============  ==============
 Full-load power                                ``P``     Per rail  Per tap  Per rail x 1.25  Per tap x 1.25
 =============================================  ========  ========  =======  ===============  ==============
-Sign-off, with the missed SRAM access power    53.42 mW  44.5 mA   4.45 mA  55.6 mA          5.56 mA
-(signoff-9)
-``make power``, SRAM accesses counted          46.28 mW  38.6 mA   3.86 mA  48.2 mA          4.82 mA
-(check-9), estimate
+Sign-off, with the missed SRAM access power    44.22 mW  36.8 mA   3.68 mA  46.1 mA          4.61 mA
+(signoff-11)
+``make power``, SRAM accesses counted          40.42 mW  33.7 mA   3.37 mA  42.1 mA          4.21 mA
+(check-10), estimate
 =============================================  ========  ========  =======  ===============  ==============
 
 Integrate against the first row, the higher one. The SRAM views weight access
@@ -334,10 +363,10 @@ where the chip holds the whole path to the same 2%, its own grid gets what the
 block leaves.
 
 =========================  ===============  ====================  ==================
-Rail, at 53.42 mW          Full load        1.25 times full load  Left of 2% (24 mV)
+Rail, at 44.22 mW          Full load        1.25 times full load  Left of 2% (24 mV)
 =========================  ===============  ====================  ==================
-VDD (signoff-9)            8.52 mV, 0.710%  10.65 mV, 0.888%      13.35 mV, 1.112%
-VSS (signoff-9)            7.91 mV, 0.659%  9.89 mV, 0.824%       14.11 mV, 1.176%
+VDD (signoff-11)           6.54 mV, 0.545%  8.18 mV, 0.681%       15.82 mV, 1.319%
+VSS (signoff-11)           7.11 mV, 0.592%  8.89 mV, 0.740%       15.11 mV, 1.260%
 =========================  ===============  ====================  ==================
 
 The full-load figures are the sign-off run's own. The drop is linear in
@@ -431,7 +460,9 @@ on ``tck``, are not.
    * - Chains
      - 8, ``scan_in[k]`` to ``scan_out[k]``
    * - Length
-     - 723 or 724 registers (check-9), within the 2% target
+     - 725 or 726 registers, each chain from its own ``scan_head_q[k]`` at
+       ``scan_in[k]`` to its own end register at ``scan_out[k]`` (check-10),
+       within the 2% target
    * - Shift clock
      - ``clk`` at 40 ns (25 MHz)
    * - ``test_mode``
@@ -444,7 +475,8 @@ on ``tck``, are not.
 Hold ``rst_n`` and ``trst_n`` high and static during shift, because in
 ``test_mode`` they reach the registers directly. The project's own scan check
 shifts through every chain of the final netlist, and all eight shift intact
-(check-9).
+(check-10). In function and capture each pair of end registers passes
+``scan_in[k]`` to ``scan_out[k]`` two cycles later.
 
 Memory BIST
 ^^^^^^^^^^^
@@ -473,7 +505,7 @@ the final netlist in signoff-7.
 Spare cells
 -----------
 
-The block holds 434 spare cells in 31 groups (1.0% of its standard cells),
+The block holds 406 spare cells in 29 groups (0.99% of its standard cells),
 placed where the logic is densest, for a functional fix in the metal layers alone. Each group has two
 ``sg13g2_inv_2``, one ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two
 ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1``, one
@@ -543,32 +575,36 @@ the block, whose port slacks must match the flat layout's within 50 ps.
 Sign-off status
 ---------------
 
-The block is signed off at release 1.1. The figures in this guide come from
-route 20, laid out by ``make signoff`` on a clean checkout of commit 667b8b1,
+The block is signed off at release 1.3. The figures in this guide come from
+route 28, laid out by ``make signoff`` on a clean checkout of commit e483e8c,
 and from the runs named beside them. The whole sign-off run on that layout
-(signoff-7) ended::
+(signoff-11) ended::
 
-   SIGNOFF PASS kottayam_str: 30 passed; not applicable: rebuilt, levels,
-   faults, record
+   SIGNOFF PASS kottayam_str: 30 passed; not applicable: lock, rebuilt, levels,
+   record
+
+and the release run on the same layout (signoff-12) passed as well
+(``runs/release-1.3.rst``).
 
 ===================================================  ======================================  =========
 Check                                                Result                                  Run
 ===================================================  ======================================  =========
-Setup and hold, every mode and corner                Worst slack +0.258 and +0.112 ns        signoff-7
-Port budgets, clocks, slew, capacitance, fanout      Pass, port-register skew 0.132 ns       signoff-7
-Pins, pin order, outline and macros against 1.0      Unchanged                               signoff-7
-Testbench on the RTL and both netlists               Pass                                    signoff-7
-Static IR drop at 45.99 mW                           VDD 0.606%, VSS 0.603% (limit 1.6%)     signoff-7
-DRC and LVS                                          Clean, LVS 11 of 11                     signoff-7
-Mutants, all-modules and control draws, main bench   26 of 30 and 16 of 20 caught            signoff-7
-Scan shift, known outputs after reset, flat timing   Pass                                    check-7
-Idle and quarter-load power over full load           6.9% and 33.4% (limits 15% and 40%)     check-7
-Hand-off views and their checks, pins as in 1.0      Pass                                    handoff-3
+Setup and hold, every mode and corner                Worst slack +0.069 and +0.098 ns        signoff-11
+Port budgets, clocks, slew, capacitance, fanout      Pass, port-register skew 0.246 ns       signoff-11
+Pins, pin order, outline and macros against 1.0      Unchanged                               signoff-11
+Testbench on the RTL and both netlists               Pass                                    signoff-11
+Static IR drop at 44.22 mW                           VDD 0.545%, VSS 0.592% (limit 1.6%)     signoff-11
+DRC and LVS                                          Clean, LVS 11 of 11                     signoff-11
+Mutants, all-modules and control draws, main bench   26 of 30 and 18 of 20 caught            signoff-11
+Scan shift, known outputs after reset, flat timing   Pass                                    check-10
+Port structure and port slacks, every mode           Pass, registers 13 to 36 um from pins   check-10
+Idle and quarter-load power over full load           7.9% and 33.5% (limits 15% and 40%)     check-10
+Hand-off views and their checks, pins as in 1.0      Pass                                    handoff-6
 ===================================================  ======================================  =========
 
-Three mutants still survive the main bench, because they change only macro
-and clock-gate pins; the extra bench catches them (``runs/mutants-4.rst``).
-The README lists what else stays open.
+Two mutants survive both benches (``runs/signoff-11.rst``), and four more
+survive the main bench because they change only macro and clock-gate pins,
+which the extra bench catches. The README lists what else stays open.
 
 Not checked at block level: metal density and the inside of the kit's SRAM
 macros, which the decks take as black boxes. The power and IR figures rest on

@@ -1074,6 +1074,14 @@ less cell area than release 1.2 in every changed unit at synthesis 5's
 settings. The top level grows by the 16 scan end registers of the port
 structure.
 
+Release 1.3 measured 40.42 mW at full load, 8.004 mW in the clock group, 13.54
+mW at quarter load and 3.19 mW idle (check-10), against release 1.2's 46.28,
+9.51, 15.37 and 3.29 mW. The stamp branch's tree fell from 2.20 to 0.84 mW and
+its registers' clock pins from 2.97 to almost nothing, while the port clock
+feeds added about 0.15 mW on the ungated tree, so the clock group ends 4 uW
+over its target. The block has 36,063 cells and 573,835 um2 of cells at
+synthesis 5's settings (synthesis 6).
+
 Test
 ----
 
