@@ -107,3 +107,6 @@ route-27,layout,6,38872,0.238,0.000,0.109,,0,4151536,1.2 RTL (e0bb373) with the 
 route-28,layout,6,36063,0.069,0.000,0.098,0,0,4151536,release 1.3 layout of make signoff at e483e8c: port registers 13-36 um from their pins; window 0.750 ns; port registers 1.811-1.881 ns late at slow (runs/signoff-11.rst)
 signoff-11,signoff,6,36063,0.069,0.000,0.098,0,0,4151536,make signoff on a clean checkout of e483e8c: SIGNOFF PASS 30 passed (lock not applicable outside the project tree); every own check passes; recorded (runs/signoff-11.rst)
 check-10,checks,6,36063,0.068,0.000,0.098,,,,own checks of signoff-11: floorplan 56.0%; BIST entry +6.04 ns; scan 725/726 on named ends; reset X; 40.42 mW full, idle 7.9%, quarter 33.5%, clock group 8.004 mW; flat timing; check-ports pass
+signoff-12,signoff,6,36063,0.069,0.000,0.098,0,0,4151536,signoff run --release on the layout of signoff-11 at f80990f: SIGNOFF PASS 32 passed with lock 3 of 3 and record 18 of 18 (runs/release-1.3.rst)
+handoff-6,handoff,6,36063,,,,,,,make handoff on route 28: every view built and checked; abstract pins equal to 1.2's; port arcs within 0.15 ns of route 27 for stream ready and scan ports, tms tdi rst_n trst_n and clk tree arcs over at slow (runs/release-1.3.rst)
+power-4,power,6,36063,,,,,,,make power and power-groups on route 28: full 40.42 mW, clock group 8.004 mW, quarter 33.5%, idle 3.19 mW 7.9%; stamp branch 2.20 to 0.84 mW (runs/release-1.3.rst)

@@ -22,7 +22,7 @@ threads: release 1.2 is synthesis 5 (commit c13e891), release 1.3 is commit
      - Release 1.2
      - Release 1.3
      - Change
-   * - Cells (standard cells)
+   * - Cells (standard cells; 38,916 and 36,078 with the 15 macros)
      - 38,901
      - 36,063
      - -2,838 (-7.3%)

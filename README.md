@@ -6,64 +6,122 @@ to 64 carriers, stores them in per-carrier FIFOs, and runs one carrier at a time
 bursts of 32 samples through a shared polyphase interpolator steered by a Gardner
 detector, a proportional-integral loop filter and a 24-bit NCO. Results leave at two
 samples per symbol with their carrier number and an on-time or midpoint label. The
-block is one flat level, `kottayam_str`, in IHP SG13G2 at 115 MHz (8.70 ns), with 38,901
+block is one flat level, `kottayam_str`, in IHP SG13G2 at 115 MHz (8.70 ns), with 36,063
 standard cells and 15 SRAM macros.
 
-![Layout](runs/route-23.png)
+![Layout](runs/route-28.png)
 
-The picture is the signed-off layout of release 1.2, route 23, which `make signoff` on a
-clean checkout of commit 49e2b06 reproduced exactly (`runs/signoff-9.rst`). Every figure
-below names the run that made it, and that run's record in `runs/` holds it.
+The picture is the signed-off layout of release 1.3, route 28, made by `make signoff` on a
+clean checkout of commit e483e8c (`runs/signoff-11.rst`). The port cells and the scan end
+registers line the west edge and the south-west corner. Every figure below names the run
+that made it, and that run's record in `runs/` holds it.
 
-## Status: release 1.2
+## Status: release 1.3
 
-The block is **signed off** at release 1.2. Releases are named by their commits, since a
+The block is **signed off** at release 1.3. Releases are named by their commits, since a
 tag does not travel with the repository:
 
 | Release | Layout and sign-off run | Release run | Declared in the README at |
 |---|---|---|---|
 | 1.0 | `make signoff` on a clean checkout of c46fb53 (signoff-5, route 16) | signoff-6 at 9761e8f, `SIGNOFF PASS`, 30 passed | 9761e8f |
 | 1.1 | `make signoff` on a clean checkout of 667b8b1 (signoff-7, route 20) | signoff-8 at 033929f, `SIGNOFF PASS`, 31 passed | 44ee842 (`runs/release-1.1.rst`) |
-| 1.2 | `make signoff` on a clean checkout of 49e2b06 (signoff-9, route 23) | signoff-10 at af37a9f, `SIGNOFF PASS`, 31 passed | the commit that adds this row (`runs/release-1.2.rst`) |
+| 1.2 | `make signoff` on a clean checkout of 49e2b06 (signoff-9, route 23) | signoff-10 at af37a9f, `SIGNOFF PASS`, 31 passed | 27d3000 (`runs/release-1.2.rst`) |
+| 1.3 | `make signoff` on a clean checkout of e483e8c (signoff-11, route 28) | signoff-12 at f80990f, `SIGNOFF PASS`, 32 passed | the commit that adds this row (`runs/release-1.3.rst`) |
 
-For 1.2 the whole sign-off run ended `SIGNOFF PASS kottayam_str: 30 passed`, and every
-check of the project's own passed on the same layout. The command's release run on that
-layout at commit af37a9f (signoff-10), which counts the main bench alone, runs the bench
-with its `contract12` run at RTL and on both netlists, and holds the figures to
-`runs/signoff.csv`, ended `SIGNOFF PASS kottayam_str: 31 passed`. Build the hand-off views with
+For 1.3 the whole sign-off run ended `SIGNOFF PASS kottayam_str: 30 passed`, and every
+check of the project's own passed on the same layout, the port structure check among
+them. The command's release run on that layout at commit f80990f (signoff-12), which
+counts the main bench alone, compares the project's `tb/` with the locked testbench and
+holds the figures to `runs/signoff.csv`, ended `SIGNOFF PASS kottayam_str: 32 passed`. Build the hand-off views with
 `make handoff` after `make signoff`, and read `doc/integration.rst` for their use.
 
-To build release 1.1 or 1.0 again, check out 667b8b1 or c46fb53 with `build/` linked to an
-empty folder and run `make signoff`, then `make handoff`. Those checkouts have the
-scheduler and the bench of their time (`runs/contract-1.rst`; 1.0's bench also has the
-reset sequence that fails from some random register fills, `runs/fills-1.rst`).
+To build release 1.2, 1.1 or 1.0 again, check out 49e2b06, 667b8b1 or c46fb53 with
+`build/` linked to an empty folder and run `make signoff`, then `make handoff`. Those
+checkouts have the scheduler, scripts and bench of their time (`runs/contract-1.rst`;
+1.0's bench also has the reset sequence that fails from some random register fills,
+`runs/fills-1.rst`).
 
-### What changed since 1.1, and why
+### What changed since 1.2, and why
 
-The function changed, so that the traffic contract holds for carriers whose halves fill
-together, as they do in MF-TDMA, and admits faster carriers. Pins, pin order, outline and
-macro places are those of 1.0 and 1.1, and sign-off holds them (`[frozen]`, 4 of 4).
+The function did not change: the testbench is release 1.2's, locked, and passes at RTL and
+on both netlists; the scheduler model is unchanged and still equals the RTL cycle by cycle
+(`make trace-check`); `make contract` passes; and the synthesis of the 1.3 RTL is proved
+equivalent to that of release 1.2's RTL from reset, with clock gates read as enables and
+`scan_out` left out (`make equivalence-release`, `runs/synth-6.rst`). Pins, pin order,
+outline and macro places are those of 1.0 to 1.2 (`[frozen]`, 4 of 4).
 
-- Each FIFO slot is free from the cycle after its sample is read. In 1.1 a burst held its
-  32 slots until its last read, so a carrier waiting behind other bursts had only its
-  other half, and its own burst counted against it as well. With 12 carriers at 1/18 and
-  16 at 1/72 that take every slot of the input, the 1.1 RTL drops samples inside its own
-  contract (`doc/design_review.rst`, row 40).
-- The scheduler serves the earliest deadline, taken from the measured fill time of each
-  half, instead of the carrier with the most unclaimed samples. A half slower than one
-  sample in 131 cycles, or whose fill time may have wrapped the tick count, has no
-  measured deadline, and a carrier with 48 unclaimed samples goes first (review rows 41
-  to 43). The next burst is picked six cycles before the running burst's last read.
-- The plan of the change was reviewed against traffic cases (review rows 40 to 46), and
-  the three faults that dropped samples were fixed in the plan and the RTL. A
-  register-level model of the scheduler, written to the interface's rules, equals the
-  RTL's picks and reads cycle by cycle (`make trace-check`, in CI).
-- It costs 7,782 cells and 1,409 flip-flops (`runs/synth-5.rst`), far beyond what the 350
-  spare cells could carry, so 1.2 is a new synthesis and layout on the frozen abstract.
-  The 1,152 stamp registers have a root clock gate of their own, which keeps the tree at
-  the depth of 1.1 (`runs/route-23.rst`).
+- **Port timing set by the design.** The port arcs of 1.2's timing models had moved by up
+  to 0.86 ns from 1.1's, because the port registers sat 400 to 1,000 um from their pins
+  behind chains of repair buffers that followed the placement. Now every stream, ready,
+  test and scan port has its register 13 to 36 um from its pin, behind one port buffer and
+  one hold delay cell that repair may not touch; each scan chain runs between registers of
+  its own at the scan pins (`scan_head_q`, `scan_tail_q`); the TAP's and the reset
+  synchronizers' registers sit at their pins; and the port registers take their clock
+  through fixed feeds cut from the built tree, since the tree alone moved them by up to
+  0.2 ns between netlists (`doc/specification.rst`, Port structure; `runs/route-26.rst`).
+  Release 1.2's RTL laid out with the same scripts (route 27) and release 1.3 give stream,
+  ready and scan arcs within 0.15 ns of each other at both corners.
+- **Power and area recovered.** Release 1.2's stamp registers and their branch took 5.2 mW
+  at full load, clocked on 89% of the cycles for values that change twice in 32 samples of
+  a carrier (`runs/power-3.rst`). Each carrier now has three clock gates (counters, start
+  tick, deadline and class) whose enables cover exactly the events that change them, and
+  the pick tree's group registers load only after a FIFO event or a claim. Full load falls
+  from 46.28 to 40.42 mW, below 1.1's 41.26 mW, and synthesis from 38,901 to 36,063
+  standard cells (38,916 to 36,078 with the macros, the count of synthesis 5).
+- The plan was reviewed before the scripts (review rows 47 to 52); its faults were fixed in
+  the plan: a hold delay on the outputs too, chain ends taken by name and checked, the TAP
+  and reset logic named on their port paths, and the idle cost of the scan ends paid back.
 
-### Traffic contract, release 1.1 against 1.2
+### Release 1.2 against 1.3
+
+Power at the typical corner with the same activity (`make power`, check-9 and check-10; by
+group from `make power-groups`, `runs/power-3.rst` and `runs/release-1.3.rst`), mW:
+
+| Load and group | 1.2 | 1.3 | Target |
+|---|---|---|---|
+| Full load, total | 46.28 | 40.42 | at most 44.0 |
+| Full load, clock group | 9.51 | 8.004 | at most 8.0 (**missed by 0.004**) |
+| Full load, stamp branch tree and registers' clock pins | 5.18 | 0.84 and 0.002 | |
+| Full load, FIFO branch tree | 2.31 | 1.28 | |
+| Full load, ungated `clk` tree with the port feeds | 1.81 | 1.95 | |
+| Quarter load | 15.37 (33.2%) | 13.54 (33.5%) | within 40% |
+| Idle | 3.29 (7.1%) | 3.19 (7.9%) | at most 3.29, within 15% |
+| Sign-off's full-load power | 53.42 | 44.22 | |
+| IR drop at full load, VDD and VSS | 0.710%, 0.659% | 0.545%, 0.592% | 1.6% |
+
+Cells and standard-cell area at synthesis 5's settings (`runs/synth-6.rst`):
+
+| Unit | 1.2 cells | 1.3 cells | 1.2 area (um2) | 1.3 area (um2) |
+|---|---|---|---|---|
+| Whole block | 38,901 | 36,063 | 594,575 | 573,835 |
+| `u_fifo_control` | 9,604 | 6,738 | 170,465 | 150,998 |
+| `u_scheduler` | 5,402 | 5,501 (**+99**) | 61,860 | 61,719 |
+| Scan end registers (top) | 0 | 16 | 0 | 784 |
+| Units with unchanged RTL | 23,895 | 23,808 | 362,250 | 360,334 |
+
+Among the units with unchanged RTL, the BIST engine (+21 cells), the loop filter (+10), the
+read mux (+10), the output stage and the burst control (+2 each) and the configuration
+decoder (+1) come out slightly larger, because flat synthesis maps them afresh; the others
+come out smaller. The scheduler's RTL gained one register and one clock gate, and its pick
+tree mapped into 99 more cells with 141 um2 less area.
+
+Clock and port figures, slow and fast corner with sign-off's derates:
+
+| Figure | Target | 1.2 (signoff-9) | 1.3 (signoff-11) |
+|---|---|---|---|
+| Mean arrival over every register, from which the budgets count | within 0.15 ns of 1.809 and 0.773 ns | 1.809, 0.773 ns | 1.971, 0.845 ns (**slow missed by 0.012 ns**) |
+| Mean late arrival at the 82 port registers, slow | | 1.860 ns | 1.849 ns |
+| Port registers from their mean, slow | 0.35 ns | 0.107 ns | 0.038 ns (0.246 ns from the mean over every register) |
+| Window over every `clk` sink, slow | 0.80 ns | 0.630 ns | 0.750 ns |
+| `clk` clock-tree arcs against 1.2, slow and fast | 0.15 ns | | +0.232 (**missed**) and +0.057 ns |
+| Port data arcs against 1.2, slow and fast | moved once | | up to 0.575 ns on the streams, 1.009 ns on `tms` |
+| Port data arcs against route 27 (1.2 RTL, same scripts), slow | 0.15 ns | | streams, ready, scan 0.145 ns; `tms`, `tdi`, `rst_n`, `trst_n` up to 0.218 ns (**missed**) |
+| Port data arcs against route 27, fast | 0.15 ns | | every port within 0.108 ns |
+| Port registers from their pins | 100 um | 400 to 1,000 um | 13 to 36 um |
+| Setup and hold WNS, every mode and corner | no less than 1.2's or the cause stated | +0.176, +0.112 ns | +0.069, +0.098 ns (causes in `runs/signoff-11.rst`) |
+| Spare cells | about 1% | 434 in 31 groups | 406 in 29 groups, 0.99% |
+
+### Traffic contract, release 1.1 against 1.2 and 1.3
 
 The contract is in `doc/interface.rst` (Traffic contract), with its worst-case fill
 arithmetic. The model runs are `make contract` at c438a09; the bench runs are RTL runs and
@@ -82,84 +140,92 @@ sign-off's gate-level runs of the shared contract run (`runs/contract-1.rst`).
 | Fastest single carrier among 63 slow | below 1/9 with the stall | 1/4.5 with the stall, 1/2.5 without (model) | `make contract --limits` |
 | A carrier alone | 8 in 9, 1/4 with the stall | the same | `make contract` |
 
-### Clock and port figures, release 1.1 against 1.2
-
-Slow and fast corner with sign-off's derates (`runs/handoff-4.rst`).
-
-| Figure | Target | 1.1 (signoff-7) | 1.2 (signoff-9) |
-|---|---|---|---|
-| Port registers from their mean (82) | 0.35 ns | 0.132 ns | 0.107 ns |
-| Window over every `clk` register and macro, slow | 0.80 ns | 0.566 ns | 0.630 ns (1.516 to 2.146 ns, check-9) |
-| Mean arrival at the port registers, slow and fast | within 0.15 ns of 1.1 | 1.777 and 0.766 ns | 1.809 and 0.773 ns |
-| `clk` clock tree arcs of the timing models, slow and fast | within 0.15 ns of 1.1 | | +0.131 and +0.058 ns |
-| Port data arcs of the timing models, slow and fast | within 0.15 ns of 1.1 | | **missed**: up to 0.861 and 0.606 ns (1.631 ns on `scan_out`) |
-| Spare cells | about 1% | 350 in 25 groups | 434 in 31 groups, 1.00% |
-| Clock group at the full load (`make power`) | | 7.63 mW | 9.51 mW |
-
 ### Targets
 
-From the release run signoff-10 at af37a9f on the layout of signoff-9, whose figures it
-holds to (`runs/release-1.2.rst`), and from the project's own checks of signoff-9 (check-9).
+From the release run signoff-12 at f80990f on the layout of signoff-11, whose figures it
+holds to (`runs/release-1.3.rst`), and from the project's own checks of signoff-11
+(check-10).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.70 ns (115 MHz) in func and mbist, 40 ns in shift | met | signoff-10 |
-| Setup slack, every mode at slow, typical and fast | 0 or more | +0.176 ns | signoff-10 |
-| Hold slack, every mode at slow, typical and fast | 0 or more | +0.112 ns | signoff-10 |
-| Port-register skew, func | 0.5 ns | 0.107 ns at slow | signoff-10 |
-| Port budgets, slew, capacitance, fanout | the specification's and Liberty's limits | met, clock slew 73 ps at typical | signoff-10 |
-| Standard cells | about 31,000 | 38,901 by sign-off's synthesis count, 37,546 buffers and ties aside; 38,916 by the project's count (`runs/synth-5.rst`) | signoff-10 |
-| Macros | 8 x 2P 512x32, 7 x 1P 64x64 | 15, 1,558,625 um2 | signoff-10 |
-| Die | 4,151,000 to 4,152,100 um2, 1.4 tall to 1 wide | 1,724.16 by 2,407.86 um, 4,151,536 um2 | signoff-10 |
-| Utilization | 52% at the start | 52.0% at freeze; 55.9% planned and 57.9% final for 1.2 on the fixed outline | signoff-10 |
-| Burst throughput | 32 samples in at most 36 cycles | 32 cycles per burst | signoff-10 (bench) |
-| Static IR drop per rail | 2% at 1.25 x full load (1.6% at full load) | 0.710% (8.52 mV) at 53.4 mW, 0.89% at 1.25 x | signoff-10 |
-| Idle power / full load | at most 15% | 7.1% (3.29 of 46.28 mW) | check-9 |
-| Quarter load power / full load | at most 40% | 33.2% (15.37 of 46.28 mW) | check-9 |
-| Scan | 8 chains within 2% | 723 or 724 registers, all shift intact | check-9 |
-| DRC and LVS | clean, no waiver | clean, LVS 11 of 11 | signoff-10 |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | signoff-10 |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 by the main bench (signoff-10); 29 of 30 and 20 of 20 with the extra bench (signoff-9) | signoff-10 |
+| Clock | 8.70 ns (115 MHz) in func and mbist, 40 ns in shift | met | signoff-12 |
+| Setup slack, every mode at slow, typical and fast | 0 or more | +0.069 ns | signoff-12 |
+| Hold slack, every mode at slow, typical and fast | 0 or more | +0.098 ns | signoff-12 |
+| Port-register skew, func | 0.5 ns | 0.246 ns at slow | signoff-12 |
+| Port budgets, slew, capacitance, fanout | the specification's and Liberty's limits | met, clock slew 106 ps at typical | signoff-12 |
+| Port registers at their pins | within 100 um, only the planned cells between | 13 to 36 um, the same cells as route 27 on every port | check-10 |
+| Standard cells | about 31,000 (the specification now plans 36,100) | 36,063 by sign-off's synthesis count, 35,082 buffers and ties aside | signoff-12 |
+| Macros | 8 x 2P 512x32, 7 x 1P 64x64 | 15, 1,558,625 um2 | signoff-12 |
+| Die | 4,151,000 to 4,152,100 um2, 1.4 tall to 1 wide | 1,724.16 by 2,407.86 um, 4,151,536 um2 | signoff-12 |
+| Utilization | 52% at the start, at most 60% | 52.0% at freeze; 55.3% planned and 58.0% final for 1.3 on the fixed outline | signoff-12 |
+| Burst throughput | 32 samples in at most 36 cycles | 32 cycles per burst | signoff-12 (bench) |
+| Static IR drop per rail | 2% at 1.25 x full load (1.6% at full load) | 0.592% (7.11 mV) at 44.2 mW, 0.74% at 1.25 x | signoff-12 |
+| Full-load power (`make power`) | at most 44.0 mW | 40.42 mW | check-10 |
+| Idle power / full load | at most 15%, idle at most 3.29 mW | 7.9% (3.19 of 40.42 mW) | check-10 |
+| Quarter load power / full load | at most 40% | 33.5% (13.54 of 40.42 mW) | check-10 |
+| Scan | 8 chains within 2% | 725 or 726 registers on named ends, all shift intact | check-10 |
+| DRC and LVS | clean, no waiver | clean, LVS 11 of 11 | signoff-12 |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | signoff-12 |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 by the main bench; 28 of 30 and 20 of 20 with the extra bench (signoff-11) | signoff-12 |
 
 Sign-off judges power and IR drop at the counted full load: the SRAM views weight access
 energy by the product of independent enable duties, so the configuration adds the access
-power that this leaves out, per macro type (`runs/power-2.rst`). The power ratios of the
+power that this leaves out, per macro type (`runs/power-2.rst`). The power figures of the
 project's own check (`make power`) count every SRAM access from the simulation. The IR
 drop at 1.25 times full load is scaled linearly from the figure at full load.
 
 What stays open or weak, each with its record:
 
-- The port data arcs of the 1.2 timing models differ from 1.1's by more than 0.15 ns (up to
-  0.86 ns on the inputs at the slow corner, 1.63 ns on the scan outputs), although the clock
-  arrival and the clock tree arcs stay within 0.15 ns. The port paths of 1.1 were long
-  chains of repair and hold buffers whose delay followed its placement; a trial that held
-  each port's buffer and register at 1.1's places did not close it (`runs/handoff-4.rst`).
-  A chip balanced for 1.1 keeps its clock balance but must time its paths to the block
-  again with the 1.2 models.
-- The block has 38,901 cells against the specification's "about 31,000", a quarter more,
-  all in the FIFO control and the scheduler (`runs/synth-5.rst`).
+- The clock group at full load is 8.004 mW against the target of 8.0 mW, 4 uW over. The
+  port clock feeds cost about 0.15 mW on the ungated tree; the third attempt traded 0.022
+  mW for the clock window, which the second had missed at 0.803 ns (`runs/release-1.3.rst`).
+- The core's tree is later than release 1.2's: the mean arrival over every register, from
+  which the port budgets count, is 1.971 ns at the slow corner against 1.809 ns (0.162 ns,
+  over the 0.15 ns target by 0.012 ns; fast 0.845 ns, within it), and the `clk` clock-tree
+  arcs of the timing models moved by +0.232 ns at the slow corner (+0.057 ns fast), over
+  0.15 ns. The per-carrier clock gates add a gated level below the FIFO and stamp branches.
+  A chip balanced for 1.2 must move its balance point by that much (`doc/integration.rst`).
+- Between route 27 (1.2's RTL) and 1.3, the arcs of `tms`, `tdi`, `rst_n` and `trst_n`
+  differ by 0.176 to 0.218 ns at the slow corner, over 0.15 ns (within it at the fast
+  corner), and so do the `clk` clock-tree arcs (+0.233 ns): the TAP's logic is mapped
+  afresh by flat synthesis and the `tck` tree has no fixed feed, and the reset gating is
+  buffered by repair. Keeping the TAP's hierarchy in synthesis and feeding `tck` as `clk`
+  is the fix not yet tried (`runs/route-26.rst`).
+- `out_ready`, `tms` and `tdi` reach their registers through the netlist's own logic after
+  the fixed cells, which synthesis maps and repair may size differently from one layout to
+  the next (one gate on `out_ready`'s path was resized); `make check-ports` compares only
+  the layout's own cells on those ports and lists the logic.
+- Setup and hold slack (+0.069 and +0.098 ns) are below release 1.2's (+0.176 and +0.112
+  ns): the worst setup path is a skew inside the processing branch's tree, and the worst
+  hold path a scan connection from an output port register on its early feed
+  (`runs/signoff-11.rst`).
+- Cells by unit: the scheduler has 99 more cells than in 1.2 (141 um2 less area), the top
+  level 16 more (the scan ends), and five units with unchanged RTL up to 21 more, as flat
+  synthesis maps them afresh (`runs/synth-6.rst`). The block is below 1.2 in cells and area.
+- The block has 36,063 cells against the specification's first "about 31,000"; the
+  specification now gives the planned and measured cells of each unit with the reasons.
+- Mutant 4 (a drop flag that clears on the carrier's next event) and mutant 7 (a register
+  never reset) survive both benches; 6, 11, 91 and 107 survive the main bench and the
+  extra bench catches them. The bench is held fixed in this release, so no test was added;
+  a run that drops a sample and reads the drop flags after the carrier runs on would catch
+  mutant 4 (`runs/signoff-11.rst`).
 - `make contract` stops the branch for the longest time that the skid buffer allows, and a
-  longer stop is not always the worse one, so its verdicts are strong evidence, not a bound;
-  the hardest case was swept at the RTL too (`runs/contract-1.rst`). No bound was derived for
-  the wait that urgent carriers without a measured deadline add. A pause of a carrier in
-  mid-half is outside the contract; only pauses of 3,000 cycles were run.
-- Mutants 5, 10, 14, 92 and 108 survive the main bench, whose figures alone count at a
-  release; each changes only macro and clock-gate pins, and the extra bench catches it.
-  Mutant 6 (a register never reset) survives both benches (`runs/signoff-9.rst`).
-- The RTL-to-netlist check proves all but 330 of 22,145 compare points. Those, in the
-  Gardner detector's products, rest on 20,000 random cycles (signoff-9).
+  longer stop is not always the worse one, so its verdicts are strong evidence, not a bound
+  (`runs/contract-1.rst`). No bound was derived for the wait that urgent carriers without
+  a measured deadline add. A pause of a carrier in mid-half is outside the contract; only
+  pauses of 3,000 cycles were run.
+- The RTL-to-netlist check proves all but 330 of 22,148 compare points. Those, in the
+  Gardner detector's products, rest on 20,000 random cycles (signoff-11).
 - `TAPS` = 8 builds, but it was not laid out, and its single run cannot decide the loop
-  delay (`runs/taps-1.rst`). On the 1.2 RTL `make taps-check` gave 33,899 cells and 14 of
-  14 runs at TAPS = 4, and 43,678 cells and 13 of 14 at TAPS = 8, the single run failing
-  for that reason (taps-2).
+  delay (`runs/taps-1.rst`, taps-2).
 - A spare flip-flop has its clock tied low, and most clock leaves are at the fanout limit
   of 8, so a fix that uses one needs a spare buffer as well. No fix with spares has been
   tried.
-- `make ci` passes, 9 steps of 9, on a clean clone with an empty `HOME`, but takes 24
-  minutes on this machine with nothing else running (at 5559754), against the aim of 20:
-  the proof that the placed netlist equals the RTL now takes about 15 minutes, where it
-  took 2 in release 1.1; the cause, likely the new per-carrier arithmetic, was not examined.
+- `make ci` passes, 9 steps of 9, on a clean clone with an empty `HOME` at 3b3e273, in 14
+  minutes on 7 cores while other runs shared the machine; the proof that the placed netlist
+  equals the RTL took about 5 minutes, where it took 15 in release 1.2.
 - Not checked at block level: metal density, and the inside of the kit's SRAM macros.
+  `make check-handoff-broken` was not run again in this release.
 
 ## Using the repository
 
@@ -211,6 +277,7 @@ Other targets:
 | `make check-ports` | The cells between every stream, ready, test and scan port and its registers in the final DEF, against `flow/port_masters.txt` and `flow/port_cells.txt`, and the port slacks of every mode at the slow and fast corners, into `build/checks/ports/ports.rst` (`runs/ports-1.rst`); `make check-ports-broken` must fail on damaged copies |
 | `make port-cells PORT_CELLS_SOURCE=TEXT` | Writes `flow/port_cells.txt` from a final DEF whose port structure passes |
 | `make check-ports-against REFERENCE_DEF=FILE` | The port cells and registers against another layout's |
+| `make equivalence-release RELEASE_COMMIT=COMMIT` | Proves this synthesis equivalent to the synthesis of another commit's RTL from reset, with clock gates read as enables and `scan_out` left out; release 1.3 against 1.2 (b2a98fe) passes, against 1.1 (667b8b1) it fails as it must (`runs/synth-6.rst`) |
 | `make taps-check` | Synthesis and every bench run at TAPS 4 and 8 (`TAPS_SIZES`), each size in `build/taps-N` |
 
 `build/` is a folder of results that every target can rebuild; make it a link to a
