@@ -221,9 +221,11 @@ What stays open or weak, each with its record:
 - A spare flip-flop has its clock tied low, and most clock leaves are at the fanout limit
   of 8, so a fix that uses one needs a spare buffer as well. No fix with spares has been
   tried.
-- `make ci` passes, 9 steps of 9, on a clean clone with an empty `HOME` at 3b3e273, in 14
-  minutes on 7 cores while other runs shared the machine; the proof that the placed netlist
-  equals the RTL took about 5 minutes, where it took 15 in release 1.2.
+- `make ci` passes, 9 steps of 9, on clean clones with an empty `HOME`: at 3b3e273 in 14
+  minutes on 7 cores while other runs shared the machine, and at 06c742f in 21 minutes on
+  15 cores, over the 20-minute aim. The proof that the placed netlist equals the RTL took
+  about 5 minutes in the first and 17 in the second, whose placement came from the final
+  scripts; the cause of the spread was not examined.
 - Not checked at block level: metal density, and the inside of the kit's SRAM macros.
   `make check-handoff-broken` was not run again in this release.
 
