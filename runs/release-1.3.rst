@@ -190,8 +190,8 @@ largest change of each group, slow and fast:
 
 The abstract's pins and size equal release 1.2's (``make check-abstract-pins``),
 and the hand-off checks pass: the models' port slacks match the flat layout's
-within 0.004 ns at every corner. ``make check-handoff-broken`` was not run
-again in this release.
+within 0.004 ns at every corner. ``make check-handoff-broken`` on these views
+saw each damaged copy fail as it must.
 
 Side by side
 ------------

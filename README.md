@@ -227,7 +227,7 @@ What stays open or weak, each with its record:
   about 5 minutes in the first and 17 in the second, whose placement came from the final
   scripts; the cause of the spread was not examined.
 - Not checked at block level: metal density, and the inside of the kit's SRAM macros.
-  `make check-handoff-broken` was not run again in this release.
+  `make check-handoff-broken` on release 1.3's views saw every damaged copy fail.
 
 ## Using the repository
 
