@@ -1,8 +1,13 @@
-# Synthesis of kottayam_str
+# Synthesis of a Kottayam-STR level
 
-lassign $argv out_dir taps threads sdc
-set rtl_files [lrange $argv 4 end]
-set top kottayam_str
+lassign $argv out_dir top parameters threads sdc
+set rtl_files [lrange $argv 5 end]
+set parameter_options {}
+if {$parameters ne "-"} {
+    foreach parameter [split $parameters ,] {
+        lappend parameter_options -parameter $parameter
+    }
+}
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 if {[info exists ::env(PLATFORM_DIR)]} {
     set platform $::env(PLATFORM_DIR)
@@ -11,7 +16,7 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 }
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 file mkdir $out_dir/reports
-puts "synthesis: $top with TAPS=$taps, $threads threads, [llength $rtl_files] files, into $out_dir"
+puts "synthesis: $top with parameters $parameters, $threads threads, [llength $rtl_files] files, into $out_dir"
 
 # Read slow corner libraries, cells first for the units
 # Cells come from the layout platform, which layout and sign-off read too. The macros come from the
@@ -40,7 +45,7 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_thread_count $threads
 
 # Read the design
-read_rtl -top $top -arrays bits -parameter TAPS=$taps {*}$rtl_files
+read_rtl -top $top -arrays bits {*}$parameter_options {*}$rtl_files
 
 # Name the asynchronous resets
 set_reset_inputs {rst_n trst_n}

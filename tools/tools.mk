@@ -14,9 +14,9 @@ MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 SLOW_LIBERTY := $(CELL_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
 
-# Synthesis: OUT_DIR TAPS SDC
+# Synthesis of TOP: OUT_DIR PARAMETERS SDC, with PARAMETERS as NAME=VALUE,... or - for none
 SYNTH_SCRIPT := tools/synth.tcl
-synth_command = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(3) $(RTL_FILES)
+synth_command = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(TOP) $(2) $(THREADS) $(3) $(RTL_FILES)
 
 # Timing of a netlist in one mode: NETLIST MODE REPORT_DIR SDC
 sta_command = NETLIST=$(1) TIMING_MODE=$(2) REPORT_DIR=$(3) SDC_FILE=$(4) \
@@ -43,8 +43,8 @@ export ROUTED_REPAIR_ARGS := -skip_cell_moves
 OPENROAD_RUN := openroad -no_init -no_splash -threads $(THREADS) -exit
 KLAYOUT_RUN := klayout -zz
 
-# Equivalence reference from the RTL, by default the checkout's: OUT TAPS [REMOVED_PORTS] [RTL_FILES]
-reference_command = $(SYNTH) ref --top kottayam_str $(addprefix --lib ,$(SLOW_LIBERTY)) -G TAPS=$(2) \
+# Equivalence reference of TOP from the RTL, by default the checkout's: OUT PARAMETERS [REMOVED_PORTS] [RTL_FILES]
+reference_command = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBERTY)) $(addprefix -G ,$(filter-out -,$(subst $(comma), ,$(2)))) \
 	$(addprefix --remove-port ,$(3)) -o $(1) --findings $(1).findings $(or $(4),$(RTL_FILES))
 
 # Equivalence job from its template: TEMPLATE JOB
