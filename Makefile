@@ -6,16 +6,30 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-TOP := kottayam_str
+# Level: the block at 6 taps, or kottayam_str_t8, whose top sets 8 taps on the block
+LEVEL ?= kottayam_str
+TOP := $(LEVEL)
+ifeq ($(LEVEL),kottayam_str)
 TAPS ?= 6
 BUILD := build
+export DESIGN_JSON := design.json
+SYNTH_PARAMETERS = TAPS=$(TAPS)
+FLOW_SETTINGS := flow/settings
+else
+TAPS := $(shell python3 scripts/design_files.py designs/$(LEVEL).json --taps)
+BUILD := build/$(LEVEL)
+export DESIGN_JSON := designs/$(LEVEL).json
+SYNTH_PARAMETERS := -
+FLOW_SETTINGS := flow/$(LEVEL).settings
+endif
 SYNTH_DIR ?= $(BUILD)/synth
-EQUIV_DIR := $(shell readlink -f $(BUILD))/equivalence
+EQUIV_DIR := $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/equivalence
 SIGNOFF_DIR := $(BUILD)/signoff
 CONFIG := signoff/$(TOP).toml
-SDC := constraints/$(TOP).sdc
+SDC := constraints/kottayam_str.sdc
 MODES := func shift mbist
-RTL_FILES ?= $(shell python3 scripts/design_files.py design.json)
+RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN_JSON))
+export BENCH_DEFINES := $(shell python3 scripts/design_files.py $(DESIGN_JSON) --defines)
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
@@ -30,13 +44,13 @@ all: gds
 synth: $(NETLIST) $(SYNTH_DIR)/cells.txt $(foreach mode,$(MODES),$(SYNTH_DIR)/timing/$(mode)/summary.txt)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files (design.json)"; exit 1; }
-	@python3 scripts/stamp.py $@ $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(SLOW_LIBERTY) TAPS=$(TAPS)
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files ($(DESIGN_JSON))"; exit 1; }
+	@python3 scripts/stamp.py $@ $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(SLOW_LIBERTY) TOP=$(TOP) TAPS=$(TAPS)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
-	@echo "synth: TAPS=$(TAPS), log in $(SYNTH_DIR)/synth.log"
+	@echo "synth: $(TOP), TAPS=$(TAPS), log in $(SYNTH_DIR)/synth.log"
 	rm -rf $(SYNTH_DIR)/stages
-	$(call synth_command,$(SYNTH_DIR),$(TAPS),$(SDC)) 2>&1 | tee $(SYNTH_DIR)/synth.log | grep -E '^(synthesis:|ERROR|Warning|Note: \[FLOW-04)'
+	$(call synth_command,$(SYNTH_DIR),$(SYNTH_PARAMETERS),$(SDC)) 2>&1 | tee $(SYNTH_DIR)/synth.log | grep -E '^(synthesis:|ERROR|Warning|Note: \[FLOW-04)'
 	@test -s $@
 
 $(SYNTH_DIR)/cells.txt: $(NETLIST)
@@ -169,7 +183,7 @@ ifneq ($(REFERENCE_COMMIT),)
 	mkdir -p $(REFERENCE_RTL_DIR)
 	git archive $(REFERENCE_HASH) $(RTL_FILES) | tar -x -C $(REFERENCE_RTL_DIR)
 endif
-	$(call reference_command,$(@D)/in/reference.v,$(TAPS),$(EQUIV_REMOVED_PORTS),$(if $(REFERENCE_COMMIT),$(addprefix $(REFERENCE_RTL_DIR)/,$(RTL_FILES))))
+	$(call reference_command,$(@D)/in/reference.v,$(SYNTH_PARAMETERS),$(EQUIV_REMOVED_PORTS),$(if $(REFERENCE_COMMIT),$(addprefix $(REFERENCE_RTL_DIR)/,$(RTL_FILES))))
 	$(if $(EQUIV_REMOVED_PORTS),python3 scripts/drop_output.py $(NETLIST) $(@D)/in/netlist.v $(addprefix --port ,$(EQUIV_REMOVED_PORTS)),cp $(NETLIST) $(@D)/in/netlist.v)
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
 	$(call equiv_job,$(EQUIV_SYNTH_JOB),$(@D)/job.yaml)
@@ -192,10 +206,10 @@ $(RELEASE_EQUIV_DIR)/passed: $(RELEASE_EQUIV_DIR)/inputs.sha
 	@test -n "$(RELEASE_HASH)" || { echo "equivalence: $(RELEASE_COMMIT) names no commit"; exit 1; }
 	rm -rf $(@D)/in $(@D)/rtl $(@D)/synth $@
 	mkdir -p $(@D)/in $(@D)/rtl
-	git archive $(RELEASE_HASH) design.json rtl | tar -x -C $(@D)/rtl
+	git archive $(RELEASE_HASH) $(DESIGN_JSON) rtl | tar -x -C $(@D)/rtl
 	@echo "equivalence: synthesizing the RTL of $(RELEASE_HASH)"
-	$(SYNTH) $(SYNTH_SCRIPT) $(@D)/synth $(TAPS) $(THREADS) $(SDC) \
-		$$(cd $(@D)/rtl && python3 $(CURDIR)/scripts/design_files.py design.json | tr ' ' '\n' | sed 's|^|$(@D)/rtl/|') \
+	$(SYNTH) $(SYNTH_SCRIPT) $(@D)/synth $(TOP) $(SYNTH_PARAMETERS) $(THREADS) $(SDC) \
+		$$(cd $(@D)/rtl && python3 $(CURDIR)/scripts/design_files.py $(DESIGN_JSON) | tr ' ' '\n' | sed 's|^|$(@D)/rtl/|') \
 		> $(@D)/synth.log 2>&1
 	python3 scripts/drop_output.py $(@D)/synth/$(TOP).v $(@D)/in/golden.v --port scan_out
 	python3 scripts/drop_output.py $(NETLIST) $(@D)/in/candidate.v --port scan_out
@@ -212,7 +226,7 @@ $(EQUIV_DIR)/layout/inputs.sha: FORCE | $(LAYOUT_DIR)/place.done
 $(EQUIV_DIR)/layout/passed: $(EQUIV_DIR)/layout/inputs.sha
 	rm -rf $(@D)/in $@
 	mkdir -p $(@D)/in
-	$(call reference_command,$(@D)/in/reference.v,$(TAPS))
+	$(call reference_command,$(@D)/in/reference.v,$(SYNTH_PARAMETERS))
 	cp $(PLACED_NETLIST) $(@D)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
 	$(call equiv_job,$(EQUIV_LAYOUT_JOB),$(@D)/job.yaml)

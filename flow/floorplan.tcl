@@ -54,12 +54,23 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set placed_cell_area [expr {$cell_area * (1.0 + $::env(LAYOUT_GROWTH) / 100.0) + $scan_growth}]
 set core_width $::env(CORE_WIDTH)
 set core_height $::env(CORE_HEIGHT)
+set outline "fixed"
+
+# Size the core by the outline rule where no outline is fixed
+if {$core_width eq "" || $core_height eq ""} {
+  set rule_area [expr {($placed_cell_area + $macro_area) / ($::env(OUTLINE_UTILIZATION) / 100.0)}]
+  set core_width [snap_up [expr {sqrt($rule_area / $::env(OUTLINE_ASPECT))}] $site_width]
+  set core_height [snap_up [expr {$rule_area / $core_width}] $row_height]
+  set core_width [format %.2f $core_width]
+  set core_height [format %.2f $core_height]
+  set outline "by the rule, $::env(OUTLINE_UTILIZATION)% at $::env(OUTLINE_ASPECT) tall to 1 wide"
+}
 if {abs([snap_down $core_width $site_width] - $core_width) > 1e-6 || abs([snap_down $core_height $row_height] - $core_height) > 1e-6} {
   error "the core of $core_width x $core_height um is not a whole number of sites and rows"
 }
 set planned_utilization [expr {100.0 * ($placed_cell_area + $macro_area) / ($core_width * $core_height)}]
 if {$planned_utilization > $::env(CORE_UTILIZATION_LIMIT)} {
-  error "the netlist fills [format %.1f $planned_utilization]% of the fixed core, more than $::env(CORE_UTILIZATION_LIMIT)%"
+  error "the netlist fills [format %.1f $planned_utilization]% of the core, more than $::env(CORE_UTILIZATION_LIMIT)%"
 }
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
@@ -202,10 +213,10 @@ puts $report "netlist cell area      [format %.0f $cell_area] um2"
 puts $report "scan registers         $scan_count, [format %.0f $scan_growth] um2 more as scan cells"
 puts $report "cell area with growth  [format %.0f $placed_cell_area] um2 ($::env(LAYOUT_GROWTH)% for buffers and tree)"
 puts $report "macro area             [format %.0f $macro_area] um2"
-puts $report "core                   [format %.2f $core_width] x [format %.2f $core_height] um, [format %.0f [expr {$core_width * $core_height}]] um2"
+puts $report "core                   [format %.2f $core_width] x [format %.2f $core_height] um, [format %.0f [expr {$core_width * $core_height}]] um2, $outline"
 puts $report "die                    [format %.2f $die_width] x [format %.2f $die_height] um"
 puts $report "die area               [format %.0f [expr {$die_width * $die_height}]] um2"
-puts $report "planned utilization    [format %.1f $planned_utilization]% of the fixed core"
+puts $report "planned utilization    [format %.1f $planned_utilization]% of the core"
 puts $report "netlist utilization    [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
 puts $report "corridor west of banks [format %.2f [expr {$west_x - $core_lx}]] um"
 puts $report "middle band            [format %.2f $band_ly] to [format %.2f $band_uy] um, small macro stack [format %.2f $stack_height] um"

@@ -1,6 +1,7 @@
 # Layout stages
 
-include flow/settings
+FLOW_SETTINGS ?= flow/settings
+include $(FLOW_SETTINGS)
 
 LAYOUT_DIR     ?= build/layout
 LAYOUT_NETLIST ?= build/synth/kottayam_str.v
@@ -14,7 +15,7 @@ export NETLIST     = $(LAYOUT_NETLIST)
 export SDC_FILE    = $(LAYOUT_SDC)
 export TIMING_MODE = layout
 
-LAYOUT_SETUP = flow/settings flow/setup.tcl $(LAYOUT_SDC)
+LAYOUT_SETUP = $(sort flow/settings $(FLOW_SETTINGS)) flow/setup.tcl $(LAYOUT_SDC)
 
 # Run one stage script on the previous stage's database: SCRIPT INPUT NAME [VARIABLES]
 layout_stage = mkdir -p $(REPORTS_DIR) $(LAYOUT_DIR)/logs && \

@@ -7,7 +7,7 @@ foreach lib $::env(CORNER_LIB_FILES) {
   read_liberty $lib
 }
 read_verilog $::env(SIM_NETLIST)
-link_design kottayam_str
+link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
 
 # Report what the file constrains, so that an empty or cut file shows

@@ -213,8 +213,13 @@ class Netlist:
         return bits
 
 
+# Start of the block's names where a level wraps the block (--prefix)
+PREFIX = ""
+
+
 def unit_of(name):
     """The unit of an instance from its hierarchical name, or None for a cell that the layout added."""
+    name = name[len(PREFIX):] if PREFIX and name.startswith(PREFIX) else name
     parts = name.split(".")
     if len(parts) < 2:
         # Scan end registers of the top level; synthesis names each tail after the port it drives
@@ -235,6 +240,7 @@ def unit_of(name):
 
 def register_of(unit, name):
     """The RTL register and group of a register cell in a detailed unit."""
+    name = name[len(PREFIX):] if PREFIX and name.startswith(PREFIX) else name
     local = name[len(unit) + 1:].split("$")[0]
     found = re.fullmatch(r"(\w+)(?:\[(\d+)\])?", local)
     if not found:
@@ -617,7 +623,10 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["clk", "tck"], help="clock ports")
     parser.add_argument("--map", type=pathlib.Path, help="write each instance's row here")
     parser.add_argument("--cells", type=pathlib.Path, help="write the cells and area by unit here")
+    parser.add_argument("--prefix", default="", help="start of the block's instance names, e.g. u_str.")
     args = parser.parse_args()
+    global PREFIX
+    PREFIX = args.prefix
 
     print(f"cell_units: reading {args.netlist}")
     cells = read_liberty(args.liberty)

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 
 # Find the busy flag and the macro enables
 # Synthesis names the flag after the engine's busy output, which it drives alone.
-set busy [get_pins -quiet -of_objects [get_cells -quiet u_mbist_controller.busy*] -filter "is_register_clock == 1"]
+set busy [get_pins -quiet -of_objects [get_cells -quiet $::env(BLOCK_PREFIX)u_mbist_controller.busy*] -filter "is_register_clock == 1"]
 set enables [get_pins -quiet *u_macro/?_MEN]
 if {[llength $busy] != 1 || [llength $enables] == 0} {
     puts "check_bist_entry: FAIL  found [llength $busy] busy flags and [llength $enables] macro enables"

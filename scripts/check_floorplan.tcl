@@ -328,11 +328,12 @@ foreach port [bus_bits scan_in*] {
   set index [string range $port [expr {[string first "\[" $port] + 1}] end-1]
   set first_name [string map {\\ {}} $first]
   set last_name [string map {\\ {}} $last]
-  if {![string match "scan_head_q\\\[$index\\\]*" $first_name]} {
+  if {![string match "$::env(BLOCK_PREFIX)scan_head_q\\\[$index\\\]*" $first_name]} {
     set chains_ok 0
     puts "check_floorplan: chain from $port begins on $first_name, not on scan_head_q\[$index\]"
   }
-  if {![string match "scan_out\\\[$index\\\]*" $last_name] && ![string match "scan_tail_q\\\[$index\\\]*" $last_name]} {
+  if {![string match "$::env(BLOCK_PREFIX)scan_out\\\[$index\\\]*" $last_name]
+      && ![string match "$::env(BLOCK_PREFIX)scan_tail_q\\\[$index\\\]*" $last_name]} {
     set chains_ok 0
     puts "check_floorplan: chain from $port ends on $last_name, not on its scan_out register"
   }

@@ -121,7 +121,7 @@ check-scan-broken: $(CHECK_NETLIST)
 check-x-broken: $(CHECK_NETLIST)
 	@mkdir -p $(FAULT_DIR)
 	python3 scripts/tie_netlist_pin.py $(CHECK_NETLIST) $(FAULT_DIR)/reset_cut.v \
-		--instance 'u_output_stage.out_valid_q*' --pin RESET_B --value "1'b1"
+		--instance '$(BLOCK_PREFIX)u_output_stage.out_valid_q*' --pin RESET_B --value "1'b1"
 	scripts/x_after_reset.sh $(FAULT_DIR)/reset_cut.v $(FAULT_DIR)/x_after_reset | tee $(FAULT_DIR)/x_after_reset.out; \
 	status=$$?; [ $$status -ne 0 ] && grep -q '^x_after_reset: out_valid unknown in [1-9]' $(FAULT_DIR)/x_after_reset.out
 	@echo "check-x-broken: the unknown out_valid was found"
@@ -144,7 +144,8 @@ PORTS_DIR := $(CHECK_DIR)/ports
 PORTS_DEF ?= $(LAYOUT_DIR)/final.def
 PORTS_DB ?= $(LAYOUT_DIR)/final.odb
 PORT_MASTERS := flow/port_masters.txt
-PORT_CELLS := flow/port_cells.txt
+# Cells between each pin and its registers in a layout of the level whose structure passed
+PORT_CELLS := $(if $(filter kottayam_str,$(LEVEL)),flow/port_cells.txt,flow/$(LEVEL).port_cells.txt)
 PORT_LIMIT ?= 100
 PORT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 PORT_SLACKS := $(foreach mode,$(MODES),$(foreach corner,$(PORT_CORNERS),$(PORTS_DIR)/slacks/$(mode)/flat.$(corner).txt))

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Print the RTL files of design.json, one a line, in their order."""
+"""Print the RTL files of a design description, one a line, in their order, or with --taps the
+taps per phase that its bench is built for, or with --defines the bench's defines as simulator options."""
 
 import json
 import pathlib
@@ -7,10 +8,22 @@ import sys
 
 
 def main():
-    design = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "design.json")
+    arguments = [word for word in sys.argv[1:] if word not in ("--taps", "--defines")]
+    design = pathlib.Path(arguments[0] if arguments else "design.json")
     if not design.is_file():
         sys.exit(f"design_files: {design} is missing")
-    files = json.loads(design.read_text())["files"]
+    described = json.loads(design.read_text())
+
+    # print the size, or the simulator's define options, from the bench's defines
+    defines = (described.get("bench") or {}).get("defines") or {}
+    if "--taps" in sys.argv[1:]:
+        print(defines.get("STR_TAPS", 6))
+        return
+    if "--defines" in sys.argv[1:]:
+        print(" ".join(f"+define+{name}={value}" for name, value in defines.items()))
+        return
+
+    files = described["files"]
     if not files:
         sys.exit(f"design_files: {design} lists no RTL files")
     for name in files:

@@ -47,7 +47,7 @@ foreach file [list $::env(NETLIST) $spef] {
 }
 puts "timing: $name, netlist $::env(NETLIST)"
 read_verilog $::env(NETLIST)
-link_design kottayam_str
+link_design $::env(DESIGN_NAME)
 puts "timing: $name, parasitics $spef"
 read_spef $spef
 

@@ -23,8 +23,9 @@ fail() {
 for model in $CELL_MODELS; do
     [ -s "$model" ] || fail "cell model $model is missing"
 done
-bench_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))') \
-    || fail "no bench files in design.json"
+design=${DESIGN_JSON:-design.json}
+bench_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
+    || fail "no bench files in $design"
 mkdir -p "$out_dir" || fail "cannot make $out_dir"
 
 # List the sources
@@ -49,7 +50,7 @@ for load in "${loads[@]}"; do
     # Run the whole test to find its window and see it pass on this netlist
     log=$out_dir/$load.full.log
     echo "power_activity: $load, whole run"
-    $CHECK_SIMULATOR -f "$files" --top kottayam_str_tb "+test=$load" > "$log" 2>&1
+    $CHECK_SIMULATOR ${BENCH_DEFINES:-} -f "$files" --top kottayam_str_tb "+test=$load" > "$log" 2>&1
     status=$?
     [ $status -eq 0 ] || fail "$load run ended with status $status ($log)"
     [ "$(tail -n 1 "$log")" = "BENCH PASS" ] || fail "$load run did not end with BENCH PASS ($log)"
@@ -68,7 +69,7 @@ for load in "${loads[@]}"; do
     activity=${CHECK_ACTIVITY//\{file\}/$saif}
     activity=${activity//\{scope\}/$scope}
     activity=${activity//\{from_ps\}/${from_ns}000}
-    $CHECK_SIMULATOR -f "$files" scripts/power_window.sv --top kottayam_str_tb --top power_window \
+    $CHECK_SIMULATOR ${BENCH_DEFINES:-} -f "$files" scripts/power_window.sv --top kottayam_str_tb --top power_window \
         "+test=$load" "+window_from_ns=$from_ns" "+window_to_ns=$to_ns" $activity > "$log" 2>&1
     status=$?
     [ $status -eq 0 ] || fail "$load window run ended with status $status ($log)"

@@ -23,7 +23,7 @@ foreach macro $macros {
 
 # Read the netlist and constraints
 read_verilog $netlist
-link_design kottayam_str
+link_design $::env(DESIGN_NAME)
 puts "timing: reading constraints"
 read_sdc $sdc
 

@@ -37,7 +37,7 @@ echo "scan_shift: netlist $netlist, chain lengths ${lengths[*]//+length/}"
 # Shift the pattern through the netlist
 printf '%s\n' $CELL_MODELS "$netlist" scripts/scan_shift_tb.sv > "$out_dir/files.f"
 log=$out_dir/scan_shift.log
-$CHECK_SIMULATOR -f "$out_dir/files.f" --top scan_shift_tb "${lengths[@]}" > "$log" 2>&1
+$CHECK_SIMULATOR ${BENCH_DEFINES:-} -f "$out_dir/files.f" --top scan_shift_tb "${lengths[@]}" > "$log" 2>&1
 status=$?
 grep '^scan_shift: ' "$log"
 [ $status -eq 0 ] || fail "the simulation ended with status $status ($log)"

@@ -20,7 +20,11 @@ module scan_shift_tb;
   logic [11:0] out_q;
   logic        tdo;
 
+`ifdef STR_T8
+  kottayam_str_t8 dut (
+`else
   kottayam_str dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (1'b0),

@@ -25,7 +25,7 @@ echo "x_after_reset: netlist $netlist, $cycles cycles after the release"
 # Simulate from unknown state in four values
 printf '%s\n' $CELL_MODELS "$netlist" scripts/x_after_reset_tb.sv > "$out_dir/files.f"
 log=$out_dir/x_after_reset.log
-$CHECK_SIMULATOR -f "$out_dir/files.f" --top x_after_reset_tb "+cycles=$cycles" > "$log" 2>&1
+$CHECK_SIMULATOR ${BENCH_DEFINES:-} -f "$out_dir/files.f" --top x_after_reset_tb "+cycles=$cycles" > "$log" 2>&1
 status=$?
 grep '^x_after_reset: ' "$log"
 [ $status -eq 0 ] || fail "the simulation ended with status $status ($log)"

@@ -18,7 +18,11 @@ module x_after_reset_tb;
   logic        tdo;
   logic [7:0]  scan_out;
 
+`ifdef STR_T8
+  kottayam_str_t8 dut (
+`else
   kottayam_str dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (1'b0),
