@@ -113,7 +113,7 @@ if {$form eq "flat"} {
     puts $file "  $direction $range$base;"
     lappend connections ".$base\($base\)"
   }
-  puts $file "  kottayam_str u_block ([join $connections {, }]);"
+  puts $file "  $::env(DESIGN_NAME) u_block ([join $connections {, }]);"
   puts $file "endmodule"
   close $file
   puts "port_slacks: $name, wrote $::env(WRAPPER_FILE)"

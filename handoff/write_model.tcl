@@ -17,5 +17,5 @@ set sta_gated_clock_checks_enabled 1
 read_sdc $::env(SDC_FILE)
 read_spef $::env(SPEF_FILE)
 
-write_timing_model -library_name kottayam_str_$::env(CORNER_NAME) -cell_name kottayam_str $::env(MODEL_FILE)
+write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER_NAME) -cell_name $::env(DESIGN_NAME) $::env(MODEL_FILE)
 puts "model: $corner, wrote $::env(MODEL_FILE)"

@@ -7,8 +7,10 @@ set start_utilization 52.0
 set utilization_limit $::env(CORE_UTILIZATION_LIMIT)
 set target_aspect 1.4
 set aspect_tolerance 0.01
-set target_core {1708.80 2392.74}
-set die_area_range {4151000 4152100}
+# Outlines fixed at each level's RTL freeze: core width and height, and the die area's window
+set fixed_outlines {
+  kottayam_str {1708.80 2392.74 4151000 4152100}
+}
 set least_channel 80.0
 set target_chains 8
 set chain_balance_pct 2.0
@@ -34,8 +36,15 @@ proc um {value} {
 
 # Check the flow settings
 puts "check_floorplan: settings"
-result [expr {$::env(CORE_WIDTH) == [lindex $target_core 0] && $::env(CORE_HEIGHT) == [lindex $target_core 1]}] \
-  "core setting $::env(CORE_WIDTH) x $::env(CORE_HEIGHT) um, fixed at [lindex $target_core 0] x [lindex $target_core 1]"
+if {[dict exists $fixed_outlines $::env(DESIGN_NAME)]} {
+  lassign [dict get $fixed_outlines $::env(DESIGN_NAME)] core_width core_height die_area_min die_area_max
+  result [expr {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""
+                && $::env(CORE_WIDTH) == $core_width && $::env(CORE_HEIGHT) == $core_height}] \
+    "core setting $::env(CORE_WIDTH) x $::env(CORE_HEIGHT) um, fixed at $core_width x $core_height"
+} else {
+  result [expr {$::env(CORE_WIDTH) eq "" && $::env(CORE_HEIGHT) eq ""}] \
+    "no core setting for $::env(DESIGN_NAME), whose outline is not fixed yet"
+}
 result [expr {$::env(MACRO_CHANNEL) >= $least_channel}] "MACRO_CHANNEL is $::env(MACRO_CHANNEL) um, at least $least_channel"
 result [expr {$::env(STACK_CHANNEL) >= $least_channel}] "STACK_CHANNEL is $::env(STACK_CHANNEL) um, at least $least_channel"
 result [expr {$::env(SCAN_CHAINS) == $target_chains}] "SCAN_CHAINS is $::env(SCAN_CHAINS), target $target_chains"
@@ -72,11 +81,23 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 # The outline was sized for 52% at RTL freeze and is fixed since, so a later netlist may fill
 # it further, up to the floorplan's limit.
 result [expr {$utilization <= $utilization_limit}] \
-  "utilization of the fixed core [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2), at most $utilization_limit, sized for $start_utilization at freeze"
+  "utilization of the core [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2), at most $utilization_limit, sized for $start_utilization at freeze"
 set die [$block getDieArea]
 set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
-result [expr {$die_area >= [lindex $die_area_range 0] && $die_area <= [lindex $die_area_range 1]}] \
-  "die [format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um, [format %.0f $die_area] um2, fixed within [lindex $die_area_range 0] to [lindex $die_area_range 1]"
+if {[info exists die_area_min]} {
+  result [expr {$die_area >= $die_area_min && $die_area <= $die_area_max}] \
+    "die [format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um, [format %.0f $die_area] um2, fixed within $die_area_min to $die_area_max"
+} else {
+  # Check that the floorplan sized the unfixed core by the rule
+  set planned ""
+  set report [open $::env(REPORTS_DIR)/floorplan.rpt]
+  foreach line [split [read $report] "\n"] {
+    regexp {^planned utilization +([0-9.]+)%} $line -> planned
+  }
+  close $report
+  result [expr {$planned ne "" && abs($planned - $start_utilization) <= 0.2}] \
+    "die [format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um, [format %.0f $die_area] um2, sized by the rule to ${planned}% planned, target $start_utilization"
+}
 set aspect [expr {double([$core dy]) / [$core dx]}]
 result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] "core [format %.1f [um [$core dx]]] x [format %.1f [um [$core dy]]] um, height over width [format %.3f $aspect]"
 result [expr {$unplaced == 0}] "$placed instances placed, $unplaced unplaced"
