@@ -36,7 +36,7 @@ PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
 .PHONY: all synth floorplan place cts grt route repair gds eco equivalence equivalence-layout equivalence-release signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
-	signoff-early-synth check-floorplan check-bist-entry ci ci-function bench-fills bench-fills-broken bench-run signoff clean FORCE
+	signoff-early-synth check-floorplan check-bist-entry ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
 
 all: gds
 
@@ -247,6 +247,10 @@ ci:
 SIGNOFF_JOBS ?= $(shell nproc)
 ci-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
+
+# The cheap function checks of a level: its lock, description and testbench
+ci-bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
 # Every bench run from random register fills. The bench of release 1.0, whose resets started low at
 # time zero, fails on fills 3, 4 and 5 in each of the three ways that runs/fills-1.rst describes.

@@ -30,6 +30,8 @@ run_step "layout through global placement" make place
 run_step "floorplan and scan targets" make check-floorplan
 run_step "equivalence of the placed netlist" make equivalence-layout
 run_step "constraints on the placed design" make signoff-early
+run_step "derivative at 8 taps: synthesis" make synth LEVEL=kottayam_str_t8
+run_step "derivative at 8 taps: lock, design and testbench" make ci-bench LEVEL=kottayam_str_t8
 
 echo "ci: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"
