@@ -115,12 +115,13 @@ reason = "test_mode bypasses the reset synchronizers so the tester controls ever
 # Judge power and drop over the full-load window of the workload run. The macro views weigh each
 # access condition by the product of independent enable duties and miss most SRAM access energy,
 # so each macro gets the missing part, derived by scripts/macro_access_energy.py in make power
-# (runs/power-2.rst).
+# (runs/power-2.rst). The values are this level's own (make power LEVEL=kottayam_str_t8, run
+# t8-power-1), since the sixth context macro lowers the mean over the 64x64 macros.
 [power]
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.879
-macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.503
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.471
 
 # The pick keys' clock gate must open after every FIFO event, which the scheduler's keys_held
 # assertion sees in the bench.
