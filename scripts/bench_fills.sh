@@ -25,13 +25,17 @@ models="$kit/RM_IHPSG13_2P_512x32_c2_bm_bist.v $kit/RM_IHPSG13_1P_64x64_c2_bm_bi
 for model in $models; do
     [ -s "$model" ] || fail "model $model is missing"
 done
-rtl=$(python3 scripts/design_files.py design.json) || fail "no RTL files"
-packages=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["bench"]["files"] if not f.endswith("_tb.sv")))') \
-    || fail "no bench files in design.json"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-    || fail "no clock period in design.json"
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-[ ${#runs[@]} -gt 0 ] || fail "no bench runs in design.json"
+design=${DESIGN_JSON:-design.json}
+[ -s "$design" ] || fail "design description $design is missing"
+rtl=$(python3 scripts/design_files.py "$design") || fail "no RTL files in $design"
+packages=$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["bench"]["files"] if not f.endswith("_tb.sv")))' "$design") \
+    || fail "no bench files in $design"
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") \
+    || fail "no clock period in $design"
+defines=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1]))["bench"].get("defines") or {}; print(" ".join(f"-D{k}={v}" for k, v in d.items()))' "$design") \
+    || fail "cannot read the bench's defines in $design"
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+[ ${#runs[@]} -gt 0 ] || fail "no bench runs in $design"
 rm -rf "$out_dir"
 mkdir -p "$out_dir/logs" || fail "cannot make $out_dir"
 
@@ -40,7 +44,7 @@ mkdir -p "$out_dir/logs" || fail "cannot make $out_dir"
 echo "bench_fills: building $bench_file in $out_dir"
 # shellcheck disable=SC2086
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    -DFUNCTIONAL --x-initial unique --x-assign unique --top-module kottayam_str_tb -Mdir "$out_dir/obj" -o bench \
+    -DFUNCTIONAL $defines --x-initial unique --x-assign unique --top-module kottayam_str_tb -Mdir "$out_dir/obj" -o bench \
     $models $rtl $packages "$bench_file" > "$out_dir/build.log" 2>&1 \
     || fail "build failed, see $out_dir/build.log"
 [ -x "$out_dir/obj/bench" ] || fail "no bench binary in $out_dir/obj"

@@ -24,13 +24,30 @@ faulty_models="tb/faulty/RM_IHPSG13_2P_512x32_c2_bm_bist.sv tb/faulty/RM_IHPSG13
 for model in $good_models $faulty_models; do
     [ -s "$model" ] || fail "SRAM model $model is missing"
 done
-rtl=$(python3 scripts/design_files.py design.json) || fail "no RTL files"
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
-    || fail "no bench files in design.json"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-    || fail "no clock period in design.json"
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-[ ${#runs[@]} -gt 0 ] || fail "no bench runs in design.json"
+design=${DESIGN_JSON:-design.json}
+[ -s "$design" ] || fail "design description $design is missing"
+rtl=$(python3 scripts/design_files.py "$design") || fail "no RTL files in $design"
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
+    || fail "no bench files in $design"
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") \
+    || fail "no clock period in $design"
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+[ ${#runs[@]} -gt 0 ] || fail "no bench runs in $design"
+
+# A description whose bench defines its size has that size built in, and its
+# defines replace the bench's override of TAPS.
+defines=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1]))["bench"].get("defines") or {}; print(" ".join(f"+define+{k}={v}" for k, v in d.items()))' "$design") \
+    || fail "cannot read the bench's defines in $design"
+size_top="--top bench_taps"
+size_file=scripts/bench_taps.sv
+if [ -n "$defines" ]; then
+    built=$(python3 scripts/design_files.py "$design" --taps) || fail "no size in $design"
+    [ "$built" = "$taps" ] || fail "$design is built for TAPS=$built"
+    size_top=""
+    size_file=""
+else
+    defines="+define+STR_TAPS=$taps"
+fi
 rm -rf "$out_dir"
 mkdir -p "$out_dir/logs" || fail "cannot make $out_dir"
 echo "taps_bench: TAPS=$taps, ${#runs[@]} runs and 2 fault runs in $out_dir"
@@ -51,7 +68,7 @@ fi
 for set in good faulty; do
     models=${set}_models
     {
-        printf '%s\n' ${!models} tb/cells/sg13g2_slgcp_1.v $rtl $bench scripts/bench_taps.sv | sed "s|^\([^/]\)|$root/\1|"
+        printf '%s\n' ${!models} tb/cells/sg13g2_slgcp_1.v $rtl $bench $size_file | sed "s|^\([^/]\)|$root/\1|"
     } > "$out_dir/$set.f"
 done
 
@@ -64,7 +81,8 @@ run_bench() {
     local log=$out_dir/logs/$name.log
     local start end status verdict
     start=$(date +%s.%N)
-    (cd "$out_dir" && $BENCH_SIMULATOR "+define+STR_TAPS=$taps" -f "$list" --top kottayam_str_tb --top bench_taps \
+    # shellcheck disable=SC2086
+    (cd "$out_dir" && $BENCH_SIMULATOR $defines -f "$list" --top kottayam_str_tb $size_top \
         "$@" "+period_ns=$period") > "$log" 2>&1
     status=$?
     end=$(date +%s.%N)

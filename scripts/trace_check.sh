@@ -23,20 +23,24 @@ models="$kit/RM_IHPSG13_2P_512x32_c2_bm_bist.v $kit/RM_IHPSG13_1P_64x64_c2_bm_bi
 for model in $models; do
     [ -s "$model" ] || fail "model $model is missing"
 done
-rtl=$(python3 scripts/design_files.py design.json) || fail "no RTL files"
-packages=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["bench"]["files"]))') \
-    || fail "no bench files in design.json"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-    || fail "no clock period in design.json"
+design=${DESIGN_JSON:-design.json}
+[ -s "$design" ] || fail "design description $design is missing"
+rtl=$(python3 scripts/design_files.py "$design") || fail "no RTL files in $design"
+packages=$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
+    || fail "no bench files in $design"
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") \
+    || fail "no clock period in $design"
+defines=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1]))["bench"].get("defines") or {}; print(" ".join(f"-D{k}={v}" for k, v in d.items()))' "$design") \
+    || fail "cannot read the bench's defines in $design"
 mkdir -p "$out_dir" || fail "cannot make $out_dir"
 
 # Build the bench with its trace top, once for its inputs
-stamp=$(cat $models $rtl $packages tb/kottayam_str_trace_tb.sv | sha256sum | cut -d' ' -f1)
+stamp=$( (cat $models $rtl $packages tb/kottayam_str_trace_tb.sv; echo "$defines") | sha256sum | cut -d' ' -f1)
 if [ "$(cat "$out_dir/bench.sha" 2>/dev/null)" != "$stamp" ] || [ ! -x "$out_dir/obj/bench" ]; then
     echo "trace_check: building the bench with its trace in $out_dir"
     rm -rf "$out_dir/obj"
     # shellcheck disable=SC2086
-    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL $defines \
         --top-module kottayam_str_trace_tb -Mdir "$out_dir/obj" -o bench \
         $models $rtl $packages tb/kottayam_str_trace_tb.sv > "$out_dir/build.log" 2>&1 \
         || fail "build failed, see $out_dir/build.log"

@@ -498,8 +498,9 @@ module kottayam_str_macro_tb;
           single_port++;
       end
     end
-    if (banks != 8 || single_port < 7)
-      $error("macro check: %0d banks and %0d single-port macros found, expected 8 and at least 7", banks, single_port);
+    if (banks != 8 || single_port != str_model_pkg::BIST_MACROS - 8)
+      $error("macro check: %0d banks and %0d single-port macros found, expected 8 and %0d", banks, single_port,
+             str_model_pkg::BIST_MACROS - 8);
     if (total > 0)
       for (int s = 0; s < SLOTS; s++)
         if (present[s] && marches[s] == 0)

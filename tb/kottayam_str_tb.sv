@@ -38,7 +38,12 @@ module kottayam_str_tb;
   logic [7:0]  scan_in = 0;
   logic [7:0]  scan_out;
 
+  // The derivative at eight taps wraps the block under its own name.
+`ifdef STR_T8
+  kottayam_str_t8 dut (
+`else
   kottayam_str dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (in_valid),
@@ -87,7 +92,9 @@ module kottayam_str_tb;
   // test data
   logic [23:0] signals[PROFILE_COUNT * SIGNAL_LENGTH];
   logic [23:0] profiles[PROFILE_COUNT * 3];
-  logic [15:0] coefficient_rom[ROWS * TAPS];
+  // Bit 16 of an entry stays set where the file has no value.
+  localparam int MOST_TAPS = 8;
+  logic [16:0] coefficient_rom[ROWS * MOST_TAPS];
 
   // Loops over carriers take their bound from a variable, so that the
   // simulator does not unroll them at every call site.
@@ -641,7 +648,7 @@ module kottayam_str_tb;
   endfunction
 
   function automatic string status_image(logic [STATUS_BITS-1:0] status);
-    return $sformatf("valid %b done %b fail %015b config_error %b drop %016h",
+    return $sformatf("valid %b done %b fail %b config_error %b drop %016h",
                      status[0], status[1], status[MACROS+1:2], status[ERROR_BIT], status[STATUS_BITS-1:ERROR_BIT+1]);
   endfunction
 
@@ -1089,9 +1096,9 @@ module kottayam_str_tb;
       fail("STATUS valid bit not set");
     if (status[MACROS+1:2] != expect_fail) begin
       if (expect_fail != 0 && status[MACROS+1:2] == 0)
-        fail($sformatf("fault not flagged: bist_fail %015b, expected %015b", status[MACROS+1:2], expect_fail));
+        fail($sformatf("fault not flagged: bist_fail %b, expected %b", status[MACROS+1:2], expect_fail));
       else
-        fail($sformatf("bist_fail %015b, expected %015b", status[MACROS+1:2], expect_fail));
+        fail($sformatf("bist_fail %b, expected %b", status[MACROS+1:2], expect_fail));
     end
     if (status[ERROR_BIT] || status[STATUS_BITS-1:ERROR_BIT+1] != 0)
       fail($sformatf("flags of the functional logic set during BIST: %s", status_image(status)));
@@ -1211,6 +1218,7 @@ module kottayam_str_tb;
     bit done;
     if (!$value$plusargs("bist_expect=%h", expect_fail))
       expect_fail = '0;
+    $display("bist: %0d macros, STATUS of %0d bits", MACROS, STATUS_BITS);
 
     start_block();
     if (expect_fail == 0)
@@ -1220,7 +1228,7 @@ module kottayam_str_tb;
     run_bist(expect_fail, expect_fail == 0, done);
     if (expect_fail != 0) begin
       if (errors == 0)
-        $display("bist: fault flagged on exactly the expected macros %015b", expect_fail);
+        $display("bist: fault flagged on exactly the expected macros %b", expect_fail);
       finish_bench();
     end
     end_bist();
@@ -1550,8 +1558,73 @@ module kottayam_str_tb;
     finish_test();
   endtask
 
-  // Overflow of one carrier under a long stall
+  // Drive samples of a carrier whose FIFO is full. The model never sees them,
+  // so its later samples stay in step, and only the drop flag is set.
+  task automatic drop_samples(int carrier, int count);
+    driver_manual = 1;
+    repeat (count) begin
+      @(negedge clk);
+      put_pins(1, 0, carrier, stim.next_sample(carrier));
+    end
+    @(negedge clk);
+    put_pins(0, 0, 0, 0);
+    driver_manual = 0;
+    board.drop[carrier] = 1;
+    board.samples_dropped += count;
+  endtask
+
+  // Each carrier drops samples past a full FIFO, runs on for another burst and
+  // keeps its drop flag up to its own settings write. The holder's burst at
+  // the minimum step fills the skid buffer within a few reads with out_ready
+  // low, so no sample of the others is read while their FIFOs fill and
+  // exactly the samples after each one's 64th are dropped.
+  task automatic drops_run_on(int holder, int carriers[$]);
+    real interval;
+    int base;
+
+    $display("overflow: %0d carriers run on after a drop while carrier %0d holds the branch", carriers.size(),
+             holder);
+    stim.queue_settings(holder, STEP_MIN, 9, 15);
+    wait_queue();
+    ready_mode = READY_LOW;
+    stim.start(holder, 1.0, cycle + 2, BURST);
+    wait_streams(200);
+    wait_cycles(50);
+
+    // fill every FIFO, then drop one sample more of each
+    interval = real'(carriers.size()) * 9.0 / 8.0 + 1.0;
+    base = cycle + 2;
+    foreach (carriers[k])
+      stim.start(carriers[k], interval, base + k, FIFO_DEPTH);
+    wait_streams($rtoi(interval * FIFO_DEPTH) + 500);
+    foreach (carriers[k])
+      drop_samples(carriers[k], 1);
+    check_status("after a sample past each full FIFO");
+
+    // run on for one more burst each
+    ready_mode = READY_HIGH;
+    drain(100 * carriers.size() + 2000);
+    base = cycle + 2;
+    foreach (carriers[k])
+      stim.start(carriers[k], interval, base + k, BURST);
+    wait_streams($rtoi(interval * BURST) + 500);
+    drain(50 * carriers.size() + 2000);
+    check_status("after every carrier ran on");
+
+    // clear the flags by settings writes, every other carrier first
+    for (int part = 0; part < 2; part++) begin
+      foreach (carriers[k])
+        if (k % 2 == part)
+          stim.queue_profile(carriers[k], carriers[k] % PROFILE_COUNT);
+      wait_queue();
+      check_status(part == 0 ? "after settings writes to every other carrier" : "after settings writes to the rest");
+    end
+  endtask
+
+  // Overflow of one carrier under a long stall, and the drop flag of every carrier
   task automatic test_overflow();
+    int others[$];
+
     start_block();
     write_coefficients();
 
@@ -1613,6 +1686,16 @@ module kottayam_str_tb;
     for (int c = 10; c < 18; c++)
       stim.start(c, 40.0, cycle + 3 + c, 64);
     wait_streams(5000);
+    drain(4000);
+
+    // drop flags of every carrier, from a clean start
+    core_reset(4);
+    configure_carriers(0, CARRIERS - 1);
+    for (int c = 0; c < carrier_count; c++)
+      if (c != 30)
+        others.push_back(c);
+    drops_run_on(30, others);
+    drops_run_on(31, '{30});
     finish_test();
   endtask
 
@@ -1632,6 +1715,7 @@ module kottayam_str_tb;
   // coefficient rewrites
   task automatic test_config();
     int step_variant[4];
+    int taps[TAPS];
     int start;
     int kind;
     int variant;
@@ -1752,6 +1836,29 @@ module kottayam_str_tb;
       wait_cycles(30);
     end
     wait_streams(5000);
+    drain(4000);
+
+    // New rows in pairs, back to back, while carrier 5 at the minimum step
+    // reads a row in nearly every cycle of its bursts. A row that completes
+    // early in a burst is let in by the hold, before the next row completes.
+    $display("config: new coefficient rows in pairs under bursts at the minimum step");
+    stim.queue_settings(5, STEP_MIN, 9, 15);
+    wait_queue();
+    stim.start(5, 9.0 / 8.0, next_frame(cycle + 2, 9), -1);
+    wait_cycles(150);
+    for (int pair = 0; pair < ROWS / 2; pair++) begin
+      for (int row = 2 * pair; row < 2 * pair + 2; row++) begin
+        for (int t = 0; t < TAPS; t++)
+          taps[t] = stim.rom_tap(row, t);
+        taps[TAPS / 2 - 1] += 100 + row;
+        taps[TAPS / 2] -= 100 + row;
+        stim.queue_row(row, taps);
+      end
+      wait_queue();
+      wait_cycles(20 + 7 * (pair % 5));
+    end
+    wait_cycles(600);
+    stim.stop_all();
     finish_test();
   endtask
 
@@ -1821,6 +1928,11 @@ module kottayam_str_tb;
     return fitting == 1 ? found : -1;
   endfunction
 
+  // A burst feeds one sample a cycle, so the delay in samples is the cycles from a
+  // sample's phase update to the first that uses its correction. The
+  // specification puts 5 of them between the phase update and the interpolant.
+  localparam int INTERPOLANT_CYCLES = 5;
+
   // One carrier at the full rate, A,B,A, a late 32nd sample and scheduling independence
   task automatic test_single();
     result_t alone[$];
@@ -1830,14 +1942,17 @@ module kottayam_str_tb;
     int delay;
     bit same;
 
-    carrier_a = 8;
+    // Carrier 10 takes profile 2, whose step of 1.6 samples puts strobes on
+    // neighbouring samples, so a correction one sample early or late changes
+    // results at every size.
+    carrier_a = 10;
     carrier_b = 9;
     start_block();
     configure_block(8, 11);
 
     // one carrier at the full rate
     $display("single: carrier %0d alone at the full rate", carrier_a);
-    stim.set_data(carrier_a, 0, 0);
+    stim.set_data(carrier_a, carrier_a % PROFILE_COUNT, 0);
     capture_carrier = carrier_a;
     stim.start(carrier_a, 9.0 / 8.0, next_frame(cycle + 2, 9), 2048);
     wait_streams(3000);
@@ -1851,8 +1966,11 @@ module kottayam_str_tb;
     if (delay != CORR_LATENCY)
       fail($sformatf("the results of carrier %0d follow a correction delay of %0d samples, expected %0d",
                      carrier_a, delay, CORR_LATENCY));
-    else
+    else begin
       $display("single: results of carrier %0d follow a correction delay of %0d samples", carrier_a, delay);
+      $display("single: correction delay %0d samples = %0d cycles to the interpolant + %0d cycles of loop",
+               delay, INTERPOLANT_CYCLES, delay - INTERPOLANT_CYCLES);
+    end
 
     // A, B, A
     $display("single: A, B, A sequences");
@@ -1884,14 +2002,14 @@ module kottayam_str_tb;
 
     // the same samples again, interleaved with three other carriers
     $display("single: carrier %0d again among three others", carrier_a);
-    stim.queue_profile(carrier_a, 0);
+    stim.queue_profile(carrier_a, carrier_a % PROFILE_COUNT);
     wait_queue();
-    stim.set_data(carrier_a, 0, 0);
+    stim.set_data(carrier_a, carrier_a % PROFILE_COUNT, 0);
     capture_carrier = carrier_a;
     stim.start(carrier_a, 4.5, cycle + 3, 2048);
-    stim.start(carrier_b, 4.5, cycle + 4, -1);
-    stim.start(10, 4.5, cycle + 5, -1);
-    stim.start(11, 4.5, cycle + 6, -1);
+    for (int c = 8; c < 12; c++)
+      if (c != carrier_a)
+        stim.start(c, 4.5, cycle + 4 + c % 4, -1);
     while (stim.left[carrier_a] != 0)
       @(posedge clk);
     stim.stop_all();
@@ -2225,6 +2343,67 @@ module kottayam_str_tb;
     finish_test();
   endtask
 
+  // Windowed-sinc fractional delay rows centred between the middle taps, by
+  // the rule of the committed table, rounded half to even
+  function automatic int sinc_tap(int row, int tap);
+    localparam real PI = 3.141592653589793;
+    localparam int UNITY = 16384;
+    real weight[TAPS];
+    real sum;
+    real x;
+    real value;
+    real lower;
+    int rounded[TAPS];
+    int total;
+    int largest;
+    sum = 0.0;
+    for (int t = 0; t < TAPS; t++) begin
+      x = real'(TAPS / 2 - t) - real'(row) / real'(ROWS);
+      weight[t] = $cos(PI * x / real'(2 * (TAPS / 2) + 2)) ** 2;
+      if (x != 0.0)
+        weight[t] *= $sin(PI * x) / (PI * x);
+      sum += weight[t];
+    end
+    total = 0;
+    largest = 0;
+    for (int t = 0; t < TAPS; t++) begin
+      value = weight[t] / sum * UNITY;
+      lower = $floor(value);
+      rounded[t] = $rtoi(lower) + (value - lower > 0.5 || (value - lower == 0.5 && $rtoi(lower) % 2 != 0));
+      total += rounded[t];
+      if ((rounded[t] < 0 ? -rounded[t] : rounded[t]) > (rounded[largest] < 0 ? -rounded[largest] : rounded[largest]))
+        largest = t;
+    end
+    rounded[largest] += UNITY - total;
+    return rounded[tap] & 'hFFFF;
+  endfunction
+
+  // Take the coefficient table of tests/cases when it holds rows of this
+  // size, else the same rule's rows computed here.
+  task automatic load_coefficients();
+    int filled;
+    int differences;
+    coefficient_rom = '{default: 17'h10000};
+    $readmemh("tests/cases/coefficients.hex", coefficient_rom);
+    filled = 0;
+    foreach (coefficient_rom[k])
+      filled += !coefficient_rom[k][16];
+    if (filled == ROWS * TAPS) begin
+      differences = 0;
+      for (int k = 0; k < ROWS * TAPS; k++) begin
+        stim.coefficients[k] = int'(coefficient_rom[k][15:0]);
+        differences += stim.coefficients[k] != sinc_tap(k / TAPS, k % TAPS);
+      end
+      if (differences != 0)
+        fail($sformatf("%0d taps of tests/cases/coefficients.hex differ from the bench's rule", differences));
+    end else begin
+      $display("coefficients: tests/cases holds %0d taps, not %0d rows of %0d, so the bench computes the rows",
+               filled, ROWS, TAPS);
+      for (int k = 0; k < ROWS * TAPS; k++)
+        stim.coefficients[k] = sinc_tap(k / TAPS, k % TAPS);
+    end
+  endtask
+
   // A run is one test or several in a row, named with commas between them.
   function automatic void split_tests(string names, ref string tests[$]);
     int from;
@@ -2255,15 +2434,13 @@ module kottayam_str_tb;
     stim = new();
     $readmemh("tests/cases/signals.hex", signals);
     $readmemh("tests/cases/profiles.hex", profiles);
-    $readmemh("tests/cases/coefficients.hex", coefficient_rom);
-    if (^signals[0] === 1'bx || ^profiles[0] === 1'bx || ^coefficient_rom[0] === 1'bx || profiles[0] == 0)
+    if (^signals[0] === 1'bx || ^profiles[0] === 1'bx || profiles[0] == 0)
       $fatal(1, "test data in tests/cases could not be read");
     foreach (signals[k])
       stim.signals[k] = sign_extend(int'(signals[k]), 24) & 'hFFFFFF;
     foreach (profiles[k])
       stim.profiles[k] = int'(profiles[k]);
-    foreach (coefficient_rom[k])
-      stim.coefficients[k] = int'(coefficient_rom[k]);
+    load_coefficients();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     split_tests(test_name, tests);

@@ -2,6 +2,13 @@
 
 `timescale 1ns / 1ps
 
+// The block sits one level down in the derivative at eight taps.
+`ifdef STR_T8
+`define STR_TRACE_BRANCH bench.dut.u_str.u_burst_processor
+`else
+`define STR_TRACE_BRANCH bench.dut.u_burst_processor
+`endif
+
 // The main bench with a trace of the scheduler written on +trace=FILE. It
 // names signals inside the design, so it runs on the RTL alone.
 module kottayam_str_trace_tb;
@@ -35,14 +42,16 @@ module kottayam_str_trace_tb;
     if (trace_file != 0 && bench.rst_n)
       $fdisplay(trace_file, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", edges,
                 bench.in_valid, bench.in_config, bench.in_carrier, bench.out_ready,
-                bench.dut.u_burst_processor.u_scheduler.claim_valid,
-                bench.dut.u_burst_processor.u_scheduler.claim_carrier,
-                bench.dut.u_burst_processor.u_scheduler.issue_valid_q & bench.dut.u_burst_processor.advance,
-                bench.dut.u_burst_processor.u_scheduler.issue_carrier_q,
-                bench.dut.u_burst_processor.advance);
+                `STR_TRACE_BRANCH.u_scheduler.claim_valid,
+                `STR_TRACE_BRANCH.u_scheduler.claim_carrier,
+                `STR_TRACE_BRANCH.u_scheduler.issue_valid_q & `STR_TRACE_BRANCH.advance,
+                `STR_TRACE_BRANCH.u_scheduler.issue_carrier_q,
+                `STR_TRACE_BRANCH.advance);
   end
 
   final
     if (trace_file != 0)
       $fclose(trace_file);
 endmodule
+
+`undef STR_TRACE_BRANCH
