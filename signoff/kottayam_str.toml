@@ -132,3 +132,9 @@ reason = "the chip's abstract of release 1.0 stays valid in place; the start hol
 [[fault]]
 patch = "tests/faults/key_gate_event.patch"
 fails = "bench"
+
+# A carrier's drop flag must hold until the carrier's next settings write, which the overflow run
+# reads through the TAP after every carrier has run on.
+[[fault]]
+patch = "tests/faults/drop_flag_event.patch"
+fails = "bench"

@@ -128,3 +128,9 @@ macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.471
 [[fault]]
 patch = "tests/faults/key_gate_event.patch"
 fails = "bench"
+
+# A carrier's drop flag must hold until the carrier's next settings write, which the overflow run
+# reads through the TAP after every carrier has run on.
+[[fault]]
+patch = "tests/faults/drop_flag_event.patch"
+fails = "bench"
