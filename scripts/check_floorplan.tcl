@@ -10,6 +10,7 @@ set aspect_tolerance 0.01
 # Outlines fixed at each level's RTL freeze: core width and height, and the die area's window
 set fixed_outlines {
   kottayam_str {1708.80 2392.74 4151000 4152100}
+  kottayam_str_t8 {1810.56 2536.38 4658300 4659400}
 }
 set least_channel 80.0
 set target_chains 8
