@@ -548,3 +548,153 @@ estimates scale release 1.2's paths by the planned moves.
        with the units that miss the target and why. No unit is padded or cut
        to meet it.
      - Synthesis report by unit (``runs/synth-5.rst`` form)
+
+Derivative at 8 taps
+--------------------
+
+The level ``kottayam_str_t8`` was reviewed against the requirements and the
+plan by reading its RTL, scripts, sign-off configuration and first layout
+(t8-route-1), and by running cases through them: the bench in Verilator on
+the level's file list and defines, a simulation of ``config_decoder`` and
+``coefficient_store`` alone at 8 taps, the floorplan check on a copy of the
+placed database, and timer queries on a copy of the final database with the
+flow's extraction at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 53
+     - The bench instantiates ``kottayam_str`` without a parameter, while
+       ``designs/kottayam_str_t8.json`` sets ``STR_TAPS`` to 8. On the RTL the
+       8-tap model is checked against the 6-tap block: ``+test=bist`` gave
+       wrong results from every carrier and ``STATUS`` fields one bit out of
+       place (drop flags ``0x100000`` for ``0x200000``). The netlist holds no
+       module ``kottayam_str``, so the bench does not build there. Sign-off's
+       netlist simulation and ``make power`` then fail, and the
+       ``[[fault]]`` run fails whatever its patch does.
+     - Serious
+     - The bench instantiates ``kottayam_str_t8`` when ``STR_T8`` is
+       defined, and the trace top reaches the design through ``dut.u_str``.
+       Every run passes at 8 taps, on the RTL and in ``make power``.
+     - ``signoff run signoff/kottayam_str_t8.toml --only bench``, ``make power
+       LEVEL=kottayam_str_t8``
+   * - 54
+     - The level's bench reads the committed 6-tap table
+       ``tests/cases/coefficients.hex`` (384 words) into a ROM of 512. Words
+       384 to 511 stay unknown and become 0, so rows 48 to 63 are zero and
+       rows 0 to 47 join pieces of two 6-tap rows. The bench checks only word
+       0, and with the fix of row 53 every run but ``single`` passes on this
+       table. ``model/make_cases.py --taps 8`` writes a different table of
+       512 words (the signals and profiles are the same).
+     - Moderate
+     - The bench takes ``coefficients.hex`` only when it holds rows of its
+       own size, and otherwise computes the rows by the same windowed-sinc
+       rule, which equals what ``make_cases.py --taps 8`` writes. At 6 taps
+       it fails when the file's rows differ from the rule, as it did on a
+       damaged copy.
+     - ``+test=workload`` on the level, seen to fail once on the 6-tap table
+   * - 55
+     - ``+test=single`` cannot tell a correction delay of 11 samples from 12
+       at 8 taps. Carrier 8 runs at a step of exactly 2 samples, so it
+       strobes on every other sample and a correction one sample early meets
+       the same phase update. The replay differs in 0 of 1,024 results at 11
+       and 12 and in 653 at 13, so the run fails with either table (at 6 taps
+       25 of 1,025 differ at 11). The 12 samples at 8 taps then rest on the
+       NCO's ``due_alignment`` assertion alone, which held in every run.
+     - Moderate
+     - The run measures the delay on carrier 10 at step ``0x19999A`` (1.6
+       samples). Of 1,280 results, delays of 11, 12 and 13 samples give
+       303, 0 and 712 differences at 6 taps and 1,143, 0 and 1,257 at 8 taps,
+       so only 12 fits at either size.
+     - ``+test=single`` at 6 and 8 taps (``make taps-check``, the level's
+       sign-off bench)
+   * - 56
+     - ``scripts/check_floorplan.tcl`` holds every level to the 6-tap core
+       (1,708.80 by 2,392.74 um) and die window (4,151,000 to 4,152,100 um2).
+       On the placed database of t8-route-1 it fails 2 of 71 items: the empty
+       ``CORE_WIDTH`` and the die of 4,658,835 um2 sized by the outline rule.
+       The chains, pins, channels and keep-outs pass.
+     - Moderate
+     - The check holds each level to its own fixed outline, and a level
+       with no fixed outline to an empty core setting and the outline rule
+       (52.0% planned in the floorplan report). Given the 6-tap core, the
+       derivative fails it.
+     - ``make check-floorplan LEVEL=kottayam_str_t8``, seen to fail once on
+       the 6-tap window
+   * - 57
+     - The window over every ``clk`` sink is 0.871 ns on the final database
+       of t8-route-1 (``scripts/clock_branches.tcl``), against the 0.80 ns
+       target that the level takes from release 1.3 (0.750 ns there). The
+       earliest early arrival is 1.565 ns at the skid data registers on the
+       result feed, the latest late one 2.436 ns at bank 4's
+       ``capture_pending_q`` on the free branch. The port feeds' cells
+       (``PORT_CLOCK_DELAY``) were set for the 6-tap tree, and the port
+       registers now take their clock 0.22 ns before the mean over every
+       register (1.738 against 1.959 ns, midway between early and late).
+     - Moderate
+     - Open for the derivative's closure. On sign-off's parasitics the
+       window is 0.962 ns at the slow corner, the port registers' mean late
+       arrival 1.830 ns, and sign-off's port skew 0.420 ns against 0.5 ns.
+       The fix to try is a ``PORT_CLOCK_DELAY`` of the level's own with about
+       0.1 ns more on both west feeds, together with the late end of the
+       free branch (2.537 ns).
+     - ``make check-timing LEVEL=kottayam_str_t8``
+       (``clock_branches.rpt``), sign-off ``clocks``
+   * - 58
+     - A coefficient row is lost when two rows are committed one beat apart
+       while the interpolator reads a row every cycle, at any ``TAPS``. The
+       interface allows a row of one word, since a tap not staged is written
+       as 0, but the store keeps one pending row and the decoder's data only
+       until the next commit. In the simulation at 8 taps, full rows of 8
+       words one a cycle were both written, so ``LAST_AGE`` = 5 holds with a
+       cycle in hand. Rows 5 and 6 given by word 7 alone in consecutive beats
+       fired ``single_row_pending``, and row 5 was never written.
+     - Moderate
+     - The interface now requires a row's last word to follow the previous
+       row's by at least ``TAPS`` beats, as full rows do, and the
+       ``single_row_pending`` assertion stops any run that breaks the rule.
+       The config run writes full rows back to back under load. Holding the
+       pipeline at once for a second row would change the 6-tap design, which
+       this release keeps, so it is left for a later one.
+     - ``+test=config`` (full rows back to back while a carrier at the
+       smallest step reads), ``single_row_pending`` in every run
+   * - 59
+     - ``handoff/write_model.tcl`` names the timing model's library
+       ``kottayam_str_CORNER`` and its cell ``kottayam_str``, and
+       ``handoff/port_slacks.tcl`` instantiates ``kottayam_str`` in its
+       wrapper. For the level, the LEF macro, GDS and netlist are
+       ``kottayam_str_t8``, so the chip cannot bind the Liberty cell to the
+       macro, and a chip that holds both levels gets two cells of one name.
+     - Moderate
+     - The library, the cell and the wrapper's instance take the level's
+       top name.
+     - ``make handoff LEVEL=kottayam_str_t8``, with the Liberty cell, LEF
+       macro and netlist module compared by name
+   * - 60
+     - ``scripts/bench_run.sh``, ``bench_fills.sh``, ``trace_check.sh`` and
+       ``check_bist_detects.sh`` read ``design.json`` whatever the level.
+       ``make bist-detects LEVEL=kottayam_str_t8`` builds and passes the 6-tap
+       block with the masks ``0400``, ``1000`` and ``4000``, so at this level
+       context macro 5 (bit 13) and coefficient macro 1 (bit 15) are judged
+       only by ``make taps-check`` on the block with its parameter set.
+     - Minor
+     - The scripts take the level's description and its defines.
+       ``make bist-detects`` puts a stuck cell in each macro in turn and
+       requires its bit alone: 15 of 15 at 6 taps, 16 of 16 at 8 taps.
+     - ``make bist-detects LEVEL=kottayam_str_t8``
+   * - 61
+     - ``macro_mw`` for the 64x64 macros in ``signoff/kottayam_str_t8.toml``
+       is release 1.3's mean over seven instances (``runs/power-2.rst``: two
+       coefficient macros at 2.10 mW counted, five context macros at 0.30
+       mW). The sixth context macro gets the same 0.503 mW, so sign-off adds
+       about 0.5 mW at full load that the level does not draw.
+     - Minor
+     - The level's configuration takes 0.471 mW for the 64x64 macros from
+       ``make power LEVEL=kottayam_str_t8`` (run t8-power-1).
+     - ``make power LEVEL=kottayam_str_t8``

@@ -240,9 +240,11 @@ per cycle, so the first phase update that uses the correction from sample
 ``n``. This is the 12-sample delay of the loop in :doc:`interface`. Every
 stage holds in the same cycles, so output stalls and coefficient holds do not
 change it. One cycle more anywhere on the path would make the delay 13
-samples. The testbench measures the delay at the result port by replaying one
-carrier's results with delays of 11, 12 and 13 samples, of which only 12
-gives every result (run single, record mutants-3).
+samples. The testbench measures the delay at the result port by replaying the
+results of carrier 10, whose step of 1.6 samples puts strobes on neighbouring
+samples, with delays of 11, 12 and 13 samples. Only 12 gives every result, at
+4, 6 and 8 taps (run single). A carrier at a step of exactly 2 samples strobes
+on one parity of samples only and cannot tell 11 from 12.
 
 A correction that would land in the carrier's next burst is held and applied
 at position 11 of that burst, so every result is the same whether the
@@ -801,8 +803,9 @@ and flush with the east edge. In each block one row is mirrored so that all
 four pin edges face one 80 um channel, which holds the banks' write and
 capture registers. Their buses run west along the channel to the logic. The
 seven small macros (eight at 8 taps) stack against the east edge of the
-middle band in facing pairs with 80 um channels that open west. A pair sends
-about 290 nets west, which a 50 um channel can't carry. The coefficient pair
+middle band in facing pairs with 80 um channels that open west. Each small
+macro has about 290 signal nets, so a pair's channel takes about 580, which a
+50 um channel can't carry. The coefficient pair
 is nearest the interpolator. The test pins and reset sit at the west end of
 the south edge, below the logic corridor, because no signal can reach a pin
 through a bank.
@@ -1123,3 +1126,190 @@ Timing budgets
      - 24-bit add and select in one cycle
    * - TAP ports
      - 20 ns against ``tck``; scan ports 20 ns against ``clk`` in ``shift``
+
+Derivative at 8 taps
+--------------------
+
+``kottayam_str_t8`` is the block at 8 taps per phase, hardened as a cell of
+its own for a chip that wants the longer interpolation filter. Its top
+(``rtl/kottayam_str_t8.sv``) instantiates ``kottayam_str`` with ``TAPS`` = 8
+as ``u_str`` and adds no logic, so every cell name of the derivative begins
+with ``u_str.``. Ports, pin order, clocks (``clk``, ``tck``), modes (``func``,
+``shift``, ``mbist``), port budgets and the port structure are those of
+``kottayam_str``, and so is the throughput: 32 input samples every 36 cycles.
+You build it with ``LEVEL=kottayam_str_t8`` on any make target. Its
+description is ``designs/kottayam_str_t8.json``, its sign-off configuration
+``signoff/kottayam_str_t8.toml``, its layout settings
+``flow/kottayam_str_t8.settings`` and its build folder
+``build/kottayam_str_t8``. Both levels share every flow script.
+
+What the size changes
+^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``kottayam_str``
+     - ``kottayam_str_t8``
+   * - SRAM macros
+     - 15
+     - 16
+   * - Context macros
+     - 5
+     - 6
+   * - Context word (used of stored bits)
+     - 282 of 320
+     - 330 of 384
+   * - Tap window (``window_q``) and retiring window
+     - 6 x 24 and 5 x 24 bits
+     - 8 x 24 and 7 x 24 bits
+   * - Products per interpolant
+     - 12 (6 each for I and Q)
+     - 16
+   * - Pair sums added by the sum stage
+     - 3
+     - 4
+   * - Coefficient row bits used
+     - 96 of 128, the rest held in ``spare_q``
+     - 128 of 128
+   * - Coefficient words staged by the configuration decoder
+     - 5
+     - 7
+   * - ``STATUS`` length
+     - 82 bits
+     - 83 bits
+   * - ``bist_fail`` bits
+     - 15 (contexts 8 to 12, coefficients 13 and 14)
+     - 16 (contexts 8 to 13, coefficients 14 and 15)
+
+The window fields start at bit 162 of the context word in both sizes, so the
+sixth context macro holds window bits 320 to 329 and 54 unused bits. The
+pipeline keeps its stages: the sum stage adds four pair sums in place of three,
+which is still two adder levels. The interpolant therefore reaches its
+register 5 cycles after the NCO stage, the loop from the interpolant back to
+the phase register takes the same 7 cycles (see Timing loop), and the
+correction delay stays at 12 samples.
+
+Floorplan and outline
+^^^^^^^^^^^^^^^^^^^^^
+
+The floorplan is that of ``kottayam_str``. The eight small macros stack
+against the east edge of the middle band in four facing pairs with 80 um
+channels: the coefficient pair on top, nearest the interpolator, and below it
+the context pairs 0 and 1, 2 and 3, 4 and 5, in the order of the word. There
+is no single macro at the bottom. Each small macro has about 290 signal nets
+(290 to 294 in the placement of run t8-route-1), so a pair's channel carries
+about 580 nets, most of which end at the store's registers in the channel
+mouth. The pins stay on the same edges in the same order, with five TopMetal1
+taps per rail on the north and south edges.
+
+The outline follows the rule of ``kottayam_str``: the netlist's cell area,
+the scan flops' extra area and 8%, plus the macros, fill 52% of the core at
+1.4 tall to 1 wide, the width snapped up to the 0.48 um site and the height up
+to the 3.78 um row. Where a level has no fixed outline, the floorplan script
+sizes the core by this rule. The derivative's RTL was frozen at its first
+synthesis (t8-synth-1), which gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Netlist cell area
+     - 636,272 um2
+   * - Scan flops' extra area (6,186 registers)
+     - 89,791 um2
+   * - Cell area with the 8% allowance
+     - 776,965 um2
+   * - Macro area (8 x 150,650 plus 8 x 50,489)
+     - 1,609,114 um2
+   * - Core
+     - 1,810.56 by 2,536.38 um (4,592,268 um2)
+   * - Die, with 7.68 and 7.56 um margins
+     - 1,825.92 by 2,551.50 um (4,658,835 um2)
+   * - Corridor west of the banks
+     - 409 um
+   * - Small-macro stack
+     - 924.9 um tall, in a middle band of 1,497 um
+
+This outline is fixed from the freeze on, in ``flow/kottayam_str_t8.settings``
+and in the floorplan check, which holds the die to 4,658,300 to 4,659,400 um2.
+At 8 taps the netlist fills 48.9% of the core, 52.0% with the scan flops and
+the allowance, and the first layout (t8-route-1) ended at 54.5% after repair
+and the clock tree.
+
+Clock, ports and spares
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The clock distribution is that of release 1.3: root-level branch gates in a
+column beside the clock pin, the per-carrier gates, the stack entry buffers,
+and fixed port clock feeds to the port registers. The port structure (one
+buffer and one delay cell between each timed pin and its register, registers
+within 100 um of their pins, named scan chain ends at the scan pins), the
+eight scan chains within 2% and the spare cells (about 1% of the standard
+cells) are built by the same scripts.
+
+Cells and power
+^^^^^^^^^^^^^^^
+
+The plan scales release 1.3's units by what ``TAPS`` changes: the
+interpolator by 8/6 for its products and window, the stores by the sixth
+context macro and the wider coefficient row, and the configuration decoder by
+two more staged words. The other units keep their 1.3 size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - 1.3 (6 taps)
+     - Planned at 8 taps
+     - t8-synth-1
+   * - FIFO control and scheduler
+     - 12,239
+     - 12,239
+     - 12,200
+   * - Interpolator and read mux
+     - 13,424
+     - 17,800
+     - 17,835
+   * - Timing loop (detector, filter, NCO)
+     - 4,147
+     - 4,147
+     - 4,130
+   * - Configuration and output stage
+     - 1,369
+     - 1,560
+     - 1,572
+   * - Test access (TAP and BIST engine)
+     - 900
+     - 900
+     - 889
+   * - Bank write and capture registers
+     - 1,914
+     - 1,914
+     - 1,929
+   * - Context and coefficient stores
+     - 1,490
+     - 1,900
+     - 1,796
+   * - Other (input stage, burst control, resets, scan ends)
+     - 580
+     - 580
+     - 593
+   * - Block
+     - 36,063
+     - about 41,000
+     - 40,944
+
+The expected power at the typical corner scales release 1.3's measured loads
+the same way. The interpolator (9.4 mW at full load in release 1.3) grows by
+about 3.1 mW, the sixth context macro adds 0.3 mW of access power, and the
+processing branch's tree about 0.4 mW. That gives about 44.2 mW at full load,
+14.5 mW at quarter load (33%) and 3.3 mW idle (7.5%), within the 40% and 15%
+ratios. The drop scales with the current and with the longer distance from
+the north and south taps to the middle band, so about 0.7% is expected at full
+load, against 1.6%.
