@@ -438,6 +438,10 @@ When ``out_ready`` is held low the results wait in a skid buffer, then the
 processing pipeline stops. Samples keep arriving and are stored as usual.
 Nothing is lost by a stall.
 
+While ``out_valid`` is low, ``out_midpoint``, ``out_carrier``, ``out_i`` and
+``out_q`` keep the last result that was offered, or 0 after reset, so they
+change only in a cycle that offers a new result.
+
 Configuration beats
 -------------------
 
@@ -467,6 +471,12 @@ numbered TAPS-1 writes the whole row, with the taps staged for that row, in
 one operation. Every interpolant uses either the old or the new row, never a
 mix. Write the words of a row in increasing order. A tap that was not staged
 for that row since the last row write is written as 0.
+
+The last word of a row must come at least TAPS beats after the last word of
+the row before, as it does when every row is written in full. The store keeps
+one row pending while the interpolator reads, so a second row that arrives
+sooner can replace the first before it is written. The design's
+``single_row_pending`` assertion stops a simulation that breaks this rule.
 
 Carrier settings
 ^^^^^^^^^^^^^^^^
@@ -607,6 +617,15 @@ corrections of positions 0 to 19 of the same burst.
 
 The step of an output is at least ``0x103FFF - C = 2^20``, so one sample
 gives at most one result.
+
+The delay of 12 samples holds at every ``TAPS`` from 4 to 8. A sample's phase
+update and its coefficient read happen at one edge, its interpolant is
+registered 5 cycles later (coefficient capture, multiply, pair sums, sum,
+rounding), and the correction that the interpolant gives reaches the phase
+register 7 cycles after that (difference, products, error, filter terms,
+correction, step, phase). With one sample a cycle, 5 + 7 cycles are 12
+samples. At 8 taps the sum stage adds four pair sums instead of three in the
+same cycle, so neither count changes.
 
 Context word
 ^^^^^^^^^^^^

@@ -222,6 +222,10 @@ module kottayam_str_tb;
   int most_low_in_window = 0;
   bit bist_hold = 0;
   int bist_hold_from = 0;
+  bit bist_starting = 0;
+  bit reset_armed = 0;
+  bit zero_expected = 0;
+  bit rst_fell = 0;
 
   // A result that is owed while out_ready stays low must still be offered.
   // A whole burst is claimed within 34 cycles and its first result follows
@@ -254,6 +258,14 @@ module kottayam_str_tb;
       most_low_in_window = low_in_window;
   end
 
+  // A reset pulse shorter than a clk period still clears the result outputs.
+  always @(negedge rst_n)
+    rst_fell = 1;
+
+  function automatic string result_image(logic [30:0] word);
+    return $sformatf("midpoint %b carrier %0d i %h q %h", word[30], word[29:24], word[23:12], word[11:0]);
+  endfunction
+
   always @(posedge clk) begin : monitor
     result_t got;
     logic [30:0] result_word;
@@ -279,6 +291,26 @@ module kottayam_str_tb;
       fail("out_valid high during BIST");
 
     result_word = {out_midpoint, out_carrier, out_i, out_q};
+
+    // Hold the result outputs while out_valid is low, at 0 after rst_n and
+    // during BIST. Between the run bit write and the hold they may only fall
+    // to 0, because the run bit reaches the core after a synchronizer.
+    if (bist_hold)
+      bist_starting = 0;
+    if (!rst_n || rst_fell || (bist_hold && cycle > bist_hold_from)) begin
+      if (result_word !== '0 && (!zero_expected || result_word !== last_result))
+        fail($sformatf("result outputs %s in reset or BIST, expected 0", result_image(result_word)));
+      reset_armed = 1;
+      zero_expected = 1;
+    end else begin
+      if (reset_armed && out_valid !== 1'b1 && result_word !== last_result
+          && !((bist_starting || bist_hold) && result_word === '0))
+        fail($sformatf("result outputs changed with out_valid low: %s -> %s",
+                       result_image(last_result), result_image(result_word)));
+      zero_expected = 0;
+    end
+    rst_fell = 0;
+
     if (checking && !in_reset) begin
       if (!out_ready)
         board.ready_low();
@@ -632,6 +664,8 @@ module kottayam_str_tb;
   endtask
 
   task automatic write_run_bit(bit value);
+    if (value)
+      bist_starting = 1;
     tap_call(TAP_JOB_IR, {124'b0, IR_MBIST_CTRL}, 4);
     tap_call(TAP_JOB_DR, {127'b0, value}, 1);
   endtask
