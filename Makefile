@@ -314,7 +314,7 @@ signoff: clean
 	signoff run $(CONFIG) --only parasitics --out $(SIGNOFF_DIR)/eco-parasitics
 	$(MAKE) eco ECO_SPEF="slow $(SIGNOFF_DIR)/eco-parasitics/parasitics/slow_1p08V_125C.spef fast $(SIGNOFF_DIR)/eco-parasitics/parasitics/fast_1p32V_m40C.spef"
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=$$?; \
 	$(MAKE) -k check-floorplan check-bist-entry checks check-ports || status=1; \
 	exit $$status
 
