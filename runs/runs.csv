@@ -110,3 +110,9 @@ check-10,checks,6,36063,0.068,0.000,0.098,,,,own checks of signoff-11: floorplan
 signoff-12,signoff,6,36063,0.069,0.000,0.098,0,0,4151536,signoff run --release on the layout of signoff-11 at f80990f: SIGNOFF PASS 32 passed with lock 3 of 3 and record 18 of 18 (runs/release-1.3.rst)
 handoff-6,handoff,6,36063,,,,,,,make handoff on route 28: every view built and checked; abstract pins equal to 1.2's; port arcs within 0.15 ns of route 27 for stream ready and scan ports, tms tdi rst_n trst_n and clk tree arcs over at slow (runs/release-1.3.rst)
 power-4,power,6,36063,,,,,,,make power and power-groups on route 28: full 40.42 mW, clock group 8.004 mW, quarter 33.5%, idle 3.19 mW 7.9%; stamp branch 2.20 to 0.84 mW (runs/release-1.3.rst)
+t8-synth-1,synthesis,8,40944,1.351,0.000,-0.797,,,2245186.4,kottayam_str_t8 at 9893ccd: 16 macros; cells by unit against the plan; netlist sha256 b0357df8 (the RTL freeze); 6-tap netlist byte-identical to synth-6 (runs/t8-synth-1.rst)
+t8-route-1,layout,8,40944,0.319,0.000,0.110,12698,0,4658835,kottayam_str_t8 first layout on the rule's outline: placed -0.038 ns; global route 12698 tracks over adjusted capacity (route 28: 8231); sign-off layout checks 20 of 20 (layout-1); own checks pass; window 0.962 ns (runs/t8-route-1.rst)
+t8-power-1,power,8,40944,,,,,,,make power LEVEL=kottayam_str_t8 on t8-route-1: full 44.652 mW, quarter 14.558 mW 32.6%, idle 3.253 mW 7.3%, clock 8.158 mW; 64x64 access power 0.471 mW (runs/t8-route-1.rst)
+mutants-5,mutants,6 and 8,,,,,,,,bench at both sizes: 6 taps 27/30 and 18/20 by the main bench (29/30 and 20/20 with the extra bench), 8 taps 26/30 and 19/20 (28/30 and 19/20); mutant 4 caught by overflow; single delay 12 at 4 6 8 taps; bist-detects 15/15 and 16/16 (runs/mutants-5.rst)
+signoff-13,signoff,6,36063,0.069,0.000,0.098,0,0,4151536,make signoff on a clean checkout of 3780466: SIGNOFF PASS 32 with lock 2/2 faults 2/2 record 18/18; final DEF identical to route 28; every own check passes (runs/signoff-13.rst)
+t8-signoff-1,signoff,8,40944,0.320,0.000,0.110,0,0,4658835,make signoff LEVEL=kottayam_str_t8 on a clean checkout of 3780466: SIGNOFF PASS 30 (record written); IR 0.703/0.663%; power 49.02 mW; every own check passes; layout identical to t8-route-1 (runs/t8-signoff-1.rst)

@@ -8,7 +8,7 @@ release 1.3 and no outline fixed, so the floorplan sized the core by the
 outline rule. The sign-off parasitics run and ``make eco`` followed, then the
 sign-off command's layout and timing checks (``--only``, run layout-1) and the
 project's own checks. Every stage took 1 to 3 minutes on 8 threads; the
-sign-off DRC took 36 minutes.
+sign-off run of the layout checks took 36 minutes, DRC finishing last.
 
 .. image:: t8-route-1.png
    :width: 400

@@ -229,6 +229,96 @@ What stays open or weak, each with its record:
 - Not checked at block level: metal density, and the inside of the kit's SRAM macros.
   `make check-handoff-broken` on release 1.3's views saw every damaged copy fail.
 
+## Since release 1.3
+
+Release 1.3 of `kottayam_str` stands as released. The scripts, the floorplan check, the
+hand-off scripts and the testbench now serve a second level, so `make signoff` ran again on
+a clean checkout of 3780466 (signoff-13, `runs/signoff-13.rst`): `SIGNOFF PASS
+kottayam_str: 32 passed`, with the lock check 2 of 2, the planted faults 2 of 2 and the
+record check 18 of 18 against 1.3's figures, and every own check passed. The synthesized
+netlist is byte-identical to synthesis 6 (sha256 776d2401...6584) and the final DEF to
+route 28's.
+
+- The testbench, locked for 1.3, changed. The overflow run now reads every drop flag
+  through the TAP after every carrier has run on, which catches 1.3's mutant 4; every run
+  checks that the result lines hold while `out_valid` is low; the single run measures the
+  loop delay on a carrier whose results tell 11, 12 and 13 samples apart; and the config
+  run writes coefficient rows back to back under load. By the main bench the mutant check
+  catches 27 of 30 and 18 of 20 (1.3: 26 and 18), with coverage unchanged at 99.4% and
+  98.6% (`runs/mutants-5.rst`). A second planted fault (`tests/faults/drop_flag_event.patch`)
+  must fail the bench, and does.
+- `doc/interface.rst` now states that the result lines hold their last result while
+  `out_valid` is low, and that a coefficient row's last word must come at least TAPS beats
+  after the previous row's (a second row sooner can be lost; the design's assertion stops a
+  simulation that breaks the rule, and an RTL fix is left for a later release, since it
+  would change this design; `doc/design_review.rst`, row 58).
+- Of the open items of 1.3 above, mutant 4 is now caught and `TAPS` = 8 has been laid out
+  (below). The others stand.
+
+## Derivative `kottayam_str_t8`: RTL frozen, first full pass
+
+`kottayam_str_t8` is the block at 8 taps per phase, a hard block of its own with 16 SRAM
+macros (a sixth context macro) for a chip that wants the longer interpolation filter. Its
+top, `rtl/kottayam_str_t8.sv`, sets `TAPS` = 8 on `kottayam_str` and adds no logic, so its
+cell names begin with `u_str.`. Ports, pin order, clocks, modes, port budgets and
+throughput are those of `kottayam_str` (`doc/specification.rst`, Derivative at 8 taps).
+
+Its RTL is frozen at its first synthesis, t8-synth-1 (sha256 b0357df8...dd41, 40,944
+standard cells; `runs/t8-freeze.rst`), and its outline is fixed by the outline rule on
+that netlist: **die 1,825.92 by 2,551.50 um (4,658,835 um2)**, core 1,810.56 by 2,536.38
+um, 52.0% planned utilization at freeze and 54.5% after the tree and repair. The first
+full pass, `make signoff LEVEL=kottayam_str_t8` on a clean checkout of 3780466 (t8-signoff-1,
+`runs/t8-signoff-1.rst`), ended `SIGNOFF PASS kottayam_str_t8: 30 passed; not applicable:
+frozen, rebuilt, levels, record`, and every own check passed. Its closure, hand-off views
+and release follow, once its outline stands in its locked limits.
+
+![Layout of kottayam_str_t8](runs/t8-route-1.png)
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | 8.70 ns in func and mbist, 40 ns in shift | met | t8-signoff-1 |
+| Setup slack, every mode and corner | 0 or more | +0.320 ns | t8-signoff-1 |
+| Hold slack, every mode and corner | 0 or more | +0.110 ns | t8-signoff-1 |
+| Port-register skew, func | 0.5 ns | 0.288 ns at slow | t8-signoff-1 |
+| Window over every `clk` sink | 0.80 ns, as release 1.3 | 0.962 ns at slow: **missed** | t8-signoff-1 (check-timing) |
+| Port registers at their pins | within 100 um, planned cells | 12.9 to 35.6 um, one buffer and one delay cell | t8-signoff-1 (check-ports) |
+| Standard cells | about 41,000 planned, 82,000 limit | 40,944 (39,815 buffers and ties aside) | t8-signoff-1 |
+| Macros | 8 x 2P 512x32, 8 x 1P 64x64 | 16, 1,609,114 um2 | t8-signoff-1 |
+| Burst throughput | at most 36 cycles per 32 samples | 32 | t8-signoff-1 (goal) |
+| Correction delay | 12 samples, loop at most 7 cycles | 12 samples (11 and 13 refused) | mutants-5 (`+test=single`) |
+| Full-load power (`make power`) | about 44.2 mW planned | 44.65 mW; sign-off's figure 49.02 mW | t8-signoff-1 |
+| Idle and quarter load over full load | at most 15% and 40% | 7.3% and 32.6% | t8-signoff-1 |
+| Static IR drop per rail | 1.6% at full load, 2% at 1.25 x | 0.703% (VDD) and 0.663% (VSS); 0.88% at 1.25 x | t8-signoff-1 |
+| Scan | 8 chains within 2% on named ends | 773 and 774 registers, all shift intact | t8-signoff-1 |
+| BIST | March C- flags exactly the faulty macro | 16 of 16 positions | mutants-5 (`make bist-detects`) |
+| DRC and LVS | clean | clean, LVS 11 of 11 | t8-signoff-1 |
+| Coverage | 90% of lines and branches | 99.4% and 98.6% | t8-signoff-1 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 by the main bench; 28 and 19 with the extra bench | t8-signoff-1 |
+
+Violations by class: none in sign-off. Against the project's own targets, the clock window
+is over (0.962 against 0.80 ns). What stays open, with its record:
+
+- The window and the port feeds: the core's tree is 0.07 ns deeper than at 6 taps while
+  the port clock feeds are the 6-tap ones. A `PORT_CLOCK_DELAY` of the level's own, with
+  about 0.1 ns more on the west feeds, and the late end of the free branch (2.537 ns) are
+  the closure work (`doc/design_review.rst`, row 57).
+- Global routing ran 12,698 tracks over its adjusted capacity (route 28: 8,231), mostly at
+  the mouths of the context pairs' channels, where the window nets meet the store; the
+  detailed router still ended clean (`runs/t8-route-1.rst`).
+- The main bench alone catches exactly the bar of 26 of 30 mutants; survivors 0, 14 and
+  106 of the 8-tap draw are listed with readings that are not proved.
+- 426 compare points of the final netlist against the RTL rest on random cycles.
+- Not yet built or checked for the level: `[frozen]`, the hand-off views, metal density and
+  the SRAM insides.
+
+### Building each level
+
+Every target takes `LEVEL=kottayam_str_t8` to work on the derivative: `make synth`, the
+layout stages, `make signoff`, `make power`, the checks and `make ci-bench` all read
+`designs/kottayam_str_t8.json`, `flow/kottayam_str_t8.settings` and
+`signoff/kottayam_str_t8.toml`, and write under `build/kottayam_str_t8`. Without `LEVEL`
+they build `kottayam_str` from `design.json` into `build/`, as before.
+
 ## Using the repository
 
 The project needs the machine's tools: synthesis, place and route, the simulator and
@@ -243,9 +333,12 @@ The test command, which CI runs, is:
 It runs the sign-off command on the design, testbench, coverage and mutants, runs every
 testbench run from three random register fills (`make bench-fills`), checks the traffic
 contract on the scheduler model (`make contract`), compares that model with the RTL cycle
-by cycle on four bench runs (`make trace-check`), synthesizes the block, lays it out through global placement with scan stitched, checks the floorplan and
-scan targets, proves the placed netlist equal to the RTL, and runs the sign-off
-command's early checks of the constraints on the placed design.
+by cycle on four bench runs (`make trace-check`), synthesizes the block, lays it out
+through global placement with scan stitched, checks the floorplan and scan targets, proves
+the placed netlist equal to the RTL, and runs the sign-off command's early checks of the
+constraints on the placed design. For `kottayam_str_t8` it synthesizes the derivative and
+runs the sign-off command's lock, design and testbench checks on it (`make ci-bench
+LEVEL=kottayam_str_t8`).
 
 The testbench, `tb/kottayam_str_tb.sv`, drives and checks the ports alone, in the twelve
 runs of `design.json`, one of which runs the five contract tests in turn. A third top,
