@@ -52,7 +52,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 equiv_job = sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SLOW_LIBERTY)))|" \
-	-e "s|@THREADS@|$(THREADS)|" $(1) > $(2)
+	-e "s|@THREADS@|$(THREADS)|" -e "s|@TOP@|$(TOP)|" $(1) > $(2)
 
 # Equivalence run in a real folder whose inputs lie in in/: DIR
 equiv_command = cd $(1) && $(EQUIV) --config job.yaml
