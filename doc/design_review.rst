@@ -643,7 +643,9 @@ flow's extraction at the slow corner.
        arrival 1.830 ns, and sign-off's port skew 0.420 ns against 0.5 ns.
        The fix to try is a ``PORT_CLOCK_DELAY`` of the level's own with about
        0.1 ns more on both west feeds, together with the late end of the
-       free branch (2.537 ns).
+       free branch (2.537 ns). A trial with one more buffer in each west
+       feed gave 0.812 ns against 0.871 ns on the flow's extraction and left
+       the scan ends' feed early (``runs/t8-route-2.rst``).
      - ``make check-timing LEVEL=kottayam_str_t8``
        (``clock_branches.rpt``), sign-off ``clocks``
    * - 58

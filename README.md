@@ -301,7 +301,9 @@ is over (0.962 against 0.80 ns). What stays open, with its record:
 - The window and the port feeds: the core's tree is 0.07 ns deeper than at 6 taps while
   the port clock feeds are the 6-tap ones. A `PORT_CLOCK_DELAY` of the level's own, with
   about 0.1 ns more on the west feeds, and the late end of the free branch (2.537 ns) are
-  the closure work (`doc/design_review.rst`, row 57).
+  the closure work (`doc/design_review.rst`, row 57). A trial with one more buffer in each
+  west feed took the window from 0.871 to 0.812 ns on the flow's own extraction, and left
+  the scan ends' south feed 0.155 ns early; it was not adopted (`runs/t8-route-2.rst`).
 - Global routing ran 12,698 tracks over its adjusted capacity (route 28: 8,231), mostly at
   the mouths of the context pairs' channels, where the window nets meet the store; the
   detailed router still ended clean (`runs/t8-route-1.rst`).
