@@ -252,6 +252,10 @@ route 28's.
   after the previous row's (a second row sooner can be lost; the design's assertion stops a
   simulation that breaks the rule, and an RTL fix is left for a later release, since it
   would change this design; `doc/design_review.rst`, row 58).
+- `make ci` now has 11 steps, the derivative's synthesis and its lock, design and testbench
+  checks added. It passed 11 of 11 on a clean clone of 465426a with an empty `HOME` in 23.6
+  minutes on 15 cores, over the 20-minute aim: the placed-netlist equivalence took 13 of
+  them, the derivative's two steps 2.5.
 - Of the open items of 1.3 above, mutant 4 is now caught and `TAPS` = 8 has been laid out
   (below). The others stand.
 
