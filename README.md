@@ -253,9 +253,9 @@ route 28's.
   simulation that breaks the rule, and an RTL fix is left for a later release, since it
   would change this design; `doc/design_review.rst`, row 58).
 - `make ci` now has 11 steps, the derivative's synthesis and its lock, design and testbench
-  checks added. It passed 11 of 11 on a clean clone of 465426a with an empty `HOME` in 23.6
-  minutes on 15 cores, over the 20-minute aim: the placed-netlist equivalence took 13 of
-  them, the derivative's two steps 2.5.
+  checks added. It passed 11 of 11 on clean clones with an empty `HOME` on 15 cores: at
+  465426a in 23.6 minutes and at 88ec520 in 24.4, over the 20-minute aim. The
+  placed-netlist equivalence took 13 minutes of the first, the derivative's two steps 2.5.
 - Of the open items of 1.3 above, mutant 4 is now caught and `TAPS` = 8 has been laid out
   (below). The others stand.
 
