@@ -316,14 +316,20 @@ is over (0.962 against 0.80 ns). What stays open, with its record:
 - 426 compare points of the final netlist against the RTL rest on random cycles.
 - Not yet built or checked for the level: `[frozen]`, the hand-off views, metal density and
   the SRAM insides.
+- The specification's section on the derivative was written after the level's settings
+  and its first layout had run, so its outline and congestion figures come from that run
+  rather than ahead of it.
 
 ### Building each level
 
-Every target takes `LEVEL=kottayam_str_t8` to work on the derivative: `make synth`, the
-layout stages, `make signoff`, `make power`, the checks and `make ci-bench` all read
-`designs/kottayam_str_t8.json`, `flow/kottayam_str_t8.settings` and
-`signoff/kottayam_str_t8.toml`, and write under `build/kottayam_str_t8`. Without `LEVEL`
-they build `kottayam_str` from `design.json` into `build/`, as before.
+Give `LEVEL=kottayam_str_t8` to work on the derivative: `make synth`, `make equivalence`,
+the layout stages, `make signoff`, `make power`, the project's checks, `make bist-detects`
+and `make ci-bench` then read `designs/kottayam_str_t8.json`,
+`flow/kottayam_str_t8.settings` and `signoff/kottayam_str_t8.toml`, and write under
+`build/kottayam_str_t8`. Without `LEVEL` they build `kottayam_str` from `design.json` into
+`build/`, as before. Not yet run at the derivative: `make handoff`, `make
+equivalence-release` (no earlier release of the level exists) and `make
+bench-fills-broken` (release 1.0's bench cannot build it).
 
 ## Using the repository
 
