@@ -36,7 +36,7 @@ PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
 .PHONY: all synth floorplan place cts grt route repair gds eco equivalence equivalence-layout equivalence-release signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
-	signoff-early-synth check-floorplan check-bist-entry ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
+	signoff-early-synth check-floorplan check-bist-entry frozen-start ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
 
 all: gds
 
@@ -307,6 +307,14 @@ contract-broken:
 	status=$$?; cat $(abspath $(CONTRACT_DIR))/release-1.1.out; \
 	[ $$status -ne 0 ] && grep -q '^contract: FAILED$$' $(abspath $(CONTRACT_DIR))/release-1.1.out
 	@echo "contract-broken: release 1.1's scheduler failed as it must"
+
+# Start file of a release's [frozen] entry, from the final layout of the level: its outline, rows,
+# tracks, pins and macros (make frozen-start LEVEL=... RELEASE_NAME=1.0 LAYOUT_COMMIT=...)
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+frozen-start:
+	@test -n "$(RELEASE_NAME)" || { echo "frozen-start: give RELEASE_NAME, the release that this layout is"; exit 1; }
+	python3 scripts/frozen_start.py $(LAYOUT_DIR)/final.def signoff/$(TOP).release-$(RELEASE_NAME).def \
+		--release $(RELEASE_NAME) --commit $(LAYOUT_COMMIT) $(addprefix --macro ,$(MACROS))
 
 # Full sign-off from a clean build. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
 signoff: clean

@@ -50,7 +50,12 @@ foreach inst [$block getInsts] {
 # from the west.
 set entry_x [expr {$stack_x - [ord::microns_to_dbu $::env(STACK_ENTRY_OFFSET)]}]
 set entries 0
-foreach net $clock_nets {
+set free_net [[[$block findInst clock_free_root] findITerm X] getNet]
+set entry_nets $clock_nets
+if {$::env(FREE_BRANCH_ENTRIES)} {
+  set entry_nets [concat [list $free_net] $clock_nets]
+}
+foreach net $entry_nets {
   set by_space [dict create]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -79,6 +84,76 @@ foreach net $clock_nets {
     puts [format "clock entry: %s drives %d sinks of %s in the space at %.1f um" [get_full_name $buffer] \
       [llength $pins] [$net getName] [ord::dbu_to_microns $y]]
     incr entries
+  }
+}
+
+# Feed the bank channels from their west ends too, where a level asks for it. A bank blocks every
+# vertical signal layer, so a tree buffer south of a block of banks reaches the channel round the
+# block's west end or through the gap between the bank columns.
+if {$::env(BANK_CHANNEL_ENTRIES)} {
+  set west_banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(FIFO_MACRO)} {
+      lappend west_banks [$inst getBBox]
+    }
+  }
+  set bank_x [tcl::mathfunc::min {*}[lmap box $west_banks {$box xMin}]]
+  set west_banks [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} \
+    [lmap box $west_banks {if {[$box xMin] == $bank_x} {set box} else continue}]]
+  set channels {}
+  foreach {lower upper} $west_banks {
+    lappend channels [list [$lower yMax] [$upper yMin]]
+  }
+  set channel_entry_x [expr {$bank_x - [ord::microns_to_dbu $::env(STACK_ENTRY_OFFSET)]}]
+  set channel_entries 0
+  foreach net $entry_nets {
+    set by_channel [dict create]
+    set driver_channel -1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set index 0
+        foreach channel $channels {
+          if {[$box xMin] >= $bank_x && $y >= [lindex $channel 0] && $y <= [lindex $channel 1]} {
+            set driver_channel $index
+          }
+          incr index
+        }
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x < $bank_x} {
+        continue
+      }
+      set index 0
+      foreach channel $channels {
+        if {$y >= [lindex $channel 0] && $y <= [lindex $channel 1]} {
+          dict lappend by_channel $index [sta::db_to_sta_pin $iterm]
+        }
+        incr index
+      }
+    }
+    dict for {index pins} $by_channel {
+      # A local gate in the channel drives its own sinks there
+      if {$index == $driver_channel} {
+        continue
+      }
+      set y [expr {([lindex $channels $index 0] + [lindex $channels $index 1]) / 2}]
+      set buffer [insert_buffer -buffer_cell $::env(STACK_ENTRY_CELL) -load_pins $pins \
+        -location [list [ord::dbu_to_microns $channel_entry_x] [ord::dbu_to_microns $y]] \
+        -buffer_name "clock_channel_entry_$channel_entries" -net_name "clock_channel_entry_$channel_entries"]
+      set_dont_touch $buffer
+      puts [format "clock entry: %s drives %d sinks of %s in the bank channel at %.1f um" [get_full_name $buffer] \
+        [llength $pins] [$net getName] [ord::dbu_to_microns $y]]
+      incr channel_entries
+    }
   }
 }
 detailed_placement

@@ -150,8 +150,14 @@ foreach name $banks place $bank_places {
 set stack [concat $coefficients $contexts]
 set count [llength $stack]
 set pairs [expr {$count / 2}]
-set stack_channel $::env(STACK_CHANNEL)
-set stack_height [expr {$pairs * (2 * $small_height + $stack_channel) + ($count % 2) * ($small_height + $stack_channel) + ($pairs - 1 + $count % 2) * $gap}]
+set stack_channels [lrepeat [expr {$pairs + $count % 2}] $::env(STACK_CHANNEL)]
+if {[info exists ::env(STACK_CHANNELS)] && $::env(STACK_CHANNELS) ne ""} {
+  set stack_channels $::env(STACK_CHANNELS)
+  if {[llength $stack_channels] != $pairs + $count % 2} {
+    error "STACK_CHANNELS gives [llength $stack_channels] channel widths for [expr {$pairs + $count % 2}] channels of the stack"
+  }
+}
+set stack_height [expr {$pairs * 2 * $small_height + ($count % 2) * $small_height + [tcl::mathop::+ {*}$stack_channels] + ($pairs - 1 + $count % 2) * $gap}]
 set band_ly [expr {$south_top_y + $bank_height}]
 set band_uy $north_low_y
 if {$stack_height > $band_uy - $band_ly - 2 * $gap} {
@@ -172,7 +178,7 @@ foreach name $stack {
     set y [snap_down [expr {$y - $small_height}] 0.42]
     set orient R0
   } else {
-    set y [snap_down [expr {$y - $stack_channel - $small_height}] 0.42]
+    set y [snap_down [expr {$y - [lindex $stack_channels [expr {$index / 2}]] - $small_height}] 0.42]
     set orient MX
   }
   place_macro -macro_name $name -location [list $small_x $y] -orientation $orient -exact

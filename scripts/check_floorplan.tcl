@@ -48,6 +48,9 @@ if {[dict exists $fixed_outlines $::env(DESIGN_NAME)]} {
 }
 result [expr {$::env(MACRO_CHANNEL) >= $least_channel}] "MACRO_CHANNEL is $::env(MACRO_CHANNEL) um, at least $least_channel"
 result [expr {$::env(STACK_CHANNEL) >= $least_channel}] "STACK_CHANNEL is $::env(STACK_CHANNEL) um, at least $least_channel"
+foreach width $::env(STACK_CHANNELS) {
+  result [expr {$width >= $least_channel}] "stack channel of $width um in STACK_CHANNELS, at least $least_channel"
+}
 result [expr {$::env(SCAN_CHAINS) == $target_chains}] "SCAN_CHAINS is $::env(SCAN_CHAINS), target $target_chains"
 result [expr {$::env(MIN_ROUTING_LAYER) eq [lindex $signal_layers 0] && $::env(MAX_ROUTING_LAYER) eq [lindex $signal_layers end]}] \
   "routing layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), target [lindex $signal_layers 0] to [lindex $signal_layers end]"
