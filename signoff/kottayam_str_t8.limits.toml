@@ -94,3 +94,9 @@ max = 36
 [[goal]]
 figure = "macro_area_um2"
 min = 1609000
+
+# outline fixed at the derivative's RTL freeze: 1,825.92 by 2,551.50 um, 52% utilization, 1.4 tall to 1 wide
+[[goal]]
+figure = "die_area_um2"
+min = 4658300
+max = 4659400
