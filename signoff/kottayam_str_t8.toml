@@ -123,6 +123,11 @@ to_ns = "power_end_ns"
 macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.879
 macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.471
 
+[frozen]
+start = "signoff/kottayam_str_t8.release-1.0.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "the chip's abstract of the level's release 1.0 stays valid in place; the start holds the macros alone, so placement holds their places"
+
 # The pick keys' clock gate must open after every FIFO event, which the scheduler's keys_held
 # assertion sees in the bench.
 [[fault]]
