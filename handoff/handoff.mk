@@ -8,6 +8,7 @@ FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SIM_NETLIST := $(HANDOFF_DIR)/$(TOP).v
+PIN_TABLE_DOC := $(if $(filter kottayam_str,$(TOP)),doc/pin_table.rst,doc/$(TOP)_pin_table.rst)
 
 # Liberty of each corner, cells from the layout platform and macros from the kit
 corner_libs.slow_1p08V_125C = $(SLOW_LIB_FILES)
@@ -40,14 +41,22 @@ handoff_session = { $(call handoff_run,$(1),$(2),$(3)); } \
 corner_variables = HANDOFF_CORNER=$(1) CORNER_NAME=$(1) CORNER_LIB_FILES="$(corner_libs.$(1))"
 
 .PHONY: check-liberty-arcs handoff handoff-views check-handoff check-handoff-abstract check-handoff-sdc check-handoff-model \
-	check-handoff-broken check-handoff-abstract-broken check-handoff-sdc-broken check-handoff-model-broken check-pins-broken check-abstract-pins
+	check-handoff-names check-handoff-names-broken check-handoff-broken check-handoff-abstract-broken check-handoff-sdc-broken check-handoff-model-broken check-pins-broken check-abstract-pins
 
 handoff: handoff-views check-handoff
 	@echo "handoff: views and checks in $(HANDOFF_DIR)"
 
-handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/pin_table.rst doc/pin_table.rst $(HANDOFF_DIR)/SHA256SUMS
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/pin_table.rst $(PIN_TABLE_DOC) $(HANDOFF_DIR)/SHA256SUMS
 
-check-handoff: check-handoff-abstract check-handoff-sdc check-handoff-model
+check-handoff: check-handoff-abstract check-handoff-sdc check-handoff-model check-handoff-names
+
+# The level's name as the cell of every view, so that both levels can stand in one chip library
+OTHER_LEVEL := $(if $(filter kottayam_str,$(TOP)),kottayam_str_t8,kottayam_str)
+NAMED_VIEWS := --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+	--netlist $(SIM_NETLIST) $(HANDOFF_DIR)/$(TOP)_lvs.v --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	--gds $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_nofill.gds
+check-handoff-names: $(HANDOFF_VIEWS)
+	python3 handoff/check_names.py --top $(TOP) --other $(OTHER_LEVEL) $(NAMED_VIEWS)
 
 # Stamp the final layout, so that the views follow its content and never start the layout flow
 $(HANDOFF_WORK)/final.sha: FORCE
@@ -139,7 +148,7 @@ $(HANDOFF_CHECKS)/model_%.passed: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_WORK)/sd
 $(HANDOFF_DIR)/pin_table.rst: $(HANDOFF_WORK)/final.sha flow/pin_order.tcl handoff/pin_table.py
 	python3 handoff/pin_table.py $(FINAL_DEF) flow/pin_order.tcl $@ --taps $(PDN_TAPS) --source $(FINAL_DEF)
 
-doc/pin_table.rst: $(HANDOFF_DIR)/pin_table.rst
+$(PIN_TABLE_DOC): $(HANDOFF_DIR)/pin_table.rst
 	cp $< $@
 
 $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
@@ -147,7 +156,8 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
 
 # See the checks fail on damaged views: a moved pin in the LEF, a misspelt port in the SDC, a scaled arc in
 # the model, a swapped pin in the DEF
-check-handoff-broken: check-handoff-abstract-broken check-handoff-sdc-broken check-handoff-model-broken check-pins-broken
+check-handoff-broken: check-handoff-abstract-broken check-handoff-sdc-broken check-handoff-model-broken check-pins-broken \
+	check-handoff-names-broken
 
 check-handoff-abstract-broken: $(HANDOFF_DIR)/$(TOP).lef
 	@mkdir -p $(HANDOFF_CHECKS)/broken
@@ -189,18 +199,31 @@ check-pins-broken: $(HANDOFF_DIR)/pin_table.rst
 	grep -q "^pin_table: west inputs north to south are \['in_i\[3\]', 'in_i\[4\]'" $(HANDOFF_CHECKS)/broken/pin_table.out
 	@echo "check-pins-broken: the swapped pins were found"
 
-# The abstract's pins and size against those of another release's abstract (REFERENCE_LEF)
+check-handoff-names-broken: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_CHECKS)/broken
+	sed 's/cell ("$(TOP)")/cell ("$(OTHER_LEVEL)")/' $(HANDOFF_DIR)/$(TOP)_$(BROKEN_CORNER).lib > $(HANDOFF_CHECKS)/broken/renamed_cell.lib
+	! python3 handoff/check_names.py --top $(TOP) --other $(OTHER_LEVEL) --liberty $(HANDOFF_CHECKS)/broken/renamed_cell.lib \
+		| tee $(HANDOFF_CHECKS)/broken/names.out
+	grep -q 'renamed_cell.lib (liberty) defines' $(HANDOFF_CHECKS)/broken/names.out
+	@echo "check-handoff-names-broken: the renamed cell was found"
+
+# The abstract's pins and size against those of another release's abstract (REFERENCE_LEF). Against
+# the other level, whose outline differs, give ABSTRACT_PIN_FLAGS=--edges-only to compare names, kinds,
+# layers, edges and order alone.
+ABSTRACT_PIN_FLAGS ?=
 check-abstract-pins: $(HANDOFF_DIR)/$(TOP).lef
 	@test -n "$(REFERENCE_LEF)" || { echo "check-abstract-pins: give REFERENCE_LEF"; exit 1; }
-	python3 scripts/compare_abstract_pins.py $(REFERENCE_LEF) $<
+	python3 scripts/compare_abstract_pins.py $(REFERENCE_LEF) $< $(ABSTRACT_PIN_FLAGS)
 
-# Port arcs of the timing models against another release's, at the slow and fast corners
+# Port arcs of the timing models against another release's, at the slow and fast corners. The other
+# release's files may name another level (REFERENCE_TOP).
 REFERENCE_LIB_DIR ?=
+REFERENCE_TOP ?= $(TOP)
 ARC_LIMIT ?= 0.15
 check-liberty-arcs:
 	@test -n "$(REFERENCE_LIB_DIR)" || { echo "check-liberty-arcs: give REFERENCE_LIB_DIR, the folder of the other release's Liberty"; exit 1; }
 	status=0; for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 		echo "check-liberty-arcs: $$corner"; \
-		python3 handoff/compare_arcs.py $(REFERENCE_LIB_DIR)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)_$$corner.lib \
+		python3 handoff/compare_arcs.py $(REFERENCE_LIB_DIR)/$(REFERENCE_TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)_$$corner.lib \
 			--limit $(ARC_LIMIT) || status=1; \
 	done; exit $$status
