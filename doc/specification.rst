@@ -1202,7 +1202,8 @@ the context pairs 0 and 1, 2 and 3, 4 and 5, in the order of the word. There
 is no single macro at the bottom. Each small macro has about 290 signal nets
 (290 to 294 in the placement of run t8-route-1), so a pair's channel carries
 about 580 nets, most of which end at the store's registers in the channel
-mouth. The pins stay on the same edges in the same order, with five TopMetal1
+mouth. The channels are wider than those of ``kottayam_str`` (see Stack channels).
+The pins stay on the same edges in the same order, with five TopMetal1
 taps per rail on the north and south edges.
 
 The outline follows the rule of ``kottayam_str``: the netlist's cell area,
@@ -1241,16 +1242,111 @@ At 8 taps the netlist fills 48.9% of the core, 52.0% with the scan flops and
 the allowance, and the first layout (t8-route-1) ended at 54.5% after repair
 and the clock tree.
 
-Clock, ports and spares
-^^^^^^^^^^^^^^^^^^^^^^^
+Stack channels
+^^^^^^^^^^^^^^
+
+With the 80 um channels of ``kottayam_str``, global routing of the first
+layout (t8-route-1) left 12,698 tracks over the adjusted capacity, 4,594 of
+them at the mouth of the channel of context macros 2 and 3. Every net between
+a macro of a pair and the logic west of the stack must leave through the
+mouth, since a macro blocks Metal1 to Metal4 and Metal5 runs east and west
+only. Most of these nets end at the store's registers, which placement puts
+in the channel and its mouth, and the interpolator's window and retiring
+window (8 x 24 and 7 x 24 bits) reach the context word from the west. At the
+mouth, global routing gives 23 horizontal tracks to each 7.2 um of height
+(Metal1, Metal3 and Metal5 after the layer adjustments), about 3.2 tracks a
+micron. Counted on the placement of t8-route-1, the nets that cross each
+channel's west end set its width:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Channel
+     - Nets across the mouth
+     - Width at 3.2 tracks a micron
+     - Width used
+   * - Coefficient macros 0 and 1
+     - 382
+     - 120 um
+     - 145 um
+   * - Context macros 0 and 1
+     - 449
+     - 141 um
+     - 170 um
+   * - Context macros 2 and 3
+     - 534
+     - 167 um
+     - 200 um
+   * - Context macros 4 and 5
+     - 461
+     - 145 um
+     - 175 um
+
+About 20% is added to each width for the nets that run inside the channel
+from a pin to a register. The four channels take 370 um more than at 6 taps,
+so the stack grows from 925 to 1,295 um in the middle band of 1,497 um, with
+about 100 um left above and below it. ``STACK_CHANNELS`` in
+``flow/kottayam_str_t8.settings`` holds the widths, and the floorplan check
+requires each to be at least 80 um.
+
+Clock
+^^^^^
 
 The clock distribution is that of release 1.3: root-level branch gates in a
 column beside the clock pin, the per-carrier gates, the stack entry buffers,
-and fixed port clock feeds to the port registers. The port structure (one
-buffer and one delay cell between each timed pin and its register, registers
-within 100 um of their pins, named scan chain ends at the scan pins), the
-eight scan chains within 2% and the spare cells (about 1% of the standard
-cells) are built by the same scripts.
+and fixed port clock feeds to the port registers. Two additions and the feed
+lengths are the level's own.
+
+In t8-route-1 the window over every ``clk`` sink was 0.962 ns at the slow
+corner on sign-off's parasitics. Its late end was the free branch in the
+north bank channel (bank 4's ``capture_pending_q``, 2.537 ns): the tree
+builder clustered sinks on both sides of bank 4 under one buffer south of
+it, and the wire to the channel ran round the bank. The wider stack
+channels then drew the coefficient store's free registers into the
+coefficient channel, where the tree ran round a macro in the same way. The
+level therefore takes entry buffers for every clock net that has sinks in a
+bank channel (``BANK_CHANNEL_ENTRIES``), at the channel's west end, as the
+stack's spaces have, and the free branch takes entries in the stack's spaces
+and the bank channels as the gated branches do (``FREE_BRANCH_ENTRIES``). A
+local gate that stands in a bank channel keeps its own sinks there.
+
+Each port clock feed has its cells set so that its registers take their
+clock at the mean arrival over every register, from which the port budgets
+count. With the entries, that mean is 1.819 ns at the slow corner on the
+flow's extraction, and the 6-tap feeds put the port registers about 0.09 ns
+before it. One more ``sg13g2_buf_1`` in each feed (about 0.1 ns at the slow
+corner) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Feed
+     - Cells (``PORT_CLOCK_DELAY``)
+     - Target arrival
+   * - Stream inputs, west
+     - one ``sg13g2_dlygate4sd3_1`` and six ``sg13g2_buf_1``
+     - the mean over every register
+   * - Result branch, west
+     - one ``sg13g2_dlygate4sd3_1`` and four ``sg13g2_buf_1``, then the gate
+     - the mean over every register
+   * - Scan ends, south
+     - six ``sg13g2_buf_1``
+     - the mean over every register
+
+The targets of the level are those of release 1.3: port registers within
+0.35 ns of their mean, every ``clk`` sink within 0.80 ns, and sign-off's port
+skew no worse than the first pass's. The measured figures are in the README
+and the run records.
+
+Ports and spares
+^^^^^^^^^^^^^^^^
+
+The port structure (one buffer and one delay cell between each timed pin and
+its register, registers within 100 um of their pins, named scan chain ends at
+the scan pins), the eight scan chains within 2% and the spare cells (about 1%
+of the standard cells) are built by the same scripts as for ``kottayam_str``.
 
 Cells and power
 ^^^^^^^^^^^^^^^
