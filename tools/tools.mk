@@ -44,7 +44,10 @@ OPENROAD_RUN := openroad -no_init -no_splash -threads $(THREADS) -exit
 KLAYOUT_RUN := klayout -zz
 
 # Equivalence reference of TOP from the RTL, by default the checkout's: OUT PARAMETERS [REMOVED_PORTS] [RTL_FILES]
-reference_command = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBERTY)) $(addprefix -G ,$(filter-out -,$(subst $(comma), ,$(2)))) \
+# Name the bits of unpacked arrays as synthesis does (--names slang for its read_rtl -arrays bits).
+# Under the default names 156 registers found no namesake in the synthesis stages, so the checker
+# dropped the stages and searched unguided for 5 to 17 minutes.
+reference_command = $(SYNTH) ref --top $(TOP) --names slang $(addprefix --lib ,$(SLOW_LIBERTY)) $(addprefix -G ,$(filter-out -,$(subst $(comma), ,$(2)))) \
 	$(addprefix --remove-port ,$(3)) -o $(1) --findings $(1).findings $(or $(4),$(RTL_FILES))
 
 # Equivalence job from its template: TEMPLATE JOB
@@ -56,6 +59,11 @@ equiv_job = sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(patsubst %,'
 
 # Equivalence run in a real folder whose inputs lie in in/: DIR
 equiv_command = cd $(1) && $(EQUIV) --config job.yaml
+
+# Equivalence run that passes only where the checker proves a difference: DIR
+# Exit 1 is a difference. A pass (0) or no answer (2 and above) fails.
+equiv_differs = cd $(1) && { $(EQUIV) --config job.yaml; test $$? -eq 1; }
+
 EQUIV_SYNTH_JOB := tools/eqcheck/synth.yaml.in
 EQUIV_LAYOUT_JOB := tools/eqcheck/layout.yaml.in
 # Two syntheses from reset, with each clock gate read as the enable of its registers
