@@ -35,7 +35,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts grt route repair gds eco equivalence equivalence-layout equivalence-release signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
+.PHONY: all synth floorplan place cts grt route repair gds eco equivalence equivalence-layout equivalence-layout-broken equivalence-release signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
 	signoff-early-synth check-floorplan check-bist-entry frozen-start ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
 
 all: gds
@@ -171,7 +171,7 @@ REFERENCE_HASH := $(if $(REFERENCE_COMMIT),$(shell git rev-parse --verify --quie
 REFERENCE_RTL_DIR := $(EQUIV_DIR)/synth/reference_rtl
 
 $(EQUIV_DIR)/synth/inputs.sha: FORCE | $(NETLIST)
-	@python3 scripts/stamp.py $@ $(NETLIST) $(RTL_FILES) $(EQUIV_SYNTH_JOB) TAPS=$(TAPS) \
+	@python3 scripts/stamp.py $@ $(NETLIST) $(RTL_FILES) $(EQUIV_SYNTH_JOB) tools/tools.mk TAPS=$(TAPS) \
 		$(if $(REFERENCE_COMMIT),REFERENCE=$(REFERENCE_HASH)) REMOVED=$(EQUIV_REMOVED_PORTS)
 
 $(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth/inputs.sha
@@ -221,7 +221,7 @@ $(RELEASE_EQUIV_DIR)/passed: $(RELEASE_EQUIV_DIR)/inputs.sha
 equivalence-layout: $(EQUIV_DIR)/layout/passed
 
 $(EQUIV_DIR)/layout/inputs.sha: FORCE | $(LAYOUT_DIR)/place.done
-	@python3 scripts/stamp.py $@ $(PLACED_NETLIST) $(RTL_FILES) $(EQUIV_LAYOUT_JOB) TAPS=$(TAPS)
+	@python3 scripts/stamp.py $@ $(PLACED_NETLIST) $(RTL_FILES) $(EQUIV_LAYOUT_JOB) tools/tools.mk TAPS=$(TAPS)
 
 $(EQUIV_DIR)/layout/passed: $(EQUIV_DIR)/layout/inputs.sha
 	rm -rf $(@D)/in $@
@@ -232,6 +232,19 @@ $(EQUIV_DIR)/layout/passed: $(EQUIV_DIR)/layout/inputs.sha
 	$(call equiv_job,$(EQUIV_LAYOUT_JOB),$(@D)/job.yaml)
 	$(call equiv_command,$(@D))
 	cp $< $@
+
+# See the placed netlist's proof fail on a copy whose first two-input NAND is made a NOR
+BROKEN_EQUIV_DIR := $(EQUIV_DIR)/layout-broken
+equivalence-layout-broken: $(EQUIV_DIR)/layout/passed
+	rm -rf $(BROKEN_EQUIV_DIR)
+	mkdir -p $(BROKEN_EQUIV_DIR)/in
+	cp -r $(EQUIV_DIR)/layout/in/reference.v $(EQUIV_DIR)/layout/in/reference.v.boxes $(EQUIV_DIR)/layout/in/stages $(BROKEN_EQUIV_DIR)/in/
+	awk '!changed && $$1 == "sg13g2_nand2_1" { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); changed = $$2 } { print } \
+		END { if (!changed) exit 1; print "equivalence: " changed " is now a NOR" > "/dev/stderr" }' \
+		$(PLACED_NETLIST) > $(BROKEN_EQUIV_DIR)/in/netlist.v
+	$(call equiv_job,$(EQUIV_LAYOUT_JOB),$(BROKEN_EQUIV_DIR)/job.yaml)
+	$(call equiv_differs,$(BROKEN_EQUIV_DIR))
+	@echo "equivalence-layout-broken: the changed gate was found as it must"
 
 # Constraint checks before routing
 signoff-early: place
