@@ -1,0 +1,117 @@
+Equivalence 1: the placed netlist's proof against the RTL
+=========================================================
+
+``make equivalence-layout`` proves the placed, scan-stitched netlist
+(``build/flow/place.v``) equal to a reference written from the RTL, with
+``scan_en`` held low. In the two clean-clone runs of ``make ci`` at 465426a and
+88ec520 it took 13.0 and 13.8 of their 23.6 and 24.4 minutes, and in release 1.3
+it had taken between 5 and 17 minutes. The runs below all prove the same placed
+netlist (sha256 9cb3f6b8...), which layout wrote alike in both ``make ci`` runs
+and in this build.
+
+Cause
+-----
+
+The equivalence checker first follows the inner stages that synthesis writes
+beside its netlist, from the reference through each stage to the netlist, and
+pairs the registers of the reference with those of the stages by name. The
+reference named the bits of unpacked arrays by element, while synthesis reads
+the RTL with arrays as bits and counts them over the whole array, so
+``token_ontime[7]`` of the burst processor is ``token_ontime[0]`` in every
+stage. 156 register names found no partner, the first step from the reference
+to the stages stayed open after 5 seconds, and the checker dropped the stages.
+The synthesized netlist showed the same failure, so the layout's own changes
+(scan swap and stitching, reset trees, spare cells, repair buffers) are not
+the cause.
+
+Without the stages the checker searched for a proof of its own. Its three guide
+netlists left 742 registers of the reference and 830 of the netlist without a
+partner, and it proved the interpolator's sums and products itself. The proof
+came to 152 MB, which the checker's proof checker then read for most of the
+run. The search's course depends on the thread count and on the run: on the
+same netlist it took about 11 minutes on 8 threads and 5 on 2, and the proof
+check then took about 1 and 12 minutes. This explains the spread between runs.
+``tools/eqcheck/layout-ladder.txt`` holds the checker's lines.
+
+Fix
+---
+
+The reference is now written with the synthesis names for the bits of arrays
+(``tools/tools.mk``). Every register pairs, and the checker follows the stages
+to the placed netlist, the last step being from the sized synthesis stage to
+the placed netlist. The claim is unchanged: free
+registers, both clocks, ``scan_en`` held at 0, the 15 macros compared at their
+pins, and 5,110 compare points, among them all 41 outputs including
+``scan_out``. The checker's proof checker still accepts each proof. The
+stamps of both equivalence steps now include ``tools/tools.mk``, so a change
+of the reference command proves the netlist again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - Reference names
+     - Step
+     - Checker, wall
+     - Checker, CPU
+   * - ``make ci`` at 465426a
+     - 8
+     - by element
+     - 13.0 min
+     - 779 s
+     - 6,177 s
+   * - ``make ci`` at 88ec520
+     - 8
+     - by element
+     - 13.8 min
+     - 825 s
+     - 6,539 s
+   * - Checker alone
+     - 2
+     - by element
+     - 17.1 min
+     - 1,027 s
+     - 2,058 s
+   * - Checker alone
+     - 1
+     - as synthesis
+     - 16.3 s
+     - 16.3 s
+     - 17.3 s
+   * - ``make equivalence-layout``
+     - 2
+     - as synthesis
+     - 14.4 s
+     - 11.3 s
+     - 17.1 s
+   * - ``make equivalence-layout``
+     - 2
+     - as synthesis
+     - 14.5 s
+     - 11.7 s
+     - 17.9 s
+
+``make equivalence`` of the synthesized netlist took 12.3 s on 2 threads, and
+``make equivalence LEVEL=kottayam_str_t8`` proved the derivative's netlist in
+11.2 s on 2 threads after its synthesis, where it had taken about 8 minutes on
+7 threads.
+
+Failing run
+-----------
+
+``make equivalence-layout-broken`` copies the placed netlist with its first
+two-input NAND (``_31129_``) turned into a NOR. The checker
+found the difference at the address pins of the first coefficient macro, named
+``_31129_`` as the gate whose change mends it, and ended with exit code 1, as
+the target requires (97 s on 2 threads, the proof of the unchanged netlist
+included).
+
+Not run
+-------
+
+The whole ``make ci`` was not run. Its other steps took 10.6 minutes of the
+run at 465426a, so on 15 cores it is expected to take about 11 minutes. The
+proof was not timed on more than 2 threads after the fix, nor run on the
+derivative's placed netlist. A run in which the checker drops the stages again
+would still pass, only slowly: nothing fails it for that.
