@@ -265,13 +265,16 @@ ci-function:
 ci-bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
+# One build of the bench with its trace top serves the fill runs, the trace check and single runs
+BENCH_BUILD := $(BUILD)/bench_build
+
 # Every bench run from random register fills. The bench of release 1.0, whose resets started low at
 # time zero, fails on fills 3, 4 and 5 in each of the three ways that runs/fills-1.rst describes.
 FILL_SEEDS ?= 3 4 5
 FILLS_DIR := $(BUILD)/bench_fills
 FILLS_BROKEN_COMMIT := 0c6b3e8
 bench-fills:
-	FILL_SEEDS="$(FILL_SEEDS)" scripts/bench_fills.sh $(FILLS_DIR)
+	BENCH_BUILD=$(BENCH_BUILD) FILL_SEEDS="$(FILL_SEEDS)" scripts/bench_fills.sh $(FILLS_DIR)
 
 # See the fill runs fail on the bench of release 1.0
 bench-fills-broken:
@@ -288,7 +291,7 @@ bench-fills-broken:
 # the design, so it has no netlist form.
 BENCH_RUN ?= +test=workload
 bench-run:
-	scripts/bench_run.sh $(BUILD)/bench_run $(BENCH_RUN)
+	BENCH_BUILD=$(BENCH_BUILD) scripts/bench_run.sh $(BUILD)/bench_run $(BENCH_RUN)
 
 # Model and testbench checks outside CI
 model-check:
@@ -306,10 +309,10 @@ TRACE_DIR := $(BUILD)/trace
 TRACE_RUNS ?= contract16 contract12 fastshare stall
 TRACE_CLAIM_POSITION ?= 26
 trace-check:
-	scripts/trace_check.sh $(TRACE_DIR) "$(TRACE_RUNS)" $(TRACE_CLAIM_POSITION)
+	BENCH_BUILD=$(BENCH_BUILD) scripts/trace_check.sh $(TRACE_DIR) "$(TRACE_RUNS)" $(TRACE_CLAIM_POSITION)
 
 trace-check-broken:
-	! scripts/trace_check.sh $(TRACE_DIR) contract16 20
+	! BENCH_BUILD=$(BENCH_BUILD) scripts/trace_check.sh $(TRACE_DIR) contract16 20
 	@echo "trace-check-broken: the model with the pick at position 20 differed from the RTL as it must"
 
 # See the contract check fail on the scheduler model of release 1.1

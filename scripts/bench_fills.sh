@@ -40,14 +40,22 @@ rm -rf "$out_dir"
 mkdir -p "$out_dir/logs" || fail "cannot make $out_dir"
 
 # Build the bench once, with the macro models in their functional form and unknown bits drawn at
-# random, as in the sign-off's gate-level runs
-echo "bench_fills: building $bench_file in $out_dir"
-# shellcheck disable=SC2086
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    -DFUNCTIONAL $defines --x-initial unique --x-assign unique --top-module kottayam_str_tb -Mdir "$out_dir/obj" -o bench \
-    $models $rtl $packages "$bench_file" > "$out_dir/build.log" 2>&1 \
-    || fail "build failed, see $out_dir/build.log"
-[ -x "$out_dir/obj/bench" ] || fail "no bench binary in $out_dir/obj"
+# random, as in the sign-off's gate-level runs. The checkout's own bench comes from the shared
+# build, whose trace top holds it, and another bench file is built here on its own.
+if [ "$bench_file" = tb/kottayam_str_tb.sv ]; then
+    build_dir=${BENCH_BUILD:-$out_dir/build}
+    scripts/bench_build.sh "$build_dir" || fail "no bench build in $build_dir"
+    binary=$build_dir/obj/bench
+else
+    echo "bench_fills: building $bench_file in $out_dir"
+    # shellcheck disable=SC2086
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+        -DFUNCTIONAL $defines --x-initial unique --x-assign unique --top-module kottayam_str_tb -Mdir "$out_dir/obj" -o bench \
+        $models $rtl $packages "$bench_file" > "$out_dir/build.log" 2>&1 \
+        || fail "build failed, see $out_dir/build.log"
+    binary=$out_dir/obj/bench
+fi
+[ -x "$binary" ] || fail "no bench binary $binary"
 echo "bench_fills: ${#runs[@]} runs from fills $seeds, $jobs at a time, logs in $out_dir/logs"
 
 # Run one bench run from one fill and judge it: SEED PLUSARGS
@@ -59,7 +67,7 @@ run_one() {
     log=$out_dir/logs/fill$seed.$name.log
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
-    timeout 300 "$out_dir/obj/bench" "+verilator+seed+$seed" +verilator+rand+reset+2 \
+    timeout 300 "$binary" "+verilator+seed+$seed" +verilator+rand+reset+2 \
         $plusargs "+period_ns=$period" > "$log" 2>&1
     status=$?
     end=$(date +%s.%N)
