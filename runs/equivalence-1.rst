@@ -101,17 +101,65 @@ Failing run
 -----------
 
 ``make equivalence-layout-broken`` copies the placed netlist with its first
-two-input NAND (``_31129_``) turned into a NOR. The checker
-found the difference at the address pins of the first coefficient macro, named
+two-input NAND (``_31129_``) turned into a NOR. The checker found the
+difference at the address pins of the first coefficient macro, named
 ``_31129_`` as the gate whose change mends it, and ended with exit code 1, as
 the target requires (97 s on 2 threads, the proof of the unchanged netlist
 included).
 
+Other steps of make ci
+----------------------
+
+The other steps of the run at 465426a took these times on 15 cores (from the
+dates of their files). The fill runs and the trace check each built the bench
+in the simulator, the second time with the trace top, which holds the same
+bench. One build of the trace top, with the fill runs' options, now serves
+both and ``make bench-run`` (``scripts/bench_build.sh``). On 2 cores the fill
+step took 90 s with that build, and the trace check 5.6 s after it, with the
+same picks, reads and cycles in each of its four runs as before. The sign-off
+command's own bench builds, one for each level, are its own and stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - At 465426a
+     - Expected now
+   * - Sign-off of design, testbench, coverage and mutants
+     - 3.8 min
+     - 3.8 min
+   * - Testbench from random register fills
+     - 65 s (59 s building)
+     - 65 s
+   * - Traffic contract on the scheduler model
+     - 69 s
+     - 69 s
+   * - Scheduler model against the RTL
+     - 77 s (73 s building)
+     - 5 s
+   * - Synthesis, layout through global placement, floorplan check
+     - 43 s
+     - 43 s
+   * - Equivalence of the placed netlist
+     - 13.0 min
+     - 15 s
+   * - Constraints on the placed design
+     - 43 s
+     - 43 s
+   * - Derivative: synthesis, lock, design and testbench
+     - 1.6 min
+     - 1.6 min
+   * - ``make ci``
+     - 23.6 min
+     - about 10 min
+
 Not run
 -------
 
-The whole ``make ci`` was not run. Its other steps took 10.6 minutes of the
-run at 465426a, so on 15 cores it is expected to take about 11 minutes. The
-proof was not timed on more than 2 threads after the fix, nor run on the
-derivative's placed netlist. A run in which the checker drops the stages again
-would still pass, only slowly: nothing fails it for that.
+The whole ``make ci`` was not run, so its expected time rests on the steps'
+times above. The proof was not timed on more than 2 threads after the fix, nor
+run on the derivative's placed netlist. A run in which the checker drops the
+stages again would still pass, only slowly: nothing fails it for that.
+``make bench-fills-broken`` does not build: the bench of release 1.0 calls a
+method of the stimulus package that the package no longer has, at f57310d
+before these changes as well, so the fill runs were not seen to fail here.
