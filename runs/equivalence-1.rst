@@ -31,7 +31,7 @@ came to 152 MB, which the checker's proof checker then read for most of the
 run. The search's course depends on the thread count and on the run: on the
 same netlist it took about 11 minutes on 8 threads and 5 on 2, and the proof
 check then took about 1 and 12 minutes. This explains the spread between runs.
-``tools/eqcheck/layout-ladder.txt`` holds the checker's lines.
+The checker's own lines are kept under ``tools/`` (see its README).
 
 Fix
 ---
