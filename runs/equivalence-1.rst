@@ -28,9 +28,11 @@ Without the stages the checker searched for a proof of its own. Its three guide
 netlists left 742 registers of the reference and 830 of the netlist without a
 partner, and it proved the interpolator's sums and products itself. The proof
 came to 152 MB, which the checker's proof checker then read for most of the
-run. The search's course depends on the thread count and on the run: on the
-same netlist it took about 11 minutes on 8 threads and 5 on 2, and the proof
-check then took about 1 and 12 minutes. This explains the spread between runs.
+run. The search's course does not follow the thread count: on the same
+netlist it took about 11 minutes on 8 threads and 5 on 2, and the proof check
+then took about 1 and 12 minutes. Such a search is the likely cause of the
+spread of release 1.3, whose two runs had other netlists and were not
+repeated.
 The checker's own lines are kept under ``tools/`` (see its README).
 
 Fix
