@@ -68,3 +68,5 @@ EQUIV_SYNTH_JOB := tools/eqcheck/synth.yaml.in
 EQUIV_LAYOUT_JOB := tools/eqcheck/layout.yaml.in
 # Two syntheses from reset, with each clock gate read as the enable of its registers
 EQUIV_RELEASE_JOB := tools/eqcheck/release.yaml.in
+# The final layout's netlist against the synthesized one, with fill cells dropped
+EQUIV_FINAL_JOB := tools/eqcheck/final.yaml.in
