@@ -35,7 +35,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts grt route repair gds eco equivalence equivalence-layout equivalence-layout-broken equivalence-release signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
+.PHONY: all synth floorplan place cts grt route repair gds eco equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
 	signoff-early-synth check-floorplan check-bist-entry frozen-start ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
 
 all: gds
@@ -245,6 +245,46 @@ equivalence-layout-broken: $(EQUIV_DIR)/layout/passed
 	$(call equiv_job,$(EQUIV_LAYOUT_JOB),$(BROKEN_EQUIV_DIR)/job.yaml)
 	$(call equiv_differs,$(BROKEN_EQUIV_DIR))
 	@echo "equivalence-layout-broken: the changed gate was found as it must"
+
+# Equivalence of the final layout's netlist with the RTL, in two steps: the synthesized netlist
+# against the RTL (equivalence), then the final netlist against the synthesized one. A single
+# proof of the final netlist against the RTL found no answer within its 30-minute budget.
+FINAL_NETLIST ?= $(CHECK_DIR)/netlist/final.v
+FINAL_EQUIV_DIR := $(EQUIV_DIR)/final
+
+equivalence-final: $(FINAL_EQUIV_DIR)/passed
+
+# Write the netlist again only where the final database is at hand
+$(FINAL_EQUIV_DIR)/inputs.sha: FORCE | $(NETLIST) $(if $(wildcard $(LAYOUT_DIR)/final.odb),$(FINAL_NETLIST))
+	@test -s $(FINAL_NETLIST) || { echo "equivalence: $(FINAL_NETLIST) is missing"; exit 1; }
+	@python3 scripts/stamp.py $@ $(NETLIST) $(FINAL_NETLIST) $(EQUIV_FINAL_JOB) tools/tools.mk
+
+$(FINAL_EQUIV_DIR)/passed: $(FINAL_EQUIV_DIR)/inputs.sha $(EQUIV_DIR)/synth/passed
+	@test -z "$(REFERENCE_COMMIT)" || { echo "equivalence: the final netlist is proved against the checkout's RTL only"; exit 1; }
+	rm -rf $(@D)/in $@
+	mkdir -p $(@D)/in
+	cp $(NETLIST) $(@D)/in/golden.v
+	cp $(FINAL_NETLIST) $(@D)/in/candidate.v
+	$(call equiv_job,$(EQUIV_FINAL_JOB),$(@D)/job.yaml)
+	@echo "equivalence: final netlist against the synthesized one"
+	$(call equiv_command,$(@D))
+	cp $< $@
+
+# See the second step fail on one gate changed in a Gardner detector multiplier
+FINAL_BROKEN_DIR := $(EQUIV_DIR)/final-broken
+FINAL_BROKEN_REGISTER := $(BLOCK_PREFIX)u_burst_processor.u_gardner_detector.product_i_q[10]
+
+equivalence-final-broken: | $(NETLIST)
+	@test -s $(FINAL_NETLIST) || { echo "equivalence: $(FINAL_NETLIST) is missing"; exit 1; }
+	rm -rf $(FINAL_BROKEN_DIR)
+	mkdir -p $(FINAL_BROKEN_DIR)/in
+	cp $(NETLIST) $(FINAL_BROKEN_DIR)/in/golden.v
+	python3 scripts/swap_netlist_cell.py $(FINAL_NETLIST) $(FINAL_BROKEN_DIR)/in/candidate.v \
+		--register '$(FINAL_BROKEN_REGISTER)' --cell sg13g2_a21oi_1 --new-cell sg13g2_o21ai_1
+	$(call equiv_job,$(EQUIV_FINAL_JOB),$(FINAL_BROKEN_DIR)/job.yaml)
+	status=0; $(call equiv_command,$(FINAL_BROKEN_DIR)) > $(FINAL_BROKEN_DIR)/run.out 2>&1 || status=$$?; \
+	test $$status -eq 1 || { echo "equivalence-final-broken: exit $$status where 1 (a difference) was expected"; exit 1; }
+	@echo "equivalence-final-broken: the changed gate was found"
 
 # Constraint checks before routing
 signoff-early: place
