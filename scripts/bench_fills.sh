@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out_dir=${1:?output folder}
-bench_file=${2:-tb/kottayam_str_tb.sv}
+bench_tree=${2:-}
 seeds=${FILL_SEEDS:-1 2 3}
 jobs=${FILL_JOBS:-4}
 
@@ -17,7 +17,6 @@ fail() {
 # Check the inputs
 command -v verilator > /dev/null || fail "verilator not found"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-[ -s "$bench_file" ] || fail "bench $bench_file is missing"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models="$kit/RM_IHPSG13_2P_512x32_c2_bm_bist.v $kit/RM_IHPSG13_1P_64x64_c2_bm_bist.v
     $kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -28,30 +27,39 @@ done
 design=${DESIGN_JSON:-design.json}
 [ -s "$design" ] || fail "design description $design is missing"
 rtl=$(python3 scripts/design_files.py "$design") || fail "no RTL files in $design"
-packages=$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["bench"]["files"] if not f.endswith("_tb.sv")))' "$design") \
-    || fail "no bench files in $design"
+
+# Take the bench files and runs from the level's description, or from the description of another
+# tree that holds them at their paths, such as an earlier commit's. The RTL is always the level's.
+bench_design=$design
+[ -z "$bench_tree" ] || bench_design=$bench_tree/design.json
+[ -s "$bench_design" ] || fail "bench description $bench_design is missing"
+bench=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + f for f in json.load(open(sys.argv[1]))["bench"]["files"]))' \
+    "$bench_design" "${bench_tree:+$bench_tree/}") || fail "no bench files in $bench_design"
+for file in $bench; do
+    [ -s "$file" ] || fail "bench file $file is missing"
+done
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") \
     || fail "no clock period in $design"
 defines=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1]))["bench"].get("defines") or {}; print(" ".join(f"-D{k}={v}" for k, v in d.items()))' "$design") \
     || fail "cannot read the bench's defines in $design"
-mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
-[ ${#runs[@]} -gt 0 ] || fail "no bench runs in $design"
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$bench_design")
+[ ${#runs[@]} -gt 0 ] || fail "no bench runs in $bench_design"
 rm -rf "$out_dir"
 mkdir -p "$out_dir/logs" || fail "cannot make $out_dir"
 
 # Build the bench once, with the macro models in their functional form and unknown bits drawn at
 # random, as in the sign-off's gate-level runs. The checkout's own bench comes from the shared
-# build, whose trace top holds it, and another bench file is built here on its own.
-if [ "$bench_file" = tb/kottayam_str_tb.sv ]; then
+# build, whose trace top holds it, and another tree's bench is built here on its own.
+if [ -z "$bench_tree" ]; then
     build_dir=${BENCH_BUILD:-$out_dir/build}
     scripts/bench_build.sh "$build_dir" || fail "no bench build in $build_dir"
     binary=$build_dir/obj/bench
 else
-    echo "bench_fills: building $bench_file in $out_dir"
+    echo "bench_fills: building the bench of $bench_tree in $out_dir"
     # shellcheck disable=SC2086
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
         -DFUNCTIONAL $defines --x-initial unique --x-assign unique --top-module kottayam_str_tb -Mdir "$out_dir/obj" -o bench \
-        $models $rtl $packages "$bench_file" > "$out_dir/build.log" 2>&1 \
+        $models $rtl $bench > "$out_dir/build.log" 2>&1 \
         || fail "build failed, see $out_dir/build.log"
     binary=$out_dir/obj/bench
 fi
@@ -60,14 +68,17 @@ echo "bench_fills: ${#runs[@]} runs from fills $seeds, $jobs at a time, logs in 
 
 # Run one bench run from one fill and judge it: SEED PLUSARGS
 # A failed assertion stops the run without BENCH FAIL, so the exit status counts as well.
+# The fill "zero" starts every register at 0, as a control for the random fills.
 run_one() {
     local seed=$1 plusargs=$2
-    local name log status verdict start end line
+    local name log fill status verdict start end line
     name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
     log=$out_dir/logs/fill$seed.$name.log
+    fill="+verilator+seed+$seed +verilator+rand+reset+2"
+    [ "$seed" != zero ] || fill=+verilator+rand+reset+0
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
-    timeout 300 "$binary" "+verilator+seed+$seed" +verilator+rand+reset+2 \
+    timeout 300 "$binary" $fill \
         $plusargs "+period_ns=$period" > "$log" 2>&1
     status=$?
     end=$(date +%s.%N)
