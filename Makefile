@@ -309,21 +309,35 @@ ci-bench:
 BENCH_BUILD := $(BUILD)/bench_build
 
 # Every bench run from random register fills. The bench of release 1.0, whose resets started low at
-# time zero, fails on fills 3, 4 and 5 in each of the three ways that runs/fills-1.rst describes.
+# time zero, fails on fills 3, 4 and 5 (runs/fills-1.rst, runs/fills-2.rst).
 FILL_SEEDS ?= 3 4 5
 FILLS_DIR := $(BUILD)/bench_fills
 FILLS_BROKEN_COMMIT := 0c6b3e8
 bench-fills:
 	BENCH_BUILD=$(BENCH_BUILD) FILL_SEEDS="$(FILL_SEEDS)" scripts/bench_fills.sh $(FILLS_DIR)
 
-# See the fill runs fail on the bench of release 1.0
+# See the fill runs fail on the bench of release 1.0, built from that commit's bench, stimulus and
+# model packages and list of runs against the current RTL. Its model picks bursts by the release's
+# rule, so some runs fail from any start: a zero start runs beside the fills, and the step must find
+# runs that pass from it and fail from a fill.
+FILLS_BROKEN_TREE := $(FILLS_DIR)-broken/tree
 bench-fills-broken:
 	rm -rf $(FILLS_DIR)-broken
-	mkdir -p $(FILLS_DIR)-broken
-	git show $(FILLS_BROKEN_COMMIT):tb/kottayam_str_tb.sv > $(FILLS_DIR)-broken/kottayam_str_tb.sv
-	FILL_SEEDS="$(FILL_SEEDS)" scripts/bench_fills.sh $(FILLS_DIR)-broken/run $(FILLS_DIR)-broken/kottayam_str_tb.sv \
+	mkdir -p $(FILLS_BROKEN_TREE)
+	git archive $(FILLS_BROKEN_COMMIT) design.json tb model | tar -x -C $(FILLS_BROKEN_TREE)
+	@grep -Eq '^\s*$(TOP)\s+(#|\w+\s*\()' $(FILLS_BROKEN_TREE)/tb/kottayam_str_tb.sv || { \
+		echo "bench-fills-broken: the bench of $(FILLS_BROKEN_COMMIT) instantiates no $(TOP), so it cannot run level $(LEVEL)"; \
+		echo "bench-fills-broken: FAIL"; exit 1; }
+	FILL_SEEDS="zero $(FILL_SEEDS)" scripts/bench_fills.sh $(FILLS_DIR)-broken/run $(FILLS_BROKEN_TREE) \
 		| tee $(FILLS_DIR)-broken/fills.out; \
-	status=$$?; [ $$status -ne 0 ] && grep -q '^bench_fills: [0-9]* runs failed$$' $(FILLS_DIR)-broken/fills.out
+	status=$$?; [ $$status -ne 0 ] && grep -q '^bench_fills: [0-9]* runs failed$$' $(FILLS_DIR)-broken/fills.out || { \
+		echo "bench-fills-broken: the step did not run to its verdicts, or passed"; \
+		echo "bench-fills-broken: FAIL"; exit 1; }
+	@awk '$$3 == "zero" && $$5 == "PASS" { clean[++runs] = $$4 } \
+		$$3 != "zero" && $$5 == "FAIL" { failed[$$4] = failed[$$4] " " $$3 } \
+		END { for (k = 1; k <= runs; k++) if (clean[k] in failed) { print "bench-fills-broken: " clean[k] " passes from zero and fails from fills" failed[clean[k]]; count++ } \
+			if (count == 0) { print "bench-fills-broken: no run that passes from zero fails from a fill"; print "bench-fills-broken: FAIL"; exit 1 } }' \
+		$(FILLS_DIR)-broken/run/summary.txt
 	@echo "bench-fills-broken: the old reset sequence failed as it must"
 
 # One testbench run on the RTL in Verilator, with BENCH_RUN as its plusargs. Add +trace=FILE for
