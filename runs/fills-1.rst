@@ -95,6 +95,9 @@ the bench of commit 0c6b3e8 and passes only when the step fails::
    bench_fills: FAIL
    bench-fills-broken: the old reset sequence failed as it must
 
+The step now builds that commit's packages and list of runs with its bench,
+and runs a zero start beside the fills (``runs/fills-2.rst``).
+
 The project's simulator, with its random two-state start of the design, was
 tried first on the old bench. It failed 24 of 72 runs over six fills, all on
 ``write_clock_on`` at the first edge, and never showed the registers that keep

@@ -117,3 +117,4 @@ mutants-5,mutants,6 and 8,,,,,,,,bench at both sizes: 6 taps 27/30 and 18/20 by 
 signoff-13,signoff,6,36063,0.069,0.000,0.098,0,0,4151536,make signoff on a clean checkout of 3780466: SIGNOFF PASS 32 with lock 2/2 faults 2/2 record 18/18; final DEF identical to route 28; every own check passes (runs/signoff-13.rst)
 t8-signoff-1,signoff,8,40944,0.320,0.000,0.110,0,0,4658835,make signoff LEVEL=kottayam_str_t8 on a clean checkout of 3780466: SIGNOFF PASS 30 (record written); IR 0.703/0.663%; power 49.02 mW; every own check passes; layout identical to t8-route-1 (runs/t8-signoff-1.rst)
 t8-route-2,layout,8,40944,0.404,0.000,0.111,13677,,4658835,trial from the tree stage with one more buffer in each west port clock feed: window 0.871 to 0.812 ns on the flow's extraction; port register spread 0.070 to 0.155 ns; not adopted (runs/t8-route-2.rst)
+fills-2,bench,6,,,,,,,,release 1.0's bench built with its own packages and runs: zero start 10 of 12 pass; fills 3 4 5 0 of 36 (keys_held); make bench-fills 36 of 36; the 8-tap level stops plainly (runs/fills-2.rst)

@@ -371,7 +371,7 @@ Other targets:
 | `make power-groups` | After `make power`, the power of each load by unit, clock branch and register group, and the cells and area by unit, in `build/checks/power_groups` (`runs/power-3.rst`) |
 | `make model-check` | The reference model against its Python twin, and the generated cases against their generator |
 | `make bist-detects` | BIST with a faulty SRAM model must flag exactly that macro |
-| `make bench-fills-broken` | The fill step on the testbench of release 1.0, which must fail |
+| `make bench-fills-broken` | The fill step on the testbench of release 1.0 and its packages, which must fail from the fills and pass from a zero start (`runs/fills-2.rst`) |
 | `make bench-run BENCH_RUN="+test=NAME"` | One testbench run on the RTL in Verilator, in `build/bench_run`; `+trace=FILE` adds a cycle trace of the port beats, claims, bank reads and pipeline advance |
 | `make contract` | The traffic contract on the register-level scheduler model; `--limits` in `model/contract.py` adds the largest rates and stalls |
 | `make contract-broken` | The same cases on release 1.1's scheduler model, which must fail |
