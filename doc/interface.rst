@@ -726,6 +726,13 @@ before the answer captures all zeros, so read ``valid`` first. With ``tck``
 at 50 ns the answer always arrives before the Capture-DR that follows the
 Update-IR directly.
 
+The holding register keeps the last snapshot until the next one. It is
+cleared while ``rst_n`` and ``trst_n`` are both low, and ``rst_n`` alone
+leaves it as it is. The core sees a request only on ``clk``, so while ``clk`` is
+stopped a second Update-IR that loads ``STATUS`` withdraws the first request.
+A Capture-DR after it loads the holding register as it stands: the last
+snapshot, or all zeros after both resets.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
