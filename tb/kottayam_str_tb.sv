@@ -1416,6 +1416,77 @@ module kottayam_str_tb;
     finish_test();
   endtask
 
+  // Load STATUS twice with clk stopped and capture. The core answers only on
+  // clk, so the second load withdraws the first request and Capture-DR shows
+  // the holding register as it stands.
+  task automatic read_withdrawn(string where, logic [STATUS_BITS-1:0] expected);
+    logic [STATUS_BITS-1:0] status;
+    tap_call(TAP_JOB_IR, {124'b0, IR_STATUS}, 4);
+    tap_call(TAP_JOB_IR, {124'b0, IR_STATUS}, 4);
+    tap_call(TAP_JOB_DR, '0, STATUS_BITS);
+    status = tap_job_out[STATUS_BITS-1:0];
+    if (status !== expected)
+      fail($sformatf("STATUS %s: %s, expected %s", where, status_image(status), status_image(expected)));
+    else
+      $display("snapshot: %s: %s", where, status_image(status));
+  endtask
+
+  // The holding register with clk stopped: kept by rst_n alone, cleared by
+  // both resets together
+  task automatic test_snapshot();
+    logic [STATUS_BITS-1:0] taken;
+
+    start_block();
+    configure_block(0, 7);
+
+    // set drop flags and config_error, and take a snapshot of them
+    for (int c = 0; c < 8; c++)
+      stim.start(c, 12.0, cycle + 10 + c, 96);
+    stim.queue_beat(0, 40, stim.next_sample(40));
+    stim.queue_beat(0, 63, stim.next_sample(63));
+    stim.queue_beat(1, 4, settings_word1(stim.step_of(4), 9, 15));
+    wait_streams(3000);
+    drain(3000);
+    check_status("with flags set");
+    taken = expected_status(0, '0);
+    if (taken[STATUS_BITS-1:ERROR_BIT] == '0)
+      fail("the model set no flag to snapshot");
+
+    // withdrawn requests show the last snapshot, also after rst_n alone
+    $display("snapshot: clk stopped at cycle %0d", cycle);
+    @(negedge clk);
+    clk_stopped = 1;
+    read_withdrawn("with clk stopped", taken);
+    checking = 0;
+    accepting = 0;
+    rst_n = 0;
+    board.core_reset();
+    port_carrier = -1;
+    #(TCK_PERIOD);
+    rst_n = 1;
+    read_withdrawn("after rst_n alone with clk stopped", taken);
+
+    // both resets together clear the holding register
+    rst_n = 0;
+    tap_call(TAP_JOB_TRST, 'b0111111, 7, 0, 1);
+    rst_n = 1;
+    read_withdrawn("after both resets with clk stopped", '0);
+
+    // restart clk, then a snapshot of the cleared flags and traffic
+    clk_stopped = 0;
+    repeat (2)
+      @(posedge clk);
+    accepting = 1;
+    checking = 1;
+    $display("snapshot: clk restarted at cycle %0d", cycle);
+    check_status("after clk restarts");
+    configure_carriers(0, 7);
+    for (int c = 0; c < 8; c++)
+      stim.start(c, 12.0, cycle + 10 + c, 96);
+    wait_streams(3000);
+    finish_test();
+  endtask
+
   // Start count samples of a carrier with the first in the middle of tick
   // zero + first and the last in the middle of tick zero + last.
   function automatic void start_samples(int carrier, int zero, int first, int last, int count);
@@ -2508,6 +2579,7 @@ module kottayam_str_tb;
         "idle": test_idle();
         "bist": test_bist();
         "resets": test_resets();
+        "snapshot": test_snapshot();
         "stall": test_stall();
         "overflow": test_overflow();
         "config": test_config();
