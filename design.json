@@ -67,7 +67,7 @@
       "+test=quarter",
       "+test=idle",
       "+test=bist",
-      "+test=resets",
+      "+test=resets,snapshot",
       "+test=stall",
       "+test=overflow",
       "+test=config",
