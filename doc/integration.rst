@@ -572,6 +572,202 @@ netlist with no unmatched object, and each Liberty model read in place of
 the block, whose port slacks must match the flat layout's within 50 ps.
 ``make check-handoff-broken`` shows each check failing on a damaged copy.
 
+Derivative ``kottayam_str_t8``
+------------------------------
+
+``kottayam_str_t8`` is the block at 8 taps per phase, a hard block of its own
+that a chip can hold beside ``kottayam_str``. Its ports, pin order, clocks,
+modes, port budgets, resets, traffic contract and test access are those of
+``kottayam_str``, and everything above applies to it except where this
+section says otherwise. Every view names the cell ``kottayam_str_t8``, and
+``make check-handoff-names LEVEL=kottayam_str_t8`` fails on a view that names
+another cell, so both blocks can stand in one chip library. The two GDS files
+share only the kit's cells and the same via cells, with the same content.
+The figures below come from the layout of ``make signoff
+LEVEL=kottayam_str_t8`` on a clean checkout of commit 9aae065 (run
+t8-signoff-2) and from ``make handoff LEVEL=kottayam_str_t8`` on it
+(t8-handoff-1), both in ``runs/release-t8-1.0.rst``.
+
+What differs from ``kottayam_str``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``kottayam_str`` 1.3
+     - ``kottayam_str_t8`` 1.0
+   * - Die
+     - 1,724.16 by 2,407.86 um
+     - 1,825.92 by 2,551.50 um (4,658,835 um2)
+   * - SRAM macros
+     - 15
+     - 16 (a sixth context macro)
+   * - Standard cells (synthesis)
+     - 36,063
+     - 40,944
+   * - ``STATUS`` length
+     - 82 bits
+     - 83 bits
+   * - ``bist_fail`` bits
+     - 15: banks 0 to 7, contexts 8 to 12, coefficients 13 and 14
+     - 16: banks 0 to 7, contexts 8 to 13, coefficients 14 and 15
+   * - Scan chains
+     - 8 of 725 or 726 registers
+     - 8 of 773 or 774 registers
+   * - Mean ``clk`` arrival over every register, slow / typical / fast
+     - 1.971 / 1.252 / 0.845 ns
+     - 1.848 / 1.179 / 0.799 ns
+   * - Full-load power, sign-off's figure
+     - 44.22 mW
+     - 48.26 mW
+   * - Spare cells
+     - 406 in 29 groups
+     - 462 in 33 groups (1.00% of the standard cells)
+
+Pins and supplies
+^^^^^^^^^^^^^^^^^
+
+The pins lie on the same edges, on the same layers and in the same order as
+those of ``kottayam_str``, at the same pitches, and their positions follow
+the larger outline (``make check-abstract-pins`` with
+``ABSTRACT_PIN_FLAGS=--edges-only`` against release 1.3's abstract passes).
+``clk`` is at y = 1,275.12 um on the west edge, the sample stream above it and
+the result stream below it, and the test pins start 20.16 um east of the
+south-west corner as before. The table is generated from the final DEF.
+
+.. include:: kottayam_str_t8_pin_table.rst
+
+Each rail has five TopMetal1 taps on the north edge and five on the south
+edge, 10 by 10 um, one pair in each fifth of the 1,810.56 um core, so the
+pairs stand 362.11 um apart. The taps lie at these x ranges on both edges,
+from y = 0 to 10 um on the south edge and from y = 2,541.50 to 2,551.50 um on
+the north edge:
+
+====  ====================================================================
+Rail  Tap x ranges (um)
+====  ====================================================================
+VDD   168.73-178.73, 530.84-540.84, 892.95-902.95, 1,255.06-1,265.06, 1,617.17-1,627.17
+VSS   188.73-198.73, 550.84-560.84, 912.95-922.95, 1,275.06-1,285.06, 1,637.17-1,647.17
+====  ====================================================================
+
+Clock
+^^^^^
+
+The tree is built as for ``kottayam_str``, with two additions: entry buffers
+at the west ends of the bank channels, and entries for the free branch in the
+small-macro stack and the bank channels. The port registers take their clock
+through fixed feeds one ``sg13g2_buf_1`` longer than those of
+``kottayam_str``, aimed at the mean arrival over every register
+(:doc:`specification`, Derivative at 8 taps). Early arrivals carry the 0.95
+derate and late ones the 1.05 derate.
+
+=================================================  =================  =================  =================
+Figure, ``kottayam_str_t8`` 1.0                    Slow               Typical            Fast
+=================================================  =================  =================  =================
+``clk`` to every register and macro                1.582 to 2.063 ns  not reported       0.681 to 0.894 ns
+``clk`` to the port registers                      1.729 to 1.983 ns  not reported       0.727 to 0.837 ns
+Mean ``clk`` arrival over every register           1.848 ns           1.179 ns           0.799 ns
+Port registers' largest distance from that mean    0.040 ns           0.040 ns           0.034 ns
+Mean ``tck`` arrival at the TAP port registers     1.008 ns           0.637 ns           0.428 ns
+=================================================  =================  =================  =================
+
+Balance the chip's ``clk`` tree to the mean arrival, which is the point that
+the port budgets count from. It lies 0.123 ns earlier at the slow corner than
+that of ``kottayam_str`` 1.3 (0.046 ns at the fast corner), so a chip with both
+blocks drives each from its own tap of the chip's tree. The timing models'
+``clk`` clock-tree arcs differ from release 1.3's by -0.284 ns (longest path)
+and -0.078 ns (shortest) at the slow corner, the port data arcs by up to 0.29
+ns at slow (``tms`` setup) and 0.11 ns at fast
+(``make check-liberty-arcs`` against release 1.3's models, information only,
+since these are different blocks).
+
+Power and drop
+^^^^^^^^^^^^^^
+
+``make power LEVEL=kottayam_str_t8`` gives the three loads at the typical
+corner, mode ``func``, on the final netlist and its extracted parasitics, with
+the testbench at 8 taps and seed 1. Figures marked * rest on the SRAM views'
+access energies, as for ``kottayam_str``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 10 10 10 10 12 12
+
+   * - Load
+     - Activity, window
+     - Total
+     - Internal
+     - Switching
+     - Clock
+     - Macros
+     - Over full load
+   * - Full
+     - ``+test=workload``, 104,604 to 144,694 ns
+     - 43.89*
+     - 29.96*
+     - 13.92
+     - 8.03
+     - 14.15*
+     -
+   * - Quarter
+     - ``+test=quarter``, 25,269 to 65,359 ns
+     - 14.30*
+     - 9.44*
+     - 4.85
+     - 3.83
+     - 3.55*
+     - 32.6% (limit 40%)
+   * - Idle
+     - ``+test=idle``, 6,060 to 66,194 ns
+     - 3.18*
+     - 2.09*
+     - 1.07
+     - 2.04
+     - 0.18*
+     - 7.2% (limit 15%)
+
+All figures are in mW, with leakage 0.015 mW in each load (run t8-signoff-2).
+The sign-off command's figure at full load on the same activity is 48.26 mW,
+with the missed access power of the 64x64 macros taken at 0.471 mW and of the
+banks at 0.879 mW. Integrate against it: each rail then carries 40.2 mA, 4.02
+mA a tap with the ten taps sharing evenly, and 50.3 mA and 5.03 mA at 1.25
+times. The static drop at 48.26 mW, with every tap at the ideal supply, is:
+
+=========================  ====================  ====================  ==================
+Rail (t8-signoff-2)        Full load             1.25 times full load  Left of 2% (24 mV)
+=========================  ====================  ====================  ==================
+VDD                        8.00 mV, 0.667%       10.00 mV, 0.834%      14.00 mV, 1.166%
+VSS                        8.10 mV, 0.675%       10.12 mV, 0.844%      13.88 mV, 1.156%
+=========================  ====================  ====================  ==================
+
+The peak lies in the channel of context macros 2 and 3, about 360 um in from
+its west end (1,394, 1,123 um for VDD). The figures at 1.25 times are scaled
+from the full-load ones.
+
+Test
+^^^^
+
+The chains are those of ``kottayam_str``, longer: chain ``k`` runs from
+``scan_in[k]`` through ``u_str.scan_head_q[k]`` to the end register
+``u_str.scan_out[k]`` at ``scan_out[k]``. Chains 0 and 1 hold 774 registers and
+chains 2 to 7 hold 773. ``STATUS`` is 83 bits: ``valid`` (bit 0),
+``bist_done`` (1), ``bist_fail[15:0]`` (17:2), ``config_error`` (18) and
+``drop[63:0]`` (82:19). Shift all 83 bits out. The BIST run takes as long as
+for ``kottayam_str``, because the longest run is still a FIFO bank's, and
+``make bist-detects LEVEL=kottayam_str_t8`` shows each of the 16 fail bits
+flagging exactly its own macro.
+
+Views
+^^^^^
+
+``make handoff LEVEL=kottayam_str_t8`` builds the views of the list above
+into ``build/kottayam_str_t8/handoff``, each file named with
+``kottayam_str_t8`` in place of ``kottayam_str``, and runs the same checks,
+the name check among them. ``make check-handoff-broken
+LEVEL=kottayam_str_t8`` sees each check fail on a damaged copy.
+
 Sign-off status
 ---------------
 
