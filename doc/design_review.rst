@@ -638,16 +638,18 @@ flow's extraction at the slow corner.
        registers now take their clock 0.22 ns before the mean over every
        register (1.738 against 1.959 ns, midway between early and late).
      - Moderate
-     - Open for the derivative's closure. On sign-off's parasitics the
-       window is 0.962 ns at the slow corner, the port registers' mean late
-       arrival 1.830 ns, and sign-off's port skew 0.420 ns against 0.5 ns.
-       The fix to try is a ``PORT_CLOCK_DELAY`` of the level's own with about
-       0.1 ns more on both west feeds, together with the late end of the
-       free branch (2.537 ns). A trial with one more buffer in each west
-       feed gave 0.812 ns against 0.871 ns on the flow's extraction and left
-       the scan ends' feed early (``runs/t8-route-2.rst``).
+     - Fixed for the derivative's release 1.0. The late end came from tree
+       buffers that reached the north bank channel and the coefficient
+       channel round a bank or a macro. Entry buffers now feed each bank
+       channel and, for the free branch too, each space of the stack from
+       the west (``BANK_CHANNEL_ENTRIES``, ``FREE_BRANCH_ENTRIES``), and each
+       port feed has one ``sg13g2_buf_1`` more than at 6 taps, aimed at the
+       mean over every register. On sign-off's parasitics the window is
+       0.482 ns at slow, sign-off's port skew 0.040 ns (func) and 0.159 ns
+       (shift), the port registers' spread 0.072 ns (0.070 ns before)
+       (``runs/t8-route-3.rst``).
      - ``make check-timing LEVEL=kottayam_str_t8``
-       (``clock_branches.rpt``), sign-off ``clocks``
+       (``clock_branches.rpt``), sign-off ``clocks``, t8-signoff-2
    * - 58
      - A coefficient row is lost when two rows are committed one beat apart
        while the interpolator reads a row every cycle, at any ``TAPS``. The

@@ -118,3 +118,4 @@ signoff-13,signoff,6,36063,0.069,0.000,0.098,0,0,4151536,make signoff on a clean
 t8-signoff-1,signoff,8,40944,0.320,0.000,0.110,0,0,4658835,make signoff LEVEL=kottayam_str_t8 on a clean checkout of 3780466: SIGNOFF PASS 30 (record written); IR 0.703/0.663%; power 49.02 mW; every own check passes; layout identical to t8-route-1 (runs/t8-signoff-1.rst)
 t8-route-2,layout,8,40944,0.404,0.000,0.111,13677,,4658835,trial from the tree stage with one more buffer in each west port clock feed: window 0.871 to 0.812 ns on the flow's extraction; port register spread 0.070 to 0.155 ns; not adopted (runs/t8-route-2.rst)
 fills-2,bench,6,,,,,,,,release 1.0's bench built with its own packages and runs: zero start 10 of 12 pass; fills 3 4 5 0 of 36 (keys_held); make bench-fills 36 of 36; the 8-tap level stops plainly (runs/fills-2.rst)
+t8-route-3,layout,8,40944,0.574,0.000,0.111,2538,0,4658835,stack channels 145/170/200/175 um and clock entries at the bank channels and for the free branch and port feeds one buffer longer: overflow 12698 to 2538 and tightest 131% to 97%; window 0.962 to 0.482 ns at slow on sign-off's parasitics; ECO to +0.35 ns mends two write-data endpoints (runs/t8-route-3.rst)
