@@ -144,6 +144,8 @@ What failed or stays open
   are the 6-tap ones, and the core's tree is 0.07 ns deeper.
 - The main bench alone is exactly at the mutant bar.
 - The proof of the final netlist against the RTL leaves 426 compare points in
-  the Gardner detector's products to random cycles.
+  the Gardner detector's products to random cycles. (Correction, from the
+  check's list of points in ``runs/equivalence-2.rst``: 384 of them are the
+  interpolator's product bits and 42 the Gardner detector's.)
 - Not checked: metal density, the inside of the SRAM macros, and the hand-off
   views of the level, which come with its release.
