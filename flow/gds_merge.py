@@ -10,6 +10,10 @@ out_file = globals()["out_file"]
 lef_files = globals()["lef_files"].split()
 gds_files = globals()["gds_files"].split()
 layer_map = globals()["layer_map"]
+cell_conflict = globals().get("cell_conflict", "add")
+if cell_conflict not in ("add", "skip"):
+    print(f"gds merge: cell_conflict must be add or skip, not {cell_conflict}")
+    sys.exit(1)
 
 # Read the routed DEF with the LEF views of cells and macros
 options = pya.LoadLayoutOptions()
@@ -23,9 +27,13 @@ layout.read(def_file, options)
 top = layout.top_cell()
 print(f"gds merge: read {def_file}, top cell {top.name}")
 
-# Fill the cells from their GDS
+# Fill the cells from their GDS. The two SRAM files share their leaf cells, and adding both copies
+# draws every shape of those cells twice, so with skip a cell that one file has drawn keeps it.
+gds_options = pya.LoadLayoutOptions()
+if cell_conflict == "skip":
+    gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for gds in gds_files:
-    layout.read(gds)
+    layout.read(gds, gds_options)
     print(f"gds merge: read {gds}")
 
 # Fail on a placed cell that no GDS has drawn

@@ -29,7 +29,7 @@ layout_picture = QT_QPA_PLATFORM=offscreen DEF_FILE=$(LAYOUT_DIR)/$(1).def IMAGE
 # Merge a stage's DEF with the cells' and macros' GDS: NAME
 layout_gds = $(KLAYOUT_RUN) -rd def_file=$(LAYOUT_DIR)/$(1).def -rd out_file=$(LAYOUT_DIR)/$(1).gds \
 	-rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds_files="$(GDS_FILES)" \
-	-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r flow/gds_merge.py > $(LAYOUT_DIR)/logs/$(1).gds.log 2>&1
+	-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd cell_conflict=$(GDS_CELL_CONFLICT) -r flow/gds_merge.py > $(LAYOUT_DIR)/logs/$(1).gds.log 2>&1
 
 .PHONY: layout layout-script layout-floorplan layout-place layout-cts layout-grt layout-route layout-repair layout-finish layout-check
 
