@@ -74,16 +74,20 @@ $(SIM_NETLIST) $(HANDOFF_DIR)/$(TOP)_lvs.v $(HANDOFF_WORK)/nofill.def &: $(HANDO
 
 $(HANDOFF_DIR)/$(TOP)_nofill.gds: $(HANDOFF_WORK)/nofill.def flow/gds_merge.py
 	$(KLAYOUT_RUN) -rd def_file=$< -rd out_file=$@ -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
-		-rd gds_files="$(GDS_FILES)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r flow/gds_merge.py \
+		-rd gds_files="$(GDS_FILES)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd cell_conflict=$(GDS_CELL_CONFLICT) -r flow/gds_merge.py \
 		> $(HANDOFF_DIR)/logs/nofill_gds.log 2>&1 || { echo "handoff: GDS merge failed, log in $(HANDOFF_DIR)/logs/nofill_gds.log"; exit 1; }
 	@tail -n 1 $(HANDOFF_DIR)/logs/nofill_gds.log
 
 # LEF abstract
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_WORK)/final.sha handoff/write_abstract.tcl
-	@$(call handoff_session,handoff/write_abstract.tcl,abstract,LEF_FILE=$@)
+	@$(call handoff_session,handoff/write_abstract.tcl,abstract,LEF_FILE=$@ ABSTRACT_BLOAT=$(ABSTRACT_BLOAT))
+
+# Layers that a bloated abstract must cover, pins aside
+ABSTRACT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
 check-handoff-abstract: $(HANDOFF_DIR)/$(TOP).lef
 	@$(call handoff_session,handoff/check_abstract.tcl,check_abstract,LEF_FILE=$< PDN_TAPS=$(PDN_TAPS))
+	$(if $(filter 1,$(ABSTRACT_BLOAT)),python3 handoff/check_obstruction.py $< --layers $(ABSTRACT_LAYERS))
 
 # Parasitics of each corner
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK)/final.sha handoff/write_spef.tcl
@@ -166,6 +170,15 @@ check-handoff-abstract-broken: $(HANDOFF_DIR)/$(TOP).lef
 		LEF_FILE=$(HANDOFF_CHECKS)/broken/moved_pin.lef PDN_TAPS=$(PDN_TAPS)); }
 	grep -q '^check_abstract: pin in_valid has ports' $(HANDOFF_DIR)/logs/check_abstract_broken.log
 	@echo "check-handoff-abstract-broken: the moved pin was found"
+ifeq ($(ABSTRACT_BLOAT),1)
+	rect=$$(awk '/PIN in_valid/ { pin = 1 } pin && /RECT/ { print; exit }' $<); \
+	awk -v rect="$$rect" '/^ *OBS/ { obstruction = 1 } obstruction && /LAYER Metal3/ && !done { print; print rect; done = 1; next } { print }' \
+		$< > $(HANDOFF_CHECKS)/broken/covered_pin.lef
+	! python3 handoff/check_obstruction.py $(HANDOFF_CHECKS)/broken/covered_pin.lef --layers $(ABSTRACT_LAYERS) \
+		| tee $(HANDOFF_CHECKS)/broken/covered_pin.out
+	grep -q 'lies over pin in_valid' $(HANDOFF_CHECKS)/broken/covered_pin.out
+	@echo "check-handoff-abstract-broken: the obstruction over in_valid was found"
+endif
 
 BROKEN_CORNER := slow_1p08V_125C
 check-handoff-sdc-broken: $(HANDOFF_CHECKS)/sdc_$(BROKEN_CORNER).passed

@@ -4,22 +4,33 @@ read_db $::env(FINAL_DB)
 set block [ord::get_db_block]
 set lef_file $::env(LEF_FILE)
 set raw_file $lef_file.raw
-write_abstract_lef $raw_file
+# Bloat the obstructions of each occupied layer to the outline where the level asks for it, so that
+# a chip router can't cross the block on those layers
+if {$::env(ABSTRACT_BLOAT)} {
+  write_abstract_lef -bloat_occupied_layers $raw_file
+} else {
+  write_abstract_lef $raw_file
+}
 puts "abstract: wrote $raw_file"
 
-# Collect the supply taps in microns
-set taps {}
+# Collect the pin shapes in microns by layer: the supply taps, and with bloated obstructions every
+# signal pin too
+set holes [dict create]
+set taps 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND}} {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  if {!$supply && !$::env(ABSTRACT_BLOAT)} {
     continue
   }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      lappend taps [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+      dict lappend holes [[$box getTechLayer] getName] \
+        [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+      incr taps $supply
     }
   }
 }
-puts "abstract: [llength $taps] supply taps"
+puts "abstract: $taps supply taps"
 
 # Cut a rectangle around another and return what is left, as rectangles
 proc cut_rect {rect hole} {
@@ -46,8 +57,9 @@ proc cut_rect {rect hole} {
   return $pieces
 }
 
-# Keep the TopMetal1 obstruction off the supply taps. The writer covers each strap from edge to
-# edge, taps included, and a router can take an obstruction over a pin as a blockage of it.
+# Keep the obstructions off the pins. The writer covers each TopMetal1 strap from edge to edge, taps
+# included, bloating covers the signal pins too, and a router can take an obstruction over a pin as
+# a blockage of it.
 set file [open $raw_file]
 set lines [split [read $file] "\n"]
 close $file
@@ -62,11 +74,11 @@ foreach line $lines {
     set in_obstruction 0
   }
   regexp {^\s*LAYER\s+(\S+)} $line -> layer
-  if {$in_obstruction && $layer eq "TopMetal1" &&
+  if {$in_obstruction && [dict exists $holes $layer] &&
       [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
     set pieces [list [list $x0 $y0 $x1 $y1]]
-    foreach tap $taps {
-      set pieces [concat {*}[lmap piece $pieces {cut_rect $piece $tap}]]
+    foreach hole [dict get $holes $layer] {
+      set pieces [concat {*}[lmap piece $pieces {cut_rect $piece $hole}]]
     }
     if {[llength $pieces] != 1 || [lindex $pieces 0] ne [list $x0 $y0 $x1 $y1]} {
       incr trimmed
@@ -82,4 +94,4 @@ set file [open $lef_file w]
 puts -nonewline $file [join $output "\n"]
 close $file
 file delete $raw_file
-puts "abstract: trimmed $trimmed TopMetal1 obstructions off the taps, wrote $lef_file"
+puts "abstract: trimmed $trimmed obstructions off the pins, wrote $lef_file"
