@@ -36,7 +36,7 @@ PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
 .PHONY: all synth floorplan place cts grt route repair gds eco equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
-	signoff-early-synth check-floorplan check-bist-entry frozen-start ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
+	signoff-early-synth check-floorplan check-bist-entry frozen-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
 
 all: gds
 
@@ -377,6 +377,18 @@ contract-broken:
 	status=$$?; cat $(abspath $(CONTRACT_DIR))/release-1.1.out; \
 	[ $$status -ne 0 ] && grep -q '^contract: FAILED$$' $(abspath $(CONTRACT_DIR))/release-1.1.out
 	@echo "contract-broken: release 1.1's scheduler failed as it must"
+
+# Every run record and picture that the README, the documents and the records name must exist
+DOC_FILES := README.md $(wildcard doc/*.rst) $(wildcard runs/*.rst)
+check-docs:
+	python3 scripts/check_doc_refs.py $(DOC_FILES)
+
+check-docs-broken:
+	mkdir -p $(BUILD)/docs-broken
+	sed '1a See runs/no-such-run.rst.' README.md > $(BUILD)/docs-broken/README.md
+	! python3 scripts/check_doc_refs.py $(BUILD)/docs-broken/README.md | tee $(BUILD)/docs-broken/out.txt
+	grep -q 'names runs/no-such-run.rst, which is missing' $(BUILD)/docs-broken/out.txt
+	@echo "check-docs-broken: the missing record was found"
 
 # Start file of a release's [frozen] entry, from the final layout of the level: its outline, rows,
 # tracks, pins and macros (make frozen-start LEVEL=... RELEASE_NAME=1.0 LAYOUT_COMMIT=...)

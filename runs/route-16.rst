@@ -65,5 +65,5 @@ tracks on every gcell edge::
    [INFO GRT-9010] 4060 gcell edges exceed the adjusted capacity by 9969 tracks; all have free tracks.
 
 The layout ran at 8 threads. The trial with 4 threads gave the same figures at every
-stage. The whole sign-off run on route 16 is recorded in runs/signoff-4.rst, and the
+stage. The whole sign-off run on route 16 is recorded in runs/signoff-5.rst (signoff-4), and the
 layout picture is runs/route-16.png.

@@ -32,6 +32,7 @@ run_step "equivalence of the placed netlist" make equivalence-layout
 run_step "constraints on the placed design" make signoff-early
 run_step "derivative at 8 taps: synthesis" make synth LEVEL=kottayam_str_t8
 run_step "derivative at 8 taps: lock, design and testbench" make ci-bench LEVEL=kottayam_str_t8
+run_step "run records named by the documents" make check-docs
 
 echo "ci: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"
