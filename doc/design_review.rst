@@ -702,3 +702,84 @@ flow's extraction at the slow corner.
      - The level's configuration takes 0.471 mW for the 64x64 macros from
        ``make power LEVEL=kottayam_str_t8`` (run t8-power-1).
      - ``make power LEVEL=kottayam_str_t8``
+
+Derivative's hand-off views
+---------------------------
+
+The hand-off views of ``kottayam_str_t8`` (``make handoff`` on the layout of
+t8-signoff-2) and its notes were read as a chip integrator reads them, against
+release 1.3's views, by a reviewer with no part in the level's work. The
+reviewer checked names across the views of both blocks, pins and taps against
+the notes, the timing models against flat timing on sign-off's parasitics at
+slow and fast, the SDC files on the netlist, the scan chains, ``STATUS`` and
+the fail-bit map against the RTL, and the power and drop figures. DRC, LVS,
+power and drop were not run again, nor the models at the typical corner or in
+the ``shift`` and ``mbist`` modes. Three findings were serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 62
+     - The guide told the chip to merge the GDS "without fill" when it runs
+       its own fill. That form lacks the filler cells, which carry the wells
+       of the rows: its NWell breaks into 11,565 polygons with 2,478 spaces
+       under the kit's 0.62 um. Neither form has metal fill. Release 1.3's
+       guide gives the same advice.
+     - Serious
+     - The guide now says to merge the GDS with filler cells in every case,
+       that the other form only shows the logic and must never be merged,
+       and that the chip's metal fill may run over the block.
+     - Sign-off ``drc`` on the GDS with filler cells (t8-signoff-3). The
+       form without them is not checked.
+   * - 63
+     - The LEF's obstructions followed the block's own shapes and left 59% to
+       75% of the outline covered on Metal2 to Metal5 and 8% on TopMetal1,
+       with large free areas, while the guide says only TopMetal2 may cross
+       the block. A chip router would route through the gaps over wires
+       that the block's parasitics and checks never saw.
+     - Serious
+     - The derivative's abstract blocks every occupied layer over the
+       outline with the pins and taps cut free (``ABSTRACT_BLOAT``).
+       Release 1.3's abstract stays as released.
+     - ``make handoff LEVEL=kottayam_str_t8``: obstructions cover at least
+       99% of the outline on Metal1 to TopMetal1 and lie over no pin; ``make
+       check-handoff-broken`` sees an obstruction over ``in_valid`` fail
+   * - 64
+     - The guide cited a release record that did not exist, gave no
+       sign-off status for the derivative, and the README still showed the
+       first pass's figures (setup +0.320 ns, window 0.962 ns, 49.02 mW) and
+       said that the hand-off views were not built.
+     - Serious
+     - The release record is committed, the guide has the derivative's
+       sign-off status table, and the README declares the release with its
+       runs.
+     - ``make check-docs`` in ``make ci`` fails on a record that a document
+       names and the tree lacks (``make check-docs-broken``)
+   * - 65
+     - 36 SRAM leaf cells in both GDS files keep the kit's names but draw
+       every shape twice, since the merge added the copies of both SRAM GDS
+       files. A strict merge beside the kit's SRAM GDS reports them as cells
+       of the same name and other content.
+     - Moderate
+     - The derivative's merge keeps the first copy of a cell that two files
+       draw (``GDS_CELL_CONFLICT=skip``). Release 1.3's GDS stays as released
+       and keeps the fault, which the guide states.
+     - Sign-off ``drc`` and ``lvs`` on the new GDS (t8-signoff-3); each
+       kit-named cell's shapes counted against the kit's (``runs/release-t8-1.0.rst``)
+   * - 66
+     - Minor items: the guide gave ``clk`` at y = 1,275.12 um, the LEF at
+       1,275.96 um; the stand-alone SDC files take their means from the
+       hand-off SPEF (1.857 ns at slow against sign-off's 1.848 ns) while
+       the guide said "the same means"; the clock table mixed derated
+       ranges with a nominal distance from the mean; the power runs at 8 taps
+       use coefficient rows that the bench computes.
+     - Minor
+     - The guide now gives 1,275.96 um, says where the SDC means come from,
+       labels the derated rows, and states the computed rows.
+     - Reading of ``doc/integration.rst``

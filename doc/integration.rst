@@ -123,7 +123,9 @@ gated, at the slow and fast corners into
 ``build/checks/timing/func.CORNER/clock_branches.rpt``. Sign-off holds the
 port registers within 0.5 ns of the mean, and that spread is timed inside the
 block. You need only the mean to integrate. The stand-alone SDC files of
-``make handoff`` give the same means as numbers.
+``make handoff`` give the means as numbers, taken on the hand-off SPEF, which
+is the router's own extraction, so they can lie a few picoseconds from
+sign-off's.
 
 Port budgets
 ^^^^^^^^^^^^
@@ -189,7 +191,8 @@ Port structure
 ^^^^^^^^^^^^^^
 
 From release 1.3 every stream, ready, test and scan port has its first or
-last register within 40 um of its pin, and the cells between pin and register
+last register within 40 um of its pin (the specification's limit is 100 um),
+and the cells between pin and register
 are the same in every layout: an ``sg13g2_buf_4`` at the pin and one
 ``sg13g2_dlygate4sd3_1`` for hold, before the register on an input and after
 it on an output (``tdo`` takes the buffer alone). ``out_ready``, ``tms`` and
@@ -534,9 +537,12 @@ Hand-off views
      - Use
    * - GDS
      - ``kottayam_str.gds``, ``kottayam_str_nofill.gds``
-     - Merge the form without fill when the chip runs its own fill over
-       the block, and the form with fill otherwise. Density was not checked
-       at block level.
+     - Merge ``kottayam_str.gds`` in every case. "Fill" here means the
+       kit's filler cells, which carry the wells and implants of the rows.
+       The form without them has breaks in every row (NWell spaces under
+       the kit's minimum) and serves only to view the logic; never merge it.
+       Neither form has metal fill, so the chip's metal fill may run over the
+       block. Metal density was not checked at block level.
    * - Verilog netlist
      - ``kottayam_str.v``, ``kottayam_str_lvs.v``
      - Use the first, without filler cells, for simulation and timing, and
@@ -633,7 +639,7 @@ The pins lie on the same edges, on the same layers and in the same order as
 those of ``kottayam_str``, at the same pitches, and their positions follow
 the larger outline (``make check-abstract-pins`` with
 ``ABSTRACT_PIN_FLAGS=--edges-only`` against release 1.3's abstract passes).
-``clk`` is at y = 1,275.12 um on the west edge, the sample stream above it and
+``clk`` is at y = 1,275.96 um on the west edge, the sample stream above it and
 the result stream below it, and the test pins start 20.16 um east of the
 south-west corner as before. The table is generated from the final DEF.
 
@@ -660,8 +666,9 @@ at the west ends of the bank channels, and entries for the free branch in the
 small-macro stack and the bank channels. The port registers take their clock
 through fixed feeds one ``sg13g2_buf_1`` longer than those of
 ``kottayam_str``, aimed at the mean arrival over every register
-(:doc:`specification`, Derivative at 8 taps). Early arrivals carry the 0.95
-derate and late ones the 1.05 derate.
+(:doc:`specification`, Derivative at 8 taps). In the first two rows early
+arrivals carry the 0.95 derate and late ones the 1.05 derate. The mean and the
+distance from it are sign-off's, without derates.
 
 =================================================  =================  =================  =================
 Figure, ``kottayam_str_t8`` 1.0                    Slow               Typical            Fast
@@ -766,7 +773,48 @@ Views
 into ``build/kottayam_str_t8/handoff``, each file named with
 ``kottayam_str_t8`` in place of ``kottayam_str``, and runs the same checks,
 the name check among them. ``make check-handoff-broken
-LEVEL=kottayam_str_t8`` sees each check fail on a damaged copy.
+LEVEL=kottayam_str_t8`` sees each check fail on a damaged copy. Two views
+differ in kind from those of ``kottayam_str``:
+
+- The LEF blocks Metal1 to TopMetal1 over the whole outline, with only the
+  pins and supply taps cut free, so a chip router can cross the block on
+  TopMetal2 alone. ``make handoff`` checks that the obstructions cover at
+  least 99% of the outline on each of those layers and lie over no pin.
+- In both GDS files the SRAM leaf cells equal the kit's own, drawn once. The
+  6-tap GDS of release 1.3 draws the 36 leaf cells that the two SRAM GDS
+  files share twice, so a strict merge beside the kit's SRAM GDS reports
+  them as cells of the same name and other content.
+
+The testbench at 8 taps computes its coefficient rows by the rule of
+``tests/cases``, whose committed rows hold 6 taps, so the power figures above
+rest on those computed rows.
+
+Sign-off status of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0 of ``kottayam_str_t8`` is signed off. Its layout is that of
+``make signoff LEVEL=kottayam_str_t8`` on a clean checkout of commit @T8COMMIT@
+(run t8-signoff-3), which ended ``SIGNOFF PASS kottayam_str_t8: @T8PASS@``
+with every own check passed, and the release run on that layout (t8-release-1)
+ended ``SIGNOFF PASS`` with nothing pending (``runs/release-t8-1.0.rst``).
+
+===================================================  ======================================  ============
+Check                                                Result                                  Run
+===================================================  ======================================  ============
+Setup and hold, every mode and corner                Worst slack @SETUP@ and @HOLD@ ns        t8-signoff-3
+Port budgets, clocks, slew, capacitance, fanout      Pass, port-register skew 0.040 ns       t8-signoff-3
+Pins, pin order, outline and macros                  As the release start file (frozen)      t8-signoff-3
+Testbench on the RTL and both netlists               Pass                                    t8-signoff-3
+Static IR drop at 48.26 mW                           VDD 0.667%, VSS 0.675% (limit 1.6%)     t8-signoff-3
+DRC and LVS                                          Clean, LVS 11 of 11                     t8-signoff-3
+Mutants, main bench                                  @MUT@                                    t8-release-1
+Scan shift, known outputs after reset, flat timing   Pass                                    t8-signoff-3
+Idle and quarter-load power over full load           7.2% and 32.6% (limits 15% and 40%)     t8-signoff-3
+Hand-off views and their checks                      Pass                                    t8-handoff-1
+===================================================  ======================================  ============
+
+Not checked at block level: metal density and the inside of the kit's SRAM
+macros.
 
 Sign-off status
 ---------------
