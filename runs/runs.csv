@@ -119,3 +119,7 @@ t8-signoff-1,signoff,8,40944,0.320,0.000,0.110,0,0,4658835,make signoff LEVEL=ko
 t8-route-2,layout,8,40944,0.404,0.000,0.111,13677,,4658835,trial from the tree stage with one more buffer in each west port clock feed: window 0.871 to 0.812 ns on the flow's extraction; port register spread 0.070 to 0.155 ns; not adopted (runs/t8-route-2.rst)
 fills-2,bench,6,,,,,,,,release 1.0's bench built with its own packages and runs: zero start 10 of 12 pass; fills 3 4 5 0 of 36 (keys_held); make bench-fills 36 of 36; the 8-tap level stops plainly (runs/fills-2.rst)
 t8-route-3,layout,8,40944,0.574,0.000,0.111,2538,0,4658835,stack channels 145/170/200/175 um and clock entries at the bank channels and for the free branch and port feeds one buffer longer: overflow 12698 to 2538 and tightest 131% to 97%; window 0.962 to 0.482 ns at slow on sign-off's parasitics; ECO to +0.35 ns mends two write-data endpoints (runs/t8-route-3.rst)
+equivalence-1,equivalence,6 and 8,,,,,,,,placed-netlist proof: the reference named 156 array registers apart from synthesis so the checker dropped its hints; with synthesis's names 14 s on 2 threads in place of 13 to 17 min; one gate changed fails it (runs/equivalence-1.rst)
+equivalence-2,equivalence,6 and 8,,,,,,,,final netlist against the RTL through the synthesized netlist: the 426 (8 taps) and 330 (6 taps) random-cycle product points proved; a gate changed in a multiplier fails it (runs/equivalence-2.rst)
+mutants-6,bench,6 and 8,,,,,,,,snapshot run catches mutant 14; 106 proved equivalent at 8 taps; main bench 27/30 and 19/20 at 8 taps and 27/30 and 18/20 at 6 taps; 0 left with its reading (runs/mutants-6.rst)
+signoff-14,signoff,6,36063,0.069,0.000,0.098,0,0,4151536,make signoff on a clean checkout of 771b781: SIGNOFF PASS 32 with lock 2/2 faults 2/2 record 18/18; every stage DEF identical to signoff-13; every own check passes (runs/signoff-14.rst)
