@@ -18,16 +18,16 @@ kottayam_str,wire_length_um,3.66505e+06
 kottayam_str_t8,bench_burst_cycles,32
 kottayam_str_t8,bench_power_end_ns,144694
 kottayam_str_t8,bench_power_start_ns,104604
-kottayam_str_t8,cell_area_um2,895472
+kottayam_str_t8,cell_area_um2,886367
 kottayam_str_t8,core_area_um2,4.59227e+06
 kottayam_str_t8,die_area_um2,4.65883e+06
 kottayam_str_t8,excepted_endpoints,14658
 kottayam_str_t8,exceptions,11
-kottayam_str_t8,hold_slack_ns,0.110187
+kottayam_str_t8,hold_slack_ns,0.110692
 kottayam_str_t8,max_delays_ns,48.7
 kottayam_str_t8,period_ns,8.7
-kottayam_str_t8,power_mw,49.0211
-kottayam_str_t8,setup_slack_ns,0.320317
+kottayam_str_t8,power_mw,48.2583
+kottayam_str_t8,setup_slack_ns,0.451063
 kottayam_str_t8,synth_cells,40944
 kottayam_str_t8,timed_endpoints,70084
-kottayam_str_t8,wire_length_um,4.2884e+06
+kottayam_str_t8,wire_length_um,3.9806e+06
