@@ -171,8 +171,8 @@ check-handoff-abstract-broken: $(HANDOFF_DIR)/$(TOP).lef
 	grep -q '^check_abstract: pin in_valid has ports' $(HANDOFF_DIR)/logs/check_abstract_broken.log
 	@echo "check-handoff-abstract-broken: the moved pin was found"
 ifeq ($(ABSTRACT_BLOAT),1)
-	rect=$$(awk '/PIN in_valid/ { pin = 1 } pin && /RECT/ { print; exit }' $<); \
-	awk -v rect="$$rect" '/^ *OBS/ { obstruction = 1 } obstruction && /LAYER Metal3/ && !done { print; print rect; done = 1; next } { print }' \
+	rect=$$(awk '/PIN in_valid/ { pin = 1 } pin && /^ *RECT / { print; exit }' $<); \
+	awk -v rect="$$rect" '/^ *OBS/ { obstruction = 1 } obstruction && /^ *LAYER Metal3 ;/ && !done { print; print rect; done = 1; next } { print }' \
 		$< > $(HANDOFF_CHECKS)/broken/covered_pin.lef
 	! python3 handoff/check_obstruction.py $(HANDOFF_CHECKS)/broken/covered_pin.lef --layers $(ABSTRACT_LAYERS) \
 		| tee $(HANDOFF_CHECKS)/broken/covered_pin.out
