@@ -588,10 +588,14 @@ modes, port budgets, resets, traffic contract and test access are those of
 section says otherwise. Every view names the cell ``kottayam_str_t8``, and
 ``make check-handoff-names LEVEL=kottayam_str_t8`` fails on a view that names
 another cell, so both blocks can stand in one chip library. The two GDS files
-share only the kit's cells and the same via cells, with the same content.
+share the kit's cells and the same via cells. All but 36 have the same content:
+the SRAM leaf cells that both SRAM GDS files of the kit hold are drawn once in
+the derivative's GDS, as in the kit, and twice in release 1.3's, with the same
+geometry. When you merge both blocks, keep the kit's (or the derivative's)
+copy of those cells.
 The figures below come from the layout of ``make signoff
-LEVEL=kottayam_str_t8`` on a clean checkout of commit 9aae065 (run
-t8-signoff-2) and from ``make handoff LEVEL=kottayam_str_t8`` on it
+LEVEL=kottayam_str_t8`` on a clean checkout of commit 38fb4c7 (run
+t8-signoff-3) and from ``make handoff LEVEL=kottayam_str_t8`` on it
 (t8-handoff-1), both in ``runs/release-t8-1.0.rst``.
 
 What differs from ``kottayam_str``
@@ -735,7 +739,7 @@ access energies, as for ``kottayam_str``.
      - 0.18*
      - 7.2% (limit 15%)
 
-All figures are in mW, with leakage 0.015 mW in each load (run t8-signoff-2).
+All figures are in mW, with leakage 0.015 mW in each load (run t8-signoff-3).
 The sign-off command's figure at full load on the same activity is 48.26 mW,
 with the missed access power of the 64x64 macros taken at 0.471 mW and of the
 banks at 0.879 mW. Integrate against it: each rail then carries 40.2 mA, 4.02
@@ -743,7 +747,7 @@ mA a tap with the ten taps sharing evenly, and 50.3 mA and 5.03 mA at 1.25
 times. The static drop at 48.26 mW, with every tap at the ideal supply, is:
 
 =========================  ====================  ====================  ==================
-Rail (t8-signoff-2)        Full load             1.25 times full load  Left of 2% (24 mV)
+Rail (t8-signoff-3)        Full load             1.25 times full load  Left of 2% (24 mV)
 =========================  ====================  ====================  ==================
 VDD                        8.00 mV, 0.667%       10.00 mV, 0.834%      14.00 mV, 1.166%
 VSS                        8.10 mV, 0.675%       10.12 mV, 0.844%      13.88 mV, 1.156%
@@ -753,8 +757,8 @@ The peak lies in the channel of context macros 2 and 3, about 360 um in from
 its west end (1,394, 1,123 um for VDD). The figures at 1.25 times are scaled
 from the full-load ones.
 
-Test
-^^^^
+Scan and BIST
+^^^^^^^^^^^^^
 
 The chains are those of ``kottayam_str``, longer: chain ``k`` runs from
 ``scan_in[k]`` through ``u_str.scan_head_q[k]`` to the end register
@@ -793,21 +797,21 @@ Sign-off status of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Release 1.0 of ``kottayam_str_t8`` is signed off. Its layout is that of
-``make signoff LEVEL=kottayam_str_t8`` on a clean checkout of commit @T8COMMIT@
-(run t8-signoff-3), which ended ``SIGNOFF PASS kottayam_str_t8: @T8PASS@``
+``make signoff LEVEL=kottayam_str_t8`` on a clean checkout of commit 38fb4c7
+(run t8-signoff-3), which ended ``SIGNOFF PASS kottayam_str_t8: 31 passed``
 with every own check passed, and the release run on that layout (t8-release-1)
 ended ``SIGNOFF PASS`` with nothing pending (``runs/release-t8-1.0.rst``).
 
 ===================================================  ======================================  ============
 Check                                                Result                                  Run
 ===================================================  ======================================  ============
-Setup and hold, every mode and corner                Worst slack @SETUP@ and @HOLD@ ns        t8-signoff-3
+Setup and hold, every mode and corner                Worst slack +0.451 and +0.111 ns        t8-signoff-3
 Port budgets, clocks, slew, capacitance, fanout      Pass, port-register skew 0.040 ns       t8-signoff-3
 Pins, pin order, outline and macros                  As the release start file (frozen)      t8-signoff-3
 Testbench on the RTL and both netlists               Pass                                    t8-signoff-3
 Static IR drop at 48.26 mW                           VDD 0.667%, VSS 0.675% (limit 1.6%)     t8-signoff-3
 DRC and LVS                                          Clean, LVS 11 of 11                     t8-signoff-3
-Mutants, main bench                                  @MUT@                                    t8-release-1
+Mutants, main bench                                  29 of 30 and 19 of 20 caught            t8-release-1
 Scan shift, known outputs after reset, flat timing   Pass                                    t8-signoff-3
 Idle and quarter-load power over full load           7.2% and 32.6% (limits 15% and 40%)     t8-signoff-3
 Hand-off views and their checks                      Pass                                    t8-handoff-1

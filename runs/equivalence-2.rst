@@ -123,7 +123,28 @@ What failed or was not done
 - A cut at the Gardner detector's boundary, with the products proved apart,
   was not built, because the two steps proved every point without it.
 - The sign-off command's own RTL check is unchanged and still reports the 426
-  points on random cycles. The README and ``runs/t8-signoff-1.rst`` still place
-  them all in the Gardner detector.
-- The 330 such points of the 6-tap level (signoff-11) were not run, and
-  ``make equivalence-final`` is not part of ``make ci``.
+  points on random cycles. ``runs/t8-signoff-1.rst`` now carries a correction
+  note, and the README places them as above.
+- ``make equivalence-final`` is not part of ``make ci``, since CI builds no
+  final layout.
+
+Runs after the reference took synthesis's register names
+---------------------------------------------------------
+
+The first step's 20 minutes above came before the equivalence reference named
+array bits as synthesis does (``runs/equivalence-1.rst``). With that change
+both steps take seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Step 1 and step 2
+     - Wall time, 2 threads
+   * - ``kottayam_str`` release 1.3, final netlist of signoff-13 (route 28),
+       which covers the 330 points that sign-off leaves to random cycles there
+     - equal, equal
+     - 15 s
+   * - ``kottayam_str_t8`` release 1.0, final netlist of t8-signoff-3
+     - equal, equal
+     - 26 s

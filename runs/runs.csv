@@ -123,3 +123,6 @@ equivalence-1,equivalence,6 and 8,,,,,,,,placed-netlist proof: the reference nam
 equivalence-2,equivalence,6 and 8,,,,,,,,final netlist against the RTL through the synthesized netlist: the 426 (8 taps) and 330 (6 taps) random-cycle product points proved; a gate changed in a multiplier fails it (runs/equivalence-2.rst)
 mutants-6,bench,6 and 8,,,,,,,,snapshot run catches mutant 14; 106 proved equivalent at 8 taps; main bench 27/30 and 19/20 at 8 taps and 27/30 and 18/20 at 6 taps; 0 left with its reading (runs/mutants-6.rst)
 signoff-14,signoff,6,36063,0.069,0.000,0.098,0,0,4151536,make signoff on a clean checkout of 771b781: SIGNOFF PASS 32 with lock 2/2 faults 2/2 record 18/18; every stage DEF identical to signoff-13; every own check passes (runs/signoff-14.rst)
+t8-signoff-3,signoff,8,40944,0.451,0.000,0.111,2538,0,4658835,make signoff LEVEL=kottayam_str_t8 --record on a clean checkout of 38fb4c7: SIGNOFF PASS 31 (record written); frozen 4/4 against the release start; IR 0.667/0.675%; power 48.26 mW; window 0.482 ns; every own check passes (runs/release-t8-1.0.rst)
+t8-handoff-1,handoff,8,,,,,,,,make handoff LEVEL=kottayam_str_t8 on t8-signoff-3: every view named kottayam_str_t8 and checked; abstract covers the outline; SRAM cells equal the kit's; damaged copies fail (runs/release-t8-1.0.rst)
+t8-release-1,signoff,8,40944,0.451,0.000,0.111,,0,4658835,signoff run --release at 7a2b1c6 on the layout of t8-signoff-3: SIGNOFF PASS 32, nothing pending; record 18/18; mutants 29/30 and 19/20 by the main bench (runs/release-t8-1.0.rst)
