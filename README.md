@@ -7,7 +7,8 @@ bursts of 32 samples through a shared polyphase interpolator steered by a Gardne
 detector, a proportional-integral loop filter and a 24-bit NCO. Results leave at two
 samples per symbol with their carrier number and an on-time or midpoint label. The
 block is one flat level, `kottayam_str`, in IHP SG13G2 at 115 MHz (8.70 ns), with 36,063
-standard cells and 15 SRAM macros.
+standard cells and 15 SRAM macros. Its derivative at 8 taps, `kottayam_str_t8`, is a hard
+block of its own, released separately (release 1.0, in its own section below).
 
 ![Layout](runs/route-28.png)
 
@@ -252,73 +253,138 @@ route 28's.
   after the previous row's (a second row sooner can be lost; the design's assertion stops a
   simulation that breaks the rule, and an RTL fix is left for a later release, since it
   would change this design; `doc/design_review.rst`, row 58).
-- `make ci` now has 11 steps, the derivative's synthesis and its lock, design and testbench
-  checks added. It passed 11 of 11 on clean clones with an empty `HOME` on 15 cores: at
-  465426a in 23.6 minutes and at 88ec520 in 24.4, over the 20-minute aim. The
-  placed-netlist equivalence took 13 minutes of the first, the derivative's two steps 2.5.
-- Of the open items of 1.3 above, mutant 4 is now caught and `TAPS` = 8 has been laid out
-  (below). The others stand.
+- `make ci` now has 12 steps: the derivative's synthesis, its lock, design and testbench
+  checks, and the check that every run record named by the documents exists
+  (`make check-docs`) were added. The placed-netlist proof had taken 13 to 17 minutes: the
+  equivalence reference named 156 array registers apart from synthesis, so the checker
+  dropped the synthesis stages as hints and searched alone. With the reference naming
+  array bits as synthesis does, it takes about 15 s and still fails on one gate changed
+  (`make equivalence-layout-broken`, `runs/equivalence-1.rst`), and one simulator build now
+  serves the fill runs, the trace check and single runs. `make ci` passed 12 of 12 on a clean clone of e466bd8 (with a stub for the one record still to come) with an empty `HOME` in 10.1 minutes on 15 cores, while a sign-off run of the derivative shared the machine, against 23.6 and 24.4 minutes before.
+- The testbench gained the `snapshot` run (with `resets`, in the same twelve runs), which
+  reads the `STATUS` holding register with `clk` stopped; `doc/interface.rst` states the
+  rule it relies on. At 6 taps the main bench still catches 27 of 30 and 18 of 20
+  (`runs/mutants-6.rst`).
+- `make equivalence-final` proves the final netlist equal to the RTL through the
+  synthesized one; on release 1.3's final netlist both steps pass in 15 s on 2 threads,
+  which covers the 330 points that sign-off's check leaves to random cycles
+  (`runs/equivalence-2.rst`).
+- `make bench-fills-broken` had stopped building release 1.0's bench, so it could not fail
+  for its reason; it now builds that bench with its own packages and runs, and fails from
+  fills 3, 4 and 5 while passing from a zero start (`runs/fills-2.rst`).
+- The guide's advice on the GDS was wrong for both levels: merge the GDS with filler cells
+  in every case, never the one without them (`doc/design_review.rst`, row 62). Release
+  1.3's GDS also draws the 36 SRAM leaf cells that both SRAM files share twice, and its
+  abstract leaves gaps on Metal2 to TopMetal1 (rows 63 and 65); both stay as released and
+  are fixed for the derivative.
+- The layout scripts now serve the derivative's channel widths, clock entries, merge and
+  abstract through settings that are off for `kottayam_str`. Its floorplan, placement,
+  tree, routing and repair DEFs came out byte-identical to route 28's, and `make signoff`
+  on a clean checkout of 771b781 (signoff-14, `runs/signoff-14.rst`) ended `SIGNOFF PASS kottayam_str: 32 passed`, with the record check 18 of 18 against 1.3's figures, the lock 2 of 2 and the planted faults 2 of 2, and every own check passed; the synthesized netlist is byte-identical to synthesis 6 (sha256 776d2401...6584).
+- Of the open items of 1.3 above, mutant 4 is now caught, `TAPS` = 8 has been laid out and
+  released (below), the random-cycle points are proved by the project's own target, and
+  `make ci` is back near its aim. The others stand.
 
-## Derivative `kottayam_str_t8`: RTL frozen, first full pass
+## Derivative `kottayam_str_t8`: release 1.0
 
 `kottayam_str_t8` is the block at 8 taps per phase, a hard block of its own with 16 SRAM
 macros (a sixth context macro) for a chip that wants the longer interpolation filter. Its
 top, `rtl/kottayam_str_t8.sv`, sets `TAPS` = 8 on `kottayam_str` and adds no logic, so its
 cell names begin with `u_str.`. Ports, pin order, clocks, modes, port budgets and
-throughput are those of `kottayam_str` (`doc/specification.rst`, Derivative at 8 taps).
+throughput are those of `kottayam_str` (`doc/specification.rst`, Derivative at 8 taps), and
+every hand-off view names the cell `kottayam_str_t8`, so both blocks can stand in one chip
+library (`doc/integration.rst`, Derivative).
 
-Its RTL is frozen at its first synthesis, t8-synth-1 (sha256 b0357df8...dd41, 40,944
-standard cells; `runs/t8-freeze.rst`), and its outline is fixed by the outline rule on
-that netlist: **die 1,825.92 by 2,551.50 um (4,658,835 um2)**, core 1,810.56 by 2,536.38
-um, 52.0% planned utilization at freeze and 54.5% after the tree and repair. The first
-full pass, `make signoff LEVEL=kottayam_str_t8` on a clean checkout of 3780466 (t8-signoff-1,
-`runs/t8-signoff-1.rst`), ended `SIGNOFF PASS kottayam_str_t8: 30 passed; not applicable:
-frozen, rebuilt, levels, record`, and every own check passed. Its closure, hand-off views
-and release follow, once its outline stands in its locked limits.
+The derivative is **signed off at its release 1.0**:
 
-![Layout of kottayam_str_t8](runs/t8-route-1.png)
+| Release | Layout and sign-off run | Release run | Declared in the README at |
+|---|---|---|---|
+| `kottayam_str_t8` 1.0 | `make signoff LEVEL=kottayam_str_t8` on a clean checkout of 38fb4c7 (t8-signoff-3, route t8-3) | t8-release-1 at 7a2b1c6, `SIGNOFF PASS`, 32 passed, nothing pending | the commit that adds this row (`runs/release-t8-1.0.rst`) |
+
+The whole sign-off run ended `SIGNOFF PASS kottayam_str_t8: 31 passed; not applicable: rebuilt, levels, record`, with the outline held
+by the locked limits (die area goal) and pins, pin order, outline and macro places held to
+the release's start file (`[frozen]`, 4 of 4), and every own check passed. The release run
+on that layout, which counts the main bench alone and holds the figures to
+`runs/signoff.csv`, ended `SIGNOFF PASS` with nothing pending.
+
+![Layout of kottayam_str_t8](runs/t8-route-3.png)
+
+The picture is the final layout of t8-signoff-3. The eight small macros stack against the
+east edge of the middle band in four pairs whose channels are sized by the nets that each
+pair sends west.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.70 ns in func and mbist, 40 ns in shift | met | t8-signoff-1 |
-| Setup slack, every mode and corner | 0 or more | +0.320 ns | t8-signoff-1 |
-| Hold slack, every mode and corner | 0 or more | +0.110 ns | t8-signoff-1 |
-| Port-register skew, func | 0.5 ns | 0.288 ns at slow | t8-signoff-1 |
-| Window over every `clk` sink | 0.80 ns, as release 1.3 | 0.962 ns at slow: **missed** | t8-signoff-1 (check-timing) |
-| Port registers at their pins | within 100 um, planned cells | 12.9 to 35.6 um, one buffer and one delay cell | t8-signoff-1 (check-ports) |
-| Standard cells | about 41,000 planned, 82,000 limit | 40,944 (39,815 buffers and ties aside) | t8-signoff-1 |
-| Macros | 8 x 2P 512x32, 8 x 1P 64x64 | 16, 1,609,114 um2 | t8-signoff-1 |
-| Burst throughput | at most 36 cycles per 32 samples | 32 | t8-signoff-1 (goal) |
+| Clock | 8.70 ns in func and mbist, 40 ns in shift | met | t8-release-1 |
+| Setup slack, every mode and corner | 0 or more, and no less than the first pass's +0.320 ns | +0.451 ns | t8-release-1 |
+| Hold slack, every mode and corner | 0 or more, and no less than +0.110 ns | +0.111 ns | t8-release-1 |
+| Port-register skew, func and shift | 0.5 and 1.2 ns, no worse than the first pass (0.288, 0.420) | 0.040 and 0.159 ns | t8-release-1 |
+| Window over every `clk` sink, slow | 0.80 ns, as release 1.3 | 0.482 ns (first pass 0.962) | t8-signoff-3 (check-timing) |
+| Port registers' spread, slow | no worse than the first pass's 0.070 ns | 0.072 ns (**2 ps over**) | t8-signoff-3 (check-timing) |
+| Global-route overflow | at most route 28's 8,231 tracks, tightest area at most 131% | 2,538 tracks, 97% | route t8-3 |
+| Die | 4,658,300 to 4,659,400 um2 (locked goal) | 1,825.92 by 2,551.50 um, 4,658,835 um2 | t8-release-1 |
+| Port registers at their pins | within 100 um, planned cells | 12.9 to 35.6 um, one buffer and one delay cell | t8-signoff-3 (check-ports) |
+| Standard cells | about 41,000 planned, 82,000 limit | 40,944 (39,815 buffers and ties aside) | t8-release-1 |
+| Macros | 8 x 2P 512x32, 8 x 1P 64x64 | 16, 1,609,114 um2 | t8-release-1 |
+| Burst throughput | at most 36 cycles per 32 samples | 32 | t8-release-1 |
 | Correction delay | 12 samples, loop at most 7 cycles | 12 samples (11 and 13 refused) | mutants-5 (`+test=single`) |
-| Full-load power (`make power`) | about 44.2 mW planned | 44.65 mW; sign-off's figure 49.02 mW | t8-signoff-1 |
-| Idle and quarter load over full load | at most 15% and 40% | 7.3% and 32.6% | t8-signoff-1 |
-| Static IR drop per rail | 1.6% at full load, 2% at 1.25 x | 0.703% (VDD) and 0.663% (VSS); 0.88% at 1.25 x | t8-signoff-1 |
-| Scan | 8 chains within 2% on named ends | 773 and 774 registers, all shift intact | t8-signoff-1 |
+| Full-load power (`make power`) | about 44.2 mW planned | 43.89 mW; sign-off's figure 48.26 mW | t8-signoff-3 |
+| Idle and quarter load over full load | at most 15% and 40% | 7.2% and 32.6% | t8-signoff-3 |
+| Static IR drop per rail | 1.6% at full load, 2% at 1.25 x | 0.667% (VDD), 0.675% (VSS); 0.84% at 1.25 x | t8-release-1 |
+| Scan | 8 chains within 2% on named ends | 774 and 773 registers, all shift intact | t8-signoff-3 |
 | BIST | March C- flags exactly the faulty macro | 16 of 16 positions | mutants-5 (`make bist-detects`) |
-| DRC and LVS | clean | clean, LVS 11 of 11 | t8-signoff-1 |
-| Coverage | 90% of lines and branches | 99.4% and 98.6% | t8-signoff-1 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 by the main bench; 28 and 19 with the extra bench | t8-signoff-1 |
+| DRC and LVS | clean | clean, LVS 11 of 11 | t8-release-1 |
+| Coverage | 90% of lines and branches | 99.395% and 98.605% | t8-release-1 |
+| Mutants | 26 of 30, 14 of 20 in control, main bench | 29 of 30 and 19 of 20 by the main bench at the release (survivors 0 and 106; 5 proved equivalent by the check); 27 of 30 by the main bench in the draw with the extra bench (mutants-6) | t8-release-1 |
+| Hand-off views | every view checked, the level's cell name | pass, damaged copies fail | t8-handoff-1 |
 
-Violations by class: none in sign-off. Against the project's own targets, the clock window
-is over (0.962 against 0.80 ns). What stays open, with its record:
+What closed the first pass's open items (`runs/t8-route-3.rst`, `runs/release-t8-1.0.rst`):
 
-- The window and the port feeds: the core's tree is 0.07 ns deeper than at 6 taps while
-  the port clock feeds are the 6-tap ones. A `PORT_CLOCK_DELAY` of the level's own, with
-  about 0.1 ns more on the west feeds, and the late end of the free branch (2.537 ns) are
-  the closure work (`doc/design_review.rst`, row 57). A trial with one more buffer in each
-  west feed took the window from 0.871 to 0.812 ns on the flow's own extraction, and left
-  the scan ends' south feed 0.155 ns early; it was not adopted (`runs/t8-route-2.rst`).
-- Global routing ran 12,698 tracks over its adjusted capacity (route 28: 8,231), mostly at
-  the mouths of the context pairs' channels, where the window nets meet the store; the
-  detailed router still ended clean (`runs/t8-route-1.rst`).
-- The main bench alone catches exactly the bar of 26 of 30 mutants; survivors 0, 14 and
-  106 of the 8-tap draw are listed with readings that are not proved.
-- 426 compare points of the final netlist against the RTL rest on random cycles.
-- Not yet built or checked for the level: `[frozen]`, the hand-off views, metal density and
-  the SRAM insides.
-- The specification's section on the derivative was written after the level's settings
-  and its first layout had run, so its outline and congestion figures come from that run
-  rather than ahead of it.
+- **Channels.** Every net between a small macro and the logic leaves its pair's channel
+  through the west mouth; 382 to 534 nets cross each mouth, and global routing gives about
+  3.2 tracks a micron there. The channels are now 145, 170, 200 and 175 um, and the
+  overflow at the context 2 and 3 mouth fell from 4,982 to 142 tracks. The drop's peak
+  moved from that mouth (0.703%) into the channel (0.667%).
+- **Clock window.** Tree buffers had reached the north bank channel and the coefficient
+  channel round a bank or a macro. Entry buffers now feed each bank channel and, for the
+  free branch too, each space of the stack, and each port clock feed has one more
+  `sg13g2_buf_1`, aimed at the mean arrival over every register. The window fell from
+  0.962 to 0.482 ns and sign-off's port skew from 0.288 to 0.040 ns.
+- **Setup.** Two bank write-data endpoints sat at +0.164 ns behind a repair buffer that
+  drove a 1.7 mm detour through the gap between the bank columns; the level's ECO now
+  repairs to +0.35 ns on sign-off's parasitics, which resized that buffer.
+- **Survivors.** A new bench run, `snapshot`, reads the `STATUS` holding register with
+  `clk` stopped and catches mutant 14; mutant 106 is proved equivalent at 8 taps (the
+  coefficient store's age counter reaches 4 at the same steps); mutant 0 is left with its
+  reading, since the proofs gave no answer. The main bench alone catches 27 of 30 at 8
+  taps (was 26) and 27 of 30 and 18 of 20 at 6 taps (`runs/mutants-6.rst`).
+- **Equivalence.** `make equivalence-final` proves the final netlist equal to the RTL
+  through the synthesized netlist in two steps, which covers the 426 product points that
+  sign-off's check leaves to random cycles (384 in the interpolator, 42 in the Gardner
+  detector) and the 6-tap level's 330 (`runs/equivalence-2.rst`).
+- **Hand-off.** `make handoff LEVEL=kottayam_str_t8` builds and checks every view under
+  the level's name. A review as a chip integrator found five faults (`doc/design_review.rst`,
+  rows 62 to 66), all fixed: the guide now says to merge the GDS with filler cells, the
+  derivative's abstract blocks its outline on Metal1 to TopMetal1, its GDS draws the SRAM
+  leaf cells once, and `make check-docs` holds every record that the documents name.
+
+What stays open:
+
+- Mutant 0 of the 8-tap draw (`token_restore` never reset) and 6-tap mutant 7
+  (`mid_q` never reset) survive with readings that are not proved; 5 and 19 at 8 taps are
+  caught only by the extra bench.
+- The port registers' spread is 0.072 ns, 2 ps over the first pass's 0.070 ns, inside the
+  feeds' leaf-to-leaf variation; not pursued.
+- The gap between the bank columns still holds a third of the remaining overflow. A 50 um
+  gap routed better but moved the tree (window 0.771 ns); it was left at 30 um.
+- The timing models differ from release 1.3's, as two blocks must: the `clk` tree arcs by
+  -0.284 ns at slow, and five port arcs at slow by more than 0.15 ns, up to 0.288 ns on
+  `tms` (`make check-liberty-arcs`, information for the chip team).
+- Sign-off's own RTL check still reports 426 points on random cycles; the full proof is the
+  project's own (`make equivalence-final`), not part of sign-off or of `make ci`.
+- Not checked at block level: metal density and the inside of the kit's SRAM macros.
+  Release 1.0's bench cannot build the derivative, so `make bench-fills-broken` has no
+  failing case at 8 taps.
 
 ### Building each level
 
@@ -327,9 +393,9 @@ the layout stages, `make signoff`, `make power`, the project's checks, `make bis
 and `make ci-bench` then read `designs/kottayam_str_t8.json`,
 `flow/kottayam_str_t8.settings` and `signoff/kottayam_str_t8.toml`, and write under
 `build/kottayam_str_t8`. Without `LEVEL` they build `kottayam_str` from `design.json` into
-`build/`, as before. Not yet run at the derivative: `make handoff`, `make
-equivalence-release` (no earlier release of the level exists) and `make
-bench-fills-broken` (release 1.0's bench cannot build it).
+`build/`, as before. Not run at the derivative: `make equivalence-release` (no earlier
+release of the level exists) and `make bench-fills-broken` (release 1.0's bench cannot build
+it, and the target says so and fails).
 
 ## Using the repository
 
@@ -350,7 +416,8 @@ through global placement with scan stitched, checks the floorplan and scan targe
 the placed netlist equal to the RTL, and runs the sign-off command's early checks of the
 constraints on the placed design. For `kottayam_str_t8` it synthesizes the derivative and
 runs the sign-off command's lock, design and testbench checks on it (`make ci-bench
-LEVEL=kottayam_str_t8`).
+LEVEL=kottayam_str_t8`). Last, it checks that every run record and picture that the
+README, the documents and the records name exists (`make check-docs`).
 
 The testbench, `tb/kottayam_str_tb.sv`, drives and checks the ports alone, in the twelve
 runs of `design.json`, one of which runs the five contract tests in turn. A third top,
@@ -385,6 +452,11 @@ Other targets:
 | `make port-cells PORT_CELLS_SOURCE=TEXT` | Writes `flow/port_cells.txt` from a final DEF whose port structure passes |
 | `make check-ports-against REFERENCE_DEF=FILE` | The port cells and registers against another layout's |
 | `make equivalence-release RELEASE_COMMIT=COMMIT` | Proves this synthesis equivalent to the synthesis of another commit's RTL from reset, with clock gates read as enables and `scan_out` left out; release 1.3 against 1.2 (b2a98fe) passes, against 1.1 (667b8b1) it fails as it must (`runs/synth-6.rst`) |
+| `make equivalence-final` | Proves the final layout's netlist equal to the RTL in two steps, through the synthesized netlist; `make equivalence-final-broken` must fail on one gate changed (`runs/equivalence-2.rst`) |
+| `make equivalence-layout-broken` | The placed netlist's proof on a copy with one gate changed, which must fail (`runs/equivalence-1.rst`) |
+| `make frozen-start LEVEL=... RELEASE_NAME=1.0` | Writes the start file of a release's `[frozen]` entry from the level's final layout |
+| `make check-handoff-names` | Every hand-off view names the level's cell and not the other level's; part of `make handoff` |
+| `make check-docs` | Every run record and picture that the documents name exists; `make check-docs-broken` must fail |
 | `make taps-check` | Synthesis and every bench run at TAPS 4 and 8 (`TAPS_SIZES`), each size in `build/taps-N` |
 
 `build/` is a folder of results that every target can rebuild; make it a link to a
