@@ -708,8 +708,8 @@ Derivative's hand-off views
 
 The hand-off views of ``kottayam_str_t8`` (``make handoff`` on the layout of
 t8-signoff-2) and its notes were read as a chip integrator reads them, against
-release 1.3's views, by a reviewer with no part in the level's work. The
-reviewer checked names across the views of both blocks, pins and taps against
+release 1.3's views, in a review kept apart from the level's work. It
+checked names across the views of both blocks, pins and taps against
 the notes, the timing models against flat timing on sign-off's parasitics at
 slow and fast, the SDC files on the netlist, the scan chains, ``STATUS`` and
 the fail-bit map against the RTL, and the power and drop figures. DRC, LVS,
