@@ -260,7 +260,9 @@ route 28's.
   dropped the synthesis stages as hints and searched alone. With the reference naming
   array bits as synthesis does, it takes about 15 s and still fails on one gate changed
   (`make equivalence-layout-broken`, `runs/equivalence-1.rst`), and one simulator build now
-  serves the fill runs, the trace check and single runs. `make ci` passed 12 of 12 on a clean clone of e466bd8 (with a stub for the one record still to come) with an empty `HOME` in 10.1 minutes on 15 cores, while a sign-off run of the derivative shared the machine, against 23.6 and 24.4 minutes before.
+  serves the fill runs, the trace check and single runs. `make ci` passed 12 of 12 on a clean clone of 33f2b88 with an empty
+  `HOME` in 9.3 minutes on 15 cores with the machine otherwise idle (and in 10.1 minutes
+  at e466bd8 beside a sign-off run), against 23.6 and 24.4 minutes before.
 - The testbench gained the `snapshot` run (with `resets`, in the same twelve runs), which
   reads the `STATUS` holding register with `clk` stopped; `doc/interface.rst` states the
   rule it relies on. At 6 taps the main bench still catches 27 of 30 and 18 of 20
