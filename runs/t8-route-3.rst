@@ -8,9 +8,11 @@ context pairs' channels. This layout fixes both at their causes. It was built
 stage by stage in the working tree (``make gds LEVEL=kottayam_str_t8
 LAYOUT_DIR=build/kottayam_str_t8/flow-3 THREADS=8``), and then again by
 ``make signoff LEVEL=kottayam_str_t8`` on clean checkouts of 9aae065
-(t8-signoff-2) and 771b781 (t8-signoff-3), whose floorplan, placement, tree,
-routing and repair DEFs are byte-identical to the working tree's. Each stage
-took 1 to 3 minutes on 8 threads.
+(t8-signoff-2) and 38fb4c7 (t8-signoff-3), whose floorplan, placement, tree,
+routing and repair DEFs are byte-identical to the working tree's. The two
+clean runs' final DEFs after the ECO are byte-identical as well; only
+t8-signoff-3's GDS merge draws the SRAM leaf cells once
+(``runs/release-t8-1.0.rst``). Each stage took 1 to 3 minutes on 8 threads.
 
 .. image:: t8-route-3.png
    :width: 400
