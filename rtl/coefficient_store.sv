@@ -20,7 +20,8 @@ module coefficient_store #(
   input  logic                 write_valid,
   input  logic [5:0]           write_row,
   input  logic [127:0]         write_data,
-  output logic                 hold,
+  input  logic                 write_next,
+  output logic                 pipeline_hold,
 
   input  logic                 bist_enable,
   input  logic                 bist_mem_enable,
@@ -32,13 +33,15 @@ module coefficient_store #(
   output logic [1:0]           bist_any_one
 );
 
-  // The decoder keeps the row data for at least TAPS-2 cycles after its
-  // pulse, so a row may wait until age TAPS-3 and then holds the pipeline.
+  // A waiting row is written by age TAPS-3, so a row that follows at least
+  // TAPS beats later finds the store free.
   localparam int LAST_AGE = TAPS - 3;
 
   logic       pending_q;
   logic [5:0] row_q;
   logic [2:0] age_q;
+  logic       hold;
+  logic       next_meets_row;
   logic       write_now;
   logic       mem_enable;
   logic [5:0] address;
@@ -47,9 +50,16 @@ module coefficient_store #(
   logic [1:0]   all_ones_q;
   logic [1:0]   any_one_q;
 
-  assign write_now = pending_q & !read_enable;
+  // The decoder replaces its row at the edge after the next row's last word.
+  // A last word that meets a row not yet written holds the pipeline for that
+  // cycle, and the waiting row goes in, even in the cycle that it arrives.
+  assign next_meets_row = write_next & (pending_q | write_valid);
+  assign pipeline_hold = hold | next_meets_row;
+
+  // write from the decoder's register, which holds the waiting row
+  assign write_now = (pending_q | (write_next & write_valid)) & !read_enable;
   assign mem_enable = read_enable | write_now;
-  assign address = read_enable ? read_row : row_q;
+  assign address = read_enable ? read_row : write_row;
 
   // wait for a cycle without a read
   always_ff @(posedge clk or negedge rst_n) begin
@@ -68,7 +78,7 @@ module coefficient_store #(
     end
   end
 
-  // hold the pipeline in the last cycle the data is valid
+  // hold the pipeline when a waiting row reaches its last age
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= 1'b0;
@@ -143,8 +153,14 @@ module coefficient_store #(
   assign bist_any_one  = any_one_q;
 
   always @(posedge clk) begin
-    if (rst_n && write_valid) begin
-      single_row_pending : assert (!pending_q);
+    if (rst_n && next_meets_row) begin
+      row_written_before_next : assert (write_now);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && pending_q && !write_valid) begin
+      waiting_row_held : assert (row_q == write_row);
     end
   end
 

@@ -13,6 +13,7 @@ module config_decoder #(
   output logic         coef_write_valid,
   output logic [5:0]   coef_write_row,
   output logic [127:0] coef_write_data,
+  output logic         coef_write_next,
 
   output logic         settings_valid,
   output logic [5:0]   settings_carrier,
@@ -167,6 +168,7 @@ module config_decoder #(
   assign coef_write_valid  = coef_write_valid_q;
   assign coef_write_row    = coef_write_row_q;
   assign coef_write_data   = coef_write_data_q;
+  assign coef_write_next   = coef_commit;
   assign settings_valid    = settings_valid_q;
   assign settings_carrier  = settings_carrier_q;
   assign settings_step     = settings_step_q;

@@ -66,6 +66,7 @@ module kottayam_str #(
   logic         coef_write_valid;
   logic [5:0]   coef_write_row;
   logic [127:0] coef_write_data;
+  logic         coef_write_next;
   logic         settings_valid;
   logic [5:0]   settings_carrier;
   logic [23:0]  settings_step;
@@ -243,6 +244,7 @@ module kottayam_str #(
     .coef_write_valid (coef_write_valid),
     .coef_write_row   (coef_write_row),
     .coef_write_data  (coef_write_data),
+    .coef_write_next  (coef_write_next),
     .settings_valid   (settings_valid),
     .settings_carrier (settings_carrier),
     .settings_step    (settings_step),
@@ -334,6 +336,7 @@ module kottayam_str #(
     .coef_write_valid     (coef_write_valid),
     .coef_write_row       (coef_write_row),
     .coef_write_data      (coef_write_data),
+    .coef_write_next      (coef_write_next),
     .settings_valid       (settings_valid),
     .settings_carrier     (settings_carrier),
     .settings_step        (settings_step),
