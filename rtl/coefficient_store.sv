@@ -44,6 +44,7 @@ module coefficient_store #(
   logic       next_meets_row;
   logic       write_now;
   logic       mem_enable;
+  logic [5:0] write_address;
   logic [5:0] address;
   logic [127:0] read_data;
   logic [127:0] captured;
@@ -59,7 +60,8 @@ module coefficient_store #(
   // write from the decoder's register, which holds the waiting row
   assign write_now = (pending_q | (write_next & write_valid)) & !read_enable;
   assign mem_enable = read_enable | write_now;
-  assign address = read_enable ? read_row : write_row;
+  assign write_address = write_valid ? write_row : row_q;
+  assign address = read_enable ? read_row : write_address;
 
   // wait for a cycle without a read
   always_ff @(posedge clk or negedge rst_n) begin
