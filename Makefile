@@ -35,7 +35,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts grt route repair gds eco equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
+.PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco metal-eco-stage equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
 	signoff-early-synth check-floorplan check-bist-entry frozen-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
 
 all: gds
@@ -149,6 +149,46 @@ eco: gds
 	cp $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/final.odb
 	cp $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_DIR)/eco.gds $(LAYOUT_DIR)/final.gds
+
+# Metal-only change on a released layout. The release is rebuilt from its own commit, and the
+# change rewires its spare cells and routes the changed nets alone (doc/specification.rst,
+# Metal-only revision).
+BASE_COMMIT_kottayam_str := e483e8c
+BASE_COMMIT_kottayam_str_t8 := 38fb4c7
+BASE_COMMIT ?= $(BASE_COMMIT_$(LEVEL))
+BASE_HASH := $(if $(BASE_COMMIT),$(shell git rev-parse --verify --quiet '$(BASE_COMMIT)^{commit}'))
+BASE_DIR := $(BUILD)/base
+BASE_LAYOUT_DIR := $(BASE_DIR)/tree/$(BUILD)/flow
+ECO_DIR := $(BUILD)/eco
+
+base: $(BASE_DIR)/layout.done
+
+$(BASE_DIR)/layout.sha: FORCE
+	@test -n "$(BASE_HASH)" || { echo "base: $(BASE_COMMIT) names no commit"; exit 1; }
+	@python3 scripts/stamp.py $@ scripts/base_layout.sh BASE=$(BASE_HASH) THREADS=$(THREADS) LEVEL=$(LEVEL)
+
+$(BASE_DIR)/layout.done: $(BASE_DIR)/layout.sha
+	scripts/base_layout.sh $(LEVEL) $(BASE_HASH) $(BASE_DIR) $(THREADS) $(LAYOUT_CPUS)
+	cp $< $@
+
+metal-eco: $(ECO_DIR)/metal_eco.done
+
+$(ECO_DIR)/metal_eco.sha: FORCE | $(BASE_DIR)/layout.done
+	@python3 scripts/stamp.py $@ $(BASE_DIR)/layout.done $(LAYOUT_SETUP) flow/metal_eco.tcl flow/reroute.tcl flow/gds_merge.py
+
+$(ECO_DIR)/metal_eco.done: $(ECO_DIR)/metal_eco.sha
+	@echo "layout: metal-only change on the release of $(BASE_HASH)"
+	rm -f $(ECO_DIR)/final.*
+	mkdir -p $(ECO_DIR)/reports
+	cp $(BASE_LAYOUT_DIR)/reports/scan_chains.rpt $(BASE_LAYOUT_DIR)/reports/spares.rpt $(ECO_DIR)/reports/
+	$(MAKE) --no-print-directory metal-eco-stage LAYOUT_DIR=$(ECO_DIR)
+	cp $< $@
+
+metal-eco-stage:
+	$(call layout_stage,flow/metal_eco.tcl,$(BASE_LAYOUT_DIR)/final.odb,metal_eco,CLOCK_TREE_BUILT=1 ECO_TAPS=$(TAPS))
+	$(call layout_picture,metal_eco)
+	$(call layout_gds,metal_eco)
+	for suffix in odb def gds spef png; do cp $(LAYOUT_DIR)/metal_eco.$$suffix $(LAYOUT_DIR)/final.$$suffix; done
 
 # Floorplan and scan targets on the placed design
 check-floorplan: place
