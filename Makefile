@@ -35,7 +35,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco metal-eco-stage equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
+.PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco check-eco check-eco-broken check-base equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
 	signoff-early-synth check-floorplan check-bist-entry frozen-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
 
 all: gds
@@ -159,7 +159,7 @@ BASE_COMMIT ?= $(BASE_COMMIT_$(LEVEL))
 BASE_HASH := $(if $(BASE_COMMIT),$(shell git rev-parse --verify --quiet '$(BASE_COMMIT)^{commit}'))
 BASE_DIR := $(BUILD)/base
 BASE_LAYOUT_DIR := $(BASE_DIR)/tree/$(BUILD)/flow
-ECO_DIR := $(BUILD)/eco
+ECO_DIR := $(LAYOUT_DIR)
 
 base: $(BASE_DIR)/layout.done
 
@@ -181,14 +181,47 @@ $(ECO_DIR)/metal_eco.done: $(ECO_DIR)/metal_eco.sha
 	rm -f $(ECO_DIR)/final.*
 	mkdir -p $(ECO_DIR)/reports
 	cp $(BASE_LAYOUT_DIR)/reports/scan_chains.rpt $(BASE_LAYOUT_DIR)/reports/spares.rpt $(ECO_DIR)/reports/
-	$(MAKE) --no-print-directory metal-eco-stage LAYOUT_DIR=$(ECO_DIR)
-	cp $< $@
-
-metal-eco-stage:
 	$(call layout_stage,flow/metal_eco.tcl,$(BASE_LAYOUT_DIR)/final.odb,metal_eco,CLOCK_TREE_BUILT=1 ECO_TAPS=$(TAPS))
 	$(call layout_picture,metal_eco)
 	$(call layout_gds,metal_eco)
-	for suffix in odb def gds spef png; do cp $(LAYOUT_DIR)/metal_eco.$$suffix $(LAYOUT_DIR)/final.$$suffix; done
+	for suffix in odb def gds spef png; do cp $(ECO_DIR)/metal_eco.$$suffix $(ECO_DIR)/final.$$suffix; done
+	cp $< $@
+
+# The change against the release: the same cells in the same places, no base layer changed in the
+# flattened GDS, the kit's cells drawn as the kit draws them, and the netlist difference listed
+ECO_CHECKS := $(ECO_DIR)/checks
+LAYER_TABLE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+GDS_JOBS ?= 4
+check-eco:
+	@test -s $(ECO_DIR)/final.def -a -s $(BASE_LAYOUT_DIR)/final.def || { echo "check-eco: no changed or release layout"; exit 1; }
+	mkdir -p $(ECO_CHECKS)
+	python3 scripts/eco_checks.py placement $(BASE_LAYOUT_DIR)/final.def $(ECO_DIR)/final.def
+	python3 scripts/eco_checks.py netlist $(BASE_LAYOUT_DIR)/final.def $(ECO_DIR)/final.def --report $(ECO_CHECKS)/netlist.rst
+	$(PYTHON_EXE) scripts/gds_compare.py xor $(BASE_LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds --top $(TOP) \
+		--lyp $(LAYER_TABLE) --report $(ECO_CHECKS)/xor.rst --jobs $(GDS_JOBS)
+	$(PYTHON_EXE) scripts/gds_compare.py kit-cells $(ECO_DIR)/final.gds --top $(TOP) --kit $(GDS_FILES)
+
+# See each of those checks fail on a damaged copy: a filler moved by one site, a square added on
+# Activ, a square added in an SRAM leaf cell, and the release compared with itself
+ECO_BROKEN := $(ECO_CHECKS)/broken
+check-eco-broken:
+	mkdir -p $(ECO_BROKEN)
+	filler=$$(grep -m1 -oE '^ *- [^ ]+ sg13g2_fill_[0-9]+' $(ECO_DIR)/final.def | awk '{print $$2}'); \
+	python3 scripts/eco_checks.py damage $(ECO_DIR)/final.def $(ECO_BROKEN)/moved.def --component "$$filler"
+	! python3 scripts/eco_checks.py placement $(BASE_LAYOUT_DIR)/final.def $(ECO_BROKEN)/moved.def | tee $(ECO_BROKEN)/moved.out
+	grep -q 'components differ from the release' $(ECO_BROKEN)/moved.out
+	! python3 scripts/eco_checks.py netlist $(BASE_LAYOUT_DIR)/final.def $(BASE_LAYOUT_DIR)/final.def \
+		--report $(ECO_BROKEN)/netlist.rst | tee $(ECO_BROKEN)/netlist.out
+	grep -q 'connects no pin anew' $(ECO_BROKEN)/netlist.out
+	$(PYTHON_EXE) scripts/gds_compare.py damage $(ECO_DIR)/final.gds $(ECO_BROKEN)/activ.gds --top $(TOP) --layer 1/0
+	! $(PYTHON_EXE) scripts/gds_compare.py xor $(BASE_LAYOUT_DIR)/final.gds $(ECO_BROKEN)/activ.gds --top $(TOP) \
+		--lyp $(LAYER_TABLE) --report $(ECO_BROKEN)/xor.rst --only 1/0 | tee $(ECO_BROKEN)/xor.out
+	grep -q 'Activ.drawing 1/0: .* XOR 1 shapes' $(ECO_BROKEN)/xor.out
+	$(PYTHON_EXE) scripts/gds_compare.py damage $(ECO_DIR)/final.gds $(ECO_BROKEN)/leaf.gds --top $(TOP) --layer 8/0 \
+		--cell RM_IHPSG13_1P_BITKIT_CELL
+	! $(PYTHON_EXE) scripts/gds_compare.py kit-cells $(ECO_BROKEN)/leaf.gds --top $(TOP) --kit $(GDS_FILES) | tee $(ECO_BROKEN)/leaf.out
+	grep -q 'RM_IHPSG13_1P_BITKIT_CELL draws' $(ECO_BROKEN)/leaf.out
+	@echo "check-eco-broken: every damaged copy failed as it must"
 
 # Floorplan and scan targets on the placed design
 check-floorplan: place
@@ -438,19 +471,29 @@ frozen-start:
 	python3 scripts/frozen_start.py $(LAYOUT_DIR)/final.def signoff/$(TOP).release-$(RELEASE_NAME).def \
 		--release $(RELEASE_NAME) --commit $(LAYOUT_COMMIT) $(addprefix --macro ,$(MACROS))
 
-# Full sign-off from a clean build. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
+# Full sign-off from a clean build: the release's layout rebuilt from its commit, the metal-only
+# change on it, and the synthesis of this checkout's RTL, which the equivalence checks compare the
+# changed netlist with. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
 signoff: clean
-	$(MAKE) gds
-	signoff run $(CONFIG) --only parasitics --out $(SIGNOFF_DIR)/eco-parasitics
-	$(MAKE) eco ECO_SPEF="slow $(SIGNOFF_DIR)/eco-parasitics/parasitics/slow_1p08V_125C.spef fast $(SIGNOFF_DIR)/eco-parasitics/parasitics/fast_1p32V_m40C.spef"
+	$(MAKE) base
+	$(MAKE) metal-eco
+	$(MAKE) synth
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=$$?; \
-	$(MAKE) -k check-floorplan check-bist-entry checks check-ports || status=1; \
+	$(MAKE) -k check-base check-eco equivalence-final checks check-ports || status=1; \
 	exit $$status
+
+# The floorplan, scan and BIST entry checks on the release's own placement and clock tree, which the
+# metal-only change keeps
+check-base:
+	@test -s $(BASE_LAYOUT_DIR)/place.odb -a -s $(BASE_LAYOUT_DIR)/cts.odb || { echo "check-base: no release layout in $(BASE_LAYOUT_DIR)"; exit 1; }
+	$(call layout_stage,scripts/check_floorplan.tcl,$(BASE_LAYOUT_DIR)/place.odb,check_floorplan_base)
+	$(call layout_stage,scripts/check_bist_entry.tcl,$(BASE_LAYOUT_DIR)/cts.odb,check_bist_entry_base,\
+		TIMING_MODE=mbist CLOCK_TREE_BUILT=1 BIST_ENTRY_CYCLES=$(BIST_ENTRY_CYCLES))
 
 # Remove the stages that make builds, and leave other runs in the layout folder alone
 clean:
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(SIGNOFF_DIR) $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
-	rm -f $(foreach stage,floorplan place cts grt global_route route repair gds final eco,$(addprefix $(LAYOUT_DIR)/$(stage).,sha done odb def v png gds))
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(SIGNOFF_DIR) $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(BASE_DIR)
+	rm -f $(foreach stage,floorplan place cts grt global_route route repair gds final eco metal_eco,$(addprefix $(LAYOUT_DIR)/$(stage).,sha done odb def v png gds spef))
 
 FORCE:

@@ -123,10 +123,13 @@ to_ns = "power_end_ns"
 macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.879
 macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.471
 
+# A metal-only change of release 1.0, whose layout make base rebuilds from its release commit:
+# every cell, filler and macro stays where the release put it, and only the interconnect changes
 [frozen]
-start = "signoff/kottayam_str_t8.release-1.0.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the chip's abstract of the level's release 1.0 stays valid in place; the start holds the macros alone, so placement holds their places"
+start = "build/kottayam_str_t8/base/tree/build/kottayam_str_t8/flow/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+reason = "a revision of release 1.0 in the metal layers alone, with its spare cells, so that the chip keeps the release's base layers, pins and outline"
 
 # The pick keys' clock gate must open after every FIFO event, which the scheduler's keys_held
 # assertion sees in the bench.
