@@ -472,11 +472,16 @@ one operation. Every interpolant uses either the old or the new row, never a
 mix. Write the words of a row in increasing order. A tap that was not staged
 for that row since the last row write is written as 0.
 
-The last word of a row must come at least TAPS beats after the last word of
-the row before, as it does when every row is written in full. The store keeps
-one row pending while the interpolator reads, so a second row that arrives
-sooner can replace the first before it is written. The design's
-``single_row_pending`` assertion stops a simulation that breaks this rule.
+Rows may follow one another in any pattern, full or given by their last word
+alone, on consecutive beats too. A row is written to the macros in the first
+cycle in which the interpolator reads no row. If the interpolator reads in
+every cycle, the processing pipeline holds for one cycle to let the row in,
+either when the row has waited TAPS-3 cycles or when the last word of the next
+row arrives first, whichever comes sooner. Each such hold costs one pipeline
+cycle and loses no beat. A row whose last word comes at least TAPS beats after
+the previous row's, as every full row does, is written exactly as in release
+1.3 and earlier. The design's ``row_written_before_next`` and
+``waiting_row_held`` assertions stop a simulation in which a row would be lost.
 
 Carrier settings
 ^^^^^^^^^^^^^^^^
@@ -861,8 +866,11 @@ Meeting requests
      - The interpolant sees the whole old row or the whole new row. The row
        is written in the first cycle in which the interpolator reads no row.
        If the interpolator reads in every cycle for TAPS-3 cycles after the
-       row completes, the processing pipeline holds for one cycle to let the
-       row in. No beat is lost.
+       row completes, or the next row's last word arrives first, the
+       processing pipeline holds for one cycle to let the row in. A write and
+       a read of the same row never share a cycle: in a held cycle the write
+       goes in and the read follows in the next cycle, and sees the new row.
+       No beat is lost.
    * - Context restore and write-back of the same carrier
      - Invisible at the ports. A carrier picked again straight after its own
        burst continues in place, and its results are as defined above.

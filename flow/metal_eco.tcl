@@ -315,9 +315,13 @@ proc new_net {name} {
 }
 
 proc move_load {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set old [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
+  $inst setDoNotTouch $kept
   note "[describe $iterm] moved from [$old getName] to [$net getName]"
 }
 
@@ -387,6 +391,27 @@ foreach iterm $enable_loads {
 # that the row arrives and its own copy after
 foreach {iterm net} $address_moves {
   move_load $iterm $net
+}
+
+# Keep the library's fanout limit: a net that the change loads past it feeds the new pins through a
+# spare buffer
+set fanout_limit 8
+foreach net [touched_nets $before] {
+  set loads [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  if {[llength $loads] <= $fanout_limit} {
+    continue
+  }
+  set added [lmap iterm $loads {expr {[lsearch -exact $::taken [$iterm getInst]] >= 0 ? $iterm : [continue]}}]
+  if {![llength $added] || [llength $loads] - [llength $added] + 1 > $fanout_limit} {
+    error "metal eco: [$net getName] has [llength $loads] loads, and the change cannot bring it within $fanout_limit"
+  }
+  set buffer [take_spares "fanout of [$net getName]" {sg13g2_buf_2} [lmap iterm $added {$iterm getInst}]]
+  set copy [new_net eco_copy_[llength $::taken]]
+  connect $buffer A $net
+  connect $buffer X $copy
+  foreach iterm $added {
+    move_load $iterm $copy
+  }
 }
 
 # Route the changed nets again, and nothing else

@@ -42,18 +42,39 @@ def read_def(path):
         fail(f"{path}: {len(components)} components read where the section holds {count}")
     count, body = section(text, "NETS", path)
     nets = {}
+    lengths = {}
     for match in NET.finditer(body):
         name, rest = match.groups()
         head = re.split(r"\+\s+(ROUTED|USE|FIXED|COVER|SHAPE|NONDEFAULTRULE)", rest)[0]
         nets[name] = sorted(CONNECTION.findall(head))
+        lengths[name] = wire_length(rest)
     if len(nets) != count:
         fail(f"{path}: {len(nets)} nets read where the section holds {count}")
-    return components, nets
+    units = re.search(r"^UNITS DISTANCE MICRONS\s+(\d+)", text, re.M)
+    if not units:
+        fail(f"{path} states no distance units")
+    scale = int(units.group(1))
+    return components, nets, {name: length / scale for name, length in lengths.items()}
+
+
+# Sum a routed net's wire segments
+def wire_length(text):
+    total = 0
+    for segment in re.split(r"\b(?:ROUTED|NEW)\b", text)[1:]:
+        points = re.findall(r"\(\s*(\*|-?\d+)\s+(\*|-?\d+)(?:\s+-?\d+)?\s*\)", segment)
+        previous = None
+        for x, y in points:
+            x = previous[0] if x == "*" else int(x)
+            y = previous[1] if y == "*" else int(y)
+            if previous:
+                total += abs(x - previous[0]) + abs(y - previous[1])
+            previous = (x, y)
+    return total
 
 
 def placement(args):
-    base, _ = read_def(args.release)
-    changed, _ = read_def(args.changed)
+    base, _, _ = read_def(args.release)
+    changed, _, _ = read_def(args.changed)
     print(f"eco_checks: placement of {len(changed)} components against {len(base)} in {args.release}")
     faults = []
     for name in sorted(set(base) - set(changed)):
@@ -77,8 +98,8 @@ def placement(args):
 
 
 def netlist(args):
-    base_components, base = read_def(args.release)
-    changed_components, changed = read_def(args.changed)
+    base_components, base, base_lengths = read_def(args.release)
+    changed_components, changed, changed_lengths = read_def(args.changed)
     pins_before = {}
     pins_after = {}
     for table, nets in ((pins_before, base), (pins_after, changed)):
@@ -117,6 +138,11 @@ def netlist(args):
             f"     - ``{pins_before.get((instance, pin), 'open')}``",
             f"     - ``{pins_after.get((instance, pin), 'open')}``",
         ]
+    lines += ["", "Routed length of each changed net, in um:", "",
+              ".. list-table::", "   :header-rows: 1", "", "   * - Net", "     - Release", "     - Changed"]
+    for net in touched:
+        lines += [f"   * - ``{net}``", f"     - {base_lengths.get(net, 0):.1f}",
+                  f"     - {changed_lengths.get(net, 0):.1f}"]
     lines += ["", "Nets added: " + ", ".join(f"``{net}``" for net in new_nets) + "."]
     if gone_nets:
         lines += ["", "Nets removed: " + ", ".join(f"``{net}``" for net in gone_nets) + "."]
