@@ -544,9 +544,9 @@ estimates scale release 1.2's paths by the planned moves.
        registers, and the units whose RTL does not change keep their counts at
        synthesis 5's settings.
      - Minor
-     - The README and ``runs/synth-6.rst`` give each unit's cells and area,
-       with the units that miss the target and why. No unit is padded or cut
-       to meet it.
+     - ``runs/release-1.3.rst`` and ``runs/synth-6.rst`` give each unit's
+       cells and area, with the units that miss the target and why. No unit is
+       padded or cut to meet it.
      - Synthesis report by unit (``runs/synth-5.rst`` form)
 
 Derivative at 8 taps

@@ -852,7 +852,8 @@ Hand-off views and their checks, pins as in 1.0      Pass                       
 
 Two mutants survive both benches (``runs/signoff-11.rst``), and four more
 survive the main bench because they change only macro and clock-gate pins,
-which the extra bench catches. The README lists what else stays open.
+which the extra bench catches. The README lists what else stays open, and
+``runs/release-1.3.rst`` keeps the full list at the release.
 
 Not checked at block level: metal density and the inside of the kit's SRAM
 macros, which the decks take as black boxes. The power and IR figures rest on

@@ -7,7 +7,7 @@ load ``make power`` rose from 41.26 to 46.28 mW and its clock group from 7.63 to
 register group, and the cells and area of both syntheses by unit. Nothing in the design was
 changed.
 
-The figures come from the build folders of the two ``make signoff`` runs that the README names:
+The figures come from the build folders of the two ``make signoff`` runs that the release records name:
 release 1.1 from a clean checkout of 667b8b1 (the layout of signoff-7, ``final.odb`` with MD5 sum
 ``5b4a14dc``) and release 1.2 from 49e2b06 (signoff-9, ``5aec90c8``). Each folder holds the
 ``make power`` results of check-7 and check-9. Both syntheses ran with the same script, TAPS = 6

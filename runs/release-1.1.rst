@@ -209,3 +209,20 @@ not counted the detour of a wire between two spaces of the macro stack, and the 
 (route 18) missed the clock power at 9.61 mW, because leaves of ``sg13g2_buf_8`` spend
 more internal power than those of ``sg13g2_buf_4``. Route 19 and route 20 carry both
 fixes (``runs/route-19.rst``).
+
+History and comparisons (moved from the README)
+-----------------------------------------------
+
+Releases are named by their commits, since a tag does not travel with the
+repository. The release run of 1.0, signoff-6 at 9761e8f, ended ``SIGNOFF
+PASS`` with 30 passed, and the README of that commit declares release 1.0. The
+table of every release of ``kottayam_str`` is in ``runs/release-1.3.rst``.
+
+To build release 1.1 or 1.0 again, check out 667b8b1 or c46fb53 with ``build/``
+linked to an empty folder and run ``make signoff``, then ``make handoff``. Those
+checkouts have the scheduler, scripts and bench of their time
+(``runs/contract-1.rst``). Release 1.0's bench also has the reset sequence that
+fails from some random register fills (``runs/fills-1.rst``).
+
+Release 1.1's traffic contract, one sample in 18 cycles per carrier while others
+are active, is compared with release 1.2's in ``runs/release-1.2.rst``.

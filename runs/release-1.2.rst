@@ -101,4 +101,67 @@ Side by side
      - 26 of 30, 18 of 20
 
 The README that declares release 1.2 is that of the commit that adds this
-record.
+record, 27d3000.
+
+History and comparisons (moved from the README)
+-----------------------------------------------
+
+To build release 1.2 again, check out 49e2b06 with ``build/`` linked to an
+empty folder and run ``make signoff``, then ``make handoff``. That checkout has
+the scheduler, scripts and bench of its time (``runs/contract-1.rst``).
+
+Traffic contract, release 1.1 against 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The contract is in ``doc/interface.rst`` (Traffic contract), with its
+worst-case fill arithmetic. Release 1.3 keeps release 1.2's contract. The model
+runs are ``make contract`` at c438a09. The bench runs are RTL runs and
+sign-off's gate-level runs of the shared contract run (``runs/contract-1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule or case
+     - 1.1
+     - 1.2
+     - Shown by
+   * - Per carrier while others are active
+     - one sample in 18 cycles
+     - one sample in 9 cycles
+     - ``make contract``, 1,000 random mixes
+   * - Total input
+     - 8 in 9
+     - 8 in 9
+     - all runs
+   * - ``out_ready`` low
+     - 64 cycles in any 2,304
+     - 64 cycles in any 2,304
+     - every stalled case at 36 phases
+   * - 16 carriers at 1/18 together, 64-cycle stall
+     - no drop, fill 63 (its model dropped)
+     - no drop, fill 61
+     - ``+test=contract16``, ``make contract``
+   * - 12 at 1/18 and 16 at 1/72, every slot taken, stall
+     - drops at 64 of 288 stall phases
+     - no drop at 288 phases, fill 59
+     - ``+test=contract12``, ``make contract-broken``
+   * - 8 carriers at 1/9 together, ``out_ready`` high
+     - no drop (outside its contract)
+     - no drop, fill 56
+     - ``+test=contract8``
+   * - 8 carriers at 1/9 together, longest stall
+     - drops at 64
+     - 68 cycles by arithmetic, 72 held by the RTL at every phase tried and by the model
+     - ``+test=contract8 +stall=N``, ``make contract --limits``
+   * - 1/9 among 63 slow that fill together
+     - drops with the stall; no drop without, fill 63
+     - no drop, fill 58, and 60 with the stall
+     - ``+test=fastshare``, ``make contract``
+   * - Fastest single carrier among 63 slow
+     - below 1/9 with the stall
+     - 1/4.5 with the stall, 1/2.5 without (model)
+     - ``make contract --limits``
+   * - A carrier alone
+     - 8 in 9, 1/4 with the stall
+     - the same
+     - ``make contract``

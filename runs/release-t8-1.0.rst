@@ -200,3 +200,207 @@ What failed or was not checked
 - The port registers' spread is 0.072 ns against the first pass's 0.070 ns.
 - Not checked: metal density, the inside of the kit's SRAM macros, DRC of the
   GDS without filler cells, which must not be merged.
+
+
+History and comparisons (moved from the README)
+-----------------------------------------------
+
+The README that declared this release held the sections below, which are kept
+here with the runs of their figures.
+
+The level
+~~~~~~~~~
+
+``kottayam_str_t8`` is the block at 8 taps per phase, a hard block of its own
+with 16 SRAM macros (a sixth context macro) for a chip that wants the longer
+interpolation filter. Its top, ``rtl/kottayam_str_t8.sv``, sets ``TAPS`` = 8 on
+``kottayam_str`` and adds no logic, so its cell names begin with ``u_str.``.
+Ports, pin order, clocks, modes, port budgets and throughput are those of
+``kottayam_str`` (``doc/specification.rst``, Derivative at 8 taps), and every
+hand-off view names the cell ``kottayam_str_t8``, so both blocks can stand in
+one chip library (``doc/integration.rst``, Derivative).
+
+The derivative is signed off at its release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Layout and sign-off run
+     - Release run
+     - Declared in the README at
+   * - ``kottayam_str_t8`` 1.0
+     - ``make signoff LEVEL=kottayam_str_t8`` on a clean checkout of 38fb4c7 (t8-signoff-3, route t8-3)
+     - t8-release-1 at 7a2b1c6, ``SIGNOFF PASS``, 32 passed, nothing pending
+     - 33f2b88
+
+The whole sign-off run ended ``SIGNOFF PASS kottayam_str_t8: 31 passed; not
+applicable: rebuilt, levels, record``, with the outline held by the locked
+limits (die area goal) and pins, pin order, outline and macro places held to
+the release's start file (``[frozen]``, 4 of 4), and every own check passed.
+The release run on that layout, which counts the main bench alone and holds the
+figures to ``runs/signoff.csv``, ended ``SIGNOFF PASS`` with nothing pending.
+
+The picture at the head of this record is the final layout of t8-signoff-3. The
+eight small macros stack against the east edge of the middle band in four pairs
+whose channels are sized by the nets that each pair sends west.
+
+Targets at the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Clock
+     - 8.70 ns in func and mbist, 40 ns in shift
+     - met
+     - t8-release-1
+   * - Setup slack, every mode and corner
+     - 0 or more, and no less than the first pass's +0.320 ns
+     - +0.451 ns
+     - t8-release-1
+   * - Hold slack, every mode and corner
+     - 0 or more, and no less than +0.110 ns
+     - +0.111 ns
+     - t8-release-1
+   * - Port-register skew, func and shift
+     - 0.5 and 1.2 ns, no worse than the first pass (0.288, 0.420)
+     - 0.040 and 0.159 ns
+     - t8-release-1
+   * - Window over every ``clk`` sink, slow
+     - 0.80 ns, as release 1.3
+     - 0.482 ns (first pass 0.962)
+     - t8-signoff-3 (check-timing)
+   * - Port registers' spread, slow
+     - no worse than the first pass's 0.070 ns
+     - 0.072 ns (**2 ps over**)
+     - t8-signoff-3 (check-timing)
+   * - Global-route overflow
+     - at most route 28's 8,231 tracks, tightest area at most 131%
+     - 2,538 tracks, 97%
+     - route t8-3
+   * - Die
+     - 4,658,300 to 4,659,400 um2 (locked goal)
+     - 1,825.92 by 2,551.50 um, 4,658,835 um2
+     - t8-release-1
+   * - Port registers at their pins
+     - within 100 um, planned cells
+     - 12.9 to 35.6 um, one buffer and one delay cell
+     - t8-signoff-3 (check-ports)
+   * - Standard cells
+     - about 41,000 planned, 82,000 limit
+     - 40,944 (39,815 buffers and ties aside)
+     - t8-release-1
+   * - Macros
+     - 8 x 2P 512x32, 8 x 1P 64x64
+     - 16, 1,609,114 um2
+     - t8-release-1
+   * - Burst throughput
+     - at most 36 cycles per 32 samples
+     - 32
+     - t8-release-1
+   * - Correction delay
+     - 12 samples, loop at most 7 cycles
+     - 12 samples (11 and 13 refused)
+     - mutants-5 (``+test=single``)
+   * - Full-load power (``make power``)
+     - about 44.2 mW planned
+     - 43.89 mW; sign-off's figure 48.26 mW
+     - t8-signoff-3
+   * - Idle and quarter load over full load
+     - at most 15% and 40%
+     - 7.2% and 32.6%
+     - t8-signoff-3
+   * - Static IR drop per rail
+     - 1.6% at full load, 2% at 1.25 x
+     - 0.667% (VDD), 0.675% (VSS); 0.84% at 1.25 x
+     - t8-release-1
+   * - Scan
+     - 8 chains within 2% on named ends
+     - 774 and 773 registers, all shift intact
+     - t8-signoff-3
+   * - BIST
+     - March C- flags exactly the faulty macro
+     - 16 of 16 positions
+     - mutants-5 (``make bist-detects``)
+   * - DRC and LVS
+     - clean
+     - clean, LVS 11 of 11
+     - t8-release-1
+   * - Coverage
+     - 90% of lines and branches
+     - 99.395% and 98.605%
+     - t8-release-1
+   * - Mutants
+     - 26 of 30, 14 of 20 in control, main bench
+     - 29 of 30 and 19 of 20 by the main bench at the release (survivors 0 and 106; 5 proved equivalent by the check); 27 of 30 by the main bench in the draw with the extra bench (mutants-6)
+     - t8-release-1
+   * - Hand-off views
+     - every view checked, the level's cell name
+     - pass, damaged copies fail
+     - t8-handoff-1
+
+What closed the first pass's open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The records are ``runs/t8-route-3.rst`` and the sections above.
+
+- **Channels.** Every net between a small macro and the logic leaves its pair's
+  channel through the west mouth; 382 to 534 nets cross each mouth, and global
+  routing gives about 3.2 tracks a micron there. The channels are now 145, 170,
+  200 and 175 um, and the overflow at the context 2 and 3 mouth fell from 4,982
+  to 142 tracks. The drop's peak moved from that mouth (0.703%) into the
+  channel (0.667%).
+- **Clock window.** Tree buffers had reached the north bank channel and the
+  coefficient channel round a bank or a macro. Entry buffers now feed each bank
+  channel and, for the free branch too, each space of the stack, and each port
+  clock feed has one more ``sg13g2_buf_1``, aimed at the mean arrival over
+  every register. The window fell from 0.962 to 0.482 ns and sign-off's port
+  skew from 0.288 to 0.040 ns.
+- **Setup.** Two bank write-data endpoints sat at +0.164 ns behind a repair
+  buffer that drove a 1.7 mm detour through the gap between the bank columns;
+  the level's ECO now repairs to +0.35 ns on sign-off's parasitics, which
+  resized that buffer.
+- **Survivors.** A new bench run, ``snapshot``, reads the ``STATUS`` holding
+  register with ``clk`` stopped and catches mutant 14; mutant 106 is proved
+  equivalent at 8 taps (the coefficient store's age counter reaches 4 at the
+  same steps); mutant 0 is left with its reading, since the proofs gave no
+  answer. The main bench alone catches 27 of 30 at 8 taps (was 26) and 27 of 30
+  and 18 of 20 at 6 taps (``runs/mutants-6.rst``).
+- **Equivalence.** ``make equivalence-final`` proves the final netlist equal to
+  the RTL through the synthesized netlist in two steps, which covers the 426
+  product points that sign-off's check leaves to random cycles (384 in the
+  interpolator, 42 in the Gardner detector) and the 6-tap level's 330
+  (``runs/equivalence-2.rst``).
+- **Hand-off.** ``make handoff LEVEL=kottayam_str_t8`` builds and checks every
+  view under the level's name. A review as a chip integrator found five faults
+  (``doc/design_review.rst``, rows 62 to 66), all fixed: the guide now says to
+  merge the GDS with filler cells, the derivative's abstract blocks its outline
+  on Metal1 to TopMetal1, its GDS draws the SRAM leaf cells once, and ``make
+  check-docs`` holds every record that the documents name.
+
+What stayed open at the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Mutant 0 of the 8-tap draw (``token_restore`` never reset) and 6-tap mutant 7
+  (``mid_q`` never reset) survive with readings that are not proved; 5 and 19
+  at 8 taps are caught only by the extra bench.
+- The port registers' spread is 0.072 ns, 2 ps over the first pass's 0.070 ns,
+  inside the feeds' leaf-to-leaf variation; not pursued.
+- The gap between the bank columns still holds a third of the remaining
+  overflow. A 50 um gap routed better but moved the tree (window 0.771 ns); it
+  was left at 30 um.
+- The timing models differ from release 1.3's, as two blocks must: the ``clk``
+  tree arcs by -0.284 ns at slow, and five port arcs at slow by more than 0.15
+  ns, up to 0.288 ns on ``tms`` (``make check-liberty-arcs``, information for
+  the chip team).
+- Sign-off's own RTL check still reports 426 points on random cycles; the full
+  proof is the project's own (``make equivalence-final``), not part of sign-off
+  or of ``make ci``.
+- Not checked at block level: metal density and the inside of the kit's SRAM
+  macros. Release 1.0's bench cannot build the derivative, so ``make
+  bench-fills-broken`` has no failing case at 8 taps.

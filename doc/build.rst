@@ -1,0 +1,185 @@
+Building and checking Kottayam-STR
+==================================
+
+The repository builds two levels from one RTL. ``kottayam_str`` is the block at 6
+taps per phase, and ``kottayam_str_t8`` is a hard block of its own whose top,
+``rtl/kottayam_str_t8.sv``, sets ``TAPS`` = 8 on ``kottayam_str`` and adds no logic,
+so its cell names begin with ``u_str.``. Every target works on one level. The tools
+that each step runs are listed in ``tools/README.rst``.
+
+Levels
+------
+
+Without ``LEVEL`` the targets build ``kottayam_str`` from ``design.json`` into
+``build/``. Give ``LEVEL=kottayam_str_t8`` to work on the derivative: ``make synth``,
+``make equivalence``, the layout stages, ``make signoff``, ``make power``, the
+project's checks, ``make bist-detects`` and ``make ci-bench`` then read
+``designs/kottayam_str_t8.json``, ``flow/kottayam_str_t8.settings`` and
+``signoff/kottayam_str_t8.toml``, and write under ``build/kottayam_str_t8``.
+
+Two targets are not run at the derivative. ``make equivalence-release`` has no
+earlier release of the level to compare with. ``make bench-fills-broken`` needs
+release 1.0's testbench, which cannot build the derivative, so the target says so
+and fails.
+
+``build/`` is a folder of results that every target can rebuild. You can make it a
+link to a cache folder.
+
+Test command
+------------
+
+``make ci`` is the test command that CI runs. Its steps are:
+
+- the sign-off command on the lock, design, testbench, coverage and mutants
+- every testbench run from three random register fills (``make bench-fills``)
+- the traffic contract on the scheduler model (``make contract``)
+- that model against the RTL, cycle by cycle, on four bench runs (``make
+  trace-check``)
+- synthesis, and the layout through global placement with scan stitched
+- the floorplan and scan targets on the placed design
+- the proof that the placed netlist equals the RTL
+- the sign-off command's early checks of the constraints on the placed design
+- for ``kottayam_str_t8``, its synthesis and the sign-off command's lock, design and
+  testbench checks (``make ci-bench LEVEL=kottayam_str_t8``)
+- last, ``make check-docs``, which fails on a run record or picture that the README,
+  the documents or the records name and the tree lacks
+
+Testbench
+---------
+
+The testbench, ``tb/kottayam_str_tb.sv``, drives and checks the ports alone, in the
+twelve runs of ``design.json``, one of which runs the five contract tests in turn. A
+second top, ``tb/kottayam_str_macro_tb.sv``, runs the same bench with checks bound
+to the SRAM macros and clock gates. Sign-off counts it for coverage and mutants, but
+not at a release. A third top, ``tb/kottayam_str_trace_tb.sv``, writes the
+scheduler's cycle trace (``make bench-run BENCH_RUN="+test=NAME +trace=FILE"``).
+
+Layout and sign-off
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - What it does
+   * - ``make synth``
+     - Synthesis at the slow corner into ``build/synth``
+   * - ``make floorplan place cts grt route repair gds``
+     - The layout stages into ``build/flow``, each restarting from the last stage
+       whose inputs changed
+   * - ``make eco``
+     - Repairs the finished layout on its extracted wires (or on sign-off's SPEF
+       files, ``ECO_SPEF="slow FILE fast FILE"``), routes the changed nets again
+       and makes the result the final DEF and GDS
+   * - ``make signoff``
+     - A clean build to GDS, an ECO on sign-off's parasitics, then the whole
+       sign-off run and the project's own checks (``SIGNOFF_FLAGS=--record``
+       renews ``runs/signoff.csv``)
+   * - ``make power``
+     - Idle, quarter and full-load power at the typical corner on the final
+       layout, with each load's activity, in ``build/handoff/power``
+   * - ``make power-groups``
+     - After ``make power``, the power of each load by unit, clock branch and
+       register group, and the cells and area by unit, in
+       ``build/checks/power_groups`` (``runs/power-3.rst``)
+   * - ``make frozen-start LEVEL=... RELEASE_NAME=1.0``
+     - Writes the start file of a release's ``[frozen]`` entry from the level's
+       final layout
+   * - ``make taps-check``
+     - Synthesis and every bench run at TAPS 4 and 8 (``TAPS_SIZES``), each size
+       in ``build/taps-N``
+
+Testbench and models
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - What it does
+   * - ``make bench-run BENCH_RUN="+test=NAME"``
+     - One testbench run on the RTL in Verilator, in ``build/bench_run``.
+       ``+trace=FILE`` adds a cycle trace of the port beats, claims, bank reads
+       and pipeline advance.
+   * - ``make bench-fills-broken``
+     - The fill step on the testbench of release 1.0 and its packages, which must
+       fail from the fills and pass from a zero start (``runs/fills-2.rst``)
+   * - ``make model-check``
+     - The reference model against its Python twin, and the generated cases
+       against their generator
+   * - ``make bist-detects``
+     - BIST with a faulty SRAM model must flag exactly that macro
+   * - ``make contract``
+     - The traffic contract on the register-level scheduler model. ``--limits``
+       in ``model/contract.py`` adds the largest rates and stalls.
+   * - ``make contract-broken``
+     - The same cases on release 1.1's scheduler model, which must fail
+   * - ``make trace-check``
+     - The scheduler model against the RTL's picks and reads, cycle by cycle.
+       ``make trace-check-broken`` must fail.
+
+Equivalence
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - What it does
+   * - ``make equivalence-release RELEASE_COMMIT=COMMIT``
+     - Proves this synthesis equivalent to the synthesis of another commit's RTL
+       from reset, with clock gates read as enables and ``scan_out`` left out.
+       Release 1.3 against 1.2 (b2a98fe) passes, and against 1.1 (667b8b1) it
+       fails as it must (``runs/synth-6.rst``).
+   * - ``make equivalence-final``
+     - Proves the final layout's netlist equal to the RTL in two steps, through
+       the synthesized netlist. ``make equivalence-final-broken`` must fail on
+       one gate changed (``runs/equivalence-2.rst``).
+   * - ``make equivalence-layout-broken``
+     - The placed netlist's proof on a copy with one gate changed, which must
+       fail (``runs/equivalence-1.rst``)
+
+Hand-off views and ports
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - What it does
+   * - ``make handoff``
+     - The hand-off views of the final layout in ``build/handoff`` (GDS and
+       netlists with and without fill, LEF, Liberty and SPEF at three corners,
+       stand-alone SDC of each mode and corner, pin table), each checked
+       (``runs/handoff-2.rst``)
+   * - ``make check-handoff-names``
+     - Every hand-off view names the level's cell and not the other level's.
+       It is part of ``make handoff``.
+   * - ``make check-handoff-broken``
+     - The hand-off checks on damaged copies of the LEF, an SDC, a timing model
+       and the DEF, each of which must fail
+   * - ``make check-abstract-pins REFERENCE_LEF=FILE``
+     - The abstract's pins and size against another release's abstract
+       (``runs/handoff-3.rst``)
+   * - ``make check-liberty-arcs REFERENCE_LIB_DIR=DIR``
+     - The timing models' port arcs against another release's, within 0.15 ns
+       (``runs/handoff-4.rst``)
+   * - ``make check-ports``
+     - The cells between every stream, ready, test and scan port and its
+       registers in the final DEF, against ``flow/port_masters.txt`` and
+       ``flow/port_cells.txt``, and the port slacks of every mode at the slow
+       and fast corners, into ``build/checks/ports/ports.rst``
+       (``runs/ports-1.rst``). ``make check-ports-broken`` must fail on damaged
+       copies.
+   * - ``make port-cells PORT_CELLS_SOURCE=TEXT``
+     - Writes ``flow/port_cells.txt`` from a final DEF whose port structure
+       passes
+   * - ``make check-ports-against REFERENCE_DEF=FILE``
+     - The port cells and registers against another layout's
+   * - ``make check-docs``
+     - Every run record and picture that the documents name exists. ``make
+       check-docs-broken`` must fail.
