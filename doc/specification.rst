@@ -949,7 +949,7 @@ with ``spare_``.
 
    * - Cell
      - In a group
-     - In the block (25 groups)
+     - In the block (25 groups planned)
    * - ``sg13g2_inv_2``
      - 2
      - 50
@@ -984,6 +984,8 @@ with ``spare_``.
 A spare flip-flop has its clock tied low. Most leaf buffers of the clock tree
 drive 8 clock pins, the fanout limit, so a fix that uses a spare flip-flop
 takes its clock through the group's spare buffer from a leaf net that has room.
+The layouts of release 1.3 and of the derivative's release 1.0 hold 29 groups
+(406 cells) and 33 groups (462 cells).
 
 Power
 -----
@@ -1409,3 +1411,113 @@ processing branch's tree about 0.4 mW. That gives about 44.2 mW at full load,
 ratios. The drop scales with the current and with the longer distance from
 the north and south taps to the middle band, so about 0.7% is expected at full
 load, against 1.6%.
+
+Metal-only revision
+-------------------
+
+Release 1.4 of ``kottayam_str`` and release 1.1 of ``kottayam_str_t8`` fix the
+loss of a coefficient row (:doc:`design_review`, row 58) in the metal layers
+alone. Every standard cell, filler and macro keeps the name, master, place and
+orientation of release 1.3 and of the derivative's release 1.0, and only the
+nets that the fix changes are routed again. ``make base`` rebuilds the
+release's layout from its release commit (e483e8c and 38fb4c7) with that
+commit's own RTL and scripts, and ``make metal-eco`` runs
+``flow/metal_eco.tcl`` on its final database.
+
+Logic
+^^^^^
+
+The store used to wait for a cycle without a read, holding the pipeline at
+the row's last age. A row that arrived while another waited replaced it. The
+fix holds the pipeline in the cycle in which the next row's last word reaches
+the decoder, if a row is still waiting, and writes the waiting row in that
+cycle. The change maps onto the release's cells as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - RTL term
+     - Function
+     - Cells
+   * - ``write_next``
+     - last word of a row at the decoder: valid, config, ``P[23]`` low and
+       ``P[22:20]`` equal to TAPS-1
+     - two ``nand2_1``, two ``nor2_1`` and a ``mux2_1`` (with its tie-low
+       input kept), and an ``inv_2`` at 8 taps, beside the input registers
+   * - ``next_meets_row``
+     - ``write_next & (pending_q | write_valid)``
+     - ``o21ai_1``
+   * - ``pipeline_hold``
+     - ``hold | next_meets_row``, into the release's advance gate in place of
+       ``hold``
+     - ``inv_2`` and ``nand2_1``
+   * - ``write_now``, ``mem_enable``
+     - ``pending_q | (write_next & write_valid)`` in place of ``pending_q``
+       in the release's write and enable gates
+     - ``a21oi_1`` and ``inv_2``
+   * - ``write_address``
+     - ``write_valid ? write_row : row_q``, the input of the store's row
+       register, in place of its output at the address mux
+     - none, six pins moved
+
+The decoder's own decode of the last word comes from the input registers
+at the west edge and reaches the store at about 5.5 ns at the slow corner.
+Through the advance gate, whose fanout reaches the scheduler and the bank
+enables 5.2 ns later, the first trial at 6 taps missed setup by 1.59 ns. The
+same decode, rebuilt from spare cells beside the input registers, starts from
+their outputs at 2.3 ns and reaches the advance gate about 1.6 ns sooner. The
+write and enable gates take the decoder's decode, which meets the macros'
+setup with 2.8 ns to spare. No flip-flop is needed. A registered ``write_next``
+would have to decode the pins a cycle earlier, which would add a path to the
+input ports and move their timing arcs, and a spare flip-flop sits outside
+the scan chains.
+
+Spares within reach
+^^^^^^^^^^^^^^^^^^^
+
+``flow/metal_eco.tcl`` finds every cell and net by name and by the cones that
+reach the coefficient macros' ``A_WEN``, ``A_MEN`` and ``A_ADDR`` pins, and
+takes for each part of the fix the free spare group nearest to the cells it
+joins. A net that the fix loads past the library's fanout limit of 8 feeds
+its new pins through a spare ``buf_2``, as the decoder's ``coef_write_valid``
+at 6 taps does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Part
+     - Cells
+     - ``kottayam_str``
+     - ``kottayam_str_t8``
+   * - Last-word decode
+     - 5 (6 at 8 taps)
+     - ``spare_16``, 890 um to the 6 registers in all
+     - ``spare_9``, 745 um
+   * - Pipeline hold
+     - 3
+     - ``spare_17``, 312 um to the advance gate and ``hold``
+     - ``spare_22``, 810 um
+   * - Row write
+     - 2
+     - ``spare_26``, 1,792 um to the 4 cells
+     - ``spare_32``, 1,428 um
+   * - Fanout buffer
+     - 1 at 6 taps
+     - ``spare_26``
+     - none
+   * - All
+     - 11 of 406 and of 462
+     - 3 groups of 29
+     - 3 groups of 33
+
+The longest changed nets are the decoded last word (596 um at 6 taps, 833 um
+at 8 taps), the pending register's output (629 and 782 um) and the new write
+enable (461 and 1,214 um). On the flow's extraction at the slow corner the
+worst setup path through a new cell has 0.98 ns to spare at 6 taps and 1.68 ns
+at 8 taps, and the worst hold path at the fast corner 0.21 and 0.66 ns. No
+new cell drives a slew or capacitance past the library's limits. The new
+cells are combinational and sit between scan registers, so the chains and
+their lengths do not change.
+
