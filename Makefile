@@ -35,7 +35,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco check-eco check-eco-broken check-base equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
+.PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
 	signoff-early-synth check-floorplan check-bist-entry frozen-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
 
 all: gds
@@ -170,6 +170,19 @@ $(BASE_DIR)/layout.sha: FORCE
 $(BASE_DIR)/layout.done: $(BASE_DIR)/layout.sha
 	scripts/base_layout.sh $(LEVEL) $(BASE_HASH) $(BASE_DIR) $(THREADS) $(LAYOUT_CPUS)
 	cp $< $@
+
+# The release's own hand-off views, which the revision's abstract and timing models are compared with
+BASE_HANDOFF_DIR := $(BASE_DIR)/tree/$(BUILD)/handoff
+base-handoff: $(BASE_DIR)/handoff.done
+
+$(BASE_DIR)/handoff.done: $(BASE_DIR)/layout.done
+	scripts/base_handoff.sh $(LEVEL) $(BASE_DIR) $(THREADS) $(LAYOUT_CPUS)
+	cp $< $@
+
+# Port and clock arcs, and the abstract's pins, against the release's
+check-against-release: $(BASE_DIR)/handoff.done
+	$(MAKE) --no-print-directory check-liberty-arcs REFERENCE_LIB_DIR=$(BASE_HANDOFF_DIR)
+	$(MAKE) --no-print-directory check-abstract-pins REFERENCE_LEF=$(BASE_HANDOFF_DIR)/$(TOP).lef
 
 metal-eco: $(ECO_DIR)/metal_eco.done
 
