@@ -35,7 +35,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
+.PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base eco-picture equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
 	signoff-early-synth check-floorplan check-bist-entry frozen-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
 
 all: gds
@@ -171,6 +171,13 @@ $(BASE_DIR)/layout.done: $(BASE_DIR)/layout.sha
 	scripts/base_layout.sh $(LEVEL) $(BASE_HASH) $(BASE_DIR) $(THREADS) $(LAYOUT_CPUS)
 	cp $< $@
 
+# Picture of the changed layout with the rewired spares and the rerouted nets marked
+eco_picture = $(PYTHON_EXE) flow/eco_picture.py $(ECO_DIR)/metal_eco.def $(ECO_DIR)/reports/metal_eco.rpt \
+	$(ECO_DIR)/metal_eco_marked.png $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) > $(ECO_DIR)/logs/metal_eco.marked.log 2>&1
+
+eco-picture:
+	$(eco_picture)
+
 # The release's own hand-off views, which the revision's abstract and timing models are compared with
 BASE_HANDOFF_DIR := $(BASE_DIR)/tree/$(BUILD)/handoff
 base-handoff: $(BASE_DIR)/handoff.done
@@ -196,6 +203,7 @@ $(ECO_DIR)/metal_eco.done: $(ECO_DIR)/metal_eco.sha
 	cp $(BASE_LAYOUT_DIR)/reports/scan_chains.rpt $(BASE_LAYOUT_DIR)/reports/spares.rpt $(ECO_DIR)/reports/
 	$(call layout_stage,flow/metal_eco.tcl,$(BASE_LAYOUT_DIR)/final.odb,metal_eco,CLOCK_TREE_BUILT=1 ECO_TAPS=$(TAPS))
 	$(call layout_picture,metal_eco)
+	$(eco_picture)
 	$(call layout_gds,metal_eco)
 	for suffix in odb def gds spef png; do cp $(ECO_DIR)/metal_eco.$$suffix $(ECO_DIR)/final.$$suffix; done
 	cp $< $@
