@@ -158,6 +158,8 @@ BASE_COMMIT_kottayam_str_t8 := 38fb4c7
 BASE_COMMIT ?= $(BASE_COMMIT_$(LEVEL))
 BASE_HASH := $(if $(BASE_COMMIT),$(shell git rev-parse --verify --quiet '$(BASE_COMMIT)^{commit}'))
 BASE_DIR := $(BUILD)/base
+# The releases were laid out at 8 threads, the count at which they repeat byte for byte
+BASE_THREADS := 8
 BASE_LAYOUT_DIR := $(BASE_DIR)/tree/$(BUILD)/flow
 ECO_DIR := $(LAYOUT_DIR)
 
@@ -165,10 +167,10 @@ base: $(BASE_DIR)/layout.done
 
 $(BASE_DIR)/layout.sha: FORCE
 	@test -n "$(BASE_HASH)" || { echo "base: $(BASE_COMMIT) names no commit"; exit 1; }
-	@python3 scripts/stamp.py $@ scripts/base_layout.sh BASE=$(BASE_HASH) THREADS=$(THREADS) LEVEL=$(LEVEL)
+	@python3 scripts/stamp.py $@ scripts/base_layout.sh BASE=$(BASE_HASH) THREADS=$(BASE_THREADS) LEVEL=$(LEVEL)
 
 $(BASE_DIR)/layout.done: $(BASE_DIR)/layout.sha
-	scripts/base_layout.sh $(LEVEL) $(BASE_HASH) $(BASE_DIR) $(THREADS) $(LAYOUT_CPUS)
+	scripts/base_layout.sh $(LEVEL) $(BASE_HASH) $(BASE_DIR) $(BASE_THREADS) $(LAYOUT_CPUS)
 	cp $< $@
 
 # Picture of the changed layout with the rewired spares and the rerouted nets marked
