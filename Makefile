@@ -168,6 +168,7 @@ base: $(BASE_DIR)/layout.done
 $(BASE_DIR)/layout.sha: FORCE
 	@test -n "$(BASE_HASH)" || { echo "base: $(BASE_COMMIT) names no commit"; exit 1; }
 	@python3 scripts/stamp.py $@ scripts/base_layout.sh BASE=$(BASE_HASH) THREADS=$(BASE_THREADS) LEVEL=$(LEVEL)
+	@test -s $(BASE_LAYOUT_DIR)/final.odb || rm -f $(BASE_DIR)/layout.done
 
 $(BASE_DIR)/layout.done: $(BASE_DIR)/layout.sha
 	scripts/base_layout.sh $(LEVEL) $(BASE_HASH) $(BASE_DIR) $(BASE_THREADS) $(LAYOUT_CPUS)
