@@ -35,7 +35,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base eco-picture equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects contract contract-broken trace-check trace-check-broken \
+.PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base eco-picture equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects reset-proof reset-proof-broken contract contract-broken trace-check trace-check-broken \
 	signoff-early-synth check-floorplan check-bist-entry frozen-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
 
 all: gds
@@ -450,6 +450,25 @@ model-check:
 
 bist-detects:
 	scripts/check_bist_detects.sh
+
+# Prove that the unreset mid_q of the Gardner detector and the unreset restore bits of the pipeline
+# tokens change no port and no context write, from any state that a reset leaves (runs/mutants-7.rst)
+RESET_PROOF_DIR := $(BUILD)/reset_proof
+reset-proof:
+	scripts/reset_proof.sh $(RESET_PROOF_DIR)
+
+# See the proof fail with the scheduler's live carrier left unreset, so that the first burst after a
+# reset can continue without a restore
+RESET_PROOF_BROKEN := $(RESET_PROOF_DIR)-broken
+reset-proof-broken:
+	rm -rf $(RESET_PROOF_BROKEN)
+	mkdir -p $(RESET_PROOF_BROKEN)
+	sed '/^      live_valid_q <= 1.b0;$$/d' rtl/scheduler.sv > $(RESET_PROOF_BROKEN)/scheduler.sv
+	! cmp -s rtl/scheduler.sv $(RESET_PROOF_BROKEN)/scheduler.sv
+	! scripts/reset_proof.sh $(RESET_PROOF_BROKEN)/run $(RESET_PROOF_BROKEN)/scheduler.sv | tee $(RESET_PROOF_BROKEN)/out.txt
+	grep -q '^reset_proof: failed: reset_proof_top\.mid_q_' $(RESET_PROOF_BROKEN)/out.txt
+	grep -q '^reset_proof: failed: reset_proof_top\.token_restore_' $(RESET_PROOF_BROKEN)/out.txt
+	@echo "reset-proof-broken: both proofs failed with the live carrier unreset, as they must"
 
 contract:
 	cd model && python3 contract.py
