@@ -126,3 +126,4 @@ signoff-14,signoff,6,36063,0.069,0.000,0.098,0,0,4151536,make signoff on a clean
 t8-signoff-3,signoff,8,40944,0.451,0.000,0.111,2538,0,4658835,make signoff LEVEL=kottayam_str_t8 --record on a clean checkout of 38fb4c7: SIGNOFF PASS 31 (record written); frozen 4/4 against the release start; IR 0.667/0.675%; power 48.26 mW; window 0.482 ns; every own check passes (runs/release-t8-1.0.rst)
 t8-handoff-1,handoff,8,,,,,,,,make handoff LEVEL=kottayam_str_t8 on t8-signoff-3: every view named kottayam_str_t8 and checked; abstract covers the outline; SRAM cells equal the kit's; damaged copies fail (runs/release-t8-1.0.rst)
 t8-release-1,signoff,8,40944,0.451,0.000,0.111,,0,4658835,signoff run --release at 7a2b1c6 on the layout of t8-signoff-3: SIGNOFF PASS 32, nothing pending; record 18/18; mutants 29/30 and 19/20 by the main bench (runs/release-t8-1.0.rst)
+mutants-7,bench,6 and 8,,,,,,,,make reset-proof: unreset mid_q (6-tap mutant 7) and token_restore (8-tap mutant 0) proved to reach no port and no context write; make reset-proof-broken fails with live_valid_q unreset; draws unchanged at 29/30 and 28/30 (runs/mutants-7.rst)
