@@ -28,7 +28,8 @@ package str_model_pkg;
   localparam int BIST_MACROS = (TAPS == 8) ? 16 : 15;
 
   // Results that reach the port this many cycles after a coefficient row
-  // write, not counting cycles with out_ready low, must use the new row.
+  // write, not counting cycles with out_ready low and one cycle for each
+  // later row write, which may hold the pipeline, must use the new row.
   localparam int COEF_SETTLE_CYCLES = 64;
 
   typedef struct {
@@ -514,10 +515,13 @@ package str_model_pkg;
     endfunction
   endclass
 
+  // A version marked open may lie anywhere in a run of open versions, so it
+  // never bounds the versions that a later result may use.
   typedef struct {
     str_coef_table coefficients;
     int cycle;
     int stall_cycles;
+    bit open;
   } coef_version_t;
 
   // Per-carrier scoreboard with the outcomes that the specification leaves
@@ -532,6 +536,11 @@ package str_model_pkg;
     int ignored;
     bit failed;
     string failure;
+
+    // row of the last checked result, or -1 where its outcomes disagree, and
+    // the oldest version that the result could use
+    int read_row;
+    int read_low;
 
     function new(int carrier);
       this.carrier = carrier;
@@ -635,7 +644,8 @@ package str_model_pkg;
         high--;
       low = 0;
       for (int v = high; v > 0; v--)
-        if ((cycle - versions[v].cycle) - (stall_cycles - versions[v].stall_cycles) > COEF_SETTLE_CYCLES) begin
+        if (!versions[v].open
+            && (cycle - versions[v].cycle) - (stall_cycles - versions[v].stall_cycles) - (high - v) > COEF_SETTLE_CYCLES) begin
           low = v;
           break;
         end
@@ -658,10 +668,13 @@ package str_model_pkg;
             first_epoch = branch.epoch;
             have_expected = 1;
           end
-          if (expected == got)
+          if (expected == got) begin
+            read_row = kept.size() == 0 || read_row == row ? row : -1;
             kept.push_back(branch);
+          end
         end
       end
+      read_low = low;
 
       if (kept.size() == 0) begin
         if (have_expected)
@@ -780,6 +793,13 @@ package str_model_pkg;
     string failure;
     int stall_cycles;
 
+    // Last version that wrote each row, and the results read from that write
+    // after it settled. A write overwritten before any such result counts as
+    // unread.
+    int row_version[ROWS];
+    int settled_reads[ROWS];
+    int unread_writes;
+
     function new();
       coef_version_t initial_version;
       decoder = new();
@@ -813,6 +833,7 @@ package str_model_pkg;
       version.stall_cycles = 0;
       versions.push_back(version);
       coefficients_valid = 1;
+      row_version = '{default: versions.size() - 1};
     endfunction
 
     function void sample_beat(int cycle, int carrier, int i, int q);
@@ -840,11 +861,12 @@ package str_model_pkg;
           version.cycle = cycle;
           version.stall_cycles = stall_cycles;
           versions.push_back(version);
+          row_written(index);
         end
         CONFIG_SETTINGS: begin
           if (!coefficients_valid)
             $display("MODEL WARNING carrier %0d enabled before the coefficient rows were written", index);
-          checkers[index].settings_write(decoder.settings, versions.size() - 1);
+          checkers[index].settings_write(decoder.settings, first_open_version());
           drop[index] = 0;
         end
         default: ;
@@ -854,6 +876,76 @@ package str_model_pkg;
 
     function void mark_coefficients_written();
       coefficients_valid = 1;
+    endfunction
+
+    function void row_written(int row);
+      if (settled_reads[row] == 0 && row_version[row] > 0)
+        unread_writes++;
+      row_version[row] = versions.size() - 1;
+      settled_reads[row] = 0;
+    endfunction
+
+    // Start counting unread writes afresh.
+    function void clear_row_reads();
+      unread_writes = 0;
+      settled_reads = '{default: 1};
+    endfunction
+
+    // The oldest version that a carrier enabled now may use: the first of a
+    // trailing run of open versions.
+    function int first_open_version();
+      int v;
+      v = versions.size() - 1;
+      while (v > 0 && versions[v].open)
+        v--;
+      return v;
+    endfunction
+
+    // Take back the row writes from a cycle on, which a reset discarded.
+    function void discard_rows_from(int cycle);
+      while (versions.size() > 1 && versions[$].cycle >= cycle)
+        void'(versions.pop_back());
+      for (int row = 0; row < ROWS; row++) begin
+        int v;
+        v = versions.size() - 1;
+        while (v > 0 && versions[v].coefficients.same_row(versions[v - 1].coefficients, row))
+          v--;
+        row_version[row] = v;
+      end
+    endfunction
+
+    // Rows first to last were offered one a cycle, from their last word
+    // alone, at a time when some of the first of them may be ignored. Each
+    // row from the first that was taken on is written, so the outcomes form
+    // one chain: the last row alone, the last two, and so on to all of them.
+    function void offer_rows(int cycle, int first, int last, int values[ROWS]);
+      coef_version_t version;
+      for (int row = last; row >= first; row--) begin
+        version.coefficients = versions[$].coefficients.copy();
+        for (int t = 0; t < TAPS; t++)
+          version.coefficients.taps[row][t] = t == TAPS - 1 ? values[row] : 0;
+        version.cycle = cycle;
+        version.stall_cycles = stall_cycles;
+        version.open = row != last;
+        versions.push_back(version);
+      end
+      for (int row = first; row <= last; row++)
+        row_version[row] = versions.size() - 1;
+    endfunction
+
+    // First row taken on in the chain of offer_rows, if every open outcome
+    // of the carrier agrees on it, else -1
+    function int offered_from(int carrier, int first, int last);
+      str_carrier_checker own;
+      int from;
+      own = checkers[carrier];
+      if (own.failed || own.hypotheses.size() == 0)
+        return -1;
+      from = last - (own.hypotheses[0].version - (versions.size() - 1 - (last - first)));
+      foreach (own.hypotheses[k])
+        if (own.hypotheses[k].version != own.hypotheses[0].version)
+          return -1;
+      return from;
     endfunction
 
     function void mark_overflow(int carrier);
@@ -888,6 +980,8 @@ package str_model_pkg;
         checkers[carrier].failed = 1;
         return 0;
       end
+      if (checkers[carrier].read_row >= 0 && checkers[carrier].read_low >= row_version[checkers[carrier].read_row])
+        settled_reads[checkers[carrier].read_row]++;
       results_checked++;
       return 1;
     endfunction
