@@ -74,7 +74,9 @@
       "+test=single",
       "+test=minstep",
       "+test=mixed,contract16,contract12,contract8,fastshare",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=lastwords,rowstream,rowmix,rowage,rowstall",
+      "+test=rowresets"
     ]
   },
   "spec": "doc/interface.rst",

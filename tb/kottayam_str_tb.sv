@@ -204,6 +204,7 @@ module kottayam_str_tb;
   bit last_ready = 0;
   logic [30:0] last_result = 0;
   int results_seen = 0;
+  int last_taken_cycle = 0;
   int port_carrier = -1;
   bit run_logging = 0;
   int run_cycles[$];
@@ -339,6 +340,7 @@ module kottayam_str_tb;
 
       if (out_valid === 1'b1 && out_ready) begin
         results_seen++;
+        last_taken_cycle = cycle;
         if (int'(out_carrier) != port_carrier) begin
           if (port_carrier >= 0) begin
             run_ended_carrier = port_carrier;
@@ -2483,6 +2485,367 @@ module kottayam_str_tb;
     return rounded[tap] & 'hFFFF;
   endfunction
 
+  // ---------------------------------------------------------------------
+  // Coefficient row patterns
+
+  // The reader runs at the smallest step with gains so low that its
+  // correction stays far below a row, so it reads a row on nearly every
+  // sample and visits every row in about 65 samples.
+  localparam int READER = 5;
+  localparam int READER_SHIFT = 24;
+
+  // Value of the one word of a row given by its last word alone. Each row
+  // and round has its own value and neighbouring rows differ in sign, so a
+  // row lost or written to another row changes results.
+  function automatic int last_word_value(int row, int round);
+    int value;
+    value = 8192 + 97 * row + 1499 * (round % 11);
+    return row % 2 ? -value : value;
+  endfunction
+
+  // Queue a row given by its last word alone.
+  function automatic void queue_last_word(int row, int round);
+    stim.queue_beat(1, row, coef_word(TAPS - 1, last_word_value(row, round)));
+  endfunction
+
+  // Queue the first words of a row and then its last word. The row comes
+  // from the table with its middle taps moved by an amount of its own, and
+  // the taps not given are written as 0.
+  function automatic void queue_short_row(int row, int round, int words);
+    int taps[TAPS];
+    int delta;
+    delta = 211 + 37 * row + 401 * (round % 7);
+    for (int t = 0; t < TAPS; t++)
+      taps[t] = stim.rom_tap(row, t);
+    taps[TAPS / 2 - 1] += delta;
+    taps[TAPS / 2] -= delta;
+    for (int t = 0; t < words && t < TAPS - 1; t++)
+      stim.queue_beat(1, row, coef_word(t, taps[t]));
+    stim.queue_beat(1, row, coef_word(TAPS - 1, taps[TAPS - 1]));
+  endfunction
+
+  task automatic start_reader(int carrier, real interval);
+    stim.queue_settings(carrier, STEP_MIN, READER_SHIFT, READER_SHIFT);
+    wait_queue();
+    stim.start(carrier, interval, cycle + 2, -1);
+  endtask
+
+  // Reset, the table rows and the reader at the full rate
+  task automatic start_rows_test();
+    start_block();
+    write_coefficients();
+    start_reader(READER, 9.0 / 8.0);
+    wait_cycles(150);
+    board.clear_row_reads();
+  endtask
+
+  // Every row must have been read by a checked result after its last write
+  // settled, and no write may have been overwritten before such a read.
+  task automatic check_rows_read(string where);
+    string unread;
+    int count;
+    unread = "";
+    count = 0;
+    for (int row = 0; row < ROWS; row++)
+      if (board.settled_reads[row] == 0) begin
+        unread = {unread, $sformatf(" %0d", row)};
+        count++;
+      end
+    if (count != 0)
+      fail($sformatf("%s: %0d rows were never read after their last write settled:%s", where, count, unread));
+    else if (board.unread_writes != 0)
+      fail($sformatf("%s: %0d row writes were overwritten before a result read them", where, board.unread_writes));
+    else
+      $display("%s: every row read after its last write, %0d results checked", where, board.results_checked);
+  endtask
+
+  // Let the reader visit every row after the last write, then end the test.
+  task automatic finish_rows_test(string where);
+    wait_cycles(700);
+    stim.stop_all();
+    finish_test();
+    check_rows_read(where);
+  endtask
+
+  // Rows given by their last word alone on consecutive beats
+  task automatic test_lastwords();
+    start_rows_test();
+    $display("lastwords: pairs of one-word rows on consecutive beats while carrier %0d reads", READER);
+    for (int pair = 0; pair < ROWS / 2; pair++) begin
+      queue_last_word(2 * pair, 1);
+      queue_last_word(2 * pair + 1, 1);
+      wait_queue();
+      wait_cycles(29 + 5 * (pair % 8));
+    end
+    finish_rows_test("lastwords");
+  endtask
+
+  // Cycles from the release of out_ready until the last result of a backlog
+  // of two bursts on each of four readers, with one-word rows on the first
+  // beats after the release when rows is set
+  task automatic drain_backlog(int rows, int round, output int cycles);
+    int base;
+    int release_cycle;
+    ready_mode = READY_LOW;
+    base = next_frame(cycle + 2, 72);
+    for (int k = 0; k < 4; k++)
+      stim.start(READER + k, 4.5, base + k, 2 * BURST - board.pending(READER + k));
+    wait_streams(1000);
+    wait_cycles(50);
+    @(negedge clk);
+    for (int row = 0; row < rows; row++)
+      queue_last_word(row, round);
+    ready_mode = READY_HIGH;
+    release_cycle = cycle + 1;
+    drain(5000);
+    cycles = last_taken_cycle - release_cycle;
+  endtask
+
+  // One-word rows on every beat for two bursts' worth of beats
+  task automatic test_rowstream();
+    int plain;
+    int loaded;
+    start_rows_test();
+    for (int k = 1; k < 4; k++)
+      stim.queue_settings(READER + k, STEP_MIN, READER_SHIFT, READER_SHIFT);
+    wait_queue();
+    stim.stop_all();
+    drain(3000);
+
+    // The first drain starts behind the reader's partial burst, which moves
+    // its picks, so the reference is the second.
+    $display("rowstream: backlog drained twice without rows");
+    drain_backlog(0, 0, plain);
+    drain_backlog(0, 0, plain);
+    $display("rowstream: backlog drained with %0d one-word rows on consecutive beats", ROWS);
+    drain_backlog(ROWS, 2, loaded);
+    $display("rowstream: the backlog drains in %0d cycles alone and %0d with the rows", plain, loaded);
+    if (loaded - plain > ROWS)
+      fail($sformatf("%0d one-word rows cost %0d pipeline cycles, more than one each", ROWS, loaded - plain));
+
+    stim.start(READER, 9.0 / 8.0, cycle + 2, -1);
+    finish_rows_test("rowstream");
+  endtask
+
+  // Full, short and one-word rows mixed
+  task automatic test_rowmix();
+    int row;
+    start_rows_test();
+    $display("rowmix: full, short and one-word rows mixed while carrier %0d reads", READER);
+    for (int episode = 0; episode < 13; episode++) begin
+      row = 5 * episode;
+      queue_short_row(row % ROWS, 1, TAPS - 1);
+      queue_last_word((row + 1) % ROWS, 3);
+      queue_short_row((row + 2) % ROWS, 1, 1);
+      queue_short_row((row + 3) % ROWS, 1, TAPS - 1);
+      queue_last_word((row + 4) % ROWS, 3);
+      wait_queue();
+      wait_cycles(17 + 7 * (episode % 6));
+    end
+    finish_rows_test("rowmix");
+  endtask
+
+  // A row's last word 1 to TAPS beats after a one-word row, so that it meets
+  // the waiting row at every age, the cycle of the hold included
+  task automatic test_rowage();
+    int episode;
+    start_rows_test();
+    $display("rowage: a row's last word 1 to %0d beats after a one-word row while carrier %0d reads", TAPS, READER);
+    episode = 0;
+    for (int gap = 1; gap <= TAPS; gap++)
+      for (int offset = 0; offset < 8; offset++) begin
+        queue_last_word((2 * episode) % ROWS, 1 + episode / 32);
+        queue_short_row((2 * episode + 1) % ROWS, 1 + episode / 32, gap - 1);
+        wait_queue();
+        wait_cycles(31 + 5 * offset);
+        episode++;
+      end
+    finish_rows_test("rowage");
+  endtask
+
+  // Row last words while out_ready holds the pipeline, and as it falls and rises
+  task automatic test_rowstall();
+    int row;
+    start_rows_test();
+    stim.stop_all();
+    stim.start(READER, 3.0, cycle + 2, -1);
+    start_reader(READER + 1, 3.0);
+    wait_cycles(200);
+    $display("rowstall: rows while out_ready stalls carriers %0d and %0d", READER, READER + 1);
+    row = 0;
+    for (int episode = 0; episode < 24; episode++) begin
+      ready_mode = episode % 3 == 2 ? READY_TOGGLE : READY_LOW;
+      wait_cycles(episode % 12);
+      queue_last_word(row % ROWS, 1 + row / ROWS);
+      queue_last_word((row + 1) % ROWS, 1 + row / ROWS);
+      queue_short_row((row + 2) % ROWS, 1 + row / ROWS, TAPS - 1);
+      row += 3;
+      wait_queue();
+      wait_cycles(24 - episode % 12);
+      ready_mode = READY_HIGH;
+      wait_cycles(80 + 3 * (episode % 5));
+    end
+    stim.stop_all();
+    stim.start(READER, 9.0 / 8.0, cycle + 2, -1);
+    finish_rows_test("rowstall");
+  endtask
+
+  // Fill the reader's FIFO behind a stall, so that it reads without a break
+  // once out_ready rises, and stop the streams for beats driven by hand.
+  task automatic reader_backlog();
+    driver_manual = 0;
+    stim.stop_all();
+    drain(3000);
+    ready_mode = READY_LOW;
+    stim.start(READER, 1.0, cycle + 2, 2 * BURST - board.pending(READER));
+    wait_streams(500);
+    ready_mode = READY_HIGH;
+    wait_cycles(3);
+    driver_manual = 1;
+  endtask
+
+  // Drive a one-word row by hand in the next cycle and tell the model when
+  // told is set.
+  task automatic drive_last_word(int row, int round, bit told);
+    @(negedge clk);
+    put_pins(1, 1, row, coef_word(TAPS - 1, last_word_value(row, round)));
+    if (told)
+      report_beat(1, row, coef_word(TAPS - 1, last_word_value(row, round)), cycle + 1);
+  endtask
+
+  // rst_n asserted delay cycles after the edge that takes a one-word row,
+  // with the first words of the next row in between, and then one-word
+  // rows at the first three edges after rst_n rises, of which only the
+  // third is taken.
+  task automatic reset_meets_row(int row, int delay, int round);
+    int taken;
+    int taps[TAPS];
+    $display("rowresets: rst_n %0d cycles after the last word of row %0d", delay, row);
+    reader_backlog();
+    drive_last_word(row, round, 1);
+    taken = cycle + 1;
+    @(posedge clk);
+
+    // stage the first words of the next row on the edges in between
+    for (int k = 1; k <= delay; k++) begin
+      @(negedge clk);
+      if (k < TAPS) begin
+        put_pins(1, 1, row + 1, coef_word(k - 1, 3000 + 100 * k));
+        report_beat(1, row + 1, coef_word(k - 1, 3000 + 100 * k), cycle + 1);
+      end else
+        put_pins(0, 0, 0, 0);
+    end
+    if (delay > 0)
+      @(posedge clk);
+
+    // A row not yet written is discarded, and one whose last word was taken
+    // TAPS edges before the reset is written.
+    #(period_ns * 0.3);
+    rst_n = 0;
+    accepting = 0;
+    stim.stop_all();
+    board.core_reset();
+    port_carrier = -1;
+    if (delay < 3)
+      board.discard_rows_from(taken);
+    manual_idle(4);
+    rst_n = 1;
+    put_pins(1, 1, row + 2, coef_word(TAPS - 1, last_word_value(row + 2, round)));
+    drive_last_word(row + 3, round, 0);
+    accepting = 1;
+    drive_last_word(row + 1, round, 1);
+    @(negedge clk);
+    put_pins(0, 0, 0, 0);
+    driver_manual = 0;
+    start_reader(READER, 9.0 / 8.0);
+    wait_cycles(300);
+  endtask
+
+  // One-word rows on every beat across the end of BIST, from the edge after
+  // the instruction scan on. Beats are ignored until the functional logic
+  // restarts, so the rows from the first taken beat on are written.
+  task automatic rows_across_bist_end();
+    int values[ROWS];
+    bit done;
+    int offered;
+    int start;
+    run_bist('0, 0, done);
+    tap_call(TAP_JOB_IR, {124'b0, IR_MBIST_CTRL}, 4);
+    driver_manual = 1;
+    start = cycle;
+    fork
+      tap_call(TAP_JOB_DR, '0, 1);
+      for (int row = 0; row < ROWS; row++) begin
+        values[row] = last_word_value(row, 5);
+        drive_last_word(row, 5, 0);
+      end
+    join
+    @(negedge clk);
+    put_pins(0, 0, 0, 0);
+    driver_manual = 0;
+    wait_cycles(100 - (cycle - start));
+    bist_hold = 0;
+    checking = 1;
+    accepting = 1;
+    board.bist_complete();
+    board.offer_rows(start + 1, 0, ROWS - 1, values);
+    $display("rowresets: one-word rows on the %0d beats from cycle %0d across the end of BIST", ROWS, start + 1);
+
+    start_reader(READER, 9.0 / 8.0);
+    wait_cycles(800);
+    stim.stop_all();
+    drain(3000);
+    offered = board.offered_from(READER, 0, ROWS - 1);
+    if (offered < 0)
+      fail("rowresets: the results leave open which beat was the first taken after BIST");
+    else if (offered == 0)
+      fail("rowresets: the first beat after the run bit's instruction scan was taken, so BIST had ended before it");
+    else
+      $display("rowresets: rows %0d to %0d written after BIST, from the beat at cycle %0d on", offered, ROWS - 1,
+               start + 1 + offered);
+  endtask
+
+  // Row last words around each reset alone
+  task automatic test_rowresets();
+    start_rows_test();
+
+    // rst_n while a row waits, and the first beats after it
+    reset_meets_row(10, 0, 1);
+    reset_meets_row(20, 1, 1);
+    reset_meets_row(30, TAPS, 1);
+
+    // trst_n while a row waits, and two one-word rows on the first beats after it
+    $display("rowresets: trst_n while a row waits");
+    reader_backlog();
+    drive_last_word(40, 1, 1);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    trst_n = 0;
+    @(negedge clk);
+    put_pins(0, 0, 0, 0);
+    tap_call(TAP_JOB_TRST, 'b0111111, 7, 0, 1);
+    reader_backlog();
+    $display("rowresets: one-word rows on the first beats after trst_n rises");
+    fork
+      tap_call(TAP_JOB_TRST, 'b0111111, 7, 0, 1);
+      begin
+        @(posedge trst_n);
+        drive_last_word(41, 1, 1);
+        drive_last_word(42, 1, 1);
+        @(negedge clk);
+        put_pins(0, 0, 0, 0);
+      end
+    join
+    driver_manual = 0;
+    start_reader(READER, 9.0 / 8.0);
+    wait_cycles(700);
+    check_rows_read("rowresets");
+
+    // BIST end
+    rows_across_bist_end();
+    finish_test(bist_result_mask);
+  endtask
+
   // Take the coefficient table of tests/cases when it holds rows of this
   // size, else the same rule's rows computed here.
   task automatic load_coefficients();
@@ -2591,6 +2954,12 @@ module kottayam_str_tb;
         "contract12": test_contract12();
         "contract8": test_contract8();
         "fastshare": test_fastshare();
+        "lastwords": test_lastwords();
+        "rowstream": test_rowstream();
+        "rowmix": test_rowmix();
+        "rowage": test_rowage();
+        "rowstall": test_rowstall();
+        "rowresets": test_rowresets();
         default: begin
           fail($sformatf("unknown test %s", test_name));
           finish_bench();
