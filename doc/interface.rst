@@ -824,6 +824,13 @@ two-stage synchronizer on ``tck`` in the same way: the state machine first
 follows ``tms`` at the third rising edge of ``tck`` after ``trst_n`` rises.
 In ``test_mode`` both synchronizers are bypassed.
 
+A coefficient row is written at one of the second to the TAPS-th rising edges
+of ``clk`` after the edge that takes its last word, as the interpolator's reads
+and the next row allow. ``rst_n`` discards a row that is not yet written, as it discards the
+staged words, and the row keeps its old content. A row whose last word is
+taken before ``rst_n`` falls is therefore lost when ``rst_n`` falls before the
+second edge, and kept when it falls after the TAPS-th.
+
 The BIST engine, and the two-stage synchronizers that bring it the run bit
 and bring the core a STATUS request, are reset while ``rst_n`` and
 ``trst_n`` are both low. They leave reset at the third rising edge of
