@@ -68,16 +68,14 @@
       "+test=quarter",
       "+test=idle",
       "+test=bist",
-      "+test=resets,snapshot",
+      "+test=resets,snapshot,rowresets",
       "+test=stall",
       "+test=overflow",
-      "+test=config",
+      "+test=config,lastwords,rowstream,rowmix,rowage,rowstall",
       "+test=single",
       "+test=minstep",
       "+test=mixed,contract16,contract12,contract8,fastshare",
-      "+test=random +seed=1",
-      "+test=lastwords,rowstream,rowmix,rowage,rowstall",
-      "+test=rowresets"
+      "+test=random +seed=1"
     ],
     "defines": {
       "STR_TAPS": "8",

@@ -2738,15 +2738,15 @@ module kottayam_str_tb;
     if (delay > 0)
       @(posedge clk);
 
-    // A row not yet written is discarded, and one whose last word was taken
-    // TAPS edges before the reset is written.
+    // A row is written at the second edge after its last word at the
+    // earliest and at the TAPS-th at the latest. rst_n discards it before.
     #(period_ns * 0.3);
     rst_n = 0;
     accepting = 0;
     stim.stop_all();
     board.core_reset();
     port_carrier = -1;
-    if (delay < 3)
+    if (delay < 2)
       board.discard_rows_from(taken);
     manual_idle(4);
     rst_n = 1;
