@@ -140,7 +140,12 @@ On the current RTL the first beat taken after BIST was the 42nd of the
 sequence (rows 41 to 63 written) at both levels. The twelve runs of
 ``design.json`` and ``designs/kottayam_str_t8.json`` passed at both levels
 before the change, and pass with the changed model and the new runs joined to
-two of them.
+two of them. Sign-off's ``lock``, ``design`` and ``bench`` checks (``make ci-bench``)
+pass at both levels on 378b7c9::
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 284 s      (kottayam_str)
+   PASS  bench        16 of 16 items passed, 212 s      (kottayam_str_t8)
 
 Not checked
 -----------
