@@ -2040,6 +2040,75 @@ module kottayam_str_tb;
   // specification puts 5 of them between the phase update and the interpolant.
   localparam int INTERPOLANT_CYCLES = 5;
 
+  // A row whose last word is accepted shortly before rst_n, and traffic after
+  // the reset that reads it.
+  task automatic test_rowreset();
+    int taps[TAPS];
+
+    start_block();
+    configure_block(0, 7);
+    for (int episode = 0; episode < 3; episode++) begin
+      $display("rowreset: row %0d completes, rst_n %0d cycles after the queue empties", 10 + 20 * episode,
+               2 * episode);
+      for (int t = 0; t < TAPS; t++)
+        taps[t] = stim.rom_tap(10 + 20 * episode, TAPS - 1 - t);
+      stim.queue_row(10 + 20 * episode, taps);
+      wait_queue();
+      wait_cycles(2 * episode);
+      core_reset(4);
+      configure_carriers(0, 7);
+      for (int c = 0; c < 8; c++)
+        stim.start(c, 3.0 + c, cycle + 3 + c, 400);
+      wait_streams(5000);
+      drain(4000);
+    end
+    finish_test();
+  endtask
+
+  // Rows given by their last word alone, one beat after the previous row's last
+  // word, while carrier 5 at the minimum step reads a row in nearly every cycle.
+  task automatic test_rowmeet();
+    int runs[4];
+    int row;
+
+    start_block();
+    configure_block(0, 7);
+    stim.queue_settings(5, STEP_MIN, 9, 15);
+    wait_queue();
+    stim.start(5, 9.0 / 8.0, next_frame(cycle + 2, 9), -1);
+    wait_cycles(150);
+
+    // full row, then the next row's last word in the following beat
+    $display("rowmeet: full row and the next row's last word one beat later");
+    for (int pair = 0; pair < 8; pair++) begin
+      stim.queue_rom_row(2 * pair);
+      stim.queue_beat(1, 2 * pair + 1, coef_word(TAPS - 1, 16384 - 64 * pair));
+      wait_queue();
+      wait_cycles(17 + 5 * (pair % 4));
+    end
+
+    // runs of last words alone on consecutive beats
+    runs = '{2, 3, 8, ROWS};
+    row = 16;
+    foreach (runs[k]) begin
+      $display("rowmeet: %0d rows by their last word alone on consecutive beats", runs[k]);
+      for (int n = 0; n < runs[k]; n++) begin
+        stim.queue_beat(1, row % ROWS, coef_word(TAPS - 1, 12000 + 37 * n + 500 * k));
+        row++;
+      end
+      wait_queue();
+      wait_cycles(40);
+    end
+
+    // the ROM rows again
+    $display("rowmeet: every row rewritten in full");
+    stim.queue_coefficients();
+    wait_queue();
+    wait_cycles(600);
+    stim.stop_all();
+    finish_test();
+  endtask
+
   // One carrier at the full rate, A,B,A, a late 32nd sample and scheduling independence
   task automatic test_single();
     result_t alone[$];
@@ -2946,6 +3015,8 @@ module kottayam_str_tb;
         "stall": test_stall();
         "overflow": test_overflow();
         "config": test_config();
+        "rowmeet": test_rowmeet();
+        "rowreset": test_rowreset();
         "single": test_single();
         "minstep": test_minstep();
         "mixed": test_mixed();
