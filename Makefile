@@ -211,8 +211,9 @@ $(ECO_DIR)/metal_eco.done: $(ECO_DIR)/metal_eco.sha
 	for suffix in odb def gds spef png; do cp $(ECO_DIR)/metal_eco.$$suffix $(ECO_DIR)/final.$$suffix; done
 	cp $< $@
 
-# The change against the release: the same cells in the same places, no base layer changed in the
-# flattened GDS, the kit's cells drawn as the kit draws them, and the netlist difference listed
+# The change against the release: the same cells in the same places, outline, pins and supply grid, no
+# layer outside Metal1 to Metal5 changed in the flattened GDS, the kit's cells drawn as the kit draws
+# them, and the netlist difference listed
 ECO_CHECKS := $(ECO_DIR)/checks
 LAYER_TABLE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 GDS_JOBS ?= 4
@@ -226,14 +227,14 @@ check-eco:
 	$(PYTHON_EXE) scripts/gds_compare.py kit-cells $(ECO_DIR)/final.gds --top $(TOP) --kit $(GDS_FILES)
 
 # See each of those checks fail on a damaged copy: a filler moved by one site, a square added on
-# Activ, a square added in an SRAM leaf cell, and the release compared with itself
+# Activ and one on TopMetal1, a square added in an SRAM leaf cell, and the release compared with itself
 ECO_BROKEN := $(ECO_CHECKS)/broken
 check-eco-broken:
 	mkdir -p $(ECO_BROKEN)
 	filler=$$(grep -m1 -oE '^ *- [^ ]+ sg13g2_fill_[0-9]+' $(ECO_DIR)/final.def | awk '{print $$2}'); \
 	python3 scripts/eco_checks.py damage $(ECO_DIR)/final.def $(ECO_BROKEN)/moved.def --component "$$filler"
 	! python3 scripts/eco_checks.py placement $(BASE_LAYOUT_DIR)/final.def $(ECO_BROKEN)/moved.def | tee $(ECO_BROKEN)/moved.out
-	grep -q 'components differ from the release' $(ECO_BROKEN)/moved.out
+	grep -q 'components or sections differ from the release' $(ECO_BROKEN)/moved.out
 	! python3 scripts/eco_checks.py netlist $(BASE_LAYOUT_DIR)/final.def $(BASE_LAYOUT_DIR)/final.def \
 		--report $(ECO_BROKEN)/netlist.rst | tee $(ECO_BROKEN)/netlist.out
 	grep -q 'connects no pin anew' $(ECO_BROKEN)/netlist.out
@@ -241,6 +242,10 @@ check-eco-broken:
 	! $(PYTHON_EXE) scripts/gds_compare.py xor $(BASE_LAYOUT_DIR)/final.gds $(ECO_BROKEN)/activ.gds --top $(TOP) \
 		--lyp $(LAYER_TABLE) --report $(ECO_BROKEN)/xor.rst --only 1/0 | tee $(ECO_BROKEN)/xor.out
 	grep -q 'Activ.drawing 1/0: .* XOR 1 shapes' $(ECO_BROKEN)/xor.out
+	$(PYTHON_EXE) scripts/gds_compare.py damage $(ECO_DIR)/final.gds $(ECO_BROKEN)/topmetal.gds --top $(TOP) --layer 126/0
+	! $(PYTHON_EXE) scripts/gds_compare.py xor $(BASE_LAYOUT_DIR)/final.gds $(ECO_BROKEN)/topmetal.gds --top $(TOP) \
+		--lyp $(LAYER_TABLE) --report $(ECO_BROKEN)/topmetal.rst --only 126/0 | tee $(ECO_BROKEN)/topmetal.out
+	grep -q 'TopMetal1.drawing 126/0: .* XOR 1 shapes' $(ECO_BROKEN)/topmetal.out
 	$(PYTHON_EXE) scripts/gds_compare.py damage $(ECO_DIR)/final.gds $(ECO_BROKEN)/leaf.gds --top $(TOP) --layer 8/0 \
 		--cell RM_IHPSG13_1P_BITKIT_CELL
 	! $(PYTHON_EXE) scripts/gds_compare.py kit-cells $(ECO_BROKEN)/leaf.gds --top $(TOP) --kit $(GDS_FILES) | tee $(ECO_BROKEN)/leaf.out

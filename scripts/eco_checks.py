@@ -72,6 +72,19 @@ def wire_length(text):
     return total
 
 
+# Read a section, or the DIEAREA statement, as text
+def statement(path, name):
+    text = open(path).read()
+    if name == "DIEAREA":
+        match = re.search(r"^DIEAREA .*?;", text, re.M | re.S)
+        return match.group(0) if match else fail(f"{path} has no DIEAREA")
+    start = re.search(rf"^{name}\s+\d+\s*;", text, re.M)
+    end = text.find(f"END {name}")
+    if not start or end < 0:
+        fail(f"{path} has no {name} section")
+    return text[start.start():end]
+
+
 def placement(args):
     base, _, _ = read_def(args.release)
     changed, _, _ = read_def(args.changed)
@@ -89,11 +102,15 @@ def placement(args):
             faults.append(f"{name} is at {new[2]} {new[3]} {new[4]}, was at {old[2]} {old[3]} {old[4]}")
         if old[1] != new[1]:
             faults.append(f"{name} is {new[1]}, was {old[1]}")
+    for name in ("DIEAREA", "PINS", "SPECIALNETS"):
+        if statement(args.release, name) != statement(args.changed, name):
+            faults.append(f"the {name} section differs from the release's")
     for fault in faults[:20]:
         print(f"eco_checks: {fault}")
     if faults:
-        fail(f"{len(faults)} components differ from the release")
-    print("eco_checks: every cell, filler and macro has its release name, master, place and orientation")
+        fail(f"{len(faults)} components or sections differ from the release")
+    print("eco_checks: every cell, filler and macro has its release name, master, place and orientation, "
+          "and the outline, pins and supply grid are the release's")
     print("eco_checks: PASS")
 
 
