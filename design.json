@@ -70,7 +70,7 @@
       "+test=resets,snapshot,rowresets",
       "+test=stall",
       "+test=overflow",
-      "+test=config,lastwords,rowstream,rowmix,rowage,rowstall",
+      "+test=config,lastwords,rowstream,rowmix,rowage,rowstall,rowmeet",
       "+test=single",
       "+test=minstep",
       "+test=mixed,contract16,contract12,contract8,fastshare",

@@ -142,3 +142,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/drop_flag_event.patch"
 fails = "bench"
+
+# A row's last word that meets a row not yet written must hold the pipeline for that cycle, which
+# the row_written_before_next assertion sees in the row runs.
+[[fault]]
+patch = "tests/faults/row_hold_removed.patch"
+fails = "bench"
