@@ -35,7 +35,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base eco-picture equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects reset-proof reset-proof-broken contract contract-broken trace-check trace-check-broken \
+.PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base eco-picture equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects reset-proof reset-proof-broken contract contract-broken trace-check trace-check-broken trace-release trace-release-broken \
 	signoff-early-synth check-floorplan check-bist-entry frozen-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
 
 all: gds
@@ -489,6 +489,32 @@ trace-check:
 trace-check-broken:
 	! BENCH_BUILD=$(BENCH_BUILD) scripts/trace_check.sh $(TRACE_DIR) contract16 20
 	@echo "trace-check-broken: the model with the pick at position 20 differed from the RTL as it must"
+
+# The checkout's RTL against the last release's, port by port in every clk cycle of the level's bench
+# runs, all of which keep the release's rule for coefficient rows
+ifeq ($(LEVEL),kottayam_str)
+RELEASE_RTL_COMMIT ?= e483e8c
+else
+RELEASE_RTL_COMMIT ?= 38fb4c7
+endif
+TRACE_RELEASE_DIR := $(BUILD)/trace_release
+trace-release:
+	BENCH_BUILD=$(BENCH_BUILD) scripts/trace_release.sh $(TRACE_RELEASE_DIR) $(RELEASE_RTL_COMMIT)
+
+# See the port traces differ on the checkout's RTL with the coefficient store's last age one smaller
+TRACE_BROKEN_TREE := $(TRACE_RELEASE_DIR)-broken/tree
+trace-release-broken:
+	rm -rf $(TRACE_RELEASE_DIR)-broken
+	mkdir -p $(TRACE_BROKEN_TREE)
+	cp --parents $(RTL_FILES) $(DESIGN_JSON) $(TRACE_BROKEN_TREE)
+	sed -i 's/LAST_AGE = TAPS - 3;/LAST_AGE = TAPS - 4;/' $(TRACE_BROKEN_TREE)/rtl/coefficient_store.sv
+	grep -q 'LAST_AGE = TAPS - 4;' $(TRACE_BROKEN_TREE)/rtl/coefficient_store.sv
+	BENCH_BUILD=$(BENCH_BUILD) scripts/trace_release.sh $(TRACE_RELEASE_DIR)-broken/run $(TRACE_BROKEN_TREE) \
+		| tee $(TRACE_RELEASE_DIR)-broken/trace.out; \
+	status=$$?; [ $$status -ne 0 ] && grep -q '^compare_ports: .* cycles differ$$' $(TRACE_RELEASE_DIR)-broken/trace.out || { \
+		echo "trace-release-broken: the traces did not differ, or a step failed before the comparison"; \
+		echo "trace-release-broken: FAIL"; exit 1; }
+	@echo "trace-release-broken: the store with the last age one smaller differed as it must"
 
 # See the contract check fail on the scheduler model of release 1.1
 CONTRACT_DIR := $(BUILD)/contract

@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out_dir=${1:?output folder}
+rtl_tree=${2:-}
 
 fail() {
     echo "bench_build: $*"
@@ -23,7 +24,16 @@ for model in $models; do
 done
 design=${DESIGN_JSON:-design.json}
 [ -s "$design" ] || fail "design description $design is missing"
-rtl=$(python3 scripts/design_files.py "$design") || fail "no RTL files in $design"
+
+# Take the RTL from the checkout, or from another tree that holds it and the level's description at
+# their paths, such as a release's. The bench is always the checkout's.
+if [ -z "$rtl_tree" ]; then
+    rtl=$(python3 scripts/design_files.py "$design") || fail "no RTL files in $design"
+else
+    [ -s "$rtl_tree/$design" ] || fail "design description $rtl_tree/$design is missing"
+    rtl=$(cd "$rtl_tree" && python3 "$OLDPWD/scripts/design_files.py" "$design" | sed "s|^|$rtl_tree/|") \
+        || fail "no RTL files in $rtl_tree/$design"
+fi
 bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
     || fail "no bench files in $design"
 defines=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1]))["bench"].get("defines") or {}; print(" ".join(f"-D{k}={v}" for k, v in d.items()))' "$design") \

@@ -9,8 +9,9 @@
 `define STR_TRACE_BRANCH bench.dut.u_burst_processor
 `endif
 
-// The main bench with a trace of the scheduler written on +trace=FILE. It
-// names signals inside the design, so it runs on the RTL alone.
+// The main bench with a trace of the scheduler written on +trace=FILE, and
+// one of the block's ports on +ports=FILE. The scheduler trace names signals
+// inside the design, so it runs on the RTL alone.
 module kottayam_str_trace_tb;
   import str_stimulus_pkg::*;
 
@@ -49,9 +50,40 @@ module kottayam_str_trace_tb;
                 `STR_TRACE_BRANCH.advance);
   end
 
-  final
+  // Port lines, one for each rising edge of clk from time zero, reset
+  // included, with every port but clk as the edge samples it, in hex. The
+  // inputs change at the falling edge, so no line sees a port in transition.
+  int ports_file = 0;
+  int port_edges = 0;
+  string ports_name;
+
+  initial begin
+    if ($value$plusargs("ports=%s", ports_name)) begin
+      ports_file = $fopen(ports_name, "w");
+      if (ports_file == 0)
+        $fatal(1, "ports: cannot write %s", ports_name);
+      $fdisplay(ports_file, "# cycle rst_n in_valid in_config in_carrier in_i in_q out_valid out_ready out_midpoint out_carrier out_i out_q tck trst_n tms tdi tdo test_mode scan_en scan_in scan_out");
+      $display("ports: writing %s", ports_name);
+    end
+  end
+
+  always @(posedge bench.clk) begin
+    port_edges++;
+    if (ports_file != 0)
+      $fdisplay(ports_file, "%0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", port_edges,
+                bench.dut.rst_n, bench.dut.in_valid, bench.dut.in_config, bench.dut.in_carrier,
+                bench.dut.in_i, bench.dut.in_q, bench.dut.out_valid, bench.dut.out_ready,
+                bench.dut.out_midpoint, bench.dut.out_carrier, bench.dut.out_i, bench.dut.out_q,
+                bench.dut.tck, bench.dut.trst_n, bench.dut.tms, bench.dut.tdi, bench.dut.tdo,
+                bench.dut.test_mode, bench.dut.scan_en, bench.dut.scan_in, bench.dut.scan_out);
+  end
+
+  final begin
     if (trace_file != 0)
       $fclose(trace_file);
+    if (ports_file != 0)
+      $fclose(ports_file);
+  end
 endmodule
 
 `undef STR_TRACE_BRANCH
