@@ -35,7 +35,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base eco-picture equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects reset-proof reset-proof-broken contract contract-broken trace-check trace-check-broken trace-release trace-release-broken \
+.PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base eco-picture equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects reset-proof reset-proof-broken contract contract-broken contract-rows-broken contract-rows trace-check trace-check-broken trace-release trace-release-broken \
 	signoff-early-synth check-floorplan check-bist-entry frozen-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
 
 all: gds
@@ -489,6 +489,20 @@ trace-check:
 trace-check-broken:
 	! BENCH_BUILD=$(BENCH_BUILD) scripts/trace_check.sh $(TRACE_DIR) contract16 20
 	@echo "trace-check-broken: the model with the pick at position 20 differed from the RTL as it must"
+
+# Coefficient rows written during traffic, each counted as one cycle of out_ready low: rows at least
+# 36 cycles apart without the stall, and at least 72 apart with a 32-cycle stall
+contract-rows:
+	cd model && python3 contract.py --stall 0 --rows 36 --mixes 100
+	cd model && python3 contract.py --stall 32 --rows 72 --mixes 100
+
+# See a row on every free beat fail with the 64-cycle stall, which then has no cycle to recover in
+contract-rows-broken:
+	mkdir -p $(CONTRACT_DIR)
+	cd model && python3 contract.py --rows 1 --mixes 40 > $(abspath $(CONTRACT_DIR))/rows-1.out; \
+	status=$$?; cat $(abspath $(CONTRACT_DIR))/rows-1.out; \
+	[ $$status -ne 0 ] && grep -q '^contract: FAILED$$' $(abspath $(CONTRACT_DIR))/rows-1.out
+	@echo "contract-rows-broken: rows on every free beat with the stall failed as they must"
 
 # The checkout's RTL against the last release's, port by port in every clk cycle of the level's bench
 # runs, all of which keep the release's rule for coefficient rows

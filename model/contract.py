@@ -16,6 +16,10 @@ PHASE_STEP = 64
 FAST = 9
 SLOW = 18
 
+# A coefficient row's last word holds the branch in the cycle after it is
+# taken at the port, when it meets a row that is not yet written.
+ROW_HOLD_DELAY = 1
+
 # Release 1.1's scheduler at register level: slots freed per burst, most
 # unclaimed first, pick from position 20. Its picks and reads equal the 1.1
 # RTL's cycle by cycle (trace_check.py --release-1.1).
@@ -68,26 +72,56 @@ def ready_pattern(cycles, phase, stall):
     return [not (phase <= t % FRAME < phase + stall) for t in range(cycles)]
 
 
-def run_one(schedule, cycles, phase, stall, release):
-    """Drops and peak fill of one run."""
+def hold_for_rows(advance, schedule, cycles, spacing):
+    """Put a one-word coefficient row on every free beat that comes at least
+    spacing cycles after the last row, and hold the branch for one cycle after
+    each, as the worst case of a row that meets a row not yet written or waits
+    for its last age. A hold in a cycle that is already stopped costs nothing,
+    because the waiting row is then written without a read."""
+    last = -spacing
+    for t in range(cycles - ROW_HOLD_DELAY):
+        if t in schedule or t - last < spacing:
+            continue
+        last = t
+        advance[t + ROW_HOLD_DELAY] = False
+
+
+def burst_cycles(reads):
+    """Most cycles that a burst took from its first read to its 32nd."""
+    most = 0
+    position = 0
+    first = 0
+    for cycle, _ in reads:
+        if position == 0:
+            first = cycle
+        position += 1
+        if position == 32:
+            most = max(most, cycle - first + 1)
+            position = 0
+    return most
+
+
+def run_one(schedule, cycles, phase, stall, release, row_spacing=0):
+    """Drops, peak fill and longest burst of one run."""
     ready = ready_pattern(cycles, phase, stall)
     model = Scheduler(**RELEASE_11) if release == "1.1" else Scheduler()
     advance = advance_from_ready(ready)
+    if row_spacing:
+        hold_for_rows(advance, schedule, cycles, row_spacing)
     for t in range(cycles):
         model.step(schedule.get(t), advance[t])
-    return sum(model.drops), max(model.max_stored)
+    return sum(model.drops), max(model.max_stored), burst_cycles(model.reads)
 
 
 def run_job(job):
-    schedule, cycles, phase, stall, release = job
-    return run_one(schedule, cycles, phase, stall, release)
+    return run_one(*job)
 
 
-def run_all(pool, schedules, cycles, stall, release, phases=PHASES):
-    """Total drops and peak fill over schedules and stall phases."""
-    jobs = [(s, cycles, p, stall, release) for s in schedules for p in (phases if stall else [None])]
+def run_all(pool, schedules, cycles, stall, release, phases=PHASES, row_spacing=0):
+    """Total drops, peak fill and longest burst over schedules and stall phases."""
+    jobs = [(s, cycles, p, stall, release, row_spacing) for s in schedules for p in (phases if stall else [None])]
     results = pool.map(run_job, jobs)
-    return sum(r[0] for r in results), max(r[1] for r in results)
+    return sum(r[0] for r in results), max(r[1] for r in results), max(r[2] for r in results)
 
 
 # traffic
@@ -210,31 +244,31 @@ def random_mix(rng):
 
 
 # Cases inside the contract must hold; those outside show where it ends.
-def cases(seeds):
+def cases(seeds, stall=STALL):
     quarter = [c for c in range(0, CARRIERS, 4)]
     return [
-        ("16 carriers at 1/18, starting together", [together(quarter, SLOW)], STALL, True),
-        ("16 carriers at 1/18, random starts", [scattered(quarter, SLOW, s) for s in range(seeds)], STALL, True),
-        ("12 at 1/18 and 16 at 1/72 on fixed slots", [fast_and_slow_slots()], STALL, True),
-        ("64 carriers at 1/72, starting together", [together(range(CARRIERS), 72)], STALL, True),
-        ("64 carriers at 1/72, random starts", [scattered(range(CARRIERS), 72, s) for s in range(seeds)], STALL, True),
-        ("2:1 mix, 32nd samples aligned, fast even", [two_to_one(True)], STALL, True),
-        ("2:1 mix, 32nd samples aligned, fast 0-31", [two_to_one(False)], STALL, True),
+        ("16 carriers at 1/18, starting together", [together(quarter, SLOW)], stall, True),
+        ("16 carriers at 1/18, random starts", [scattered(quarter, SLOW, s) for s in range(seeds)], stall, True),
+        ("12 at 1/18 and 16 at 1/72 on fixed slots", [fast_and_slow_slots()], stall, True),
+        ("64 carriers at 1/72, starting together", [together(range(CARRIERS), 72)], stall, True),
+        ("64 carriers at 1/72, random starts", [scattered(range(CARRIERS), 72, s) for s in range(seeds)], stall, True),
+        ("2:1 mix, 32nd samples aligned, fast even", [two_to_one(True)], stall, True),
+        ("2:1 mix, 32nd samples aligned, fast 0-31", [two_to_one(False)], stall, True),
         ("8 carriers at 1/9, starting together", [together(range(8), FAST)], 0, True),
         ("8 carriers at 1/9, random starts", [scattered(range(8), FAST, s) for s in range(seeds)], 0, True),
-        ("8 carriers at 1/9, starting together", [together(range(8), FAST)], STALL, True),
-        ("8 carriers at 1/9, random starts", [scattered(range(8), FAST, s) for s in range(seeds)], STALL, True),
+        ("8 carriers at 1/9, starting together", [together(range(8), FAST)], stall, True),
+        ("8 carriers at 1/9, random starts", [scattered(range(8), FAST, s) for s in range(seeds)], stall, True),
         ("1/9 among 63 slow that fill together", [fast_among_slow(FAST)], 0, True),
-        ("1/9 among 63 slow that fill together", [fast_among_slow(FAST)], STALL, True),
+        ("1/9 among 63 slow that fill together", [fast_among_slow(FAST)], stall, True),
         ("1/18 among 20 or 63 at 1/530 together", [fast_among_very_slow(1, 20), fast_among_very_slow(1, 63)],
          0, True),
         ("8 at 1/18 among 56 at 1/530 together", [fast_among_very_slow(8, 56, s) for s in range(seeds)], 0, True),
-        ("12 at 1/18 among 52 at 1/300 together", [fast_among_capped(s) for s in range(seeds)], STALL, True),
-        ("1/9 pausing 3,000 cycles, 63 at 1/81", [paused(FAST, n, 81) for n in (40, 48, 56)], STALL, True),
-        ("1/18 pausing 3,000 cycles, 63 at 1/75.6", [paused(SLOW, n, 75.6) for n in (40, 48, 56)], STALL, True),
+        ("12 at 1/18 among 52 at 1/300 together", [fast_among_capped(s) for s in range(seeds)], stall, True),
+        ("1/9 pausing 3,000 cycles, 63 at 1/81", [paused(FAST, n, 81) for n in (40, 48, 56)], stall, True),
+        ("1/18 pausing 3,000 cycles, 63 at 1/75.6", [paused(SLOW, n, 75.6) for n in (40, 48, 56)], stall, True),
         ("one carrier alone at 8 in 9", [[(0, 0, 9 / 8)]], 0, True),
-        ("one carrier alone at 1/4", [[(0, 0, 4)]], STALL, True),
-        ("one carrier alone at 8 in 9", [[(0, 0, 9 / 8)]], STALL, False),
+        ("one carrier alone at 1/4", [[(0, 0, 4)]], stall, True),
+        ("one carrier alone at 8 in 9", [[(0, 0, 9 / 8)]], stall, False),
     ]
 
 
@@ -247,14 +281,21 @@ def main():
     parser.add_argument("--release", choices=["1.2", "1.1"], default="1.2")
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("CONTRACT_JOBS", os.cpu_count() or 1)))
     parser.add_argument("--limits", action="store_true", help="also search the largest rates and stalls that hold")
+    parser.add_argument("--stall", type=int, default=STALL, help="cycles of out_ready low in each window")
+    parser.add_argument("--rows", type=int, default=0, metavar="CYCLES",
+                        help="a one-word coefficient row on every free beat at least CYCLES after the last, "
+                             "each holding the branch one cycle")
     args = parser.parse_args()
     cycles = args.frames * FRAME
     failed = False
-    print(f"contract: release {args.release} scheduler model, {cycles} cycles, stall of {STALL} cycles "
+    print(f"contract: release {args.release} scheduler model, {cycles} cycles, stall of {args.stall} cycles "
           f"once per {FRAME} at every phase in steps of {PHASE_STEP} (random mixes at {PHASES}), {args.jobs} jobs")
-    print(f"  {'case':44s} {'stall':>5s} {'fill':>4s} {'drops':>5s} {'beats':>5s} {'slip':>4s}  verdict")
+    if args.rows:
+        print(f"contract: a one-word coefficient row on every free beat at least {args.rows} cycles after the last, "
+              f"each holding the branch for one cycle")
+    print(f"  {'case':44s} {'stall':>5s} {'fill':>4s} {'drops':>5s} {'beats':>5s} {'slip':>4s} {'burst':>5s}  verdict")
     with Pool(args.jobs) as pool:
-        for name, variants, stall, inside in cases(args.seeds):
+        for name, variants, stall, inside in cases(args.seeds, args.stall):
             schedules = []
             slip = 0
             peak = 0
@@ -263,13 +304,18 @@ def main():
                 schedules.append(schedule)
                 slip = max(slip, s)
                 peak = max(peak, window_peak(schedule, cycles))
-            drops, fill = run_all(pool, schedules, cycles, stall, args.release, list(range(0, FRAME, PHASE_STEP)))
+            drops, fill, burst = run_all(pool, schedules, cycles, stall, args.release,
+                                         list(range(0, FRAME, PHASE_STEP)), args.rows)
             verdict = "holds" if drops == 0 else "FAILS"
             if drops and inside:
                 failed = True
+            # the burst bound is that of the full input rate
+            if not stall and peak == 2048 and burst > 36:
+                verdict += ", burst over 36 cycles"
+                failed = True
             if not inside:
                 verdict += " (outside the contract)"
-            print(f"  {name:44s} {stall:5d} {fill:4d} {drops:5d} {peak:5d} {slip:4d}  {verdict}", flush=True)
+            print(f"  {name:44s} {stall:5d} {fill:4d} {drops:5d} {peak:5d} {slip:4d} {burst:5d}  {verdict}", flush=True)
 
         # random mixes inside the contract, every stall phase
         rng = random.Random(12)
@@ -283,14 +329,14 @@ def main():
                 print(f"contract: mix {k} breaks the 8-in-9 rule, generator fault")
                 return 1
             for phase in PHASES:
-                jobs.append((schedule, mix_cycles, phase, STALL, args.release))
+                jobs.append((schedule, mix_cycles, phase, args.stall, args.release, args.rows))
                 labels.append((k, len(streams), aligned, phase))
         results = pool.map(run_job, jobs, chunksize=4)
         bad = [(labels[i], r) for i, r in enumerate(results) if r[0]]
         worst = max((r[1] for r in results), default=0)
         print(f"  random mixes: {args.mixes} mixes of 1 to 64 carriers over {mix_cycles} cycles, {len(jobs)} runs, "
               f"{len(bad)} with drops, worst fill {worst}")
-        for (k, n, aligned, phase), (drops, fill) in bad[:10]:
+        for (k, n, aligned, phase), (drops, fill, _) in bad[:10]:
             print(f"    mix {k}: {n} carriers, {aligned} starts, "
                   f"stall at {phase}: {drops} drops")
         if bad:
@@ -301,12 +347,12 @@ def main():
             for stall in [96, 80, 72, 64, 48, 0]:
                 schedules = [place(together(range(8), FAST), cycles)[0]]
                 schedules += [place(scattered(range(8), FAST, s), cycles)[0] for s in range(args.seeds)]
-                drops, fill = run_all(pool, schedules, cycles, stall, args.release)
+                drops, fill, _ = run_all(pool, schedules, cycles, stall, args.release, row_spacing=args.rows)
                 print(f"  8 carriers at 1/9, stall {stall}: fill {fill}, drops {drops}", flush=True)
             for interval in [9, 6, 4.5, 3.5, 3, 2.5, 2, 1.5]:
                 schedule = place(fast_among_slow(interval), cycles)[0]
-                quiet = run_all(pool, [schedule], cycles, 0, args.release)
-                stalled = run_all(pool, [schedule], cycles, STALL, args.release)
+                quiet = run_all(pool, [schedule], cycles, 0, args.release, row_spacing=args.rows)
+                stalled = run_all(pool, [schedule], cycles, STALL, args.release, row_spacing=args.rows)
                 print(f"  one carrier at 1/{interval} among 63 slow: fill {quiet[1]}, drops {quiet[0]} without "
                       f"stall; fill {stalled[1]}, drops {stalled[0]} with the stall", flush=True)
 
