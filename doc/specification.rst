@@ -97,6 +97,78 @@ Full load is 32 samples every 36 cycles (8 in 9), which leaves 4 cycles in 36
 for output stalls and coefficient writes. A carrier picked again straight
 after its own burst continues in place.
 
+Coefficient row holds
+^^^^^^^^^^^^^^^^^^^^^
+
+The coefficient store writes a row in a cycle without an interpolator read.
+A row that waits for such a cycle holds the pipeline for one cycle when it
+reaches age ``TAPS - 3``, and a row's last word that meets a row not yet
+written holds it in the cycle of that word, in which the waiting row is
+written from the decoder's register. Every hold writes one waiting row and
+every row is written once, so the branch loses at most one cycle per row.
+A hold costs nothing in a cycle in which the branch has stopped for
+``out_ready``, because no read then takes place and the row goes in. Under
+release 1.3's rule, with the last words of two rows at least ``TAPS`` beats
+apart, a row never meets the one before it, and only the hold at the last
+age remains (``make trace-release`` finds the ports of release 1.3 and the
+current RTL equal in every cycle of the twelve bench runs).
+
+A configuration beat takes one cycle of the input, like a sample, and a row
+takes at least one beat, so the branch needs at most one cycle for every beat
+of either kind. At the full rate the input carries at most 2,048 samples in
+2,304 cycles, so at most 256 beats of the window are configuration beats,
+and the branch needs at most 2,048 + 256 = 2,304 cycles for it. That is 64
+bursts at 36 cycles, and over any 36 cycles at 8 in 9 it is 32 samples and
+at most 4 rows, 32 + 4 = 36 cycles. Bursts therefore still take at most 36
+cycles per 32 samples with rows in the stream, under either rule.
+
+The 4 cycles in 36 are also the ones in which the branch catches up after a
+stall. With a row on every free beat none is left, and the 64-cycle stall
+then drops samples, under release 1.3's rule as well, since the free beats
+of an input at 8 in 9 can lie 9 cycles apart. A row costs the branch what a cycle of
+``out_ready`` low costs, so rows written during traffic must share the
+stall's 64 cycles in any 2,304, as :doc:`interface` states. Below the full
+rate the free beats are many, and rows closer than ``TAPS`` beats, which
+release 1.3 did not allow, can hold the branch in most cycles. A burst then
+takes far longer than 36 cycles, and a fast carrier can drop samples even
+without a stall.
+
+``model/contract.py --rows N`` puts a one-word row, the worst case, on every
+free beat at least ``N`` cycles after the last, each holding the branch for
+the cycle after its beat. With ``--stall`` the stall length changes. The
+runs at commit 49ee618 gave the following (case counts in
+runs/trace-release-1.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Rows
+     - Stall
+     - Longest burst at 8 in 9 without a stall
+     - Result
+   * - None (``make contract``)
+     - 64
+     - 32
+     - no drop
+   * - On every free beat (``--rows 1``)
+     - 64
+     - 36
+     - drops with the stall at 8 in 9, and below the full rate also without
+       a stall (1/18 among carriers at 1/530, bursts of 512 cycles)
+   * - At least 6 cycles apart, release 1.3's rule at 6 taps (``--rows 6``)
+     - 64
+     - 36
+     - drops only in cases with the stall
+   * - At least 36 cycles apart (``make contract-rows``)
+     - 0
+     - 33
+     - no drop
+   * - At least 72 cycles apart (``make contract-rows``)
+     - 32
+     - 33
+     - no drop
+
 FIFO counts and slot release
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

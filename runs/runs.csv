@@ -127,3 +127,4 @@ t8-signoff-3,signoff,8,40944,0.451,0.000,0.111,2538,0,4658835,make signoff LEVEL
 t8-handoff-1,handoff,8,,,,,,,,make handoff LEVEL=kottayam_str_t8 on t8-signoff-3: every view named kottayam_str_t8 and checked; abstract covers the outline; SRAM cells equal the kit's; damaged copies fail (runs/release-t8-1.0.rst)
 t8-release-1,signoff,8,40944,0.451,0.000,0.111,,0,4658835,signoff run --release at 7a2b1c6 on the layout of t8-signoff-3: SIGNOFF PASS 32, nothing pending; record 18/18; mutants 29/30 and 19/20 by the main bench (runs/release-t8-1.0.rst)
 mutants-7,bench,6 and 8,,,,,,,,make reset-proof: unreset mid_q (6-tap mutant 7) and token_restore (8-tap mutant 0) proved to reach no port and no context write; make reset-proof-broken fails with live_valid_q unreset; draws unchanged at 29/30 and 28/30 (runs/mutants-7.rst)
+trace-release-1,bench,6 and 8,,,,,,,,ports in every clk cycle of the twelve bench runs on release 1.3 (e483e8c) and the 8-tap release 1.0 (38fb4c7) against the checkout: 12 of 12 identical at both levels (362735 and 407362 cycles); last age one smaller differs in config and random; model with a row on every free beat keeps bursts within 36 cycles at 8 in 9 and drops with the 64-cycle stall as under the release rule (runs/trace-release-1.rst)
