@@ -17,6 +17,8 @@ def read_trace(path):
     ports = lines[0].split()[2:]
     rows = []
     for number, line in enumerate(lines[1:], start=2):
+        if line.startswith("# "):
+            continue
         fields = line.split()
         if len(fields) != len(ports) + 1 or not fields[0].isdigit():
             sys.exit(f"compare_ports: {path} line {number} is not a port line: {line[:80]}")

@@ -58,7 +58,7 @@ run_one() {
         verdict=PASS
     fi
     echo "$name $side $verdict $status" >> "$out_dir/summary.txt"
-    echo "trace_release: $name on the $side RTL: bench $verdict"
+    echo "trace_release: $name on the $side RTL: bench $verdict, $(grep -m1 -o 'coefficient rows.*' "$out_dir/runs/$name.$side.ports")"
 }
 
 # Run every bench run on both RTLs

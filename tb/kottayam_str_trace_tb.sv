@@ -78,11 +78,25 @@ module kottayam_str_trace_tb;
                 bench.dut.test_mode, bench.dut.scan_en, bench.dut.scan_in, bench.dut.scan_out);
   end
 
+  // Count the coefficient rows and the cycles in which the store's hold
+  // alone stopped the branch, for the cost of a row. The counts close the
+  // port trace as a comment line.
+  int rows_written = 0;
+  int row_holds = 0;
+
+  always @(posedge bench.clk)
+    if (bench.rst_n) begin
+      rows_written += `STR_TRACE_BRANCH.coef_write_valid;
+      row_holds += `STR_TRACE_BRANCH.coef_hold & `STR_TRACE_BRANCH.gate_enable & !`STR_TRACE_BRANCH.output_stall;
+    end
+
   final begin
     if (trace_file != 0)
       $fclose(trace_file);
-    if (ports_file != 0)
+    if (ports_file != 0) begin
+      $fdisplay(ports_file, "# coefficient rows %0d, cycles stopped by their holds %0d", rows_written, row_holds);
       $fclose(ports_file);
+    end
   end
 endmodule
 
