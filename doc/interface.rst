@@ -206,19 +206,18 @@ No sample is dropped when the input keeps to all of these:
 A carrier that is active alone may use the whole input rate of 8 in 9 while
 ``out_ready`` stays high, and one sample in 4 cycles with the 64-cycle stall.
 
-Configuration beats take cycles of the input but are not counted in the
-2,048 sample beats. A coefficient row can cost the processing branch one
-cycle, in which the branch stops as it does for a cycle of ``out_ready``
-low. That cycle is the one of the row's last word when the word meets a row
-not yet written, or else the cycle in which a row that has waited
-``TAPS - 3`` cycles for a cycle without an interpolator read is written. No
-row costs more than one cycle, and a row that arrives while the branch has
-stopped for ``out_ready`` costs none. At the full rate the rows can take only
-the 4 free cycles in 36, so bursts still take at most 36 cycles per 32
-samples, but a stall then has no cycle left to be recovered in. While
-carriers run, count every row as one cycle of ``out_ready`` low, so that rows
-and stall cycles together stay within 64 in any 2,304 cycles. Rows written
-while no carrier runs need no such count.
+Configuration beats take cycles of the input but are not counted in the 2,048
+sample beats. A coefficient row can cost the processing branch one cycle, in
+which the branch stops as it does for a cycle of ``out_ready`` low. A row
+that waits for a cycle without an interpolator read is written with that stop
+when it has waited ``TAPS - 3`` cycles, or in the cycle of the next row's
+last word if that comes first. No row costs more than one cycle, and a row
+written while the branch has stopped for ``out_ready`` costs none. At the
+full rate the rows can take only the 4 free cycles in 36, so bursts still
+take at most 36 cycles per 32 samples, but a stall then has no cycle left to
+be recovered in. While carriers run, count every row as one cycle of
+``out_ready`` low, so that rows and stall cycles together stay within 64 in
+any 2,304 cycles. Rows written while no carrier runs need no such count.
 
 Release 1.1 allowed one sample in 18 cycles per carrier while others were
 active, and dropped samples inside that contract when 16 such carriers filled

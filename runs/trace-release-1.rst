@@ -22,7 +22,7 @@ check fails on a build or run that fails, a bench verdict other than
 any differing cycle. ``LEVEL=kottayam_str_t8`` takes the derivative's
 release 1.0 (38fb4c7) and its 8-tap bench.
 
-Run at commit 67bb44a::
+Run at commit 67bb44a, and again with the row counts below at d67c6e5::
 
     compare_ports: mixed,contract16,contract12,contract8,fastshare: 80399 cycles of 21 ports identical
     compare_ports: random,seed=1: 15813 cycles of 21 ports identical
@@ -106,8 +106,19 @@ Run at commit 67bb44a::
 
 Results count the cycles with ``out_valid`` and ``out_ready`` both high.
 Every run passed the bench on both RTLs at both levels, and every trace was
-identical. The full check took 4.1 minutes at 6 taps and 5.0 at 8 taps on
-two cores, most of it in the two builds.
+identical. The full check took 4 to 6 minutes a level on two cores, most of
+it in the two builds.
+
+The port trace closes with the run's count of coefficient rows and of the
+cycles in which the store's hold alone stopped the branch. Both RTLs gave
+the same counts in every run::
+
+    trace_release: config on the checked RTL: bench PASS, coefficient rows 150, cycles stopped by their holds 41
+    trace_release: random,seed=1 on the checked RTL: bench PASS, coefficient rows 73, cycles stopped by their holds 1
+
+At 8 taps ``config`` stopped the branch for 38 cycles and ``random`` for 1,
+and in the other ten runs (64 to 320 rows) no hold stopped it at either
+level. That is at most one cycle per row, as the design intends.
 
 ``make trace-release-broken`` copies the checkout's RTL with
 ``LAST_AGE = TAPS - 4`` in the coefficient store, so a waiting row holds the
@@ -138,7 +149,8 @@ rows in the stream. The traffic model had no configuration beats, and adding
 them was a small change: ``model/contract.py --rows N`` puts a one-word row
 on every free beat at least ``N`` cycles after the last and holds the branch
 for the cycle after each, wherever it would have advanced. No bench run with
-rows during traffic was made for this record.
+rows closer than ``TAPS`` beats, or with a row on every free beat, was made
+for this record.
 
 Runs at commit 49ee618, 40 random mixes each unless named:
 
@@ -151,11 +163,11 @@ Runs at commit 49ee618, 40 random mixes each unless named:
      - Longest burst at 8 in 9, no stall
      - Inside cases that drop
      - Random mixes with drops
-   * - None
+   * - None (``make contract``)
      - 64
      - 32
      - 0 of 20
-     - 0 of 160 runs
+     - 0 of 4,000 runs (1,000 mixes)
    * - On every free beat (``--rows 1``)
      - 64
      - 36
@@ -216,6 +228,7 @@ Open points
   pick for two cycles, and no bound on their cost was derived.
 * The worst case assumes that every row costs its cycle, which needs an
   interpolator read in every cycle while the row waits, so carriers near the
-  minimum step. No bench run measured the holds at the RTL.
+  minimum step. The holds were counted at the RTL only in the twelve runs,
+  where the most was 41 stopped cycles for 150 rows (run ``config``).
 * Neither ``make trace-release`` nor ``make contract-rows`` is part of
   ``make ci``. On two cores they took about 4 and 9 minutes.
