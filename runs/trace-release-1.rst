@@ -133,7 +133,8 @@ as it must, at both levels, in runs ``config`` and ``random``::
 
 At 8 taps the same two runs differ (``random`` at cycle 1,845). The bench
 itself passes that copy in all twelve runs, because an earlier hold only
-moves results by a cycle. A row therefore waits long enough to reach the
+moves results by a cycle (in ``config`` the copy's holds stopped the branch
+for 51 cycles against 41). A row therefore waits long enough to reach the
 hold in runs ``config`` and ``random``, and in no other run. The twelve runs
 keep release 1.3's rule, so they never reach the new hold. The runs that
 break the rule on purpose are not part of this comparison.
