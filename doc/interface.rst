@@ -201,7 +201,9 @@ No sample is dropped when the input keeps to all of these:
   cycle of its mean, from any start phase,
 * while two or more carriers are active, none sends more than one sample in
   9 cycles (an eighth of the full rate),
-* ``out_ready`` is low for at most 64 cycles in any window of 2,304 cycles.
+* ``out_ready`` is low for at most 64 cycles in any window of 2,304 cycles,
+  each coefficient row written while a carrier runs counting as one such
+  cycle.
 
 A carrier that is active alone may use the whole input rate of 8 in 9 while
 ``out_ready`` stays high, and one sample in 4 cycles with the 64-cycle stall.
