@@ -73,9 +73,28 @@ Layout and sign-off
        files, ``ECO_SPEF="slow FILE fast FILE"``), routes the changed nets again
        and makes the result the final DEF and GDS
    * - ``make signoff``
-     - A clean build to GDS, an ECO on sign-off's parasitics, then the whole
-       sign-off run and the project's own checks (``SIGNOFF_FLAGS=--record``
-       renews ``runs/signoff.csv``)
+     - Signs off the current release, a metal-only revision: ``make base``,
+       ``make metal-eco``, synthesis of the checkout's RTL, the whole sign-off
+       run and the project's own checks (``SIGNOFF_FLAGS=--record`` renews
+       ``runs/signoff.csv``)
+   * - ``make base``
+     - Rebuilds the level's released layout from its release commit (e483e8c,
+       38fb4c7) with that commit's own files, at 8 threads, in ``build/base``
+   * - ``make metal-eco``
+     - The metal-only change on the rebuilt release (``flow/metal_eco.tcl``),
+       whose result is the level's final layout in ``build/flow``, with a
+       picture of the rewired spares and rerouted nets (``make eco-picture``)
+   * - ``make check-eco``
+     - The change against the release: components, outline, pins and supply
+       grid, a flattened XOR of every GDS layer outside Metal1 to Metal5, the
+       kit's cells, and the netlist difference in ``build/flow/checks``.
+       ``make check-eco-broken`` must fail on each damaged copy.
+   * - ``make check-base``
+     - The floorplan, scan and BIST entry checks on the release's placement and
+       clock tree, which the change keeps
+   * - ``make base-handoff``, ``make check-against-release``
+     - The release's own hand-off views, and the revision's timing arcs and
+       abstract pins against them
    * - ``make power``
      - Idle, quarter and full-load power at the typical corner on the final
        layout, with each load's activity, in ``build/handoff/power``
@@ -119,6 +138,16 @@ Testbench and models
    * - ``make trace-check``
      - The scheduler model against the RTL's picks and reads, cycle by cycle.
        ``make trace-check-broken`` must fail.
+   * - ``make trace-release``
+     - Every port in every cycle of the twelve bench runs on the release's RTL
+       and on the checkout's, which must be equal (``runs/trace-release-1.rst``).
+       ``make trace-release-broken`` must fail.
+   * - ``make contract-rows``
+     - The traffic model with coefficient rows on free beats, each holding the
+       branch a cycle. ``make contract-rows-broken`` must fail.
+   * - ``make reset-proof``
+     - Proves that the unreset ``mid_q`` and token restore bits reach no port
+       (``runs/mutants-7.rst``). ``make reset-proof-broken`` must fail.
 
 Equivalence
 -----------
