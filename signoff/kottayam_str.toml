@@ -122,11 +122,12 @@ macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.879
 macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.503
 
 # A metal-only change of release 1.3, whose layout make base rebuilds from its release commit:
-# every cell, filler and macro stays where the release put it, and only the interconnect changes
+# every cell, filler and macro stays where the release put it, and only the signal routing on Metal1
+# to Metal5 changes, so the top metals of the supply grid are held too
 [frozen]
 start = "build/base/tree/build/flow/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a revision of release 1.3 in the metal layers alone, with its spare cells, so that the chip keeps the release's base layers, pins and outline"
 
 # The pick keys' clock gate must open after every FIFO event, which the scheduler's keys_held
