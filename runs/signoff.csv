@@ -26,8 +26,8 @@ kottayam_str_t8,exceptions,11
 kottayam_str_t8,hold_slack_ns,0.110692
 kottayam_str_t8,max_delays_ns,48.7
 kottayam_str_t8,period_ns,8.7
-kottayam_str_t8,power_mw,48.2583
-kottayam_str_t8,setup_slack_ns,0.451063
-kottayam_str_t8,synth_cells,40944
+kottayam_str_t8,power_mw,48.2661
+kottayam_str_t8,setup_slack_ns,0.451013
+kottayam_str_t8,synth_cells,40847
 kottayam_str_t8,timed_endpoints,70084
-kottayam_str_t8,wire_length_um,3.9806e+06
+kottayam_str_t8,wire_length_um,3.98758e+06
