@@ -660,14 +660,21 @@ flow's extraction at the slow corner.
        cycle in hand. Rows 5 and 6 given by word 7 alone in consecutive beats
        fired ``single_row_pending``, and row 5 was never written.
      - Moderate
-     - The interface now requires a row's last word to follow the previous
-       row's by at least ``TAPS`` beats, as full rows do, and the
-       ``single_row_pending`` assertion stops any run that breaks the rule.
-       The config run writes full rows back to back under load. Holding the
-       pipeline at once for a second row would change the 6-tap design, which
-       this release keeps, so it is left for a later one.
-     - ``+test=config`` (full rows back to back while a carrier at the
-       smallest step reads), ``single_row_pending`` in every run
+     - Fixed in release 1.4 of ``kottayam_str`` and 1.1 of the derivative,
+       as a change in the metal layers alone. A row's last word that meets a
+       row not yet written holds the processing pipeline for that cycle, and
+       the waiting row is written then, even in the cycle it arrives, so the
+       decoder never replaces a row that the macros lack. Any row pattern is
+       accepted, at one pipeline cycle for each such meeting. Release 1.3's
+       rule of ``TAPS`` beats between last words is gone from the interface,
+       and where it holds the twelve bench runs give the same port trace on
+       both RTLs. ``row_written_before_next`` and ``waiting_row_held``
+       replace ``single_row_pending`` in every run.
+     - Bench runs ``lastwords``, ``rowstream``, ``rowmix``, ``rowage``,
+       ``rowstall`` and ``rowresets`` at 6 and 8 taps, each failing on
+       release 1.3's RTL (``runs/config-rows-1.rst``); ``make trace-release``;
+       ``make contract-rows``; ``make equivalence-final`` and ``make
+       check-eco`` on the revised layouts (``runs/eco-2.rst``)
    * - 59
      - ``handoff/write_model.tcl`` names the timing model's library
        ``kottayam_str_CORNER`` and its cell ``kottayam_str``, and
@@ -783,3 +790,79 @@ the ``shift`` and ``mbist`` modes. Three findings were serious.
      - The guide now gives 1,275.96 um, says where the SDC means come from,
        labels the derated rows, and states the computed rows.
      - Reading of ``doc/integration.rst``
+
+Metal-only revision
+-------------------
+
+The fix of row 58 (release 1.4 of ``kottayam_str``, 1.1 of the derivative) was
+read, in a review kept apart from the work, as a verification and a chip team
+read a metal-only revision: the RTL change, ``flow/metal_eco.tcl``, the base
+rebuild, the checks of the change and the ``[frozen]`` tables, with the 6-tap
+and 8-tap results of a first build. Cases were run in the bench at both
+levels. The review started from the commonest faults of such a change and
+stopped at four that it could show. It found no fault in the forced write
+against a read of the same row, in rows on consecutive beats, in writes
+during BIST or a reset, in the burst bound (each hold falls on a
+configuration beat) or in the spare decode against the RTL at either size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 67
+     - A row whose last word was taken shortly before ``rst_n`` is lost.
+       The waiting row's flag and the decoder's row register are cleared by
+       the reset, so a full row completed in the cycle before ``rst_n`` never
+       reaches the macros, while the interface said that ``rst_n`` leaves the
+       rows alone. Release 1.3 behaves the same. BIST start takes the same
+       reset.
+     - Serious
+     - The interface states that a row is written at one of the second to
+       the TAPS-th edges after its last word and that ``rst_n`` discards a
+       row not yet written, which keeps its old content, so the host writes
+       it again. Keeping the row through the reset would need new flip-flops,
+       which a metal-only change cannot add. The review's run ``rowreset``,
+       which expects the row to survive, fails and stays in the testbench
+       outside the sign-off lists as a listed miss.
+     - ``rowresets`` (both ends of the window), ``rowreset`` (listed miss,
+       ``runs/config-rows-1.rst``)
+   * - 68
+     - The bench did not exercise the fix. ``config`` writes full rows
+       only, so each last word comes ``TAPS`` beats after the previous one
+       and the new hold never fires. With the hold removed
+       (``pipeline_hold = hold``), ``config`` still passed.
+     - Serious
+     - The row runs of ``runs/config-rows-1.rst`` and the review's
+       ``rowmeet`` (rows by their last word alone on consecutive beats, a
+       full row followed one beat later by the next row's last word) run in
+       the sign-off lists of both levels, and the removed hold is a planted
+       fault (``tests/faults/row_hold_removed.patch``) that sign-off's bench
+       must catch.
+     - ``rowmeet`` and the row runs; sign-off ``faults``
+   * - 69
+     - The GDS comparison left out TopVia1, TopMetal1, TopVia2 and
+       TopMetal2, although ``[frozen]`` lets only Metal1 to Metal5 change, and
+       the DEF checks read no supply grid. A square added on each of those
+       layers passed, so a grid change would have passed ``check-eco``.
+     - Moderate
+     - The XOR takes every layer outside Metal1 to Metal5, the top metals
+       included, and ``eco_checks.py placement`` compares the DEF's outline,
+       pins and supply grid with the release's. ``make check-eco-broken``
+       adds a square on TopMetal1, which must fail.
+     - ``make check-eco``, ``make check-eco-broken``
+   * - 70
+     - The change ignores the flow's longest-wire setting of 500 um. At 8
+       taps the spare ``mux2_1`` drives the decoded last word over 833 um and
+       an ``inv_2`` the write enable over 1,214 um (596 um at 6 taps), which
+       the flow would have split with buffers.
+     - Minor
+     - Left as it is. The spare groups are the nearest free ones, and the
+       loads are within the library's limits (93 fF and 0.49 ns, 216 fF and
+       0.69 ns at the slow corner on the change's own extraction), which
+       sign-off's electrical check judges on every net.
+     - Sign-off ``electrical``; routed lengths in ``runs/eco-2.rst``

@@ -8,6 +8,46 @@ signal pins on the west and south edges and takes its supplies through
 TopMetal1 taps on the north and south edges. What each port does is specified
 in :doc:`interface`, and how the block is built in :doc:`specification`.
 
+Revisions 1.4 and 1.1
+---------------------
+
+Release 1.4 of ``kottayam_str`` and release 1.1 of ``kottayam_str_t8`` revise
+releases 1.3 and 1.0 in the metal layers alone, to fix the loss of a
+coefficient row that followed the previous row too soon. For the chip they
+change the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Change
+   * - Pins, pin order, outline, supply taps
+     - None. Every standard cell, filler and macro keeps its name, master,
+       place and orientation, and the GDS differs from the release's only on
+       Metal1 to Metal5 and their vias.
+   * - Interface
+     - Coefficient rows may follow one another in any pattern. A row whose
+       last word meets a row not yet written holds the processing branch
+       for one cycle. While carriers run, count every row as one cycle of
+       ``out_ready`` low in the contract's 64 cycles in any 2,304, and
+       write again a row whose last word came within TAPS cycles before
+       ``rst_n`` (:doc:`interface`, Coefficient rows, Traffic contract,
+       Resets).
+   * - Timing models
+     - Every port and clock arc at the slow and fast corners equals the
+       release's to the picosecond (``make check-against-release``), since
+       the change touches no path from or to a port and no clock net.
+   * - Abstract and GDS of ``kottayam_str``
+     - The LEF now blocks Metal1 to TopMetal1 over the outline, with the pins
+       and taps cut free, and the GDS draws the SRAM leaf cells once, as the
+       derivative's do. The pins equal release 1.3's (``make
+       check-abstract-pins``). Replace both views in the chip library.
+   * - Netlists
+     - 11 spare cells are connected, and 9 cells of the release have a pin
+       moved (``runs/eco-2.rst``). Use the new netlists for simulation, LVS
+       and timing.
+
 Pin order
 ---------
 
@@ -551,8 +591,12 @@ Hand-off views
    * - LEF abstract
      - ``kottayam_str.lef``
      - Place and route the chip with it. It has the signal pins on Metal2
-       and Metal3, the supply taps on TopMetal1, obstructions on Metal1 to
-       Metal5 and nothing on TopMetal2.
+       and Metal3 and the supply taps on TopMetal1. From release 1.4 its
+       obstructions cover the whole outline on Metal1 to TopMetal1, with only
+       the pins and taps cut free, so a chip router can cross the block on
+       TopMetal2 alone. ``make handoff`` checks that they cover at least 99%
+       of the outline on each of those layers and lie over no pin. Release
+       1.3's abstract left gaps on Metal2 to TopMetal1; replace it.
    * - Liberty model
      - ``kottayam_str_slow.lib``, ``_typ.lib``, ``_fast.lib``, mode ``func``
      - Time the chip with it. The port budgets are left out, so you time
@@ -588,11 +632,10 @@ modes, port budgets, resets, traffic contract and test access are those of
 section says otherwise. Every view names the cell ``kottayam_str_t8``, and
 ``make check-handoff-names LEVEL=kottayam_str_t8`` fails on a view that names
 another cell, so both blocks can stand in one chip library. The two GDS files
-share the kit's cells and the same via cells. All but 36 have the same content:
-the SRAM leaf cells that both SRAM GDS files of the kit hold are drawn once in
-the derivative's GDS, as in the kit, and twice in release 1.3's, with the same
-geometry. When you merge both blocks, keep the kit's (or the derivative's)
-copy of those cells.
+share the kit's cells and the same via cells, with the same content from
+release 1.4 of ``kottayam_str`` on. Release 1.3's GDS draws the 36 SRAM leaf
+cells that both SRAM GDS files of the kit hold twice, with the same geometry;
+if you still merge it, keep the kit's copy of those cells.
 The figures below come from the layout of ``make signoff
 LEVEL=kottayam_str_t8`` on a clean checkout of commit 38fb4c7 (run
 t8-signoff-3) and from ``make handoff LEVEL=kottayam_str_t8`` on it
@@ -777,17 +820,13 @@ Views
 into ``build/kottayam_str_t8/handoff``, each file named with
 ``kottayam_str_t8`` in place of ``kottayam_str``, and runs the same checks,
 the name check among them. ``make check-handoff-broken
-LEVEL=kottayam_str_t8`` sees each check fail on a damaged copy. Two views
-differ in kind from those of ``kottayam_str``:
-
-- The LEF blocks Metal1 to TopMetal1 over the whole outline, with only the
-  pins and supply taps cut free, so a chip router can cross the block on
-  TopMetal2 alone. ``make handoff`` checks that the obstructions cover at
-  least 99% of the outline on each of those layers and lie over no pin.
-- In both GDS files the SRAM leaf cells equal the kit's own, drawn once. The
-  6-tap GDS of release 1.3 draws the 36 leaf cells that the two SRAM GDS
-  files share twice, so a strict merge beside the kit's SRAM GDS reports
-  them as cells of the same name and other content.
+LEVEL=kottayam_str_t8`` sees each check fail on a damaged copy. The views are
+of the same kind as those of ``kottayam_str`` from its release 1.4: the LEF
+blocks Metal1 to TopMetal1 over the outline with the pins and taps cut free,
+and in the GDS the SRAM leaf cells equal the kit's own, drawn once. The 6-tap
+GDS of release 1.3 draws the 36 leaf cells that the two SRAM GDS files share
+twice, so a strict merge beside the kit's SRAM GDS reports them as cells of
+the same name and other content.
 
 The testbench at 8 taps computes its coefficient rows by the rule of
 ``tests/cases``, whose committed rows hold 6 taps, so the power figures above
@@ -796,25 +835,28 @@ rest on those computed rows.
 Sign-off status of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.0 of ``kottayam_str_t8`` is signed off. Its layout is that of
-``make signoff LEVEL=kottayam_str_t8`` on a clean checkout of commit 38fb4c7
-(run t8-signoff-3), which ended ``SIGNOFF PASS kottayam_str_t8: 31 passed``
-with every own check passed, and the release run on that layout (t8-release-1)
-ended ``SIGNOFF PASS`` with nothing pending (``runs/release-t8-1.0.rst``).
+Release 1.1 of ``kottayam_str_t8`` is signed off. Its layout is that of
+``make signoff LEVEL=kottayam_str_t8`` on a clean checkout of commit c8ebe1c
+(run t8-signoff-4): release 1.0 rebuilt from 38fb4c7 and changed in the metal
+layers alone. The run ended ``SIGNOFF PASS kottayam_str_t8: 31 passed`` with
+every own check passed, and the release run on that layout (t8-release-2)
+ended ``SIGNOFF PASS`` with nothing pending (``runs/release-t8-1.1.rst``).
+Every figure of this section except the netlists' holds for release 1.0 as
+well (``runs/release-t8-1.0.rst``).
 
 ===================================================  ======================================  ============
 Check                                                Result                                  Run
 ===================================================  ======================================  ============
-Setup and hold, every mode and corner                Worst slack +0.451 and +0.111 ns        t8-signoff-3
-Port budgets, clocks, slew, capacitance, fanout      Pass, port-register skew 0.040 ns       t8-signoff-3
-Pins, pin order, outline and macros                  As the release start file (frozen)      t8-signoff-3
-Testbench on the RTL and both netlists               Pass                                    t8-signoff-3
-Static IR drop at 48.26 mW                           VDD 0.667%, VSS 0.675% (limit 1.6%)     t8-signoff-3
-DRC and LVS                                          Clean, LVS 11 of 11                     t8-signoff-3
-Mutants, main bench                                  29 of 30 and 19 of 20 caught            t8-release-1
-Scan shift, known outputs after reset, flat timing   Pass                                    t8-signoff-3
-Idle and quarter-load power over full load           7.2% and 32.6% (limits 15% and 40%)     t8-signoff-3
-Hand-off views and their checks                      Pass                                    t8-handoff-1
+Setup and hold, every mode and corner                Worst slack +0.451 and +0.111 ns        t8-release-2
+Port budgets, clocks, slew, capacitance, fanout      Pass, port-register skew 0.040 ns       t8-signoff-4
+Pins, outline, placement, base layers, top metals    As release 1.0 (frozen, 10 of 10)       t8-signoff-4
+Testbench on the RTL and both netlists               Pass                                    t8-signoff-4
+Static IR drop at 48.27 mW                           VDD 0.667%, VSS 0.675% (limit 1.6%)     t8-signoff-4
+DRC and LVS                                          Clean, LVS 11 of 11                     t8-release-2
+Mutants, main bench                                  29 of 30 and 19 of 20 caught            t8-release-2
+Scan shift, known outputs after reset, flat timing   Pass                                    t8-signoff-4
+Idle and quarter-load power over full load           7.2% and 32.6% (limits 15% and 40%)     t8-signoff-4
+Hand-off views and their checks, arcs as in 1.0      Pass, largest arc change 0.000 ns       t8-handoff-2
 ===================================================  ======================================  ============
 
 Not checked at block level: metal density and the inside of the kit's SRAM
@@ -823,37 +865,34 @@ macros.
 Sign-off status
 ---------------
 
-The block is signed off at release 1.3. The figures in this guide come from
-route 28, laid out by ``make signoff`` on a clean checkout of commit e483e8c,
-and from the runs named beside them. The whole sign-off run on that layout
-(signoff-11) ended::
-
-   SIGNOFF PASS kottayam_str: 30 passed; not applicable: lock, rebuilt, levels,
-   record
-
-and the release run on the same layout (signoff-12) passed as well
-(``runs/release-1.3.rst``).
+The block is signed off at release 1.4, release 1.3 changed in the metal
+layers alone. Its layout is that of ``make signoff`` on a clean checkout of
+commit c8ebe1c (signoff-15), which rebuilt route 28, release 1.3's layout, from
+commit e483e8c and made the change on it. The run ended ``SIGNOFF PASS
+kottayam_str: 31 passed`` with every own check passed, and the release run on
+the same layout (signoff-16) passed as well (``runs/release-1.4.rst``). The
+figures in this guide that name route 28 or signoff-11 hold for release 1.4
+except where this table says otherwise.
 
 ===================================================  ======================================  =========
 Check                                                Result                                  Run
 ===================================================  ======================================  =========
-Setup and hold, every mode and corner                Worst slack +0.069 and +0.098 ns        signoff-11
-Port budgets, clocks, slew, capacitance, fanout      Pass, port-register skew 0.246 ns       signoff-11
-Pins, pin order, outline and macros against 1.0      Unchanged                               signoff-11
-Testbench on the RTL and both netlists               Pass                                    signoff-11
-Static IR drop at 44.22 mW                           VDD 0.545%, VSS 0.592% (limit 1.6%)     signoff-11
-DRC and LVS                                          Clean, LVS 11 of 11                     signoff-11
-Mutants, all-modules and control draws, main bench   26 of 30 and 18 of 20 caught            signoff-11
-Scan shift, known outputs after reset, flat timing   Pass                                    check-10
-Port structure and port slacks, every mode           Pass, registers 13 to 36 um from pins   check-10
-Idle and quarter-load power over full load           7.9% and 33.5% (limits 15% and 40%)     check-10
-Hand-off views and their checks, pins as in 1.0      Pass                                    handoff-6
+Setup and hold, every mode and corner                Worst slack +0.069 and +0.097 ns        signoff-16
+Port budgets, clocks, slew, capacitance, fanout      Pass, port-register skew 0.246 ns       signoff-15
+Pins, outline, placement, base layers, top metals    As release 1.3 (frozen, 10 of 10)       signoff-15
+Testbench on the RTL and both netlists               Pass                                    signoff-15
+Static IR drop at 44.22 mW                           VDD 0.545%, VSS 0.592% (limit 1.6%)     signoff-15
+DRC and LVS                                          Clean, LVS 11 of 11                     signoff-16
+Mutants, all-modules and control draws               29 of 30 and 20 of 20 caught            signoff-15
+Scan shift, known outputs after reset, flat timing   Pass                                    signoff-15
+Port structure and port slacks, every mode           Pass, registers 13 to 36 um from pins   signoff-15
+Idle and quarter-load power over full load           7.9% and 33.5% (limits 15% and 40%)     signoff-15
+Hand-off views and their checks, arcs as in 1.3      Pass, largest arc change 0.000 ns       handoff-7
 ===================================================  ======================================  =========
 
-Two mutants survive both benches (``runs/signoff-11.rst``), and four more
-survive the main bench because they change only macro and clock-gate pins,
-which the extra bench catches. The README lists what else stays open, and
-``runs/release-1.3.rst`` keeps the full list at the release.
+One mutant survives both benches, mutant 7, which ``make reset-proof`` proves
+to reach no port (``runs/mutants-7.rst``). The README lists what else stays
+open, and ``runs/release-1.4.rst`` keeps the full list at the release.
 
 Not checked at block level: metal density and the inside of the kit's SRAM
 macros, which the decks take as black boxes. The power and IR figures rest on

@@ -147,11 +147,31 @@ pass at both levels on 378b7c9::
    PASS  bench        16 of 16 items passed, 284 s      (kottayam_str)
    PASS  bench        16 of 16 items passed, 212 s      (kottayam_str_t8)
 
+Runs added by the review
+------------------------
+
+The review of the revision (:doc:`../doc/design_review`, rows 67 and 68)
+added two runs. ``rowmeet`` sends rows by their last word alone in runs of 2,
+3, 8 and 64 consecutive beats, and a full row followed one beat later by the
+next row's last word, under carrier 5 at the minimum step. It passes at 6 and
+8 taps, and with the hold of a meeting last word removed it fails on
+``row_written_before_next`` while ``config`` still passes. It runs in the
+sign-off lists after ``rowstall``, and the removed hold is the planted fault
+``tests/faults/row_hold_removed.patch``.
+
+``rowreset`` sends a full row with no traffic and takes ``rst_n`` 0, 2 and 4
+cycles after the row's beats have left the queue, and then reads the row. It
+expects the row to survive the reset, which the interface does not promise
+(a row not written by the second edge after its last word is discarded), and
+it fails on the current RTL, as it would on release 1.3's::
+
+   rowreset: row 10 completes, rst_n 0 cycles after the queue empties
+   ERROR at cycle 1033: carrier 6 result 9 (epoch 0 sample 26): expected midpoint -922 854, got midpoint -614 659
+
+It stays in the testbench as a listed miss, outside the sign-off lists.
+
 Not checked
 -----------
 
-The part of the interface on coefficient rows still states the 1.3 rule (a
-row's last word at least TAPS beats after the previous one) and names the
-removed assertion, and review row 58 still gives that rule as its fix. The
-cost of one cycle a row is measured only for a stream of one-word rows, at
+The cost of one cycle a row is measured only for a stream of one-word rows, at
 the port, as a difference of two drains.

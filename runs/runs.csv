@@ -128,3 +128,9 @@ t8-handoff-1,handoff,8,,,,,,,,make handoff LEVEL=kottayam_str_t8 on t8-signoff-3
 t8-release-1,signoff,8,40944,0.451,0.000,0.111,,0,4658835,signoff run --release at 7a2b1c6 on the layout of t8-signoff-3: SIGNOFF PASS 32, nothing pending; record 18/18; mutants 29/30 and 19/20 by the main bench (runs/release-t8-1.0.rst)
 mutants-7,bench,6 and 8,,,,,,,,make reset-proof: unreset mid_q (6-tap mutant 7) and token_restore (8-tap mutant 0) proved to reach no port and no context write; make reset-proof-broken fails with live_valid_q unreset; draws unchanged at 29/30 and 28/30 (runs/mutants-7.rst)
 trace-release-1,bench,6 and 8,,,,,,,,ports in every clk cycle of the twelve bench runs on release 1.3 (e483e8c) and the 8-tap release 1.0 (38fb4c7) against the checkout: 12 of 12 identical at both levels (362735 and 407362 cycles); last age one smaller differs in config and random; model with a row on every free beat keeps bursts within 36 cycles at 8 in 9 and drops with the 64-cycle stall as under the release rule (runs/trace-release-1.rst)
+config-rows-1,bench,6 and 8,,,,,,,,six coefficient-row runs (lastwords rowstream rowmix rowage rowstall rowresets) pass at 6 and 8 taps and fail on release 1.3's RTL on the results; rowmeet from the review passes; rowreset (row kept through rst_n) fails and stays a listed miss (runs/config-rows-1.rst)
+eco-2,eco,6 and 8,,0.426,0.000,0.094,,0,,metal-only change on the rebuilt releases: 11 spare cells each; flow slacks as the releases (6 taps +0.426/+0.094, 8 taps +0.574/+0.111); first trial with the decoder's decode -1.589 ns; address buffers cost 0.12 ns by coupling and were dropped (runs/eco-2.rst)
+signoff-15,signoff,6,36085,0.069,0.000,0.097,,0,4151536,make signoff --record on a clean checkout of c8ebe1c: release 1.3 rebuilt from e483e8c and changed in metal; SIGNOFF PASS 31; frozen 10/10 (47 nets rerouted); every own check passes incl. check-eco (runs/signoff-15.rst)
+t8-signoff-4,signoff,8,40847,0.451,0.000,0.111,,0,4658835,make signoff LEVEL=kottayam_str_t8 --record on a clean checkout of c8ebe1c: release 1.0 rebuilt from 38fb4c7 and changed in metal; SIGNOFF PASS 31; frozen 10/10 (55 nets rerouted); every own check passes (runs/t8-signoff-4.rst)
+handoff-7,handoff,6,,,,,,,,make handoff on the layout of signoff-15 (same DEF and GDS content): every view and check passes incl. the abstract cover; check-handoff-broken fails every damaged copy; arcs and abstract pins as release 1.3's (runs/release-1.4.rst)
+t8-handoff-2,handoff,8,,,,,,,,make handoff LEVEL=kottayam_str_t8 on the layout of t8-signoff-4 (same DEF and GDS content): every view and check passes; damaged copies fail; arcs and abstract pins as release 1.0's (runs/release-t8-1.1.rst)
