@@ -134,3 +134,5 @@ signoff-15,signoff,6,36085,0.069,0.000,0.097,,0,4151536,make signoff --record on
 t8-signoff-4,signoff,8,40847,0.451,0.000,0.111,,0,4658835,make signoff LEVEL=kottayam_str_t8 --record on a clean checkout of c8ebe1c: release 1.0 rebuilt from 38fb4c7 and changed in metal; SIGNOFF PASS 31; frozen 10/10 (55 nets rerouted); every own check passes (runs/t8-signoff-4.rst)
 handoff-7,handoff,6,,,,,,,,make handoff on the layout of signoff-15 (same DEF and GDS content): every view and check passes incl. the abstract cover; check-handoff-broken fails every damaged copy; arcs and abstract pins as release 1.3's (runs/release-1.4.rst)
 t8-handoff-2,handoff,8,,,,,,,,make handoff LEVEL=kottayam_str_t8 on the layout of t8-signoff-4 (same DEF and GDS content): every view and check passes; damaged copies fail; arcs and abstract pins as release 1.0's (runs/release-t8-1.1.rst)
+signoff-16,signoff,6,36085,0.069,0.000,0.097,,0,4151536,signoff run --release at c0551c3 on the layout of signoff-15: SIGNOFF PASS 32, nothing pending; record 18/18; frozen 10/10; mutants 27/30 and 18/20 by the main bench (runs/release-1.4.rst)
+t8-release-2,signoff,8,40847,0.451,0.000,0.111,,0,4658835,signoff run --release at 2134d5f on the layout of t8-signoff-4: SIGNOFF PASS 32, nothing pending; record 18/18; frozen 10/10; mutants 29/30 and 19/20 by the main bench (runs/release-t8-1.1.rst)

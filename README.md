@@ -8,88 +8,70 @@ restores its context, and one shared polyphase interpolator, steered by a Gardne
 detector, a proportional-integral loop filter and a 24-bit NCO, produces two samples per
 symbol with the carrier number and an on-time or midpoint flag. The block comes in two
 levels, each a hard block with its own release: `kottayam_str` at 6 taps per phase, with
-36,063 standard cells and 15 SRAM macros, and `kottayam_str_t8` at 8 taps, whose top
-sets `TAPS` = 8 and adds a sixth context macro. Both have the same ports, pin order,
-clocks and throughput.
+15 SRAM macros, and `kottayam_str_t8` at 8 taps, whose top sets `TAPS` = 8 and adds a
+sixth context macro. Both have the same ports, pin order, clocks and throughput.
 
-![Layout of kottayam_str 1.3](runs/route-28.png)
+![Layout of kottayam_str 1.4](runs/eco-2-kottayam_str.png)
 
-The picture is the final layout of `kottayam_str` release 1.3 (route 28). The port cells
-and the scan end registers line the west edge and the south-west corner. The
-derivative's layout is `runs/t8-route-3.png`.
+The picture is the final layout of `kottayam_str` release 1.4 (signoff-15), with the
+spare cells that the metal-only revision rewired in red and its rerouted nets in yellow.
 
 ## Releases
 
 Both levels are signed off. A release is named by the commit of its layout, since a tag
-does not travel with the repository.
+does not travel with the repository. The current releases are metal-only revisions:
+`make signoff` rebuilds the previous release from its own commit and changes it in
+Metal1 to Metal5 alone, to fix a coefficient row that was lost when it followed the
+previous row too soon (`doc/design_review.rst`, row 58).
 
 | Level | Release | Layout: `make signoff` on a clean checkout of | Release run | Record |
 |---|---|---|---|---|
-| `kottayam_str` | 1.3 | e483e8c (signoff-11, route 28), `SIGNOFF PASS`, 30 passed | signoff-12 at f80990f, `SIGNOFF PASS`, 32 passed | `runs/release-1.3.rst` |
-| `kottayam_str_t8` | 1.0 | 38fb4c7 (t8-signoff-3, route t8-3), `SIGNOFF PASS`, 31 passed | t8-release-1 at 7a2b1c6, `SIGNOFF PASS`, 32 passed | `runs/release-t8-1.0.rst` |
+| `kottayam_str` | 1.4 | c8ebe1c (signoff-15), `SIGNOFF PASS`, 31 passed, on release 1.3 (e483e8c) | signoff-16 at c0551c3, `SIGNOFF PASS`, 32 passed | `runs/release-1.4.rst` |
+| `kottayam_str_t8` | 1.1 | c8ebe1c (t8-signoff-4), `SIGNOFF PASS`, 31 passed, on release 1.0 (38fb4c7) | t8-release-2 at 2134d5f, `SIGNOFF PASS`, 32 passed | `runs/release-t8-1.1.rst` |
 
-Every release figure in this README comes from those two layouts. For `kottayam_str`
-they are those of the release run signoff-12 and of the project's checks of signoff-11
-(check-10). For `kottayam_str_t8` they are those of the release run t8-release-1 and of
-the project's checks of t8-signoff-3.
-
-Sign-off's frozen check holds the pins, pin order, outline and macro places of
-`kottayam_str` to those of release 1.0, and those of the derivative to the start file of
-its release (4 of 4 each). `signoff/pending` is empty. The derivative's pins lie on the
-same edges in the same order as those of `kottayam_str`.
-
-The earlier releases of `kottayam_str` are 1.0 and 1.1 (`runs/release-1.1.rst`) and 1.2
-(`runs/release-1.2.rst`). Each record keeps what changed since the release before, the
-figures side by side and what stayed open.
+Every figure below comes from those two layouts: from the release runs and from the
+project's checks of signoff-15 and t8-signoff-4. Sign-off's frozen check holds the pins,
+pin order, outline, placement, base layers, clock tree and top metals of each layout to
+its previous release (10 of 10). `signoff/pending` is empty. Earlier releases and the
+comparisons between them are in `runs/release-1.3.rst` (and 1.1, 1.2 before it) and
+`runs/release-t8-1.0.rst`.
 
 ## Targets
 
-The first row gives the specification's targets. Setup and hold slack are taken on
-extracted parasitics with 5% OCV in every mode (func and mbist at 8.70 ns, shift at 40
-ns) at the slow, typical and fast corners, with the port delays of the specification.
+Setup and hold slack are taken on extracted parasitics with 5% OCV in every mode (func
+and mbist at 8.70 ns, shift at 40 ns) at the slow, typical and fast corners.
 
-| Level, release | Setup, hold WNS | IR drop per rail at 1.25 x full load | Idle over full load | Quarter load over full load | Scan chains | Cycles per 32-sample burst | DRC, LVS | Standard cells, macros | Runs |
-|---|---|---|---|---|---|---|---|---|---|
-| Specification | 0 ns or more | at most 2% | at most 15% | at most 40% | 8 within 2% | at most 36 | clean, no waiver | about 31,000; 15 (16 at 8 taps) | |
-| `kottayam_str` 1.3 | +0.069, +0.098 ns | 0.74% | 7.9% | 33.5% | 725 or 726 | 32 | clean, LVS 11 of 11 | 36,063, 15 | signoff-12; power and scan check-10 |
-| `kottayam_str_t8` 1.0 | +0.451, +0.111 ns | 0.84% | 7.2% | 32.6% | 773 or 774 | 32 | clean, LVS 11 of 11 | 40,944, 16 | t8-release-1; power and scan t8-signoff-3 |
+| Level, release | Setup, hold WNS | IR drop per rail at 1.25 x full load | Idle, quarter over full load | Scan chains | Cycles per 32-sample burst | DRC, LVS | Standard cells, macros | Runs |
+|---|---|---|---|---|---|---|---|---|
+| Specification | 0 ns or more | at most 2% | at most 15%, 40% | 8 within 2% | at most 36 | clean, no waiver | about 31,000; 15 (16 at 8 taps) | |
+| `kottayam_str` 1.4 | +0.069, +0.097 ns | 0.74% | 7.9%, 33.5% | 725 or 726 | 32 | clean, 11 of 11 | 36,085, 15 | signoff-16; power and scan signoff-15 |
+| `kottayam_str_t8` 1.1 | +0.451, +0.111 ns | 0.84% | 7.2%, 32.6% | 773 or 774 | 32 | clean, 11 of 11 | 40,847, 16 | t8-release-2; power and scan t8-signoff-4 |
 
-The power ratios come from `make power` at the typical corner on the final layout with
-the testbench's activity, over a full load of 40.42 mW for `kottayam_str` and 43.89 mW
-for `kottayam_str_t8`. Sign-off measures the static IR drop at its own counted full load
-(44.22 and 48.26 mW), where the worse rail drops 0.592% and 0.675%, and the figure at
-1.25 times full load is scaled linearly from it. The cell counts are sign-off's
-synthesis counts. The specification now plans 36,100 cells at 6 taps and 41,000 at 8
-taps, and `doc/specification.rst` gives the reason for each unit.
+The power ratios come from `make power` at the typical corner with the testbench's
+activity, over full loads of 40.42 and 43.90 mW. The IR figure is sign-off's static drop
+at its own full load (44.22 and 48.27 mW) scaled by 1.25. The cell counts are those of
+the synthesis of the revised RTL; the layouts keep the previous releases' cells and use
+11 spare cells each. The specification plans 36,100 cells at 6 taps and 41,000 at 8.
 
 ## What stays open
 
-- In both releases a coefficient row whose last word comes sooner than TAPS beats after
-  the previous row's can be lost. `doc/interface.rst` states the rule, and the design's
-  assertion stops a simulation that breaks it (`doc/design_review.rst`, row 58). The fix
-  is not released.
-- At 1.3 the core's clock tree is later than release 1.2's, by 0.162 ns at the slow
-  corner (the target was 0.15 ns), and the clock group draws 8.004 mW against 8.0 mW. A
-  chip balanced for 1.2 must move its balance point (`doc/integration.rst`).
-- At 6 taps mutant 7 (a register never reset) survives both benches, and at 8 taps
-  mutant 0 does. Neither reading is proved (`runs/mutants-6.rst`). Mutant 4 survives
-  release 1.3's locked bench and is caught by the bench that followed it
-  (`runs/mutants-5.rst`).
-- Between route 27 (release 1.2's RTL on the 1.3 scripts) and 1.3, the timing-model arcs
-  of `tms`, `tdi`, `rst_n` and `trst_n` differ by up to 0.218 ns at the slow corner,
-  over the 0.15 ns target, because flat synthesis maps the TAP afresh
-  (`runs/route-26.rst`).
-- `make contract` stops the result branch for the longest time that the skid buffer
-  allows, so its verdicts are strong evidence and not a bound (`runs/contract-1.rst`).
-- Sign-off's RTL-to-netlist check leaves 330 product points at 6 taps and 426 at 8 taps
-  on random cycles. `make equivalence-final` proves them, outside sign-off and `make ci`
-  (`runs/equivalence-2.rst`).
-- The 1.3 GDS draws 36 SRAM leaf cells twice, and its abstract leaves gaps on Metal2 to
-  TopMetal1 (`doc/design_review.rst`, rows 63 and 65). Both stay as released and are
-  fixed in `kottayam_str_t8`.
+- A coefficient row whose last word comes within TAPS cycles before `rst_n` may be
+  discarded, as in the previous releases. The interface says so; the review's run
+  `rowreset`, which expects the row to survive, fails and is kept outside the sign-off
+  lists (`doc/design_review.rst`, row 67).
+- The revision's longest new nets (up to 1,214 um at 8 taps) exceed the flow's 500 um
+  wire setting, within the library's slew and load limits (row 70).
+- While carriers run, each coefficient row counts as a cycle of the `out_ready` stall
+  budget; this rests on the traffic model, not a bound (`runs/trace-release-1.rst`).
+- Mutants 7 (6 taps) and 0 (8 taps) survive the draws and are proved to reach no port by
+  `make reset-proof`, outside sign-off (`runs/mutants-7.rst`). Mutant 106 (8 taps) keeps
+  a reading whose proof predates the fix (`runs/t8-signoff-4.rst`).
+- At 6 taps the clock tree and the TAP arcs still differ from release 1.2's beyond their
+  aims (`runs/release-1.3.rst`); at 8 taps the port registers' spread is 2 ps over its
+  aim (`runs/release-t8-1.0.rst`).
+- Sign-off's RTL check leaves 330 and 426 product points on random cycles; `make
+  equivalence-final` proves them (`runs/equivalence-2.rst`).
 - Metal density and the inside of the kit's SRAM macros are not checked at block level.
-
-The release records list the rest of what stayed open at each release.
 
 ## Building and testing
 
@@ -108,25 +90,26 @@ the scheduler model, synthesis and layout through global placement with the floo
 and scan checks, the proof of the placed netlist against the RTL and sign-off's early
 checks. It adds the derivative's synthesis and testbench checks and `make check-docs`,
 which fails on a run record or picture that a document names and the tree lacks. `make
-ci` passed 12 of 12 steps on a clean clone of 33f2b88 with an empty `HOME` in 9.3
-minutes on 15 cores.
+ci` passed 12 of 12 steps on a clean clone of 2134d5f with an empty `HOME` in 42
+minutes on 3 cores, beside the two release runs; its time on the whole machine was not
+measured at that commit.
 
 To build a level and hand it over, run:
 
     make signoff
     make handoff
 
-`make signoff` builds from a clean state to GDS, repairs the layout on sign-off's
-parasitics and runs the whole sign-off and the project's checks. `make handoff` then
-writes the views of the final layout into `build/handoff` and checks each one: the GDS
-with and without filler cells, the netlists, the LEF, Liberty and SPEF at three corners,
-the SDC of each mode and corner, and the pin table. Read `doc/integration.rst` for their
-use. `make power` gives the idle, quarter and full-load power with each load's activity.
-Give `LEVEL=kottayam_str_t8` to build the derivative into `build/kottayam_str_t8`. To
-build an earlier release again, check out its layout commit from its record with
-`build/` linked to an empty folder, and run the same two commands. Those checkouts have
-the scheduler, scripts and testbench of their time. `doc/build.rst` lists every other
-target.
+`make signoff` rebuilds the previous release from its commit (`make base`), makes the
+metal-only change on it (`make metal-eco`), synthesizes the checkout's RTL, and runs the
+whole sign-off and the project's checks, among them `make check-eco`, which holds the
+change to the release: the same cells in the same places, no GDS layer outside Metal1 to
+Metal5 changed, and the netlist difference listed. `make handoff` then writes the views
+of the final layout into `build/handoff` and checks each one: the GDS with and without
+filler cells, the netlists, the LEF, Liberty and SPEF at three corners, the SDC of each
+mode and corner, and the pin table. `make check-against-release` holds the timing arcs
+and abstract pins to the previous release's views. Read `doc/integration.rst` for their
+use. Give `LEVEL=kottayam_str_t8` to build the derivative into `build/kottayam_str_t8`.
+`doc/build.rst` lists every other target.
 
 ## Documents
 
