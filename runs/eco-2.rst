@@ -109,8 +109,14 @@ Review row 70 keeps these against the flow's 500 um setting.
 Each build writes the netlist difference (``checks/netlist.rst``, every pin
 connected anew with its release and new net, and each changed net's routed
 length), the XOR table (``checks/xor.rst``) and the picture with the spares and
-rerouted nets marked (``metal_eco_marked.png``). The pictures of the signed-off
-builds are ``runs/eco-2-kottayam_str.png`` and ``runs/eco-2-kottayam_str_t8.png``.
+rerouted nets marked (``metal_eco_marked.png``). Those of the signed-off builds
+are kept here: ``runs/eco-2-kottayam_str-netlist.rst``,
+``runs/eco-2-kottayam_str-xor.rst``, ``runs/eco-2-kottayam_str.png`` and
+``runs/eco-2-kottayam_str_t8-netlist.rst``, ``runs/eco-2-kottayam_str_t8-xor.rst``,
+``runs/eco-2-kottayam_str_t8.png``. The 6-tap XOR compares against release 1.3's
+GDS, whose SRAM leaf cells are drawn twice, so the release counts more shapes
+on the base layers than the revision while the merged shapes are the same and
+the XOR is empty.
 
 Equivalence
 -----------

@@ -125,6 +125,34 @@ the input registers. Not traced further.
 The synthesis of the checkout's RTL has 36,085 cells (36,063 at 1.3), the
 figure that sign-off counts. The layout keeps release 1.3's cells.
 
+Worst paths of each mode
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Mode
+     - Setup (ns)
+     - Hold (ns)
+     - Worst setup path, then worst hold path
+   * - ``func``
+     - +0.069 (slow)
+     - +0.097 (fast)
+     - ``u_burst_processor.token_valid[10]`` to
+       ``u_interpolator.retire_window[86]``; ``u_output_stage.out_data_q[4]``
+       to the ``SCD`` pin of ``u_fifo_control.deadlines[447]``
+   * - ``shift``
+     - +4.283 (slow)
+     - +0.097 (fast)
+     - ``u_tap_controller.tdo`` to the ``tdo`` port; the same scan connection
+   * - ``mbist``
+     - +0.069 (slow)
+     - +0.097 (fast)
+     - as ``func``
+
+All are release 1.3's worst paths (``runs/signoff-11.rst``).
+
 Mutants and faults
 ------------------
 

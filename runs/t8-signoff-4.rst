@@ -101,6 +101,32 @@ Against release 1.0
      - 29 of 30, 19 of 20
      - sign-off ``mutants``
 
+Worst paths of each mode
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Mode
+     - Setup (ns)
+     - Hold (ns)
+     - Worst setup path, then worst hold path
+   * - ``func``
+     - +0.451 (slow)
+     - +0.111 (fast)
+     - ``u_str.u_burst_processor.u_coefficient_store.coefficients[53]`` to
+       ``u_interpolator.product_i_q[138]``;
+       ``u_tap_controller.u_ack_sync.stage1_q`` to its ``data_out``
+   * - ``shift``
+     - +4.320 (slow)
+     - +0.111 (fast)
+     - ``u_tap_controller.tdo`` to the ``tdo`` port; the same synchronizer
+   * - ``mbist``
+     - +0.451 (slow)
+     - +0.111 (fast)
+     - as ``func``
+
 The worst setup path is release 1.0's and is 0.05 ps lower; hold is unchanged.
 The synthesis of the revised RTL has 40,847 cells against 40,944 for 1.0's:
 the same RTL otherwise, mapped afresh. The layout keeps release 1.0's cells.
