@@ -90,9 +90,8 @@ the scheduler model, synthesis and layout through global placement with the floo
 and scan checks, the proof of the placed netlist against the RTL and sign-off's early
 checks. It adds the derivative's synthesis and testbench checks and `make check-docs`,
 which fails on a run record or picture that a document names and the tree lacks. `make
-ci` passed 12 of 12 steps on a clean clone of 2134d5f with an empty `HOME` in 42
-minutes on 3 cores, beside the two release runs; its time on the whole machine was not
-measured at that commit.
+ci` passed 12 of 12 steps on a clean clone of 1b2ebd0 with an empty `HOME` in 19.9
+minutes on 15 cores, at the aim of 20 minutes; the row runs made the bench lists longer.
 
 To build a level and hand it over, run:
 
