@@ -16,10 +16,15 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # Core clock
+# The level gives the period of the functional and memory BIST modes in CORE_PERIOD_NS (8.70 ns for
+# the 115 MHz blocks, 8.00 ns for the 125 MHz grade), so one file serves every level.
+if {![info exists ::env(CORE_PERIOD_NS)] || ![string is double -strict $::env(CORE_PERIOD_NS)]} {
+    error "CORE_PERIOD_NS must give the core clock period of the level in ns"
+}
 if {$mode eq "shift"} {
     set clk_period 40.0
 } else {
-    set clk_period 8.70
+    set clk_period $::env(CORE_PERIOD_NS)
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 

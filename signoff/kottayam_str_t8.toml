@@ -11,16 +11,19 @@ gds = "build/kottayam_str_t8/flow/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/kottayam_str.sdc"]
+vars = { CORE_PERIOD_NS = "8.70" }
 
 # scan shift
 [[mode]]
 name = "shift"
 sdc = ["constraints/kottayam_str.sdc"]
+vars = { CORE_PERIOD_NS = "8.70" }
 
 # memory BIST through the TAP
 [[mode]]
 name = "mbist"
 sdc = ["constraints/kottayam_str.sdc"]
+vars = { CORE_PERIOD_NS = "8.70" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
