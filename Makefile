@@ -6,7 +6,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-# Level: the block at 6 taps, or kottayam_str_t8, whose top sets 8 taps on the block
+# Level: the block at 6 taps, kottayam_str_t8, whose top sets 8 taps on the block, or kottayam_str_125,
+# the 6-tap block's grade at 8.00 ns
 LEVEL ?= kottayam_str
 TOP := $(LEVEL)
 ifeq ($(LEVEL),kottayam_str)
@@ -36,7 +37,7 @@ PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
 .PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base eco-picture equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects reset-proof reset-proof-broken contract contract-broken contract-rows-broken contract-rows trace-check trace-check-broken trace-release trace-release-broken \
-	signoff-early-synth check-floorplan check-bist-entry frozen-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
+	signoff-early-synth check-floorplan check-release-pins check-release-pins-broken check-bist-entry frozen-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run signoff clean FORCE
 
 all: gds
 
@@ -45,7 +46,7 @@ synth: $(NETLIST) $(SYNTH_DIR)/cells.txt $(foreach mode,$(MODES),$(SYNTH_DIR)/ti
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files ($(DESIGN_JSON))"; exit 1; }
-	@python3 scripts/stamp.py $@ $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(SLOW_LIBERTY) TOP=$(TOP) TAPS=$(TAPS)
+	@python3 scripts/stamp.py $@ $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(SLOW_LIBERTY) TOP=$(TOP) TAPS=$(TAPS) PERIOD=$(CORE_PERIOD_NS)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synth: $(TOP), TAPS=$(TAPS), log in $(SYNTH_DIR)/synth.log"
@@ -58,7 +59,7 @@ $(SYNTH_DIR)/cells.txt: $(NETLIST)
 
 # Synthesis timing, one session a mode
 $(SYNTH_DIR)/timing/inputs.sha: FORCE | $(NETLIST)
-	@python3 scripts/stamp.py $@ $(NETLIST) $(SDC) scripts/report_timing.tcl
+	@python3 scripts/stamp.py $@ $(NETLIST) $(SDC) scripts/report_timing.tcl PERIOD=$(CORE_PERIOD_NS)
 
 $(SYNTH_DIR)/timing/%/summary.txt: $(SYNTH_DIR)/timing/inputs.sha
 	@mkdir -p $(@D)
@@ -255,6 +256,25 @@ check-eco-broken:
 # Floorplan and scan targets on the placed design
 check-floorplan: place
 	$(call layout_stage,scripts/check_floorplan.tcl,$(LAYOUT_DIR)/place.odb,check_floorplan)
+
+# Outline, pins and pin order of the placed design against the release whose place the level takes:
+# the 6-tap block and its 125 MHz grade that of release 1.4, the 8-tap derivative that of its release 1.0
+PIN_REFERENCE_kottayam_str := signoff/kottayam_str.release-1.4.def
+PIN_REFERENCE_kottayam_str_125 := signoff/kottayam_str.release-1.4.def
+PIN_REFERENCE_kottayam_str_t8 := signoff/kottayam_str_t8.release-1.0.def
+PIN_REFERENCE ?= $(PIN_REFERENCE_$(LEVEL))
+check-release-pins: place
+	@test -n "$(PIN_REFERENCE)" || { echo "check-release-pins: no release DEF for level $(LEVEL)"; exit 1; }
+	python3 scripts/pin_compare.py compare $(PIN_REFERENCE) $(PLACED_DEF)
+
+# See the comparison fail on a copy of the placed DEF with in_i[5] one pin pitch further south
+check-release-pins-broken: place
+	mkdir -p $(LAYOUT_DIR)/checks/broken
+	python3 scripts/pin_compare.py damage $(PLACED_DEF) $(LAYOUT_DIR)/checks/broken/moved_pin.def --pin 'in_i[5]'
+	! python3 scripts/pin_compare.py compare $(PIN_REFERENCE) $(LAYOUT_DIR)/checks/broken/moved_pin.def \
+		| tee $(LAYOUT_DIR)/checks/broken/moved_pin.out
+	grep -q '^pin_compare: pin in_i\[5\] is at' $(LAYOUT_DIR)/checks/broken/moved_pin.out
+	@echo "check-release-pins-broken: the moved pin was found"
 
 # BIST entry through the asynchronous clears, on the clock tree
 BIST_ENTRY_CYCLES ?= 2

@@ -38,9 +38,11 @@ module kottayam_str_tb;
   logic [7:0]  scan_in = 0;
   logic [7:0]  scan_out;
 
-  // The derivative at eight taps wraps the block under its own name.
+  // The derivative at eight taps and the grade at 125 MHz wrap the block under names of their own.
 `ifdef STR_T8
   kottayam_str_t8 dut (
+`elsif STR_125
+  kottayam_str_125 dut (
 `else
   kottayam_str dut (
 `endif

@@ -2,8 +2,10 @@
 
 `timescale 1ns / 1ps
 
-// The block sits one level down in the derivative at eight taps.
+// The block sits one level down in the derivative at eight taps and in the grade at 125 MHz.
 `ifdef STR_T8
+`define STR_TRACE_BRANCH bench.dut.u_str.u_burst_processor
+`elsif STR_125
 `define STR_TRACE_BRANCH bench.dut.u_str.u_burst_processor
 `else
 `define STR_TRACE_BRANCH bench.dut.u_burst_processor
