@@ -7,9 +7,11 @@ set start_utilization 52.0
 set utilization_limit $::env(CORE_UTILIZATION_LIMIT)
 set target_aspect 1.4
 set aspect_tolerance 0.01
-# Outlines fixed at each level's RTL freeze: core width and height, and the die area's window
+# Outlines fixed at each level's RTL freeze: core width and height, and the die area's window. The
+# grade at 125 MHz takes the 6-tap block's.
 set fixed_outlines {
   kottayam_str {1708.80 2392.74 4151000 4152100}
+  kottayam_str_125 {1708.80 2392.74 4151000 4152100}
   kottayam_str_t8 {1810.56 2536.38 4658300 4659400}
 }
 set least_channel 80.0

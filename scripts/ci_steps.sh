@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
+group_dir=$(mktemp -d)
+cores=$(nproc)
 
 # run one step and count it
 run_step() {
@@ -21,17 +23,46 @@ run_step() {
     fi
 }
 
+# Run the checks of the other levels beside the 6-tap block's flow, with a share of the cores,
+# and keep their output for the end
+other_levels() {
+    local jobs=$(( cores > 12 ? 4 : 2 ))
+    run_step "derivative at 8 taps: synthesis" make synth LEVEL=kottayam_str_t8 THREADS=4
+    run_step "derivative at 8 taps: lock, design and testbench" make ci-bench LEVEL=kottayam_str_t8 SIGNOFF_JOBS=$jobs
+    run_step "derivative at 8 taps: constraints on the synthesized netlist" make signoff-early-synth LEVEL=kottayam_str_t8
+    run_step "grade at 125 MHz: synthesis" make synth LEVEL=kottayam_str_125 THREADS=4
+    run_step "grade at 125 MHz: lock, design and testbench" make ci-bench LEVEL=kottayam_str_125 SIGNOFF_JOBS=$jobs
+    run_step "grade at 125 MHz: constraints on the synthesized netlist" make signoff-early-synth LEVEL=kottayam_str_125
+    echo "$passed $failed" > "$group_dir/other_levels.count"
+}
+
 run_step "sign-off of design, testbench, coverage and mutants" make ci-function
-run_step "testbench from random register fills" make bench-fills
+
+# Start the other levels, then run the 6-tap block's own checks
+echo "ci: other levels start beside the 6-tap block's checks, output in $group_dir/other_levels.log"
+other_levels > "$group_dir/other_levels.log" 2>&1 &
+others=$!
+run_step "testbench from random register fills" make bench-fills FILL_JOBS=$(( cores > 12 ? 6 : 2 ))
 run_step "traffic contract on the scheduler model" make contract
 run_step "scheduler model against the RTL, cycle by cycle" make trace-check
 run_step "synthesis" make synth
 run_step "layout through global placement" make place
 run_step "floorplan and scan targets" make check-floorplan
+run_step "outline, pins and pin order of release 1.4" make check-release-pins
 run_step "equivalence of the placed netlist" make equivalence-layout
 run_step "constraints on the placed design" make signoff-early
-run_step "derivative at 8 taps: synthesis" make synth LEVEL=kottayam_str_t8
-run_step "derivative at 8 taps: lock, design and testbench" make ci-bench LEVEL=kottayam_str_t8
+
+# Collect the other levels
+wait $others
+cat "$group_dir/other_levels.log"
+if read -r other_passed other_failed < "$group_dir/other_levels.count"; then
+    passed=$((passed + other_passed))
+    failed=$((failed + other_failed))
+else
+    echo "ci: other levels FAILED to report"
+    failed=$((failed + 1))
+fi
+
 run_step "run records named by the documents" make check-docs
 
 echo "ci: $passed passed, $failed failed"
