@@ -1,0 +1,49 @@
+# Re-timing of the final layout at another core period
+
+RETIME_PERIOD ?= 8.00
+RETIME_MODES := func mbist
+RETIME_DIR := $(BUILD)/retime/$(RETIME_PERIOD)
+RETIME_NETLIST := $(CHECK_DIR)/netlist/final.v
+RETIME_PARASITICS_DIR := $(SIGNOFF_DIR)/release-parasitics
+RETIME_SPEF.slow := $(RETIME_PARASITICS_DIR)/parasitics/slow_1p08V_125C.spef
+RETIME_SPEF.fast := $(RETIME_PARASITICS_DIR)/parasitics/fast_1p32V_m40C.spef
+RETIME_LIBS.slow = $(SLOW_LIB_FILES)
+RETIME_LIBS.fast = $(FAST_LIB_FILES)
+RETIME_SESSIONS := $(foreach mode,$(RETIME_MODES),$(RETIME_DIR)/$(mode)/slow/summary.txt $(RETIME_DIR)/$(mode)/fast/summary.txt)
+retime_classes = python3 scripts/retime_classes.py $(1) --period $(RETIME_PERIOD) --modes $(RETIME_MODES) \
+	--def $(LAYOUT_DIR)/final.def --prefix '$(BLOCK_PREFIX)' --record runs/signoff.csv --top $(TOP)
+
+retime: $(RETIME_SESSIONS)
+	$(call retime_classes,$(RETIME_DIR))
+
+# Extract the final layout as sign-off does where its parasitics are missing or older than the DEF
+$(RETIME_SPEF.slow) $(RETIME_SPEF.fast) &: $(LAYOUT_DIR)/final.def
+	@echo "retime: extracting $< for sign-off's parasitics"
+	signoff run $(CONFIG) --only parasitics --out $(RETIME_PARASITICS_DIR)
+	@test -s $(RETIME_SPEF.slow) -a -s $(RETIME_SPEF.fast) || { echo "retime: no parasitics in $(RETIME_PARASITICS_DIR)"; exit 1; }
+
+# Time one mode at one corner in a session of its own: setup at the slow corner, hold at the fast one
+$(RETIME_SESSIONS): $(RETIME_DIR)/%/summary.txt: $(RETIME_NETLIST) $(RETIME_SPEF.slow) $(RETIME_SPEF.fast)
+	@mkdir -p $(@D)
+	@echo "retime: mode $(*D), $(*F) corner, core period $(RETIME_PERIOD) ns"
+	SIGNOFF_MODE=$(*D) RETIME_CORNER=$(*F) CORE_PERIOD_NS=$(RETIME_PERIOD) NETLIST=$(RETIME_NETLIST) \
+		SPEF_FILE=$(RETIME_SPEF.$(*F)) CORNER_LIB_FILES="$(RETIME_LIBS.$(*F))" SDC_FILE=$(SDC) REPORT_DIR=$(@D) \
+		taskset -c $(LAYOUT_CPUS) $(subst {log},$(@D)/retime.log,$(subst {script},scripts/retime.tcl,$(CHECK_TIMER))) \
+		| grep '^retime: '
+	@$(call sdc_unmatched,$(@D)/retime.log) > /dev/null || { echo "retime: constraints name nothing in $(@D)/retime.log"; exit 1; }
+	@test -s $@
+
+# See the class script fail on a copy of the tables with a slack that is no number, one without a
+# mode's failing endpoints, and one whose hold table is empty
+RETIME_BROKEN := $(RETIME_DIR)/broken
+retime_broken_case = rm -rf $(RETIME_BROKEN)/$(1) && mkdir -p $(RETIME_BROKEN)/$(1) && \
+	cp -r $(addprefix $(RETIME_DIR)/,$(RETIME_MODES)) $(RETIME_BROKEN)/$(1)/ && $(2) && \
+	{ ! $(call retime_classes,$(RETIME_BROKEN)/$(1)) > $(RETIME_BROKEN)/$(1).out; } && \
+	cat $(RETIME_BROKEN)/$(1).out && grep -qF "$(strip $(3))" $(RETIME_BROKEN)/$(1).out
+
+retime-broken: $(RETIME_SESSIONS)
+	$(call retime_broken_case,unparsed,sed -i '2s/^\([^\t]*\)\t[^\t]*/\1\tn\/a/' $(RETIME_BROKEN)/unparsed/func/slow/endpoints.tsv,\
+		func/slow/endpoints.tsv line 2: slack_ns 'n/a' is no number)
+	$(call retime_broken_case,missing,rm $(RETIME_BROKEN)/missing/mbist/slow/failing.tsv,mbist/slow/failing.tsv is missing)
+	$(call retime_broken_case,empty,: > $(RETIME_BROKEN)/empty/func/fast/endpoints.tsv,func/fast/endpoints.tsv is empty)
+	@echo "retime-broken: the unreadable slack, the missing table and the empty table each failed as they must"
