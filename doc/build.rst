@@ -102,6 +102,14 @@ Layout and sign-off
      - After ``make power``, the power of each load by unit, clock branch and
        register group, and the cells and area by unit, in
        ``build/checks/power_groups`` (``runs/power-3.rst``)
+   * - ``make retime RETIME_PERIOD=8.00``
+     - Times the final layout at another core period in ``func`` and ``mbist``
+       on sign-off's parasitics, extracted again when older than the final
+       DEF, with setup at the slow corner and hold at the fast one. It sorts
+       the failing endpoints, the macro paths and the timing loop's registers
+       into classes and gives the period reached, in ``build/retime/PERIOD``
+       (``runs/retime-1.rst``). ``make retime-broken`` must fail on damaged
+       tables.
    * - ``make frozen-start LEVEL=... RELEASE_NAME=1.0``
      - Writes the start file of a release's ``[frozen]`` entry from the level's
        final layout

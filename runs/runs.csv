@@ -136,3 +136,4 @@ handoff-7,handoff,6,,,,,,,,make handoff on the layout of signoff-15 (same DEF an
 t8-handoff-2,handoff,8,,,,,,,,make handoff LEVEL=kottayam_str_t8 on the layout of t8-signoff-4 (same DEF and GDS content): every view and check passes; damaged copies fail; arcs and abstract pins as release 1.0's (runs/release-t8-1.1.rst)
 signoff-16,signoff,6,36085,0.069,0.000,0.097,,0,4151536,signoff run --release at c0551c3 on the layout of signoff-15: SIGNOFF PASS 32, nothing pending; record 18/18; frozen 10/10; mutants 27/30 and 18/20 by the main bench (runs/release-1.4.rst)
 t8-release-2,signoff,8,40847,0.451,0.000,0.111,,0,4658835,signoff run --release at 2134d5f on the layout of t8-signoff-4: SIGNOFF PASS 32, nothing pending; record 18/18; frozen 10/10; mutants 29/30 and 19/20 by the main bench (runs/release-t8-1.1.rst)
+retime-1,checks,6,36085,-0.632,-12.011,0.097,,,,make retime at 15b277c on the final layout of signoff-15 at 8.00 ns in func and mbist: 70 endpoints in 14 classes; reaches 8.633 ns; at 8.70 setup +0.067716 against sign-off +0.068855 (runs/retime-1.rst)
