@@ -24,6 +24,6 @@ repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/global_route.spef
 report_stage global_route_repaired
 save_stage global_route

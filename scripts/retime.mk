@@ -47,3 +47,38 @@ retime-broken: $(RETIME_SESSIONS)
 	$(call retime_broken_case,missing,rm $(RETIME_BROKEN)/missing/mbist/slow/failing.tsv,mbist/slow/failing.tsv is missing)
 	$(call retime_broken_case,empty,: > $(RETIME_BROKEN)/empty/func/fast/endpoints.tsv,func/fast/endpoints.tsv is empty)
 	@echo "retime-broken: the unreadable slack, the missing table and the empty table each failed as they must"
+
+# Class timing of a layout stage at the period, with the flow's wire estimates: placement with
+# ideal clocks, the clock tree stage with propagated ones, or global routing with the routes'
+# estimates that the stage wrote. The classes of release 1.4 at 8.00 ns
+# (runs/retime-1.rst, in RETIME_REFERENCE) are timed on the stage too, passing or not.
+RETIME_STAGE ?= place
+RETIME_STAGE_DIR := $(BUILD)/retime/$(RETIME_STAGE)-$(RETIME_PERIOD)
+RETIME_REFERENCE ?= runs/retime-1.members.tsv
+
+# The stage's database is read as it stands: this target never starts the layout flow.
+retime-stage:
+	@test -s $(LAYOUT_DIR)/$(RETIME_STAGE).odb || { echo "retime: no stage $(RETIME_STAGE) in $(LAYOUT_DIR)"; exit 1; }
+	@test -s $(RETIME_REFERENCE) || { echo "retime: the reference classes $(RETIME_REFERENCE) are missing"; exit 1; }
+	rm -rf $(RETIME_STAGE_DIR)
+	@for mode in $(RETIME_MODES); do for corner in slow fast; do \
+		mkdir -p $(RETIME_STAGE_DIR)/$$mode/$$corner; \
+		echo "retime: stage $(RETIME_STAGE), mode $$mode, $$corner corner, core period $(RETIME_PERIOD) ns"; \
+		spef=; [ "$(RETIME_STAGE)" = global_route ] && spef=$(LAYOUT_DIR)/global_route_$$corner.spef; \
+		tree=; [ "$(RETIME_STAGE)" != place ] && tree=1; \
+		libs="$(RETIME_LIBS.slow)"; [ $$corner = fast ] && libs="$(RETIME_LIBS.fast)"; \
+		env SIGNOFF_MODE=$$mode RETIME_CORNER=$$corner CORE_PERIOD_NS=$(RETIME_PERIOD) STAGE_DB=$(LAYOUT_DIR)/$(RETIME_STAGE).odb \
+			SPEF_FILE=$$spef $${tree:+CLOCK_TREE_BUILT=1} CORNER_LIB_FILES="$$libs" SDC_FILE=$(SDC) \
+			REPORT_DIR=$(RETIME_STAGE_DIR)/$$mode/$$corner \
+			taskset -c $(LAYOUT_CPUS) $(subst {log},$(RETIME_STAGE_DIR)/$$mode/$$corner/retime.log,$(subst {script},scripts/retime.tcl,$(CHECK_TIMER))) \
+			| grep '^retime: '; \
+		$(call sdc_unmatched,$(RETIME_STAGE_DIR)/$$mode/$$corner/retime.log) > /dev/null || { echo "retime: constraints name nothing in mode $$mode"; exit 1; }; \
+		test -s $(RETIME_STAGE_DIR)/$$mode/$$corner/summary.txt || { echo "retime: mode $$mode, $$corner corner wrote no summary"; exit 1; }; \
+	done; done
+	python3 scripts/retime_classes.py $(RETIME_STAGE_DIR) --period $(RETIME_PERIOD) --modes $(RETIME_MODES) \
+		--def $(LAYOUT_DIR)/$(RETIME_STAGE).def --prefix '$(BLOCK_PREFIX)' --reference $(RETIME_REFERENCE)
+
+# Global routes of a saved global routing stage again, for its estimates as SPEF, where the stage
+# wrote none (layouts of earlier commits)
+global-route-spef:
+	$(call layout_stage,scripts/global_route_spef.tcl,$(LAYOUT_DIR)/global_route.odb,global_route_spef,CLOCK_TREE_BUILT=1)

@@ -17,43 +17,75 @@ proc fail {message} {
 if {$corner ni {slow fast}} {
   fail "RETIME_CORNER must be slow (setup) or fast (hold)"
 }
-foreach file [concat $::env(CORNER_LIB_FILES) [list $::env(NETLIST) $spef $::env(SDC_FILE)]] {
+# Read a layout stage's database with the flow's wire estimates, or the final netlist with
+# extracted parasitics
+set stage_db [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : ""}]
+set inputs [concat $::env(CORNER_LIB_FILES) [list $::env(SDC_FILE)]]
+if {$stage_db ne ""} {
+  lappend inputs $stage_db $::env(PLATFORM_DIR)/setRC.tcl
+} else {
+  lappend inputs $::env(NETLIST) $spef
+}
+foreach file $inputs {
   if {![file exists $file]} {
     fail "$file is missing"
   }
 }
 
-# Read the corner's views and the layout's netlist
+# Read the corner's views
 foreach lib $::env(CORNER_LIB_FILES) {
   read_liberty $lib
 }
-read_verilog $::env(NETLIST)
-link_design $::env(DESIGN_NAME)
-puts "retime: $name, netlist $::env(NETLIST)"
 
-# Read the parasitics, then the constraints with the tree built, as sign-off does
-puts "retime: $name, parasitics $spef"
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+if {$stage_db ne ""} {
+  # Estimate the stage's wires as the flow does, with ideal clocks before the tree
+  read_db $stage_db
+  puts "retime: $name, stage database $stage_db"
+  set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] ? 1 : 0}]
+  read_sdc $::env(SDC_FILE)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  if {$spef ne ""} {
+    read_spef $spef
+    puts "retime: $name, wires from $spef, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    puts "retime: $name, wires estimated from placement, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
+  }
+} else {
+  # Read the layout's netlist
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN_NAME)
+  puts "retime: $name, netlist $::env(NETLIST)"
 
-# Read the parasitics again. The mean clock arrival in the constraints reduced each net's load
-# before set_load, and only a new read of the wires brings the port loads in.
-read_spef $spef
+  # Read the parasitics, then the constraints with the tree built, as sign-off does
+  puts "retime: $name, parasitics $spef"
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+
+  # Read the parasitics again. The mean clock arrival in the constraints reduced each net's load
+  # before set_load, and only a new read of the wires brings the port loads in.
+  read_spef $spef
+}
 
 # Time the asynchronous clears for recovery and removal, and the clock gates' enables
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
-# Require parasitics on every net that drives something
-source [file join [file dirname [info script]] annotation.tcl]
-if {[catch {unannotated_drivers $report_dir/annotation.rpt} counts]} {
-  fail $counts
-}
-lassign $counts unannotated partial idle
-if {$unannotated > 0 || $partial > 0} {
-  fail "$unannotated drivers have no parasitics and $partial have only some"
+# Require parasitics on every net that drives something, where they were extracted
+if {$stage_db eq ""} {
+  source [file join [file dirname [info script]] annotation.tcl]
+  if {[catch {unannotated_drivers $report_dir/annotation.rpt} counts]} {
+    fail $counts
+  }
+  lassign $counts unannotated partial idle
+  if {$unannotated > 0 || $partial > 0} {
+    fail "$unannotated drivers have no parasitics and $partial have only some"
+  }
 }
 
 proc ns {value} {

@@ -78,6 +78,34 @@ def read_table(path, columns):
     return rows
 
 
+def register_pin(pin):
+    """A register's name and pin without the cell suffix that synthesis gives it"""
+    if "/" not in pin:
+        return pin
+    instance, pin_name = pin.rsplit("/", 1)
+    return f"{re.sub(r'[$].*$', '', instance)}/{pin_name}"
+
+
+def read_reference(path):
+    """Classes of another layout and their endpoints, from its class_members.tsv, which may begin
+    with comment lines"""
+    if not path.is_file():
+        raise InputError(f"{path} is missing")
+    lines = [line for line in path.read_text().splitlines() if not line.startswith("#")]
+    header = ["mode", "class", "startpoint", "endpoint", "slack_ns"]
+    if not lines or lines[0].split("\t") != header:
+        raise InputError(f"{path}: header is not {' '.join(header)}")
+    classes = collections.OrderedDict()
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(header) or not fields[1]:
+            raise InputError(f"{path} row {number}: {len(fields)} fields where {len(header)} were expected")
+        classes.setdefault((fields[0], fields[1]), set()).add(register_pin(fields[3]))
+    if not classes:
+        raise InputError(f"{path} lists no class")
+    return classes
+
+
 def read_summary(path):
     if not path.is_file():
         raise InputError(f"{path} is missing")
@@ -223,6 +251,8 @@ def main():
     parser.add_argument("--prefix", default="", help="instance path of the block in the level's top")
     parser.add_argument("--record", type=pathlib.Path, help="sign-off figures (runs/signoff.csv) to compare with")
     parser.add_argument("--top", help="the level's name in the record")
+    parser.add_argument("--reference", type=pathlib.Path,
+                        help="classes.tsv of another layout, whose classes are timed here too, passing or not")
     args = parser.parse_args()
 
     try:
@@ -241,7 +271,8 @@ def report(args):
         print(f"retime_classes: {text}")
         lines.append(text)
 
-    group_rows, class_rows, macro_rows, loop_rows, hold_rows = [], [], [], [], []
+    group_rows, class_rows, macro_rows, loop_rows, hold_rows, reference_rows, member_rows = [], [], [], [], [], [], []
+    reference = read_reference(args.reference) if args.reference else None
     stacks = None
     for mode in args.modes:
         slow = folder / mode / "slow"
@@ -285,6 +316,9 @@ def report(args):
         say(f"{mode}: {len(fine)} groups of start and end, merged into {len(merged)} classes")
         for (start_family, end_unit), members in sorted(merged.items(), key=lambda item: min(member[2]["slack_ns"] for member in item[1])):
             rows = [member[2] for member in members]
+            for row in rows:
+                member_rows.append([mode, f"{start_family} -> {end_unit}", namer.local(row["startpoint"]),
+                                    namer.local(row["endpoint"]), f"{row['slack_ns']:.6f}"])
             figures = summarize(rows)
             touched = set()
             for start, end, _ in members:
@@ -300,6 +334,36 @@ def report(args):
                                f"{figures['data_ns']:.3f}",
                                figures["fanout"], figures["fanout_pin"], figures["start"], figures["end"],
                                "; ".join(sorted(touched)) or "none"])
+
+        # Worst slack of each class of the reference layout, passing or not: over the endpoints whose
+        # worst path here falls in the class, and over the class's own endpoints there, whatever
+        # their worst path starts at here
+        if reference is not None:
+            wanted = [(name, ends) for (reference_mode, name), ends in reference.items() if reference_mode == mode]
+            if not wanted:
+                raise InputError(f"{args.reference} has no class of mode {mode}")
+            by_key = collections.defaultdict(list)
+            by_end = {}
+            for row in endpoints:
+                if row["role"] != "setup":
+                    continue
+                key = f"{namer.family(namer.group(row['startpoint']))} -> {namer.unit(namer.group(row['endpoint']))}"
+                by_key[key].append(row)
+                by_end[register_pin(namer.local(row["endpoint"]))] = row
+            for name, ends in wanted:
+                rows = {id(row): row for row in by_key.get(name, [])}
+                found = [by_end[end] for end in ends if end in by_end]
+                rows.update({id(row): row for row in found})
+                rows = list(rows.values())
+                if not found:
+                    raise InputError(f"mode {mode}: none of the {len(ends)} endpoints of class {name} in {args.reference} is here")
+                worst = min(rows, key=lambda row: row["slack_ns"])
+                negative = [row["slack_ns"] for row in rows if row["slack_ns"] < 0]
+                within = "yes" if worst["slack_ns"] >= -0.05 * args.period else "no"
+                reference_rows.append([mode, name, len(rows), len(found), len(negative), f"{worst['slack_ns']:.3f}",
+                                       f"{sum(negative):.3f}", within, worst["startpoint"], worst["endpoint"]])
+                say(f"{mode}: reference class {name}: worst {worst['slack_ns']:+.3f} ns over {len(rows)} endpoints "
+                    f"({len(found)} of its {len(ends)} there), {len(negative)} negative, within 5% of the period: {within}")
 
         # Worst slack of every macro class, passing ones too
         classes = collections.defaultdict(list)
@@ -386,6 +450,10 @@ def report(args):
     write_tsv(folder / "loop_stages.tsv", ["mode", "stage", "registers", "endpoints", "wns_ns", "worst_start", "worst_end"],
               loop_rows)
     write_tsv(folder / "hold.tsv", ["mode", "worst_ns", "negative", "tns_ns", "endpoints"], hold_rows)
+    write_tsv(folder / "class_members.tsv", ["mode", "class", "startpoint", "endpoint", "slack_ns"], member_rows)
+    if reference is not None:
+        write_tsv(folder / "reference_classes.tsv", ["mode", "class", "endpoints", "reference_endpoints", "negative", "wns_ns", "tns_ns",
+                                                     "within_5pct", "worst_start", "worst_end"], reference_rows)
     (folder / "summary.txt").write_text("\n".join(lines) + "\n")
     print(f"retime_classes: tables in {folder}")
 
