@@ -90,8 +90,7 @@ $(LAYOUT_DIR)/floorplan.done: $(LAYOUT_DIR)/floorplan.sha
 
 $(LAYOUT_DIR)/place.sha: FORCE | $(LAYOUT_DIR)/floorplan.done
 	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/floorplan.done $(LAYOUT_SETUP) flow/place.tcl flow/ports.tcl flow/spares.tcl \
-		"PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)" "COEFFICIENT_CAPTURE_PATTERN=$(COEFFICIENT_CAPTURE_PATTERN)" \
-		"REPAIR_ALL_BUFFERS=$(REPAIR_ALL_BUFFERS)"
+		"PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)"
 
 $(LAYOUT_DIR)/place.done: $(LAYOUT_DIR)/place.sha
 	@echo "layout: placement and scan chains"

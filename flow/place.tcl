@@ -302,38 +302,6 @@ foreach net $tree_nets {
 # Hold the port structure now that the chains and reset trees reach its registers
 hold_port_structure
 
-# Keep the registers that capture the coefficient reads in the channel of the coefficient pair,
-# beside the read pins, where a level asks for it. Left to the placer, they sat by the products and
-# each read crossed up to 0.45 pF of wire before its capture register.
-if {$::env(COEFFICIENT_CAPTURE_PATTERN) ne ""} {
-  set pair {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(SMALL_MACRO) && [string match $::env(COEFFICIENT_PATTERN) [$inst getName]]} {
-      lappend pair [$inst getBBox]
-    }
-  }
-  if {[llength $pair] != 2} {
-    error "found [llength $pair] coefficient macros, where the capture region needs the pair"
-  }
-  set pair [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $pair]
-  lassign $pair lower upper
-  set region [odb::dbRegion_create $block coefficient_capture]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]
-  set group [odb::dbGroup_create $region coefficient_capture]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match $::env(COEFFICIENT_CAPTURE_PATTERN) [$inst getName]] && [[$inst getMaster] isSequential]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {$members == 0} {
-    error "no register matches COEFFICIENT_CAPTURE_PATTERN $::env(COEFFICIENT_CAPTURE_PATTERN)"
-  }
-  puts "place: $members coefficient capture registers kept in the pair's channel"
-}
-
 # Place for timing and routes with the chains in place
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 

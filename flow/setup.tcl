@@ -37,12 +37,6 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Let repairs choose among every buffer where a level asks for it, so that long nets get strong
-# repeaters rather than chains of small ones
-if {[info exists ::env(REPAIR_ALL_BUFFERS)] && $::env(REPAIR_ALL_BUFFERS) eq "1"} {
-  set_opt_config -disable_buffer_pruning true
-}
-
 # Save a stage as database and DEF
 proc save_stage {name} {
   write_db $::env(RESULTS_DIR)/$name.odb
