@@ -37,7 +37,7 @@ PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
 .PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base eco-picture equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects reset-proof reset-proof-broken contract contract-broken contract-rows-broken contract-rows trace-check trace-check-broken trace-release trace-release-broken \
-	signoff-early-synth check-floorplan check-release-pins check-release-pins-broken check-bist-entry frozen-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run retime retime-broken retime-stage global-route-spef signoff clean FORCE
+	signoff-early-synth check-floorplan check-release-pins check-release-pins-broken check-bist-entry frozen-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run retime retime-broken retime-stage retime-room retime-budget global-route-spef signoff clean FORCE
 
 all: gds
 

@@ -1593,3 +1593,229 @@ new cell drives a slew or capacitance past the library's limits. The new
 cells are combinational and sit between scan registers, so the chains and
 their lengths do not change.
 
+
+Speed grade at 125 MHz
+----------------------
+
+``kottayam_str_125`` is the 6-tap block closed at 8.00 ns in ``func`` and
+``mbist``, for a hub whose channelizer and demodulator share a 125 MHz core
+clock. Its top (``rtl/kottayam_str_125.sv``) instantiates ``kottayam_str``
+with ``TAPS`` = 6 as ``u_str`` and adds no logic, so the hand-off views name
+the cell ``kottayam_str_125`` and a chip cannot take the 115 MHz layout for
+it. Function, ports, pin order, outline (1,724.16 by 2,407.86 um) and macros
+are those of release 1.4, so the grade drops into the same place. Scan shift
+stays at 40 ns, ``tck`` at 50 ns, and the uncertainties, the 5% OCV, the
+corners and the port budgets in ns (3.9, 3.5 and 4.0 ns) are unchanged. The
+testbench takes the top under the define ``STR_125`` and is held fixed, with
+its reference model, while the grade is closed.
+
+You build it with ``LEVEL=kottayam_str_125`` on any make target. Its
+description is ``designs/kottayam_str_125.json``, its sign-off configuration
+``signoff/kottayam_str_125.toml``, its layout settings
+``flow/kottayam_str_125.settings`` and its build folder
+``build/kottayam_str_125``. The constraints are those of the other levels.
+They take the period of ``func`` and ``mbist`` from ``CORE_PERIOD_NS``, which
+each level's layout settings and sign-off modes give (8.70 ns, or 8.00 ns
+here). ``make check-release-pins`` compares the placed outline, pins and pin
+order with release 1.4's (``signoff/kottayam_str.release-1.4.def``).
+
+Budget at 8.00 ns
+^^^^^^^^^^^^^^^^^
+
+At the slow corner a path between registers has 8.00 ns less 0.26 ns of
+uncertainty and about 0.35 ns of scan flip-flop setup, and OCV takes 5% of
+its data delay and of the clock latency that it does not share (about 0.1 ns
+at 2 ns of insertion delay). That leaves about 7.2 ns for clock-to-output,
+logic and wire, 0.7 ns less than at 8.70 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Path
+     - Budget at slow, 8.00 ns
+   * - FIFO bank read
+     - 6.6 ns macro, 6.94 ns with OCV, about 0.4 ns for wire and skew to the
+       capture row, which sits in the bank channel
+   * - Context and coefficient read
+     - 5.45 ns macro, 5.73 ns with OCV, about 1.6 ns for wire and the gate in
+       front of the capture register
+   * - Sample input
+     - 3.84 ns from pin to the first register (3.9 ns input delay)
+   * - Results output
+     - 4.24 ns from clock to pin (3.5 ns output delay)
+   * - Ready input
+     - 3.74 ns from pin to the first register (4.0 ns input delay)
+   * - Scan ports in ``func`` and ``mbist``
+     - half the period, 4.0 ns
+   * - NCO
+     - 24-bit add and select in one cycle
+
+Release 1.4 at 8.00 ns
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4's own layout, timed at 8.00 ns on sign-off's extraction
+(``make retime``, ``runs/retime-1.rst``), misses on 70 endpoints in 14
+classes, WNS -0.632 ns and TNS -12.011 ns, alike in ``func`` and ``mbist``.
+These are exactly the endpoints that had less than 0.70 ns at 8.70 ns. As it
+stands the layout reaches 8.633 ns. Hold at the fast corner does not depend on
+the period and stays at +0.097 ns. Eight of the classes lose 67 to 89% of
+their data delay in chains of small repeaters that repairs at 8.70 ns left on
+long or wide control nets, and three are logic depth. Among the macro
+classes only the north banks' BIST address, the coefficient macros' address
+and the bank and context enables fail. The bank reads keep +0.18 ns, less
+than the plan's 0.4 ns, and the coefficient reads +0.10 ns.
+
+Timing loop
+^^^^^^^^^^^
+
+The loop from the interpolant register to the phase register takes all 7 of
+its 7 cycles (see Timing loop), and the interpolator's 5 stages before it fix
+the 12-sample delay that the testbench checks. No lever may add a cycle
+anywhere on that path, so the grade keeps every register stage and works on
+the logic between them. On release 1.4 at 8.00 ns only stage 6, the step
+less the correction (``step_adjust_q``), misses (-0.263 ns from
+``token_position``). The worst slacks into the stages are +2.686, +1.995,
++0.530, +0.317, +0.181, +0.838, -0.263 and +0.878 ns for stages 0 to 7. The
+class from ``token_valid`` to the coefficient macros' address ends at the
+address that stage 7's row drives. No other failing class starts or ends at
+a loop register.
+
+Levers by class
+^^^^^^^^^^^^^^^
+
+Each class of release 1.4 gets one lever, judged on the grade's own layout at
+8.00 ns (``runs/grade-place-1.rst``). The grade is synthesized at 8.00 ns and
+its placement is repaired for setup at 8.00 ns with a 0.4 ns margin
+(``PLACE_SETUP_MARGIN``), which every class shares. The fourth column gives
+each class's worst slack at global routing of that layout, on the routes'
+estimates, and in brackets its change from release 1.4 at 8.00 ns. These are
+estimates, not sign-off figures. On release 1.4 the same classes moved by
+-2.45 to +1.76 ns between global routing and sign-off, mostly where later
+repairs built or removed repeater chains, so a class that meets here by less
+than about 0.5 ns is not yet safe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 21 24 15 15
+
+   * - Class (release 1.4 at 8.00 ns)
+     - Cause
+     - Lever
+     - Global route (gain)
+     - Cost
+   * - ``token_valid`` to the tap window, 3 ends, -0.632 ns
+     - 18 small repeaters in a chain on the window's load enable (about 400
+       loads)
+     - repair at 8.00 ns; a held balanced buffer tree on the enable if the
+       routed repair chains it again
+     - +1.695 ns (+2.3 ns)
+     - a tree of about 60 buffers
+   * - BIST ``bank_address`` to the banks' BIST address, 8 ends, -0.550 ns
+     - 19 to 26 small repeaters over about 1.5 mm to 16 macro pins a bit
+     - a copy of the BIST bank address and control registers for each bank
+       block, at the block's channel mouth, behind a parameter that the
+       grade's top sets
+     - -0.325 ns (+0.23 ns) with repair alone; copies estimated at +3 ns
+     - about 30 scan flip-flops and their chains
+   * - ``window_q`` to the products, 12 ends, -0.413 ns
+     - logic depth 33 (multiplier)
+     - synthesis and placement repair at 8.00 ns; useful skew on the product
+       registers (+0.3 ns later) if the routed layout needs it
+     - +0.358 ns (+0.77 ns)
+     - skew takes 0.3 ns from products to pair sums (+0.84 ns there)
+   * - ``i_q`` to the bank write registers, 3 ends, -0.348 ns
+     - long wire west to east, 88% repeaters
+     - repair at 8.00 ns
+     - +0.925 ns (+1.27 ns)
+     - none
+   * - ``token_carrier`` to the read mux, 2 ends, -0.332 ns
+     - a weak gate driving 0.27 pF at 3.5 ns of slew
+     - sizing of the select's driver (placement and routed repair)
+     - -0.390 ns (-0.06 ns), -1.134 ns without placement repair
+     - none
+   * - ``token_valid`` to the coefficient macros' address, 4 ends, -0.329 ns
+     - repeater chain (81%)
+     - repair at 8.00 ns
+     - +1.342 ns (+1.67 ns)
+     - none
+   * - ``token_position`` to the NCO, 4 ends, -0.263 ns
+     - logic depth 35, loop stage 6
+     - synthesis and placement repair; useful skew on ``step_adjust_q``
+       (+0.2 ns later) if the routed layout needs it
+     - +0.435 ns (+0.70 ns)
+     - skew takes 0.2 ns from stage 6 to 7 (+0.67 ns there)
+   * - ``bist_enable`` to the bank capture gates, 2 ends, -0.242 ns
+     - repeater chain
+     - repair at 8.00 ns
+     - +1.742 ns (+1.98 ns)
+     - none
+   * - ``settings_carrier`` to the bank write registers, 22 ends, -0.202 ns
+     - logic depth 33 and a long wire
+     - repair at 8.00 ns
+     - +0.798 ns (+1.00 ns)
+     - none
+   * - ``coef_write_valid`` to the scheduler, 5 ends, -0.165 ns
+     - repeater chain
+     - repair at 8.00 ns
+     - +2.585 ns (+2.75 ns)
+     - none
+   * - ``coef_write_valid`` to the bank enables, 2 ends, -0.117 ns
+     - repeater chain
+     - repair at 8.00 ns
+     - +0.709 ns (+0.83 ns)
+     - none
+   * - BIST ``bank_check_q`` to the fail flags, 1 end, -0.100 ns
+     - repeater chain
+     - repair at 8.00 ns
+     - +1.246 ns (+1.35 ns)
+     - none
+   * - ``context_write`` to the context enables, 1 end, -0.072 ns
+     - repeater chain
+     - repair at 8.00 ns
+     - +2.460 ns (+2.53 ns)
+     - none
+   * - ``token_valid`` to the coefficient store's hold, 1 end, -0.033 ns
+     - repeater chain
+     - repair at 8.00 ns
+     - +2.995 ns (+3.03 ns)
+     - none
+
+Two classes appear in the grade's own layout that release 1.4 passes:
+
+- Coefficient reads into their capture registers (-0.759 ns at global
+  routing). The tree clocks the coefficient macros 0.43 ns after their
+  capture registers, while a macro should be clocked no later than its
+  capture registers, and a ``buf_2`` drives 0.45 pF of wire
+  from each read pin. The lever is a delay on the capture registers' leaf
+  net after the tree, so that they are clocked at least 0.1 ns after the
+  macros (about +0.5 ns), paid from the path to the products (+0.58 ns at
+  global routing), with the hold cost at the fast corner counted (+0.121 ns
+  into the capture registers there), and sizing of the read's repeater.
+  Keeping the capture registers in the pair's channel was tried and dropped:
+  the path to the products then missed by 0.821 ns at placement, and 890
+  nets had to cross the channel's mouth over 312 tracks.
+- The scheduler's context settings into the context macros' write data
+  (-0.308 ns), a chain of 22 repeaters over the stack. The lever is the same
+  as for the BIST address, a copy of the settings register beside the stack,
+  or a held buffer tree.
+
+Useful skew is built as delay on a leaf net after the tree, since the tree
+builder ignores pin latencies, and never by constraints. At the small macros
+only the capture registers move, never the macro clock. Every skew's hold
+cost is counted at the fast corner, where the scan links into the delayed
+registers need delay cells. Repairs among every buffer of the library
+(``set_opt_config -disable_buffer_pruning``) gave the same layout and were
+dropped.
+
+Placed grade
+^^^^^^^^^^^^
+
+With scan flip-flops, clock gates, OCV and uncertainty in and ideal clocks,
+the placed grade meets 8.00 ns in ``func`` and ``mbist`` (WNS +0.495 ns),
+and every class of release 1.4 is within 5% of the period (0.40 ns). After
+the clock tree and global routing the worst slack is -0.759 ns (the
+coefficient reads), and four classes miss: the coefficient reads, the BIST
+bank address (-0.325 ns), ``token_carrier`` to the read mux (-0.390 ns) and
+the context settings (-0.308 ns). Routing, the levers that need the tree or
+the RTL, and sign-off of the grade come next.

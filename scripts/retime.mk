@@ -82,3 +82,34 @@ retime-stage:
 # wrote none (layouts of earlier commits)
 global-route-spef:
 	$(call layout_stage,scripts/global_route_spef.tcl,$(LAYOUT_DIR)/global_route.odb,global_route_spef,CLOCK_TREE_BUILT=1)
+
+# Setup slack into and out of register families at global routing (slow corner), and hold into
+# them (fast corner): the room that useful skew on their leaf nets would take from one side
+ROOM_FAMILIES ?= u_burst_processor.u_interpolator.product_i_q u_burst_processor.u_interpolator.product_q_q \
+	u_burst_processor.u_interpolator.window_q u_burst_processor.u_coefficient_store.coefficients \
+	u_burst_processor.u_nco.step_adjust_q u_burst_processor.u_nco.phase_q u_burst_processor.u_context_store.restored_word \
+	u_burst_processor.u_read_mux.caught_q u_burst_processor.token_position u_burst_processor.token_carrier \
+	u_mbist_controller.bank_address
+ROOM_DIR := $(BUILD)/retime/room-$(RETIME_PERIOD)
+retime-room:
+	@test -s $(LAYOUT_DIR)/global_route_slow.spef || { echo "retime: no global route estimates in $(LAYOUT_DIR)"; exit 1; }
+	mkdir -p $(ROOM_DIR)
+	@for corner in slow fast; do \
+		libs="$(RETIME_LIBS.slow)"; [ $$corner = fast ] && libs="$(RETIME_LIBS.fast)"; \
+		env SIGNOFF_MODE=func RETIME_CORNER=$$corner CORE_PERIOD_NS=$(RETIME_PERIOD) STAGE_DB=$(LAYOUT_DIR)/global_route.odb \
+			SPEF_FILE=$(LAYOUT_DIR)/global_route_$$corner.spef CORNER_LIB_FILES="$$libs" SDC_FILE=$(SDC) \
+			FAMILIES="$(ROOM_FAMILIES)" REPORT_FILE=$(ROOM_DIR)/$$corner.tsv \
+			taskset -c $(LAYOUT_CPUS) $(subst {log},$(ROOM_DIR)/$$corner.log,$(subst {script},scripts/register_room.tcl,$(CHECK_TIMER))) \
+			| grep '^register_room: ' || exit 1; \
+		test -s $(ROOM_DIR)/$$corner.tsv || { echo "retime: no table for the $$corner corner"; exit 1; }; \
+	done
+
+# The grade's stages carried to sign-off class by class, by release 1.4's own change from each stage
+# to its sign-off. The release's stages are timed first with LAYOUT_DIR at its rebuilt layout
+# (build/base/tree/build/flow) and RETIME_PERIOD=8.70, and the grade's at 8.00 ns.
+BUDGET_RELEASE_DIR ?= build/retime
+BUDGET_GRADE_DIR ?= build/kottayam_str_125/retime
+retime-budget:
+	python3 scripts/retime_budget.py --signoff $(BUDGET_RELEASE_DIR)/8.00 --shift 0.70 \
+		$(foreach stage,place cts global_route,--release-stage $(stage) $(BUDGET_RELEASE_DIR)/$(stage)-8.70 \
+		--grade-stage $(stage) $(BUDGET_GRADE_DIR)/$(stage)-8.00) --out $(BUDGET_GRADE_DIR)/budget.tsv
