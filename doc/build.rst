@@ -1,21 +1,25 @@
 Building and checking Kottayam-STR
 ==================================
 
-The repository builds two levels from one RTL. ``kottayam_str`` is the block at 6
-taps per phase, and ``kottayam_str_t8`` is a hard block of its own whose top,
+The repository builds three levels from one RTL. ``kottayam_str`` is the block at
+6 taps per phase, and ``kottayam_str_t8`` is a hard block of its own whose top,
 ``rtl/kottayam_str_t8.sv``, sets ``TAPS`` = 8 on ``kottayam_str`` and adds no logic,
-so its cell names begin with ``u_str.``. Every target works on one level. The tools
+so its cell names begin with ``u_str.``. ``kottayam_str_125`` wraps the 6-tap block
+in the same way as its grade at 8.00 ns. Every target works on one level. The tools
 that each step runs are listed in ``tools/README.rst``.
 
 Levels
 ------
 
 Without ``LEVEL`` the targets build ``kottayam_str`` from ``design.json`` into
-``build/``. Give ``LEVEL=kottayam_str_t8`` to work on the derivative: ``make synth``,
+``build/``. Give ``LEVEL=kottayam_str_t8`` to work on the derivative, or
+``LEVEL=kottayam_str_125`` on the grade: ``make synth``,
 ``make equivalence``, the layout stages, ``make signoff``, ``make power``, the
 project's checks, ``make bist-detects`` and ``make ci-bench`` then read
-``designs/kottayam_str_t8.json``, ``flow/kottayam_str_t8.settings`` and
-``signoff/kottayam_str_t8.toml``, and write under ``build/kottayam_str_t8``.
+``designs/LEVEL.json``, ``flow/LEVEL.settings`` and ``signoff/LEVEL.toml``, and
+write under ``build/LEVEL``. The level's settings give the core period of ``func``
+and ``mbist`` (``CORE_PERIOD_NS``), which the constraints read. The grade is laid
+out through global routing so far, and the targets after it are not yet run there.
 
 Two targets are not run at the derivative. ``make equivalence-release`` has no
 earlier release of the level to compare with. ``make bench-fills-broken`` needs
@@ -39,8 +43,12 @@ Test command
 - the floorplan and scan targets on the placed design
 - the proof that the placed netlist equals the RTL
 - the sign-off command's early checks of the constraints on the placed design
-- for ``kottayam_str_t8``, its synthesis and the sign-off command's lock, design and
-  testbench checks (``make ci-bench LEVEL=kottayam_str_t8``)
+- the placed outline, pins and pin order against release 1.4's (``make
+  check-release-pins``)
+- for ``kottayam_str_t8`` and ``kottayam_str_125``, beside the steps above, their
+  synthesis, the sign-off command's lock, design and testbench checks (``make
+  ci-bench``) and its early checks on the synthesized netlist (``make
+  signoff-early-synth``)
 - last, ``make check-docs``, which fails on a run record or picture that the README,
   the documents or the records name and the tree lacks
 
@@ -110,6 +118,18 @@ Layout and sign-off
        into classes and gives the period reached, in ``build/retime/PERIOD``
        (``runs/retime-1.rst``). ``make retime-broken`` must fail on damaged
        tables.
+   * - ``make retime-stage RETIME_STAGE=place``
+     - Times a saved stage (``place``, ``cts`` or ``global_route``, the last on
+       the routes' estimates that it wrote) by the classes of release 1.4 at
+       8.00 ns, in ``build/retime/STAGE-PERIOD``. ``make retime-room`` gives the
+       slack into and out of register families on the global routes, ``make
+       retime-budget`` carries the grade's stages to sign-off by release 1.4's
+       change, and ``make global-route-spef`` writes the estimates of a saved
+       global routing stage (``runs/grade-place-1.rst``)
+   * - ``make check-release-pins``
+     - The placed outline, pins and pin order against release 1.4's DEF
+       (against release 1.0's at 8 taps); ``make check-release-pins-broken``
+       must fail on a moved pin
    * - ``make frozen-start LEVEL=... RELEASE_NAME=1.0``
      - Writes the start file of a release's ``[frozen]`` entry from the level's
        final layout

@@ -866,3 +866,87 @@ configuration beat) or in the spare decode against the RTL at either size.
        0.69 ns at the slow corner on the change's own extraction), which
        sign-off's electrical check judges on every net.
      - Sign-off ``electrical``; routed lengths in ``runs/eco-2.rst``
+
+Speed grade at 125 MHz
+----------------------
+
+The grade's plan was read against the requirements, release 1.4's RTL and
+records, and the kit's SRAM Liberty. Its first verdict was that useful skew on
+the macros would close 8.00 ns. The rows below give what that reading found
+and what the grade's first job did about it. The remaining closure belongs to
+the grade's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 71
+     - The plan timed the wrong path. It took the bank read mux to sit
+       behind the 6.6 ns read, but release 1.4 registers each bank's output
+       straight from the macro and selects a cycle later, so a 2P read keeps
+       about +0.4 ns at 8.00 ns and a 1P read about +1.8 ns without skew. The
+       limit is register-to-register logic, which macro skew does not touch.
+     - Serious
+     - Release 1.4's own layout was timed at 8.00 ns on sign-off's extraction
+       before the grade's first layout: 70 endpoints in 14 classes miss,
+       WNS -0.632 ns, and the layout reaches 8.633 ns. A lever is chosen for
+       each class (:doc:`specification`, Speed grade at 125 MHz). The bank
+       reads keep +0.181 ns there, less than the plan's figure.
+     - ``make retime``, ``runs/retime-1.rst``
+   * - 72
+     - The macro inputs have little time to give. The BIST engine drives the
+       BIST ports of all 15 macros across the core, and ``MEN`` and the 1P
+       ``WEN`` need +0.3 to +0.65 ns of setup at slow, so an early macro
+       clock takes the time that these paths need.
+     - Serious
+     - The macro classes are timed by stack in the re-timing and at every
+       stage of the grade's layout, passing or not. The north banks' BIST
+       address misses on release 1.4 (-0.550 ns) and at the grade's global
+       routing (-0.325 ns), so its lever is a copy of the BIST address and
+       control registers for each bank block, and no skew moves a macro's
+       clock.
+     - ``runs/retime-1.rst``, ``runs/grade-place-1.rst`` (macro classes)
+   * - 73
+     - Skew built as the tools allow breaks the paths after the small
+       macros. The tree builder ignores pin latencies, so skew goes in as
+       delay on leaf nets, and after the context and coefficient macros the
+       tight paths start at their capture registers. The same delay costs
+       hold at the fast corner on scan links already at +0.097 ns.
+     - Moderate
+     - Skew is built as leaf-net delay after the tree and only on capture or
+       pipeline registers, never on a macro clock, and each skew is sized
+       from the slack into and out of its registers at the slow corner and
+       the hold into them at the fast corner. At the grade's global routing
+       the coefficient capture registers have -0.759 ns into them, +0.577 ns
+       out of them and +0.121 ns of hold at the fast corner, so their skew
+       needs delay cells on the scan links.
+     - ``make retime-room``, ``runs/grade-place-1.rst``
+   * - 74
+     - The same cell name for a different layout. Keeping the cell
+       ``kottayam_str`` for the grade lets a chip take the 115 MHz layout with
+       the 125 MHz timing model, since pins and abstract are equal, and the
+       GDS merge keeps the first of two cells of one name.
+     - Serious
+     - The top ``kottayam_str_125`` (``rtl/kottayam_str_125.sv``) wraps the
+       block and adds no logic, and the testbench takes it under
+       ``STR_125``. The hand-off check of the grade's view names comes with
+       its hand-off.
+     - Sign-off ``design`` and ``bench`` of ``kottayam_str_125`` (16 of 16),
+       in ``make ci``; ``make check-handoff-names`` at the grade's hand-off
+   * - 75
+     - A shared change reopens both signed-off releases, which must stay
+       equal to the RTL of the checkout.
+     - Serious
+     - The grade changes no RTL. The constraints take the period from the
+       level, and the layout scripts take the grade's options from its own
+       settings, empty for the other levels. Both released layouts were
+       rebuilt at this checkout and proved equal to its RTL. A later change
+       of cycle behaviour or structure goes behind a parameter that the
+       grade's top sets, whose default elaborates to release 1.4's logic.
+     - ``make base metal-eco equivalence-final`` of both levels,
+       ``runs/grade-proof-1.rst``

@@ -897,3 +897,15 @@ open, and ``runs/release-1.4.rst`` keeps the full list at the release.
 Not checked at block level: metal density and the inside of the kit's SRAM
 macros, which the decks take as black boxes. The power and IR figures rest on
 the typical corner and leave glitch power out.
+
+Speed grade ``kottayam_str_125``
+--------------------------------
+
+``kottayam_str_125`` is the 6-tap block closed at 8.00 ns, for a core clock
+of 125 MHz. It keeps the ports, pin order, outline, macros, port budgets in ns
+and the test modes of release 1.4, so it drops into the same place, and its
+views will name the cell ``kottayam_str_125``, so that both cells can stand in
+one chip library. Its layout differs from the 115 MHz block's in every layer.
+Do not take one cell's GDS with the other's timing model. The grade is not
+released yet: it is laid out through global routing
+(``runs/grade-place-1.rst``), and its hand-off views come with its release.

@@ -137,3 +137,7 @@ t8-handoff-2,handoff,8,,,,,,,,make handoff LEVEL=kottayam_str_t8 on the layout o
 signoff-16,signoff,6,36085,0.069,0.000,0.097,,0,4151536,signoff run --release at c0551c3 on the layout of signoff-15: SIGNOFF PASS 32, nothing pending; record 18/18; frozen 10/10; mutants 27/30 and 18/20 by the main bench (runs/release-1.4.rst)
 t8-release-2,signoff,8,40847,0.451,0.000,0.111,,0,4658835,signoff run --release at 2134d5f on the layout of t8-signoff-4: SIGNOFF PASS 32, nothing pending; record 18/18; frozen 10/10; mutants 29/30 and 19/20 by the main bench (runs/release-t8-1.1.rst)
 retime-1,checks,6,36085,-0.632,-12.011,0.097,,,,make retime at 15b277c on the final layout of signoff-15 at 8.00 ns in func and mbist: 70 endpoints in 14 classes; reaches 8.633 ns; at 8.70 setup +0.067716 against sign-off +0.068855 (runs/retime-1.rst)
+grade-place-1-0,global route,6,36262,-1.134,-5.597,0.090,9284,,4151536,kottayam_str_125 at 8.00 ns with the flow as it is (f566553): placement -0.067 ns with ideal clocks (runs/grade-place-1.rst)
+grade-place-1-1,global route,6,36262,-0.759,-3.452,0.078,8605,,4151536,setup repair on the placement at 0.4 ns margin: placement +0.495 ns; kept (runs/grade-place-1.rst)
+grade-place-1-2,placement,6,36262,-0.821,-12.484,,18230,,4151536,coefficient capture registers in their pair's channel: global routing stopped (GRT-1285); dropped (runs/grade-place-1.rst)
+grade-place-1-3,global route,6,36262,-0.759,-3.452,0.078,8605,,4151536,repairs among every buffer: the same DEF as trial 1; dropped (runs/grade-place-1.rst)

@@ -9,7 +9,9 @@ detector, a proportional-integral loop filter and a 24-bit NCO, produces two sam
 symbol with the carrier number and an on-time or midpoint flag. The block comes in two
 levels, each a hard block with its own release: `kottayam_str` at 6 taps per phase, with
 15 SRAM macros, and `kottayam_str_t8` at 8 taps, whose top sets `TAPS` = 8 and adds a
-sixth context macro. Both have the same ports, pin order, clocks and throughput.
+sixth context macro. Both have the same ports, pin order, clocks and throughput. A third
+level, `kottayam_str_125`, is the 6-tap block's grade at 125 MHz (8.00 ns) and is not
+released yet.
 
 ![Layout of kottayam_str 1.4](runs/eco-2-kottayam_str.png)
 
@@ -52,6 +54,20 @@ activity, over full loads of 40.42 and 43.90 mW. The IR figure is sign-off's sta
 at its own full load (44.22 and 48.27 mW) scaled by 1.25. The cell counts are those of
 the synthesis of the revised RTL; the layouts keep the previous releases' cells and use
 11 spare cells each. The specification plans 36,100 cells at 6 taps and 41,000 at 8.
+
+## Speed grade at 125 MHz
+
+`kottayam_str_125` wraps the 6-tap block under its own cell name and keeps release 1.4's
+ports, pin order, outline and macros; the testbench takes it under `STR_125` and passes
+at 8.00 ns (16 of 16). Release 1.4's own layout, timed at 8.00 ns on sign-off's
+extraction, misses on 70 endpoints in 14 classes (WNS -0.632 ns) and reaches 8.633 ns
+(`runs/retime-1.rst`). With synthesis and a setup repair of the placement at 8.00 ns the
+placed grade meets 8.00 ns with ideal clocks (+0.495 ns) and every class is within 5% of
+the period; at global routing four classes still miss, by up to 0.759 ns
+(`runs/grade-place-1.rst`). The specification gives a lever for each class. The grade's
+routing, its remaining levers and its sign-off are open. The RTL is unchanged, and both
+released layouts rebuild at this checkout and prove equal to it
+(`runs/grade-proof-1.rst`).
 
 ## What stays open
 
