@@ -141,3 +141,4 @@ grade-place-1-0,global route,6,36262,-1.134,-5.597,0.090,9284,,4151536,kottayam_
 grade-place-1-1,global route,6,36262,-0.759,-3.452,0.078,8605,,4151536,setup repair on the placement at 0.4 ns margin: placement +0.495 ns; kept (runs/grade-place-1.rst)
 grade-place-1-2,placement,6,36262,-0.821,-12.484,,18230,,4151536,coefficient capture registers in their pair's channel: global routing stopped (GRT-1285); dropped (runs/grade-place-1.rst)
 grade-place-1-3,global route,6,36262,-0.759,-3.452,0.078,8605,,4151536,repairs among every buffer: the same DEF as trial 1; dropped (runs/grade-place-1.rst)
+grade-proof-1,signoff,6,36085,0.069,0.000,0.097,,,4151536,make base metal-eco synth equivalence-final of both released levels at bc8b921: final DEFs and netlists equal to signoff-15 and t8-signoff-4; sign-off timing group 8 of 8 at 6 taps (runs/grade-proof-1.rst)
