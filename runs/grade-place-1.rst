@@ -15,8 +15,10 @@ Routing and sign-off of the grade were not run.
 Runs
 ----
 
-Every run used ``THREADS=8 LAYOUT_CPUS=0-7``. Trial 0 ran at f566553 with the
-flow as the 6-tap block has it. Trials 1 to 3 ran with the options of 36e7c9f
+Every run used ``THREADS=8 LAYOUT_CPUS=0-7``. Trial 0 ran with the flow as the
+6-tap block has it, from f566553 (its global routing again with 36e7c9f's
+script, which writes the estimates); at later commits ``PLACE_SETUP_MARGIN=``
+repeats it. Trials 1 to 3 ran with the options of 36e7c9f
 on the command line (``make place cts grt LEVEL=kottayam_str_125
 LAYOUT_DIR=build/kottayam_str_125/flow-aN ...``), and the kept trial ran
 again at the commit after it, from ``flow/kottayam_str_125.settings``, to the
