@@ -104,10 +104,12 @@ It runs sign-off's lock, design and testbench checks with coverage and mutants, 
 testbench from random register fills, the traffic contract and the cycle trace check on
 the scheduler model, synthesis and layout through global placement with the floorplan
 and scan checks, the proof of the placed netlist against the RTL and sign-off's early
-checks. It adds the derivative's synthesis and testbench checks and `make check-docs`,
+checks, and holds the placement to release 1.4's outline, pins and pin order. Beside
+these it runs the synthesis, the lock, design and testbench checks and sign-off's early
+checks of the 8-tap derivative and of the 125 MHz grade, and last `make check-docs`,
 which fails on a run record or picture that a document names and the tree lacks. `make
-ci` passed 12 of 12 steps on a clean clone of 1b2ebd0 with an empty `HOME` in 19.9
-minutes on 15 cores, at the aim of 20 minutes; the row runs made the bench lists longer.
+ci` passed 18 of 18 steps on a clean clone of a95c3c8 (later commits change documents
+alone) with an empty `HOME` in 17.0 minutes on 15 cores, against the aim of 20 minutes.
 
 To build a level and hand it over, run:
 
