@@ -563,8 +563,8 @@ full sign-off run on the same DEF, whose figures are the record's, the 70
 failing endpoints read -2.4 to +1.2 ps apart, and all endpoints at registers
 and macro inputs -5.1 to +5.5 ps. The macro read paths come out up to 15 ps
 lower, and 0.7 to 5.2 ps lower at the worst end of each read class. The output
-ports read up to 0.18 ns lower, because the sign-off helper's mean clock
-arrival, in the form that it takes in this timer, picks
+ports read up to 0.18 ns lower, because the mean clock
+arrival of sign-off's SDC procedure, as it runs in this timer, picks
 ``u_interpolator.pair_i_q[52]`` as the reference register where sign-off picks
 ``token_carrier[32]``. No port path comes within 2.2 ns of failing, and none of
 these differences moves an endpoint across zero or between classes. It was left
