@@ -167,9 +167,11 @@ if {$west_x - $core_lx < 2 * $channel} {
   error "the corridor west of the FIFO banks is only [format %.1f [expr {$west_x - $core_lx}]] um wide"
 }
 set small_x [snap_down [expr {$core_ux - $small_width}] $site_width]
-set y [snap_down [expr {($band_ly + $band_uy + $stack_height) / 2.0}] 0.42]
+set top_y [snap_down [expr {($band_ly + $band_uy + $stack_height) / 2.0}] 0.42]
+set y $top_y
 set index 0
 set back_gaps {}
+set stack_places {}
 foreach name $stack {
   if {$index % 2 == 0} {
     if {$index > 0} {
@@ -181,12 +183,32 @@ foreach name $stack {
     set y [snap_down [expr {$y - [lindex $stack_channels [expr {$index / 2}]] - $small_height}] 0.42]
     set orient MX
   }
-  place_macro -macro_name $name -location [list $small_x $y] -orientation $orient -exact
-  lappend placements [list $name $small_x $y $orient]
+  lappend stack_places [list $name $y $orient]
   if {$index % 2 == 1} {
     set y [expr {$y - $gap}]
   }
   incr index
+}
+
+# Turn the stack upside down where the level puts the coefficient pair at its south end, next to
+# the interpolator. Each pair still faces its channel, and a last single macro faces up.
+if {$::env(STACK_COEFFICIENTS) eq "south"} {
+  set bottom_y [lindex $stack_places end 1]
+  set stack_places [lmap place $stack_places {
+    lassign $place name y orient
+    list $name [snap_down [expr {$top_y + $bottom_y - $y - $small_height}] 0.42] [expr {$orient eq "R0" ? "MX" : "R0"}]
+  }]
+  set back_gaps [lmap back $back_gaps {
+    lassign $back low_y top_y_gap
+    list [expr {$top_y + $bottom_y - $top_y_gap}] [expr {$top_y + $bottom_y - $low_y}]
+  }]
+} elseif {$::env(STACK_COEFFICIENTS) ne "north"} {
+  error "STACK_COEFFICIENTS is $::env(STACK_COEFFICIENTS), where north or south is expected"
+}
+foreach place $stack_places {
+  lassign $place name y orient
+  place_macro -macro_name $name -location [list $small_x $y] -orientation $orient -exact
+  lappend placements [list $name $small_x $y $orient]
 }
 
 # Fix the macros and cut the rows around them
