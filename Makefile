@@ -75,6 +75,7 @@ include scripts/checks.mk
 include handoff/handoff.mk
 include scripts/taps.mk
 include scripts/retime.mk
+include scripts/clock.mk
 
 floorplan place cts grt route repair gds: %: $(LAYOUT_DIR)/%.done
 
@@ -100,7 +101,7 @@ $(LAYOUT_DIR)/place.done: $(LAYOUT_DIR)/place.sha
 	cp $< $@
 
 $(LAYOUT_DIR)/cts.sha: FORCE | $(LAYOUT_DIR)/place.done
-	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/place.done $(LAYOUT_SETUP) flow/cts.tcl flow/port_clock.tcl "CTS_EXTRA_ARGS=$(CTS_EXTRA_ARGS)"
+	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/place.done $(LAYOUT_SETUP) flow/cts.tcl flow/port_clock.tcl flow/clock_schedule.tcl "CTS_EXTRA_ARGS=$(CTS_EXTRA_ARGS)"
 
 $(LAYOUT_DIR)/cts.done: $(LAYOUT_DIR)/cts.sha
 	@echo "layout: clock tree"

@@ -183,6 +183,11 @@ estimate_parasitics -placement
 
 # Feed the port registers from fixed cells
 source [file join [file dirname [info script]] port_clock.tcl]
+
+# Lead the macros that the level schedules ahead of their capture registers
+if {$::env(CLOCK_SCHEDULE) ne ""} {
+  source [file join [file dirname [info script]] clock_schedule.tcl]
+}
 report_stage cts_tree
 
 # Record the tree: skew, and each macro's clock against the latest register that captures its data

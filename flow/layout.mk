@@ -50,7 +50,7 @@ $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_SETUP) flow/place.
 	$(call layout_stage,flow/place.tcl,$<,place)
 	$(call layout_picture,place)
 
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.odb $(LAYOUT_SETUP) flow/cts.tcl flow/port_clock.tcl
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.odb $(LAYOUT_SETUP) flow/cts.tcl flow/port_clock.tcl flow/clock_schedule.tcl
 	$(call layout_stage,flow/cts.tcl,$<,cts)
 	$(call layout_picture,cts)
 
