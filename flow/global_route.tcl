@@ -16,14 +16,21 @@ report_stage global_route
 
 # Repair limits, timing and antennas on the global routes, then route again what the repairs touched.
 # Hold is repaired last and with a margin, since the SRAM inputs need about 1 ns of hold at the slow corner.
-global_route -start_incremental
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
+# A level may repeat the round: rerouting round the congestion moves nets that the repair had timed.
+for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
+  global_route -start_incremental
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
+  if {$round < $::env(GRT_REPAIR_ROUNDS)} {
+    estimate_parasitics -global_routing
+    report_stage global_route_repaired_$round
+  }
+}
 estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/global_route.spef
 report_stage global_route_repaired
 save_stage global_route
