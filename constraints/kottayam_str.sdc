@@ -102,6 +102,21 @@ set_input_delay {*}$at_clk -min 0.0 $scan_inputs
 set_output_delay {*}$at_clk -max $scan_budget $scan_outputs
 set_output_delay {*}$at_clk -min 0.0 $scan_outputs
 
+# Scan enable in the layout mode
+# Only scan shift times scan_en for setup, since the other modes hold it low. A level whose layout
+# gives scan_en the shift mode's timing (LAYOUT_SCAN_ENABLE = shift) sets its 20 ns budget against
+# the five core periods of one 40 ns shift cycle, and keeps hold at the launch edge. At 8.00 ns,
+# half the period left the scan enable tree as the worst end of every setup repair.
+if {[info exists ::env(LAYOUT_SCAN_ENABLE)] && $::env(LAYOUT_SCAN_ENABLE) ni {half shift}} {
+    error "LAYOUT_SCAN_ENABLE is $::env(LAYOUT_SCAN_ENABLE), where half or shift is expected"
+}
+if {$mode eq "layout" && [info exists ::env(LAYOUT_SCAN_ENABLE)] && $::env(LAYOUT_SCAN_ENABLE) eq "shift"} {
+    set shift_cycles [expr {int(round(40.0 / $clk_period))}]
+    set_input_delay {*}$at_clk -max 20.0 [get_ports scan_en]
+    set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
+    set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
+}
+
 # Test access port
 set_input_delay {*}$at_tck -max 20.0 $tap_inputs
 set_input_delay {*}$at_tck -min 0.0 $tap_inputs
