@@ -113,3 +113,11 @@ retime-budget:
 	python3 scripts/retime_budget.py --signoff $(BUDGET_RELEASE_DIR)/8.00 --shift 0.70 \
 		$(foreach stage,place cts global_route,--release-stage $(stage) $(BUDGET_RELEASE_DIR)/$(stage)-8.70 \
 		--grade-stage $(stage) $(BUDGET_GRADE_DIR)/$(stage)-8.00) --out $(BUDGET_GRADE_DIR)/budget.tsv
+
+# Map of a global routing's overflow, with the macros outlined, and the regions and nets that carry
+# most of it (CONGESTION_REPORT=congestion for the first routing, congestion_repaired after repair)
+CONGESTION_REPORT ?= congestion
+congestion-map:
+	python3 scripts/congestion_map.py $(LAYOUT_DIR)/reports/$(CONGESTION_REPORT).rpt $(LAYOUT_DIR)/global_route.def \
+		--lef $(MACRO_LEFS) --png $(LAYOUT_DIR)/$(CONGESTION_REPORT).png --bin 7.2 --scale 3 --top 12 \
+		| tee $(LAYOUT_DIR)/reports/$(CONGESTION_REPORT).map.txt
