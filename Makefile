@@ -110,7 +110,7 @@ $(LAYOUT_DIR)/cts.done: $(LAYOUT_DIR)/cts.sha
 	cp $< $@
 
 $(LAYOUT_DIR)/grt.sha: FORCE | $(LAYOUT_DIR)/cts.done
-	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/cts.done $(LAYOUT_SETUP) flow/global_route.tcl
+	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/cts.done $(LAYOUT_SETUP) flow/global_route.tcl flow/read_repeaters.tcl
 
 $(LAYOUT_DIR)/grt.done: $(LAYOUT_DIR)/grt.sha
 	@echo "layout: global routing"

@@ -23,6 +23,9 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+  if {$::env(READ_REPEATER_MACROS) ne ""} {
+    source [file join [file dirname [info script]] read_repeaters.tcl]
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt

@@ -54,7 +54,7 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.odb $(LAYOUT_SETUP) flow/cts.tcl flow
 	$(call layout_stage,flow/cts.tcl,$<,cts)
 	$(call layout_picture,cts)
 
-$(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/cts.odb $(LAYOUT_SETUP) flow/global_route.tcl
+$(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/cts.odb $(LAYOUT_SETUP) flow/global_route.tcl flow/read_repeaters.tcl
 	$(call layout_stage,flow/global_route.tcl,$<,global_route,CLOCK_TREE_BUILT=1)
 
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/global_route.odb $(LAYOUT_SETUP) flow/route.tcl
