@@ -142,3 +142,11 @@ grade-place-1-1,global route,6,36262,-0.759,-3.452,0.078,8605,,4151536,setup rep
 grade-place-1-2,placement,6,36262,-0.821,-12.484,,18230,,4151536,coefficient capture registers in their pair's channel: global routing stopped (GRT-1285); dropped (runs/grade-place-1.rst)
 grade-place-1-3,global route,6,36262,-0.759,-3.452,0.078,8605,,4151536,repairs among every buffer: the same DEF as trial 1; dropped (runs/grade-place-1.rst)
 grade-proof-1,signoff,6,36085,0.069,0.000,0.097,,,4151536,make base metal-eco synth equivalence-final of both released levels at bc8b921: final DEFs and netlists equal to signoff-15 and t8-signoff-4; sign-off timing group 8 of 8 at 6 taps (runs/grade-proof-1.rst)
+grade-route-1-e1,global route,6,36262,-2.258,-11.875,0.101,3993,,4151536,context channels 130 um (runs/grade-route-1.rst)
+grade-route-1-e2,global route,6,36262,-3.676,-46.530,0.095,6768,,4151536,E1 with the coefficient pair at the stack's south end; dropped (runs/grade-route-1.rst)
+grade-route-1-e3,global route,6,36262,-3.934,-61.968,0.105,3982,,4151536,E1 with the coefficient macros 0.30 ns ahead of their capture registers (runs/grade-route-1.rst)
+grade-route-1-e4,global route,6,36262,-1.077,-9.695,0.087,3982,,4151536,E3 with two repair rounds (runs/grade-route-1.rst)
+grade-route-1-e5,global route,6,36262,0.057,0.000,0.095,3804,,4151536,E4 with scan_en at shift timing in the layout mode (runs/grade-route-1.rst)
+grade-route-1-e6,global route,6,36262,-0.536,-0.536,0.101,3325,,4151536,E5 with a 0.60 ns lead (runs/grade-route-1.rst)
+grade-route-1-e7,global route,6,36262,0.035,0.000,0.101,3325,,4151536,E6 with the read repeaters; kept (runs/grade-route-1.rst)
+grade-route-1,final,6,36262,0.363,0.000,0.109,3325,0,4151536,kept layout at 8 threads to GDS; flow's extraction (runs/grade-route-1.rst)
