@@ -1,7 +1,8 @@
 // Kottayam-STR top level
 
 module kottayam_str #(
-  parameter int TAPS = 6
+  parameter int TAPS = 6,
+  parameter bit BANK_BIST_COPY = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -120,6 +121,15 @@ module kottayam_str #(
   logic [7:0]  bank_a_any_one;
   logic [7:0]  bank_b_all_ones;
   logic [7:0]  bank_b_any_one;
+  logic [1:0]  copy_bist_enable;
+  logic [1:0]  copy_a_mem_enable;
+  logic [1:0]  copy_a_write_enable;
+  logic [1:0]  copy_a_read_enable;
+  logic [1:0]  copy_b_mem_enable;
+  logic [1:0]  copy_b_write_enable;
+  logic [1:0]  copy_b_read_enable;
+  logic [17:0] copy_bist_address;
+  logic [1:0]  copy_bist_pattern;
   logic        small_mem_enable;
   logic        small_write_enable;
   logic        small_read_enable;
@@ -280,6 +290,8 @@ module kottayam_str #(
     .write_data      (write_data)
   );
 
+  // Banks 0 to 3 form the south block and 4 to 7 the north block. With
+  // BANK_BIST_COPY each block takes its own copy of the BIST bank controls.
   for (genvar b = 0; b < 8; b++) begin : g_bank
     fifo_bank u_fifo_bank (
       .clk                (clk),
@@ -295,15 +307,15 @@ module kottayam_str #(
       .read_enable        (bank_read_enable[b]),
       .read_address       (bank_read_address),
       .read_data          (bank_read_data[24*b +: 24]),
-      .bist_enable        (bist_enable),
-      .bist_a_mem_enable  (bank_a_mem_enable),
-      .bist_a_write_enable(bank_a_write_enable),
-      .bist_a_read_enable (bank_a_read_enable),
-      .bist_b_mem_enable  (bank_b_mem_enable),
-      .bist_b_write_enable(bank_b_write_enable),
-      .bist_b_read_enable (bank_b_read_enable),
-      .bist_address       (bank_bist_address),
-      .bist_pattern       (bank_bist_pattern),
+      .bist_enable        (BANK_BIST_COPY ? copy_bist_enable[b/4] : bist_enable),
+      .bist_a_mem_enable  (BANK_BIST_COPY ? copy_a_mem_enable[b/4] : bank_a_mem_enable),
+      .bist_a_write_enable(BANK_BIST_COPY ? copy_a_write_enable[b/4] : bank_a_write_enable),
+      .bist_a_read_enable (BANK_BIST_COPY ? copy_a_read_enable[b/4] : bank_a_read_enable),
+      .bist_b_mem_enable  (BANK_BIST_COPY ? copy_b_mem_enable[b/4] : bank_b_mem_enable),
+      .bist_b_write_enable(BANK_BIST_COPY ? copy_b_write_enable[b/4] : bank_b_write_enable),
+      .bist_b_read_enable (BANK_BIST_COPY ? copy_b_read_enable[b/4] : bank_b_read_enable),
+      .bist_address       (BANK_BIST_COPY ? copy_bist_address[9*(b/4) +: 9] : bank_bist_address),
+      .bist_pattern       (BANK_BIST_COPY ? copy_bist_pattern[b/4] : bank_bist_pattern),
       .bist_a_all_ones    (bank_a_all_ones[b]),
       .bist_a_any_one     (bank_a_any_one[b]),
       .bist_b_all_ones    (bank_b_all_ones[b]),
@@ -377,7 +389,8 @@ module kottayam_str #(
   );
 
   mbist_controller #(
-    .SMALL_MACROS(SMALL_MACROS)
+    .SMALL_MACROS(SMALL_MACROS),
+    .BANK_COPY   (BANK_BIST_COPY)
   ) u_mbist_controller (
     .clk                (bist_clk),
     .test_reset_n       (test_reset_n),
@@ -397,6 +410,15 @@ module kottayam_str #(
     .bank_a_any_one     (bank_a_any_one),
     .bank_b_all_ones    (bank_b_all_ones),
     .bank_b_any_one     (bank_b_any_one),
+    .copy_bist_enable   (copy_bist_enable),
+    .copy_a_mem_enable  (copy_a_mem_enable),
+    .copy_a_write_enable(copy_a_write_enable),
+    .copy_a_read_enable (copy_a_read_enable),
+    .copy_b_mem_enable  (copy_b_mem_enable),
+    .copy_b_write_enable(copy_b_write_enable),
+    .copy_b_read_enable (copy_b_read_enable),
+    .copy_address       (copy_bist_address),
+    .copy_pattern       (copy_bist_pattern),
     .small_mem_enable   (small_mem_enable),
     .small_write_enable (small_write_enable),
     .small_read_enable  (small_read_enable),

@@ -1,7 +1,8 @@
 // March C- memory BIST engine
 
 module mbist_controller #(
-  parameter int SMALL_MACROS = 7
+  parameter int SMALL_MACROS = 7,
+  parameter bit BANK_COPY = 1'b0
 ) (
   input  logic         clk,
   input  logic         test_reset_n,
@@ -24,6 +25,17 @@ module mbist_controller #(
   input  logic [7:0]   bank_a_any_one,
   input  logic [7:0]   bank_b_all_ones,
   input  logic [7:0]   bank_b_any_one,
+
+  // bank controls of each bank block, south first
+  output logic [1:0]   copy_bist_enable,
+  output logic [1:0]   copy_a_mem_enable,
+  output logic [1:0]   copy_a_write_enable,
+  output logic [1:0]   copy_a_read_enable,
+  output logic [1:0]   copy_b_mem_enable,
+  output logic [1:0]   copy_b_write_enable,
+  output logic [1:0]   copy_b_read_enable,
+  output logic [17:0]  copy_address,
+  output logic [1:0]   copy_pattern,
 
   output logic         small_mem_enable,
   output logic         small_write_enable,
@@ -251,27 +263,6 @@ module mbist_controller #(
   assign bank_mismatch  = expect_q[2] ? ~bank_all_ones : bank_any_one;
   assign small_mismatch = expect_q[2] ? ~small_all_ones : small_any_one;
 
-  // keep the result until the next run or a core reset
-  always_ff @(posedge clk or negedge result_reset_n) begin
-    if (!result_reset_n) begin
-      done_q <= 1'b0;
-      fail_q <= '0;
-    end else if (state_q == IDLE && run) begin
-      done_q <= 1'b0;
-      fail_q <= '0;
-    end else begin
-      if (state_q == DRAIN && drain_q == 2'd3) begin
-        done_q <= 1'b1;
-      end
-      if (bank_check_q[2]) begin
-        fail_q[7:0] <= fail_q[7:0] | bank_mismatch;
-      end
-      if (small_check_q[2]) begin
-        fail_q[SMALL_MACROS+7:8] <= fail_q[SMALL_MACROS+7:8] | small_mismatch;
-      end
-    end
-  end
-
   assign busy        = busy_q;
   assign bist_enable = bist_enable_q;
 
@@ -292,5 +283,140 @@ module mbist_controller #(
 
   assign done = done_q;
   assign fail = fail_q;
+
+  // Drive each bank block from bank controls of its own, so that each
+  // control net reaches four banks and not eight. Each set takes the next
+  // state of the engine's own registers, so all hold the same value in every
+  // cycle.
+  if (BANK_COPY) begin : g_bank_copy
+    for (genvar k = 0; k < 2; k++) begin : g_block
+      logic       copy_enable_q;
+      logic       copy_a_write_q;
+      logic       copy_a_read_q;
+      logic       copy_b_write_q;
+      logic       copy_b_read_q;
+      logic [8:0] copy_address_q;
+      logic       copy_pattern_q;
+
+      always_ff @(posedge clk or negedge test_reset_n) begin
+        if (!test_reset_n) begin
+          copy_enable_q <= 1'b0;
+        end else if (state_q == SETTLE && run) begin
+          copy_enable_q <= 1'b1;
+        end else if (state_q == EXIT_IDLE) begin
+          copy_enable_q <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge clk or negedge test_reset_n) begin
+        if (!test_reset_n) begin
+          copy_a_write_q <= 1'b0;
+          copy_a_read_q  <= 1'b0;
+          copy_b_write_q <= 1'b0;
+          copy_b_read_q  <= 1'b0;
+          copy_address_q <= '0;
+          copy_pattern_q <= 1'b0;
+        end else begin
+          copy_a_write_q <= issue & ~pass_q & is_write;
+          copy_a_read_q  <= issue & pass_q & is_read;
+          copy_b_write_q <= issue & pass_q & is_write;
+          copy_b_read_q  <= issue & ~pass_q & is_read;
+          if (issue) begin
+            copy_address_q <= address_q;
+            copy_pattern_q <= is_write ? write_value : read_value;
+          end
+        end
+      end
+
+      assign copy_bist_enable[k]    = copy_enable_q;
+      assign copy_a_mem_enable[k]   = copy_a_write_q | copy_a_read_q;
+      assign copy_a_write_enable[k] = copy_a_write_q;
+      assign copy_a_read_enable[k]  = copy_a_read_q;
+      assign copy_b_mem_enable[k]   = copy_b_write_q | copy_b_read_q;
+      assign copy_b_write_enable[k] = copy_b_write_q;
+      assign copy_b_read_enable[k]  = copy_b_read_q;
+      assign copy_address[9*k +: 9] = copy_address_q;
+      assign copy_pattern[k]        = copy_pattern_q;
+    end
+
+    // Check the north block's words from copies of the last check stage.
+    logic       copy_check_q;
+    logic       copy_expect_q;
+    logic       copy_port_a_q;
+    logic [3:0] copy_all_ones;
+    logic [3:0] copy_any_one;
+    logic [3:0] copy_mismatch;
+
+    always_ff @(posedge clk or negedge test_reset_n) begin
+      if (!test_reset_n) begin
+        copy_check_q  <= 1'b0;
+        copy_expect_q <= 1'b0;
+        copy_port_a_q <= 1'b0;
+      end else begin
+        copy_check_q  <= bank_check_q[1];
+        copy_expect_q <= expect_q[1];
+        copy_port_a_q <= port_a_q[1];
+      end
+    end
+
+    assign copy_all_ones = copy_port_a_q ? bank_a_all_ones[7:4] : bank_b_all_ones[7:4];
+    assign copy_any_one  = copy_port_a_q ? bank_a_any_one[7:4] : bank_b_any_one[7:4];
+    assign copy_mismatch = copy_expect_q ? ~copy_all_ones : copy_any_one;
+
+    // keep the result until the next run or a core reset
+    always_ff @(posedge clk or negedge result_reset_n) begin
+      if (!result_reset_n) begin
+        done_q <= 1'b0;
+        fail_q <= '0;
+      end else if (state_q == IDLE && run) begin
+        done_q <= 1'b0;
+        fail_q <= '0;
+      end else begin
+        if (state_q == DRAIN && drain_q == 2'd3) begin
+          done_q <= 1'b1;
+        end
+        if (bank_check_q[2]) begin
+          fail_q[3:0] <= fail_q[3:0] | bank_mismatch[3:0];
+        end
+        if (copy_check_q) begin
+          fail_q[7:4] <= fail_q[7:4] | copy_mismatch;
+        end
+        if (small_check_q[2]) begin
+          fail_q[SMALL_MACROS+7:8] <= fail_q[SMALL_MACROS+7:8] | small_mismatch;
+        end
+      end
+    end
+  end else begin : g_no_copy
+    assign copy_bist_enable    = '0;
+    assign copy_a_mem_enable   = '0;
+    assign copy_a_write_enable = '0;
+    assign copy_a_read_enable  = '0;
+    assign copy_b_mem_enable   = '0;
+    assign copy_b_write_enable = '0;
+    assign copy_b_read_enable  = '0;
+    assign copy_address        = '0;
+    assign copy_pattern        = '0;
+
+    // keep the result until the next run or a core reset
+    always_ff @(posedge clk or negedge result_reset_n) begin
+      if (!result_reset_n) begin
+        done_q <= 1'b0;
+        fail_q <= '0;
+      end else if (state_q == IDLE && run) begin
+        done_q <= 1'b0;
+        fail_q <= '0;
+      end else begin
+        if (state_q == DRAIN && drain_q == 2'd3) begin
+          done_q <= 1'b1;
+        end
+        if (bank_check_q[2]) begin
+          fail_q[7:0] <= fail_q[7:0] | bank_mismatch;
+        end
+        if (small_check_q[2]) begin
+          fail_q[SMALL_MACROS+7:8] <= fail_q[SMALL_MACROS+7:8] | small_mismatch;
+        end
+      end
+    end
+  end
 
 endmodule
