@@ -2,6 +2,7 @@
 
 module burst_processor #(
   parameter int TAPS = 6,
+  parameter bit SETTINGS_COPY = 1'b0,
   localparam int CONTEXT_MACROS = (TAPS == 8) ? 6 : 5
 ) (
   input  logic                           clk,
@@ -371,12 +372,28 @@ module burst_processor #(
   assign result_midpoint = token_midpoint[RESULT];
 
   // assemble the context word, a settings write clears the dynamic state
-  always_comb begin
-    context_write_data = '0;
-    context_write_data[STEP_LSB +: 24] = context_step;
-    context_write_data[KP_LSB +: 5] = context_kp_shift;
-    context_write_data[KI_LSB +: 5] = context_ki_shift;
-    if (!context_settings) begin
+  if (SETTINGS_COPY) begin : g_settings_copy
+    // Register the settings flag once more for each context macro after the
+    // first, in the cycle that the scheduler's own flag takes it. Each copy
+    // clears only its own macro's part of the word.
+    logic [CONTEXT_MACROS-1:1] settings_copy_q;
+    logic [CONTEXT_MACROS-1:0] settings_flag;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        settings_copy_q <= '0;
+      end else begin
+        settings_copy_q <= {(CONTEXT_MACROS-1){settings_valid}};
+      end
+    end
+
+    assign settings_flag = {settings_copy_q, context_settings};
+
+    always_comb begin
+      context_write_data = '0;
+      context_write_data[STEP_LSB +: 24] = context_step;
+      context_write_data[KP_LSB +: 5] = context_kp_shift;
+      context_write_data[KI_LSB +: 5] = context_ki_shift;
       context_write_data[PHASE_LSB +: 24] = retire_phase;
       context_write_data[CORR_LSB +: 15] = retire_corr;
       context_write_data[HELD_LSB +: 15] = retire_held;
@@ -386,6 +403,29 @@ module burst_processor #(
       context_write_data[PREV_LSB +: 24] = retire_prev;
       context_write_data[MID_LSB +: 24] = retire_mid;
       context_write_data[WINDOW_LSB +: 24*(TAPS-1)] = retire_window;
+      for (int i = PHASE_LSB; i < WORD_BITS; i++) begin
+        if (settings_flag[i / 64]) begin
+          context_write_data[i] = 1'b0;
+        end
+      end
+    end
+  end else begin : g_settings_shared
+    always_comb begin
+      context_write_data = '0;
+      context_write_data[STEP_LSB +: 24] = context_step;
+      context_write_data[KP_LSB +: 5] = context_kp_shift;
+      context_write_data[KI_LSB +: 5] = context_ki_shift;
+      if (!context_settings) begin
+        context_write_data[PHASE_LSB +: 24] = retire_phase;
+        context_write_data[CORR_LSB +: 15] = retire_corr;
+        context_write_data[HELD_LSB +: 15] = retire_held;
+        context_write_data[HELD_VALID_BIT] = retire_held_valid;
+        context_write_data[INTEG_LSB +: 24] = retire_integ;
+        context_write_data[PARITY_BIT] = retire_parity;
+        context_write_data[PREV_LSB +: 24] = retire_prev;
+        context_write_data[MID_LSB +: 24] = retire_mid;
+        context_write_data[WINDOW_LSB +: 24*(TAPS-1)] = retire_window;
+      end
     end
   end
 

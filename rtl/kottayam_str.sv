@@ -2,7 +2,8 @@
 
 module kottayam_str #(
   parameter int TAPS = 6,
-  parameter bit BANK_BIST_COPY = 1'b0
+  parameter bit BANK_BIST_COPY = 1'b0,
+  parameter bit SETTINGS_COPY = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -324,7 +325,8 @@ module kottayam_str #(
   end
 
   burst_processor #(
-    .TAPS(TAPS)
+    .TAPS         (TAPS),
+    .SETTINGS_COPY(SETTINGS_COPY)
   ) u_burst_processor (
     .clk                  (clk),
     .bist_clk             (bist_clk),

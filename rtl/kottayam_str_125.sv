@@ -31,7 +31,8 @@ module kottayam_str_125 (
 
   kottayam_str #(
     .TAPS          (6),
-    .BANK_BIST_COPY(1'b1)
+    .BANK_BIST_COPY(1'b1),
+    .SETTINGS_COPY (1'b1)
   ) u_str (
     .clk          (clk),
     .rst_n        (rst_n),
