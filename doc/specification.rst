@@ -1781,41 +1781,90 @@ than about 0.5 ns is not yet safe.
      - +2.995 ns (+3.03 ns)
      - none
 
-Two classes appear in the grade's own layout that release 1.4 passes:
+Two classes appear in the grade's first layout that release 1.4 passes: the
+coefficient reads into their capture registers (-0.759 ns at global routing),
+where the tree clocked the coefficient macros 0.43 ns after their capture
+registers and a ``buf_2`` drove 0.45 pF of wire from each read pin, and the
+scheduler's context settings into the context macros' write data
+(-0.308 ns), a chain of 22 repeaters over the stack. Keeping the coefficient
+capture registers in the pair's channel was tried and dropped: the path to
+the products then missed by 0.821 ns at placement, and 890 nets had to cross
+the channel's mouth over 312 tracks.
 
-- Coefficient reads into their capture registers (-0.759 ns at global
-  routing). The tree clocks the coefficient macros 0.43 ns after their
-  capture registers, while a macro should be clocked no later than its
-  capture registers, and a ``buf_2`` drives 0.45 pF of wire
-  from each read pin. The lever is a delay on the capture registers' leaf
-  net after the tree, so that they are clocked at least 0.1 ns after the
-  macros (about +0.5 ns), paid from the path to the products (+0.58 ns at
-  global routing), with the hold cost at the fast corner counted (+0.121 ns
-  into the capture registers there), and sizing of the read's repeater.
-  Keeping the capture registers in the pair's channel was tried and dropped:
-  the path to the products then missed by 0.821 ns at placement, and 890
-  nets had to cross the channel's mouth over 312 tracks.
-- The scheduler's context settings into the context macros' write data
-  (-0.308 ns), a chain of 22 repeaters over the stack. The lever is the same
-  as for the BIST address, a copy of the settings register beside the stack,
-  or a held buffer tree.
+Layout of the grade
+^^^^^^^^^^^^^^^^^^^
 
-Useful skew is built as delay on a leaf net after the tree, since the tree
-builder ignores pin latencies, and never by constraints. At the small macros
-only the capture registers move, never the macro clock. Every skew's hold
-cost is counted at the fast corner, where the scan links into the delayed
-registers need delay cells. Repairs among every buffer of the library
-(``set_opt_config -disable_buffer_pruning``) gave the same layout and were
-dropped.
+The grade differs from the 6-tap block's layout in five settings of its own
+(``flow/kottayam_str_125.settings``). Each is empty or off for the other
+levels.
 
-Placed grade
-^^^^^^^^^^^^
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-With scan flip-flops, clock gates, OCV and uncertainty in and ideal clocks,
-the placed grade meets 8.00 ns in ``func`` and ``mbist`` (WNS +0.495 ns),
-and every class of release 1.4 is within 5% of the period (0.40 ns). After
-the clock tree and global routing the worst slack is -0.759 ns (the
-coefficient reads), and four classes miss: the coefficient reads, the BIST
-bank address (-0.325 ns), ``token_carrier`` to the read mux (-0.390 ns) and
-the context settings (-0.308 ns). Routing, the levers that need the tree or
-the RTL, and sign-off of the grade come next.
+   * - Setting
+     - Effect and reason
+   * - ``STACK_CHANNELS = 80 130 130 80``
+     - The two context channels widen to 130 um. Each carries 128 read and
+       128 write bits to its west mouth, where the first layout overflowed
+       most. The stack takes 961 of the middle band's 1,353 um.
+   * - ``CLOCK_SCHEDULE``
+     - The coefficient macros lead their capture registers by 0.60 ns (see
+       Clock schedule).
+   * - ``GRT_REPAIR_ROUNDS = 2``
+     - A second round of repair and incremental routing, since rerouting
+       round the congestion moves nets that the first repair had timed.
+   * - ``READ_REPEATER_MACROS``
+     - Every buffer on the coefficient read nets is a ``buf_8`` after each
+       repair round. The repairs split a long read wire with the smallest
+       buffer, which rerouting then left on the whole wire.
+   * - ``LAYOUT_SCAN_ENABLE = shift``
+     - In the layout mode ``scan_en`` takes the shift mode's 20 ns over the
+       five core periods of one 40 ns shift cycle. Only scan shift times
+       ``scan_en`` for setup. At half of 8.00 ns its tree was the worst end
+       of every repair, which then stopped short of the functional paths.
+
+With these the first global route overflows 3,325 tracks (8,605 before, and
+6,169 for release 1.4's own layout by the same script), and after the two
+rounds every class meets at global routing: WNS +0.036 ns, the coefficient
+reads +0.778 ns, ``token_carrier`` to the read mux +0.036 ns, the north
+banks' BIST address +1.551 ns and the context settings +0.942 ns
+(``runs/grade-route-1.rst``). Routing leaves no violation.
+
+Clock schedule
+^^^^^^^^^^^^^^
+
+A 1P read takes 5.47 ns from the macro's clock at the slow corner, which
+leaves about 1.6 ns at 8.00 ns for the wire to the capture register. The
+capture registers sit beside the products, south of the stack, so the read
+crosses about 1.7 mm. The coefficient macros therefore take their clock
+0.60 ns before the mean arrival at the registers that their reads reach,
+within 0.15 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pins
+     - Reference
+     - Lead
+     - Tolerance
+   * - ``A_CLK`` of both coefficient macros
+     - mean clock arrival at their 64 capture registers each
+     - 0.60 ns
+     - 0.15 ns
+
+The tree builder ignores pin latencies, so the schedule is built after the
+tree (``flow/clock_schedule.tcl``): each clock pin is fed from a
+``buf_8`` beside it, whose input taps the free branch higher up, and the tap
+moves a level at a time until the lead meets the schedule. It never taps
+above a macro's clock gate. No latency or offset stands in the constraints.
+``make check-clock-schedule`` compares the propagated arrivals of a stage
+with the schedule and reports the insertion delay at the registers and
+macros.
+
+The early clock takes setup from the macros' inputs, whose worst class (the
+BIST controls) keeps +1.79 ns at global routing, and improves their hold.
+The paths out of the macros lose hold by the lead, against a clock-to-output
+of over 1 ns at the fast corner. No register is delayed, so the scan links
+keep their hold.
