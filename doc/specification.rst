@@ -1868,3 +1868,57 @@ BIST controls) keeps +1.79 ns at global routing, and improves their hold.
 The paths out of the macros lose hold by the lead, against a clock-to-output
 of over 1 ns at the fast corner. No register is delayed, so the scan links
 keep their hold.
+
+Register copies
+^^^^^^^^^^^^^^^
+
+Two parameters of ``kottayam_str`` copy a register whose net fans out across
+the core, so that each copy drives a share of the loads. Both are clear by
+default, which keeps the logic of the 6-tap and 8-tap releases, and only the
+grade's top sets them. Each copy takes the next state, clock and reset of its
+original, so both hold the same value in every cycle and no cycle is added.
+Synthesis keeps a register that equals another, because its script keeps
+every register of the RTL. The copies are ordinary flip-flops, so scan
+insertion stitches them into the eight chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 18
+
+   * - Parameter
+     - Copies
+     - Loads of each copy
+     - Cost
+   * - ``BANK_BIST_COPY``
+     - the BIST engine's bank enable, port A and B write and read enables,
+       bank address and pattern, once for each bank block
+       (``u_mbist_controller.g_bank_copy.g_block[0]`` south,
+       ``g_block[1]`` north), and the last check stage for the north block's
+       fail flags
+     - the four banks of one block, or fail flags 4 to 7
+     - 33 flip-flops, less 5 engine registers that only the banks read
+   * - ``SETTINGS_COPY``
+     - the scheduler's settings flag (``context_settings``), once for each
+       context macro after the first
+       (``u_burst_processor.g_settings_copy``)
+     - the 64 write data bits of one macro, while the scheduler's flag keeps
+       macro 0 and the settings fields' write mask
+     - 4 flip-flops
+
+At global routing of the grade at 8.00 ns (``runs/grade-copies-1.rst``, trial
+5) the banks' BIST address meets by +3.427 ns (north) and +4.415 ns (south),
+against -0.325 ns for the north banks before, and the context write data by
++1.817 ns, against -0.308 ns. The grade synthesizes to 36,232 cells. The
+placer left both BIST sets beside the engine rather than at the channel
+mouths, so the gain comes from the halved load.
+
+A copy of the read mux select was tried and left out. The mux's first gate
+is placed in a bank channel and drives the climb to the read mux through a
+weak ``a22oi_1``. A select register for each bank was placed beside the read
+mux, so the select still crossed the core twice (-1.625 ns). First gates
+that pair a south bank with a north bank met the class (+0.420 ns) but
+doubled the overflow (12,974 tracks). A copy of the bank within the block
+for each bank block met it once (+0.240 ns), and missed by 1.201 ns with one
+more copy, which synthesis merged into the first gates' decode. With its
+logic unchanged the class moved between -1.246 and +0.237 ns from one trial
+to the next, so its cure lies in the placement or the repair of those gates.

@@ -150,3 +150,10 @@ grade-route-1-e5,global route,6,36262,0.057,0.000,0.095,3804,,4151536,E4 with sc
 grade-route-1-e6,global route,6,36262,-0.536,-0.536,0.101,3325,,4151536,E5 with a 0.60 ns lead (runs/grade-route-1.rst)
 grade-route-1-e7,global route,6,36262,0.035,0.000,0.101,3325,,4151536,E6 with the read repeaters; kept (runs/grade-route-1.rst)
 grade-route-1,final,6,36262,0.363,0.000,0.109,3325,0,4151536,kept layout at 8 threads to GDS; flow's extraction (runs/grade-route-1.rst)
+grade-copies-1-1,global route,6,36319,-1.625,-9.875,0.062,5291,,4151536,BIST copy for the north banks; a select register for each bank; settings copies: read mux -1.625 (runs/grade-copies-1.rst)
+grade-copies-1-2,global route,6,36382,-1.361,-9.797,0.103,12974,,4151536,as 1 with first gates pairing south and north banks: read mux +0.420 but overflow doubled (runs/grade-copies-1.rst)
+grade-copies-1-3,global route,6,36326,-1.651,-5.554,0.078,6356,,4151536,BIST copy for the north banks and settings copies: north fail flags -1.651 (runs/grade-copies-1.rst)
+grade-copies-1-4,global route,6,36305,-0.706,-6.792,0.046,8322,,4151536,as 3 with a copy of the last check stage: bist_enable to the coefficient capture -0.706 (runs/grade-copies-1.rst)
+grade-copies-1-5,global route,6,36232,-1.246,-3.933,0.101,8559,,4151536,a BIST copy for each bank block and settings copies at bd1900b: BIST address +3.427; context data +1.817; kept (runs/grade-copies-1.rst)
+grade-copies-1-6,global route,6,36261,-0.765,-6.364,0.072,5690,,4151536,as 5 with a copy of token_bank[1:0] for each bank block: read mux +0.240; products -0.765 (runs/grade-copies-1.rst)
+grade-copies-1-7,global route,6,36262,-1.201,-6.346,-0.018,8958,,4151536,as 6 with a copy of token_bank[2]: synthesis merged the mux levels; read mux -1.201; dropped (runs/grade-copies-1.rst)
