@@ -50,13 +50,16 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/pin_table.rst $(PIN_TABLE_DOC) $(
 
 check-handoff: check-handoff-abstract check-handoff-sdc check-handoff-model check-handoff-names
 
-# The level's name as the cell of every view, so that both levels can stand in one chip library
-OTHER_LEVEL := $(if $(filter kottayam_str,$(TOP)),kottayam_str_t8,kottayam_str)
+# The level's name as the cell of every view, and no other level's name as a module, cell or
+# structure in any of them, so that every level can stand in one chip library
+LEVELS := kottayam_str $(basename $(notdir $(wildcard designs/*.json)))
+OTHER_LEVELS := $(filter-out $(TOP),$(LEVELS))
 NAMED_VIEWS := --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
 	--netlist $(SIM_NETLIST) $(HANDOFF_DIR)/$(TOP)_lvs.v --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-	--gds $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_nofill.gds
+	--sdc $(SDC_VIEWS) --gds $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_nofill.gds
 check-handoff-names: $(HANDOFF_VIEWS)
-	python3 handoff/check_names.py --top $(TOP) --other $(OTHER_LEVEL) $(NAMED_VIEWS)
+	@test -n "$(OTHER_LEVELS)" || { echo "check-handoff-names: no other level than $(TOP)"; exit 1; }
+	python3 handoff/check_names.py --top $(TOP) --others $(OTHER_LEVELS) $(NAMED_VIEWS)
 
 # Stamp the final layout, so that the views follow its content and never start the layout flow
 $(HANDOFF_WORK)/final.sha: FORCE
@@ -212,13 +215,26 @@ check-pins-broken: $(HANDOFF_DIR)/pin_table.rst
 	grep -q "^pin_table: west inputs north to south are \['in_i\[3\]', 'in_i\[4\]'" $(HANDOFF_CHECKS)/broken/pin_table.out
 	@echo "check-pins-broken: the swapped pins were found"
 
+# See the name check fail on a Liberty model whose cell takes each other level's name, and on a GDS
+# whose first leaf structure does
 check-handoff-names-broken: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_CHECKS)/broken
-	sed 's/cell ("$(TOP)")/cell ("$(OTHER_LEVEL)")/' $(HANDOFF_DIR)/$(TOP)_$(BROKEN_CORNER).lib > $(HANDOFF_CHECKS)/broken/renamed_cell.lib
-	! python3 handoff/check_names.py --top $(TOP) --other $(OTHER_LEVEL) --liberty $(HANDOFF_CHECKS)/broken/renamed_cell.lib \
-		| tee $(HANDOFF_CHECKS)/broken/names.out
-	grep -q 'renamed_cell.lib (liberty) defines' $(HANDOFF_CHECKS)/broken/names.out
-	@echo "check-handoff-names-broken: the renamed cell was found"
+	@test -n "$(OTHER_LEVELS)" || { echo "check-handoff-names-broken: no other level than $(TOP)"; exit 1; }
+	for other in $(OTHER_LEVELS); do \
+		sed 's/cell ("$(TOP)")/cell ("'$$other'")/' $(HANDOFF_DIR)/$(TOP)_$(BROKEN_CORNER).lib > $(HANDOFF_CHECKS)/broken/cell_$$other.lib; \
+		! python3 handoff/check_names.py --top $(TOP) --others $(OTHER_LEVELS) --liberty $(HANDOFF_CHECKS)/broken/cell_$$other.lib \
+			> $(HANDOFF_CHECKS)/broken/cell_$$other.out || exit 1; \
+		cat $(HANDOFF_CHECKS)/broken/cell_$$other.out; \
+		grep -q "cell_$$other.lib (liberty) names $$other, which is another level" $(HANDOFF_CHECKS)/broken/cell_$$other.out || exit 1; \
+		leaf=$$(python3 handoff/check_names.py --first-leaf $(HANDOFF_DIR)/$(TOP)_nofill.gds) || exit 1; \
+		python3 handoff/check_names.py --rename-structure $(HANDOFF_DIR)/$(TOP)_nofill.gds \
+			$(HANDOFF_CHECKS)/broken/structure_$$other.gds "$$leaf" $$other || exit 1; \
+		! python3 handoff/check_names.py --top $(TOP) --others $(OTHER_LEVELS) --gds $(HANDOFF_CHECKS)/broken/structure_$$other.gds \
+			> $(HANDOFF_CHECKS)/broken/structure_$$other.out || exit 1; \
+		cat $(HANDOFF_CHECKS)/broken/structure_$$other.out; \
+		grep -q "structure_$$other.gds (gds) names $$other, which is another level" $(HANDOFF_CHECKS)/broken/structure_$$other.out || exit 1; \
+	done
+	@echo "check-handoff-names-broken: each other level's name was found in the damaged Liberty and GDS"
 
 # The abstract's pins and size against those of another release's abstract (REFERENCE_LEF). Against
 # the other level, whose outline differs, give ABSTRACT_PIN_FLAGS=--edges-only to compare names, kinds,
