@@ -582,10 +582,17 @@ frozen-start:
 	python3 scripts/frozen_start.py $(LAYOUT_DIR)/final.def signoff/$(TOP).release-$(RELEASE_NAME).def \
 		--release $(RELEASE_NAME) --commit $(LAYOUT_COMMIT) $(addprefix --macro ,$(MACROS))
 
-# Full sign-off from a clean build: the release's layout rebuilt from its commit, the metal-only
-# change on it, and the synthesis of this checkout's RTL, which the equivalence checks compare the
-# changed netlist with. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
+# Full sign-off from a clean build. A level with a release commit gets that release's layout rebuilt
+# from its commit, the metal-only change on it, and the synthesis of this checkout's RTL, which the
+# equivalence checks compare the changed netlist with. A level without one (the 125 MHz grade) is
+# synthesized and laid out from this checkout, with the thread count and cores given to every stage,
+# and gets the checks of a new layout. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
+LAYOUT_CHECKS := equivalence-final checks check-ports check-floorplan check-release-pins check-bist-entry \
+	check-clock-schedule
+PINNED_THREADS = THREADS=$(THREADS) LAYOUT_CPUS=$(LAYOUT_CPUS)
+
 signoff: clean
+ifneq ($(BASE_COMMIT),)
 	$(MAKE) base
 	$(MAKE) metal-eco
 	$(MAKE) synth
@@ -593,6 +600,15 @@ signoff: clean
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=$$?; \
 	$(MAKE) -k check-base check-eco equivalence-final checks check-ports || status=1; \
 	exit $$status
+else
+	@echo "signoff: $(TOP) from this checkout at $(CORE_PERIOD_NS) ns, $(PINNED_THREADS)"
+	$(MAKE) synth $(PINNED_THREADS)
+	$(MAKE) gds $(PINNED_THREADS)
+	status=0; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=$$?; \
+	$(MAKE) -k $(LAYOUT_CHECKS) $(PINNED_THREADS) || status=1; \
+	exit $$status
+endif
 
 # The floorplan, scan and BIST entry checks on the release's own placement and clock tree, which the
 # metal-only change keeps
