@@ -37,7 +37,7 @@ PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
 .PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base eco-picture equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects reset-proof reset-proof-broken contract contract-broken contract-rows-broken contract-rows trace-check trace-check-broken trace-release trace-release-broken \
-	signoff-early-synth check-floorplan check-release-pins check-release-pins-broken check-bist-entry frozen-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run retime retime-broken retime-stage retime-room retime-budget global-route-spef signoff clean FORCE
+	signoff-early-synth check-floorplan check-release-pins check-release-pins-broken check-bist-entry frozen-start grade-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run retime retime-broken retime-stage retime-room retime-budget global-route-spef signoff clean FORCE
 
 all: gds
 
@@ -581,6 +581,13 @@ frozen-start:
 	@test -n "$(RELEASE_NAME)" || { echo "frozen-start: give RELEASE_NAME, the release that this layout is"; exit 1; }
 	python3 scripts/frozen_start.py $(LAYOUT_DIR)/final.def signoff/$(TOP).release-$(RELEASE_NAME).def \
 		--release $(RELEASE_NAME) --commit $(LAYOUT_COMMIT) $(addprefix --macro ,$(MACROS))
+
+# Start file of the 125 MHz grade's [frozen] entry: release 1.4's, under the grade's design name and
+# instance path, since the grade takes that release's place
+GRADE_START := signoff/kottayam_str_125.start.def
+grade-start:
+	python3 scripts/frozen_start.py signoff/kottayam_str.release-1.4.def $(GRADE_START) --release 1.4 --commit c8ebe1c \
+		--design kottayam_str_125 --prefix u_str. $(addprefix --macro ,$(MACROS))
 
 # Full sign-off from a clean build. A level with a release commit gets that release's layout rebuilt
 # from its commit, the metal-only change on it, and the synthesis of this checkout's RTL, which the

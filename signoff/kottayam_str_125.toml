@@ -126,6 +126,14 @@ to_ns = "power_end_ns"
 macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.956
 macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.547
 
+# The grade takes release 1.4's place in the chip, so its pins, their order and the outline are held
+# to that release's start file. Its cells and macros are laid out anew under the wrapper's names, so
+# placement is not held.
+[frozen]
+start = "signoff/kottayam_str_125.start.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "a drop-in alternative to kottayam_str release 1.4 at one footprint: the chip's abstract of release 1.4 must stay valid for the grade's pins and outline"
+
 # The pick keys' clock gate must open after every FIFO event, which the scheduler's keys_held
 # assertion sees in the bench.
 [[fault]]
