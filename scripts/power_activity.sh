@@ -26,6 +26,8 @@ done
 design=${DESIGN_JSON:-design.json}
 bench_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
     || fail "no bench files in $design"
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") \
+    || fail "no clk period in $design"
 mkdir -p "$out_dir" || fail "cannot make $out_dir"
 
 # List the sources
@@ -50,7 +52,7 @@ for load in "${loads[@]}"; do
     # Run the whole test to find its window and see it pass on this netlist
     log=$out_dir/$load.full.log
     echo "power_activity: $load, whole run"
-    $CHECK_SIMULATOR ${BENCH_DEFINES:-} -f "$files" --top kottayam_str_tb "+test=$load" > "$log" 2>&1
+    $CHECK_SIMULATOR ${BENCH_DEFINES:-} -f "$files" --top kottayam_str_tb "+test=$load" "+period_ns=$period" > "$log" 2>&1
     status=$?
     [ $status -eq 0 ] || fail "$load run ended with status $status ($log)"
     [ "$(tail -n 1 "$log")" = "BENCH PASS" ] || fail "$load run did not end with BENCH PASS ($log)"
@@ -60,7 +62,7 @@ for load in "${loads[@]}"; do
         || fail "$load run gave no power window ($log)"
     seed=$(sed -n "s/^$load: seed \([0-9]*\),.*/\1/p" "$log")
     [ -n "$seed" ] || fail "$load run printed no seed ($log)"
-    echo "power_activity: $load window $from_ns to $to_ns ns"
+    echo "power_activity: $load window $from_ns to $to_ns ns at a clk period of $period ns"
 
     # Run it again up to the window's end, recording activity from the window's start
     log=$out_dir/$load.window.log
@@ -70,7 +72,7 @@ for load in "${loads[@]}"; do
     activity=${activity//\{scope\}/$scope}
     activity=${activity//\{from_ps\}/${from_ns}000}
     $CHECK_SIMULATOR ${BENCH_DEFINES:-} -f "$files" scripts/power_window.sv --top kottayam_str_tb --top power_window \
-        "+test=$load" "+window_from_ns=$from_ns" "+window_to_ns=$to_ns" $activity > "$log" 2>&1
+        "+test=$load" "+period_ns=$period" "+window_from_ns=$from_ns" "+window_to_ns=$to_ns" $activity > "$log" 2>&1
     status=$?
     [ $status -eq 0 ] || fail "$load window run ended with status $status ($log)"
     grep -q "^FIGURE power_start_ns $from_ns$" "$log" || fail "$load window run started its window elsewhere ($log)"
@@ -86,7 +88,7 @@ for load in "${loads[@]}"; do
     {
         echo "load $load"
         echo "netlist $netlist"
-        echo "run +test=$load of the testbench, seed $seed"
+        echo "run +test=$load of the testbench at $period ns, seed $seed"
         echo "window $from_ns to $to_ns ns"
         echo "activity $saif"
     } > "$out_dir/$load.origin"
