@@ -18,8 +18,8 @@ Without ``LEVEL`` the targets build ``kottayam_str`` from ``design.json`` into
 project's checks, ``make bist-detects`` and ``make ci-bench`` then read
 ``designs/LEVEL.json``, ``flow/LEVEL.settings`` and ``signoff/LEVEL.toml``, and
 write under ``build/LEVEL``. The level's settings give the core period of ``func``
-and ``mbist`` (``CORE_PERIOD_NS``), which the constraints read. The grade is laid
-out through global routing so far, and the targets after it are not yet run there.
+and ``mbist`` (``CORE_PERIOD_NS``), which the constraints read. The grade is not
+closed yet, and ``runs/grade-place-1.rst`` records it through global routing.
 
 Two targets are not run at the derivative. ``make equivalence-release`` has no
 earlier release of the level to compare with. ``make bench-fills-broken`` needs
@@ -81,10 +81,21 @@ Layout and sign-off
        files, ``ECO_SPEF="slow FILE fast FILE"``), routes the changed nets again
        and makes the result the final DEF and GDS
    * - ``make signoff``
-     - Signs off the current release, a metal-only revision: ``make base``,
-       ``make metal-eco``, synthesis of the checkout's RTL, the whole sign-off
-       run and the project's own checks (``SIGNOFF_FLAGS=--record`` renews
-       ``runs/signoff.csv``)
+     - Signs off the level from a clean build (``SIGNOFF_FLAGS=--record``
+       renews ``runs/signoff.csv``). A level with a release commit is signed
+       off as a metal-only revision of that release: ``make base``, ``make
+       metal-eco``, synthesis of the checkout's RTL, the whole sign-off run,
+       then ``make check-base``, ``check-eco``, ``equivalence-final``,
+       ``checks`` and ``check-ports``.
+   * - ``make signoff LEVEL=kottayam_str_125``
+     - The grade has no release commit, so it is synthesized at 8.00 ns and
+       laid out from the checkout through GDS (``make synth`` and ``make
+       gds``), with ``THREADS`` (8 unless given) and ``LAYOUT_CPUS`` (0-7
+       unless given) passed to every stage. The whole sign-off run follows,
+       then ``make equivalence-final``, ``checks``, ``check-ports``,
+       ``check-floorplan``, ``check-release-pins``, ``check-bist-entry`` and
+       ``check-clock-schedule``, each of which must pass. The run ends with
+       the sign-off run's status, or fails where a check fails.
    * - ``make base``
      - Rebuilds the level's released layout from its release commit (e483e8c,
        38fb4c7) with that commit's own files, at 8 threads, in ``build/base``
@@ -133,6 +144,11 @@ Layout and sign-off
    * - ``make frozen-start LEVEL=... RELEASE_NAME=1.0``
      - Writes the start file of a release's ``[frozen]`` entry from the level's
        final layout
+   * - ``make grade-start``
+     - Writes ``signoff/kottayam_str_125.start.def``, the grade's ``[frozen]``
+       start: release 1.4's start file under the grade's design name and
+       ``u_str.`` instance path, against which sign-off holds the grade's
+       pins, pin order and outline
    * - ``make taps-check``
      - Synthesis and every bench run at TAPS 4 and 8 (``TAPS_SIZES``), each size
        in ``build/taps-N``
@@ -214,8 +230,12 @@ Hand-off views and ports
        stand-alone SDC of each mode and corner, pin table), each checked
        (``runs/handoff-2.rst``)
    * - ``make check-handoff-names``
-     - Every hand-off view names the level's cell and not the other level's.
-       It is part of ``make handoff``.
+     - Every hand-off view (GDS with and without fill, LEF, Liberty, both
+       netlists, SPEF and SDC) names the level's own cell and holds no other
+       level's name as a module, cell, library or structure. The levels are
+       ``kottayam_str`` and each ``designs/LEVEL.json``. It is part of ``make
+       handoff``. ``make check-handoff-names-broken`` must fail on a Liberty
+       model and on a GDS leaf structure renamed to each other level.
    * - ``make check-handoff-broken``
      - The hand-off checks on damaged copies of the LEF, an SDC, a timing model
        and the DEF, each of which must fail

@@ -901,11 +901,136 @@ the typical corner and leave glitch power out.
 Speed grade ``kottayam_str_125``
 --------------------------------
 
-``kottayam_str_125`` is the 6-tap block closed at 8.00 ns, for a core clock
-of 125 MHz. It keeps the ports, pin order, outline, macros, port budgets in ns
-and the test modes of release 1.4, so it drops into the same place, and its
-views will name the cell ``kottayam_str_125``, so that both cells can stand in
-one chip library. Its layout differs from the 115 MHz block's in every layer.
-Do not take one cell's GDS with the other's timing model. The grade is not
-released yet: it is laid out through global routing
-(``runs/grade-place-1.rst``), and its hand-off views come with its release.
+``kottayam_str_125`` is the 6-tap block closed at 8.00 ns, for a chip whose
+channelizer and demodulator run the shared core clock at 125 MHz. It is a hard
+block of its own with the cell name ``kottayam_str_125``, whose top wraps the
+6-tap block as ``u_str`` and adds no logic. The grade and release 1.4 of
+``kottayam_str`` are drop-in alternatives at one footprint: the same pins in
+the same places, the same outline and supply taps, the same function and the
+same port budgets in ns. They differ in the core period, in power, in the
+clock schedule inside, and in the name of every cell that their views define.
+The grade is not released yet, and the figures marked *release run* below come
+with its release, from ``make signoff LEVEL=kottayam_str_125`` and ``make
+handoff`` on that layout.
+
+What stays as release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - As release 1.4 of ``kottayam_str``
+   * - Pins and pin order
+     - The 92 pins of release 1.4 (90 signal pins and the ``VDD`` and ``VSS``
+       taps) with the same names, edges, layers, shapes and order. Sign-off's
+       frozen check holds them to release 1.4's start file
+       (``signoff/kottayam_str_125.start.def``, written by ``make
+       grade-start``), and ``make check-release-pins`` holds the placed
+       design to them.
+   * - Outline
+     - 1,724.16 by 2,407.86 um, with the same core and rows. The chip's
+       floorplan, its TopMetal2 landings on the ten taps of each rail and
+       its routes to the pins serve both cells.
+   * - Function and interface
+     - The same RTL at 6 taps, the same testbench and reference model, the
+       traffic contract, the resets, the TAP, the 8 scan chains and BIST
+       (:doc:`interface`).
+   * - Port budgets in ns
+     - 3.9 ns input on the sample stream, 3.5 ns output on the results and
+       ``out_valid``, 4.0 ns input on ``out_ready``, 20 ns on the test pins
+       against ``tck``, each counted from the mean clock arrival at the
+       block's registers (see `Port budgets`_).
+   * - Other clocks and margins
+     - ``clk`` at 40 ns in ``shift``, ``tck`` at 50 ns, 0.26 ns of setup and
+       0.05 ns of hold uncertainty, 5% derates, the slow, typical and fast
+       corners.
+
+What differs
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Item
+     - ``kottayam_str`` 1.4
+     - ``kottayam_str_125``
+   * - Cell name in every view
+     - ``kottayam_str``
+     - ``kottayam_str_125``, and none of the other levels' names as a
+       module, cell or structure
+   * - ``clk`` period in ``func`` and ``mbist``
+     - 8.70 ns
+     - 8.00 ns
+   * - Inside share of the stream budgets at the slow corner
+     - 4.54, 4.94 and 4.44 ns
+     - 3.84 ns pin to first register on the samples, 4.24 ns clock to pin on
+       the results, 3.74 ns pin to first register on ``out_ready``
+   * - Scan ports in ``func`` and ``mbist``
+     - 4.35 ns, half the period
+     - 4.0 ns, half the period
+   * - Bound on ``rst_n``, ``trst_n`` and the TAP crossings
+     - 8.70 ns
+     - 8.00 ns
+   * - Clock schedule inside
+     - One balanced tree, port registers on fixed feeds
+     - The coefficient macros are clocked earlier than their capture
+       registers. Pins and offsets: *release run*
+   * - Mean ``clk`` arrival over every register, slow, typical and fast
+     - 1.971, 1.252 and 0.845 ns (signoff-11)
+     - *release run*
+   * - Full, quarter and idle power, sign-off's full-load figure, IR drop
+     - See `Power`_ and `IR drop`_
+     - *release run*
+   * - Standard cells and area
+     - 36,085 cells (synthesis)
+     - *release run*
+
+Power rises with the clock rate, because the same accesses and toggles come
+8.70/8.00 times as often, and the hold repair that the clock schedule needs
+adds cells. Size the chip's supply to the grade's own figures, which ``make
+power LEVEL=kottayam_str_125`` gives at the typical corner with the
+testbench running at 8.00 ns.
+
+Clock schedule
+^^^^^^^^^^^^^^
+
+The grade's tree does not balance every sink. It clocks the two coefficient
+macros earlier than the registers that capture their read data, so that a
+coefficient read gets more of the period, and it repairs hold on the paths
+out of every register that is clocked late, scan links included. The
+schedule is built into the tree, so the timing models and the stand-alone
+SDC files need no latency of yours. ``make check-clock-schedule
+LEVEL=kottayam_str_125`` compares the propagated arrival at the scheduled
+pins with the schedule. The pins, the offsets, the measured arrivals and the
+cost of the hold repair are given with the *release run*.
+
+For the chip the schedule changes only what the port budgets count from. The
+neighbours' clock must still reach their port registers at the mean arrival
+over the block's registers, which you take from the grade's stand-alone SDC
+files at each corner. Balance each cell to its own mean, since the two cells'
+means differ.
+
+Dropping in the grade
+^^^^^^^^^^^^^^^^^^^^^
+
+To use the grade in the place of release 1.4, instantiate ``kottayam_str_125``
+with the same port connections and take its whole set of views from
+``build/kottayam_str_125/handoff``, with ``kottayam_str_125`` in place of
+``kottayam_str`` in every file name. Never mix views of the two cells: the
+grade's layout differs from release 1.4's in every layer, so one cell's GDS
+with the other's netlist, timing model or parasitics is wrong. Time the
+neighbours' paths to the block again with the grade's models at 8.00 ns.
+The timing models' arcs are compared with release 1.4's at the *release run*
+(``make check-liberty-arcs REFERENCE_TOP=kottayam_str``).
+
+Both cells can stand in one chip library. ``make check-handoff-names`` reads
+each view of a level (GDS, LEF, Liberty at the three corners, both netlists,
+SPEF and the SDC files) and fails if the view names another cell as its top or
+holds the name of either other level as a module, cell, library or structure.
+Synthesis flattens the block, so the netlists hold one module, and the GDS
+holds the grade's top cell, the kit's cells and the via cells of the merge.
+``make check-handoff-names-broken`` sees the check fail on a Liberty model and
+on a GDS whose leaf structure is renamed to each other level.
