@@ -22,6 +22,8 @@ module scan_shift_tb;
 
 `ifdef STR_T8
   kottayam_str_t8 dut (
+`elsif STR_125
+  kottayam_str_125 dut (
 `else
   kottayam_str dut (
 `endif

@@ -20,6 +20,8 @@ module x_after_reset_tb;
 
 `ifdef STR_T8
   kottayam_str_t8 dut (
+`elsif STR_125
+  kottayam_str_125 dut (
 `else
   kottayam_str dut (
 `endif
