@@ -118,10 +118,15 @@ check-scan-broken: $(CHECK_NETLIST)
 	status=$$?; [ $$status -ne 0 ] && grep -q '^scan_shift: chain 3 FAIL' $(FAULT_DIR)/scan.out
 	@echo "check-scan-broken: the cut in chain 3 was found"
 
+# The register behind out_valid. Under the grade's wrapper, synthesis names it after the stage's port.
+X_BROKEN_REGISTER := $(BLOCK_PREFIX)u_output_stage.out_valid_q*
+ifeq ($(LEVEL),kottayam_str_125)
+X_BROKEN_REGISTER := $(BLOCK_PREFIX)u_output_stage.out_valid$$_DFF*
+endif
 check-x-broken: $(CHECK_NETLIST)
 	@mkdir -p $(FAULT_DIR)
 	python3 scripts/tie_netlist_pin.py $(CHECK_NETLIST) $(FAULT_DIR)/reset_cut.v \
-		--instance '$(BLOCK_PREFIX)u_output_stage.out_valid_q*' --pin RESET_B --value "1'b1"
+		--instance '$(X_BROKEN_REGISTER)' --pin RESET_B --value "1'b1"
 	scripts/x_after_reset.sh $(FAULT_DIR)/reset_cut.v $(FAULT_DIR)/x_after_reset | tee $(FAULT_DIR)/x_after_reset.out; \
 	status=$$?; [ $$status -ne 0 ] && grep -q '^x_after_reset: out_valid unknown in [1-9]' $(FAULT_DIR)/x_after_reset.out
 	@echo "check-x-broken: the unknown out_valid was found"
@@ -144,8 +149,14 @@ PORTS_DIR := $(CHECK_DIR)/ports
 PORTS_DEF ?= $(LAYOUT_DIR)/final.def
 PORTS_DB ?= $(LAYOUT_DIR)/final.odb
 PORT_MASTERS := flow/port_masters.txt
-# Cells between each pin and its registers in a layout of the level whose structure passed
+# Cells between each pin and its registers in a layout of the level whose structure passed. The
+# 125 MHz grade keeps release 1.4's port structure, so it takes the 6-tap block's cells with the
+# registers under the wrapper's instance path.
 PORT_CELLS := $(if $(filter kottayam_str,$(LEVEL)),flow/port_cells.txt,flow/$(LEVEL).port_cells.txt)
+PORT_CELLS_kottayam_str_125 := $(CHECK_DIR)/ports/release-1.4.port_cells.txt
+ifeq ($(LEVEL),kottayam_str_125)
+PORT_CELLS := $(PORT_CELLS_kottayam_str_125)
+endif
 PORT_LIMIT ?= 100
 PORT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 PORT_SLACKS := $(foreach mode,$(MODES),$(foreach corner,$(PORT_CORNERS),$(PORTS_DIR)/slacks/$(mode)/flat.$(corner).txt))
@@ -157,15 +168,21 @@ port_check = $(call port_structure,check $(1)) --cells $(PORT_CELLS)
 
 .PHONY: check-ports check-ports-structure check-ports-against check-ports-broken port-cells
 
-check-ports: $(PORT_SLACKS)
+check-ports: $(PORT_SLACKS) $(PORT_CELLS)
 	@mkdir -p $(PORTS_DIR)
 	$(call port_check,$(PORTS_DEF)) --report $(PORTS_DIR)/ports.rst --untimed-hold $(PORT_UNTIMED_HOLD) \
 		--parasitics "$(foreach corner,$(PORT_CORNERS),$(call corner_spef,$(corner)))" \
 		--slacks $(foreach slacks,$(PORT_SLACKS),$(notdir $(patsubst %/,%,$(dir $(slacks)))).$(patsubst flat.%.txt,%,$(notdir $(slacks)))=$(slacks))
 
-check-ports-structure:
+check-ports-structure: $(PORT_CELLS)
 	@mkdir -p $(PORTS_DIR)
 	$(call port_check,$(PORTS_DEF)) --structure-only --report $(PORTS_DIR)/structure.rst
+
+# Prefix the registers of release 1.4's cells with the grade's instance path
+$(PORT_CELLS_kottayam_str_125): flow/port_cells.txt
+	@mkdir -p $(@D)
+	awk 'NR == 1 { print "# Release 1.4 cells of flow/port_cells.txt with the registers under $(BLOCK_PREFIX), written by make" } \
+		/^#/ { next } NF >= 4 { $$2 = "$(BLOCK_PREFIX)" $$2; print; rows++ } END { if (rows == 0) exit 1 }' $< > $@
 
 # The same cells and registers as in another layout (REFERENCE_DEF)
 check-ports-against:
