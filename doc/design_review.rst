@@ -950,3 +950,140 @@ the grade's layout.
        grade's top sets, whose default elaborates to release 1.4's logic.
      - ``make base metal-eco equivalence-final`` of both levels,
        ``runs/grade-proof-1.rst``
+
+Layout of the grade
+^^^^^^^^^^^^^^^^^^^
+
+A second reading took the grade before its release: the constraints, the
+clock schedule, the register copies, the floorplan settings and the run
+records, against the layout of ``runs/grade-route-1.rst`` and the timing of
+sign-off's first run on it (``build/kottayam_str_125/signoff/run1``, still
+without a record). It found the schedule sound. The coefficient macros lead
+their capture registers by 0.654 and 0.708 ns on the final layout. In that
+run the coefficient reads keep +1.463 ns at the slow corner and the macros'
+inputs +1.666 ns (``A_BIST_MEN``). At the fast corner hold keeps +1.410 ns
+out of the macros and +0.174 ns into them, so the lead needs no hold cell,
+and no register is delayed. At 8.00 ns the layout mode's ``scan_en``
+multicycle gives ``scan_en`` the 20 ns of sign-off's ``shift`` mode, in which
+it keeps +13.155 ns. The copies take the next state, clock and reset of
+their originals, and all 37 of them are in the chains of 729 and 730
+registers of ``runs/grade-copies-1.rst`` trial 5. The rows below are the faults that the reading could show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 76
+     - The grade as committed has never been laid out. Its top sets
+       ``BANK_BIST_COPY`` and ``SETTINGS_COPY``, and its settings give the
+       130 um context channels, the clock schedule, two repair rounds and the
+       read repeaters. The layout of ``runs/grade-route-1.rst`` and sign-off's
+       run of it carry the RTL before the copies (5,806 registers, chains of
+       725 and 726). Trial 5 of ``runs/grade-copies-1.rst`` carries the copies
+       on the flow of 05a0806, with 80 um channels and no schedule, and misses
+       at global routing by 1.246 ns (read mux), 0.486 ns (coefficient reads)
+       and 0.216 ns (``settings_carrier`` to the bank write registers). The
+       specification's layout section says that every class meets at global
+       routing and gives trial 5's figures for the copies, without saying that
+       no layout holds both.
+     - Serious
+     - Open. The grade must be laid out from this checkout and every class
+       timed at global routing before detailed routing. The specification
+       must name the RTL and flow of each of its figures until then.
+     - ``make retime-stage RETIME_STAGE=global_route`` and ``make signoff
+       LEVEL=kottayam_str_125`` on one layout of the release commit
+   * - 77
+     - The read mux class has no lever at its cause. The specification's
+       lever is sizing of the select's driver, but the gate that misses is the
+       mux's first gate, an ``a22oi_1`` with no larger size in the library,
+       which the placer puts in a bank channel. With its logic unchanged the
+       class moved between -1.246 and +0.240 ns over trials 3 to 7 of
+       ``runs/grade-copies-1.rst``. Its +0.036 ns at global routing in
+       ``runs/grade-route-1.rst`` rests on a placement that no setting holds.
+     - Moderate
+     - Open. The first gates' outputs must be buffered at placement, or the
+       gates kept beside the read mux by a placement region, and the class
+       judged on the layout of row 76. Until then it stays listed with its
+       best figure and its cause.
+     - Class ``token_carrier`` to ``u_read_mux`` in ``make retime-stage``
+       on the layout of row 76
+   * - 78
+     - The released levels were not proved again after the shared changes.
+       Since 05a0806 the top, the BIST engine and the burst processor gained
+       parameters, and the constraints, ``flow/settings``, the floorplan, clock
+       tree and global routing scripts changed for every level.
+       ``runs/grade-copies-1.rst`` shows only that synthesis of both levels
+       gives the released netlists byte for byte. No run rebuilt the final
+       DEFs with ``make base metal-eco`` or ran ``make equivalence-final``
+       after these commits. The README still says that the RTL is unchanged,
+       and row 75 says that the grade changes no RTL.
+     - Moderate
+     - Open. ``runs/grade-proof-1.rst`` must be repeated at the release
+       commit for both levels, with the final DEFs and netlists compared with
+       signoff-15's and t8-signoff-4's. The README and row 75 must then say
+       what the grade changes in the RTL and behind which parameters.
+     - ``make base metal-eco synth equivalence-final`` of both levels, in a
+       record of its own
+   * - 79
+     - The schedule's check measures the lead against registers that take no
+       functional read. Macro 1 of the coefficient store reads 32 coefficient
+       bits and 32 unused bits, which only BIST captures, into
+       ``g_spare.spare_q`` on the BIST branch. In sign-off's run of the
+       grade-route-1 layout, at the slow corner, its coefficient registers take
+       ``clk`` at 1.828 ns and the spare registers at 1.968 ns, so the mean of
+       all 64 is 0.070 ns later than the registers on the path to the
+       products. ``make check-clock-schedule`` reports macro 1's lead as
+       0.708 ns and would pass a real lead of about 0.38 ns, below the schedule's
+       0.45 ns floor.
+     - Minor
+     - Open. The reference must leave out the BIST-only capture registers
+       (``g_spare``), or the entry must name its capture registers, and the
+       broken target must be seen failing again.
+     - ``make check-clock-schedule`` and ``make check-clock-schedule-broken``
+       on the release layout
+   * - 80
+     - The layout mode's ``scan_en`` multicycle equals the shift mode only
+       where 40 ns is a whole number of core periods. It rounds 40 ns over the
+       period to the nearest count, so at 8.70 ns it takes 5 cycles, and
+       ``scan_en`` gets 23.5 ns of path after its 20 ns input delay where
+       ``shift`` gives 20 ns. No level sets ``LAYOUT_SCAN_ENABLE = shift`` at
+       8.70 ns today.
+     - Minor
+     - Open. The constraints must stop with an error when 40 ns is not a
+       whole number of periods, or round the count down, so that the layout
+       is never timed looser than ``shift``.
+     - Sign-off ``shift`` timing of ``scan_en`` (+13.155 ns in the
+       grade-route-1 layout's run)
+   * - 81
+     - The documents contradict the design in several places. The
+       integration guide says that the grade has the same RTL as release 1.4,
+       and that the tree repairs hold on the paths out of every register that
+       is clocked late, at a cost in cells. The grade sets two RTL parameters
+       and delays no register. The specification's lever table puts each BIST
+       copy at its block's channel mouth, while ``runs/grade-copies-1.rst``
+       found both sets beside the engine, at about (530, 813) and
+       (511, 922) um. The README says that four classes still miss at global
+       routing. Rows 72 and 73 say that no skew moves a macro's clock and
+       that skew goes in as leaf-net delay on capture registers, with delay
+       cells on the scan links.
+     - Minor
+     - Open. Each text must state the design as built: the same function with
+       two parameters set, the coefficient macros led by 0.60 ns with no
+       register delayed and no hold cell for the lead, the BIST sets where the
+       placer put them, and the grade-route-1 figures with their RTL.
+     - ``make check-docs`` and the grade's release record
+   * - 82
+     - A record names a commit outside the history of main. Trial 5 of
+       ``runs/grade-copies-1.rst``, the kept one, ran from the RTL of bd1900b,
+       which is not an ancestor of main and exists only on a side branch.
+       Trials 1 to 4, 6 and 7 ran from RTL that was never committed.
+     - Minor
+     - Open. The record must name 2037442, whose ``rtl/`` tree is identical
+       to bd1900b's, and describe the RTL of each uncommitted trial in the
+       record itself.
+     - ``git diff bd1900b 2037442 -- rtl`` (empty)
