@@ -1,17 +1,21 @@
 # Clock schedule of the macros
 
-# Each entry of CLOCK_SCHEDULE names macros, their clock pin, and how long before their capture
-# registers the pin must take the clock, in ns at the slow corner: {instances pin lead tolerance}.
-# The capture registers are those that the macro's outputs reach first. A macro that leads is fed
+# Each entry of CLOCK_SCHEDULE names macros, their clock pin, how long before their capture
+# registers the pin must take the clock, in ns at the slow corner, and the capture registers:
+# {instances pin lead tolerance registers}. The capture registers are those of the named ones that
+# the macro's outputs reach first, so that registers which only BIST reads stay out of the mean. A macro that leads is fed
 # from a buffer beside its clock pin whose input taps the tree higher up, never above the macro's own
 # clock gate, since the gate's enable must keep holding the macro's clock.
 
 # Return the mean rising-edge arrival at the clock pins of the registers that a macro's outputs reach
-proc capture_arrival {inst} {
+proc capture_arrival {inst registers} {
   set outputs [get_pins -of_objects [get_cells $inst] -filter "direction == output"]
   set arrivals {}
   foreach path [find_timing_paths -from $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set cell [get_cells -of_objects [get_property $path endpoint]]
+    if {![string match $registers [get_full_name $cell]]} {
+      continue
+    }
     foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
       lappend arrivals [get_property $clock_pin arrival_max_rise]
     }
@@ -37,7 +41,10 @@ proc tree_driver {pin} {
 set block [ord::get_db_block]
 set scheduled 0
 foreach entry $::env(CLOCK_SCHEDULE) {
-  lassign $entry pattern pin_name lead tolerance
+  if {[llength $entry] != 5} {
+    error "clock schedule: entry {$entry} is not {instances pin lead tolerance registers}"
+  }
+  lassign $entry pattern pin_name lead tolerance registers
   set insts {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
@@ -50,7 +57,7 @@ foreach entry $::env(CLOCK_SCHEDULE) {
   foreach inst $insts {
     set name [$inst getName]
     set clock_pin "$name/$pin_name"
-    lassign [capture_arrival $name] capture count
+    lassign [capture_arrival $name $registers] capture count
     set target [expr {$capture - $lead}]
     set arrival [get_property [get_pins $clock_pin] arrival_max_rise]
 
@@ -95,7 +102,7 @@ foreach entry $::env(CLOCK_SCHEDULE) {
       $buffer_input disconnect
       $buffer_input connect [[sta::sta_to_db_pin [lindex $chain $level]] getNet]
       estimate_parasitics -placement
-      set measured [expr {[lindex [capture_arrival $name] 0] - [get_property [get_pins $clock_pin] arrival_max_rise]}]
+      set measured [expr {[lindex [capture_arrival $name $registers] 0] - [get_property [get_pins $clock_pin] arrival_max_rise]}]
       dict set tried $level $measured
       if {abs($measured - $lead) <= $tolerance} {
         break
@@ -128,10 +135,10 @@ estimate_parasitics -placement
 
 # Report each scheduled pin's lead over its capture registers
 foreach entry $::env(CLOCK_SCHEDULE) {
-  lassign $entry pattern pin_name lead tolerance
+  lassign $entry pattern pin_name lead tolerance registers
   foreach pin [get_pins -quiet "$pattern/$pin_name"] {
     set inst [get_full_name [get_cells -of_objects $pin]]
-    lassign [capture_arrival $inst] capture count
+    lassign [capture_arrival $inst $registers] capture count
     set arrival [get_property $pin arrival_max_rise]
     puts [format "clock schedule: %s at %.3f ns, capture registers at %.3f ns, lead %.3f ns (schedule %.2f)" \
       [get_full_name $pin] $arrival $capture [expr {$capture - $arrival}] $lead]

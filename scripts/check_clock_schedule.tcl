@@ -15,12 +15,15 @@ if {[info exists ::env(SCHEDULE_SPEF)] && $::env(SCHEDULE_SPEF) ne ""} {
 }
 puts "check_clock_schedule: $::env(STAGE_INPUT) with $wires, slow corner"
 
-# Mean rising arrival at the clock pins of the registers that a macro's outputs reach
-proc capture_arrival {inst} {
+# Rising arrivals at the clock pins of the named registers that a macro's outputs reach
+proc capture_arrival {inst registers} {
   set outputs [get_pins -of_objects [get_cells $inst] -filter "direction == output"]
   set arrivals {}
   foreach path [find_timing_paths -from $outputs -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1] {
     set cell [get_cells -of_objects [get_property $path endpoint]]
+    if {![string match $registers [get_full_name $cell]]} {
+      continue
+    }
     foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
       lappend arrivals [get_property $clock_pin arrival_max_rise]
     }
@@ -40,11 +43,11 @@ if {$::env(CLOCK_SCHEDULE) eq ""} {
   exit 1
 }
 foreach entry $::env(CLOCK_SCHEDULE) {
-  if {[llength $entry] != 4} {
-    puts "check_clock_schedule: FAIL, schedule entry {$entry} is not {instances pin lead tolerance}"
+  if {[llength $entry] != 5} {
+    puts "check_clock_schedule: FAIL, schedule entry {$entry} is not {instances pin lead tolerance registers}"
     exit 1
   }
-  lassign $entry pattern pin_name lead tolerance
+  lassign $entry pattern pin_name lead tolerance registers
   set pins [get_pins -quiet "$pattern/$pin_name"]
   if {[llength $pins] == 0} {
     puts "check_clock_schedule: FAIL, no pin matches $pattern/$pin_name"
@@ -53,9 +56,9 @@ foreach entry $::env(CLOCK_SCHEDULE) {
   }
   foreach pin $pins {
     set name [get_full_name $pin]
-    set arrivals [capture_arrival [get_full_name [get_cells -of_objects $pin]]]
+    set arrivals [capture_arrival [get_full_name [get_cells -of_objects $pin]] $registers]
     if {[llength $arrivals] == 0} {
-      puts "check_clock_schedule: FAIL, the outputs of $name's macro reach no register"
+      puts "check_clock_schedule: FAIL, the outputs of $name's macro reach no register of $registers"
       incr failures
       continue
     }
