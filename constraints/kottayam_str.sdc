@@ -112,6 +112,9 @@ if {[info exists ::env(LAYOUT_SCAN_ENABLE)] && $::env(LAYOUT_SCAN_ENABLE) ni {ha
 }
 if {$mode eq "layout" && [info exists ::env(LAYOUT_SCAN_ENABLE)] && $::env(LAYOUT_SCAN_ENABLE) eq "shift"} {
     set shift_cycles [expr {int(round(40.0 / $clk_period))}]
+    if {abs($shift_cycles * $clk_period - 40.0) > 1e-6} {
+        error "LAYOUT_SCAN_ENABLE = shift needs a core period that divides the 40 ns shift period, not $clk_period ns"
+    }
     set_input_delay {*}$at_clk -max 20.0 [get_ports scan_en]
     set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
     set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
