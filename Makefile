@@ -36,7 +36,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts grt route repair gds eco base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base eco-picture equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects reset-proof reset-proof-broken contract contract-broken contract-rows-broken contract-rows trace-check trace-check-broken trace-release trace-release-broken \
+.PHONY: all synth floorplan place cts grt route repair gds eco eco-corners base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base eco-picture equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects reset-proof reset-proof-broken contract contract-broken contract-rows-broken contract-rows trace-check trace-check-broken trace-release trace-release-broken \
 	signoff-early-synth check-floorplan check-release-pins check-release-pins-broken check-bist-entry frozen-start grade-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run retime retime-broken retime-stage retime-room retime-budget global-route-spef signoff clean FORCE
 
 all: gds
@@ -153,6 +153,21 @@ eco: gds
 	cp $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/final.odb
 	cp $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_DIR)/eco.gds $(LAYOUT_DIR)/final.gds
+	cp $(LAYOUT_DIR)/eco.spef $(LAYOUT_DIR)/final.spef
+	cp $(LAYOUT_DIR)/eco.png $(LAYOUT_DIR)/final.png
+
+# The change on the final layout, timed at sign-off's slow and fast corners: the flow's extraction with
+# the wire capacitance scaled by 1.12 and 0.88, as sign-off scales the kit's nominal rules
+ECO_CORNER_DIR := $(LAYOUT_DIR)/eco_corners
+eco-corners: gds
+	@echo "layout: parasitics of the final layout at the slow and fast corners"
+	rm -rf $(ECO_CORNER_DIR)
+	mkdir -p $(ECO_CORNER_DIR)
+	$(call layout_stage,handoff/write_spef.tcl,,eco_spef_slow,FINAL_DB=$(LAYOUT_DIR)/final.odb HANDOFF_CORNER=slow \
+		CORNER_CAP_SCALE=1.12 SPEF_FILE=$(ECO_CORNER_DIR)/slow.spef)
+	$(call layout_stage,handoff/write_spef.tcl,,eco_spef_fast,FINAL_DB=$(LAYOUT_DIR)/final.odb HANDOFF_CORNER=fast \
+		CORNER_CAP_SCALE=0.88 SPEF_FILE=$(ECO_CORNER_DIR)/fast.spef)
+	$(MAKE) --no-print-directory eco ECO_SPEF="slow $(ECO_CORNER_DIR)/slow.spef fast $(ECO_CORNER_DIR)/fast.spef"
 
 # Metal-only change on a released layout. The release is rebuilt from its own commit, and the
 # change rewires its spare cells and routes the changed nets alone (doc/specification.rst,
@@ -611,6 +626,7 @@ else
 	@echo "signoff: $(TOP) from this checkout at $(CORE_PERIOD_NS) ns, $(PINNED_THREADS)"
 	$(MAKE) synth $(PINNED_THREADS)
 	$(MAKE) gds $(PINNED_THREADS)
+	$(MAKE) eco-corners $(PINNED_THREADS)
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=$$?; \
 	$(MAKE) -k $(LAYOUT_CHECKS) $(PINNED_THREADS) || status=1; \

@@ -76,6 +76,11 @@ proc repair_routed {stage} {
   report_stage ${stage}_before
   set before [layout_state]
 
+  # Let the change's own script edit the layout first, so that its cells count as touched
+  if {[llength [info procs ::eco_before_repair]] > 0} {
+    ::eco_before_repair
+  }
+
   set options {}
   if {[info exists ::env(ROUTED_REPAIR_ARGS)]} {
     set options $::env(ROUTED_REPAIR_ARGS)
