@@ -905,12 +905,16 @@ the grade's layout.
        clock takes the time that these paths need.
      - Serious
      - The macro classes are timed by stack in the re-timing and at every
-       stage of the grade's layout, passing or not. The north banks' BIST
-       address misses on release 1.4 (-0.550 ns) and at the grade's global
-       routing (-0.325 ns), so its lever is a copy of the BIST address and
-       control registers for each bank block, and no skew moves a macro's
-       clock.
-     - ``runs/retime-1.rst``, ``runs/grade-place-1.rst`` (macro classes)
+       stage of the grade's layout. The north banks' BIST address missed on
+       release 1.4 (-0.550 ns) and at the grade's first global routing
+       (-0.325 ns), so each bank block takes its own copy of the BIST address
+       and control registers (``BANK_BIST_COPY``). Only the two coefficient
+       macros take an early clock, 0.60 ns ahead of their capture registers,
+       and their inputs keep +1.666 ns at sign-off's slow corner. No bank or
+       context macro's clock moves.
+     - ``runs/retime-1.rst``, ``runs/grade-place-1.rst``,
+       ``runs/grade-route-1.rst``, ``runs/grade-copies-1.rst`` (macro classes);
+       ``make check-clock-schedule``
    * - 73
      - Skew built as the tools allow breaks the paths after the small
        macros. The tree builder ignores pin latencies, so skew goes in as
@@ -918,14 +922,15 @@ the grade's layout.
        tight paths start at their capture registers. The same delay costs
        hold at the fast corner on scan links already at +0.097 ns.
      - Moderate
-     - Skew is built as leaf-net delay after the tree and only on capture or
-       pipeline registers, never on a macro clock, and each skew is sized
-       from the slack into and out of its registers at the slow corner and
-       the hold into them at the fast corner. At the grade's global routing
-       the coefficient capture registers have -0.759 ns into them, +0.577 ns
-       out of them and +0.121 ns of hold at the fast corner, so their skew
-       needs delay cells on the scan links.
-     - ``make retime-room``, ``runs/grade-place-1.rst``
+     - No register is delayed. Each coefficient macro's clock pin is fed
+       from a ``buf_8`` beside it, which taps the free branch higher up
+       (``flow/clock_schedule.tcl``), so that it leads its capture registers
+       by 0.60 ns, within 0.15 ns at the slow corner. The capture registers
+       and their scan links keep the balanced tree. The paths out of the
+       macros lose hold by the lead against a clock-to-output of 1.78 ns at
+       the fast corner (+1.410 ns of hold), so no hold cell is needed.
+     - ``make check-clock-schedule`` and its ``-broken`` target,
+       ``runs/grade-route-1.rst``; sign-off hold at the fast corner
    * - 74
      - The same cell name for a different layout. Keeping the cell
        ``kottayam_str`` for the grade lets a chip take the 115 MHz layout with
@@ -942,14 +947,15 @@ the grade's layout.
      - A shared change reopens both signed-off releases, which must stay
        equal to the RTL of the checkout.
      - Serious
-     - The grade changes no RTL. The constraints take the period from the
-       level, and the layout scripts take the grade's options from its own
-       settings, empty for the other levels. Both released layouts were
-       rebuilt at this checkout and proved equal to its RTL. A later change
-       of cycle behaviour or structure goes behind a parameter that the
-       grade's top sets, whose default elaborates to release 1.4's logic.
+     - The constraints take the period from the level, and the layout
+       scripts take the grade's options from its own settings, empty or off
+       for the other levels. The grade's RTL changes (``BANK_BIST_COPY``,
+       ``SETTINGS_COPY``) stand behind parameters that only its top sets, and
+       elaborate to release 1.4's logic when clear. Both released layouts were
+       rebuilt and proved equal to the RTL of the checkout, first at bc8b921
+       and again after the grade's RTL and flow changes.
      - ``make base metal-eco equivalence-final`` of both levels,
-       ``runs/grade-proof-1.rst``
+       ``runs/grade-proof-1.rst``, ``runs/grade-proof-2.rst``
 
 Layout of the grade
 ^^^^^^^^^^^^^^^^^^^

@@ -934,9 +934,11 @@ What stays as release 1.4
        floorplan, its TopMetal2 landings on the ten taps of each rail and
        its routes to the pins serve both cells.
    * - Function and interface
-     - The same RTL at 6 taps, the same testbench and reference model, the
-       traffic contract, the resets, the TAP, the 8 scan chains and BIST
-       (:doc:`interface`).
+     - The same function at 6 taps, with the same testbench and reference
+       model, traffic contract, resets, TAP, 8 scan chains and BIST
+       (:doc:`interface`). The grade's top sets two parameters of the block
+       (``BANK_BIST_COPY``, ``SETTINGS_COPY``), which add 37 copies of
+       registers that hold their originals' values in every cycle.
    * - Port budgets in ns
      - 3.9 ns input on the sample stream, 3.5 ns output on the results and
        ``out_valid``, 4.0 ns input on ``out_ready``, 20 ns on the test pins
@@ -989,8 +991,7 @@ What differs
      - *release run*
 
 Power rises with the clock rate, because the same accesses and toggles come
-8.70/8.00 times as often, and the hold repair that the clock schedule needs
-adds cells. Size the chip's supply to the grade's own figures, which ``make
+8.70/8.00 times as often. Size the chip's supply to the grade's own figures, which ``make
 power LEVEL=kottayam_str_125`` gives at the typical corner with the
 testbench running at 8.00 ns.
 
@@ -999,8 +1000,8 @@ Clock schedule
 
 The grade's tree does not balance every sink. It clocks the two coefficient
 macros earlier than the registers that capture their read data, so that a
-coefficient read gets more of the period, and it repairs hold on the paths
-out of every register that is clocked late, scan links included. The
+coefficient read gets more of the period. No register is clocked late, so
+the scan links keep the balanced tree's hold. The
 schedule is built into the tree, so the timing models and the stand-alone
 SDC files need no latency of yours. ``make check-clock-schedule
 LEVEL=kottayam_str_125`` compares the propagated arrival at the scheduled

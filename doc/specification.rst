@@ -1714,8 +1714,8 @@ than about 0.5 ns is not yet safe.
    * - BIST ``bank_address`` to the banks' BIST address, 8 ends, -0.550 ns
      - 19 to 26 small repeaters over about 1.5 mm to 16 macro pins a bit
      - a copy of the BIST bank address and control registers for each bank
-       block, at the block's channel mouth, behind a parameter that the
-       grade's top sets
+       block, behind a parameter that the grade's top sets (the placer puts
+       both copies beside the engine)
      - -0.325 ns (+0.23 ns) with repair alone; copies estimated at +3 ns
      - about 30 scan flip-flops and their chains
    * - ``window_q`` to the products, 12 ends, -0.413 ns
@@ -1780,6 +1780,11 @@ than about 0.5 ns is not yet safe.
      - repair at 8.00 ns
      - +2.995 ns (+3.03 ns)
      - none
+
+The table is the plan that the grade's first layout was judged with. The
+released grade needed none of the useful skews on registers and none of the
+held trees, since its layout settings and register copies (below) close every
+class.
 
 Two classes appear in the grade's first layout that release 1.4 passes: the
 coefficient reads into their capture registers (-0.759 ns at global routing),

@@ -10,10 +10,12 @@ data (-0.308 ns). Each was given a copy of its register behind a parameter of
 to global routing and timed by class with ``make retime-stage
 RETIME_STAGE=global_route`` at 8.00 ns. Every run used ``THREADS=4
 LAYOUT_CPUS=8-11`` and the flow of 05a0806, with no clock schedule. Trials 1
-to 4, 6 and 7 ran from uncommitted RTL on 05a0806 and its successors. Trial 5 ran from the RTL of bd1900b
-before two of its comments were reworded. bd1900b synthesizes to the same
-grade netlist (sha256 a21f31de...), and its layout again gave the same
-global routing DEF byte for byte.
+to 4, 6 and 7 ran from RTL that was not committed, on 05a0806 and its
+successors, and the table below describes the RTL of each. Trial 5 ran from
+the RTL that 2037442 commits (the two copies' parameters, with the comments
+of that commit). Its synthesis gives the grade's netlist with sha256
+a21f31de..., and its layout gave the same global routing DEF byte for byte
+when run again.
 
 Causes
 ------

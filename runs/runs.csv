@@ -157,3 +157,6 @@ grade-copies-1-4,global route,6,36305,-0.706,-6.792,0.046,8322,,4151536,as 3 wit
 grade-copies-1-5,global route,6,36232,-1.246,-3.933,0.101,8559,,4151536,a BIST copy for each bank block and settings copies at bd1900b: BIST address +3.427; context data +1.817; kept (runs/grade-copies-1.rst)
 grade-copies-1-6,global route,6,36261,-0.765,-6.364,0.072,5690,,4151536,as 5 with a copy of token_bank[1:0] for each bank block: read mux +0.240; products -0.765 (runs/grade-copies-1.rst)
 grade-copies-1-7,global route,6,36262,-1.201,-6.346,-0.018,8958,,4151536,as 6 with a copy of token_bank[2]: synthesis merged the mux levels; read mux -1.201; dropped (runs/grade-copies-1.rst)
+grade-signoff-1-run1,signoff,6,36262,0.000,0.000,,3325,,4151536,sign-off of grade-route-1's layout (no copies): every group that ended passed; stopped in DRC (runs/grade-signoff-1.rst)
+grade-signoff-1-run2,signoff,6,36232,-0.108,-0.216,,3118,,4151536,make signoff at f947612 (copies): setup -0.108 ns on the BIST address into coefficient macro 1, one clock pin at 158.5 ps of slew; stopped in DRC; led to make eco-corners (runs/grade-signoff-1.rst)
+grade-proof-2,signoff,6,36085,0.069,0.000,0.097,,,4151536,make base metal-eco synth equivalence-final of both released levels at f947612: final DEFs and netlists equal to signoff-15 and t8-signoff-4 (runs/grade-proof-2.rst)
