@@ -27,12 +27,16 @@ run_step() {
 # and keep their output for the end
 other_levels() {
     local jobs=$(( cores > 12 ? 4 : 2 ))
+    local grade_cpus=$(( cores > 12 ? 8 : 0 ))-$(( cores > 12 ? 11 : cores - 1 ))
     run_step "derivative at 8 taps: synthesis" make synth LEVEL=kottayam_str_t8 THREADS=4
     run_step "derivative at 8 taps: lock, design and testbench" make ci-bench LEVEL=kottayam_str_t8 SIGNOFF_JOBS=$jobs
     run_step "derivative at 8 taps: constraints on the synthesized netlist" make signoff-early-synth LEVEL=kottayam_str_t8
     run_step "grade at 125 MHz: synthesis" make synth LEVEL=kottayam_str_125 THREADS=4
     run_step "grade at 125 MHz: lock, design and testbench" make ci-bench LEVEL=kottayam_str_125 SIGNOFF_JOBS=$jobs
     run_step "grade at 125 MHz: constraints on the synthesized netlist" make signoff-early-synth LEVEL=kottayam_str_125
+    run_step "grade at 125 MHz: layout through global placement" make place LEVEL=kottayam_str_125 THREADS=4 LAYOUT_CPUS=$grade_cpus
+    run_step "grade at 125 MHz: outline, pins and pin order of release 1.4" make check-release-pins LEVEL=kottayam_str_125 THREADS=4 LAYOUT_CPUS=$grade_cpus
+    run_step "grade at 125 MHz: constraints on the placed design" make signoff-early LEVEL=kottayam_str_125
     echo "$passed $failed" > "$group_dir/other_levels.count"
 }
 
