@@ -117,14 +117,13 @@ reason = "test_mode bypasses the reset synchronizers so the tester controls ever
 
 # Judge power and drop over the full-load window of the workload run. The macro views weigh each
 # access condition by the product of independent enable duties and miss most SRAM access energy,
-# so each macro gets the missing part (runs/power-2.rst). Until make power LEVEL=kottayam_str_125
-# gives the grade's own, these are the 6-tap block's values at 8.70 ns scaled to 8.00 ns, since
-# the same accesses come 8.70/8.00 times as often.
+# so each macro gets the missing part (runs/power-2.rst). The values are the grade's own, from make
+# power LEVEL=kottayam_str_125 on its release layout (runs/release-125-1.0.rst).
 [power]
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.956
-macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.547
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.957
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.546
 
 # The grade takes release 1.4's place in the chip, so its pins, their order and the outline are held
 # to that release's start file. Its cells and macros are laid out anew under the wrapper's names, so
