@@ -91,11 +91,28 @@ Layout and sign-off
      - The grade has no release commit, so it is synthesized at 8.00 ns and
        laid out from the checkout through GDS (``make synth`` and ``make
        gds``), with ``THREADS`` (8 unless given) and ``LAYOUT_CPUS`` (0-7
-       unless given) passed to every stage. The whole sign-off run follows,
+       unless given) passed to every stage, and changed at sign-off's corners
+       (``make eco-corners``). The whole sign-off run follows,
        then ``make equivalence-final``, ``checks``, ``check-ports``,
        ``check-floorplan``, ``check-release-pins``, ``check-bist-entry`` and
        ``check-clock-schedule``, each of which must pass. The run ends with
        the sign-off run's status, or fails where a check fails.
+   * - ``make eco-corners``
+     - Extracts the final layout, scales the wire capacitance by 1.12 and 0.88
+       as sign-off does, and runs the change on the final layout
+       (``flow/eco.tcl``, ``make eco``) with those parasitics; where the level
+       gives ``ECO_CLOCK_SLEW``, clock drivers over that slew are sized up
+       first (``runs/grade-signoff-1.rst``)
+   * - ``make check-clock-schedule``
+     - Compares the propagated arrival at each pin of the level's
+       ``CLOCK_SCHEDULE`` with its lead over the named capture registers, at
+       the slow corner of a stage (``SCHEDULE_STAGE``, ``final`` by default),
+       and reports the insertion delay at the registers and macros. ``make
+       check-clock-schedule-broken`` must fail on the reversed schedule
+   * - ``make congestion-map``
+     - Draws a global routing's overflow over the macros and lists the regions
+       and nets that carry it (``CONGESTION_REPORT``, ``congestion`` or
+       ``congestion_repaired``)
    * - ``make base``
      - Rebuilds the level's released layout from its release commit (e483e8c,
        38fb4c7) with that commit's own files, at 8 threads, in ``build/base``

@@ -939,10 +939,13 @@ the grade's layout.
      - Serious
      - The top ``kottayam_str_125`` (``rtl/kottayam_str_125.sv``) wraps the
        block and adds no logic, and the testbench takes it under
-       ``STR_125``. The hand-off check of the grade's view names comes with
-       its hand-off.
+       ``STR_125``. ``make check-handoff-names`` holds every view of each
+       level to its own cell name and to none of the other two levels'
+       names, and its ``-broken`` target fails on a Liberty cell and a GDS
+       structure renamed to each other level.
      - Sign-off ``design`` and ``bench`` of ``kottayam_str_125`` (16 of 16),
-       in ``make ci``; ``make check-handoff-names`` at the grade's hand-off
+       in ``make ci``; ``make check-handoff-names`` and its ``-broken``
+       target at grade-handoff-1 (``runs/release-125-1.0.rst``)
    * - 75
      - A shared change reopens both signed-off releases, which must stay
        equal to the RTL of the checkout.
@@ -998,11 +1001,14 @@ registers of ``runs/grade-copies-1.rst`` trial 5. The rows below are the faults 
        routing and gives trial 5's figures for the copies, without saying that
        no layout holds both.
      - Serious
-     - Open. The grade must be laid out from this checkout and every class
-       timed at global routing before detailed routing. The specification
-       must name the RTL and flow of each of its figures until then.
+     - Fixed. ``make signoff LEVEL=kottayam_str_125`` laid out the committed
+       grade with the copies and every setting (f947612, and to the same DEF
+       from 6360e97). At its global routing every class meets (WNS
+       +0.436 ns, the read mux +0.445 ns, the coefficient reads +0.664 ns,
+       the banks' BIST address +3.409 ns). The specification names the RTL
+       and flow of each figure.
      - ``make retime-stage RETIME_STAGE=global_route`` and ``make signoff
-       LEVEL=kottayam_str_125`` on one layout of the release commit
+       LEVEL=kottayam_str_125`` on one layout, ``runs/release-125-1.0.rst``
    * - 77
      - The read mux class has no lever at its cause. The specification's
        lever is sizing of the select's driver, but the gate that misses is the
@@ -1012,10 +1018,12 @@ registers of ``runs/grade-copies-1.rst`` trial 5. The rows below are the faults 
        ``runs/grade-copies-1.rst``. Its +0.036 ns at global routing in
        ``runs/grade-route-1.rst`` rests on a placement that no setting holds.
      - Moderate
-     - Open. The first gates' outputs must be buffered at placement, or the
-       gates kept beside the read mux by a placement region, and the class
-       judged on the layout of row 76. Until then it stays listed with its
-       best figure and its cause.
+     - Listed, not fixed at its cause. Three copies of the select
+       (``runs/grade-copies-1.rst``) and the flow's repair rounds were tried;
+       on the released layout the class meets by +0.445 ns at global routing
+       and at sign-off. Buffering the first gates at placement or a region
+       beside the read mux was not tried, so the margin rests on the
+       placement, as this row says.
      - Class ``token_carrier`` to ``u_read_mux`` in ``make retime-stage``
        on the layout of row 76
    * - 78
@@ -1029,12 +1037,12 @@ registers of ``runs/grade-copies-1.rst`` trial 5. The rows below are the faults 
        after these commits. The README still says that the RTL is unchanged,
        and row 75 says that the grade changes no RTL.
      - Moderate
-     - Open. ``runs/grade-proof-1.rst`` must be repeated at the release
-       commit for both levels, with the final DEFs and netlists compared with
-       signoff-15's and t8-signoff-4's. The README and row 75 must then say
-       what the grade changes in the RTL and behind which parameters.
-     - ``make base metal-eco synth equivalence-final`` of both levels, in a
-       record of its own
+     - Fixed. Both levels were rebuilt at f947612 (``make base metal-eco
+       synth equivalence-final``): final DEFs and netlists equal signoff-15's
+       and t8-signoff-4's, equivalence-final passes, and sign-off's timing
+       group gives signoff-15's figures. Row 75 and the README name the
+       parameters.
+     - ``runs/grade-proof-2.rst``
    * - 79
      - The schedule's check measures the lead against registers that take no
        functional read. Macro 1 of the coefficient store reads 32 coefficient
@@ -1047,9 +1055,10 @@ registers of ``runs/grade-copies-1.rst`` trial 5. The rows below are the faults 
        0.708 ns and would pass a real lead of about 0.38 ns, below the schedule's
        0.45 ns floor.
      - Minor
-     - Open. The reference must leave out the BIST-only capture registers
-       (``g_spare``), or the entry must name its capture registers, and the
-       broken target must be seen failing again.
+     - Fixed. Each schedule entry names its capture registers
+       (``*coefficient_store.coefficients*``), and the build and the check
+       both take the mean over those alone (31f45ab). The broken target
+       failed again on the released layout.
      - ``make check-clock-schedule`` and ``make check-clock-schedule-broken``
        on the release layout
    * - 80
@@ -1060,9 +1069,8 @@ registers of ``runs/grade-copies-1.rst`` trial 5. The rows below are the faults 
        ``shift`` gives 20 ns. No level sets ``LAYOUT_SCAN_ENABLE = shift`` at
        8.70 ns today.
      - Minor
-     - Open. The constraints must stop with an error when 40 ns is not a
-       whole number of periods, or round the count down, so that the layout
-       is never timed looser than ``shift``.
+     - Fixed. The constraints stop with an error where the period does not
+       divide 40 ns (6360e97), seen at 8.70 ns; at 8.00 ns nothing changes.
      - Sign-off ``shift`` timing of ``scan_en`` (+13.155 ns in the
        grade-route-1 layout's run)
    * - 81
@@ -1078,10 +1086,8 @@ registers of ``runs/grade-copies-1.rst`` trial 5. The rows below are the faults 
        that skew goes in as leaf-net delay on capture registers, with delay
        cells on the scan links.
      - Minor
-     - Open. Each text must state the design as built: the same function with
-       two parameters set, the coefficient macros led by 0.60 ns with no
-       register delayed and no hold cell for the lead, the BIST sets where the
-       placer put them, and the grade-route-1 figures with their RTL.
+     - Fixed in the integration guide, the specification, the README and rows
+       72, 73 and 75.
      - ``make check-docs`` and the grade's release record
    * - 82
      - A record names a commit outside the history of main. Trial 5 of
@@ -1089,7 +1095,6 @@ registers of ``runs/grade-copies-1.rst`` trial 5. The rows below are the faults 
        which is not an ancestor of main and exists only on a side branch.
        Trials 1 to 4, 6 and 7 ran from RTL that was never committed.
      - Minor
-     - Open. The record must name 2037442, whose ``rtl/`` tree is identical
-       to bd1900b's, and describe the RTL of each uncommitted trial in the
-       record itself.
+     - Fixed. The record names 2037442 and describes the RTL of each trial
+       that was not committed.
      - ``git diff bd1900b 2037442 -- rtl`` (empty)

@@ -909,9 +909,9 @@ block of its own with the cell name ``kottayam_str_125``, whose top wraps the
 the same places, the same outline and supply taps, the same function and the
 same port budgets in ns. They differ in the core period, in power, in the
 clock schedule inside, and in the name of every cell that their views define.
-The grade is not released yet, and the figures marked *release run* below come
-with its release, from ``make signoff LEVEL=kottayam_str_125`` and ``make
-handoff`` on that layout.
+The figures below are those of its release 1.0 (``runs/release-125-1.0.rst``),
+from ``make signoff LEVEL=kottayam_str_125`` and ``make handoff`` on that
+layout.
 
 What stays as release 1.4
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -978,17 +978,20 @@ What differs
      - 8.00 ns
    * - Clock schedule inside
      - One balanced tree, port registers on fixed feeds
-     - The coefficient macros are clocked earlier than their capture
-       registers. Pins and offsets: *release run*
+     - The coefficient macros' ``A_CLK`` leads their capture registers by
+       0.60 ns, within 0.15 ns at the slow corner (0.623 and 0.625 ns
+       measured)
    * - Mean ``clk`` arrival over every register, slow, typical and fast
      - 1.971, 1.252 and 0.845 ns (signoff-11)
-     - *release run*
+     - 1.902, 1.212 and 0.821 ns
    * - Full, quarter and idle power, sign-off's full-load figure, IR drop
      - See `Power`_ and `IR drop`_
-     - *release run*
+     - 44.41, 14.74 and 3.40 mW (``make power``, typical corner); 48.53 mW
+       at sign-off; IR drop 0.682% (VDD) and 0.647% (VSS) at that load
    * - Standard cells and area
      - 36,085 cells (synthesis)
-     - *release run*
+     - 36,232 cells (synthesis), 51,302 standard cells placed besides
+       fillers, 818,681 um2 of cell area
 
 Power rises with the clock rate, because the same accesses and toggles come
 8.70/8.00 times as often. Size the chip's supply to the grade's own figures, which ``make
@@ -1005,8 +1008,10 @@ the scan links keep the balanced tree's hold. The
 schedule is built into the tree, so the timing models and the stand-alone
 SDC files need no latency of yours. ``make check-clock-schedule
 LEVEL=kottayam_str_125`` compares the propagated arrival at the scheduled
-pins with the schedule. The pins, the offsets, the measured arrivals and the
-cost of the hold repair are given with the *release run*.
+pins with the schedule. At the slow corner the two macros take ``clk`` at
+1.345 and 1.347 ns and their capture registers at a mean of 1.969 and
+1.972 ns. The paths out of the macros keep +1.549 ns of hold at the fast
+corner, so the schedule needed no hold cell.
 
 For the chip the schedule changes only what the port budgets count from. The
 neighbours' clock must still reach their port registers at the mean arrival
@@ -1024,8 +1029,11 @@ with the same port connections and take its whole set of views from
 grade's layout differs from release 1.4's in every layer, so one cell's GDS
 with the other's netlist, timing model or parasitics is wrong. Time the
 neighbours' paths to the block again with the grade's models at 8.00 ns.
-The timing models' arcs are compared with release 1.4's at the *release run*
-(``make check-liberty-arcs REFERENCE_TOP=kottayam_str``).
+The timing models' arcs differ from release 1.4's (``make check-liberty-arcs
+REFERENCE_TOP=kottayam_str``): the ``clk`` tree's earliest path is 0.384 ns
+shorter at the slow corner (the early coefficient macros), the ``tck`` tree
+0.375 ns longer and the TAP pins' arcs up to 0.466 ns with it, ``out_q``
+0.208 ns later, and the stream inputs and ``out_ready`` within 0.142 ns.
 
 Both cells can stand in one chip library. ``make check-handoff-names`` reads
 each view of a level (GDS, LEF, Liberty at the three corners, both netlists,

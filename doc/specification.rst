@@ -1829,12 +1829,16 @@ levels.
        ``scan_en`` for setup. At half of 8.00 ns its tree was the worst end
        of every repair, which then stopped short of the functional paths.
 
-With these the first global route overflows 3,325 tracks (8,605 before, and
-6,169 for release 1.4's own layout by the same script), and after the two
-rounds every class meets at global routing: WNS +0.036 ns, the coefficient
-reads +0.778 ns, ``token_carrier`` to the read mux +0.036 ns, the north
-banks' BIST address +1.551 ns and the context settings +0.942 ns
-(``runs/grade-route-1.rst``). Routing leaves no violation.
+With these settings and the register copies below, the released layout's
+first global route overflows 3,118 tracks (8,605 in the grade's first layout,
+and 6,169 for release 1.4's own layout by the same script), 2,655 after the
+two rounds, and every class meets at global routing: WNS +0.436 ns, the
+coefficient reads +0.664 ns, ``token_carrier`` to the read mux +0.445 ns,
+the banks' BIST address +3.409 ns and the context write data +2.866 ns
+(``runs/release-125-1.0.rst``; the same settings without the copies gave
++0.036 ns, ``runs/grade-route-1.rst``). Routing leaves no violation, and the
+change at sign-off's corners (``make eco-corners``) closes what the nominal
+extraction hides (``runs/grade-signoff-1.rst``).
 
 Clock schedule
 ^^^^^^^^^^^^^^

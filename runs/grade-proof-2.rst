@@ -42,8 +42,23 @@ equivalence-final`` of its level (``LEVEL=kottayam_str`` and
 
 So no byte of either release changes, and neither is reopened.
 
-Not run at this commit: the rest of sign-off at either level and the hand-off
-views. The commits after f947612 that touch shared files change code that
-runs only where a level sets a grade option (the clock schedule's capture
-registers, the layout mode's check of the shift period, the change's clock
-slew step and its corner parasitics).
+
+Sign-off's timing group then ran on the rebuilt 6-tap layout (``signoff run
+signoff/kottayam_str.toml -j 8 --only timing``). All eight checks passed with
+signoff-15's figures::
+
+   PASS  slack        60 of 60 items passed, 298 s
+   PASS  clocks       24 of 24 items passed, 472 s
+   PASS  sdc          30 of 30 items passed, 472 s
+   figures: period_ns=8.7 setup_slack_ns=0.068855 hold_slack_ns=0.09735 timed_endpoints=65888 exceptions=11 excepted_endpoints=13916 max_delays_ns=48.7
+
+The commits after f947612 touch shared files only where a level sets a grade
+option (the clock schedule's capture registers, the layout mode's check of
+the shift period, the change's clock slew step and corner parasitics). The
+same clone was brought to e9003ac and ``make base metal-eco synth
+equivalence-final`` ran again at both levels. The base layouts' stamps were
+unchanged, so they were kept. The metal-only changes and the syntheses ran
+again, and gave the same final DEFs (6354b055..., fd7ad0ee...) and netlists
+(1ed42f06..., e50258d5...), and equivalence-final passed at both levels.
+
+Not run: the rest of sign-off at either level, and the hand-off views.

@@ -160,3 +160,6 @@ grade-copies-1-7,global route,6,36262,-1.201,-6.346,-0.018,8958,,4151536,as 6 wi
 grade-signoff-1-run1,signoff,6,36262,0.000,0.000,,3325,,4151536,sign-off of grade-route-1's layout (no copies): every group that ended passed; stopped in DRC (runs/grade-signoff-1.rst)
 grade-signoff-1-run2,signoff,6,36232,-0.108,-0.216,,3118,,4151536,make signoff at f947612 (copies): setup -0.108 ns on the BIST address into coefficient macro 1, one clock pin at 158.5 ps of slew; stopped in DRC; led to make eco-corners (runs/grade-signoff-1.rst)
 grade-proof-2,signoff,6,36085,0.069,0.000,0.097,,,4151536,make base metal-eco synth equivalence-final of both released levels at f947612: final DEFs and netlists equal to signoff-15 and t8-signoff-4 (runs/grade-proof-2.rst)
+grade-signoff-2,signoff,6,36232,0.259,0.000,0.029,3118,0,4151536,make signoff LEVEL=kottayam_str_125 SIGNOFF_FLAGS=--record at 6d66503: SIGNOFF PASS 31; every own check passed; release 1.0 layout (runs/release-125-1.0.rst)
+grade-release-1,signoff,6,36232,0.259,0.000,0.029,3118,0,4151536,signoff run --release on grade-signoff-2's layout at 1bce98b: SIGNOFF PASS 32, record 18 of 18 (runs/release-125-1.0.rst)
+grade-handoff-1,handoff,6,36232,,,,,,4151536,make handoff LEVEL=kottayam_str_125 on grade-signoff-2's build: every check passed; names over every view; abstract pins equal release 1.4's (runs/release-125-1.0.rst)

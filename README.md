@@ -10,8 +10,8 @@ symbol with the carrier number and an on-time or midpoint flag. The block comes 
 levels, each a hard block with its own release: `kottayam_str` at 6 taps per phase, with
 15 SRAM macros, and `kottayam_str_t8` at 8 taps, whose top sets `TAPS` = 8 and adds a
 sixth context macro. Both have the same ports, pin order, clocks and throughput. A third
-level, `kottayam_str_125`, is the 6-tap block's grade at 125 MHz (8.00 ns) and is not
-released yet.
+level, `kottayam_str_125`, is the 6-tap block's speed grade at 125 MHz (8.00 ns): the same
+function, pins, pin order and outline as `kottayam_str` 1.4 under its own cell name.
 
 ![Layout of kottayam_str 1.4](runs/eco-2-kottayam_str.png)
 
@@ -20,56 +20,72 @@ spare cells that the metal-only revision rewired in red and its rerouted nets in
 
 ## Releases
 
-Both levels are signed off. A release is named by the commit of its layout, since a tag
-does not travel with the repository. The current releases are metal-only revisions:
+All three levels are signed off. A release is named by the commit of its layout, since a
+tag does not travel with the repository. The 115 MHz releases are metal-only revisions:
 `make signoff` rebuilds the previous release from its own commit and changes it in
 Metal1 to Metal5 alone, to fix a coefficient row that was lost when it followed the
-previous row too soon (`doc/design_review.rst`, row 58).
+previous row too soon (`doc/design_review.rst`, row 58). The grade is a layout of its own,
+built from the checkout.
 
 | Level | Release | Layout: `make signoff` on a clean checkout of | Release run | Record |
 |---|---|---|---|---|
 | `kottayam_str` | 1.4 | c8ebe1c (signoff-15), `SIGNOFF PASS`, 31 passed, on release 1.3 (e483e8c) | signoff-16 at c0551c3, `SIGNOFF PASS`, 32 passed | `runs/release-1.4.rst` |
 | `kottayam_str_t8` | 1.1 | c8ebe1c (t8-signoff-4), `SIGNOFF PASS`, 31 passed, on release 1.0 (38fb4c7) | t8-release-2 at 2134d5f, `SIGNOFF PASS`, 32 passed | `runs/release-t8-1.1.rst` |
+| `kottayam_str_125` | 1.0 | 6d66503 (grade-signoff-2), `SIGNOFF PASS`, 31 passed | grade-release-1 at 1bce98b, `SIGNOFF PASS`, 32 passed | `runs/release-125-1.0.rst` |
 
-Every figure below comes from those two layouts: from the release runs and from the
-project's checks of signoff-15 and t8-signoff-4. Sign-off's frozen check holds the pins,
-pin order, outline, placement, base layers, clock tree and top metals of each layout to
-its previous release (10 of 10). `signoff/pending` is empty. Earlier releases and the
-comparisons between them are in `runs/release-1.3.rst` (and 1.1, 1.2 before it) and
+Every figure below comes from those layouts: from the release runs and from the project's
+checks of signoff-15, t8-signoff-4 and grade-signoff-2. Sign-off's frozen check holds the
+pins, pin order, outline, placement, base layers, clock tree and top metals of each 115 MHz
+layout to its previous release (10 of 10), and the grade's pins, pin order and outline to
+release 1.4's (3 of 3). `signoff/pending` is empty. Earlier releases and the comparisons
+between them are in `runs/release-1.3.rst` (and 1.1, 1.2 before it) and
 `runs/release-t8-1.0.rst`.
 
 ## Targets
 
 Setup and hold slack are taken on extracted parasitics with 5% OCV in every mode (func
-and mbist at 8.70 ns, shift at 40 ns) at the slow, typical and fast corners.
+and mbist at 8.70 ns, or 8.00 ns for the grade, shift at 40 ns) at the slow, typical and
+fast corners.
 
 | Level, release | Setup, hold WNS | IR drop per rail at 1.25 x full load | Idle, quarter over full load | Scan chains | Cycles per 32-sample burst | DRC, LVS | Standard cells, macros | Runs |
 |---|---|---|---|---|---|---|---|---|
 | Specification | 0 ns or more | at most 2% | at most 15%, 40% | 8 within 2% | at most 36 | clean, no waiver | about 31,000; 15 (16 at 8 taps) | |
 | `kottayam_str` 1.4 | +0.069, +0.097 ns | 0.74% | 7.9%, 33.5% | 725 or 726 | 32 | clean, 11 of 11 | 36,085, 15 | signoff-16; power and scan signoff-15 |
 | `kottayam_str_t8` 1.1 | +0.451, +0.111 ns | 0.84% | 7.2%, 32.6% | 773 or 774 | 32 | clean, 11 of 11 | 40,847, 16 | t8-release-2; power and scan t8-signoff-4 |
+| `kottayam_str_125` 1.0 | +0.259, +0.029 ns | 0.85% | 7.6%, 33.2% | 729 or 730 | 32 | clean, 11 of 11 | 36,232, 15 | grade-signoff-2 |
 
 The power ratios come from `make power` at the typical corner with the testbench's
-activity, over full loads of 40.42 and 43.90 mW. The IR figure is sign-off's static drop
-at its own full load (44.22 and 48.27 mW) scaled by 1.25. The cell counts are those of
-the synthesis of the revised RTL; the layouts keep the previous releases' cells and use
-11 spare cells each. The specification plans 36,100 cells at 6 taps and 41,000 at 8.
+activity, over full loads of 40.42, 43.90 and 44.41 mW. The IR figure is sign-off's static
+drop at its own full load (44.22, 48.27 and 48.53 mW) scaled by 1.25. The cell counts are those of
+the synthesis of the revised RTL; the 115 MHz layouts keep the previous releases' cells
+and use 11 spare cells each. The specification plans 36,100 cells at 6 taps and 41,000
+at 8.
 
 ## Speed grade at 125 MHz
 
-`kottayam_str_125` wraps the 6-tap block under its own cell name and keeps release 1.4's
-ports, pin order, outline and macros; the testbench takes it under `STR_125` and passes
-at 8.00 ns (16 of 16). Release 1.4's own layout, timed at 8.00 ns on sign-off's
-extraction, misses on 70 endpoints in 14 classes (WNS -0.632 ns) and reaches 8.633 ns
-(`runs/retime-1.rst`). With synthesis and a setup repair of the placement at 8.00 ns the
-placed grade meets 8.00 ns with ideal clocks (+0.495 ns) and every class is within 5% of
-the period; at global routing four classes still miss, by up to 0.759 ns
-(`runs/grade-place-1.rst`). The specification gives a lever for each class. The grade's
-routing, its remaining levers and its sign-off are open. The RTL is unchanged, and both
-released layouts rebuild at this checkout and prove equal to it
-(`runs/grade-proof-1.rst`).
+Release 1.4's own layout reaches 8.633 ns (`runs/retime-1.rst`), so the grade closes
+8.00 ns with its own synthesis and layout. The two context channels of the macro stack
+widen from 80 to 130 um, which cuts the routing overflow to 3,118 tracks, against 8,605 in
+the grade's first layout and 6,169 for release 1.4 by the same script. The coefficient
+macros take their clock 0.60 ns before their capture registers, built into the tree and
+checked by `make check-clock-schedule`. The BIST bank controls and the context settings
+flag get a copy for each block of loads, behind two RTL parameters that only the grade's
+top sets. The layout repairs twice at global routing and once more at sign-off's corners
+(`make eco-corners`). The records are `runs/grade-route-1.rst`, `runs/grade-copies-1.rst`,
+`runs/grade-signoff-1.rst` and `runs/release-125-1.0.rst`, which holds the grade's layout
+picture (`runs/release-125-1.0.png`) and its sign-off report. Both 115 MHz releases rebuild
+at this checkout byte for byte and prove equal to its RTL (`runs/grade-proof-2.rst`).
 
 ## What stays open
+
+- The grade's read mux class (`token_carrier` to the read mux) has no lever at its cause.
+  It meets by +0.445 ns at global routing of the release layout, but moved between
+  -1.25 and +0.45 ns over earlier trials with the same logic (row 77).
+- The grade's hold margin at the fast corner is +0.029 ns, on the BIST address into
+  context macro 4.
+- The grade's `make signoff` was stopped by a stray signal during its sign-off run; the run
+  and the checks were started again by hand with the recipe's own commands on the same
+  build (`runs/release-125-1.0.rst`).
 
 - A coefficient row whose last word comes within TAPS cycles before `rst_n` may be
   discarded, as in the previous releases. The interface says so; the review's run
@@ -106,18 +122,21 @@ the scheduler model, synthesis and layout through global placement with the floo
 and scan checks, the proof of the placed netlist against the RTL and sign-off's early
 checks, and holds the placement to release 1.4's outline, pins and pin order. Beside
 these it runs the synthesis, the lock, design and testbench checks and sign-off's early
-checks of the 8-tap derivative and of the 125 MHz grade, and last `make check-docs`,
-which fails on a run record or picture that a document names and the tree lacks. `make
-ci` passed 18 of 18 steps on a clean clone of a95c3c8 (later commits change documents
-alone) with an empty `HOME` in 17.0 minutes on 15 cores, against the aim of 20 minutes.
+checks of the 8-tap derivative and of the 125 MHz grade, the grade's placement with
+release 1.4's pins and sign-off's early checks on it, and last `make check-docs`, which
+fails on a run record or picture that a document names and the tree lacks. `make ci`
+passed 21 of 21 steps on a clean clone of e9003ac (later commits change documents, the
+grade's recorded figures and its macro power alone) with an empty `HOME` in 22.8 minutes
+on 15 cores, beside the grade's release run, against the aim of 20 minutes and the bar
+of 30.
 
 To build a level and hand it over, run:
 
     make signoff
     make handoff
 
-`make signoff` rebuilds the previous release from its commit (`make base`), makes the
-metal-only change on it (`make metal-eco`), synthesizes the checkout's RTL, and runs the
+For a 115 MHz level, `make signoff` rebuilds the previous release from its commit (`make
+base`), makes the metal-only change on it (`make metal-eco`), synthesizes the checkout's RTL, and runs the
 whole sign-off and the project's checks, among them `make check-eco`, which holds the
 change to the release: the same cells in the same places, no GDS layer outside Metal1 to
 Metal5 changed, and the netlist difference listed. `make handoff` then writes the views
@@ -126,6 +145,9 @@ filler cells, the netlists, the LEF, Liberty and SPEF at three corners, the SDC 
 mode and corner, and the pin table. `make check-against-release` holds the timing arcs
 and abstract pins to the previous release's views. Read `doc/integration.rst` for their
 use. Give `LEVEL=kottayam_str_t8` to build the derivative into `build/kottayam_str_t8`.
+With `LEVEL=kottayam_str_125`, `make signoff` synthesizes the checkout at 8.00 ns, lays the
+grade out through GDS, runs the change at sign-off's corners, then the sign-off run and the
+project's checks, among them the clock schedule, release 1.4's pins and the scan chains.
 `doc/build.rst` lists every other target.
 
 ## Documents
