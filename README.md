@@ -6,12 +6,12 @@ channelizer's 12-bit complex samples for up to 64 carriers into per-carrier FIFO
 eight two-port SRAMs. A scheduler picks a carrier with a full burst of 32 samples and
 restores its context, and one shared polyphase interpolator, steered by a Gardner
 detector, a proportional-integral loop filter and a 24-bit NCO, produces two samples per
-symbol with the carrier number and an on-time or midpoint flag. The block comes in two
+symbol with the carrier number and an on-time or midpoint flag. The block comes in three
 levels, each a hard block with its own release: `kottayam_str` at 6 taps per phase, with
-15 SRAM macros, and `kottayam_str_t8` at 8 taps, whose top sets `TAPS` = 8 and adds a
-sixth context macro. Both have the same ports, pin order, clocks and throughput. A third
-level, `kottayam_str_125`, is the 6-tap block's speed grade at 125 MHz (8.00 ns): the same
-function, pins, pin order and outline as `kottayam_str` 1.4 under its own cell name.
+15 SRAM macros, `kottayam_str_t8` at 8 taps, whose top sets `TAPS` = 8 and adds a sixth
+context macro, and `kottayam_str_125`, the 6-tap block's speed grade at 125 MHz (8.00 ns)
+under its own cell name. All three have the same ports, pin order and throughput, and the
+grade has the outline of `kottayam_str` 1.4, so the two are drop-in alternatives.
 
 ![Layout of kottayam_str 1.4](runs/eco-2-kottayam_str.png)
 
@@ -52,13 +52,13 @@ fast corners.
 | Specification | 0 ns or more | at most 2% | at most 15%, 40% | 8 within 2% | at most 36 | clean, no waiver | about 31,000; 15 (16 at 8 taps) | |
 | `kottayam_str` 1.4 | +0.069, +0.097 ns | 0.74% | 7.9%, 33.5% | 725 or 726 | 32 | clean, 11 of 11 | 36,085, 15 | signoff-16; power and scan signoff-15 |
 | `kottayam_str_t8` 1.1 | +0.451, +0.111 ns | 0.84% | 7.2%, 32.6% | 773 or 774 | 32 | clean, 11 of 11 | 40,847, 16 | t8-release-2; power and scan t8-signoff-4 |
-| `kottayam_str_125` 1.0 | +0.259, +0.029 ns | 0.85% | 7.6%, 33.2% | 729 or 730 | 32 | clean, 11 of 11 | 36,232, 15 | grade-signoff-2 |
+| `kottayam_str_125` 1.0 | +0.259, +0.029 ns | 0.85% | 7.6%, 33.2% | 729 or 730 | 32 | clean, 11 of 11 | 36,232, 15 | grade-release-1; power and scan grade-signoff-2 |
 
 The power ratios come from `make power` at the typical corner with the testbench's
 activity, over full loads of 40.42, 43.90 and 44.41 mW. The IR figure is sign-off's static
-drop at its own full load (44.22, 48.27 and 48.53 mW) scaled by 1.25. The cell counts are those of
-the synthesis of the revised RTL; the 115 MHz layouts keep the previous releases' cells
-and use 11 spare cells each. The specification plans 36,100 cells at 6 taps and 41,000
+drop at its own full load (44.22, 48.27 and 48.53 mW) scaled by 1.25. The cell counts are
+those of each level's synthesis. The 115 MHz layouts keep the previous releases' cells and
+use 11 spare cells each, and the grade's layout holds 51,302 standard cells besides fillers. The specification plans 36,100 cells at 6 taps and 41,000
 at 8.
 
 ## Speed grade at 125 MHz
