@@ -241,6 +241,10 @@ the name check over every view (each names ``kottayam_str_125`` and neither
 each check fail on its damaged copy, the name check on a Liberty cell and a
 GDS leaf structure renamed to each other level. ``make check-abstract-pins``
 against release 1.4's LEF: 92 and 92 pins, 1,724.16 by 2,407.86 um, PASS.
+The same name check (``handoff/check_names.py``) ran over the 20 views of
+each released level, written earlier from their signed-off layouts (final
+DEFs 6354b055... and fd7ad0ee...), against the other two levels' names: both
+passed, so no view of the three levels names another level.
 
 The timing models' arcs against release 1.4's (``make check-liberty-arcs
 REFERENCE_TOP=kottayam_str``, limit 0.15 ns, which holds a metal-only
