@@ -125,10 +125,8 @@ these it runs the synthesis, the lock, design and testbench checks and sign-off'
 checks of the 8-tap derivative and of the 125 MHz grade, the grade's placement with
 release 1.4's pins and sign-off's early checks on it, and last `make check-docs`, which
 fails on a run record or picture that a document names and the tree lacks. `make ci`
-passed 21 of 21 steps on a clean clone of e9003ac (later commits change documents, the
-grade's recorded figures and its macro power alone) with an empty `HOME` in 22.8 minutes
-on 15 cores, beside the grade's release run, against the aim of 20 minutes and the bar
-of 30.
+passed 21 of 21 steps on a clean clone of 5452d84 (later commits change documents alone)
+with an empty `HOME` in 18.9 minutes on 15 cores, against the aim of 20 minutes.
 
 To build a level and hand it over, run:
 
