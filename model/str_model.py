@@ -183,7 +183,8 @@ TICK_MASK = 511
 SPAN_LIMIT = 127
 EPOCH_MASK = 4095
 AGE_LIMIT = 2
-URGENT = 48
+# The sample that brings a carrier to 48 unclaimed dates it again
+REDATE = 48
 CLAIM_POSITION = 26
 SETTLE_CYCLES = 2
 BURST_RELEASE_AT_READ = True
@@ -195,14 +196,12 @@ def earlier(a, b):
 
 
 def better(a, b):
-    """Pick order of two keys (urgent, measured, deadline, above the last pick)."""
+    """Pick order of two keys (dated, deadline, above the last pick)."""
     if a[0] != b[0]:
         return a[0]
-    if a[1] != b[1]:
-        return a[1]
-    if a[1] and a[2] != b[2]:
-        return earlier(a[2], b[2])
-    return a[3] and not b[3]
+    if a[0] and a[1] != b[1]:
+        return earlier(a[1], b[1])
+    return a[2] and not b[2]
 
 
 class Scheduler:
@@ -232,11 +231,11 @@ class Scheduler:
         self.start = [0] * CARRIERS
         self.age = [0] * CARRIERS
         self.deadline = [0] * CARRIERS
-        self.measured = [False] * CARRIERS
+        self.dated = [False] * CARRIERS
         # values one edge old, as the group registers see them
         self.seen_unclaimed = [0] * CARRIERS
         self.seen_deadline = [0] * CARRIERS
-        self.seen_measured = [False] * CARRIERS
+        self.seen_dated = [False] * CARRIERS
         self.seen_last_pick = CARRIERS - 1
         self.changes = []
         # scheduler
@@ -278,8 +277,7 @@ class Scheduler:
                 if best is None or self.seen_unclaimed[c] > self.seen_unclaimed[best]:
                     best = c
                 continue
-            key = (self.seen_unclaimed[c] >= URGENT, self.seen_measured[c], self.seen_deadline[c],
-                   c > self.seen_last_pick)
+            key = (self.seen_dated[c], self.seen_deadline[c], c > self.seen_last_pick)
             if best is None or better(key, best_key):
                 best = c
                 best_key = key
@@ -308,12 +306,13 @@ class Scheduler:
                 if unclaimed % BURST == 0:
                     self.start[c] = tick
                     started = c
-                if unclaimed & 63 == 31:
+                redate = unclaimed == REDATE - 1
+                if unclaimed & 63 == 31 or redate:
                     span = (tick - self.start[c]) & TICK_MASK
                     measured = self.age[c] < AGE_LIMIT and span <= self.span_limit
-                    self.deadline[c] = (tick + min(span, self.span_limit)) & TICK_MASK
-                    self.measured[c] = measured
-                    changes.append(('deadline', c, (self.deadline[c], measured)))
+                    self.deadline[c] = (tick + (span if measured else self.span_limit)) & TICK_MASK
+                    self.dated[c] = measured or redate
+                    changes.append(('deadline', c, (self.deadline[c], self.dated[c])))
             else:
                 self.drops[c] += 1
         if epoch:
@@ -378,7 +377,7 @@ class Scheduler:
             if kind == 'unclaimed':
                 self.seen_unclaimed[c] = value
             else:
-                self.seen_deadline[c], self.seen_measured[c] = value
+                self.seen_deadline[c], self.seen_dated[c] = value
         self.seen_last_pick = self.last_pick
         if claim_now is not None:
             self.last_pick = claim_now

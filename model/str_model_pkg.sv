@@ -337,7 +337,7 @@ package str_model_pkg;
     return (tap << 20) | (value & 'hFFFF);
   endfunction
 
-  // Scheduler pick rule: urgent carriers, then measured deadlines, then
+  // Scheduler pick rule: carriers with a deadline by the earliest, then
   // round-robin
 
   localparam int TICK_CYCLES = 32;
@@ -345,7 +345,7 @@ package str_model_pkg;
   localparam int FILL_LIMIT_TICKS = 127;
   localparam int AGE_STEP_CYCLES = 4096;
   localparam int MEASURED_AGE_LIMIT = 2;
-  localparam int URGENT_SAMPLES = 48;
+  localparam int REDATE_SAMPLES = 48;
 
   function automatic int tick_wrap(int value);
     return ((value % TICK_PERIOD) + TICK_PERIOD) % TICK_PERIOD;
@@ -368,7 +368,7 @@ package str_model_pkg;
     int start_cycle[CARRIERS];
     int waiting[CARRIERS];
     int deadline[CARRIERS];
-    bit measured[CARRIERS];
+    bit dated[CARRIERS];
 
     // origin is the cycle at which the cycle counter reads 0
     function new(int origin = 0);
@@ -384,27 +384,41 @@ package str_model_pkg;
       return floor_divide(to - origin, AGE_STEP_CYCLES) - floor_divide(from - origin, AGE_STEP_CYCLES);
     endfunction
 
-    // An accepted sample. The 32nd of a half sets the deadline and class only
-    // when no older burst of the carrier waits, whose deadline and class the
-    // new burst inherits.
-    function void sample(int carrier, int cycle);
+    // Deadline from the samples of the filling half: now plus their span,
+    // or the limit when the span is longer or saw two age steps
+    function int deadline_from_span(int carrier, int cycle, output bit measured);
       int now;
       int fill;
       now = tick(cycle);
+      fill = tick_wrap(now - start_tick[carrier]);
+      measured = fill <= FILL_LIMIT_TICKS && age_steps(start_cycle[carrier], cycle) < MEASURED_AGE_LIMIT;
+      return tick_wrap(now + (measured ? fill : FILL_LIMIT_TICKS));
+    endfunction
+
+    // An accepted sample. The 32nd of a half sets the deadline, and dates the
+    // carrier if the half is measured, only when no older burst of the
+    // carrier waits, whose deadline the new burst inherits. The sample that
+    // brings the unclaimed count to 48 sets the deadline from the 16 samples
+    // of the filling half and dates the carrier.
+    function void sample(int carrier, int cycle);
+      bit measured;
+      int next_deadline;
       if (filling[carrier] == 0) begin
-        start_tick[carrier] = now;
+        start_tick[carrier] = tick(cycle);
         start_cycle[carrier] = cycle;
       end
       filling[carrier]++;
       if (filling[carrier] == BURST) begin
-        fill = tick_wrap(now - start_tick[carrier]);
+        next_deadline = deadline_from_span(carrier, cycle, measured);
         if (waiting[carrier] == 0) begin
-          deadline[carrier] = tick_wrap(now + fill);
-          measured[carrier] = fill <= FILL_LIMIT_TICKS
-                              && age_steps(start_cycle[carrier], cycle) < MEASURED_AGE_LIMIT;
+          deadline[carrier] = next_deadline;
+          dated[carrier] = measured;
         end
         waiting[carrier]++;
         filling[carrier] = 0;
+      end else if (unclaimed(carrier) == REDATE_SAMPLES) begin
+        deadline[carrier] = deadline_from_span(carrier, cycle, measured);
+        dated[carrier] = 1'b1;
       end
     endfunction
 
@@ -422,10 +436,6 @@ package str_model_pkg;
       return BURST * waiting[carrier] + filling[carrier];
     endfunction
 
-    function bit urgent(int carrier);
-      return unclaimed(carrier) >= URGENT_SAMPLES;
-    endfunction
-
     function int eligible();
       eligible = 0;
       for (int c = 0; c < CARRIERS; c++)
@@ -434,20 +444,18 @@ package str_model_pkg;
 
     // Carrier a goes before carrier b, which comes earlier in round-robin order.
     function bit goes_first(int a, int b);
-      if (urgent(a) != urgent(b))
-        return urgent(a);
-      if (measured[a] != measured[b])
-        return measured[a];
-      return measured[a] && deadline[a] != deadline[b] && earlier_deadline(deadline[a], deadline[b]);
+      if (dated[a] != dated[b])
+        return dated[a];
+      return dated[a] && deadline[a] != deadline[b] && earlier_deadline(deadline[a], deadline[b]);
     endfunction
 
     function string image(int carrier);
       string class_name;
       if (carrier < 0)
         return "no carrier";
-      class_name = "measured";
-      if (!measured[carrier])
-        class_name = "not measured";
+      class_name = "dated";
+      if (!dated[carrier])
+        class_name = "not dated";
       return $sformatf("carrier %0d (%0d unclaimed, %s, deadline %0d)", carrier, unclaimed(carrier),
                        class_name, deadline[carrier]);
     endfunction

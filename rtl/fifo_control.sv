@@ -66,6 +66,7 @@ module fifo_control (
   logic [5:0]  slot;
   logic        half_start;
   logic        half_full;
+  logic        urgent_start;
   logic [8:0]  span;
   logic [8:0]  deadline;
   logic        measured;
@@ -113,11 +114,16 @@ module fifo_control (
   // Stamp the first sample of a half, and give a full half its deadline. A
   // half that took longer than the limit, or that saw two age steps 128 ticks
   // apart and so may have wrapped the tick count, has no measured deadline.
-  assign half_start = accept & (unclaimed_seen[4:0] == 5'd0);
-  assign half_full  = accept & (unclaimed_seen[5:0] == 6'd31);
-  assign span       = tick - start_q[sample_carrier];
-  assign measured   = (age_q[sample_carrier] < AGE_LIMIT) & (span <= SPAN_LIMIT);
-  assign deadline   = tick + (measured ? span : SPAN_LIMIT);
+  // The 48th unclaimed sample dates the carrier again from the 16 samples of
+  // its other half, the time at which it would hold 63 samples at their rate,
+  // at most the limit ahead, so that a carrier without a measured deadline, or
+  // one that slowed or paused, competes by that deadline.
+  assign half_start   = accept & (unclaimed_seen[4:0] == 5'd0);
+  assign half_full    = accept & (unclaimed_seen[5:0] == 6'd31);
+  assign urgent_start = accept & (unclaimed_seen == 7'd47);
+  assign span         = tick - start_q[sample_carrier];
+  assign measured     = (age_q[sample_carrier] < AGE_LIMIT) & (span <= SPAN_LIMIT);
+  assign deadline     = tick + (measured ? span : SPAN_LIMIT);
 
   // update every carrier's counters
   for (genvar c = 0; c < 64; c++) begin : g_carrier
@@ -154,7 +160,7 @@ module fifo_control (
 
     clock_gate u_deadline_gate (
       .clk        (stamp_clk),
-      .enable     (sample_c & half_full),
+      .enable     (sample_c & (half_full | urgent_start)),
       .test_enable(test_enable),
       .gated_clk  (deadline_clk)
     );
@@ -208,7 +214,7 @@ module fifo_control (
         measured_q[c] <= 1'b0;
       end else begin
         deadline_q[c] <= deadline;
-        measured_q[c] <= measured;
+        measured_q[c] <= measured | urgent_start;
       end
     end
 

@@ -53,7 +53,7 @@ module scheduler (
   localparam logic [4:0] CLAIM_POSITION = 5'd26;
 
   // pick state
-  logic [12:0] group_key_q [8];
+  logic [11:0] group_key_q [8];
   logic [2:0]  group_lane_q [8];
   logic [1:0]  settle_q;
   logic [5:0]  last_pick_q;
@@ -92,8 +92,8 @@ module scheduler (
   logic        issue_epoch_token_q;
 
   logic        claim_now;
-  logic [12:0] carrier_key [64];
-  logic [12:0] group_key [8];
+  logic [11:0] carrier_key [64];
+  logic [11:0] group_key [8];
   logic [2:0]  group_lane [8];
   logic        winner_valid;
   logic [5:0]  winner;
@@ -105,21 +105,20 @@ module scheduler (
   logic        settings_hit_next;
   logic        settings_hit_retire;
 
-  // A key is {eligible, urgent, measured, deadline, above the last pick}. A
-  // carrier with 48 unclaimed samples is urgent. Deadlines compare by the
-  // sign of their 9-bit difference, which orders any two within 256 ticks,
-  // and only between measured ones. Ties go to the lowest carrier above the
+  // A key is {eligible, dated, deadline, above the last pick}. A carrier is
+  // dated once its FIFO control has given it a deadline: a measured one when
+  // its half filled, or any one at its 48th unclaimed sample. Deadlines compare
+  // by the sign of their 9-bit difference, which orders any two within 256
+  // ticks, and only between dated ones. Ties go to the lowest carrier above the
   // last pick, then to the lowest carrier overall, which is the round-robin
   // order from the last pick.
-  function automatic logic better(logic [12:0] key_a, logic [12:0] key_b);
+  function automatic logic better(logic [11:0] key_a, logic [11:0] key_b);
     logic [8:0] difference;
     difference = key_a[9:1] - key_b[9:1];
-    if (key_a[12] != key_b[12]) begin
-      return key_a[12];
-    end else if (!key_a[12]) begin
-      return 1'b0;
-    end else if (key_a[11] != key_b[11]) begin
+    if (key_a[11] != key_b[11]) begin
       return key_a[11];
+    end else if (!key_a[11]) begin
+      return 1'b0;
     end else if (key_a[10] != key_b[10]) begin
       return key_a[10];
     end else if (key_a[10] && difference != 9'd0) begin
@@ -133,17 +132,16 @@ module scheduler (
     for (int c = 0; c < 64; c++) begin
       logic [6:0] count;
       count = unclaimed_counts[7*c +: 7];
-      carrier_key[c] = {(count[6:5] != 2'b00), (count[6] | (count[5] & count[4])),
-                        deadlines[10*c +: 10], (6'(c) > last_pick_q)};
+      carrier_key[c] = {(count[6:5] != 2'b00), deadlines[10*c +: 10], (6'(c) > last_pick_q)};
     end
   end
 
   // reduce each group of eight, the lower carrier wins equal keys
   always_comb begin
     for (int g = 0; g < 8; g++) begin
-      logic [12:0] key_1 [4];
+      logic [11:0] key_1 [4];
       logic [2:0]  lane_1 [4];
-      logic [12:0] key_2 [2];
+      logic [11:0] key_2 [2];
       logic [2:0]  lane_2 [2];
       for (int k = 0; k < 4; k++) begin
         if (better(carrier_key[8*g+2*k+1], carrier_key[8*g+2*k])) begin
@@ -216,9 +214,9 @@ module scheduler (
 
   // reduce the eight groups
   always_comb begin
-    logic [12:0] key_1 [4];
+    logic [11:0] key_1 [4];
     logic [5:0]  carrier_1 [4];
-    logic [12:0] key_2 [2];
+    logic [11:0] key_2 [2];
     logic [5:0]  carrier_2 [2];
     for (int k = 0; k < 4; k++) begin
       if (better(group_key_q[2*k+1], group_key_q[2*k])) begin
@@ -239,10 +237,10 @@ module scheduler (
       end
     end
     if (better(key_2[1], key_2[0])) begin
-      winner_valid = key_2[1][12];
+      winner_valid = key_2[1][11];
       winner = carrier_2[1];
     end else begin
-      winner_valid = key_2[0][12];
+      winner_valid = key_2[0][11];
       winner = carrier_2[0];
     end
   end
