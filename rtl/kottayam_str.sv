@@ -157,11 +157,16 @@ module kottayam_str #(
 
   assign scan_out = scan_tail_q;
 
-  // Hold the functional logic in reset while BIST owns the macros. The
-  // hold is taken out of the reset in test_mode, so scan keeps rst_n alone.
-  reset_sync u_core_reset_sync (
+  // rst_n reaches the functional logic at the second rising edge of clk after
+  // it falls, as it leaves it at the second after it rises, so the registers
+  // that drive the coefficient and context macros change only at a timed
+  // edge and those macros keep their rows through it. BIST holds the
+  // functional logic in reset at once while it owns the macros. The hold is
+  // taken out in test_mode, so scan keeps rst_n alone.
+  reset_sync_edge u_core_reset_sync (
     .clk      (clk),
-    .rst_in_n (rst_n & ~(bist_busy & ~test_mode)),
+    .rst_in_n (rst_n),
+    .hold_n   (~(bist_busy & ~test_mode)),
     .test_mode(test_mode),
     .rst_out_n(core_reset_n)
   );
