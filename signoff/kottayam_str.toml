@@ -103,9 +103,9 @@ reason = "an outside asynchronous reset, released through reset_sync on tck, and
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_result_reset_sync.stage1_q", "u_result_reset_sync.stage2_q", "u_test_reset_sync.stage1_q", "u_test_reset_sync.stage2_q"]
+to = ["u_core_reset_sync.stage1_q", "u_result_reset_sync.stage1_q", "u_result_reset_sync.stage2_q", "u_test_reset_sync.stage1_q", "u_test_reset_sync.stage2_q"]
 modes = ["func", "mbist"]
-reason = "an outside asynchronous reset, released through reset_sync on clk"
+reason = "an outside asynchronous reset. The core's synchronizer takes it in on clk both ways, so the registers that drive the coefficient and context macros, whose rows outlive rst_n, change only in the cycle after a clk edge. The result and BIST engine synchronizers assert at once and release on clk: the BIST engine's registers drive only the macros' BIST inputs, which a macro ignores while its BIST_EN is low, and no row outlives a BIST run"
 
 # scan shift drives the resets directly
 [[crossing]]
@@ -124,14 +124,12 @@ to_ns = "power_end_ns"
 macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.879
 macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.503
 
-# A metal-only change of release 1.3, whose layout make base rebuilds from its release commit:
-# every cell, filler and macro stays where the release put it, and only the signal routing on Metal1
-# to Metal5 changes, so the top metals of the supply grid are held too
+# The level is laid out anew from the checkout and takes release 1.4's place in the chip, so its
+# pins, their order and the outline are held to that release's start file; placement is not held.
 [frozen]
-start = "build/base/tree/build/flow/final.def"
-keep = ["pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a revision of release 1.3 in the metal layers alone, with its spare cells, so that the chip keeps the release's base layers, pins and outline"
+start = "signoff/kottayam_str.release-1.4.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "a new layout in the footprint of release 1.4: the chip's abstract of that release must stay valid for its pins and outline"
 
 # The pick keys' clock gate must open after every FIFO event, which the scheduler's keys_held
 # assertion sees in the bench.

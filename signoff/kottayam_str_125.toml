@@ -104,9 +104,9 @@ reason = "an outside asynchronous reset, released through reset_sync on tck, and
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_str.u_core_reset_sync.stage1_q", "u_str.u_core_reset_sync.stage2_q", "u_str.u_result_reset_sync.stage1_q", "u_str.u_result_reset_sync.stage2_q", "u_str.u_test_reset_sync.stage1_q", "u_str.u_test_reset_sync.stage2_q"]
+to = ["u_str.u_core_reset_sync.stage1_q", "u_str.u_result_reset_sync.stage1_q", "u_str.u_result_reset_sync.stage2_q", "u_str.u_test_reset_sync.stage1_q", "u_str.u_test_reset_sync.stage2_q"]
 modes = ["func", "mbist"]
-reason = "an outside asynchronous reset, released through reset_sync on clk"
+reason = "an outside asynchronous reset. The core's synchronizer takes it in on clk both ways, so the registers that drive the coefficient and context macros, whose rows outlive rst_n, change only in the cycle after a clk edge. The result and BIST engine synchronizers assert at once and release on clk: the BIST engine's registers drive only the macros' BIST inputs, which a macro ignores while its BIST_EN is low, and no row outlives a BIST run"
 
 # scan shift drives the resets directly
 [[crossing]]
