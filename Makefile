@@ -36,7 +36,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(LAYOUT_DIR)/place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: all synth floorplan place cts grt route repair gds eco eco-corners base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base eco-picture equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects reset-proof reset-proof-broken contract contract-broken contract-rows-broken contract-rows trace-check trace-check-broken trace-release trace-release-broken \
+.PHONY: all synth floorplan place cts grt route repair gds eco eco-corners base metal-eco base-handoff check-against-release check-eco check-eco-broken check-base eco-picture equivalence equivalence-layout equivalence-layout-broken equivalence-release equivalence-final equivalence-final-broken signoff-early model-check bist-detects reset-proof reset-proof-broken contract contract-broken contract-waves-broken contract-rows-broken contract-rows trace-check trace-check-broken trace-release trace-release-broken \
 	signoff-early-synth check-floorplan check-release-pins check-release-pins-broken check-bist-entry frozen-start grade-start check-docs check-docs-broken ci ci-function ci-bench bench-fills bench-fills-broken bench-run retime retime-broken retime-stage retime-room retime-budget global-route-spef signoff clean FORCE
 
 all: gds
@@ -171,10 +171,10 @@ eco-corners: gds
 
 # Metal-only change on a released layout. The release is rebuilt from its own commit, and the
 # change rewires its spare cells and routes the changed nets alone (doc/specification.rst,
-# Metal-only revision).
-BASE_COMMIT_kottayam_str := e483e8c
-BASE_COMMIT_kottayam_str_t8 := 38fb4c7
-BASE_COMMIT ?= $(BASE_COMMIT_$(LEVEL))
+# Metal-only revision). Every level is now laid out from the checkout, so no level has a base
+# commit; make signoff at c52f476 runs these targets for releases 1.4 and 1.1 (BASE_COMMIT=e483e8c
+# and 38fb4c7).
+BASE_COMMIT ?=
 BASE_HASH := $(if $(BASE_COMMIT),$(shell git rev-parse --verify --quiet '$(BASE_COMMIT)^{commit}'))
 BASE_DIR := $(BUILD)/base
 # The releases were laid out at 8 threads, the count at which they repeat byte for byte
@@ -576,6 +576,15 @@ contract-broken:
 	status=$$?; cat $(abspath $(CONTRACT_DIR))/release-1.1.out; \
 	[ $$status -ne 0 ] && grep -q '^contract: FAILED$$' $(abspath $(CONTRACT_DIR))/release-1.1.out
 	@echo "contract-broken: release 1.1's scheduler failed as it must"
+
+# See the three slow-wave cases fail on the pick order of release 1.4, in which 48 unclaimed samples
+# went before every deadline
+contract-waves-broken:
+	mkdir -p $(CONTRACT_DIR)
+	cd model && python3 contract.py --release 1.4 --only 'wave|random slots' --mixes 0 > $(abspath $(CONTRACT_DIR))/release-1.4.out; \
+	status=$$?; cat $(abspath $(CONTRACT_DIR))/release-1.4.out; \
+	[ $$status -ne 0 ] && [ $$(grep -cE '(wave|random slots) .* FAILS$$' $(abspath $(CONTRACT_DIR))/release-1.4.out) -eq 3 ]
+	@echo "contract-waves-broken: release 1.4's pick order dropped samples in all three cases as it must"
 
 # Every run record and picture that the README, the documents and the records name must exist
 DOC_FILES := README.md $(wildcard doc/*.rst) $(wildcard runs/*.rst)

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import random
 import sys
 from multiprocessing import Pool
@@ -24,6 +25,10 @@ ROW_HOLD_DELAY = 1
 # unclaimed first, pick from position 20. Its picks and reads equal the 1.1
 # RTL's cycle by cycle (trace_check.py --release-1.1).
 RELEASE_11 = dict(claim_position=20, release=False, rule="unclaimed")
+
+# The pick order of releases 1.2 to 1.4, in which a carrier with 48 unclaimed samples went before
+# every deadline
+RELEASE_14 = dict(rule="urgent")
 
 
 def place(streams, cycles):
@@ -104,7 +109,7 @@ def burst_cycles(reads):
 def run_one(schedule, cycles, phase, stall, release, row_spacing=0):
     """Drops, peak fill and longest burst of one run."""
     ready = ready_pattern(cycles, phase, stall)
-    model = Scheduler(**RELEASE_11) if release == "1.1" else Scheduler()
+    model = Scheduler(**{"1.1": RELEASE_11, "1.4": RELEASE_14}.get(release, {}))
     advance = advance_from_ready(ready)
     if row_spacing:
         hold_for_rows(advance, schedule, cycles, row_spacing)
@@ -189,6 +194,37 @@ def fast_and_slow_slots():
     return streams
 
 
+def slow_wave(fast, slow_slots, slow_interval, fast18=()):
+    """Measured carriers on fixed offsets (one sample in 9, or in 18) and slow carriers without a
+    measured deadline on fixed slots of their interval, all from cycle 0, so that the slow ones fill
+    their halves in one wave."""
+    streams = [(c, offset, FAST) for c, offset in enumerate(fast)]
+    streams += [(len(fast) + c, offset, SLOW) for c, offset in enumerate(fast18)]
+    first = len(fast) + len(fast18)
+    streams += [(first + c, slot, slow_interval) for c, slot in enumerate(slow_slots)]
+    return streams
+
+
+def wave_at_144():
+    """Carriers 0 to 3 at 1/9 on cycles 9n + k, and 4 to 59 at 1/144 on slots 9k + 4 to 9k + 7."""
+    return slow_wave(range(4), [9 * k + j for k in range(14) for j in (4, 5, 6, 7)], 144)
+
+
+def random_wave(seed):
+    """4 carriers at 1/9 on distinct offsets and 56 at 1/144 on random free slots of their interval."""
+    rng = random.Random(seed)
+    fast = rng.sample(range(8), 4)
+    free = [t for t in range(144) if t % 9 not in fast and t % 9 != 8]
+    rng.shuffle(free)
+    return slow_wave(fast, free[:56], 144)
+
+
+# 3 carriers at 1/9, 2 at 1/18 and 59 at 1/162 on these slots, whose wave met the stall
+WAVE_162_SLOTS = [11, 118, 65, 23, 104, 140, 83, 2, 155, 148, 122, 91, 73, 119, 31, 94, 82, 55, 14, 22, 32, 112,
+                  68, 130, 121, 56, 92, 28, 58, 50, 4, 1, 5, 127, 158, 64, 100, 136, 29, 46, 145, 49, 110, 77, 67,
+                  47, 95, 10, 103, 131, 41, 20, 149, 128, 157, 76, 37, 154, 86]
+
+
 def two_to_one(fast_even):
     streams = []
     fast_slot = 0
@@ -245,6 +281,7 @@ def random_mix(rng):
 
 # Cases inside the contract must hold; those outside show where it ends.
 def cases(seeds, stall=STALL):
+    """(name, schedules' streams, stall, inside the contract[, stall phase step, windows])"""
     quarter = [c for c in range(0, CARRIERS, 4)]
     return [
         ("16 carriers at 1/18, starting together", [together(quarter, SLOW)], stall, True),
@@ -266,6 +303,10 @@ def cases(seeds, stall=STALL):
         ("12 at 1/18 among 52 at 1/300 together", [fast_among_capped(s) for s in range(seeds)], stall, True),
         ("1/9 pausing 3,000 cycles, 63 at 1/81", [paused(FAST, n, 81) for n in (40, 48, 56)], stall, True),
         ("1/18 pausing 3,000 cycles, 63 at 1/75.6", [paused(SLOW, n, 75.6) for n in (40, 48, 56)], stall, True),
+        ("4 at 1/9 and 56 at 1/144 in one wave", [wave_at_144()], stall, True, 8, 8),
+        ("4 at 1/9 and 56 at 1/144 on random slots", [random_wave(s) for s in range(seeds)], stall, True, 32, 8),
+        ("3 at 1/9, 2 at 1/18, 59 at 1/162 in a wave", [slow_wave((6, 7, 3), WAVE_162_SLOTS, 162, (0, 9))],
+         stall, True, 32, 8),
         ("one carrier alone at 8 in 9", [[(0, 0, 9 / 8)]], 0, True),
         ("one carrier alone at 1/4", [[(0, 0, 4)]], stall, True),
         ("one carrier alone at 8 in 9", [[(0, 0, 9 / 8)]], stall, False),
@@ -278,7 +319,9 @@ def main():
     parser.add_argument("--seeds", type=int, default=4)
     parser.add_argument("--mixes", type=int, default=1000)
     parser.add_argument("--mix-frames", type=int, default=8)
-    parser.add_argument("--release", choices=["1.2", "1.1"], default="1.2")
+    parser.add_argument("--release", choices=["current", "1.4", "1.1"], default="current",
+                        help="the scheduler of this checkout, or the pick order of release 1.4 or 1.1")
+    parser.add_argument("--only", default="", help="run the cases whose name matches this expression alone")
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("CONTRACT_JOBS", os.cpu_count() or 1)))
     parser.add_argument("--limits", action="store_true", help="also search the largest rates and stalls that hold")
     parser.add_argument("--stall", type=int, default=STALL, help="cycles of out_ready low in each window")
@@ -295,17 +338,21 @@ def main():
               f"each holding the branch for one cycle")
     print(f"  {'case':44s} {'stall':>5s} {'fill':>4s} {'drops':>5s} {'beats':>5s} {'slip':>4s} {'burst':>5s}  verdict")
     with Pool(args.jobs) as pool:
-        for name, variants, stall, inside in cases(args.seeds, args.stall):
+        for name, variants, stall, inside, *sweep in cases(args.seeds, args.stall):
+            if args.only and not re.search(args.only, name):
+                continue
+            phase_step, windows = sweep or (PHASE_STEP, args.frames)
+            case_cycles = windows * FRAME
             schedules = []
             slip = 0
             peak = 0
             for streams in variants:
-                schedule, s = place(streams, cycles)
+                schedule, s = place(streams, case_cycles)
                 schedules.append(schedule)
                 slip = max(slip, s)
-                peak = max(peak, window_peak(schedule, cycles))
-            drops, fill, burst = run_all(pool, schedules, cycles, stall, args.release,
-                                         list(range(0, FRAME, PHASE_STEP)), args.rows)
+                peak = max(peak, window_peak(schedule, case_cycles))
+            drops, fill, burst = run_all(pool, schedules, case_cycles, stall, args.release,
+                                         list(range(0, FRAME, phase_step)), args.rows)
             verdict = "holds" if drops == 0 else "FAILS"
             if drops and inside:
                 failed = True

@@ -204,6 +204,17 @@ def better(a, b):
     return a[2] and not b[2]
 
 
+def better_urgent(a, b):
+    """Pick order of releases 1.2 to 1.4: (urgent, measured, deadline, above the last pick)."""
+    if a[0] != b[0]:
+        return a[0]
+    if a[1] != b[1]:
+        return a[1]
+    if a[1] and a[2] != b[2]:
+        return earlier(a[2], b[2])
+    return a[3] and not b[3]
+
+
 class Scheduler:
     """Register-level model of the FIFO counts, picks, reads and frees.
 
@@ -277,6 +288,13 @@ class Scheduler:
                 if best is None or self.seen_unclaimed[c] > self.seen_unclaimed[best]:
                     best = c
                 continue
+            if self.rule == "urgent":
+                key = (self.seen_unclaimed[c] >= REDATE, self.seen_dated[c], self.seen_deadline[c],
+                       c > self.seen_last_pick)
+                if best is None or better_urgent(key, best_key):
+                    best = c
+                    best_key = key
+                continue
             key = (self.seen_dated[c], self.seen_deadline[c], c > self.seen_last_pick)
             if best is None or better(key, best_key):
                 best = c
@@ -306,7 +324,7 @@ class Scheduler:
                 if unclaimed % BURST == 0:
                     self.start[c] = tick
                     started = c
-                redate = unclaimed == REDATE - 1
+                redate = unclaimed == REDATE - 1 and self.rule != "urgent"
                 if unclaimed & 63 == 31 or redate:
                     span = (tick - self.start[c]) & TICK_MASK
                     measured = self.age[c] < AGE_LIMIT and span <= self.span_limit
