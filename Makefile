@@ -487,6 +487,18 @@ BENCH_RUN ?= +test=workload
 bench-run:
 	BENCH_BUILD=$(BENCH_BUILD) scripts/bench_run.sh $(BUILD)/bench_run $(BENCH_RUN)
 
+# A core reset while a coefficient row waits and before a context write-back, with the reset of
+# the coefficient store and the scheduler half a period late, on the macro top. Every row and
+# context word must hold its old or its whole new content. reset-rows-broken must see a change on
+# a copy of the RTL whose core reset synchronizer asserts at once.
+.PHONY: reset-rows reset-rows-broken
+RESET_ROWS_DIR := $(BUILD)/reset_rows
+reset-rows:
+	scripts/reset_rows.sh $(RESET_ROWS_DIR)
+
+reset-rows-broken:
+	scripts/reset_rows.sh $(RESET_ROWS_DIR)-broken broken
+
 # Model and testbench checks outside CI
 model-check:
 	scripts/check_model.sh
@@ -619,7 +631,7 @@ grade-start:
 # synthesized and laid out from this checkout, with the thread count and cores given to every stage,
 # and gets the checks of a new layout. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
 LAYOUT_CHECKS := equivalence-final checks check-ports check-floorplan check-release-pins check-bist-entry \
-	check-clock-schedule
+	$(if $(strip $(CLOCK_SCHEDULE)),check-clock-schedule)
 PINNED_THREADS = THREADS=$(THREADS) LAYOUT_CPUS=$(LAYOUT_CPUS)
 
 signoff: clean

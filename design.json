@@ -69,10 +69,10 @@
       "+test=bist",
       "+test=resets,snapshot,rowresets",
       "+test=stall",
-      "+test=overflow",
+      "+test=overflow,slowwave",
       "+test=config,lastwords,rowstream,rowmix,rowage,rowstall,rowmeet",
-      "+test=single",
-      "+test=minstep",
+      "+test=single,wave",
+      "+test=minstep,scatter",
       "+test=mixed,contract16,contract12,contract8,fastshare",
       "+test=random +seed=1"
     ]

@@ -458,21 +458,169 @@ module str_gate_check (
   end
 endmodule
 
+`ifdef STR_T8
+`define STR_MACRO_CORE bench.dut.u_str
+`elsif STR_125
+`define STR_MACRO_CORE bench.dut.u_str
+`else
+`define STR_MACRO_CORE bench.dut
+`endif
+`define STR_MACRO_BRANCH `STR_MACRO_CORE.u_burst_processor
+
 // The main bench with the checks bound to every macro and clock gate
 module kottayam_str_macro_tb;
   import str_macro_check_pkg::*;
+  import str_stimulus_pkg::*;
+
+  localparam int CONTEXT_MACROS = str_model_pkg::BIST_MACROS - 10;
+  localparam int TAPS = str_model_pkg::TAPS;
 
   kottayam_str_tb bench ();
 
-  // follow the bench's resets
-  always @(bench.rst_n or bench.trst_n) begin
-    if (!bench.rst_n)
+  // Follow the bench's resets. rst_n reaches the functional logic two clk
+  // edges after it falls, as the bench's copy of the synchronizer shows.
+  always @(negedge bench.clk)
+    if (!bench.reset_stage2)
       samples_written = 0;
+
+  always @(bench.rst_n or bench.trst_n) begin
     if (!bench.rst_n && !bench.trst_n)
       both_resets_low = 1;
     else if (both_resets_low) begin
       both_resets_low = 0;
       both_resets_end = $realtime;
+    end
+  end
+
+  // Macro contents across a core reset that reaches the coefficient store
+  // and the scheduler half a period after the rest of the core. The force
+  // moves their reset alone, so an edge inside that half period finds the
+  // decoder's row and the pipeline's write-back data already cleared.
+  logic late_reset_n;
+
+  initial
+    macro_attached = 1;
+
+  always @(`STR_MACRO_CORE.core_reset_n)
+    late_reset_n <= #(bench.period_ns * 0.5) `STR_MACRO_CORE.core_reset_n;
+
+  // Force again at every change, because the simulator does not follow the
+  // right-hand side of a force to a module's port.
+  always @(late_reset_n or macro_resets_late)
+    if (macro_resets_late) begin
+      force `STR_MACRO_BRANCH.u_coefficient_store.rst_n = late_reset_n;
+      force `STR_MACRO_BRANCH.u_scheduler.rst_n = late_reset_n;
+    end
+
+  // Let rst_n fall 30% of a period before the edge at which the scheduler's
+  // context port writes a burst's state back.
+  always @(negedge bench.clk)
+    if (macro_reset_at_write_back && `STR_MACRO_BRANCH.u_scheduler.context_write === 1'b1
+        && `STR_MACRO_BRANCH.u_scheduler.context_settings === 1'b0) begin
+      #(bench.period_ns * 0.2);
+      bench.rst_n = 0;
+      macro_reset_at_write_back = 0;
+    end
+
+  // coefficient rows as {macro 1, macro 0}, and the context words
+  logic [127:0] row_reference[64];
+  logic [63:0]  row_word[2][64];
+  logic [63:0]  context_word[CONTEXT_MACROS][64];
+  logic [63:0]  context_shadow[CONTEXT_MACROS][64];
+  bit           context_followed = 0;
+
+  // Copy the contents in the middle of each cycle, after the edge's writes.
+  for (genvar m = 0; m < 2; m++) begin : g_row_macro
+    always @(negedge bench.clk)
+      if (macro_resets_late)
+        for (int a = 0; a < 64; a++)
+          row_word[m][a] = `STR_MACRO_BRANCH.u_coefficient_store.g_macro[m].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a];
+  end
+
+  // Follow every context write that the running logic makes. A write at an
+  // edge at which the core is in reset is left out, so it shows as a changed word.
+  for (genvar m = 0; m < CONTEXT_MACROS; m++) begin : g_context_macro
+    always @(negedge bench.clk)
+      if (macro_resets_late)
+        for (int a = 0; a < 64; a++)
+          context_word[m][a] = `STR_MACRO_BRANCH.u_context_store.g_macro[m].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a];
+
+    always @(posedge bench.clk) begin : follow
+      logic [5:0] address;
+      logic [63:0] mask;
+      if (context_followed && `STR_MACRO_BRANCH.u_context_store.g_macro[m].u_sram.u_macro.A_MEN === 1'b1
+          && `STR_MACRO_BRANCH.u_context_store.g_macro[m].u_sram.u_macro.A_WEN === 1'b1) begin
+        address = `STR_MACRO_BRANCH.u_context_store.g_macro[m].u_sram.u_macro.A_ADDR;
+        mask = `STR_MACRO_BRANCH.u_context_store.g_macro[m].u_sram.u_macro.A_BM;
+        if (`STR_MACRO_CORE.core_reset_n === 1'b1)
+          context_shadow[m][address] = (context_shadow[m][address] & ~mask)
+                                       | (`STR_MACRO_BRANCH.u_context_store.g_macro[m].u_sram.u_macro.A_DIN & mask);
+        else
+          $display("macro check: context macro %0d written at address %0d in reset at cycle %0d", m, address,
+                   bench.cycle);
+      end
+    end
+  end
+
+  // Row image with the taps of the bench's row in the low bits and the rest as in the reference
+  function automatic logic [127:0] row_image(logic [127:0] reference, int taps[8]);
+    row_image = reference;
+    for (int t = 0; t < TAPS; t++)
+      row_image[16*t +: 16] = 16'(taps[t]);
+  endfunction
+
+  // Serve the bench's requests in the middle of a cycle, after the edge's writes.
+  initial begin : serve
+    int rom[8];
+    int wrong;
+    logic [127:0] content;
+    logic [127:0] fresh;
+    forever begin
+      wait (macro_request != MACRO_IDLE);
+      @(negedge bench.clk);
+      #(bench.period_ns * 0.1);
+      wrong = 0;
+      if (macro_request == MACRO_REFERENCE) begin
+        for (int r = 0; r < 64; r++) begin
+          row_reference[r] = {row_word[1][r], row_word[0][r]};
+          for (int t = 0; t < TAPS; t++)
+            rom[t] = bench.stim.rom_tap(r, t);
+          if (r != macro_row && row_image(row_reference[r], rom) !== row_reference[r])
+            wrong++;
+        end
+        if (wrong > 0)
+          bench.fail($sformatf("macro check: %0d coefficient rows hold other than the table's taps at the reference", wrong));
+        context_shadow = context_word;
+        context_followed = 1;
+        $display("macro check: reference of 64 coefficient rows and %0d context macros taken at cycle %0d",
+                 CONTEXT_MACROS, bench.cycle);
+      end else begin
+        for (int r = 0; r < 64; r++) begin
+          content = {row_word[1][r], row_word[0][r]};
+          fresh = row_image(row_reference[r], macro_taps);
+          if (content === row_reference[r])
+            continue;
+          if (r == macro_row && content === fresh) begin
+            $display("macro check: row %0d holds its new content", r);
+            continue;
+          end
+          wrong++;
+          bench.fail($sformatf("macro check: coefficient row %0d holds %h, expected %h%s", r, content,
+                               row_reference[r], r == macro_row ? $sformatf(" or %h", fresh) : ""));
+        end
+        if (macro_row >= 0 && {row_word[1][macro_row], row_word[0][macro_row]} === row_reference[macro_row])
+          $display("macro check: row %0d holds its old content", macro_row);
+        for (int m = 0; m < CONTEXT_MACROS; m++)
+          for (int a = 0; a < 64; a++)
+            if (context_word[m][a] !== context_shadow[m][a]) begin
+              wrong++;
+              bench.fail($sformatf("macro check: context macro %0d word %0d holds %h, the running logic wrote %h",
+                                   m, a, context_word[m][a], context_shadow[m][a]));
+            end
+        if (wrong == 0)
+          $display("macro check: every coefficient row and context word as expected at cycle %0d", bench.cycle);
+      end
+      macro_request = MACRO_IDLE;
     end
   end
 

@@ -201,7 +201,9 @@ module kottayam_str_tb;
   bit checking = 0;
   bit protocol_check = 0;
   bit in_reset = 1;
-  int edges_after_reset = 0;
+  bit reset_stage1 = 0;
+  bit reset_stage2 = 0;
+  event core_reset_landed;
   bit last_valid = 0;
   bit last_ready = 0;
   logic [30:0] last_result = 0;
@@ -228,7 +230,6 @@ module kottayam_str_tb;
   bit bist_starting = 0;
   bit reset_armed = 0;
   bit zero_expected = 0;
-  bit rst_fell = 0;
 
   // A result that is owed while out_ready stays low must still be offered.
   // A whole burst is claimed within 34 cycles and its first result follows
@@ -261,10 +262,6 @@ module kottayam_str_tb;
       most_low_in_window = low_in_window;
   end
 
-  // A reset pulse shorter than a clk period still clears the result outputs.
-  always @(negedge rst_n)
-    rst_fell = 1;
-
   function automatic string result_image(logic [30:0] word);
     return $sformatf("midpoint %b carrier %0d i %h q %h", word[30], word[29:24], word[23:12], word[11:0]);
   endfunction
@@ -274,19 +271,18 @@ module kottayam_str_tb;
     logic [30:0] result_word;
     string offer_detail;
     cycle++;
-    if (!rst_n) begin
+
+    // Follow the two-stage core reset synchronizer. The functional logic is
+    // in reset in the cycle before this edge when its second stage was low.
+    if (!reset_stage2)
       in_reset = 1;
-      edges_after_reset = 0;
-    end else if (in_reset) begin
-      edges_after_reset++;
-      if (edges_after_reset > 2) begin
-        in_reset = 0;
-        origin_cycle = cycle;
-      end
+    else if (in_reset) begin
+      in_reset = 0;
+      origin_cycle = cycle;
     end
 
     // out_valid stays low in reset and for two edges after it
-    if (checking && (!rst_n || in_reset) && cycle > 2 && out_valid === 1'b1)
+    if (checking && in_reset && cycle > 2 && out_valid === 1'b1)
       fail("out_valid high during reset");
 
     // out_valid stays low while BIST holds the functional logic
@@ -300,7 +296,7 @@ module kottayam_str_tb;
     // to 0, because the run bit reaches the core after a synchronizer.
     if (bist_hold)
       bist_starting = 0;
-    if (!rst_n || rst_fell || (bist_hold && cycle > bist_hold_from)) begin
+    if (in_reset || (bist_hold && cycle > bist_hold_from)) begin
       if (result_word !== '0 && (!zero_expected || result_word !== last_result))
         fail($sformatf("result outputs %s in reset or BIST, expected 0", result_image(result_word)));
       reset_armed = 1;
@@ -312,7 +308,6 @@ module kottayam_str_tb;
                        result_image(last_result), result_image(result_word)));
       zero_expected = 0;
     end
-    rst_fell = 0;
 
     if (checking && !in_reset) begin
       if (!out_ready)
@@ -379,6 +374,17 @@ module kottayam_str_tb;
     last_valid = out_valid === 1'b1 && checking && !in_reset;
     last_ready = out_ready;
     last_result = result_word;
+
+    // The reset lands just after the second edge with rst_n low. Beats and
+    // results up to this edge were live, and the reset discards the beats.
+    if (reset_stage2 && !reset_stage1) begin
+      accepting = 0;
+      board.core_reset();
+      port_carrier = -1;
+      ->core_reset_landed;
+    end
+    reset_stage2 = reset_stage1;
+    reset_stage1 = rst_n;
   end
 
   // Waits on the clock side run in one process, so that their code exists once.
@@ -438,8 +444,6 @@ module kottayam_str_tb;
           #(period_ns * 0.3);
           rst_n = 0;
           accepting = 0;
-          board.core_reset();
-          port_carrier = -1;
           repeat (core_job_arg)
             @(posedge clk);
           @(negedge clk);
@@ -1171,8 +1175,9 @@ module kottayam_str_tb;
   // Carrier whose sample, dropped before BIST starts, shows the start's edge.
   localparam int EARLY_CARRIER = 21;
 
-  // Assert rst_n and trst_n with clk stopped and release both, then set the
-  // run bit and load STATUS. When clk restarts, the functional logic takes a
+  // Hold the functional logic in reset by rst_n, stop clk with rst_n still
+  // low, assert trst_n and release both, then set the run bit and load
+  // STATUS. When clk restarts, the functional logic takes a
   // beat at the third edge and BIST holds it in reset after the fifth, where
   // the snapshot is taken, so the snapshot shows the beat's drop flag. A
   // synchronizer that releases early moves the snapshot or the BIST start to
@@ -1183,13 +1188,14 @@ module kottayam_str_tb;
     stim.stop_all();
     drain(5000);
     $display("bist: both resets, the run bit and a status request with clk stopped at cycle %0d", cycle);
-    @(negedge clk);
-    clk_stopped = 1;
+    @(posedge clk);
+    #(period_ns * 0.3);
     checking = 0;
     accepting = 0;
     rst_n = 0;
-    board.core_reset();
-    port_carrier = -1;
+    wait_cycles(4);
+    @(negedge clk);
+    clk_stopped = 1;
     tap_call(TAP_JOB_TRST, 'b0111111, 7, 0, 1);
     rst_n = 1;
     write_run_bit(1);
@@ -1346,8 +1352,6 @@ module kottayam_str_tb;
     rst_n = 0;
     accepting = 0;
     stim.stop_all();
-    board.core_reset();
-    port_carrier = -1;
     driver_manual = 1;
     manual_idle(8);
 
@@ -1436,7 +1440,8 @@ module kottayam_str_tb;
   endtask
 
   // The holding register with clk stopped: kept by rst_n alone, cleared by
-  // both resets together
+  // both resets together. rst_n reaches the functional logic only through
+  // clk edges, so every rst_n pulse spans at least three of them.
   task automatic test_snapshot();
     logic [STATUS_BITS-1:0] taken;
 
@@ -1461,23 +1466,25 @@ module kottayam_str_tb;
     @(negedge clk);
     clk_stopped = 1;
     read_withdrawn("with clk stopped", taken);
-    checking = 0;
-    accepting = 0;
-    rst_n = 0;
-    board.core_reset();
-    port_carrier = -1;
-    #(TCK_PERIOD);
-    rst_n = 1;
+    clk_stopped = 0;
+    core_reset(4);
+    $display("snapshot: rst_n alone cleared the flags, clk stopped at cycle %0d", cycle);
+    @(negedge clk);
+    clk_stopped = 1;
     read_withdrawn("after rst_n alone with clk stopped", taken);
 
     // both resets together clear the holding register
+    checking = 0;
+    accepting = 0;
     rst_n = 0;
     tap_call(TAP_JOB_TRST, 'b0111111, 7, 0, 1);
-    rst_n = 1;
     read_withdrawn("after both resets with clk stopped", '0);
 
-    // restart clk, then a snapshot of the cleared flags and traffic
+    // restart clk with rst_n still low, then a snapshot of the cleared flags and traffic
     clk_stopped = 0;
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n = 1;
     repeat (2)
       @(posedge clk);
     accepting = 1;
@@ -2521,6 +2528,163 @@ module kottayam_str_tb;
     finish_test();
   endtask
 
+  // Start of the traffic in the wave tests, counted from the edge that takes
+  // the first beat after reset. The configuration beats end well before it.
+  localparam int WAVE_START = 1024;
+  localparam int WAVE_WINDOWS = 4;
+
+  // Reset, every coefficient row and the settings of the given carriers, and
+  // the first traffic cycle
+  task automatic wave_setup(int carriers[$], output int base);
+    start_block();
+    write_coefficients();
+    foreach (carriers[k])
+      stim.queue_profile(carriers[k], carriers[k] % PROFILE_COUNT);
+    wait_queue();
+    base = origin_cycle + WAVE_START;
+    if (cycle + 2 > base)
+      fail($sformatf("%s: configuration ran past the start of the traffic at cycle %0d", test_name, base));
+    pace = 0;
+  endtask
+
+  // Run the wave for its windows and check the stimulus against the contract.
+  task automatic wave_finish(int base);
+    contract_windows(base, WAVE_WINDOWS);
+    pace = 1;
+    check_contract_stimulus(test_name, base);
+    finish_test();
+  endtask
+
+  // Linear congruential draws, so that a placement does not depend on the
+  // other tests of a run
+  function automatic int draw(ref int state, input int count);
+    state = (state * 1103515245 + 12345) & 'h7FFFFFFF;
+    return (state >> 8) % count;
+  endfunction
+
+  function automatic void shuffle(ref int state, ref int items[$]);
+    int other;
+    int held;
+    for (int k = items.size() - 1; k > 0; k--) begin
+      other = draw(state, k + 1);
+      held = items[k];
+      items[k] = items[other];
+      items[other] = held;
+    end
+  endfunction
+
+  // Carriers 0 to 3 at one sample in 9 cycles, carrier k on cycles 9n + k,
+  // and 4 to 59 at one in 144 on the slots 9k + 4 to 9k + 7 in turn, with
+  // the stall 128 cycles into each window. The 1/144 halves take 144 ticks,
+  // so those carriers are not measured and reach 48 unclaimed samples
+  // together. When that rule put them ahead of every deadline, carrier 3
+  // dropped a sample at cycle 7,204 in the scheduler model, and in the
+  // fourth window on the RTL of c52f476.
+  task automatic test_wave();
+    int carriers[$];
+    int base;
+    int slot;
+
+    for (int c = 0; c < 60; c++)
+      carriers.push_back(c);
+    wave_setup(carriers, base);
+    for (int c = 0; c < 4; c++)
+      stim.start(c, 9.0, base + c, -1);
+    for (int c = 4; c < 60; c++) begin
+      slot = 9 * ((c - 4) / 4) + 4 + (c - 4) % 4;
+      stim.start(c, 144.0, base + slot, -1);
+    end
+    contract_stall(base, plusarg_or("stall_phase", 128), plusarg_or("stall", 64));
+    $display("wave: carriers 0 to 3 every 9 cycles, 4 to 59 every 144 in one wave, from cycle %0d", base);
+    wave_finish(base);
+  endtask
+
+  // The rates of the wave test on a placement drawn from seed 1: four
+  // carriers at 1/9 on their own residues modulo 9, and 56 at 1/144 on free
+  // slots of 144. With the stall 448 cycles into each window and urgent
+  // carriers first, the scheduler model dropped a sample of carrier 21 at
+  // cycle 7,489, and the RTL of c52f476 one of carrier 37 in the fourth
+  // window.
+  localparam int SCATTER_SEED = 1;
+  localparam int SCATTER_STALL_PHASE = 448;
+
+  task automatic test_scatter();
+    int state;
+    int carriers[$];
+    int residues[$];
+    int slots[$];
+    int used[$];
+    string fast;
+    int base;
+
+    // draw the carriers, the residues of the fast ones and the slow slots
+    state = SCATTER_SEED;
+    for (int c = 0; c < CARRIERS; c++)
+      carriers.push_back(c);
+    shuffle(state, carriers);
+    for (int r = 0; r < 8; r++)
+      residues.push_back(r);
+    shuffle(state, residues);
+    for (int t = 0; t < 144; t++)
+      if (t % 9 != 8 && !((t % 9) inside {residues[0], residues[1], residues[2], residues[3]}))
+        slots.push_back(t);
+    shuffle(state, slots);
+    for (int k = 0; k < 60; k++)
+      used.push_back(carriers[k]);
+
+    wave_setup(used, base);
+    fast = "";
+    for (int k = 0; k < 4; k++) begin
+      stim.start(carriers[k], 9.0, base + residues[k], -1);
+      fast = {fast, $sformatf(" %0d on %0d", carriers[k], residues[k])};
+    end
+    for (int k = 0; k < 56; k++)
+      stim.start(carriers[4 + k], 144.0, base + slots[k], -1);
+    contract_stall(base, plusarg_or("stall_phase", SCATTER_STALL_PHASE), plusarg_or("stall", 64));
+    $display("scatter: carriers%s every 9 cycles, 56 others every 144 from slot %0d on, from cycle %0d", fast,
+             slots[0], base);
+    wave_finish(base);
+  endtask
+
+  // Fast carriers beside 59 slow ones whose halves take 162 ticks, so they
+  // are not measured, in one wave: carriers 0 to 2 at 1/9 on offsets 6, 7
+  // and 3, carriers 3 and 4 at 1/18 on offsets 0 and 9, and 5 to 63 at
+  // 1/162 on the slots below. With urgent carriers first, the scheduler
+  // model dropped a sample of carrier 2 at cycle 8,068 with the stall 1,024
+  // cycles into each window. Its stop is the longest that the skid buffer
+  // allows, and the RTL of c52f476 stopped for less and dropped nothing
+  // there, but it dropped a sample of carrier 2 in the fourth window with the
+  // stall at 1,304, at 6 and at 8 taps. The test runs both stall phases.
+  task automatic test_slowwave();
+    int slow_slots[59] = '{11, 118, 65, 23, 104, 140, 83, 2, 155, 148, 122, 91, 73, 119, 31, 94, 82, 55, 14, 22,
+                           32, 112, 68, 130, 121, 56, 92, 28, 58, 50, 4, 1, 5, 127, 158, 64, 100, 136, 29, 46,
+                           145, 49, 110, 77, 67, 47, 95, 10, 103, 131, 41, 20, 149, 128, 157, 76, 37, 154, 86};
+    int fast_offsets[3] = '{6, 7, 3};
+    int phases[$] = '{1024, 1304};
+    int carriers[$];
+    int base;
+
+    if ($test$plusargs("stall_phase="))
+      phases = '{plusarg_or("stall_phase", 0)};
+    for (int c = 0; c < CARRIERS; c++)
+      carriers.push_back(c);
+    foreach (phases[k]) begin
+      if (k > 0)
+        restart_bench();
+      wave_setup(carriers, base);
+      for (int c = 0; c < 3; c++)
+        stim.start(c, 9.0, base + fast_offsets[c], -1);
+      stim.start(3, 18.0, base, -1);
+      stim.start(4, 18.0, base + 9, -1);
+      for (int c = 5; c < CARRIERS; c++)
+        stim.start(c, 162.0, base + slow_slots[c - 5], -1);
+      contract_stall(base, phases[k], plusarg_or("stall", 64));
+      $display("slowwave: carriers 0 to 2 every 9 cycles, 3 and 4 every 18, 5 to 63 every 162, from cycle %0d",
+               base);
+      wave_finish(base);
+    end
+  endtask
+
   // Windowed-sinc fractional delay rows centred between the middle taps, by
   // the rule of the committed table, rounded half to even
   function automatic int sinc_tap(int row, int tap);
@@ -2784,42 +2948,44 @@ module kottayam_str_tb;
       report_beat(1, row, coef_word(TAPS - 1, last_word_value(row, round)), cycle + 1);
   endtask
 
-  // rst_n asserted delay cycles after the edge that takes a one-word row,
-  // with the first words of the next row in between, and then one-word
-  // rows at the first three edges after rst_n rises, of which only the
-  // third is taken.
+  // The core reset lands just after the edge delay edges after the one that
+  // takes a one-word row, with the first words of the next row in between,
+  // and then one-word rows at the first three edges after rst_n rises, of
+  // which only the third is taken. rst_n falls two edges before the reset
+  // lands, so at delay 0 it falls before the row's last word, which is still
+  // taken.
   task automatic reset_meets_row(int row, int delay, int round);
     int taken;
-    int taps[TAPS];
-    $display("rowresets: rst_n %0d cycles after the last word of row %0d", delay, row);
+    int next_edge;
+    $display("rowresets: the core reset lands %0d edges after the last word of row %0d", delay, row);
     reader_backlog();
-    drive_last_word(row, round, 1);
-    taken = cycle + 1;
-    @(posedge clk);
-
-    // stage the first words of the next row on the edges in between
-    for (int k = 1; k <= delay; k++) begin
+    taken = cycle + 3;
+    while (cycle < taken + delay) begin
       @(negedge clk);
-      if (k < TAPS) begin
-        put_pins(1, 1, row + 1, coef_word(k - 1, 3000 + 100 * k));
-        report_beat(1, row + 1, coef_word(k - 1, 3000 + 100 * k), cycle + 1);
+      next_edge = cycle + 1;
+      if (next_edge == taken) begin
+        put_pins(1, 1, row, coef_word(TAPS - 1, last_word_value(row, round)));
+        report_beat(1, row, coef_word(TAPS - 1, last_word_value(row, round)), next_edge);
+      end else if (next_edge > taken && next_edge - taken < TAPS) begin
+        // stage the first words of the next row
+        put_pins(1, 1, row + 1, coef_word(next_edge - taken - 1, 3000 + 100 * (next_edge - taken)));
+        report_beat(1, row + 1, coef_word(next_edge - taken - 1, 3000 + 100 * (next_edge - taken)), next_edge);
       end else
         put_pins(0, 0, 0, 0);
-    end
-    if (delay > 0)
       @(posedge clk);
+      if (cycle == taken + delay - 2) begin
+        #(period_ns * 0.3);
+        rst_n = 0;
+        stim.stop_all();
+      end
+    end
 
     // A row is written at the second edge after its last word at the
-    // earliest and at the TAPS-th at the latest. rst_n discards it before.
-    #(period_ns * 0.3);
-    rst_n = 0;
-    accepting = 0;
-    stim.stop_all();
-    board.core_reset();
-    port_carrier = -1;
+    // earliest and at the TAPS-th at the latest. A reset that lands before
+    // the second edge discards it.
+    manual_idle(2);
     if (delay < 2)
       board.discard_rows_from(taken);
-    manual_idle(4);
     rst_n = 1;
     put_pins(1, 1, row + 2, coef_word(TAPS - 1, last_word_value(row + 2, round)));
     drive_last_word(row + 3, round, 0);
@@ -2915,6 +3081,107 @@ module kottayam_str_tb;
     // BIST end
     rows_across_bist_end();
     finish_test(bist_result_mask);
+  endtask
+
+  // Ask the macro top to take its reference of the macros' contents, or to
+  // check them against it.
+  task automatic macro_call(macro_request_t request);
+    macro_request = request;
+    wait (macro_request == MACRO_IDLE);
+  endtask
+
+  // Hold rst_n low from now over four edges, then release it and take beats
+  // again from the third edge.
+  task automatic hold_and_release();
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n = 1;
+    repeat (2)
+      @(posedge clk);
+    accepting = 1;
+  endtask
+
+  // Enable two readers that share the full rate, so that the interpolator
+  // reads in most cycles and their bursts alternate with context write-backs.
+  task automatic start_readers();
+    start_reader(READER, 9.0 / 4.0);
+    start_reader(READER + 1, 9.0 / 4.0);
+    wait_cycles(200);
+  endtask
+
+  localparam int RESET_ROW = 37;
+
+  // rst_n falls while a whole row waits to be written, 30% of a period
+  // before the edge that follows the k-th edge after its last word, for k
+  // from 2 to TAPS - 1. The macro top delays the core reset at the
+  // coefficient store and at the scheduler by half a period and then checks
+  // that the row holds its old or its new content whole, that every other
+  // row kept its content, and that every context word holds what the
+  // running logic wrote. A last episode lets rst_n fall just before the edge
+  // of a context write-back.
+  task automatic test_resetwrite();
+    int taps[TAPS];
+    int last;
+
+    if (!macro_attached) begin
+      fail("resetwrite reads the macros, so it needs the top kottayam_str_macro_tb");
+      return;
+    end
+    macro_resets_late = 1;
+    start_block();
+    write_coefficients();
+    start_readers();
+
+    for (int k = 2; k < TAPS; k++) begin
+      macro_call(MACRO_REFERENCE);
+
+      // a whole row on consecutive edges while the readers run
+      for (int t = 0; t < TAPS; t++)
+        taps[t] = stim.rom_tap(RESET_ROW, t);
+      taps[TAPS / 2 - 1] += 300 * k;
+      taps[TAPS / 2] -= 300 * k;
+      macro_row = RESET_ROW;
+      foreach (taps[t])
+        macro_taps[t] = taps[t] & 'hFFFF;
+      driver_manual = 1;
+      foreach (taps[t])
+        manual_beat(1, RESET_ROW, coef_word(t, taps[t]));
+      last = cycle + 1;
+      @(negedge clk);
+      put_pins(0, 0, 0, 0);
+
+      // rst_n falls 30% of a period before edge last + k + 1
+      while (cycle < last + k)
+        @(posedge clk);
+      #(period_ns * 0.7);
+      rst_n = 0;
+      stim.stop_all();
+      $display("resetwrite: rst_n falls between edges %0d and %0d after the last word of row %0d", k, k + 1,
+               RESET_ROW);
+      hold_and_release();
+      driver_manual = 0;
+      macro_call(MACRO_CHECK);
+
+      // write the row again while no carrier runs, so that its content is known
+      stim.queue_row(RESET_ROW, taps);
+      wait_queue();
+      start_readers();
+    end
+
+    // rst_n 30% of a period before the edge of a context write-back
+    macro_call(MACRO_REFERENCE);
+    macro_row = -1;
+    macro_reset_at_write_back = 1;
+    wait (!rst_n);
+    stim.stop_all();
+    $display("resetwrite: rst_n falls before the edge of a context write-back at cycle %0d", cycle);
+    hold_and_release();
+    macro_call(MACRO_CHECK);
+
+    start_readers();
+    wait_cycles(300);
+    stim.stop_all();
+    finish_test();
   endtask
 
   // Take the coefficient table of tests/cases when it holds rows of this
@@ -3027,6 +3294,10 @@ module kottayam_str_tb;
         "contract12": test_contract12();
         "contract8": test_contract8();
         "fastshare": test_fastshare();
+        "wave": test_wave();
+        "scatter": test_scatter();
+        "slowwave": test_slowwave();
+        "resetwrite": test_resetwrite();
         "lastwords": test_lastwords();
         "rowstream": test_rowstream();
         "rowmix": test_rowmix();

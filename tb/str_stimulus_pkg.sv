@@ -7,6 +7,22 @@ package str_stimulus_pkg;
 
   // set by the trace top, which the bench needs for +trace
   bit trace_attached = 0;
+
+  // Requests to the macro top, which reads the macros' contents. The bench
+  // sets a request and waits until the top has served it and set it back to
+  // MACRO_IDLE.
+  typedef enum {
+    MACRO_IDLE,
+    MACRO_REFERENCE,
+    MACRO_CHECK
+  } macro_request_t;
+
+  bit macro_attached = 0;
+  macro_request_t macro_request = MACRO_IDLE;
+  bit macro_resets_late = 0;
+  bit macro_reset_at_write_back = 0;
+  int macro_row = -1;
+  int macro_taps[8];
   localparam int PROFILE_COUNT = 8;
 
   typedef struct {
