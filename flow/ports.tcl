@@ -298,12 +298,39 @@ if {$beyond > 0} {
 # Keep the cells between pin and register, the nets that join them and the registers as they are,
 # and the buffers of the other inputs and clocks with their pin nets.
 # Called once the chains and the reset trees are built, since a connection to a held cell is refused.
+# Hold the nets of the gates between a timed input's last cell and its registers, up to three gates
+# deep. Repair otherwise buffered them, and the port's path then took cells that its plan lacks.
+proc hold_input_cone {net} {
+  set nets [list $net]
+  for {set level 0} {$level < 3 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [is_register $inst] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![[$output getNet] isDoNotTouch]} {
+            [$output getNet] setDoNotTouch 1
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+}
+
 proc hold_port_structure {} {
   foreach {port series} $::port_cells {
     foreach inst $series {
       $inst setDoNotTouch 1
       [[$inst findITerm A] getNet] setDoNotTouch 1
       [[$inst findITerm X] getNet] setDoNotTouch 1
+    }
+    if {[[$::block findBTerm $port] getIoType] eq "INPUT"} {
+      hold_input_cone [[[lindex $series end] findITerm X] getNet]
     }
   }
   foreach register [dict values $::port_registers] {
