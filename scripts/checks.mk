@@ -150,10 +150,10 @@ PORTS_DEF ?= $(LAYOUT_DIR)/final.def
 PORTS_DB ?= $(LAYOUT_DIR)/final.odb
 PORT_MASTERS := flow/port_masters.txt
 # Cells between each pin and its registers in a layout of the level whose structure passed. The
-# 125 MHz grade keeps release 1.4's port structure, so it takes the 6-tap block's cells with the
+# 125 MHz grade keeps the 6-tap block's port structure, so it takes that block's cells with the
 # registers under the wrapper's instance path.
 PORT_CELLS := $(if $(filter kottayam_str,$(LEVEL)),flow/port_cells.txt,flow/$(LEVEL).port_cells.txt)
-PORT_CELLS_kottayam_str_125 := $(CHECK_DIR)/ports/release-1.4.port_cells.txt
+PORT_CELLS_kottayam_str_125 := $(CHECK_DIR)/ports/block.port_cells.txt
 ifeq ($(LEVEL),kottayam_str_125)
 PORT_CELLS := $(PORT_CELLS_kottayam_str_125)
 endif
@@ -178,10 +178,10 @@ check-ports-structure: $(PORT_CELLS)
 	@mkdir -p $(PORTS_DIR)
 	$(call port_check,$(PORTS_DEF)) --structure-only --report $(PORTS_DIR)/structure.rst
 
-# Prefix the registers of release 1.4's cells with the grade's instance path
+# Prefix the registers of the 6-tap block's cells with the grade's instance path
 $(PORT_CELLS_kottayam_str_125): flow/port_cells.txt
 	@mkdir -p $(@D)
-	awk 'NR == 1 { print "# Release 1.4 cells of flow/port_cells.txt with the registers under $(BLOCK_PREFIX), written by make" } \
+	awk 'NR == 1 { print "# Cells of the 6-tap block in flow/port_cells.txt with the registers under $(BLOCK_PREFIX), written by make" } \
 		/^#/ { next } NF >= 4 { $$2 = "$(BLOCK_PREFIX)" $$2; print; rows++ } END { if (rows == 0) exit 1 }' $< > $@
 
 # The same cells and registers as in another layout (REFERENCE_DEF)
