@@ -460,7 +460,8 @@ Test
 The test access port follows IEEE 1149.1 for its state machine, with a 4-bit
 instruction register and no boundary scan. Capture-IR loads ``0001``,
 Test-Logic-Reset selects ``BYPASS``, and register bits leave on ``tdo`` LSB
-first. ``tdo`` changes on the falling edge of ``tck`` and is 0 outside
+first. Test-Logic-Reset reached through ``tms`` leaves the run bit, and a
+running BIST, as they are. Only ``trst_n`` or a written 0 ends a run. ``tdo`` changes on the falling edge of ``tck`` and is 0 outside
 Shift-IR and Shift-DR.
 
 .. list-table::
@@ -474,12 +475,14 @@ Shift-IR and Shift-DR.
    * - ``MBIST_CTRL``
      - ``0010``
      - 1
-     - BIST run bit, written at Update-DR
+     - BIST run bit, written at the rising edge of ``tck`` that leaves
+       Update-DR
    * - ``STATUS``
      - ``0011``
      - 82
      - Read only: ``valid`` (bit 0), ``bist_done`` (1), ``bist_fail[14:0]``
-       (16:2), ``config_error`` (17), ``drop[63:0]`` (81:18)
+       (16:2), ``config_error`` (17), ``drop[63:0]`` (81:18). Bits shifted
+       in at ``tdi`` leave ``tdo`` 82 shifts later and change nothing.
    * - ``BYPASS``
      - ``1111`` and every other code
      - 1
@@ -528,8 +531,9 @@ The BIST engine runs March C- on all 15 macros at once, both ports of every
 FIFO bank included. To run it:
 
 #. At power-up, assert ``rst_n`` and ``trst_n`` together and release them.
-#. Load ``MBIST_CTRL`` and write 1 to the run bit. Traffic stops at once, as
-   under ``rst_n``, and results not yet taken are lost.
+#. Load ``MBIST_CTRL`` and write 1 to the run bit. Traffic stops just after
+   the third rising edge of ``clk`` after the ``tck`` edge that leaves
+   Update-DR, and results not yet taken are lost.
 #. Wait at least 10,247 ``clk`` cycles from the synchronized run bit, the
    longest run, that of a FIFO bank. This is 89.15 us at 8.70 ns, or 1,783
    ``tck`` cycles at 50 ns. Add a few cycles for the synchronizer.
@@ -537,7 +541,9 @@ FIFO bank included. To run it:
    ``bist_done`` are 1 and every ``bist_fail`` bit is 0. Repeat the read if
    ``bist_done`` is still 0.
 #. Load ``MBIST_CTRL`` and write 0. The functional logic restarts as after
-   ``rst_n``, about four cycles after the macros leave BIST mode.
+   ``rst_n``, and beats are taken again from the eighth rising edge of
+   ``clk`` after the ``tck`` edge that leaves Update-DR. Both counts are one
+   edge later when the synchronizer takes the run bit an edge late.
 #. Write the coefficient rows and every carrier's settings again, because
    BIST overwrote every macro.
 

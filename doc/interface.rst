@@ -485,7 +485,9 @@ stands for 1.0. ``P[19:16]`` is ignored. The words are staged, and the word
 numbered TAPS-1 writes the whole row, with the taps staged for that row, in
 one operation. Every interpolant uses either the old or the new row, never a
 mix. Write the words of a row in increasing order. A tap that was not staged
-for that row since the last row write is written as 0.
+for that row since the last row write is written as 0. Send the words of a
+row with no word of another row between them. Such a word replaces the staged
+tap of its number.
 
 Rows may follow one another in any pattern, full or given by their last word
 alone, on consecutive beats too. A row is written to the macros in the first
@@ -529,7 +531,8 @@ is out of range, when word 1 follows no word 0 of the same carrier, or when a
 word number is out of range (2 or more for settings, TAPS or more for
 coefficients). A rejected beat changes nothing else. A word 0 stays staged until
 a word 1 of the same carrier commits it, and a rejected word 1 leaves it
-staged.
+staged. One word 0 is staged at a time, and a word 0 of any carrier replaces
+it.
 
 An accepted settings write to carrier ``c``:
 
@@ -707,7 +710,9 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 for its state machine, with a 4-bit instruction
-register. Test-Logic-Reset selects BYPASS. The TAP has no boundary scan.
+register. Test-Logic-Reset selects BYPASS. Test-Logic-Reset reached through
+``tms`` leaves the run bit, and a running BIST, as they are. Only ``trst_n`` or
+a written 0 ends a run. The TAP has no boundary scan.
 
 .. list-table::
    :header-rows: 1
@@ -725,7 +730,8 @@ register. Test-Logic-Reset selects BYPASS. The TAP has no boundary scan.
    * - ``STATUS``
      - ``0011``
      - M + 67
-     - Status snapshot, read only (shifted-in bits are ignored).
+     - Status snapshot, read only (bits shifted in at ``tdi`` leave ``tdo``
+       M + 67 shifts later and change nothing).
    * - ``BYPASS``
      - ``1111`` and every other code
      - 1
@@ -789,9 +795,13 @@ The positions in parentheses are those at TAPS = 6.
 Memory BIST
 ^^^^^^^^^^^
 
-Writing 1 to the run bit starts BIST on every macro at once. The functional
-logic is held in reset during the run, so samples, configuration beats and
-``out_ready`` are ignored and ``out_valid`` is low. Each macro runs March C-
+Writing 1 to the run bit starts BIST on every macro at once. The run bit
+changes at the rising edge of ``tck`` that leaves Update-DR, half a ``tck``
+period after the falling edge that IEEE 1149.1 uses for Update-DR, and
+crosses a two-stage synchronizer into ``clk``. The functional logic is held in
+reset from just after the third rising edge of ``clk`` after that ``tck``
+edge until the run ends, so samples, configuration beats and ``out_ready``
+are ignored and ``out_valid`` is low. Each macro runs March C-
 (Crouch, *Design-for-Test for Digital IC's and Embedded Core Systems*,
 section 4.13):
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` with all-0
@@ -802,10 +812,14 @@ FIFO bank, takes 10,247 cycles of ``clk`` from the synchronized run bit.
 
 Writing 0 to the run bit ends BIST. The macros leave BIST mode with one idle
 cycle on each side of the change, and the functional logic then restarts as
-after ``rst_n``: no carrier is enabled, and the coefficient rows and carrier
+after ``rst_n``: beats are taken again from the eighth rising edge of ``clk``
+after the ``tck`` edge that writes the 0. Each of these counts is one edge
+later when the synchronizer takes the change an edge late. No carrier is
+enabled, and the coefficient rows and carrier
 settings must be written again, because BIST overwrote every macro.
 ``bist_done`` and ``bist_fail`` keep the last run's result until the next run
-starts, or until ``rst_n`` is asserted while no run is active.
+starts, or until ``rst_n`` is asserted while the run bit is 0 and the run has
+ended.
 
 At power-up, assert ``rst_n`` and ``trst_n`` together. The BIST engine is
 reset only when both are low, so that either reset alone leaves a run to end
@@ -900,11 +914,12 @@ Meeting requests
      - The pipeline stops after the skid buffer fills and resumes with no
        result lost or repeated.
    * - BIST start and traffic
-     - Traffic stops at once, as under ``rst_n``. Results not yet taken are
+     - Traffic stops just after the third rising edge of ``clk`` after the
+       ``tck`` edge that writes 1 to the run bit. Results not yet taken are
        lost.
    * - BIST end and traffic
-     - Beats are ignored until the functional logic restarts, about four
-       cycles after the macros leave BIST mode.
+     - Beats are ignored until the eighth rising edge of ``clk`` after the
+       ``tck`` edge that writes 0, and taken from it.
    * - ``rst_n`` during BIST
      - BIST goes on. The functional logic stays in reset until BIST ends.
    * - ``trst_n`` during traffic
