@@ -18,8 +18,8 @@ Without ``LEVEL`` the targets build ``kottayam_str`` from ``design.json`` into
 project's checks, ``make bist-detects`` and ``make ci-bench`` then read
 ``designs/LEVEL.json``, ``flow/LEVEL.settings`` and ``signoff/LEVEL.toml``, and
 write under ``build/LEVEL``. The level's settings give the core period of ``func``
-and ``mbist`` (``CORE_PERIOD_NS``), which the constraints read. The grade is not
-closed yet, and ``runs/grade-place-1.rst`` records it through global routing.
+and ``mbist`` (``CORE_PERIOD_NS``), which the constraints read. Every level is
+synthesized and laid out from the checkout.
 
 Two targets are not run at the derivative. ``make equivalence-release`` has no
 earlier release of the level to compare with. ``make bench-fills-broken`` needs
@@ -36,7 +36,12 @@ Test command
 
 - the sign-off command on the lock, design, testbench, coverage and mutants
 - every testbench run from three random register fills (``make bench-fills``)
-- the traffic contract on the scheduler model (``make contract``)
+- the traffic contract on the scheduler model (``make contract``), and its three
+  slow-wave cases on release 1.4's pick order, which must drop (``make
+  contract-waves-broken``)
+- the coefficient rows and context words across a core reset (``make
+  reset-rows``), and the same test on a copy with a synchronizer that asserts
+  at once, which must see damage (``make reset-rows-broken``), beside the rest
 - that model against the RTL, cycle by cycle, on four bench runs (``make
   trace-check``)
 - synthesis, and the layout through global placement with scan stitched
@@ -48,7 +53,8 @@ Test command
 - for ``kottayam_str_t8`` and ``kottayam_str_125``, beside the steps above, their
   synthesis, the sign-off command's lock, design and testbench checks (``make
   ci-bench``) and its early checks on the synthesized netlist (``make
-  signoff-early-synth``)
+  signoff-early-synth``), and the grade's layout through global placement with
+  release 1.4's pins and the early checks on it
 - last, ``make check-docs``, which fails on a run record or picture that the README,
   the documents or the records name and the tree lacks
 
@@ -56,7 +62,9 @@ Testbench
 ---------
 
 The testbench, ``tb/kottayam_str_tb.sv``, drives and checks the ports alone, in the
-twelve runs of ``design.json``, one of which runs the five contract tests in turn. A
+twelve runs of ``design.json``. One of them runs the five contract tests in turn,
+and three others end with a slow-wave contract test each (``wave``, ``scatter``
+and ``slowwave``). A
 second top, ``tb/kottayam_str_macro_tb.sv``, runs the same bench with checks bound
 to the SRAM macros and clock gates. Sign-off counts it for coverage and mutants, but
 not at a release. A third top, ``tb/kottayam_str_trace_tb.sv``, writes the
@@ -82,21 +90,20 @@ Layout and sign-off
        and makes the result the final DEF and GDS
    * - ``make signoff``
      - Signs off the level from a clean build (``SIGNOFF_FLAGS=--record``
-       renews ``runs/signoff.csv``). A level with a release commit is signed
-       off as a metal-only revision of that release: ``make base``, ``make
-       metal-eco``, synthesis of the checkout's RTL, the whole sign-off run,
-       then ``make check-base``, ``check-eco``, ``equivalence-final``,
-       ``checks`` and ``check-ports``.
-   * - ``make signoff LEVEL=kottayam_str_125``
-     - The grade has no release commit, so it is synthesized at 8.00 ns and
-       laid out from the checkout through GDS (``make synth`` and ``make
+       renews ``runs/signoff.csv``). The level is synthesized at its period
+       and laid out from the checkout through GDS (``make synth`` and ``make
        gds``), with ``THREADS`` (8 unless given) and ``LAYOUT_CPUS`` (0-7
        unless given) passed to every stage, and changed at sign-off's corners
-       (``make eco-corners``). The whole sign-off run follows,
-       then ``make equivalence-final``, ``checks``, ``check-ports``,
-       ``check-floorplan``, ``check-release-pins``, ``check-bist-entry`` and
-       ``check-clock-schedule``, each of which must pass. The run ends with
-       the sign-off run's status, or fails where a check fails.
+       (``make eco-corners``). The whole sign-off run follows, then ``make
+       equivalence-final``, ``checks``, ``check-ports``, ``check-floorplan``,
+       ``check-release-pins``, ``check-bist-entry`` and, where the level has a
+       clock schedule, ``check-clock-schedule``, each of which must pass. The
+       run ends with the sign-off run's status, or fails where a check fails.
+       Given ``BASE_COMMIT``, it signs the level off as a metal-only revision
+       of that release instead (``make base``, ``make metal-eco``, synthesis,
+       the sign-off run, ``make check-base``, ``check-eco``,
+       ``equivalence-final``, ``checks`` and ``check-ports``), as releases 1.4
+       and 1.1 were at c52f476.
    * - ``make eco-corners``
      - Extracts the final layout, scales the wire capacitance by 1.12 and 0.88
        as sign-off does, and runs the change on the final layout
@@ -113,9 +120,10 @@ Layout and sign-off
      - Draws a global routing's overflow over the macros and lists the regions
        and nets that carry it (``CONGESTION_REPORT``, ``congestion`` or
        ``congestion_repaired``)
-   * - ``make base``
-     - Rebuilds the level's released layout from its release commit (e483e8c,
-       38fb4c7) with that commit's own files, at 8 threads, in ``build/base``
+   * - ``make base BASE_COMMIT=COMMIT``
+     - Rebuilds the level's released layout from its release commit (e483e8c
+       and 38fb4c7 for releases 1.3 and 1.0, on which 1.4 and 1.1 were made)
+       with that commit's own files, at 8 threads, in ``build/base``
    * - ``make metal-eco``
      - The metal-only change on the rebuilt release (``flow/metal_eco.tcl``),
        whose result is the level's final layout in ``build/flow``, with a
@@ -196,6 +204,16 @@ Testbench and models
        in ``model/contract.py`` adds the largest rates and stalls.
    * - ``make contract-broken``
      - The same cases on release 1.1's scheduler model, which must fail
+   * - ``make contract-waves-broken``
+     - The three slow-wave cases on release 1.4's pick order, in which 48
+       unclaimed samples went before every deadline, each of which must drop
+   * - ``make reset-rows``
+     - The macro top's ``resetwrite`` run: ``rst_n`` falls inside a ``clk``
+       period while a row waits and before a context write-back, with the
+       reset of the coefficient store and the scheduler half a period late,
+       and every row and context word must hold its old or its whole new
+       content. ``make reset-rows-broken`` runs it on a copy whose core
+       synchronizer asserts at once and must see damage.
    * - ``make trace-check``
      - The scheduler model against the RTL's picks and reads, cycle by cycle.
        ``make trace-check-broken`` must fail.

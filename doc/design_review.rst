@@ -388,8 +388,8 @@ cycle model of the new rules.
        every fresh deadline of the fast carriers: 306 drops in 7 of 12 runs.
      - Serious
      - A fill time above 127 ticks gives no measured deadline, so such a
-       burst waits for every measured one, and a carrier with 48 unclaimed
-       samples is urgent and goes first.
+       burst waits for every carrier with a deadline until its 48th
+       unclaimed sample gives it one (row 83).
      - ``make contract`` (12 at 1/18 among 52 at 1/300)
    * - 43
      - A carrier at 1/9 stops after 40 to 56 samples for 3,000 cycles and
@@ -397,8 +397,8 @@ cycle model of the new rules.
        enters its fill time, its deadline comes after the slow carriers' and
        it drops 558 samples (2,298 with the stall).
      - Major
-     - The urgency rule of row 42 serves it once it holds 48 unclaimed
-       samples. The contract still asks for a constant rate.
+     - Its 48th unclaimed sample dates it again from the samples of its
+       filling half (row 83). The contract still asks for a constant rate.
      - ``make contract`` (pausing carriers)
    * - 44
      - The pick tree's keys grow from 8 to 13 bits. Synthesized apart from the
@@ -1098,3 +1098,44 @@ registers of ``runs/grade-copies-1.rst`` trial 5. The rows below are the faults 
      - Fixed. The record names 2037442 and describes the RTL of each trial
        that was not committed.
      - ``git diff bd1900b 2037442 -- rtl`` (empty)
+   * - 83
+     - Carriers 0 to 3 send one sample in 9 cycles on cycles 9n + k, and
+       carriers 4 to 59 one in 144 on slots 9k + 4 to 9k + 7, all from
+       cycle 0, with ``out_ready`` low in cycles 2304w + 128 to 191. The
+       slow carriers have no measured deadline and reach 48 unclaimed
+       samples together near cycle 6,867. As urgent carriers they were
+       claimed ahead of carriers 0 to 3, one burst every 32 cycles up to the
+       stall, although carrier 0 had completed a half with a measured
+       deadline. Carrier 3 then held 64 samples and dropped those of cycles
+       7,204 and 7,213, inside the contract. Random slot placements of the
+       same rates dropped at some stall phases too.
+     - Serious
+     - Fixed. The urgent rank is gone. The sample that brings a carrier to
+       48 unclaimed samples gives it a deadline from the 16 samples of its
+       filling half, at most 127 ticks ahead, and carriers with a deadline
+       are picked by it. The interface derives the wait that such carriers
+       add to a measured one (Worst-case fill).
+     - ``make contract`` (three slow-wave cases), ``make
+       contract-waves-broken`` (release 1.4's order drops in all three),
+       bench runs ``wave``, ``scatter`` and ``slowwave`` at each level
+   * - 84
+     - Row 37 waits in the coefficient store while a carrier runs, and
+       ``rst_n`` falls between the second and the TAPS-th edge after its last
+       word. The core reset cleared the registers that drive the macros'
+       ``A_WEN``, ``A_MEN``, ``A_ADDR`` and ``A_DIN`` asynchronously, each at
+       its own time through the reset tree, while ``A_CLK`` ran. An edge after
+       some address or data bits had cleared, but before ``pending_q`` had,
+       wrote a partly zeroed row to row 36, 33, 32, 5, 4, 1 or 0, and a read
+       request that cleared first moved ``A_ADDR`` to the write row within
+       the same cycle. No port shows the damage. The context words, which
+       also outlive ``rst_n``, are written through the same pattern.
+     - Serious
+     - Fixed. The core reset synchronizer takes ``rst_n`` in on ``clk`` in
+       both directions, so every register behind it changes only in the
+       cycle after a timed edge, for the coefficient and the context macros
+       alike. The BIST hold still asserts at once, from a ``clk`` register.
+       ``rst_n`` acts from the second edge after it falls, as the interface
+       states. Each level's sign-off configuration gives the reason for the
+       reset crossings that remain.
+     - ``make reset-rows``, and ``make reset-rows-broken`` with the old
+       synchronizer, in CI; the bench's reset runs at each level

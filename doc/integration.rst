@@ -431,8 +431,9 @@ the TAP, and neither touches what the other owns.
      - Release
    * - ``rst_n``
      - Every FIFO, the carrier enables, drop flags, configuration error,
-       staging registers, scheduler, processing pipeline and skid buffer.
-       ``out_valid`` falls at once.
+       staging registers, scheduler, processing pipeline and skid buffer,
+       from just after the second rising edge of ``clk`` after ``rst_n``
+       falls. ``out_valid`` falls then.
      - The TAP, a running BIST, the coefficient rows and context words
      - Two-stage synchronizer on ``clk``. A beat at the third rising edge
        of ``clk`` after ``rst_n`` rises is accepted.
@@ -443,10 +444,15 @@ the TAP, and neither touches what the other owns.
      - Two-stage synchronizer on ``tck``. The state machine follows ``tms``
        from the third rising edge of ``tck`` after ``trst_n`` rises.
 
-Both resets are asserted asynchronously. Their wires and gates are bounded to
-one core period (8.70 ns) from the pin, with no hold check. You can release
-either at any time, because each is released through its own synchronizer. While ``rst_n`` is low, beats are ignored and ``out_valid``
-stays low. ``rst_n`` asserted during BIST leaves the run going, and the
+``trst_n`` is asserted asynchronously. ``rst_n`` is taken in at rising edges
+of ``clk`` in both directions by the core's synchronizer, so hold it low for
+at least three rising edges of ``clk`` with ``clk`` running. It asserts the
+BIST engine's and the BIST result's synchronizers asynchronously. The wires
+and gates of both resets are bounded to one core period (8.70 ns) from the
+pin, with no hold check. You can assert and release either at any time,
+because each passes its own synchronizer. From the second rising edge after
+``rst_n`` falls until the third after it rises, beats are ignored and
+``out_valid`` stays low. ``rst_n`` asserted during BIST leaves the run going, and the
 functional logic stays in reset until the run ends.
 
 At power-up, assert ``rst_n`` and ``trst_n`` together. The BIST engine is

@@ -139,8 +139,9 @@ deadline of a burst is the time at which its carrier's other half would fill
 at the rate at which this half filled, so a fast carrier is served before
 slow carriers that filled at the same time. A carrier whose half filled slower
 than one sample in 131 cycles has no measured deadline and waits for the
-carriers that have one, and a carrier that holds 48 unclaimed samples is
-urgent and goes first.
+carriers that have one until it holds 48 unclaimed samples. From then on it
+has a deadline as well, taken from the samples of its filling half, and is
+served in deadline order with the others.
 
 Time is counted in ticks of 32 cycles by a 14-bit cycle counter. It is 0 up
 to the third rising edge of ``clk`` after ``rst_n`` rises, the edge that takes
@@ -156,6 +157,12 @@ step whenever its bits 11:0 are 0 (every 128 ticks). For each carrier:
   no other complete burst unclaimed, the fill time is
   ``F = (T - S) mod 512``. The burst is measured if its age is below 2 and
   ``F`` is at most 127, and its deadline is ``D = (T + F) mod 512``,
+* when the sample that brings the carrier to 48 unclaimed samples is
+  accepted at tick ``U``, the filling half (its first sample taken at tick
+  ``S``) gives ``G = (U - S) mod 512``, and the carrier's deadline becomes
+  ``D = (U + G) mod 512``, or ``(U + 127) mod 512`` when ``G`` is above 127
+  or the half has seen two age steps. This is about the time at which the
+  carrier would hold 63 samples at the rate of those 16 samples,
 * when the carrier's other half is also complete and unclaimed (the FIFO
   holds 64 samples), the older burst's deadline and class are kept, and the
   remaining burst inherits them once the older one is claimed.
@@ -163,17 +170,18 @@ step whenever its bits 11:0 are 0 (every 128 ticks). For each carrier:
 The age keeps a half whose fill time passed the counter's period from
 looking fast: such a half has seen at least two age steps.
 
-The pick order among eligible carriers is:
+A carrier has a deadline when its oldest unclaimed burst was measured, or
+once it has reached 48 unclaimed samples. The pick order among eligible
+carriers is:
 
-1. urgent carriers (48 or more unclaimed samples) before the others,
-2. then measured carriers before those without a measured deadline,
-3. then, between two measured carriers, the earlier deadline, where ``a`` is
-   earlier than ``b`` when ``(a - b) mod 512`` is 256 or more,
-4. then the first at or after the carrier that follows the last one picked,
+1. carriers with a deadline before those without one,
+2. then, between two carriers with a deadline, the earlier deadline, where
+   ``a`` is earlier than ``b`` when ``(a - b) mod 512`` is 256 or more,
+3. then the first at or after the carrier that follows the last one picked,
    in increasing carrier number, wrapping from 63 to 0.
 
-Within the traffic contract every pair of measured deadlines that are
-compared lies within 256 ticks.
+Within the traffic contract every pair of deadlines that are compared lies
+within 256 ticks.
 
 The next burst is picked while the current one runs, at the earliest six
 cycles before the current burst's last sample is read, so that its context
@@ -239,7 +247,7 @@ within ``W < 33 I`` cycles, and it then holds ``32 + W / I`` samples at most.
 The wait ``W`` of a measured carrier is made of four parts:
 
 * the bursts served before it, 32 cycles each: those with an earlier
-  deadline, and those of urgent carriers,
+  deadline, measured or taken at 48 unclaimed samples,
 * at most one burst picked in the cycles before the carrier became eligible,
   up to 38 cycles (the running burst's last 6 reads and the picked burst),
 * the stall, at most 64 cycles, and the branch stops for one cycle more after
@@ -298,12 +306,69 @@ slow carriers that fill together waits at most about 106 cycles and reaches
 59 samples with the stall.
 
 A carrier without a measured deadline (slower than one sample in 131 cycles)
-waits for every measured one until it holds 48 unclaimed samples. It has then
-waited at least 16 of its intervals, 2,096 cycles, and has 17 intervals,
-more than 2,200 cycles, before it would drop. Slow carriers reach that point
-only when measured carriers keep the branch busy for thousands of cycles. No
-bound on the wait that urgent carriers then add was derived; the cases below,
-the wave of 52 slow carriers among them, dropped nothing.
+waits for every carrier with a deadline until it holds 48 unclaimed samples,
+at least 16 of its intervals (2,096 cycles) after its half filled. Its
+deadline is then ``D_s = 31 I_s`` cycles after that fill, the time of its 63rd
+sample, or ``16 I_s + 4,064`` for a carrier slower than one sample in 271
+cycles, and it would drop at ``33 I_s``. It goes before a measured carrier
+only if its deadline is the earlier one.
+
+The wait that these slow carriers add to a measured carrier is bounded by how
+soon they are served. Take ``N`` slow carriers at one sample in ``I_s`` that
+fill their halves together at cycle 0, the worst case for them, beside
+measured carriers with intervals ``I_c`` that also fill at 0. The slow bursts
+get every cycle that no measured burst takes, so all of them have started by
+the least ``t_w`` for which
+
+.. math::
+
+   t_w \ge 32 N + \sum_c 32 \lceil t_w / 32 I_c \rceil
+          + 64 \lceil t_w / 2304 \rceil + 41
+
+(the measured bursts, the stall and the picked burst and pick), and their
+slack to their deadlines is ``m = D_s - t_w``. A slow burst still waits when
+a measured carrier with interval ``I`` completes its half only if that half
+completes before ``t_w``, and it goes first only if its deadline is earlier,
+which needs ``31 I > m``. So the slow carriers add no wait beyond the burst
+already picked to a measured carrier with ``31 I <= m``, and at most
+``31 I - m`` cycles to a slower one. This is the bound on the wait that
+carriers at 48 unclaimed samples add:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 12 18
+
+   * - Carriers
+     - ``t_w``
+     - ``D_s``
+     - ``m``
+     - Wait added at 1/9, 1/18
+   * - 4 at 1/9 and 56 at 1/144
+     - 3,625
+     - 4,464
+     - 839
+     - none
+   * - 3 at 1/9, 2 at 1/18 and 59 at 1/162
+     - 3,849
+     - 5,022
+     - 1,173
+     - none
+   * - 4 at 1/9, 47 at 1/131 (measured) and 12 at 1/150
+     - 3,721
+     - 4,650
+     - 929
+     - none
+   * - 12 at 1/18 and 52 at 1/300
+     - 5,737
+     - 8,864
+     - 3,127
+     - none
+
+A slower measured carrier, at one sample in 36 cycles, may wait up to
+``31 x 36 - 839 = 277`` cycles more behind the first wave, against the
+1,188 cycles that it has. The bound rests on these patterns, each at the
+contract's limits, and is not a proof over every input. The cases below run
+the first two waves and random placements of the first at every stall phase.
 
 Evidence
 """"""""
@@ -314,10 +379,12 @@ RTL's cycle by cycle (``make trace-check``), with the processing branch
 stopped from the cycle after ``out_ready`` falls until the cycle after it
 rises, the longest stop that the RTL's skid buffer allows. Each case runs
 over 18 windows of 2,304 cycles, and each stalled case with the stall at 36
-phases of the window, every 64 cycles. Beats that want the same cycle are
-moved to the next free one, and the largest such slip of a case (up to 37
-cycles) goes beyond the one cycle that the contract allows. The run from
-commit c438a09 gave:
+phases of the window, every 64 cycles. The three slow-wave cases run over 8
+windows, the first with the stall at 288 phases (every 8 cycles) and the
+others at 72. Beats that want the same cycle are moved to the next free one,
+and the largest such slip of a case (up to 37 cycles) goes beyond the one
+cycle that the contract allows. The run contract-2 at commit fa04cf1
+(``runs/contract-2.rst``) gave:
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +404,7 @@ commit c438a09 gave:
      - no drop
    * - 12 carriers at 1/18 and 16 at 1/72 on fixed slots, every slot taken
      - 64
-     - 59
+     - 56
      - no drop
    * - 64 carriers at 1/72, starting together
      - 64
@@ -386,7 +453,7 @@ commit c438a09 gave:
      - no drop
    * - 12 carriers at 1/18 among 52 at 1/300 that fill together (4 draws)
      - 64
-     - 49
+     - 50
      - no drop
    * - One carrier at 1/9 that pauses 3,000 cycles after 40, 48 or 56
        samples, among 63 at 1/81
@@ -395,7 +462,21 @@ commit c438a09 gave:
      - no drop
    * - The same at 1/18 among 63 at 1/75.6
      - 64
-     - 60
+     - 59
+     - no drop
+   * - 4 carriers at 1/9 on cycles 9n + k and 56 at 1/144 on slots 9k + 4 to
+       9k + 7, in one wave
+     - 64
+     - 54
+     - no drop
+   * - The same rates on random slots (4 draws)
+     - 64
+     - 54
+     - no drop
+   * - 3 carriers at 1/9, 2 at 1/18 and 59 at 1/162 on fixed slots, in one
+       wave
+     - 64
+     - 52
      - no drop
    * - One carrier alone at 8 in 9
      - 0
@@ -439,6 +520,11 @@ samples with 12 carriers at 1/18 and 16 at 1/72, which is inside the 1.1
 contract, and with the eight carriers at 1/9, the carrier at 1/9 among slow
 ones and the pausing carrier at 1/9, all with the stall. They hold the 16
 carriers at 1/18 starting together, at a fill of 63.
+
+On release 1.4's pick order, in which 48 unclaimed samples went before every
+deadline, the three slow-wave cases drop 102, 88 and 16 samples (``make
+contract-waves-broken``). The bench runs ``wave``, ``scatter`` and
+``slowwave`` drive the same kinds of traffic at the RTL of each level.
 
 Results
 -------
@@ -839,26 +925,34 @@ Resets
    * - ``rst_n``
      - Every FIFO, the carrier enables, drop flags, configuration error,
        staging registers, the scheduler, the processing pipeline and the skid
-       buffer. ``out_valid`` falls at once.
+       buffer, from just after the second rising edge of ``clk`` after
+       ``rst_n`` falls. ``out_valid`` falls then.
      - The TAP, a running BIST, the coefficient rows and the context words.
    * - ``trst_n``
      - The TAP state machine (to Test-Logic-Reset), the instruction, the run
        bit. A running BIST is ended as if the run bit were written 0.
      - All functional state and traffic.
 
-While ``rst_n`` is low, and for the first two rising edges of ``clk`` after it
-rises, beats are ignored and ``out_valid`` is low. A beat at the third rising
-edge after ``rst_n`` rises is accepted. ``trst_n`` is released through a
+``rst_n`` is taken in at rising edges of ``clk`` by a two-stage synchronizer in
+both directions, so the functional logic changes only at a timed edge. It is
+reset from just after the second rising edge after ``rst_n`` falls (the third
+when the synchronizer takes the fall an edge late), and runs on until then.
+Beats taken at those edges are discarded by the reset. Hold ``rst_n`` low for at
+least three rising edges of ``clk``, with ``clk`` running. While the functional
+logic is in reset, and for the first two rising edges of ``clk`` after
+``rst_n`` rises, beats are ignored and ``out_valid`` is low. A beat at the
+third rising edge after ``rst_n`` rises is accepted. ``trst_n`` is released through a
 two-stage synchronizer on ``tck`` in the same way: the state machine first
 follows ``tms`` at the third rising edge of ``tck`` after ``trst_n`` rises.
 In ``test_mode`` both synchronizers are bypassed.
 
 A coefficient row is written at one of the second to the TAPS-th rising edges
 of ``clk`` after the edge that takes its last word, as the interpolator's reads
-and the next row allow. ``rst_n`` discards a row that is not yet written, as it discards the
-staged words, and the row keeps its old content. A row whose last word is
-taken before ``rst_n`` falls is therefore lost when ``rst_n`` falls before the
-second edge, and kept when it falls after the TAPS-th.
+and the next row allow. The reset discards a row that is not yet written when
+it takes effect, as it discards the staged words, and the row keeps its old
+content. No other row changes, and no context word. A row whose last word is
+taken before ``rst_n`` falls is therefore kept when ``rst_n`` falls after the
+(TAPS - 2)-th edge after that word, and may be lost when it falls earlier.
 
 The BIST engine, and the two-stage synchronizers that bring it the run bit
 and bring the core a STATUS request, are reset while ``rst_n`` and

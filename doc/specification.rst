@@ -217,8 +217,8 @@ fill time of the half is measured.
 A 14-bit counter runs on ``clk`` from the core reset, and its bits 13:5 are
 the tick (32 cycles). The FIFO control records, for each carrier, the tick of
 the first sample of the filling half (9 bits), the half's age in steps of 128
-ticks (2 bits, saturating), and the deadline and class of the oldest
-unclaimed burst (9 bits and 1). These registers sit on a clock branch of
+ticks (2 bits, saturating), and the deadline of the oldest unclaimed burst
+with a bit that says whether it has one (9 bits and 1). These registers sit on a clock branch of
 their own, enabled by a sample beat or an age step, and each carrier's are
 written only by its own samples and by the age steps.
 
@@ -232,19 +232,24 @@ form of the plan (rows 41 to 43):
 * A half that saw two age steps took at least 128 ticks, whatever the 9-bit
   difference says, so a carrier slower than one sample in 528 cycles cannot
   wrap its fill time to a short one.
-* A carrier with 48 unclaimed samples is urgent and goes first. This serves a
-  carrier that paused in mid-half, whose fill time then overstates its
-  interval, and the slow carriers without a measured deadline, which have
-  1.5 halves waiting before they are urgent and at least 2,096 cycles more
-  before they would drop.
+* The sample that brings a carrier to 48 unclaimed samples dates it again
+  from the 16 samples of its filling half: the deadline becomes the time at
+  which it would hold 63 samples at their rate, at most 127 ticks ahead, and
+  the carrier has a deadline from then on. This serves a carrier that paused
+  in mid-half, whose fill time then overstates its interval, and the slow
+  carriers without a measured deadline, which have 1.5 halves waiting by
+  then and at least 2,227 cycles more before they would drop. Such a carrier
+  goes before the others only with the earlier deadline, so a wave of slow
+  carriers that reach 48 together cannot hold back fast carriers whose
+  deadlines fall due (review row 83).
 
-The pick compares keys of eligibility, urgency, class, deadline and a
+The pick compares keys of eligibility, the deadline bit, the deadline and a
 round-robin bit through the same two-stage tree as before: eight groups of
 eight reduced and registered, then the eight group winners. Two deadlines are
 compared by the sign of their 9-bit difference, which orders every pair
-within 256 ticks (8,192 cycles). A measured deadline lies at most 4,064
-cycles ahead, and within the contract a measured burst is served within a
-few hundred cycles of its deadline, so every pair compared is in range.
+within 256 ticks (8,192 cycles). A deadline lies at most 4,064 cycles ahead
+when it is set, and within the contract a burst is served within a few
+hundred cycles of its deadline, so every pair compared is in range.
 
 Requests under the new rules:
 
@@ -619,8 +624,13 @@ buffers in 9 to 12 stages, the window is 0.630 ns at the slow corner (1.516 to
 and 0.773 ns at fast, within 0.032 ns of release 1.1, with the port
 registers within 0.107 ns of it (signoff-9, ``runs/route-23.rst``).
 
-``rst_n`` is asserted asynchronously and released through ``reset_sync``. The
-functional reset is also held while BIST runs. ``trst_n`` resets the TAP
+``rst_n`` is taken in through ``reset_sync_edge``, a two-stage synchronizer on
+``clk`` in both directions, so the core reset asserts and releases just after
+a ``clk`` edge. The registers that drive the coefficient and context macros,
+whose contents outlive ``rst_n``, then change only in the cycle after a timed
+edge, and no edge can catch a row or its address half cleared (review row
+84). The functional reset is also held while BIST runs, at once, through the
+synchronizer's clear from the BIST engine's busy register. ``trst_n`` resets the TAP
 alone. In ``test_mode`` the synchronizers are bypassed so scan controls the
 resets.
 
