@@ -218,9 +218,11 @@ Testbench and models
      - The scheduler model against the RTL's picks and reads, cycle by cycle.
        ``make trace-check-broken`` must fail.
    * - ``make trace-release``
-     - Every port in every cycle of the twelve bench runs on the release's RTL
-       and on the checkout's, which must be equal (``runs/trace-release-1.rst``).
-       ``make trace-release-broken`` must fail.
+     - Every port in every cycle of the twelve bench runs on the RTL of
+       release 1.3 or 1.0 and on the checkout's, which must be equal
+       (``runs/trace-release-1.rst``). ``make trace-release-broken`` must fail.
+       It served the metal-only revisions and runs at c52f476; the pick order
+       and the core reset of this checkout differ from those releases.
    * - ``make contract-rows``
      - The traffic model with coefficient rows on free beats, each holding the
        branch a cycle. ``make contract-rows-broken`` must fail.

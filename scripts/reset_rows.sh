@@ -63,7 +63,7 @@ fi
 # Build the macro top
 echo "reset_rows: building the macro top in $out_dir"
 # shellcheck disable=SC2086
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL $defines \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DSTR_RESET_ROWS $defines \
     --top-module kottayam_str_macro_tb -Mdir "$out_dir/obj" -o bench \
     $models $rtl $bench tb/kottayam_str_macro_tb.sv > "$out_dir/build.log" 2>&1 \
     || fail "build failed, see $out_dir/build.log"

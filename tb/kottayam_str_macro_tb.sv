@@ -492,6 +492,9 @@ module kottayam_str_macro_tb;
     end
   end
 
+  // The reset test reaches into the design's hierarchy, so only make reset-rows
+  // builds it. Sign-off's runs of this top, on flattened mutants too, leave it out.
+`ifdef STR_RESET_ROWS
   // Macro contents across a core reset that reaches the coefficient store
   // and the scheduler half a period after the rest of the core. The force
   // moves their reset alone, so an edge inside that half period finds the
@@ -623,6 +626,7 @@ module kottayam_str_macro_tb;
       macro_request = MACRO_IDLE;
     end
   end
+`endif
 
   bind RM_IHPSG13_2P_512x32_c2_bm_bist str_march_check_2p u_march_check (.*);
   bind RM_IHPSG13_1P_64x64_c2_bm_bist str_march_check_1p u_march_check (.*);
