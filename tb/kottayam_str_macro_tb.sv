@@ -26,6 +26,9 @@ package str_macro_check_pkg;
   bit both_resets_low;
   realtime both_resets_end = -1.0e9;
 
+  // The bench's run bit as the BIST engine took it at the last clk edge
+  bit run_engine;
+
   // Both resets together stop BIST without the idle cycles, within this time.
   localparam realtime ABORT_WINDOW_NS = 20.0;
 
@@ -243,6 +246,9 @@ module str_march_check_2p (
       $error("macro check: bank %0d has a memory enable high next to the %s of BIST_EN", slot,
              A_BIST_EN ? "rise" : "fall");
     enables_last = enables;
+    // BIST_EN rises only while the engine still sees the run bit set
+    if (A_BIST_EN && !bist_last && !run_engine)
+      $error("macro check: bank %0d BIST_EN rose after the engine saw the run bit cleared", slot);
     if (A_MEN && A_WEN && !A_BIST_EN)
       samples_written = 1;
     if (A_BIST_EN)
@@ -365,6 +371,8 @@ module str_march_check_1p (
       $error("macro check: macro %0d has a memory enable high next to the %s of BIST_EN", slot,
              A_BIST_EN ? "rise" : "fall");
     enables_last = enables;
+    if (A_BIST_EN && !bist_last && !run_engine)
+      $error("macro check: macro %0d BIST_EN rose after the engine saw the run bit cleared", slot);
 
     if (A_BIST_EN && !bist_last)
       walk.restart();
@@ -482,6 +490,17 @@ module kottayam_str_macro_tb;
   always @(negedge bench.clk)
     if (!bench.reset_stage2)
       samples_written = 0;
+
+  // Follow the run bit through the engine's two-stage synchronizer. At an
+  // edge the engine takes the value that the bit had two edges before.
+  bit run_stage1;
+  bit run_stage2;
+
+  always @(posedge bench.clk) begin
+    run_engine = run_stage2;
+    run_stage2 = run_stage1;
+    run_stage1 = bench.run_bit;
+  end
 
   always @(bench.rst_n or bench.trst_n) begin
     if (!bench.rst_n && !bench.trst_n)

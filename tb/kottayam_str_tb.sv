@@ -13,6 +13,7 @@ module kottayam_str_tb;
 
   localparam logic [3:0] IR_MBIST_CTRL = 4'b0010;
   localparam logic [3:0] IR_STATUS = 4'b0011;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
 
   // ports
   logic        clk = 0;
@@ -504,6 +505,17 @@ module kottayam_str_tb;
 
   tap_state_t tap_state = TAP_RESET;
   bit tap_tracking = 0;
+
+  // The instruction and the run bit as the bench's scans leave them. The
+  // macro top follows the run bit into clk.
+  logic [3:0] tap_instruction = IR_BYPASS;
+  bit run_bit = 0;
+  int run_bit_cycle = 0;
+
+  always @(negedge trst_n) begin
+    tap_instruction = IR_BYPASS;
+    run_bit = 0;
+  end
   int tap_ignore = 0;
   event tap_paused;
 
@@ -586,6 +598,7 @@ module kottayam_str_tb;
         TAP_JOB_RESET: begin
           for (int k = 0; k < 6; k++)
             tap_clock(k < 5, 0, unused);
+          tap_instruction = IR_BYPASS;
         end
         TAP_JOB_STEPS: begin
           for (int k = 0; k < tap_job_length; k++)
@@ -634,6 +647,14 @@ module kottayam_str_tb;
             end
             tap_clock(1, 0, unused);
             tap_clock(0, 0, unused);
+
+            // follow the register written at the edge that leaves Update
+            if (is_ir)
+              tap_instruction = data[3:0];
+            else if (tap_instruction == IR_MBIST_CTRL) begin
+              run_bit = data[0];
+              run_bit_cycle = cycle;
+            end
             if (is_ir && tap_job_out[3:0] !== 4'b0001)
               fail($sformatf("Capture-IR loaded %b, expected 0001", tap_job_out[3:0]));
           end
@@ -1255,8 +1276,92 @@ module kottayam_str_tb;
     accepting = 1;
   endtask
 
+  // Carriers whose samples, left unconfigured, show which beats a restart takes,
+  // and one that keeps its FIFO bank writing up to the start
+  localparam int IGNORED_CARRIER = 40;
+  localparam int TAKEN_CARRIER = 41;
+  localparam int BUSY_CARRIER = 3;
+
+  // End short runs by trst_n 40% of a period after the first to the fourth
+  // clk edge after the run bit is set. The engine sees the run bit two edges
+  // later, so these runs end in ENTER, in SETTLE, in RUN before the first
+  // access and in RUN after it. Samples up to the third edge keep a FIFO bank
+  // writing until the functional logic is held, which the macro top's rule on
+  // BIST_EN needs to see. Each run restarts the functional logic as after
+  // rst_n, at the eighth edge after trst_n falls, and clears bist_done.
+  // Samples of unconfigured carriers at the seventh and eighth edges show in
+  // the drop flags which of them was taken.
+  task automatic short_runs();
+    int fall_cycle;
+    int update_cycle;
+    stim.stop_all();
+    drain(5000);
+
+    for (int edges = 1; edges <= 4; edges++) begin
+      // enable the busy carrier unknown to the model, which BIST resets
+      accepting = 0;
+      stim.queue_profile(BUSY_CARRIER, 0);
+      wait_queue();
+      driver_manual = 1;
+
+      fork
+        begin
+          // sample in every cycle from Update-DR to the third edge after the run bit
+          wait (tap_state == TAP_UPDATE_DR);
+          update_cycle = cycle;
+          do begin
+            @(negedge clk);
+            put_pins(1, 0, BUSY_CARRIER, stim.sample(BUSY_CARRIER));
+          end while (run_bit_cycle < update_cycle || cycle + 1 < run_bit_cycle + 3);
+          @(negedge clk);
+          put_pins(0, 0, 0, 0);
+        end
+        begin
+          write_run_bit(1);
+          checking = 0;
+          board.bist_run();
+          port_carrier = -1;
+
+          // clear the run bit by trst_n
+          repeat (edges)
+            @(posedge clk);
+          #(period_ns * 0.4);
+          fall_cycle = cycle;
+          bist_hold = 1;
+          bist_hold_from = fall_cycle - edges + 3;
+          $display("bist: trst_n ends a short run %0d edges after the run bit at cycle %0d", edges, fall_cycle);
+          tap_tracking = 0;
+          trst_n = 0;
+          #(period_ns * 0.3);
+          trst_n = 1;
+        end
+      join
+
+      // drive one sample for the seventh edge after the fall and one for the eighth
+      while (cycle + 1 < fall_cycle + 7)
+        @(negedge clk);
+      put_pins(1, 0, IGNORED_CARRIER, stim.sample(IGNORED_CARRIER));
+      @(negedge clk);
+      accepting = 1;
+      put_pins(1, 0, TAKEN_CARRIER, stim.sample(TAKEN_CARRIER));
+      report_beat(0, TAKEN_CARRIER, stim.sample(TAKEN_CARRIER), cycle + 1);
+      @(negedge clk);
+      put_pins(0, 0, 0, 0);
+      driver_manual = 0;
+      bist_hold = 0;
+      checking = 1;
+
+      // bring the TAP back to Run-Test/Idle and read the flags
+      tap_call(TAP_JOB_RESET, '0, 0);
+      tap_state = TAP_IDLE;
+      tap_tracking = 1;
+      wait_cycles(20);
+      check_status($sformatf("after the short run of %0d edges", edges));
+    end
+  endtask
+
   // Memory BIST through the TAP, a start from a stopped clk, aborts by both
-  // resets and by trst_n, and a clean run
+  // resets and by trst_n, a clean run and short runs ended by trst_n
   task automatic test_bist();
     logic [MACROS-1:0] expect_fail;
     bit done;
@@ -1316,7 +1421,11 @@ module kottayam_str_tb;
     run_bist('0, 0, done);
     end_bist();
     traffic_after_restart("after the clean run");
-    finish_test(bist_result_mask);
+
+    // short runs ended by trst_n, from ENTER to the first access
+    short_runs();
+    traffic_after_restart("after the short runs");
+    finish_test();
   endtask
 
   // rst_n and trst_n alone in mid-traffic
