@@ -163,3 +163,10 @@ grade-proof-2,signoff,6,36085,0.069,0.000,0.097,,,4151536,make base metal-eco sy
 grade-signoff-2,signoff,6,36232,0.259,0.000,0.029,3118,0,4151536,make signoff LEVEL=kottayam_str_125 SIGNOFF_FLAGS=--record at 6d66503: SIGNOFF PASS 31; every own check passed; release 1.0 layout (runs/release-125-1.0.rst)
 grade-release-1,signoff,6,36232,0.259,0.000,0.029,3118,0,4151536,signoff run --release on grade-signoff-2's layout at 1bce98b: SIGNOFF PASS 32, record 18 of 18 (runs/release-125-1.0.rst)
 grade-handoff-1,handoff,6,36232,,,,,,4151536,make handoff LEVEL=kottayam_str_125 on grade-signoff-2's build: every check passed; names over every view; abstract pins equal release 1.4's (runs/release-125-1.0.rst)
+contract-2,model,6,,,,,,,,make contract at fa04cf1 (3 jobs): every case holds incl. three slow-wave cases (fill 54/54/52); release 1.4's order drops 102/88/16 in them (runs/contract-2.rst)
+signoff-17,signoff,6,35873,0.235,0.000,0.110,,0,4151536,make signoff SIGNOFF_FLAGS='--record -j 4' at 04b8192 (4 threads, cores 0-3): SIGNOFF PASS 30; every own check passed; release 1.5 layout (runs/release-1.5.rst)
+t8-signoff-5,signoff,8,40995,0.439,0.000,0.109,,0,4658835,make signoff LEVEL=kottayam_str_t8 SIGNOFF_FLAGS='--record -j 4' at 04b8192 (4 threads, cores 4-7): SIGNOFF PASS 30; every own check passed; release 1.2 layout (runs/release-t8-1.2.rst)
+grade-signoff-3,signoff,6,35955,0.109,0.000,0.108,,0,4151536,make signoff LEVEL=kottayam_str_125 SIGNOFF_FLAGS='--record -j 4' at 04b8192 (4 threads, cores 8-11): SIGNOFF PASS 30; every own check passed; release 1.1 layout (runs/release-125-1.1.rst)
+handoff-5,handoff,6,35873,,,,,,4151536,make handoff on signoff-17's build: every check passed; abstract pins equal release 1.4's; arcs tabled (runs/release-1.5.rst)
+t8-handoff-3,handoff,8,40995,,,,,,4658835,make handoff LEVEL=kottayam_str_t8 on t8-signoff-5's build: every check passed; abstract pins equal release 1.1's; arcs tabled (runs/release-t8-1.2.rst)
+grade-handoff-2,handoff,6,35955,,,,,,4151536,make handoff LEVEL=kottayam_str_125 on grade-signoff-3's build: every check passed; abstract pins equal release 1.4's; arcs tabled (runs/release-125-1.1.rst)
