@@ -8,13 +8,13 @@ signal pins on the west and south edges and takes its supplies through
 TopMetal1 taps on the north and south edges. What each port does is specified
 in :doc:`interface`, and how the block is built in :doc:`specification`.
 
-Revisions 1.4 and 1.1
----------------------
+Releases 1.5, 1.2 and 1.1
+-------------------------
 
-Release 1.4 of ``kottayam_str`` and release 1.1 of ``kottayam_str_t8`` revise
-releases 1.3 and 1.0 in the metal layers alone, to fix the loss of a
-coefficient row that followed the previous row too soon. For the chip they
-change the following.
+Release 1.5 of ``kottayam_str``, release 1.2 of ``kottayam_str_t8`` and release
+1.1 of ``kottayam_str_125`` are new layouts of each level, to carry the deadline
+order in which a carrier is dated at its 48th unclaimed sample and the core
+reset taken in at ``clk`` edges. For the chip they change the following.
 
 .. list-table::
    :header-rows: 1
@@ -23,30 +23,20 @@ change the following.
    * - Item
      - Change
    * - Pins, pin order, outline, supply taps
-     - None. Every standard cell, filler and macro keeps its name, master,
-       place and orientation, and the GDS differs from the release's only on
-       Metal1 to Metal5 and their vias.
+     - None. Each abstract's pins and size equal those of the release it
+       replaces (``make check-abstract-pins``). Every layer of the GDS
+       differs, so replace the GDS, the LEF and the netlists.
    * - Interface
-     - Coefficient rows may follow one another in any pattern. A row whose
-       last word meets a row not yet written holds the processing branch
-       for one cycle. While carriers run, count every row as one cycle of
-       ``out_ready`` low in the contract's 64 cycles in any 2,304, and
-       write again a row whose last word came within TAPS cycles before
-       ``rst_n`` (:doc:`interface`, Coefficient rows, Traffic contract,
-       Resets).
+     - ``rst_n`` acts from just after the second rising edge of ``clk`` after
+       it falls. Hold it low for at least three rising edges with ``clk``
+       running. Slow carriers take a deadline at 48 unclaimed samples
+       (:doc:`interface`, Scheduling, Resets).
    * - Timing models
-     - Every port and clock arc at the slow and fast corners equals the
-       release's to the picosecond (``make check-against-release``), since
-       the change touches no path from or to a port and no clock net.
-   * - Abstract and GDS of ``kottayam_str``
-     - The LEF now blocks Metal1 to TopMetal1 over the outline, with the pins
-       and taps cut free, and the GDS draws the SRAM leaf cells once, as the
-       derivative's do. The pins equal release 1.3's (``make
-       check-abstract-pins``). Replace both views in the chip library.
-   * - Netlists
-     - 11 spare cells are connected, and 9 cells of the release have a pin
-       moved (``runs/eco-2.rst``). Use the new netlists for simulation, LVS
-       and timing.
+     - ``rst_n`` has a setup arc to ``clk``. Other arcs move with the new
+       layouts, ``out_ready``'s setup by up to 0.44 ns at the slow corner;
+       the release records (``runs/release-1.5.rst``,
+       ``runs/release-t8-1.2.rst``, ``runs/release-125-1.1.rst``) list every
+       arc beyond 0.15 ns. Time the chip again with the new Liberty files.
 
 Pin order
 ---------
@@ -847,28 +837,25 @@ rest on those computed rows.
 Sign-off status of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.1 of ``kottayam_str_t8`` is signed off. Its layout is that of
-``make signoff LEVEL=kottayam_str_t8`` on a clean checkout of commit c8ebe1c
-(run t8-signoff-4): release 1.0 rebuilt from 38fb4c7 and changed in the metal
-layers alone. The run ended ``SIGNOFF PASS kottayam_str_t8: 31 passed`` with
-every own check passed, and the release run on that layout (t8-release-2)
-ended ``SIGNOFF PASS`` with nothing pending (``runs/release-t8-1.1.rst``).
-Every figure of this section except the netlists' holds for release 1.0 as
-well (``runs/release-t8-1.0.rst``).
+Release 1.2 of ``kottayam_str_t8`` is signed off. Its layout is that of
+``make signoff LEVEL=kottayam_str_t8`` on a clean checkout of commit 04b8192
+(run t8-signoff-5), laid out from the checkout on release 1.0's outline and
+pins. The run ended ``SIGNOFF PASS kottayam_str_t8: 30 passed`` with every own
+check passed, and the release run on that layout (t8-release-3) ended
+``SIGNOFF PASS`` with 32 passed and nothing pending
+(``runs/release-t8-1.2.rst``).
 
 ===================================================  ======================================  ============
 Check                                                Result                                  Run
 ===================================================  ======================================  ============
-Setup and hold, every mode and corner                Worst slack +0.451 and +0.111 ns        t8-release-2
-Port budgets, clocks, slew, capacitance, fanout      Pass, port-register skew 0.040 ns       t8-signoff-4
-Pins, outline, placement, base layers, top metals    As release 1.0 (frozen, 10 of 10)       t8-signoff-4
-Testbench on the RTL and both netlists               Pass                                    t8-signoff-4
-Static IR drop at 48.27 mW                           VDD 0.667%, VSS 0.675% (limit 1.6%)     t8-signoff-4
-DRC and LVS                                          Clean, LVS 11 of 11                     t8-release-2
-Mutants, main bench                                  29 of 30 and 19 of 20 caught            t8-release-2
-Scan shift, known outputs after reset, flat timing   Pass                                    t8-signoff-4
-Idle and quarter-load power over full load           7.2% and 32.6% (limits 15% and 40%)     t8-signoff-4
-Hand-off views and their checks, arcs as in 1.0      Pass, largest arc change 0.000 ns       t8-handoff-2
+Setup and hold, every mode and corner                Worst slack +0.439 and +0.109 ns        t8-signoff-5
+Pins, pin order, outline                             As release 1.0 (frozen, 3 of 3)         t8-release-3
+Static IR drop at 48.66 mW                           0.692% (limit 1.6%)                     t8-signoff-5
+DRC and LVS                                          Clean, LVS 11 of 11                     t8-release-3
+Mutants, main bench                                  29 of 30 and 18 of 20 caught            t8-release-3
+Scan shift, known outputs after reset, flat timing   Pass                                    t8-signoff-5
+Idle and quarter-load power over full load           7.6% and 32.7% (limits 15% and 40%)     t8-signoff-5
+Hand-off views and their checks                      Pass, abstract pins as release 1.1      t8-handoff-3
 ===================================================  ======================================  ============
 
 Not checked at block level: metal density and the inside of the kit's SRAM
@@ -877,34 +864,31 @@ macros.
 Sign-off status
 ---------------
 
-The block is signed off at release 1.4, release 1.3 changed in the metal
-layers alone. Its layout is that of ``make signoff`` on a clean checkout of
-commit c8ebe1c (signoff-15), which rebuilt route 28, release 1.3's layout, from
-commit e483e8c and made the change on it. The run ended ``SIGNOFF PASS
-kottayam_str: 31 passed`` with every own check passed, and the release run on
-the same layout (signoff-16) passed as well (``runs/release-1.4.rst``). The
-figures in this guide that name route 28 or signoff-11 hold for release 1.4
-except where this table says otherwise.
+The block is signed off at release 1.5. Its layout is that of ``make
+signoff`` on a clean checkout of commit 04b8192 (signoff-17), laid out from the
+checkout on release 1.4's outline and pins. The run ended ``SIGNOFF PASS
+kottayam_str: 30 passed`` with every own check passed, and the release run on
+the same layout (signoff-18) ended ``SIGNOFF PASS`` with 32 passed
+(``runs/release-1.5.rst``). Figures elsewhere in this guide that name earlier
+runs describe earlier layouts of the same floorplan.
 
 ===================================================  ======================================  =========
 Check                                                Result                                  Run
 ===================================================  ======================================  =========
-Setup and hold, every mode and corner                Worst slack +0.069 and +0.097 ns        signoff-16
-Port budgets, clocks, slew, capacitance, fanout      Pass, port-register skew 0.246 ns       signoff-15
-Pins, outline, placement, base layers, top metals    As release 1.3 (frozen, 10 of 10)       signoff-15
-Testbench on the RTL and both netlists               Pass                                    signoff-15
-Static IR drop at 44.22 mW                           VDD 0.545%, VSS 0.592% (limit 1.6%)     signoff-15
-DRC and LVS                                          Clean, LVS 11 of 11                     signoff-16
-Mutants, all-modules and control draws               29 of 30 and 20 of 20 caught            signoff-15
-Scan shift, known outputs after reset, flat timing   Pass                                    signoff-15
-Port structure and port slacks, every mode           Pass, registers 13 to 36 um from pins   signoff-15
-Idle and quarter-load power over full load           7.9% and 33.5% (limits 15% and 40%)     signoff-15
-Hand-off views and their checks, arcs as in 1.3      Pass, largest arc change 0.000 ns       handoff-7
+Setup and hold, every mode and corner                Worst slack +0.235 and +0.110 ns        signoff-17
+Port budgets, clocks, slew, capacitance, fanout      Pass, port-register skew 0.330 ns       signoff-17
+Pins, pin order, outline                             As release 1.4 (frozen, 3 of 3)         signoff-18
+Testbench on the RTL and both netlists               Pass                                    signoff-18
+Static IR drop at 44.39 mW                           0.612% (limit 1.6%)                     signoff-17
+DRC and LVS                                          Clean, LVS 11 of 11                     signoff-18
+Mutants, main bench                                  27 of 30 and 18 of 20 caught            signoff-18
+Scan shift, known outputs after reset, flat timing   Pass                                    signoff-17
+Idle and quarter-load power over full load           7.5% and 33.0% (limits 15% and 40%)     signoff-17
+Hand-off views and their checks                      Pass, abstract pins as release 1.4      handoff-5
 ===================================================  ======================================  =========
 
-One mutant survives both benches, mutant 7, which ``make reset-proof`` proves
-to reach no port (``runs/mutants-7.rst``). The README lists what else stays
-open, and ``runs/release-1.4.rst`` keeps the full list at the release.
+The README lists the surviving mutants and what else stays open, and
+``runs/release-1.5.rst`` keeps the arcs that moved against release 1.4.
 
 Not checked at block level: metal density and the inside of the kit's SRAM
 macros, which the decks take as black boxes. The power and IR figures rest on
@@ -921,9 +905,12 @@ block of its own with the cell name ``kottayam_str_125``, whose top wraps the
 the same places, the same outline and supply taps, the same function and the
 same port budgets in ns. They differ in the core period, in power, in the
 clock schedule inside, and in the name of every cell that their views define.
-The figures below are those of its release 1.0 (``runs/release-125-1.0.rst``),
-from ``make signoff LEVEL=kottayam_str_125`` and ``make handoff`` on that
-layout.
+Its current release is 1.1, a new layout with the fixes of release 1.5
+(``runs/release-125-1.1.rst``: setup +0.109 ns, hold +0.108 ns, IR 0.692%,
+idle and quarter load 7.5% and 32.8%, clock schedule leads 0.620 and
+0.607 ns, ``SIGNOFF PASS`` in grade-signoff-3 and grade-release-2). The
+figures below are those of release 1.0 (``runs/release-125-1.0.rst``), from
+the same flow on the same floorplan, unless they name a later run.
 
 What stays as release 1.4
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -46,6 +46,32 @@ and that one the RTL, the eight chains shift intact (724 or 725 registers),
 no control output is unknown after reset, the port structure and slacks
 pass, the pins equal release 1.4's, and BIST entry keeps 4.76 ns.
 
+Release run
+-----------
+
+signoff-18, ``signoff run --release`` from a clone of f61f7ac inside the project's
+folder, with ``build`` linked to the layout's build, at 4 jobs::
+
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  slack        60 of 60 items passed
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed
+            note: survivor 6 (all): rtl/mbist_controller.sv:220: u_mbist_controller.a_write_q stuck at 1
+            note: survivor 8 (all): rtl/gardner_detector.sv:44: u_burst_processor.u_gardner_detector.mid_q is never reset
+            note: survivor 11 (all): rtl/context_store.sv:74: u_burst_processor.u_context_store.u_word_gate.enable stuck at 1
+            note: survivor 91 (control): rtl/mbist_controller.sv:146: the case match for 'if (!run) begin' inverted, ...
+            note: survivor 107 (control): rtl/burst_processor.sv:245: u_burst_processor.token_valid[5] inverted in 'pipeline_busy | token_valid[s]', ...
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS kottayam_str: 32 passed; not applicable: rebuilt, levels
+
+At a release only the main bench counts for mutants: 27 of 30 (90%) and 18 of
+20 (90%) against limits of 85% and 70%. The five survivors have no test of the
+main bench that catches them yet, and are listed in the README. 91 is caught by
+the macro top's check that BIST_EN rises only after the engine has seen the run
+bit, and 8 is proved to reach no port by ``make reset-proof``.
+
 Targets
 -------
 

@@ -40,6 +40,26 @@ port structure and slacks, the floorplan, release 1.4's pins, BIST entry
     check_clock_schedule: ...g_macro[0].u_sram.u_macro/A_CLK at 1.295 ns, 64 capture registers from 1.895 to 1.935 ns, mean 1.914 ns, lead 0.620 ns, schedule 0.60 +- 0.15 ns: PASS
     check_clock_schedule: ...g_macro[1].u_sram.u_macro/A_CLK at 1.295 ns, 32 capture registers from 1.890 to 1.910 ns, mean 1.901 ns, lead 0.607 ns, schedule 0.60 +- 0.15 ns: PASS
 
+Release run
+-----------
+
+grade-release-2, ``signoff run --release`` from a clone of f61f7ac inside the project's
+folder, with ``build`` linked to the layout's build, at 4 jobs::
+
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  slack        60 of 60 items passed
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed
+            note: survivor 0 (all): rtl/burst_processor.sv:196: u_str.u_burst_processor.token_restore is never reset
+            note: survivor 103 (control): rtl/fifo_control.sv:163: u_str.u_fifo_control.half_full stuck at 0 in 'half_full | urgent_start', ...
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS kottayam_str_125: 32 passed; not applicable: rebuilt, levels
+
+Mutants with the main bench alone: 29 of 30 and 19 of 20. Survivor 103 has no
+test that catches it yet and is listed in the README.
+
 Targets
 -------
 

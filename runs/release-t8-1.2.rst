@@ -37,6 +37,28 @@ eight chains (772 or 773 registers), x after reset, power, flat timing, the
 port structure and slacks, the floorplan, release 1.0's pins, and BIST entry
 (5.81 ns).
 
+Release run
+-----------
+
+t8-release-3, ``signoff run --release`` from a clone of f61f7ac inside the project's
+folder, with ``build`` linked to the layout's build, at 4 jobs::
+
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  slack        60 of 60 items passed
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed
+            note: survivor 0 (all): rtl/burst_processor.sv:196: u_str.u_burst_processor.token_restore is never reset
+            note: survivor 102 (control): rtl/fifo_control.sv:163: u_str.u_fifo_control.half_full stuck at 0 in 'half_full | urgent_start', ...
+            note: survivor 107 (control): rtl/coefficient_store.sv:79: bit 1 of 'age_q + 3'd1' inverted in 'age_q <= age_q + 3'd1;', ...
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS kottayam_str_t8: 32 passed; not applicable: rebuilt, levels
+
+Mutants with the main bench alone: 29 of 30 and 18 of 20. Survivor 0 is
+proved to reach no port by ``make reset-proof``; 102 and 107 have no test
+that catches them yet and are listed in the README.
+
 Targets
 -------
 

@@ -170,3 +170,7 @@ grade-signoff-3,signoff,6,35955,0.109,0.000,0.108,,0,4151536,make signoff LEVEL=
 handoff-5,handoff,6,35873,,,,,,4151536,make handoff on signoff-17's build: every check passed; abstract pins equal release 1.4's; arcs tabled (runs/release-1.5.rst)
 t8-handoff-3,handoff,8,40995,,,,,,4658835,make handoff LEVEL=kottayam_str_t8 on t8-signoff-5's build: every check passed; abstract pins equal release 1.1's; arcs tabled (runs/release-t8-1.2.rst)
 grade-handoff-2,handoff,6,35955,,,,,,4151536,make handoff LEVEL=kottayam_str_125 on grade-signoff-3's build: every check passed; abstract pins equal release 1.4's; arcs tabled (runs/release-125-1.1.rst)
+signoff-18,signoff,6,35873,0.235,0.000,0.110,,0,4151536,signoff run --release on signoff-17's layout at f61f7ac: SIGNOFF PASS 32, record 18 of 18, mutants by the main bench 27/30 and 18/20 (runs/release-1.5.rst)
+t8-release-3,signoff,8,40995,0.439,0.000,0.109,,0,4658835,signoff run --release on t8-signoff-5's layout at f61f7ac: SIGNOFF PASS 32, record 18 of 18, mutants 29/30 and 18/20 (runs/release-t8-1.2.rst)
+grade-release-2,signoff,6,35955,0.109,0.000,0.108,,0,4151536,signoff run --release on grade-signoff-3's layout at f61f7ac: SIGNOFF PASS 32, record 18 of 18, mutants 29/30 and 19/20 (runs/release-125-1.1.rst)
+ci-472e264,ci,,,,,,,,,make ci through .ci/run on a clean clone of 472e264 with an empty HOME: 23 of 23 passed in 14.4 min beside the three release runs
